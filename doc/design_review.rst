@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by reading and arithmetic only. Each row gives
+the failing case that was shown, its severity, the change made to the plan or the reason for none, and
+the test or run that covers it. Test names refer to the testbench runs listed in the verification plan
+and to the records in ``runs/``. A row whose test has not yet passed is marked open in the last column.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - If the whole first pair of an average writes without reading, a bin keeps only the lag sum of the
+       last instant of its cell. At N = 1, I = Q = 64 and shift 0 the zero-lag bin reads 262,144 instead
+       of 8,388,608.
+     - serious
+     - Only the update for the first instant of a cell (t mod 32 = 0) in the first pair writes without
+       reading. The lane sees this as ``op_first``.
+     - Bench run ``bins``: all 1,264 bins against the reference model after averages of N = 1, 2 and 16.
+   * - DR-2
+     - A lane clock gated at window close loses the lag sums still queued, never answers the tracker's
+       read, and leaves the bank collars unclocked in memory test.
+     - serious
+     - The lane's clock pin is never gated. The internal gate covers only the multiply and accumulate
+       registers. The window closes on ``lane_idle`` of all lanes, and the fit budget counts the drain.
+     - Bench run ``bins`` (cell 7 includes t = 255, gating active) and ``bist`` (nine passes from idle).
+   * - DR-3
+     - The tracker read the same bins after a fill-only ping and moved the window again on every ping.
+       After reset the bins hold power-up contents.
+     - serious
+     - Tracker and fitter act only at the end of a complete average. After reset the window start and
+       interval come from registers.
+     - Bench run ``tracker``: one window move and one fill-only ping for a bottom at cell 6, also after
+       reset with random SRAM contents and after a BIST run.
+   * - DR-4
+     - Following a descending bottom on every ping leaves no pair accumulated, and moving the window
+       inside an average mixes range slices.
+     - serious
+     - Window start, interval and shift change only between averages. Any break ends the average without
+       a result.
+     - Bench run ``tracker``: descending bottom with an assertion that no average spans two settings.
+   * - DR-5
+     - A port reset in mid-window lets the other port's frames overflow its FIFO and pairs frames of
+       different instants. Free-running front ends drift apart.
+     - serious
+     - Frames are paired by strobe arrival within 8 words. While one port is closed the other port's
+       frames are dropped. A port reset or slip breaks the chain. The board gives both front ends one
+       frequency reference.
+     - Bench run ``resets``: port A reset at each of the 32 word positions at skews 0 and 8.
+   * - DR-6
+     - A datapath reset on the lane's ``rst_n`` would clear ``A_BIST_EN`` mid-run and wipe a fail flag.
+       Without it, queued sums and a pending readout would survive the datapath reset.
+     - serious
+     - Separate lane port ``dp_rst_n``. Collars reset only on ``rst_n``. A datapath reset waits for the
+       end of a BIST run. Lane fail flags are latched into the controller at the end of each run.
+     - Bench run ``bist``: datapath reset at BIST cycles 1 and 2,000 with a stuck bit in lane 2's bank.
+       The SRAM model asserts the idle-cycle rule around every ``A_BIST_EN`` edge.
+   * - DR-7
+     - During scan shift a 0 in a reset synchronizer's output resets its domain, and a 1 in a soft-reset
+       bit clears the lane segments.
+     - serious
+     - In ``test_mode`` every reset synchronizer passes the ``rst_n`` pad and soft resets are forced
+       inactive. The shift procedure holds ``rst_n`` high.
+     - Scan shift simulation on the netlist with a load that puts 0 in every reset flop (open: chains are
+       stitched in the first full pass).
+   * - DR-8
+     - A BIST start 1,000 cycles after window close overwrites the fitter's scratch data.
+     - serious
+     - BIST starts only between averages with the fit done and every lane idle, and holds the sequencer.
+     - Bench run ``bist``: starts at window close +0, +300, +1,000 and +11,000 cycles.
+   * - DR-9
+     - Lanes at 70% of their own outline and the top at 67% counting lanes as blocks, against 56% for
+       the flat sum.
+     - serious
+     - Utilization is the flat figure over the top core. The lane and block-level figures are derived
+       and printed.
+     - Floorplan check script in CI on the placed top.
+   * - DR-10
+     - A 290 um pad margin puts the core 30 um into the I/O cells.
+     - serious
+     - At least 370 um on each side, die about 2,740 x 2,440 um.
+     - Floorplan check script, die area read from the placed database.
+   * - DR-11
+     - 528 same-ping products are not a multiple of 388, so some lane mixes product kinds.
+     - minor
+     - ``op_b`` selects from X and Y in every lane.
+     - Schedule generator: lists each lane's operand sources.
+   * - DR-12
+     - Nine macros accessed every cycle take 105 mW at the fast corner, more than first estimated.
+     - minor
+     - Grid sized for 130 mW with clock and logic.
+     - Electromigration and IR scripts on the BIST activity (open: first full pass).
+   * - DR-13
+     - With supplies at the middle of each side some interfaces split. The host-out window is 2.10 ns.
+     - minor
+     - Interfaces stay contiguous. 16 mA cells on every 10 pF output.
+     - Pad ring script and setup report of the host-out outputs at the slow corner.
+   * - DR-14
+     - A scan flop is 63.5 um2, so the first cell area estimate was too small.
+     - minor
+     - Estimate by cell class, about 0.65 mm2, core about 3.4 mm2.
+     - Cell area of the first synthesis (``runs/``).
+   * - DR-15
+     - ``A_BIST_EN`` has no timing arc, so timing never checks it.
+     - minor
+     - Driven from a collar register beside the macro and bounded by ``set_max_delay``.
+     - mbist constraints, and the idle-cycle assertion in the SRAM model.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - All lanes report idle when instant 255 is taken, about 400 cycles before its products are
+       committed. An idle flag that ignores the input, multiply and accumulate stages is high while the
+       last products are still in flight.
+     - serious
+     - ``lane_idle`` covers the input registers, multiplier, accumulator, queue and read-add-write pipe.
+       The window closes only after the last window instant has been issued, the operand network has
+       been quiet for 8 cycles and every lane is idle.
+     - Bench run ``bins``: cell-7 bins include t = 255 for a bottom in cell 7.
+   * - R2-2
+     - Pings counted in core cycles drift against the front ends' sample grid, so paired samples come
+       from different echo delays.
+     - serious
+     - Pings, the window and the interval are counted in received instants. A sync-triggered ping starts
+       on a received instant, and in sync mode an interval mismatch breaks the chain.
+     - Bench run ``tracker`` with front-end clocks 50 ppm off the core clock.
+   * - R2-3
+     - A shift or interval change without a window change paired pings of different settings.
+     - serious
+     - Any change of window start, interval or shift makes the next ping fill-only.
+     - Bench run ``tracker``: a shift change alone and an interval change alone.
+   * - R2-4
+     - With ``scan_en`` held at 1 in shift mode, the capture cycle is never timed, so a synchronizer on a
+       faster branch can capture wrongly on silicon.
+     - serious
+     - Shift mode fixes only ``test_mode`` by case analysis and leaves ``scan_en`` free, so that shift
+       and capture are both timed on ``clk`` with no crossing exceptions.
+     - Shift-mode constraints and the sign-off timing of mode ``shift``.
+   * - R2-5
+     - Back-to-back register reads during a report overflow the host-in FIFO or lose responses.
+     - serious
+     - The receiver consumes packets at the full input rate and never waits for host-out. At most one
+       read may be outstanding, and a second read while one is pending is dropped and flagged.
+     - Bench run ``host``: back-to-back reads during a report.
