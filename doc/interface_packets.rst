@@ -1,0 +1,136 @@
+Host packets
+~~~~~~~~~~~~
+
+The host writes and reads registers and reads bins with short packets on host-in. The chip answers
+reads and sends a velocity report after every fit on host-out. Multi-byte fields go most significant byte
+first.
+
+Host-in
+^^^^^^^
+
+A byte is taken at a rising edge of ``hin_clk`` when ``hin_valid`` is 1. The bytes of a packet may follow
+each other in consecutive ``hin_clk`` cycles or with gaps. The chip takes bytes at the full rate of
+``hin_clk`` through a 16-byte FIFO and never holds the host back, whatever host-out is doing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Byte 0
+     - Byte 1
+     - Byte 2
+     - Byte 3
+   * - register write
+     - 0x57
+     - address
+     - data[15:8]
+     - data[7:0]
+   * - register read
+     - 0x52
+     - address
+     -
+     -
+   * - bin read
+     - 0x42
+     - {5'b0, lane[1:0], bin[8]}
+     - bin[7:0]
+     -
+
+The bin address is slot x 8 + cell within the lane's bank. In a bin read, bits 7:3 of byte 1 are
+ignored.
+
+Packets are decoded one byte at a time from the first byte after reset. Error cases:
+
+- A byte that should start a packet and is not 0x57, 0x52 or 0x42 is dropped and sets ``ERR.BAD_CMD``.
+  The next byte is again taken as a possible start.
+- If the next byte of a packet does not arrive within 1,024 ``clk`` cycles (8.9 us) of the previous one,
+  the partial packet is dropped and ``ERR.BAD_CMD`` is set. The late byte starts a new packet.
+- Bytes that arrive during a chip reset are dropped. The host must also leave 16 ``hin_clk`` periods after
+  ``rst_n`` rises before its first byte, because the FIFO accepts bytes only once the core side has left
+  reset.
+
+A write takes effect a few ``clk`` cycles after its last byte. Commands act in the order their last bytes
+arrive, so a read that follows a write to the same register returns the written value.
+
+One outstanding read
+^^^^^^^^^^^^^^^^^^^^
+
+At most one read, register or bin, may be outstanding. A read is outstanding from the decode of its last
+byte until its response's last byte has been passed to the host-out register, which is 2 ``clk`` cycles
+before that byte appears on ``hout_data``. A read that completes while another is outstanding is dropped,
+gets no response and sets ``ERR.RD_OVERRUN``. Writes are never dropped. A host that sends its next read
+only after it has received the last byte of a response is therefore never refused.
+
+Responses
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Response
+     - Bytes
+   * - register read
+     - 0x72, address, data[15:8], data[7:0]
+   * - bin read
+     - 0x62, {5'b0, lane[1:0], bin[8]}, bin[7:0], status, I[31:24], I[23:16], I[15:8], I[7:0],
+       Q[31:24], Q[23:16], Q[15:8], Q[7:0]
+
+A register read returns the register as it is in the cycle its command is decoded.
+
+A bin read returns status 0 with the bin's I and Q halves (bin bits 63:32 and 31:0). It returns status 1
+and eight zero data bytes instead when the bin cannot be read safely:
+
+- the fitter is running or any lane is not idle,
+- a BIST run is in progress,
+- no data came back within 1,024 ``clk`` cycles, which happens only when a datapath reset cut the read.
+
+A bin read during an open window is answered busy, because the lanes are not idle. Between windows the bins
+hold the sums of the average in progress.
+
+Velocity report
+^^^^^^^^^^^^^^^
+
+A report of 16 bytes is sent after every fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - 0
+     - 0x56
+   * - 1
+     - ``SEQ``, report count
+   * - 2, 3
+     - ``VX``
+   * - 4, 5
+     - ``VY``
+   * - 6, 7
+     - ``PITCH``
+   * - 8, 9
+     - ``ROLL``
+   * - 10, 11
+     - ``ALTITUDE``
+   * - 12, 13
+     - ``CUR_WIN_START``
+   * - 14
+     - fit status[7:0]
+   * - 15
+     - {5'b0, bottom cell[2:0]}
+
+The fields are the register values when the report's first byte is prepared. ``CUR_WIN_START`` is
+then still the window start of the average that was fitted, because the fit ends before the next ping
+starts. ``SEQ`` is 0 in the first report after a chip reset and counts up by one per report, wrapping
+from 255 to 0. A datapath reset does not change it.
+
+Host-out timing and order
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``hout_clk`` is ``clk`` / 4. ``hout_valid`` and ``hout_data`` change only at the falling edge of
+``hout_clk`` and are sampled by the host at its rising edge. The bytes of a packet go out in consecutive
+``hout_clk`` periods with ``hout_valid`` = 1. At least one period with ``hout_valid`` = 0 separates two
+packets, and ``hout_data`` is 0 whenever ``hout_valid`` is 0.
+
+- A packet, once started, is never interrupted.
+- When a response and a report are both waiting at the end of a packet, the response goes first.
+- A response therefore waits at most for one report, 17 ``hout_clk`` periods.
