@@ -56,8 +56,7 @@ One outstanding read
 ^^^^^^^^^^^^^^^^^^^^
 
 At most one read, register or bin, may be outstanding. A read is outstanding from the decode of its last
-byte until its response's last byte has been passed to the host-out register, which is 2 ``clk`` cycles
-before that byte appears on ``hout_data``. A read that completes while another is outstanding is dropped,
+byte until one ``clk`` cycle before its response's last byte appears on ``hout_data``. A read that completes while another is outstanding is dropped,
 gets no response and sets ``ERR.RD_OVERRUN``. Writes are never dropped. A host that sends its next read
 only after it has received the last byte of a response is therefore never refused.
 

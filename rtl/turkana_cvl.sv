@@ -706,6 +706,7 @@ module turkana_cvl
     .fit_pitch     (fit_pitch),
     .fit_roll      (fit_roll),
     .fit_status    (fit_status),
+    .bottom_cell   (bottom_cell),
     .altitude      (altitude),
     .cur_win_start (cur_win_start),
     .hout_valid    (hout_valid_out),
