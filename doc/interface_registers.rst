@@ -251,7 +251,7 @@ Memory test results and the status pad
 
 ``BIST_RESULT`` holds one fail flag per macro in the order ping buffer 0 to 3 (bits 0 to 3), lane 0 to 3
 (bits 4 to 7) and the fitter's scratch memory (bit 8). It is cleared when a run starts and loaded when the
-run ends. A run takes 5,150 ``clk`` cycles from the ``BIST_START`` write to ``BIST_DONE``.
+run ends. ``BIST_DONE`` is set 5,141 ``clk`` cycles after the ``BIST_START`` write is decoded.
 
 The ``status`` pad is registered and changes at most every other ``clk`` cycle.
 

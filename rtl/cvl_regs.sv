@@ -319,18 +319,10 @@ module cvl_regs
   // STATUS PAD
   // The pad register changes only on alternate cycles, which the two-cycle
   // output constraint on the pad relies on.
-  logic pad_toggle;
-  logic pad_value;
+  logic        pad_toggle;
+  logic [15:0] pad_choices;
 
-  always_comb begin
-    if (status_sel == 4'd0) begin
-      pad_value = bist_pass;
-    end else if (status_sel <= 4'(MACROS)) begin
-      pad_value = bist_done && !bist_result[status_sel - 4'd1];
-    end else begin
-      pad_value = 1'b0;
-    end
-  end
+  assign pad_choices = {{(15 - MACROS){1'b0}}, {MACROS{bist_done}} & ~bist_result, bist_pass};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -339,7 +331,7 @@ module cvl_regs
     end else begin
       pad_toggle <= !pad_toggle;
       if (pad_toggle) begin
-        status_pad <= pad_value;
+        status_pad <= pad_choices[status_sel];
       end
     end
   end

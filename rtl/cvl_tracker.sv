@@ -72,6 +72,24 @@ module cvl_tracker
 
   localparam cvl_schedule_pkg::lane_slot_t ZERO_LAG = cvl_schedule_pkg::lag_lane_slot(1'b1, 3'sd0, 4'sd0);
 
+  // LANE AND OPERAND STATUS
+  // Both come from the far side of the chip, so they are registered here.
+  // A lane or the network can only turn busy after a window instant, which
+  // has already closed the permission and the window, so the extra cycle is
+  // harmless.
+  logic all_idle;
+  logic network_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_idle <= 1'b0;
+      network_busy <= 1'b0;
+    end else begin
+      all_idle <= &lane_idle;
+      network_busy <= op_busy;
+    end
+  end
+
   // REQUESTED SETTINGS
   logic [15:0] track_ws;
   logic        track_valid;
@@ -117,11 +135,13 @@ module cvl_tracker
   logic        sync_prev;
   logic        sync_armed;
 
-  logic [15:0] next_number;
+  logic [15:0] next_number;      // the instant that the next strobe takes
+  logic        due_by_interval;
+  logic        interval_differs;
+  logic        settings_same;
   logic        ports_open;
   logic        ping_due;
   logic        start_ping;
-  logic        settings_same;
   logic        mid_average;
   logic        interval_mismatch;
   logic        start_fill;
@@ -129,15 +149,31 @@ module cvl_tracker
   logic        break_now;
   logic        average_complete;
 
-  assign next_number = (inst_count == 16'hFFFF) ? inst_count : inst_count + 16'd1;
+  // NEXT INSTANT FACTS
+  // Registered one and two cycles after each strobe, so that the counter
+  // compares stay off the path into the held settings. Strobes are hundreds
+  // of cycles apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_number <= 16'd1;
+      due_by_interval <= 1'b1;
+      interval_differs <= 1'b0;
+      settings_same <= 1'b0;
+    end else begin
+      next_number <= (inst_count == 16'hFFFF) ? inst_count : inst_count + 16'd1;
+      due_by_interval <= !ping_running || (next_number >= pi_held);
+      interval_differs <= (next_number != first_interval);
+      settings_same <= (req_ws == ws_held) && (req_pi == pi_held) && (req_shift == shift_held);
+    end
+  end
+
   assign ports_open = a_open && b_open;
 
-  assign ping_due = sync_mode ? sync_armed : (!ping_running || (next_number >= pi_held));
+  assign ping_due = sync_mode ? sync_armed : due_by_interval;
   assign start_ping = inst_stb && run_en && !bist_busy && ports_open && ping_due;
 
-  assign settings_same = (req_ws == ws_held) && (req_pi == pi_held) && (req_shift == shift_held);
   assign mid_average = chain_ok && (pairs_done != 5'd0) && (pairs_done < avgn_held);
-  assign interval_mismatch = mid_average && (next_number != first_interval);
+  assign interval_mismatch = mid_average && interval_differs;
   assign start_fill = !chain_ok || interval_mismatch || (!mid_average && !settings_same);
   assign start_first = !start_fill && !mid_average;
 
@@ -308,7 +344,7 @@ module cvl_tracker
 
   assign win_more = ping_running && win_enable && (inst_count < window_end);
   assign settled = (since_last >= SETTLE_CYCLES) && (!last_accum || busy_seen) && (quiet_cycles >= QUIET_CYCLES) &&
-                   (&lane_idle);
+                   all_idle;
   assign win_close = win_open && !win_more && settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -319,7 +355,7 @@ module cvl_tracker
       last_accum <= 1'b0;
       busy_seen <= 1'b0;
     end else begin
-      if (op_busy) begin
+      if (network_busy) begin
         quiet_cycles <= '0;
       end else if (quiet_cycles < QUIET_CYCLES) begin
         quiet_cycles <= quiet_cycles + 4'd1;
@@ -334,7 +370,7 @@ module cvl_tracker
         if (since_last < SETTLE_CYCLES) begin
           since_last <= since_last + 7'd1;
         end
-        if (op_busy) begin
+        if (network_busy) begin
           busy_seen <= 1'b1;
         end
         if (win_close) begin
@@ -512,6 +548,6 @@ module cvl_tracker
   // Combinational so that a start and a ping start can never fall in the
   // same cycle: the start is refused in any cycle that takes an instant.
   assign bist_allow = !avg_active && !win_open && !next_win_valid && !pick_pending && (stage == STAGE_IDLE) &&
-                      (&lane_idle) && !op_busy && !inst_stb && !bist_busy;
+                      all_idle && !network_busy && !inst_stb && !bist_busy;
 
 endmodule
