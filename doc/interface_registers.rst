@@ -311,7 +311,7 @@ Transmit gate, T/R switch and window
 - ``tr_switch`` is 1 during instants 0 to ``TX_LEN`` + ``TR_GUARD`` - 1.
 - The window is instants WS to WS + 255, numbered t = 0 to 255.
 
-Both outputs are registered and change at most every other ``clk`` cycle. Each edge comes 1 to 3 ``clk``
+Both outputs are registered and change at most every other ``clk`` cycle. Each edge comes 2 or 3 ``clk``
 cycles after the internal strobe of the instant at which the level changes. Every ping transmits,
 fill-only ones too. A chain break does not cut a transmit gate short, but clearing ``RUN`` does.
 
