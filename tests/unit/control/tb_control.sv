@@ -288,6 +288,8 @@ module tb_control;
   );
 
   // STAND-INS FOR THE SAMPLE UNIT, OPERANDS, LANES AND FITTER
+  localparam cvl_schedule_pkg::lane_slot_t ZERO_LAG = cvl_schedule_pkg::lag_lane_slot(1'b1, 3'sd0, 4'sd0);
+
   logic        instants_on = 1'b0;
   int          instant_total = 0;
   logic [31:0] cell_power [8];
@@ -333,7 +335,7 @@ module tb_control;
     forever begin
       @(posedge clk);
       if (trk_rd_req) begin
-        if (trk_rd_lane != 2'd1 || trk_rd_addr[8:3] != 6'd0) begin
+        if (trk_rd_lane != ZERO_LAG.lane || trk_rd_addr[8:3] != ZERO_LAG.slot) begin
           $error("tracker read lane %0d address %0d is not the zero-lag bin", trk_rd_lane, trk_rd_addr);
           errors++;
         end
