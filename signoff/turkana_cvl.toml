@@ -1,0 +1,79 @@
+include = "signoff/turkana_cvl.limits.toml"
+design = "designs/turkana_cvl.json"
+patience = 4
+
+[files]
+synth = "build/flow/top/synth.v"
+def = "build/flow/top/final.def"
+gds = "build/flow/top/final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "cvl_lane"
+lef = "build/flow/lane/cvl_lane.lef"
+gds = "build/flow/lane/final.gds"
+lib = { slow = "build/flow/lane/cvl_lane_slow.lib", typical = "build/flow/lane/cvl_lane_typ.lib", fast = "build/flow/lane/cvl_lane_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/turkana_cvl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/turkana_cvl_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/turkana_cvl_mbist.sdc"]
+
+# PORTS
+# The forwarded host-out clock drives a board load like the data pads.
+[[timing.port]]
+name = "hout_clk"
+modes = ["func", "mbist"]
+load_ff = 10000
+
+[[timing.macro_pin]]
+name = ["u_pad_status/pad", "u_pad_hout_*/pad", "u_pad_tx_gate/pad", "u_pad_tr_switch/pad"]
+reason = "the 16 mA output cells drive the 10 pF board load, above the 2.1 pF limit in their Liberty but inside its tables"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fea_rx.wr_gray", "u_fea_rx.rd_gray", "u_fea_rx.in_live", "u_feb_rx.wr_gray", "u_feb_rx.rd_gray", "u_feb_rx.in_live",
+        "u_host_rx.write_gray", "u_host_rx.read_gray", "u_host_rx.core_ready", "sync"]
+reason = "Gray FIFO pointers and port-open levels pass through cvl_sync; sync is an outside trigger taken through cvl_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fea_rx.mem*", "u_feb_rx.mem*", "u_host_rx.fifo_mem*"]
+reason = "FIFO words are read only after the write pointer that covers them has been synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode takes every domain reset straight from the pad, and the scan procedure holds rst_n high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_clk_rst.fea_active_n", "u_clk_rst.feb_active_n"]
+reason = "the pad reset and the port resets are released through cvl_reset_sync in each domain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top chains are stitched after the first placement"
+
+[power]
+workload = "test=workload"
