@@ -75,13 +75,14 @@ module cvl_lane (
   end
 
   // MULTIPLY AND ACCUMULATE CLOCK GATE
+  logic part_valid;
   logic mul_valid;
   logic acc_open;
   logic acc_done;
   logic mac_enable;
   logic mac_clk;
 
-  assign mac_enable = in_valid | mul_valid | acc_done;
+  assign mac_enable = in_valid | part_valid | mul_valid | acc_done;
 
   cvl_icg u_mac_gate (
     .clk     (clk),
@@ -91,11 +92,21 @@ module cvl_lane (
   );
 
   // COMPLEX MULTIPLY
-  // a * conj(b) = (aI bI + aQ bQ) + j (aQ bI - aI bQ)
+  // a * conj(b) = (aI bI + aQ bQ) + j (aQ bI - aI bQ). The four partial
+  // products are registered before the sums, because the whole multiply
+  // does not fit one period at the slow corner.
   logic signed [7:0]  a_i;
   logic signed [7:0]  a_q;
   logic signed [7:0]  b_i;
   logic signed [7:0]  b_q;
+  logic signed [15:0] part_ii;
+  logic signed [15:0] part_qq;
+  logic signed [15:0] part_qi;
+  logic signed [15:0] part_iq;
+  logic               part_last;
+  logic [5:0]         part_slot;
+  logic [2:0]         part_cell;
+  logic               part_first;
   logic signed [16:0] mul_i;
   logic signed [16:0] mul_q;
   logic               mul_last;
@@ -110,6 +121,30 @@ module cvl_lane (
 
   always_ff @(posedge mac_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
+      part_valid <= 1'b0;
+      part_ii    <= '0;
+      part_qq    <= '0;
+      part_qi    <= '0;
+      part_iq    <= '0;
+      part_last  <= 1'b0;
+      part_slot  <= '0;
+      part_cell  <= '0;
+      part_first <= 1'b0;
+    end else begin
+      part_valid <= in_valid;
+      part_ii    <= a_i * b_i;
+      part_qq    <= a_q * b_q;
+      part_qi    <= a_q * b_i;
+      part_iq    <= a_i * b_q;
+      part_last  <= in_last;
+      part_slot  <= in_slot;
+      part_cell  <= in_cell;
+      part_first <= in_first;
+    end
+  end
+
+  always_ff @(posedge mac_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       mul_valid <= 1'b0;
       mul_i     <= '0;
       mul_q     <= '0;
@@ -118,13 +153,13 @@ module cvl_lane (
       mul_cell  <= '0;
       mul_first <= 1'b0;
     end else begin
-      mul_valid <= in_valid;
-      mul_i     <= 17'(a_i * b_i) + 17'(a_q * b_q);
-      mul_q     <= 17'(a_q * b_i) - 17'(a_i * b_q);
-      mul_last  <= in_last;
-      mul_slot  <= in_slot;
-      mul_cell  <= in_cell;
-      mul_first <= in_first;
+      mul_valid <= part_valid;
+      mul_i     <= 17'(part_ii) + 17'(part_qq);
+      mul_q     <= 17'(part_qi) - 17'(part_iq);
+      mul_last  <= part_last;
+      mul_slot  <= part_slot;
+      mul_cell  <= part_cell;
+      mul_first <= part_first;
     end
   end
 
@@ -316,19 +351,26 @@ module cvl_lane (
   logic [8:0]  bank_addr;
   logic [63:0] bank_din;
 
+  // The write data register loads every cycle; it only matters with bank_wen.
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      bank_din <= '0;
+    end else begin
+      bank_din <= {new_i, new_q};
+    end
+  end
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       bank_men  <= 1'b0;
       bank_wen  <= 1'b0;
       bank_ren  <= 1'b0;
       bank_addr <= '0;
-      bank_din  <= '0;
     end else if (pipe_update[2]) begin
       bank_men  <= 1'b1;
       bank_wen  <= 1'b1;
       bank_ren  <= 1'b0;
       bank_addr <= add_entry.bin;
-      bank_din  <= {new_i, new_q};
     end else if (queue_pop) begin
       bank_men  <= ~queue_head.first;
       bank_wen  <= 1'b0;
@@ -347,22 +389,21 @@ module cvl_lane (
   end
 
   // READOUT OUTPUT REGISTERS
+  // rd_data follows the capture register and is only valid with rd_valid.
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       rd_valid <= 1'b0;
       rd_data  <= '0;
     end else begin
       rd_valid <= pipe_readout[2];
-      if (pipe_readout[2]) begin
-        rd_data <= bin_capture;
-      end
+      rd_data  <= bin_capture;
     end
   end
 
   // IDLE FLAG
   logic lane_busy;
 
-  assign lane_busy = in_valid | mul_valid | acc_open | acc_done
+  assign lane_busy = in_valid | part_valid | mul_valid | acc_open | acc_done
                    | (queue_count != 3'd0) | (|pipe_update) | bank_wen;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin

@@ -18,8 +18,8 @@ SAME = 1
 KIND_NAMES = {INTER: "inter", SAME: "same"}
 
 # Cycles from a lag's last operand at the lane pins to its push into the
-# lag-sum queue: pin register, product register, accumulator.
-PUSH_DELAY = 3
+# lag-sum queue: pin register, partial products, product, accumulator.
+PUSH_DELAY = 4
 
 
 class ScheduleError(Exception):
