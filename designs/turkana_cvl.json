@@ -16,6 +16,10 @@
     "rtl/cvl_operand.sv",
     "rtl/cvl_lane.sv",
     "rtl/cvl_tracker.sv",
+    "rtl/cvl_fit_divider.sv",
+    "rtl/cvl_fit_convert.sv",
+    "rtl/cvl_fit_engine.sv",
+    "rtl/cvl_fit_arbiter.sv",
     "rtl/cvl_fitter.sv",
     "rtl/cvl_host_rx.sv",
     "rtl/cvl_regs.sv",
@@ -25,23 +29,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "fea_clk", "period_ns": 208.33, "target_ns": 208.33},
-    {"port": "feb_clk", "period_ns": 208.33, "target_ns": 208.33},
-    {"port": "hin_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "fea_clk",
+      "period_ns": 208.33,
+      "target_ns": 208.33
+    },
+    {
+      "port": "feb_clk",
+      "period_ns": 208.33,
+      "target_ns": 208.33
+    },
+    {
+      "port": "hin_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tb_turkana_cvl",
-    "files": ["tb/tb_turkana_cvl.sv"],
+    "files": [
+      "tb/tb_pkg.sv",
+      "tb/tb_turkana_cvl.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bins",
+      "+test=bist",
+      "+test=resets",
+      "+test=tracker",
+      "+test=descent",
+      "+test=sync",
+      "+test=host"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "cvl_lane"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "cvl_lane"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/turkana_cvl_flow.sdc"]},
-  "goal": {"figure": "core_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/turkana_cvl_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
