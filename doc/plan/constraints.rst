@@ -253,16 +253,18 @@ Files
 
 The flow files read the ``func`` file beside them and free ``test_mode`` and ``scan_en``, so that
 synthesis and layout also see the shift paths and repair their hold. With the test pins free, ``clk``
-also reaches the front-end and host-in registers through the test muxes and the scan outputs reach
-``hout_data``. The chip's flow file cuts these test-only pairings, which the ``shift`` constraints time. Both flow
-files also cut the scan inputs from the scan outputs, which are joined by plain wires until the chains
-are stitched. Before the clock tree is built, the chip's flow file gives ``hout_clk`` 3.0 ns of source
-latency. With ideal clocks the forwarded clock would leave out its own pad (about 4 ns into 10 pF) while
-the data paths count theirs, and the host-out paths would read 3 ns short. Propagated clocks trace both
-pad paths once the tree exists, and the latency is then left out.
+also reaches the front-end and host-in registers through the test muxes, and the scan outputs reach
+``hout_data``. The chip's flow file cuts these test-only pairings, which the ``shift`` constraints
+time. Both flow files also cut the scan inputs from the scan outputs, which are joined by plain wires
+until the chains are stitched.
 
-The timer's own setup check lists ``hout_clk`` and the first ``sync`` flop as unconstrained. The first is
-the forwarded clock's pad, and the second is bounded by the ``set_max_delay`` on ``sync``.
+Before the clock tree is built, the chip's flow file gives ``hout_clk`` 3.0 ns of source latency. With
+ideal clocks the forwarded clock would leave out its own pad (about 4 ns into 10 pF) while the data
+paths count theirs, and the host-out paths would read 3 ns short. Once the tree exists, propagated
+clocks trace both pad paths and the latency is left out. The timer's own setup check lists ``hout_clk``
+and the first ``sync`` flop as unconstrained. The first is the forwarded clock's pad, and the second is
+bounded by the ``set_max_delay`` on ``sync``.
+
 The ``mbist`` and flow files locate their ``func`` file through ``info script``, so they must be read in
 place. The lane files source ``/opt/signoff/sdc.tcl``, and synthesis must be given that folder for it.
 The flow sources the lane's flow file again after the clock tree is built, with ``clock_tree_built``
