@@ -1,0 +1,16 @@
+# SYNTHESIS
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# LAYOUT
+# The router runs OpenROAD's Tcl. Its databases are read back only by itself,
+# so layouts pass to the open tools as DEF.
+LAYOUT = laypnr -exit
+
+# SIMULATION
+SIMULATE = poppy sim
+
+# EQUIVALENCE
+EQUIVALENCE = bash tools/equivalence.sh
+
+# VERSIONS
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
