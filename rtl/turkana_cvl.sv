@@ -562,6 +562,7 @@ module turkana_cvl
     .rd_addr       (rd_addr),
     .rd_data       (rd_data),
     .rd_valid      (rd_valid),
+    .lane_idle     (lane_idle),
     .trk_rd_req    (trk_rd_req),
     .trk_rd_lane   (trk_rd_lane),
     .trk_rd_addr   (trk_rd_addr),
