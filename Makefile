@@ -1,0 +1,232 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth lane top place timing eqcheck early floorplan-check pictures ci signoff clean FORCE
+
+include tools/tools.mk
+
+export THREADS ?= 4
+export FLOW_DIR := $(CURDIR)/flow
+export SDC_HELPER_DIR := /opt/signoff
+BUILD := build/flow
+LANE := $(BUILD)/lane
+TOP := $(BUILD)/top
+
+# KIT
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+# The technology and cell LEFs are the platform's, which sign-off reads too.
+export LEF_TECH := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export LEF_STDCELL := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LONG := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_SHORT := RM_IHPSG13_1P_256x32_c2_bm_bist
+LEF_SRAMS := $(KIT)/sg13g2_sram/lef/$(SRAM_LONG).lef $(KIT)/sg13g2_sram/lef/$(SRAM_SHORT).lef
+LEF_PADS := $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+
+LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/$(SRAM_LONG)_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/$(SRAM_SHORT)_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+LIBS_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/$(SRAM_LONG)_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/$(SRAM_SHORT)_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_sram/lib/$(SRAM_LONG)_fast_1p32V_m55C.lib \
+  $(KIT)/sg13g2_sram/lib/$(SRAM_SHORT)_fast_1p32V_m55C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+# Pads, fill, decap, antenna diodes, tristate drivers and latches are placed
+# by hand or not at all. Scan flops come in after the floorplan, and only the
+# clock gates that the RTL instantiates are used.
+DONT_USE := sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_sdf* sg13g2_dl* \
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* \
+  sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2
+CORE_DONT_USE := $(filter-out sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*,$(DONT_USE))
+
+# DESIGN
+PACKAGES := rtl/cvl_pkg.sv rtl/cvl_schedule_pkg.sv
+RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SDC := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/libraries.tcl flow/rc.tcl flow/tracks.tcl flow/nets.tcl tools/tools.mk Makefile
+
+# Each stage runs again only when the content of its inputs changes. Its .sum
+# file is rewritten only then, and the stage's outputs depend on that file.
+define content
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A constraint that matches nothing is only a warning in the router, so its
+# codes are looked for in each stage's log.
+define no_unmatched
+	@if grep -E 'STA-036[0-9]|STA-0471' $(1); then echo "constraints that match nothing in $(1)"; exit 1; fi
+endef
+
+all: place
+
+# SYNTHESIS
+synth: $(LANE)/synth.v $(TOP)/synth.v
+
+$(LANE)/synth.sum: $(RTL) $(SDC) tools/synth.tcl $(FLOW_COMMON) FORCE
+	$(call content,$(DONT_USE))
+
+$(LANE)/synth.v: $(LANE)/synth.sum
+	SYNTH_TOP=cvl_lane SYNTH_BLACKBOX= SYNTH_SOURCES="$(RTL)" \
+	SYNTH_SDC=constraints/cvl_lane_flow.sdc SYNTH_OUT=$(@D) \
+	SYNTH_DONT_USE="$(DONT_USE)" LIB_STDCELL_SLOW=$(word 1,$(LIBS_slow)) \
+	LIB_MACROS_SLOW="$(wordlist 2,4,$(LIBS_slow))" \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(TOP)/synth.sum: $(RTL) $(SDC) tools/synth.tcl $(FLOW_COMMON) FORCE
+	$(call content,$(DONT_USE))
+
+# The lane is hardened on its own and stays a black box here.
+$(TOP)/synth.v: $(TOP)/synth.sum
+	SYNTH_TOP=turkana_cvl SYNTH_BLACKBOX=cvl_lane SYNTH_SOURCES="$(RTL)" \
+	SYNTH_SDC=constraints/turkana_cvl_flow.sdc SYNTH_OUT=$(@D) \
+	SYNTH_DONT_USE="$(DONT_USE)" LIB_STDCELL_SLOW=$(word 1,$(LIBS_slow)) \
+	LIB_MACROS_SLOW="$(wordlist 2,4,$(LIBS_slow))" \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# LANE
+lane: $(LANE)/placed.odb $(LANE)/cvl_lane.lef $(LANE)/cvl_lane_slow.lib \
+  $(LANE)/cvl_lane_typ.lib $(LANE)/cvl_lane_fast.lib
+
+LANE_ENV = LEF_MACROS="$(word 1,$(LEF_SRAMS))" LIBS="$(LIBS_slow)" \
+  SDC=constraints/cvl_lane_flow.sdc SCAN_ENABLE_NET=scan_en \
+  SCAN_CHAINS="{scan_in scan_out 0}" DONT_USE="$(CORE_DONT_USE)"
+
+$(LANE)/floorplan.sum: $(LANE)/synth.v flow/lane/floorplan.tcl flow/lane/pdn.tcl \
+  flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call content,$(LANE_ENV))
+
+$(LANE)/floorplan.odb: $(LANE)/floorplan.sum
+	$(LANE_ENV) NETLIST=$(LANE)/synth.v OUT_DB=$@ OUT_FIGURES=$(LANE)/figures.txt \
+	$(LAYOUT) flow/lane/floorplan.tcl > $(LANE)/floorplan.log 2>&1 || { tail -20 $(LANE)/floorplan.log; exit 1; }
+	$(call no_unmatched,$(LANE)/floorplan.log)
+
+$(LANE)/place.sum: $(LANE)/floorplan.odb flow/lane/place.tcl flow/scan_stitch.tcl \
+  flow/report.tcl flow/checks.tcl $(SDC) $(FLOW_COMMON) FORCE
+	$(call content,$(LANE_ENV))
+
+$(LANE)/placed.odb: $(LANE)/place.sum
+	$(LANE_ENV) IN_DB=$(LANE)/floorplan.odb OUT_DB=$@ OUT_DEF=$(LANE)/placed.def \
+	OUT_NETLIST=$(LANE)/placed.v OUT_CHAINS=$(LANE)/chains.txt \
+	$(LAYOUT) flow/lane/place.tcl > $(LANE)/place.log 2>&1 || { tail -30 $(LANE)/place.log; exit 1; }
+	$(call no_unmatched,$(LANE)/place.log)
+
+$(LANE)/cvl_lane.lef: $(LANE)/placed.odb flow/lane/abstract.tcl
+	$(LANE_ENV) IN_DB=$< OUT_LEF=$@ \
+	$(LAYOUT) flow/lane/abstract.tcl > $(LANE)/abstract.log 2>&1 || { tail -20 $(LANE)/abstract.log; exit 1; }
+
+# Each corner's view is written in a session of its own, from the functional
+# constraints without their driving cells, which name the slow library.
+$(LANE)/views.sdc: constraints/cvl_lane_func.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(LANE)/cvl_lane_%.lib: $(LANE)/placed.odb $(LANE)/views.sdc flow/lane/timing_model.tcl
+	LEF_MACROS="$(word 1,$(LEF_SRAMS))" LIBS="$(LIBS_$*)" SDC=$(LANE)/views.sdc \
+	CORNER=$* IN_DB=$< OUT_LIB=$@ \
+	$(LAYOUT) flow/lane/timing_model.tcl > $(LANE)/view_$*.log 2>&1 || { tail -20 $(LANE)/view_$*.log; exit 1; }
+
+# TOP
+top: place
+place: $(TOP)/placed.odb
+
+TOP_ENV = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
+  LIBS="$(LIBS_slow) $(CURDIR)/$(LANE)/cvl_lane_slow.lib" \
+  SDC=constraints/turkana_cvl_flow.sdc SCAN_ENABLE_NET=u_pad_scan_en/p2c \
+  SCAN_CHAINS="$(foreach n,4 5 6 7,{u_pad_fea_data$(n)/p2c u_pad_hout_data$(n)/c2p 0}) \
+  $(foreach n,0 1 2 3,{u_lane$(n)/scan_out u_pad_hout_data$(n)/c2p $$(cut -d' ' -f3 $(LANE)/chains.txt)})" \
+  DONT_USE="$(CORE_DONT_USE)"
+
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(LANE)/floorplan.odb $(LANE)/cvl_lane.lef $(LANE)/cvl_lane_slow.lib \
+  flow/top/floorplan.tcl flow/top/pad_ring.tcl flow/top/macros.tcl flow/top/pdn.tcl \
+  flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call content,$(TOP_ENV))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sum
+	$(TOP_ENV) NETLIST=$(TOP)/synth.v OUT_DB=$@ OUT_FIGURES=$(TOP)/figures.txt \
+	LANE_FIGURES=$(LANE)/figures.txt \
+	$(LAYOUT) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || { tail -20 $(TOP)/floorplan.log; exit 1; }
+	$(call no_unmatched,$(TOP)/floorplan.log)
+
+$(TOP)/place.sum: $(TOP)/floorplan.odb $(LANE)/placed.odb flow/top/place.tcl flow/scan_stitch.tcl \
+  flow/report.tcl flow/checks.tcl $(SDC) $(FLOW_COMMON) FORCE
+	$(call content,$(TOP_ENV))
+
+$(TOP)/placed.odb: $(TOP)/place.sum
+	$(TOP_ENV) IN_DB=$(TOP)/floorplan.odb OUT_DB=$@ OUT_DEF=$(TOP)/placed.def \
+	OUT_NETLIST=$(TOP)/placed.v OUT_CHAINS=$(TOP)/chains.txt \
+	$(LAYOUT) flow/top/place.tcl > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; exit 1; }
+	$(call no_unmatched,$(TOP)/place.log)
+
+# PLACED TIMING
+timing: $(foreach mode,func mbist,$(LANE)/timing_$(mode).txt $(TOP)/timing_$(mode).txt)
+
+$(LANE)/timing_%.txt: $(LANE)/placed.odb constraints/cvl_lane_%.sdc flow/timing.tcl
+	$(LANE_ENV) SDC=constraints/cvl_lane_$*.sdc IN_DB=$< \
+	$(LAYOUT) flow/timing.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+$(TOP)/timing_%.txt: $(TOP)/placed.odb constraints/turkana_cvl_%.sdc flow/timing.tcl
+	$(TOP_ENV) SDC=constraints/turkana_cvl_$*.sdc IN_DB=$< \
+	$(LAYOUT) flow/timing.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+# EQUIVALENCE
+# Scan enable is held at 0 and the lane's scan output is taken off. At the top
+# test_mode is held at 0 as well, since the host-out pads carry the chain ends
+# in test mode.
+eqcheck: $(BUILD)/eq/lane/report.json $(BUILD)/eq/top/report.json
+
+$(BUILD)/eq/lane/report.json: $(LANE)/placed.odb $(RTL) tools/equivalence.sh
+	EQ_DIR=$(@D) EQ_TOP=cvl_lane EQ_RTL="$(RTL)" EQ_LIBS="$(wordlist 1,2,$(LIBS_slow))" \
+	EQ_BLACKBOX= EQ_REMOVE_PORTS=scan_out EQ_NETLIST=$(LANE)/placed.v \
+	EQ_STAGES=$(LANE)/stages EQ_CLOCKS=clk EQ_CONSTANTS="scan_en: 0" EQ_BUDGET=900 \
+	$(EQUIVALENCE) > $(BUILD)/eq_lane.log 2>&1 || { tail -20 $(BUILD)/eq_lane.log; exit 1; }
+
+$(BUILD)/eq/top/report.json: $(TOP)/placed.odb $(RTL) tools/equivalence.sh
+	EQ_DIR=$(@D) EQ_TOP=turkana_cvl EQ_RTL="$(RTL)" EQ_LIBS="$(LIBS_slow)" \
+	EQ_BLACKBOX=cvl_lane EQ_REMOVE_PORTS= EQ_NETLIST=$(TOP)/placed.v \
+	EQ_STAGES=$(TOP)/stages EQ_CLOCKS="clk fea_clk feb_clk hin_clk" \
+	EQ_CONSTANTS="scan_en: 0, test_mode: 0" EQ_BUDGET=1800 \
+	$(EQUIVALENCE) > $(BUILD)/eq_top.log 2>&1 || { tail -20 $(BUILD)/eq_top.log; exit 1; }
+
+# SIGN-OFF
+early: $(LANE)/placed.odb $(TOP)/placed.odb
+	signoff run signoff/cvl_lane.toml --early $(LANE)/placed.def
+	signoff run signoff/turkana_cvl.toml --early $(TOP)/placed.def
+
+floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
+	$(LANE_ENV) LEVEL=cvl_lane IN_DB=$(LANE)/placed.odb FIGURES=$(LANE)/figures.txt \
+	$(LAYOUT) scripts/check_floorplan.tcl
+	$(TOP_ENV) LEVEL=turkana_cvl IN_DB=$(TOP)/placed.odb FIGURES=$(TOP)/figures.txt \
+	LANE_FIGURES=$(LANE)/figures.txt $(LAYOUT) scripts/check_floorplan.tcl
+
+signoff: place
+	signoff run signoff/cvl_lane.toml
+	signoff run signoff/turkana_cvl.toml
+
+# PICTURES
+pictures: runs/cvl_lane_placed.png runs/turkana_cvl_placed.png
+
+runs/cvl_lane_placed.png: $(LANE)/placed.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_MACROS="$(word 1,$(LEF_SRAMS))" IN_DEF=$(LANE)/placed.def \
+	OUT_PNG=$@ RESOLUTION=0.6 openroad -exit -no_init flow/picture.tcl > $(LANE)/picture.log 2>&1
+
+runs/turkana_cvl_placed.png: $(TOP)/placed.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
+	IN_DEF=$(TOP)/placed.def OUT_PNG=$@ RESOLUTION=2.2 \
+	openroad -exit -no_init flow/picture.tcl > $(TOP)/picture.log 2>&1
+
+# CI
+ci:
+	bash .ci/run
+
+versions:
+	$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)
