@@ -10,4 +10,5 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 3
 report_wns
 report_tns
+report_worst_slack -max
 report_worst_slack -min
