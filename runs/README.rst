@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner with 5% OCV and 0.26 ns setup uncertainty, with ideal clocks and
+placement parasitics until the clock tree and routing stages exist. Hold before
+the clock tree is shown but not judged. Area is the synthesized cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `Lane: first floorplan and global placement <lane_first_placement.rst>`_
+     - lane global placement
+     - 0.00 (+0.67)
+     - 0.00
+     - -0.68
+     - 0.0998
+     - not routed
+     - 71,239
+   * - `Floorplan check on a bad input <floorplan_check_fault.rst>`_
+     - check only
+     -
+     -
+     -
+     -
+     -
+     -
+
+The pictures ``cvl_lane_placed.png`` and ``turkana_cvl_placed.png`` show the
+placed lane and chip. ``make pictures`` draws them again.
