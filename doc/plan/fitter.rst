@@ -1,0 +1,300 @@
+Fitter
+------
+
+``cvl_fitter`` turns the 158 bins of the bottom cell into the two horizontal velocity components and the
+pitch and roll bias. It reads the bins through the lane readout ports, converts each bin to a log-magnitude
+and a phase, fits a plane to the same-ping phases, and fits a Gaussian to the inter-ping magnitudes by
+weighted least squares with up to four iterations. The per-lag data and the solver values sit in a
+256x32 scratch SRAM (``cvl_sram_256x32``) with its own BIST collar. The fitter also owns the readout
+ports of the four lanes and shares them with the tracker and with host bin reads.
+
+The arithmetic below is integer throughout. ``model/cvl_fit.py`` implements it and is the reference
+for the RTL, bit for bit. Shifts to the right are arithmetic (floor), divisions are defined under
+"Solver", and Q\ *m.n* means a two's complement number with *n* fraction bits.
+
+Ports and results
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock and the datapath reset (``dp_rst_n`` at the top)
+   * - ``bist_rst_n``, ``test_en``
+     - in
+     - collar reset (chip reset only) and the clock gate's test enable (``scan_en``)
+   * - ``fit_start``, ``fit_cell[2:0]``
+     - in
+     - one-cycle start with the bottom cell
+   * - ``fit_busy``, ``fit_done``
+     - out
+     - high from the cycle after the start until the results are out, then ``fit_done`` for one cycle
+   * - ``rd_req``, ``rd_addr``, ``rd_valid``, ``rd_data``, ``lane_idle``
+     - out, in
+     - the four lane readout ports and the lanes' idle flags
+   * - ``trk_rd_*``, ``host_rd_*``
+     - in, out
+     - bin reads of the tracker and of the host
+   * - ``vx``, ``vy``, ``pitch``, ``roll``, ``fit_status[7:0]``
+     - out
+     - results of the last fit, held until the next ``fit_done``
+   * - ``bist_*``
+     - in, out
+     - memory test bus and the scratch macro's fail flag
+
+``lane_idle`` was added to the fitter's ports so that it can answer a host read busy by itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Format
+     - Meaning
+   * - ``vx``, ``vy``
+     - Q8.8
+     - peak offset ``d0`` of the inter-ping correlation along x (rows) and y (columns), in element pitches
+       per ping interval, limited to +-2047 (+-8 pitches)
+   * - ``pitch``, ``roll``
+     - Q3.12
+     - slope of the same-ping phase along x and along y, in rad per element pitch
+   * - ``fit_status``
+     - bits
+     - see the next table
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - VALID
+     - the magnitude fit ended without NO_PEAK or SINGULAR
+   * - 1
+     - NO_PEAK
+     - a fitted curvature ``a3`` was zero or positive; ``vx`` and ``vy`` are 0
+   * - 2
+     - SINGULAR
+     - a pivot of the 4x4 elimination was zero or negative; ``vx`` and ``vy`` are 0
+   * - 3
+     - PHASE_BAD
+     - the 2x2 phase system had a determinant of zero or less; ``pitch`` and ``roll`` are 0
+   * - 4
+     - CLIPPED
+     - a peak offset was limited to +-2047 in some iteration
+   * - 5
+     - CONVERGED
+     - the fit stopped early because the offset settled
+   * - 7:6
+     - ITER
+     - iterations used minus one
+
+The host turns ``vx`` and ``vy`` into a velocity as ``v = d0 * pitch / (2 T)``, with ``T`` the ping
+interval.
+
+Lags and scratch map
+~~~~~~~~~~~~~~~~~~~~
+
+Scratch words 0 to 104 hold the inter-ping lags in the order dx = -3..3, and within each dx,
+dy = -7..7. Words 105 to 157 hold the same-ping lags in the order dx = -3..0, dy = -7..7, ending at
+(0, 0) because dx = 0 only takes dy <= 0. A lag word is ``{L[15:0], P[15:0]}``. Words 160 to 173 hold
+the solver values. Both kinds of lag have ``n(d) = (4 - |dx|)(8 - |dy|)`` element pairs, and each bin is
+a sum over its pairs. The lane and slot of a lag come from ``lag_lane_slot`` of the generated schedule
+package, and the bin address is ``slot * 8 + fit_cell``.
+
+Bin conversion
+~~~~~~~~~~~~~~
+
+For a bin ``(I, Q)`` of two 32-bit parts:
+
+#. ``a = |I|`` and ``b = |Q|``. If both are zero, the bin is empty and ``L = P = 0``.
+#. ``k = msb(a | b) - 15``. Both parts are shifted right by ``k`` (left by ``-k`` when ``k < 0``), so
+   the larger lies in [2^15, 2^16).
+#. CORDIC vectoring, 14 steps, on ``x = 4a``, ``y = 4b``, ``z = 0``. Step ``i`` with ``y >= 0`` is
+   ``x += y >> i``, ``y -= x >> i``, ``z += T[i]``, and with ``y < 0`` the opposite signs, both using
+   the old ``x`` and ``y``. ``T[i] = round(atan(2^-i) * 2^16)``.
+#. The phase is ``g = (z + 8) >> 4`` in Q3.12, put in its quadrant as ``g``, ``PI - g``, ``g - PI``
+   or ``-g`` for (I >= 0, Q >= 0), (I < 0, Q >= 0), (I < 0, Q < 0) and (I >= 0, Q < 0), with
+   ``PI = 12868``.
+#. ``t = msb(x)``. The seven bits below the leading one index ``LOG[j] = round(log2(1 + (2j + 1) / 256)
+   * 1024)``, and ``L = ((t + k) << 10) + LOG[j]`` in Q6.10.
+
+``L`` is ``log2 |R|`` plus the constant ``log2(4 * 1.6468) = 2.72`` of the CORDIC gain, which only moves
+the fitted ``a0``. A bin that is not empty has ``L >= 2048``, so ``L = 0`` marks an empty bin. The
+level per pair is ``Lc = L - C[n]`` with ``C[n] = round(log2(n) * 1024)``, and the zero-lag level is
+``Z = L(0, 0) - 5120`` taken from the same-ping zero lag.
+
+Phase fit
+~~~~~~~~~
+
+Each same-ping lag gets the weight ``u = (4 n) >> s`` with ``s = max(0, (Z - Lc) >> 10)``, or 0 when
+the bin is empty or ``s > 7``, so lags more than 2^8 below the zero lag drop out. The sums
+``Sxx = sum u dx^2``, ``Sxy = sum u dx dy``, ``Syy = sum u dy^2``, ``Sxp = sum u P dx`` and
+``Syp = sum u P dy`` give
+
+- ``D = Sxx Syy - Sxy^2``, limited to 32 bits, with PHASE_BAD when ``D <= 0``;
+- ``pitch = (Syy Sxp - Sxy Syp) / D`` and ``roll = (Sxx Syp - Sxy Sxp) / D``, limited to +-32767.
+
+The fit assumes that the phase does not wrap over the array, that is ``3 |pitch| + 7 |roll| < pi``.
+Larger slopes give wrong results without a flag.
+
+Magnitude fit
+~~~~~~~~~~~~~
+
+The model is ``Lc(d) = a0 + a1 dx + a2 dy + a3 (dx^2 + dy^2)`` over the 105 inter-ping lags, and the
+offset is ``d0 = (-a1 / (2 a3), -a2 / (2 a3))``. Each iteration forms weights, sums the normal
+equations and solves them.
+
+Weights are ``w = (n * E[e & 15]) >> (e >> 4)`` in Q6.9, with ``E[f] = round(512 * 2^(-f / 16))`` and an
+exponent ``e`` in sixteenths, limited to 0..255. Empty bins get ``w = 0``.
+
+- First iteration, from the measured level: ``e = (Z - Lc) >> 6``.
+- Later iterations, from the previous fit: ``ex = (dx << 8) - d0x``, ``ey = (dy << 8) - d0y``,
+  ``q = (ex^2 + ey^2) >> 8`` and ``e = (G q) >> 20``, where ``G = min((-a3q) >> 8, 2^21 - 1)`` is the
+  curvature in Q.16.
+
+With ``v = (w Lc) >> 10`` and the basis ``(1, dx, dy, r2)``, ``r2 = dx^2 + dy^2``, the pass sums the ten
+products ``w b_i b_j`` (i <= j) and the four products ``v b_i``. All sums stay below 2^31, because the
+pair counts of the inter-ping lags add up to 1,024 and ``|Lc| < 36``.
+
+Solver
+~~~~~~
+
+A division ``x / y`` truncates toward zero and is limited to +-(2^31 - 1). A zero divisor gives the limit
+with the sign of ``x``. Products are formed at full width (66 bits) before the division.
+
+Elimination runs over the upper triangle of the symmetric 4x4 matrix ``M`` and the right-hand side
+``c``, pivots ``k = 0, 1, 2`` in order. A pivot ``M[k][k] <= 0`` is SINGULAR. For each ``i > k``:
+
+- ``M[i][j] = (M[i][j] M[k][k] - M[k][i] M[k][j]) / M[k][k]`` for ``j >= i``;
+- ``c[i] = (c[i] M[k][k] - M[k][i] c[k]) / M[k][k]``.
+
+With ``M[3][3] > 0``, back substitution in Q.24 gives
+
+- ``a3q = (c3 << 24) / M[3][3]``, with NO_PEAK when ``a3q >= 0``;
+- ``a2q = ((c2 << 24) - M[2][3] a3q) / M[2][2]``;
+- ``a1q = ((c1 << 24) - M[1][2] a2q - M[1][3] a3q) / M[1][1]``;
+- ``d0x = -(a1q << 7) / a3q`` and ``d0y = -(a2q << 7) / a3q`` in Q8.8, limited to +-2047 (CLIPPED).
+
+Iteration ``i`` (1 to 4) stops the fit when ``i >= 2`` and both components of ``d0`` moved by 4 or less
+(1/64 pitch), which sets CONVERGED. A SINGULAR or NO_PEAK result in any iteration ends the fit with
+``vx = vy = 0``.
+
+Accuracy
+~~~~~~~~
+
+``model/cvl_fit.py`` also holds the same method in floating point and a generator of Gaussian
+correlations scaled by the pair counts. Over 300 random cases (peak offsets within +-1.5 x +-3 pitches,
+widths 0.8 to 3 pitches, peaks of 2^12 to 2^29, slopes that do not wrap) we measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Offset error (pitches)
+     - Slope error (rad per pitch)
+   * - no noise, against the true values
+     - 0.006
+     - 0.00026
+   * - no noise, against the floating-point fit
+     - 0.006
+     - 0.00026
+   * - noise 0.1% of the peak, against the floating-point fit
+     - 0.008
+     - 0.03
+
+The offset error comes mostly from the truncating divisions (1 LSB is 0.004 pitch). The larger slope
+difference under noise comes from lags that fall on the other side of a power-of-two step of ``u`` in
+the two models. With the weights of the fixed-point model, the floating-point slopes agree within
+0.00026.
+
+Datapath
+~~~~~~~~
+
+The engine runs on a clock gated by ``cvl_icg``, enabled from ``fit_start`` until the engine is idle.
+The arbiter, the ``fit_done`` flag, the macro and its collar run on ``clk``. The engine holds:
+
+- a conversion unit (two cycles of normalization, 14 CORDIC cycles, two cycles of log and phase);
+- one 22 x 18 signed multiplier, with registered operands and product, so a product is usable three
+  cycles after it is issued;
+- fourteen 32-bit pass sums, and a 66-bit solver accumulator that adds the product shifted by 0, 7,
+  16, 23, 24, 32 or 40 bits;
+- a sequential divider, one quotient bit per cycle, 34 cycles a division;
+- a microcode ROM for the solver (MUL, MULC, DIV, MOV, CHKPOS, CHKNEG, OUT, END).
+
+Readout and conversion overlap. The next bin is requested as soon as the previous one has entered the
+conversion unit, and each result is written to scratch when it is ready. A pass reads one lag word per
+period. The magnitude pass takes 19 cycles per lag, of which four form the weight of the next lag and
+fifteen accumulate the current one, so no slot waits for a product. The phase pass takes 6 cycles per
+lag. At the end of a pass the sums are written to scratch, and the solver reads its operands from there
+(four cycles for one operand, five for two) and writes its results back.
+
+Read data from the macro goes straight into a capture register. A read issued in cycle ``t`` is in that
+register at the end of ``t + 2``.
+
+Lane readout
+~~~~~~~~~~~~
+
+One readout request is outstanding at a time over all four lanes. The fitter has priority over the
+tracker, and the tracker over the host. A request waits until its lane reports ``lane_idle``, and the
+registered ``rd_req`` follows one cycle after the grant. The answer is returned with one cycle of
+``*_rd_valid`` and the 64-bit bin on ``trk_rd_data`` or ``host_rd_data``.
+
+A host read that arrives while the fit runs or any lane is not idle, or that finds this when its turn
+comes, is answered in the next cycle with ``host_rd_valid``, ``host_rd_busy`` and data 0.
+
+Cycle budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - readout and conversion of 158 bins
+     - about 3,300
+   * - phase pass and 2x2 solve
+     - about 500
+   * - one magnitude iteration (pass 2,033, sums to scratch 14, solve about 1,300)
+     - about 3,350
+   * - worst fit, four iterations, ``fit_start`` to ``fit_done``
+     - 16,455
+
+With the 410-cycle lane drain and the tracker's 200 cycles, a fit result is ready 17,065 cycles after
+the last sample, within the specification's 20,000. It is 5,000 cycles more than the plan's share for
+the fitter, because the solver reads its operands from scratch and divides one bit per cycle.
+
+Corner cases
+~~~~~~~~~~~~
+
+- All bins empty gives SINGULAR and PHASE_BAD after one iteration, with all outputs 0.
+- A flat or rising magnitude gives NO_PEAK.
+- Full-scale bins (I or Q at -2^31) convert without overflow.
+- A datapath reset ends a fit at once. The outputs return to 0 and no ``fit_done`` is given, and the
+  tracker, which shares the reset, starts over. A host read that is pending in the arbiter is lost,
+  so the register unit must not wait for its answer across that reset.
+- The scratch macro keeps ``A_MEN`` low while the engine is idle, which a BIST start requires.
+
+Verification
+~~~~~~~~~~~~
+
+``tests/unit/fitter/gen_vectors.py`` writes ``tests/cases/fitter_bins.hex`` and
+``tests/cases/fitter_expect.hex`` from the model: nine special cases (empty, flat, full scale, random,
+tiny random, a peak off the grid, wrapping phase, the largest peak, every third bin empty) and 48
+Gaussian cases with noise of 0 to 0.3% of the peak. The unit testbench (``tests/unit/fitter/run.sh``,
+Verilator with the kit's SRAM and cell models) places the bins in four lane stand-ins at a random cell,
+fills the other addresses with random data, answers each read after 2 to 9 cycles and, in every other
+case, drops ``lane_idle`` at random. It checks
+
+- all five results of every case against the model, bit for bit;
+- that no read reaches a lane that was not idle, and that each lane has one read outstanding;
+- tracker and host reads while idle, a host read refused while a lane works, and a host read during
+  each fit answered busy in the next cycle;
+- ``fit_busy`` until ``fit_done``, and ``fit_done`` for one cycle.
+
+All 57 cases pass. With one expected value changed, the bench reports that case and fails. The
+collar and the BIST path of the macro are not exercised by this bench.
