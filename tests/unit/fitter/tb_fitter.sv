@@ -206,6 +206,7 @@ module tb_fitter;
 
   // FIT CASES
   int worst_cycles = 0;
+  int worst_stalled = 0;
 
   task automatic run_case(input int index);
     logic [79:0] expected;
@@ -234,10 +235,13 @@ module tb_fitter;
       @(negedge clk);
       cycles++;
     end
-    stall_lanes = 1'b0;
-    if (cycles > worst_cycles) begin
+    if (!stall_lanes && cycles > worst_cycles) begin
       worst_cycles = cycles;
     end
+    if (cycles > worst_stalled) begin
+      worst_stalled = cycles;
+    end
+    stall_lanes = 1'b0;
 
     if (!fit_done) begin
       $display("ERROR ", "case %0d: no fit_done", index);
@@ -297,6 +301,7 @@ module tb_fitter;
     host_read(2'd1, 9'd12, 1'b0);
 
     $display("FIGURE fit_unit_cycles %0d", worst_cycles);
+    $display("worst with lanes stalling: %0d cycles", worst_stalled);
     $display("%0d cases", cases);
     if (errors == 0 && cases > 0) begin
       $display("FITTER UNIT PASS");
