@@ -318,6 +318,13 @@ module turkana_cvl
     .busy       (op_busy)
   );
 
+  // SCAN CHAIN HEADS
+  // The scan inputs share the front-end A data pads. Gating them with test_mode
+  // keeps the chains from becoming fea_clk to clk paths in functional mode.
+  logic [7:0] chain_head;
+
+  assign chain_head = fea_data_in[7:0] & {8{test_mode_in}};
+
   // COVARIANCE LANES
   logic [LANES-1:0]       rd_req;
   logic [LANES-1:0][8:0]  rd_addr;
@@ -333,7 +340,7 @@ module turkana_cvl
     .dp_rst_n   (dp_rst_n),
     .scan_en    (scan_en_in),
     .test_mode  (test_mode_in),
-    .scan_in    (fea_data_in[0]),
+    .scan_in    (chain_head[0]),
     .scan_out   (lane_scan_out[0]),
     .op_valid   (op_valid[0]),
     .op_a       (op_a[0]),
@@ -366,7 +373,7 @@ module turkana_cvl
     .dp_rst_n   (dp_rst_n),
     .scan_en    (scan_en_in),
     .test_mode  (test_mode_in),
-    .scan_in    (fea_data_in[1]),
+    .scan_in    (chain_head[1]),
     .scan_out   (lane_scan_out[1]),
     .op_valid   (op_valid[1]),
     .op_a       (op_a[1]),
@@ -399,7 +406,7 @@ module turkana_cvl
     .dp_rst_n   (dp_rst_n),
     .scan_en    (scan_en_in),
     .test_mode  (test_mode_in),
-    .scan_in    (fea_data_in[2]),
+    .scan_in    (chain_head[2]),
     .scan_out   (lane_scan_out[2]),
     .op_valid   (op_valid[2]),
     .op_a       (op_a[2]),
@@ -432,7 +439,7 @@ module turkana_cvl
     .dp_rst_n   (dp_rst_n),
     .scan_en    (scan_en_in),
     .test_mode  (test_mode_in),
-    .scan_in    (fea_data_in[3]),
+    .scan_in    (chain_head[3]),
     .scan_out   (lane_scan_out[3]),
     .op_valid   (op_valid[3]),
     .op_a       (op_a[3]),
@@ -741,7 +748,7 @@ module turkana_cvl
   logic [7:0] chain_end;
 
   assign chain_end[3:0] = lane_scan_out;
-  assign chain_end[7:4] = fea_data_in[7:4];
+  assign chain_end[7:4] = chain_head[7:4];
 
   assign hout_data_out = test_mode_in ? chain_end : hout_data_func;
 
