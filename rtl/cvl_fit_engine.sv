@@ -57,8 +57,8 @@ module cvl_fit_engine (
     FIT_PHASE_PASS,
     FIT_PHASE_SOLVE,
     FIT_MAG_PASS,
+    FIT_DUMP,
     FIT_MAG_SOLVE,
-    FIT_CLIP,
     FIT_DECIDE,
     FIT_FINISH
   } fit_state_t;
@@ -188,8 +188,14 @@ module cvl_fit_engine (
     OP_MOV,       // R[dst] = accumulator clamped, then clear
     OP_CHKPOS,    // fail unless R[x] > 0
     OP_CHKNEG,    // fail unless R[x] < 0
+    OP_OUT,       // R[x] to the result register dst
     OP_END
   } op_t;
+
+  localparam logic [3:0] OUT_PITCH = 4'd0;
+  localparam logic [3:0] OUT_ROLL = 4'd1;
+  localparam logic [3:0] OUT_D0X = 4'd2;
+  localparam logic [3:0] OUT_D0Y = 4'd3;
 
   typedef enum logic [1:0] {
     FAIL_NONE,
@@ -228,7 +234,9 @@ module cvl_fit_engine (
       7'd7: word = '{OP_MUL, 1'b0, 4'd0, 4'd4, 4'd0, FAIL_NONE, SHIFT_0};
       7'd8: word = '{OP_MUL, 1'b1, 4'd1, 4'd3, 4'd0, FAIL_NONE, SHIFT_0};
       7'd9: word = '{OP_DIV, 1'b0, 4'd5, 4'd0, 4'd7, FAIL_NONE, SHIFT_0};
-      7'd10: word = '{OP_END, 1'b0, 4'd0, 4'd0, 4'd0, FAIL_NONE, SHIFT_0};
+      7'd10: word = '{OP_OUT, 1'b0, 4'd6, 4'd0, 4'd0, FAIL_NONE, SHIFT_0};
+      7'd11: word = '{OP_OUT, 1'b0, 4'd7, 4'd0, 4'd1, FAIL_NONE, SHIFT_0};
+      7'd12: word = '{OP_END, 1'b0, 4'd0, 4'd0, 4'd0, FAIL_NONE, SHIFT_0};
       7'd16: word = '{OP_CHKPOS, 1'b0, 4'd0, 4'd0, 4'd0, FAIL_SINGULAR, SHIFT_0};
       7'd17: word = '{OP_MUL, 1'b0, 4'd4, 4'd0, 4'd0, FAIL_NONE, SHIFT_0};
       7'd18: word = '{OP_MUL, 1'b1, 4'd1, 4'd1, 4'd0, FAIL_NONE, SHIFT_0};
@@ -295,7 +303,11 @@ module cvl_fit_engine (
       7'd79: word = '{OP_DIV, 1'b0, 4'd14, 4'd0, 4'd1, FAIL_NONE, SHIFT_0};
       7'd80: word = '{OP_MULC, 1'b1, 4'd15, 4'd0, 4'd0, FAIL_NONE, SHIFT_7};
       7'd81: word = '{OP_DIV, 1'b0, 4'd14, 4'd0, 4'd2, FAIL_NONE, SHIFT_0};
-      7'd82: word = '{OP_END, 1'b0, 4'd0, 4'd0, 4'd0, FAIL_NONE, SHIFT_0};      default: word = '{OP_END, 1'b0, 4'd0, 4'd0, 4'd0, FAIL_NONE, SHIFT_0};
+      7'd82: word = '{OP_OUT, 1'b0, 4'd1, 4'd0, 4'd2, FAIL_NONE, SHIFT_0};
+      7'd83: word = '{OP_OUT, 1'b0, 4'd2, 4'd0, 4'd3, FAIL_NONE, SHIFT_0};
+      7'd84: word = '{OP_OUT, 1'b0, 4'd14, 4'd0, 4'd4, FAIL_NONE, SHIFT_0};
+      7'd85: word = '{OP_END, 1'b0, 4'd0, 4'd0, 4'd0, FAIL_NONE, SHIFT_0};
+      default: word = '{OP_END, 1'b0, 4'd0, 4'd0, 4'd0, FAIL_NONE, SHIFT_0};
     endcase
     return word;
   endfunction
@@ -303,7 +315,7 @@ module cvl_fit_engine (
   // PRODUCT DESTINATIONS
   typedef enum logic [3:0] {
     DEST_NONE,
-    DEST_ACC,       // add into register file entry
+    DEST_ACC,       // add into the head of the sum ring
     DEST_SQUARE,    // (dx - d0x)^2 of the next lag
     DEST_DISTANCE,  // squared distance to the fitted peak, Q.8
     DEST_EXPONENT,  // weight exponent, Q.4
@@ -348,54 +360,54 @@ module cvl_fit_engine (
   } b_select_t;
 
   typedef struct packed {
-    a_select_t  a;
-    b_select_t  b;
-    dest_t      dest;
-    logic [3:0] index;
+    a_select_t a;
+    b_select_t b;
+    dest_t     dest;
   } slot_t;
 
-  // One period per lag. Slots 0, 1, 4 and 7 work out the weight of the next
+  // Sums are accumulated in ring order, 0 to 13 in a magnitude period and 0
+  // to 4 in a phase period. One period per lag. Slots 0, 1, 4 and 7 work out the weight of the next
   // lag while the others accumulate the current lag, so that every product
   // waits the three cycles it needs without idle slots.
   function automatic slot_t mag_slot(input logic [4:0] slot);
     slot_t op;
-    op = '{A_ZERO, B_ZERO, DEST_NONE, 4'd0};
+    op = '{A_ZERO, B_ZERO, DEST_NONE};
     case (slot)
-      5'd0: op = '{A_EX, B_EX, DEST_SQUARE, 4'd0};
-      5'd1: op = '{A_EY, B_EY, DEST_DISTANCE, 4'd0};
-      5'd2: op = '{A_WEIGHT, B_LEVEL, DEST_LEVEL, 4'd0};
-      5'd3: op = '{A_WEIGHT, B_ONE, DEST_ACC, 4'd0};
-      5'd4: op = '{A_GAIN, B_DISTANCE, DEST_EXPONENT, 4'd0};
-      5'd5: op = '{A_WEIGHT, B_DX, DEST_ACC, 4'd1};
-      5'd6: op = '{A_WEIGHT, B_DY, DEST_ACC, 4'd2};
-      5'd7: op = '{A_COUNT, B_EXP2, DEST_WEIGHT, 4'd0};
-      5'd8: op = '{A_WEIGHT, B_R2, DEST_ACC, 4'd3};
-      5'd9: op = '{A_WEIGHT, B_DX2, DEST_ACC, 4'd4};
-      5'd10: op = '{A_WEIGHT, B_DXDY, DEST_ACC, 4'd5};
-      5'd11: op = '{A_WEIGHT, B_DXR2, DEST_ACC, 4'd6};
-      5'd12: op = '{A_WEIGHT, B_DY2, DEST_ACC, 4'd7};
-      5'd13: op = '{A_WEIGHT, B_DYR2, DEST_ACC, 4'd8};
-      5'd14: op = '{A_WEIGHT, B_R2R2, DEST_ACC, 4'd9};
-      5'd15: op = '{A_LEVEL, B_ONE, DEST_ACC, 4'd10};
-      5'd16: op = '{A_LEVEL, B_DX, DEST_ACC, 4'd11};
-      5'd17: op = '{A_LEVEL, B_DY, DEST_ACC, 4'd12};
-      5'd18: op = '{A_LEVEL, B_R2, DEST_ACC, 4'd13};
-      default: op = '{A_ZERO, B_ZERO, DEST_NONE, 4'd0};
+      5'd0: op = '{A_EX, B_EX, DEST_SQUARE};
+      5'd1: op = '{A_EY, B_EY, DEST_DISTANCE};
+      5'd2: op = '{A_WEIGHT, B_LEVEL, DEST_LEVEL};
+      5'd3: op = '{A_WEIGHT, B_ONE, DEST_ACC};
+      5'd4: op = '{A_GAIN, B_DISTANCE, DEST_EXPONENT};
+      5'd5: op = '{A_WEIGHT, B_DX, DEST_ACC};
+      5'd6: op = '{A_WEIGHT, B_DY, DEST_ACC};
+      5'd7: op = '{A_COUNT, B_EXP2, DEST_WEIGHT};
+      5'd8: op = '{A_WEIGHT, B_R2, DEST_ACC};
+      5'd9: op = '{A_WEIGHT, B_DX2, DEST_ACC};
+      5'd10: op = '{A_WEIGHT, B_DXDY, DEST_ACC};
+      5'd11: op = '{A_WEIGHT, B_DXR2, DEST_ACC};
+      5'd12: op = '{A_WEIGHT, B_DY2, DEST_ACC};
+      5'd13: op = '{A_WEIGHT, B_DYR2, DEST_ACC};
+      5'd14: op = '{A_WEIGHT, B_R2R2, DEST_ACC};
+      5'd15: op = '{A_LEVEL, B_ONE, DEST_ACC};
+      5'd16: op = '{A_LEVEL, B_DX, DEST_ACC};
+      5'd17: op = '{A_LEVEL, B_DY, DEST_ACC};
+      5'd18: op = '{A_LEVEL, B_R2, DEST_ACC};
+      default: op = '{A_ZERO, B_ZERO, DEST_NONE};
     endcase
     return op;
   endfunction
 
   function automatic slot_t phase_slot(input logic [4:0] slot);
     slot_t op;
-    op = '{A_ZERO, B_ZERO, DEST_NONE, 4'd0};
+    op = '{A_ZERO, B_ZERO, DEST_NONE};
     case (slot)
-      5'd0: op = '{A_PHASE_WEIGHT, B_PHASE, DEST_PHASE, 4'd0};
-      5'd1: op = '{A_PHASE_WEIGHT, B_DX2, DEST_ACC, 4'd0};
-      5'd2: op = '{A_PHASE_WEIGHT, B_DXDY, DEST_ACC, 4'd1};
-      5'd3: op = '{A_PHASE, B_DX, DEST_ACC, 4'd3};
-      5'd4: op = '{A_PHASE, B_DY, DEST_ACC, 4'd4};
-      5'd5: op = '{A_PHASE_WEIGHT, B_DY2, DEST_ACC, 4'd2};
-      default: op = '{A_ZERO, B_ZERO, DEST_NONE, 4'd0};
+      5'd0: op = '{A_PHASE_WEIGHT, B_PHASE, DEST_PHASE};
+      5'd1: op = '{A_PHASE_WEIGHT, B_DX2, DEST_ACC};
+      5'd2: op = '{A_PHASE_WEIGHT, B_DXDY, DEST_ACC};
+      5'd3: op = '{A_PHASE_WEIGHT, B_DY2, DEST_ACC};
+      5'd4: op = '{A_PHASE, B_DX, DEST_ACC};
+      5'd5: op = '{A_PHASE, B_DY, DEST_ACC};
+      default: op = '{A_ZERO, B_ZERO, DEST_NONE};
     endcase
     return op;
   endfunction
@@ -552,38 +564,73 @@ module cvl_fit_engine (
   logic signed [20:0] weight_level;
   logic signed [21:0] weight_phase;
 
-  // REGISTER FILE AND SOLVER
-  logic signed [31:0] regs [16];
+  // ACCUMULATORS AND SOLVER
+  // The sums of a pass are copied to scratch words SOLVER_BASE and up, where
+  // the solver keeps all its values and reads its operands.
+  localparam logic [7:0] SOLVER_BASE = 8'd160;
+
+  logic signed [31:0] sums [14];
+  logic [3:0]         dump_index;
+  logic               dump_mag;        // the dump is followed by the magnitude solve
   logic signed [65:0] solver_acc;
   logic [6:0]         pc;
   logic [1:0]         part;
+  logic [2:0]         fetch_step;
+  logic               operands_ready;
+  logic signed [31:0] reg_x;
+  logic signed [31:0] reg_y;
   logic               divide_running;
   logic               divide_start;
+  logic [4:0]         divide_count;    // range check and the first two bits at 0, done at 16
+  logic               divide_negative;
   logic               divide_done;
   logic signed [31:0] divide_quotient;
   micro_t             micro;
-  logic signed [31:0] reg_x;
-  logic signed [31:0] reg_y;
+  logic               needs_x;
+  logic               needs_y;
+  logic               executing;
 
   assign micro = microcode(pc);
-  assign reg_x = regs[micro.x];
-  assign reg_y = regs[micro.y];
+  assign needs_x = (micro.op != OP_MOV) & (micro.op != OP_END);
+  assign needs_y = micro.op == OP_MUL;
+  assign executing = in_solve & operands_ready;
 
-  cvl_fit_divider u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (divide_start),
-    .dividend (solver_acc),
-    .divisor  (reg_x),
-    .done     (divide_done),
-    .quotient (divide_quotient)
-  );
+  // DIVISION
+  // The accumulator becomes the dividend and quotient register. After the
+  // signs are taken off, its upper half holds the partial remainder and its
+  // lower half shifts dividend bits out and quotient bits in, two a cycle.
+  localparam logic [31:0] MAX_QUOTIENT = 32'h7FFF_FFFF;
+
+  function automatic logic [62:0] divide_step(input logic [62:0] work, input logic [30:0] divisor);
+    logic [31:0] trial;
+    logic        fits;
+    trial = {work[62:32], work[31]};
+    fits = trial >= {1'b0, divisor};
+    return {fits ? 31'(trial - {1'b0, divisor}) : trial[30:0], work[30:0], fits};
+  endfunction
+
+  logic [62:0] divide_next;
+  logic        divide_overflow;
+  logic        divide_saturate;
+
+  assign divide_next = divide_step(divide_step(solver_acc[62:0], reg_x[30:0]), reg_x[30:0]);
+  assign divide_overflow = solver_acc[64:31] >= {3'b0, reg_x[30:0]};
+  assign divide_saturate = (divide_count == 5'd0) & divide_overflow;
+  assign divide_done = executing & (micro.op == OP_DIV) & divide_running
+                     & (divide_saturate | (divide_count == 5'd16));
+
+  always_comb begin
+    if (divide_count == 5'd0) begin
+      divide_quotient = divide_negative ? -MAX_QUOTIENT : MAX_QUOTIENT;
+    end else begin
+      divide_quotient = divide_negative ? -solver_acc[31:0] : solver_acc[31:0];
+    end
+  end
 
   // MULTIPLIER PIPELINE
   typedef struct packed {
     logic       valid;
     dest_t      dest;
-    logic [3:0] index;
     logic       negate;
     logic [5:0] shift;
   } tag_t;
@@ -611,17 +658,16 @@ module cvl_fit_engine (
   assign in_solve = (state == FIT_PHASE_SOLVE) | (state == FIT_MAG_SOLVE);
   assign last_slot = (state == FIT_MAG_PASS) ? 5'(MAG_SLOTS - 1) : 5'(PHASE_SLOTS - 1);
   assign pass_op = (state == FIT_MAG_PASS) ? mag_slot(slot) : phase_slot(slot);
-  assign solver_issue = in_solve & ((micro.op == OP_MUL) | (micro.op == OP_MULC));
+  assign solver_issue = executing & ((micro.op == OP_MUL) | (micro.op == OP_MULC));
 
   always_comb begin
-    tag_issue = '{1'b0, DEST_NONE, 4'd0, 1'b0, 6'd0};
+    tag_issue = '{1'b0, DEST_NONE, 1'b0, 6'd0};
     a_select = A_ZERO;
     b_select = B_ZERO;
     if (in_pass && !pass_done) begin
       a_select = pass_op.a;
       b_select = pass_op.b;
       tag_issue.dest = pass_op.dest;
-      tag_issue.index = pass_op.index;
       tag_issue.valid = (pass_op.dest != DEST_NONE) & ((pass_op.dest != DEST_ACC) | cur_valid);
     end else if (solver_issue) begin
       a_select = A_SOLVER;
@@ -763,13 +809,13 @@ module cvl_fit_engine (
   assign period_end = in_pass & ~pass_done & (slot == last_slot);
   assign last_period = (state == FIT_MAG_PASS) ? (period == 7'(INTER_LAGS + 1)) : (period == 7'(SAME_LAGS));
   assign check_failed = (micro.op == OP_CHKPOS) ? (reg_x <= 0) : (reg_x >= 0);
-  assign divide_start = in_solve & (micro.op == OP_DIV) & ~divide_running & ~pipe_busy;
+  assign divide_start = executing & (micro.op == OP_DIV) & ~divide_running & ~pipe_busy;
 
   logic signed [15:0] step_x;
   logic signed [15:0] step_y;
   logic [23:0]        curvature;
 
-  assign curvature = 24'((-regs[14]) >>> 8);
+  assign curvature = 24'((-reg_x) >>> 8);
 
   assign step_x = new_x - d0x;
   assign step_y = new_y - d0y;
@@ -827,7 +873,15 @@ module cvl_fit_engine (
       cur_terms <= '0;
       pc <= '0;
       part <= '0;
+      fetch_step <= '0;
+      operands_ready <= 1'b0;
+      reg_x <= '0;
+      reg_y <= '0;
+      dump_index <= '0;
+      dump_mag <= 1'b0;
       divide_running <= 1'b0;
+      divide_count <= '0;
+      divide_negative <= 1'b0;
       vx <= '0;
       vy <= '0;
       pitch <= '0;
@@ -938,73 +992,125 @@ module cvl_fit_engine (
           end
 
           if (pass_done && !pipe_busy) begin
-            pc <= (state == FIT_MAG_PASS) ? MAG_PROGRAM : 7'd0;
+            dump_index <= '0;
+            dump_mag <= state == FIT_MAG_PASS;
+            state <= FIT_DUMP;
+          end
+        end
+
+        // SUMS TO SCRATCH
+        FIT_DUMP: begin
+          dump_index <= dump_index + 4'd1;
+          if (dump_index == 4'd13) begin
+            pc <= dump_mag ? MAG_PROGRAM : 7'd0;
             part <= '0;
-            state <= (state == FIT_MAG_PASS) ? FIT_MAG_SOLVE : FIT_PHASE_SOLVE;
+            fetch_step <= '0;
+            operands_ready <= 1'b0;
+            state <= dump_mag ? FIT_MAG_SOLVE : FIT_PHASE_SOLVE;
           end
         end
 
         // SOLVER
         FIT_PHASE_SOLVE, FIT_MAG_SOLVE: begin
-          case (micro.op)
-            OP_MUL: begin
-              part <= part + 2'd1;
-              if (part == 2'd3) begin
-                pc <= pc + 7'd1;
-              end
+          if (!operands_ready) begin
+            fetch_step <= fetch_step + 3'd1;
+            if (fetch_step == 3'd3) begin
+              reg_x <= sram_capture;
             end
+            if (fetch_step == 3'd4) begin
+              reg_y <= sram_capture;
+            end
+            if (!needs_x || (fetch_step == 3'd3 && !needs_y) || fetch_step == 3'd4) begin
+              operands_ready <= 1'b1;
+            end
+          end else begin
+            case (micro.op)
+              OP_MUL: begin
+                part <= part + 2'd1;
+                if (part == 2'd3) begin
+                  pc <= pc + 7'd1;
+                  operands_ready <= 1'b0;
+                  fetch_step <= '0;
+                end
+              end
 
-            OP_MULC: begin
-              part <= (part == 2'd1) ? 2'd0 : 2'd1;
-              if (part == 2'd1) begin
-                pc <= pc + 7'd1;
+              OP_MULC: begin
+                part <= (part == 2'd1) ? 2'd0 : 2'd1;
+                if (part == 2'd1) begin
+                  pc <= pc + 7'd1;
+                  operands_ready <= 1'b0;
+                  fetch_step <= '0;
+                end
               end
-            end
 
-            OP_DIV: begin
-              if (divide_start) begin
-                divide_running <= 1'b1;
+              OP_DIV: begin
+                if (divide_start) begin
+                  divide_running <= 1'b1;
+                  divide_count <= '0;
+                  divide_negative <= solver_acc[65] ^ reg_x[31];
+                  reg_x <= reg_x[31] ? -reg_x : reg_x;
+                end else if (divide_running) begin
+                  divide_count <= divide_count + 5'd1;
+                end
+                if (divide_done) begin
+                  divide_running <= 1'b0;
+                  pc <= pc + 7'd1;
+                  operands_ready <= 1'b0;
+                  fetch_step <= '0;
+                end
               end
-              if (divide_done) begin
-                divide_running <= 1'b0;
-                pc <= pc + 7'd1;
-              end
-            end
 
-            OP_MOV: begin
-              if (!pipe_busy) begin
-                pc <= pc + 7'd1;
+              OP_MOV: begin
+                if (!pipe_busy) begin
+                  pc <= pc + 7'd1;
+                  operands_ready <= 1'b0;
+                  fetch_step <= '0;
+                end
               end
-            end
 
-            OP_CHKPOS, OP_CHKNEG: begin
-              if (!check_failed) begin
+              OP_OUT: begin
+                case (micro.dst)
+                  OUT_PITCH: pitch_fit <= clamp16(reg_x, 16'sh7FFF);
+                  OUT_ROLL: roll_fit <= clamp16(reg_x, 16'sh7FFF);
+                  OUT_D0X: new_x <= clamp16(reg_x, D0_LIMIT);
+                  OUT_D0Y: new_y <= clamp16(reg_x, D0_LIMIT);
+                  default: new_gain <= (|curvature[23:21]) ? '1 : curvature[20:0];
+                endcase
+                if ((micro.dst == OUT_D0X || micro.dst == OUT_D0Y)
+                    && (reg_x > 32'(D0_LIMIT) || reg_x < -32'(D0_LIMIT))) begin
+                  flag_clipped <= 1'b1;
+                end
                 pc <= pc + 7'd1;
-              end else if (state == FIT_PHASE_SOLVE) begin
-                flag_phase_bad <= 1'b1;
-                pitch_fit <= '0;
-                roll_fit <= '0;
-                state <= FIT_MAG_PASS;
-              end else begin
-                flag_singular <= micro.fail == FAIL_SINGULAR;
-                flag_no_peak <= micro.fail == FAIL_NO_PEAK;
-                state <= FIT_FINISH;
+                operands_ready <= 1'b0;
+                fetch_step <= '0;
               end
-            end
 
-            default: begin
-              if (state == FIT_PHASE_SOLVE) begin
-                pitch_fit <= clamp16(regs[6], 16'sh7FFF);
-                roll_fit <= clamp16(regs[7], 16'sh7FFF);
-                state <= FIT_MAG_PASS;
-              end else begin
-                state <= FIT_CLIP;
+              OP_CHKPOS, OP_CHKNEG: begin
+                operands_ready <= 1'b0;
+                fetch_step <= '0;
+                if (!check_failed) begin
+                  pc <= pc + 7'd1;
+                end else if (state == FIT_PHASE_SOLVE) begin
+                  flag_phase_bad <= 1'b1;
+                  pitch_fit <= '0;
+                  roll_fit <= '0;
+                  state <= FIT_MAG_PASS;
+                end else begin
+                  flag_singular <= micro.fail == FAIL_SINGULAR;
+                  flag_no_peak <= micro.fail == FAIL_NO_PEAK;
+                  state <= FIT_FINISH;
+                end
               end
-            end
-          endcase
+
+              default: begin
+                state <= (state == FIT_PHASE_SOLVE) ? FIT_MAG_PASS : FIT_DECIDE;
+              end
+            endcase
+          end
 
           // Both ways into the magnitude pass start it from its first lag.
-          if ((state == FIT_PHASE_SOLVE) && (micro.op == OP_END || ((micro.op == OP_CHKPOS) && check_failed))) begin
+          if ((state == FIT_PHASE_SOLVE) && operands_ready
+              && (micro.op == OP_END || ((micro.op == OP_CHKPOS) && check_failed))) begin
             fetch_lag <= FIRST_INTER;
             fetch_addr <= '0;
             fetch_count <= '0;
@@ -1018,17 +1124,6 @@ module cvl_fit_engine (
         end
 
         // ITERATION CONTROL
-        FIT_CLIP: begin
-          new_x <= clamp16(regs[1], D0_LIMIT);
-          new_y <= clamp16(regs[2], D0_LIMIT);
-          if ((regs[1] > 32'(D0_LIMIT)) || (regs[1] < -32'(D0_LIMIT))
-              || (regs[2] > 32'(D0_LIMIT)) || (regs[2] < -32'(D0_LIMIT))) begin
-            flag_clipped <= 1'b1;
-          end
-          new_gain <= (|curvature[23:21]) ? '1 : curvature[20:0];
-          state <= FIT_DECIDE;
-        end
-
         FIT_DECIDE: begin
           d0x <= new_x;
           d0y <= new_y;
@@ -1076,40 +1171,69 @@ module cvl_fit_engine (
     end
   end
 
-  // REGISTER FILE
+  // SUM RING
+  // Products arrive in sum order, so the ring turns once per product and
+  // once per word written to scratch. The phase pass turns the first five.
+  logic ring_turn;
+  logic ring_add;
+  logic short_ring;
+  logic signed [31:0] ring_head;
+
+  assign ring_add = tag_product.valid & (tag_product.dest == DEST_ACC);
+  assign ring_turn = ring_add | (state == FIT_DUMP);
+  assign short_ring = (state == FIT_PHASE_PASS) | ((state == FIT_DUMP) & ~dump_mag);
+  assign ring_head = ring_add ? sums[0] + product[31:0] : sums[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int r = 0; r < 16; r++) begin
-        regs[r] <= '0;
+      for (int r = 0; r < 14; r++) begin
+        sums[r] <= '0;
       end
-      solver_acc <= '0;
-    end else begin
-      if (pass_clear) begin
-        for (int r = 0; r < 14; r++) begin
-          regs[r] <= '0;
-        end
-      end else if (tag_product.valid && tag_product.dest == DEST_ACC) begin
-        regs[tag_product.index] <= regs[tag_product.index] + product[31:0];
-      end else if (in_solve && micro.op == OP_DIV && divide_done) begin
-        regs[micro.dst] <= divide_quotient;
-      end else if (in_solve && micro.op == OP_MOV && !pipe_busy) begin
-        regs[micro.dst] <= clamp32(solver_acc);
+    end else if (pass_clear) begin
+      for (int r = 0; r < 14; r++) begin
+        sums[r] <= '0;
       end
-
-      if (tag_product.valid && tag_product.dest == DEST_SOLVER) begin
-        solver_acc <= tag_product.negate ? solver_acc - shifted_product : solver_acc + shifted_product;
-      end else if (in_solve && ((micro.op == OP_DIV && divide_done) || (micro.op == OP_MOV && !pipe_busy))) begin
-        solver_acc <= '0;
+    end else if (ring_turn) begin
+      for (int r = 0; r < 13; r++) begin
+        sums[r] <= sums[r + 1];
+      end
+      sums[13] <= ring_head;
+      if (short_ring) begin
+        sums[4] <= ring_head;
       end
     end
   end
 
-  // SCRATCH PORT
-  logic scratch_write;
-  logic scratch_read;
+  // SOLVER ACCUMULATOR
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solver_acc <= '0;
+    end else if (tag_product.valid && tag_product.dest == DEST_SOLVER) begin
+      solver_acc <= tag_product.negate ? solver_acc - shifted_product : solver_acc + shifted_product;
+    end else if (solver_write) begin
+      solver_acc <= '0;
+    end else if (divide_start) begin
+      solver_acc <= solver_acc[65] ? -solver_acc : solver_acc;
+    end else if (divide_running && !divide_saturate && divide_count != 5'd16) begin
+      solver_acc <= {3'b000, divide_next};
+    end
+  end
 
-  assign scratch_write = (state == FIT_CONVERT) & convert_done;
-  assign scratch_read = in_pass & ~pass_done & (slot == 5'd0);
+  // SCRATCH PORT
+  logic        convert_write;
+  logic        pass_read;
+  logic        solver_read;
+  logic        solver_write;
+  logic        dump_write;
+  logic [3:0]  solver_index;
+
+  assign convert_write = (state == FIT_CONVERT) & convert_done;
+  assign pass_read = in_pass & ~pass_done & (slot == 5'd0);
+  assign dump_write = state == FIT_DUMP;
+  assign solver_read = in_solve & ~operands_ready
+                     & (((fetch_step == 3'd0) & needs_x) | ((fetch_step == 3'd1) & needs_y));
+  assign solver_write = executing & (((micro.op == OP_DIV) & divide_done) | ((micro.op == OP_MOV) & ~pipe_busy));
+  assign solver_index = solver_write ? micro.dst : ((fetch_step == 3'd0) ? micro.x : micro.y);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1119,11 +1243,21 @@ module cvl_fit_engine (
       sram_addr <= '0;
       sram_din <= '0;
     end else begin
-      sram_men <= scratch_write | scratch_read;
-      sram_wen <= scratch_write;
-      sram_ren <= scratch_read;
-      sram_addr <= scratch_write ? convert_count : fetch_addr;
-      sram_din <= {convert_level, convert_phase};
+      sram_men <= convert_write | pass_read | dump_write | solver_read | solver_write;
+      sram_wen <= convert_write | dump_write | solver_write;
+      sram_ren <= pass_read | solver_read;
+      if (convert_write) begin
+        sram_addr <= convert_count;
+        sram_din <= {convert_level, convert_phase};
+      end else if (dump_write) begin
+        sram_addr <= SOLVER_BASE + 8'(dump_index);
+        sram_din <= sums[0];
+      end else if (in_solve) begin
+        sram_addr <= SOLVER_BASE + 8'(solver_index);
+        sram_din <= (micro.op == OP_DIV) ? divide_quotient : clamp32(solver_acc);
+      end else begin
+        sram_addr <= fetch_addr;
+      end
     end
   end
 
