@@ -1,0 +1,1209 @@
+`timescale 1ns / 1ps
+
+module tb_turkana_cvl;
+  import tb_pkg::*;
+
+  // TIMING
+  localparam real FE_PERIOD_NS = 208.33;
+  localparam real HIN_PERIOD_NS = 40.0;
+  localparam real FEB_PHASE_NS = 37.0;
+  localparam real FE_DRIVE_NS = 50.0;      // inside the 2 to 94 ns input window
+  localparam real HIN_DRIVE_NS = 10.0;     // inside the 2 to 20 ns input window
+  localparam real RESET_NS = 1000.0;       // shortest rst_n pulse
+  localparam int  RESPONSE_CYCLES = 20000;
+  localparam int  BIN_COUNT = 1264;
+
+  real clk_half = 4.34;
+  real fe_half = FE_PERIOD_NS / 2.0;
+  real hin_half = HIN_PERIOD_NS / 2.0;
+
+  // PINS
+  logic        clk = 1'b0;
+  logic        fea_clk = 1'b0;
+  logic        feb_clk = 1'b0;
+  logic        hin_clk = 1'b0;
+  logic        fea_frame = 1'b0;
+  logic [11:0] fea_data = '0;
+  logic        feb_frame = 1'b0;
+  logic [11:0] feb_data = '0;
+  logic        hin_valid = 1'b0;
+  logic [7:0]  hin_data = '0;
+  logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        sync = 1'b0;
+  wire         status;
+  wire         hout_clk;
+  wire         hout_valid;
+  wire  [7:0]  hout_data;
+  wire         tx_gate;
+  wire         tr_switch;
+
+  turkana_cvl dut (
+    .fea_clk    (fea_clk),
+    .fea_frame  (fea_frame),
+    .fea_data   (fea_data),
+    .feb_clk    (feb_clk),
+    .feb_frame  (feb_frame),
+    .feb_data   (feb_data),
+    .hin_clk    (hin_clk),
+    .hin_valid  (hin_valid),
+    .hin_data   (hin_data),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .status     (status),
+    .hout_clk   (hout_clk),
+    .hout_valid (hout_valid),
+    .hout_data  (hout_data),
+    .clk        (clk),
+    .sync       (sync),
+    .tx_gate    (tx_gate),
+    .tr_switch  (tr_switch)
+  );
+
+  always #(clk_half) clk = ~clk;
+  always #(hin_half) hin_clk = ~hin_clk;
+
+  initial begin
+    forever #(fe_half) fea_clk = ~fea_clk;
+  end
+
+  initial begin
+    #(FEB_PHASE_NS);
+    forever #(fe_half) feb_clk = ~feb_clk;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // RESULTS
+  int     errors = 0;
+  string  test_name = "workload";
+  longint max_instant_cycles = 0;
+  longint max_fit_cycles = 0;
+  longint max_bist_cycles = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 40) $display("[%0t] ERROR %s", $time, text);
+  endfunction
+
+  task automatic finish_bench();
+    $display("FIGURE instant_cycles %0d", max_instant_cycles);
+    $display("FIGURE fit_cycles %0d", max_fit_cycles);
+    $display("FIGURE bist_cycles %0d", max_bist_cycles);
+    $display("test %s: %0d errors, %0d cycles", test_name, errors, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // CASE FILE
+  logic [31:0] case_words [0:20479];
+  int params [0:31];
+  int ping_total;
+  int exp_kind [$];
+  int exp_ws [$];
+  int exp_pi [$];
+  int report_total;
+  int exp_report_ping [$];
+  byte unsigned exp_report [$][16];
+  int snapshot_total;
+  int snapshot_base [$];
+
+  localparam int P_WS = 8;
+  localparam int P_INTERVAL = 9;
+  localparam int P_SHIFT = 10;
+  localparam int P_AVG_N = 11;
+  localparam int P_TRACK = 12;
+  localparam int P_TRACK_MIN = 13;
+  localparam int P_EXTRA = 16;
+
+  task automatic load_case(input string name);
+    int index;
+    string path;
+    path = {"tests/cases/", name, ".hex"};
+    for (int n = 0; n < $size(case_words); n++) case_words[n] = 32'hdead_beef;
+    $readmemh(path, case_words);
+    if (case_words[0] != 32) begin
+      fail($sformatf("cannot read %s", path));
+      finish_bench();
+    end
+    for (int n = 0; n < 32; n++) params[n] = int'(case_words[1 + n]);
+    index = 33;
+
+    ping_total = int'(case_words[index++]);
+    for (int p = 0; p < ping_total; p++) begin
+      exp_kind.push_back(int'(case_words[index++]));
+      exp_ws.push_back(int'(case_words[index++]));
+      exp_pi.push_back(int'(case_words[index++]));
+      index++;
+    end
+
+    report_total = int'(case_words[index++]);
+    for (int r = 0; r < report_total; r++) begin
+      byte unsigned bytes [16];
+      exp_report_ping.push_back(int'(case_words[index++]));
+      for (int n = 0; n < 16; n++) bytes[n] = case_words[index++][7:0];
+      exp_report.push_back(bytes);
+    end
+
+    snapshot_total = int'(case_words[index++]);
+    for (int s = 0; s < snapshot_total; s++) begin
+      index++;
+      snapshot_base.push_back(index);
+      index += 3 * BIN_COUNT;
+    end
+    if (case_words[index] != 32'h0e0f) fail($sformatf("%s does not end where expected", path));
+
+    scene_seed = case_words[1];
+    scene_noise_shift = params[1];
+    scene_echo_shift = params[2];
+    scene_move_x = params[3];
+    scene_move_y = params[4];
+    scene_bottom = params[5];
+    scene_descent = params[6];
+    scene_echo_length = params[7];
+  endtask
+
+  // FRONT ENDS
+  // Both ports carry the same frame numbers. Port B starts its frame skew_words
+  // words after port A, as a board with one frequency reference does.
+  int  skew_words = 0;
+  bit  a_run = 1'b1;
+  bit  b_run = 1'b0;
+  bit  b_start = 1'b1;
+  int  a_word = 0;
+  int  a_frame = 0;
+  int  a_last_word = -1;
+  int  a_last_frame = 0;
+  int  b_word = 0;
+  int  b_frame = 0;
+  int  a_done = 0;
+  int  b_done = 0;
+  int  frame_ping [int];
+  int  frame_instant [int];
+
+  // Ping numbering follows tx_gate: frames after a ping start carry that ping's instants.
+  int     ping_count = 0;
+  int     ping_start [$];
+  longint window_end_cycle [int];
+  int     taken_frames = 0;
+  int     last_done_frame = -1;
+  longint last_done_cycle = 0;
+  event   frame_done;
+
+  function automatic void identify(input int frame);
+    if (frame_ping.exists(frame)) return;
+    if (ping_count == 0) begin
+      frame_ping[frame] = -1;
+      frame_instant[frame] = frame;
+    end else begin
+      frame_ping[frame] = ping_count - 1;
+      frame_instant[frame] = frame - ping_start[ping_count - 1];
+    end
+  endfunction
+
+  always @(posedge fea_clk) begin
+    #(FE_DRIVE_NS);
+    if (a_run) begin
+      if (a_word == 0) identify(a_frame);
+      fea_frame <= (a_word == 0);
+      fea_data <= scene_word(frame_ping[a_frame], frame_instant[a_frame], a_word / 2, a_word % 2);
+      a_last_word = a_word;
+      a_last_frame = a_frame;
+      if (a_word == 31) begin
+        a_word = 0;
+        a_frame++;
+        a_done = a_frame;
+      end else begin
+        a_word++;
+      end
+    end else begin
+      fea_frame <= 1'b0;
+      fea_data <= '0;
+    end
+  end
+
+  always @(posedge feb_clk) begin
+    #(FE_DRIVE_NS);
+    if (!b_run && b_start && a_run && a_last_word == skew_words) begin
+      b_run = 1'b1;
+      b_start = 1'b0;
+      b_word = 0;
+      b_frame = a_last_frame;
+      taken_frames = b_frame;
+    end
+    if (b_run) begin
+      if (b_word == 0) identify(b_frame);
+      feb_frame <= (b_word == 0);
+      feb_data <= scene_word(frame_ping[b_frame], frame_instant[b_frame], 16 + b_word / 2, b_word % 2);
+      if (b_word == 31) begin
+        b_word = 0;
+        b_frame++;
+        b_done = b_frame;
+      end else begin
+        b_word++;
+      end
+    end else begin
+      feb_frame <= 1'b0;
+      feb_data <= '0;
+    end
+  end
+
+  // Restart port B at a new skew; the pause itself is a slip for the chip.
+  task automatic set_skew(input int words);
+    b_run = 1'b0;
+    repeat (40) @(posedge feb_clk);
+    skew_words = words;
+    b_start = 1'b1;
+    wait (b_run);
+    repeat (70) @(posedge feb_clk);
+  endtask
+
+  // TX GATE AND PINGS
+  int tx_frames = 0;
+  int tr_frames = 0;
+  int tx_len_now = 8;
+  int tr_guard_now = 4;
+
+  always @(a_done or b_done) begin
+    while (taken_frames < ((a_done < b_done) ? a_done : b_done)) begin
+      frame_taken(taken_frames);
+      taken_frames++;
+    end
+  end
+
+  function automatic void frame_taken(input int frame);
+    int ping;
+    last_done_frame = frame;
+    last_done_cycle = cycle;
+    if (tx_gate) tx_frames++;
+    if (tr_switch) tr_frames++;
+    if (ping_count > 0) begin
+      ping = ping_count - 1;
+      if (ping < ping_total && frame - ping_start[ping] == exp_ws[ping] + 255) begin
+        window_end_cycle[ping] = cycle;
+      end
+    end
+    -> frame_done;
+  endfunction
+
+  bit sync_mode_check = 1'b0;
+  int sync_expected_start [int];
+
+  always @(posedge tx_gate) begin
+    if (rst_n) begin
+      ping_start.push_back(last_done_frame);
+      check_ping_start(ping_count, last_done_frame);
+      ping_count++;
+      tx_frames = 0;
+    end
+  end
+
+  function automatic void check_ping_start(input int ping, input int frame);
+    int interval;
+    if (ping >= ping_total) begin
+      fail($sformatf("ping %0d starts, the case has %0d", ping, ping_total));
+      return;
+    end
+    if (sync_mode_check && sync_expected_start.exists(ping) && sync_expected_start[ping] != frame) begin
+      fail($sformatf("ping %0d starts at frame %0d, sync edge came before frame %0d", ping, frame,
+                     sync_expected_start[ping]));
+    end
+    if (ping == 0 || exp_kind[ping - 1] == 3) return;
+    interval = frame - ping_start[ping - 1];
+    if (!sync_mode_check && interval != exp_pi[ping - 1]) begin
+      fail($sformatf("ping %0d starts %0d instants after ping %0d, expected %0d", ping, interval,
+                     ping - 1, exp_pi[ping - 1]));
+    end
+  endfunction
+
+  always @(negedge tx_gate) begin
+    if (rst_n && ping_count > 0 && ping_count <= ping_total && exp_kind[ping_count - 1] != 3) begin
+      if (tx_frames != tx_len_now) begin
+        fail($sformatf("tx_gate of ping %0d lasts %0d instants, TX_LEN is %0d", ping_count - 1,
+                       tx_frames, tx_len_now));
+      end
+    end
+  end
+
+  always @(posedge tr_switch) tr_frames = 0;
+
+  always @(negedge tr_switch) begin
+    if (rst_n && ping_count > 0 && ping_count <= ping_total && exp_kind[ping_count - 1] != 3) begin
+      if (tr_frames != tx_len_now + tr_guard_now) begin
+        fail($sformatf("tr_switch of ping %0d lasts %0d instants, expected %0d", ping_count - 1,
+                       tr_frames, tx_len_now + tr_guard_now));
+      end
+    end
+  end
+
+  // OUTPUT PIN RULES
+  // tx_gate, tr_switch and status are timed as two-cycle paths, so none may
+  // change in two consecutive clk cycles.
+  logic [2:0] slow_last = '0;
+  logic [2:0] slow_changed = '0;
+  int         slow_quiet = 4;
+
+  always @(negedge clk) begin
+    logic [2:0] now;
+    logic [2:0] changed;
+    now = {status, tr_switch, tx_gate};
+    changed = now ^ slow_last;
+    if (!rst_n) slow_quiet = 4;
+    else if (slow_quiet > 0) slow_quiet--;
+    else if ((changed & slow_changed) != 0) begin
+      fail($sformatf("output %b (status, tr_switch, tx_gate) changed in two consecutive cycles", changed & slow_changed));
+    end
+    slow_changed = changed;
+    slow_last = now;
+  end
+
+  realtime hout_fall = 0;
+  always @(negedge hout_clk) hout_fall = $realtime;
+
+  always @(hout_data or hout_valid) begin
+    if (rst_n && !test_mode && $realtime > 0 && $realtime - hout_fall > 2.0) begin
+      fail($sformatf("hout changed %0.2f ns after the falling edge of hout_clk", $realtime - hout_fall));
+    end
+  end
+
+  // HOST-OUT MONITOR
+  byte unsigned packet [$];
+  byte unsigned responses [$][$];
+  longint       packet_cycle = 0;
+  bit           need_gap = 1'b0;
+  int           reports_seen = 0;
+  longint       report_cycle [int];
+  event         report_begin;
+  event         report_done;
+
+  function automatic int packet_length(input byte unsigned first);
+    case (first)
+      8'h56: return 16;
+      8'h72: return 4;
+      8'h62: return 12;
+      default: return 0;
+    endcase
+  endfunction
+
+  always @(posedge hout_clk) begin
+    if (!rst_n) begin
+      packet.delete();
+      need_gap = 1'b0;
+    end else if (hout_valid) begin
+      if (need_gap) fail("host-out packets without an idle period between them");
+      need_gap = 1'b0;
+      if (packet.size() == 0) begin
+        packet_cycle = cycle;
+        if (packet_length(hout_data) == 0) fail($sformatf("host-out packet starts with 0x%02x", hout_data));
+        if (hout_data == 8'h56) -> report_begin;
+      end
+      packet.push_back(hout_data);
+      if (packet.size() == packet_length(packet[0]) || packet_length(packet[0]) == 0) begin
+        dispatch_packet();
+        packet.delete();
+        need_gap = 1'b1;
+      end
+    end else begin
+      if (packet.size() != 0) begin
+        fail($sformatf("host-out packet 0x%02x cut after %0d bytes", packet[0], packet.size()));
+        packet.delete();
+      end
+      if (hout_data != 0) fail("hout_data not 0 while hout_valid is 0");
+      need_gap = 1'b0;
+    end
+  end
+
+  function automatic void dispatch_packet();
+    if (packet[0] == 8'h56) check_report();
+    else if (packet[0] == 8'h72 || packet[0] == 8'h62) responses.push_back(packet);
+  endfunction
+
+  function automatic void check_report();
+    int k;
+    int ping;
+    int due;
+    string text;
+    k = reports_seen;
+    reports_seen++;
+    report_cycle[k] = packet_cycle;
+    -> report_done;
+    if (k >= report_total) begin
+      fail($sformatf("report %0d not expected", k));
+      return;
+    end
+    text = "";
+    for (int n = 0; n < 16; n++) begin
+      if (packet[n] != exp_report[k][n]) begin
+        text = {text, $sformatf(" byte %0d is 0x%02x, model 0x%02x;", n, packet[n], exp_report[k][n])};
+      end
+    end
+    if (text != "") fail($sformatf("report %0d:%s", k, text));
+
+    due = exp_report_ping[k];
+    ping = ping_count - 1;
+    if (ping != due && !(ping == due + 1 && last_done_frame - ping_start[ping] < exp_ws[ping])) begin
+      fail($sformatf("report %0d comes in ping %0d, its average ends in ping %0d", k, ping, due));
+    end
+    if (window_end_cycle.exists(due)) begin
+      if (packet_cycle - window_end_cycle[due] > max_fit_cycles) begin
+        max_fit_cycles = packet_cycle - window_end_cycle[due];
+      end
+    end else begin
+      fail($sformatf("report %0d: no window end seen for ping %0d", k, due));
+    end
+  endfunction
+
+  // HOST-IN DRIVER
+  bit     host_busy = 1'b0;
+  longint sent_cycle = 0;
+
+  task automatic host_send(input byte unsigned bytes [$]);
+    while (host_busy) @(posedge hin_clk);
+    host_busy = 1'b1;
+    foreach (bytes[n]) begin
+      @(posedge hin_clk);
+      #(HIN_DRIVE_NS);
+      hin_valid = 1'b1;
+      hin_data = bytes[n];
+    end
+    @(posedge hin_clk);
+    sent_cycle = cycle;
+    #(HIN_DRIVE_NS);
+    hin_valid = 1'b0;
+    hin_data = '0;
+    host_busy = 1'b0;
+  endtask
+
+  task automatic write_reg(input byte unsigned address, input int value);
+    host_send('{8'h57, address, value[15:8], value[7:0]});
+  endtask
+
+  task automatic take_response(input byte unsigned kind, output byte unsigned bytes [$], output bit ok);
+    int waited;
+    waited = 0;
+    ok = 1'b0;
+    while (responses.size() == 0 && waited < RESPONSE_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (responses.size() == 0) begin
+      fail($sformatf("no response to a read of kind 0x%02x", kind));
+      return;
+    end
+    bytes = responses.pop_front();
+    if (bytes[0] != kind) fail($sformatf("response 0x%02x to a read of kind 0x%02x", bytes[0], kind));
+    else ok = 1'b1;
+  endtask
+
+  task automatic read_reg(input byte unsigned address, output int value);
+    byte unsigned bytes [$];
+    bit ok;
+    value = -1;
+    host_send('{8'h52, address});
+    take_response(8'h72, bytes, ok);
+    if (!ok) return;
+    if (bytes[1] != address) fail($sformatf("register response for 0x%02x to a read of 0x%02x", bytes[1], address));
+    value = {bytes[2], bytes[3]};
+  endtask
+
+  task automatic expect_reg(input byte unsigned address, input int value, input int mask = 'hffff);
+    int got;
+    read_reg(address, got);
+    if ((got & mask) != (value & mask)) begin
+      fail($sformatf("register 0x%02x reads 0x%04x, expected 0x%04x (mask 0x%04x)", address, got, value, mask));
+    end
+  endtask
+
+  task automatic read_bin(input int lane, input int address, output int state, output logic [31:0] i_part,
+                          output logic [31:0] q_part);
+    byte unsigned bytes [$];
+    byte unsigned first;
+    byte unsigned second;
+    bit ok;
+    first = {5'b0, 2'(lane), 1'(address >> 8)};
+    second = address[7:0];
+    state = -1;
+    host_send('{8'h42, first, second});
+    take_response(8'h62, bytes, ok);
+    if (!ok) return;
+    if (bytes[1] != first || bytes[2] != second) begin
+      fail($sformatf("bin response for %02x %02x to a read of %02x %02x", bytes[1], bytes[2], first, second));
+    end
+    state = bytes[3];
+    i_part = {bytes[4], bytes[5], bytes[6], bytes[7]};
+    q_part = {bytes[8], bytes[9], bytes[10], bytes[11]};
+    if (state > 1) fail($sformatf("bin read status %0d", state));
+    if (state == 1 && (i_part != 0 || q_part != 0)) fail("busy bin read with nonzero data");
+  endtask
+
+  // REGISTER ADDRESSES
+  localparam byte unsigned R_ID = 8'h00;
+  localparam byte unsigned R_CTRL = 8'h01;
+  localparam byte unsigned R_COMMAND = 8'h02;
+  localparam byte unsigned R_STATUS = 8'h03;
+  localparam byte unsigned R_ERR = 8'h04;
+  localparam byte unsigned R_AVG_N = 8'h05;
+  localparam byte unsigned R_WIN_START = 8'h06;
+  localparam byte unsigned R_INTERVAL = 8'h07;
+  localparam byte unsigned R_SHIFT = 8'h08;
+  localparam byte unsigned R_TX_LEN = 8'h09;
+  localparam byte unsigned R_TR_GUARD = 8'h0a;
+  localparam byte unsigned R_TRACK_MIN = 8'h0b;
+  localparam byte unsigned R_STATUS_SEL = 8'h0c;
+  localparam byte unsigned R_BIST_RESULT = 8'h0d;
+  localparam byte unsigned R_VX = 8'h10;
+  localparam byte unsigned R_CUR_WIN_START = 8'h16;
+  localparam byte unsigned R_CUR_INTERVAL = 8'h17;
+
+  localparam int CMD_DP_RESET = 1;
+  localparam int CMD_FEA_RESET = 2;
+  localparam int CMD_FEB_RESET = 4;
+  localparam int CMD_BIST_START = 8;
+
+  localparam int ERR_SLIP = 1 << 0;
+  localparam int ERR_FIFO_A = 1 << 1;
+  localparam int ERR_FIFO_B = 1 << 2;
+  localparam int ERR_BAD_CMD = 1 << 3;
+  localparam int ERR_RD_OVERRUN = 1 << 4;
+  localparam int ERR_BIST_REFUSED = 1 << 5;
+  localparam int ERR_CHAIN_BREAK = 1 << 6;
+  localparam int ERR_LANE_ERROR = 1 << 7;
+  localparam int ERR_FIT_FAIL = 1 << 8;
+  localparam int ERR_ALL = 'h1ff;
+
+  localparam int ST_BIST_BUSY = 1 << 0;
+  localparam int ST_BIST_DONE = 1 << 1;
+  localparam int ST_BIST_PASS = 1 << 2;
+  localparam int ST_PORTS_OPEN = 3 << 5;
+
+  // COMMON STEPS
+  int ctrl_mode = 0;    // SYNC_MODE and TRACK bits of the running test
+
+  task automatic chip_reset(input real length_ns = RESET_NS);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    tx_len_now = 8;
+    tr_guard_now = 4;
+    repeat (16) @(posedge hin_clk);
+  endtask
+
+  task automatic configure();
+    write_reg(R_WIN_START, params[P_WS]);
+    write_reg(R_INTERVAL, params[P_INTERVAL]);
+    write_reg(R_SHIFT, params[P_SHIFT]);
+    write_reg(R_AVG_N, params[P_AVG_N]);
+    write_reg(R_TRACK_MIN, params[P_TRACK_MIN]);
+    write_reg(R_CTRL, ctrl_mode);
+  endtask
+
+  task automatic clear_err();
+    write_reg(R_ERR, ERR_ALL);
+  endtask
+
+  task automatic expect_err(input int value, input int mask, input string where);
+    int got;
+    read_reg(R_ERR, got);
+    if ((got & mask) != (value & mask)) begin
+      fail($sformatf("%s: ERR is 0x%03x, expected 0x%03x in 0x%03x", where, got, value & mask, mask));
+    end
+    write_reg(R_ERR, ERR_ALL);
+  endtask
+
+  // RUN is set in the middle of a frame, well away from an instant strobe.
+  task automatic run_on();
+    wait_word(8);
+    write_reg(R_CTRL, ctrl_mode | 1);
+  endtask
+
+  task automatic run_off(input string where);
+    int pings_before;
+    pings_before = ping_count;
+    write_reg(R_CTRL, ctrl_mode);
+    repeat (200) @(posedge clk);
+    if (ping_count != pings_before) fail($sformatf("%s: a ping started while RUN was cleared", where));
+  endtask
+
+  task automatic wait_word(input int word);
+    @(posedge fea_clk);
+    while (a_last_word != word) @(posedge fea_clk);
+    #(FE_DRIVE_NS + 1.0);
+  endtask
+
+  task automatic wait_ping(input int ping);
+    while (ping_count <= ping) @(posedge clk);
+  endtask
+
+  task automatic wait_instant(input int ping, input int instant);
+    wait_ping(ping);
+    while (ping_count == ping + 1 && last_done_frame - ping_start[ping] < instant) @(frame_done);
+  endtask
+
+  task automatic wait_report(input int k);
+    while (reports_seen <= k) @(posedge clk);
+  endtask
+
+  task automatic wait_window_end(input int ping);
+    while (!window_end_cycle.exists(ping)) @(posedge clk);
+  endtask
+
+  task automatic wait_bist_done(input string where);
+    int value;
+    int polls;
+    polls = 0;
+    do begin
+      repeat (500) @(posedge clk);
+      read_reg(R_STATUS, value);
+      polls++;
+    end while ((value & ST_BIST_DONE) == 0 && polls < 100);
+    if ((value & ST_BIST_DONE) == 0) fail($sformatf("%s: BIST never done", where));
+  endtask
+
+  task automatic expect_status_pad(input bit value, input string where);
+    repeat (8) @(posedge clk);
+    if (status !== value) fail($sformatf("%s: status pad is %b, expected %b", where, status, value));
+  endtask
+
+  // Bin reads until one is answered; gives the cycles from the window's last sample.
+  task automatic measure_drain(input int ping);
+    int state;
+    logic [31:0] i_part;
+    logic [31:0] q_part;
+    longint sent;
+    int tries;
+    wait_window_end(ping);
+    tries = 0;
+    do begin
+      read_bin(0, 0, state, i_part, q_part);
+      sent = sent_cycle;
+      tries++;
+    end while (state != 0 && tries < 40);
+    if (state != 0) fail($sformatf("bins of ping %0d never readable after its window", ping));
+    else if (sent - window_end_cycle[ping] > max_instant_cycles) begin
+      max_instant_cycles = sent - window_end_cycle[ping];
+    end
+  endtask
+
+  task automatic check_bins(input int snapshot);
+    int base;
+    int state;
+    int wrong;
+    int tries;
+    logic [31:0] i_part;
+    logic [31:0] q_part;
+    base = snapshot_base[snapshot];
+    wrong = 0;
+    for (int n = 0; n < BIN_COUNT; n++) begin
+      int lane;
+      int address;
+      lane = int'(case_words[base + 3 * n] >> 9);
+      address = int'(case_words[base + 3 * n] & 32'h1ff);
+      tries = 0;
+      do begin
+        read_bin(lane, address, state, i_part, q_part);
+        tries++;
+      end while (state == 1 && tries < 20);
+      if (state != 0 || i_part != case_words[base + 3 * n + 1] || q_part != case_words[base + 3 * n + 2]) begin
+        wrong++;
+        if (wrong <= 8) begin
+          fail($sformatf("bin lane %0d address %0d: status %0d I %0d Q %0d, model I %0d Q %0d", lane, address,
+                         state, $signed(i_part), $signed(q_part), $signed(case_words[base + 3 * n + 1]),
+                         $signed(case_words[base + 3 * n + 2])));
+        end
+      end
+    end
+    if (wrong > 0) fail($sformatf("snapshot %0d: %0d of %0d bins differ from the model", snapshot, wrong, BIN_COUNT));
+    else $display("[%0t] snapshot %0d: all %0d bins equal the model", $time, snapshot, BIN_COUNT);
+  endtask
+
+  task automatic expect_reports(input int count, input string where);
+    if (reports_seen != count) fail($sformatf("%s: %0d reports seen, expected %0d", where, reports_seen, count));
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    int pairs;
+    int value;
+    pairs = params[P_EXTRA];
+    configure();
+    clear_err();
+    run_on();
+
+    for (int ping = 1; ping < pairs; ping++) measure_drain(ping);
+    wait_report(0);
+    wait_ping(pairs + 1);
+
+    expect_reg(R_VX, {exp_report[0][2], exp_report[0][3]});
+    expect_reg(R_VX + 1, {exp_report[0][4], exp_report[0][5]});
+    expect_reg(R_VX + 2, {exp_report[0][6], exp_report[0][7]});
+    expect_reg(R_VX + 3, {exp_report[0][8], exp_report[0][9]});
+    expect_reg(R_VX + 4, {5'b0, exp_report[0][15][2:0], exp_report[0][14]});
+    expect_reg(R_VX + 5, {exp_report[0][10], exp_report[0][11]});
+    expect_reg(R_CUR_WIN_START, {exp_report[0][12], exp_report[0][13]});
+    expect_reg(R_CUR_INTERVAL, exp_pi[pairs]);
+    read_reg(R_ERR, value);
+    if (value != 0) fail($sformatf("ERR is 0x%03x after a clean workload", value));
+  endtask
+
+  // TEST: BINS
+  task automatic test_bins();
+    int first_ping;
+    configure();
+    first_ping = 0;
+    for (int s = 0; s < 3; s++) begin
+      int pairs;
+      pairs = params[P_EXTRA + s];
+      write_reg(R_AVG_N, pairs);
+      clear_err();
+      run_on();
+      wait_report(s);
+      run_off($sformatf("bins N=%0d", pairs));
+      expect_err(0, ERR_ALL, $sformatf("bins N=%0d", pairs));
+      check_bins(s);
+      first_ping += pairs + 1;
+    end
+  endtask
+
+  // TEST: BIST
+  task automatic bist_attempt(input longint at, output longint landed, output bit refused);
+    int value;
+    while (cycle < at) @(posedge clk);
+    write_reg(R_COMMAND, CMD_BIST_START);
+    landed = sent_cycle;
+    read_reg(R_ERR, value);
+    refused = (value & ERR_BIST_REFUSED) != 0;
+    if (refused) write_reg(R_ERR, ERR_BIST_REFUSED);
+  endtask
+
+  task automatic test_bist();
+    longint start;
+    longint close;
+    longint landed [4];
+    bit refused [4];
+    bit accepted_any;
+    int value;
+    int state;
+    logic [31:0] i_part;
+    logic [31:0] q_part;
+
+    configure();
+    clear_err();
+
+    // from idle: nine passes
+    write_reg(R_COMMAND, CMD_BIST_START);
+    start = sent_cycle;
+    while (status !== 1'b1 && cycle - start < 20000) @(posedge clk);
+    if (status !== 1'b1) fail("BIST from idle: status pad never rose");
+    else max_bist_cycles = cycle - start;
+    expect_reg(R_STATUS, ST_BIST_DONE | ST_BIST_PASS, ST_BIST_BUSY | ST_BIST_DONE | ST_BIST_PASS);
+    expect_reg(R_BIST_RESULT, 0);
+    for (int select = 1; select <= 10; select++) begin
+      write_reg(R_STATUS_SEL, select);
+      expect_status_pad(select <= 9, $sformatf("STATUS_SEL %0d after a passing run", select));
+    end
+    write_reg(R_STATUS_SEL, 0);
+
+    // stuck bit in lane 2, datapath reset written with the start
+    fault_path = "u_lane2";
+    fault_addr = params[P_EXTRA];
+    fault_bit = params[P_EXTRA + 1];
+    fault_value = 1'b1;
+    fault_on = 1'b1;
+    write_reg(R_COMMAND, CMD_BIST_START | CMD_DP_RESET);
+    wait_bist_done("lane 2 fault, reset at start");
+    expect_reg(R_BIST_RESULT, 1 << 6);
+    expect_reg(R_STATUS, ST_BIST_DONE, ST_BIST_DONE | ST_BIST_PASS);
+    expect_status_pad(1'b0, "lane 2 fault, STATUS_SEL 0");
+    write_reg(R_STATUS_SEL, 7);
+    expect_status_pad(1'b0, "lane 2 fault, STATUS_SEL 7");
+    write_reg(R_STATUS_SEL, 8);
+    expect_status_pad(1'b1, "lane 2 fault, STATUS_SEL 8");
+    write_reg(R_STATUS_SEL, 0);
+
+    // datapath reset 2,000 cycles into the run, then reads across its end
+    write_reg(R_COMMAND, CMD_BIST_START);
+    start = sent_cycle;
+    while (cycle < start + 2000) @(posedge clk);
+    write_reg(R_COMMAND, CMD_DP_RESET);
+    do begin
+      read_bin(0, 5, state, i_part, q_part);
+    end while (state == 1 && cycle - start < 20000);
+    if (state != 0) fail("bin read never answered after BIST with a datapath reset");
+    else if (i_part != 0 || q_part != 0) fail("lane 0 bin not zero after March C-");
+    expect_reg(R_BIST_RESULT, 1 << 6);
+    expect_err(0, ERR_BIST_REFUSED, "BIST with datapath reset");
+    fault_on = 1'b0;
+
+    // starts after a window closes
+    run_on();
+    wait_window_end(1);
+    close = window_end_cycle[1];
+    accepted_any = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      bist_attempt(close + params[P_EXTRA + 2 + n], landed[n], refused[n]);
+    end
+    wait_report(0);
+    for (int n = 0; n < 4; n++) begin
+      longint report_at;
+      report_at = report_cycle[0];
+      $display("[%0t] BIST start at window end +%0d: %s", $time, params[P_EXTRA + 2 + n],
+               refused[n] ? "refused" : "accepted");
+      if (!refused[n]) accepted_any = 1'b1;
+      if (landed[n] < report_at - 40 && !refused[n]) begin
+        fail($sformatf("BIST start at +%0d accepted before the report", params[P_EXTRA + 2 + n]));
+      end
+      if (landed[n] > report_at + 40 && refused[n]) begin
+        fail($sformatf("BIST start at +%0d refused after the report", params[P_EXTRA + 2 + n]));
+      end
+    end
+    if (accepted_any) begin
+      wait_bist_done("BIST after a window");
+      expect_reg(R_BIST_RESULT, 0);
+    end
+    run_off("after the BIST starts");
+    expect_err(0, ERR_ALL & ~ERR_CHAIN_BREAK, "BIST after a window");
+
+    // run with both ports streaming, between the fit and the next ping
+    run_on();
+    wait_report(1);
+    write_reg(R_COMMAND, CMD_BIST_START);
+    read_reg(R_STATUS, value);
+    if ((value & ST_BIST_BUSY) == 0 && (value & ST_BIST_DONE) == 0) fail("BIST start after the report not taken");
+    wait_bist_done("BIST between pings");
+    expect_reg(R_BIST_RESULT, 0);
+    expect_status_pad(1'b1, "BIST between pings");
+    run_off("after BIST between pings");
+    expect_err(0, ERR_ALL, "BIST between pings");
+  endtask
+
+  // TEST: RESETS
+  task automatic expect_reset_values(input string where);
+    expect_reg(R_ID, 'hc7a1);
+    expect_reg(R_CTRL, 0);
+    expect_reg(R_AVG_N, 1);
+    expect_reg(R_WIN_START, 64);
+    expect_reg(R_INTERVAL, 400);
+    expect_reg(R_SHIFT, 2);
+    expect_reg(R_TX_LEN, 8);
+    expect_reg(R_TR_GUARD, 4);
+    expect_reg(R_TRACK_MIN, 16);
+    expect_reg(R_STATUS_SEL, 0);
+    expect_reg(R_BIST_RESULT, 0);
+    for (int address = 'h10; address <= 'h17; address++) expect_reg(8'(address), 0);
+    expect_err(0, ERR_ALL & ~ERR_SLIP, where);
+  endtask
+
+  task automatic test_resets();
+    int at;
+    int state;
+    logic [31:0] i_part;
+    logic [31:0] q_part;
+    at = params[P_EXTRA];
+
+    // pad reset in a window, first access 16 hin_clk periods later
+    configure();
+    clear_err();
+    run_on();
+    wait_instant(0, at);
+    chip_reset();
+    expect_reg(R_ID, 'hc7a1);
+    expect_reset_values("after a pad reset");
+    configure();
+    clear_err();
+    run_on();
+    wait_report(0);
+
+    // datapath reset in a window, bin read right behind it
+    wait_instant(3, at);
+    write_reg(R_COMMAND, CMD_DP_RESET);
+    read_bin(1, 3, state, i_part, q_part);
+    wait_report(1);
+
+    // port B reset, then port A reset, each in a window
+    wait_instant(6, at);
+    write_reg(R_COMMAND, CMD_FEB_RESET);
+    repeat (3 * 768) @(posedge clk);
+    expect_err(ERR_CHAIN_BREAK, ERR_ALL & ~ERR_SLIP, "port B reset");
+    wait_instant(7, at);
+    write_reg(R_COMMAND, CMD_FEA_RESET);
+    repeat (3 * 768) @(posedge clk);
+    expect_err(ERR_CHAIN_BREAK, ERR_ALL & ~ERR_SLIP, "port A reset");
+    wait_report(2);
+    run_off("after the port resets");
+
+    // port A reset at each word position
+    for (int s = 0; s < 2; s++) begin
+      set_skew(8 * s);
+      repeat (4 * 768) @(posedge clk);
+      clear_err();
+      for (int word = 0; word < 32; word++) begin
+        wait_word(word);
+        write_reg(R_COMMAND, CMD_FEA_RESET);
+        repeat (3 * 768) @(posedge clk);
+        expect_err(0, ERR_FIFO_A | ERR_FIFO_B | ERR_CHAIN_BREAK | ERR_LANE_ERROR,
+                   $sformatf("port A reset at word %0d, skew %0d", word, 8 * s));
+      end
+      run_on();
+      wait_report(3 + s);
+      run_off($sformatf("after the port A sweep at skew %0d", 8 * s));
+    end
+    set_skew(0);
+
+    // all soft resets together
+    clear_err();
+    run_on();
+    wait_instant(14, at);
+    write_reg(R_COMMAND, CMD_DP_RESET | CMD_FEA_RESET | CMD_FEB_RESET);
+    expect_reg(R_ID, 'hc7a1);
+    wait_report(5);
+    run_off("after the soft resets together");
+
+    // pad reset during a port reset
+    write_reg(R_COMMAND, CMD_FEA_RESET);
+    repeat (50) @(posedge clk);
+    chip_reset();
+    expect_reset_values("pad reset during a port reset");
+
+    // pad reset in each clk cycle after a host byte
+    for (int offset = 0; offset < 8; offset++) begin
+      write_reg(R_STATUS_SEL, 5);
+      #(offset * 2.0 * clk_half);
+      chip_reset();
+      expect_reg(R_STATUS_SEL, 0);
+      expect_err(0, ERR_ALL & ~ERR_SLIP, $sformatf("pad reset %0d cycles after a host byte", offset));
+    end
+
+    // pad reset released in each clk cycle of a front-end word
+    for (int offset = 0; offset < 24; offset++) begin
+      wait_word(31);
+      #(offset * 2.0 * clk_half);
+      chip_reset(RESET_NS + offset * 2.0 * clk_half);
+    end
+    repeat (3 * 768) @(posedge clk);
+    configure();
+    clear_err();
+    run_on();
+    wait_report(6);
+    run_off("after the pad resets");
+    expect_err(0, ERR_ALL, "end of resets");
+  endtask
+
+  // TEST: TRACKER
+  task automatic test_tracker();
+    int value;
+    ctrl_mode = 4;
+    configure();
+    clear_err();
+
+    // bottom in cell 6 after power-up, then after a datapath reset with BIST
+    run_on();
+    wait_report(2);
+    write_reg(R_COMMAND, CMD_DP_RESET | CMD_BIST_START);
+    read_reg(R_ERR, value);
+    if ((value & ERR_BIST_REFUSED) != 0) fail("BIST refused after the report");
+    wait_bist_done("tracker");
+    expect_reg(R_BIST_RESULT, 0);
+    wait_report(4);
+    run_off("tracker after BIST");
+    expect_err(0, ERR_ALL, "tracker after BIST");
+
+    // shift alone, then interval alone
+    run_on();
+    wait_ping(10);
+    write_reg(R_SHIFT, 3);
+    wait_ping(12);
+    write_reg(R_INTERVAL, 420);
+    wait_report(7);
+    run_off("shift and interval changes");
+    expect_err(0, ERR_ALL, "shift and interval changes");
+  endtask
+
+  // TEST: DESCENT
+  task automatic test_descent();
+    int held_ws;
+    int held_pi;
+    int value;
+    ctrl_mode = 4;
+    configure();
+    clear_err();
+    run_on();
+
+    // No average may span two window starts or intervals.
+    held_ws = -1;
+    held_pi = -1;
+    for (int ping = 0; ping < ping_total - 1; ping++) begin
+      int ws;
+      int pi;
+      wait_ping(ping);
+      read_reg(R_CUR_WIN_START, ws);
+      read_reg(R_CUR_INTERVAL, pi);
+      if (ws != exp_ws[ping] || pi != exp_pi[ping]) begin
+        fail($sformatf("ping %0d runs with window %0d and interval %0d, model %0d and %0d", ping, ws, pi,
+                       exp_ws[ping], exp_pi[ping]));
+      end
+      if (exp_kind[ping] == 2 && (ws != held_ws || pi != held_pi)) begin
+        fail($sformatf("ping %0d changes the window or interval inside an average", ping));
+      end
+      if (exp_kind[ping] != 2) begin
+        held_ws = ws;
+        held_pi = pi;
+      end
+    end
+    wait_ping(ping_total - 1);
+    read_reg(R_ERR, value);
+    if (value != 0) fail($sformatf("ERR is 0x%03x in the descent", value));
+  endtask
+
+  // TEST: SYNC
+  task automatic sync_edge_at(input int frame);
+    while (a_frame < frame || a_last_word != 16) @(posedge fea_clk);
+    #(FE_DRIVE_NS + 1.0);
+    sync = 1'b1;
+    #(100.0);
+    sync = 1'b0;
+  endtask
+
+  task automatic test_sync();
+    int first;
+    int second;
+    int frame;
+    first = params[P_EXTRA];
+    second = params[P_EXTRA + 1];
+    ctrl_mode = 2;
+    sync_mode_check = 1'b1;
+    configure();
+    clear_err();
+    write_reg(R_CTRL, ctrl_mode | 1);
+
+    frame = a_frame + 2;
+    for (int ping = 0; ping < ping_total; ping++) begin
+      sync_expected_start[ping] = frame;
+      sync_edge_at(frame);
+      wait_ping(ping);
+      if (ping == 1) begin
+        sync_edge_at(frame + 100);
+      end
+      if (ping == 4) begin
+        expect_err(ERR_CHAIN_BREAK, ERR_ALL, "sync interval change");
+      end
+      frame += (ping < 3) ? first : second;
+    end
+  endtask
+
+  // TEST: HOST
+  task automatic test_host();
+    int value;
+    int state;
+    logic [31:0] i_part;
+    logic [31:0] q_part;
+    byte unsigned bytes [$];
+    bit ok;
+    byte unsigned rw_address [9] = '{R_CTRL, R_AVG_N, R_WIN_START, R_INTERVAL, R_SHIFT, R_TX_LEN, R_TR_GUARD,
+                                     R_TRACK_MIN, R_STATUS_SEL};
+    int rw_mask [9] = '{'h0006, 'h001f, 'hffff, 'hffff, 'h0007, 'h00ff, 'h00ff, 'hffff, 'h000f};
+    byte unsigned unlisted [5] = '{8'h0e, 8'h0f, 8'h18, 8'h80, 8'hff};
+
+    // every register
+    expect_reset_values("host reset values");
+    expect_reg(R_COMMAND, 0);
+    // RUN stays 0 here.
+    foreach (rw_address[n]) begin
+      write_reg(rw_address[n], ('ha5c3 ^ (n * 'h1111)) & ~1);
+      expect_reg(rw_address[n], ('ha5c3 ^ (n * 'h1111)) & rw_mask[n] & ~1);
+      write_reg(rw_address[n], 'h5a3c);
+      expect_reg(rw_address[n], 'h5a3c & rw_mask[n]);
+    end
+    for (int address = 'h10; address <= 'h17; address++) begin
+      write_reg(8'(address), 'h1234);
+      expect_reg(8'(address), 0);
+    end
+    write_reg(R_ID, 0);
+    expect_reg(R_ID, 'hc7a1);
+    write_reg(R_BIST_RESULT, 'h1ff);
+    expect_reg(R_BIST_RESULT, 0);
+    foreach (unlisted[n]) begin
+      write_reg(unlisted[n], 'hffff);
+      expect_reg(unlisted[n], 0);
+    end
+    write_reg(R_STATUS_SEL, 0);
+    write_reg(R_CTRL, 0);
+    expect_reg(R_ERR, 0);
+
+    // bad command bytes and a late byte
+    host_send('{8'h00, 8'ha5, 8'h72});
+    expect_err(ERR_BAD_CMD, ERR_ALL, "bad command bytes");
+    expect_reg(R_ERR, 0);
+    host_send('{8'h52});
+    repeat (1200) @(posedge clk);
+    host_send('{8'h52, R_ID});
+    take_response(8'h72, bytes, ok);
+    if (ok && {bytes[2], bytes[3]} != 'hc7a1) fail("read after an abandoned packet");
+    expect_err(ERR_BAD_CMD, ERR_ALL, "late byte");
+
+    // register defaults back, then an average
+    write_reg(R_TX_LEN, 8);
+    write_reg(R_TR_GUARD, 4);
+    configure();
+    clear_err();
+    run_on();
+    wait_instant(1, params[P_WS] + 100);
+    read_bin(0, 0, state, i_part, q_part);
+    if (state != 1) fail("bin read in an open window not answered busy");
+
+    // back-to-back reads while the report goes out
+    @(report_begin);
+    host_send('{8'h52, R_ID, 8'h52, R_STATUS, 8'h52, R_AVG_N});
+    take_response(8'h72, bytes, ok);
+    if (ok && (bytes[1] != R_ID || {bytes[2], bytes[3]} != 'hc7a1)) fail("first read during a report");
+    repeat (2000) @(posedge clk);
+    if (responses.size() != 0) fail($sformatf("%0d responses to reads that should be dropped", responses.size()));
+    expect_err(ERR_RD_OVERRUN, ERR_ALL, "reads during a report");
+    run_off("host");
+  endtask
+
+  // START
+  longint watchdog_ns = 400_000_000;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) clk_half = period / 2.0;
+    void'($value$plusargs("test=%s", test_name));
+    load_case(test_name);
+    if (test_name == "sync") begin
+      fe_half = FE_PERIOD_NS * (1.0 + 1.0e-6 * params[P_EXTRA + 2]) / 2.0;
+    end
+
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    repeat (16) @(posedge hin_clk);
+
+    case (test_name)
+      "workload": test_workload();
+      "bins": test_bins();
+      "bist": test_bist();
+      "resets": test_resets();
+      "tracker": test_tracker();
+      "descent": test_descent();
+      "sync": test_sync();
+      "host": test_host();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (100) @(posedge clk);
+    expect_reports(report_total, "end");
+    finish_bench();
+  end
+
+  initial begin
+    if ($value$plusargs("watchdog_ns=%d", watchdog_ns)) $display("watchdog at %0d ns", watchdog_ns);
+    #(watchdog_ns);
+    fail("watchdog");
+    finish_bench();
+  end
+
+endmodule
