@@ -17,9 +17,9 @@ PI_Q12 = 12868
 
 ITERATIONS = 4
 CONVERGED_LSB = 4
-SOLVE_SHIFT = 24
+SOLVE_SHIFT = 27
 D0_LIMIT = 2047
-G_LIMIT = (1 << 21) - 1
+G_LIMIT = (1 << 17) - 1
 MAX32 = (1 << 31) - 1
 MAX16 = (1 << 15) - 1
 
@@ -151,7 +151,7 @@ def exponent_fitted(dx, dy, d0x, d0y, gain):
     ex = (dx << 8) - d0x
     ey = (dy << 8) - d0y
     distance = (ex * ex + ey * ey) >> 8
-    return min(255, (gain * distance) >> 20)
+    return min(255, (gain * distance) >> 16)
 
 
 def accumulate(scratch, zero_level, fitted):
@@ -167,7 +167,7 @@ def accumulate(scratch, zero_level, fitted):
         w = (count * EXP2_Q9[exponent & 15]) >> (exponent >> 4)
         if log_mag == 0:
             w = 0
-        wl = (w * level) >> 10
+        wl = (w * level + 4096) >> 13
         r2 = dx * dx + dy * dy
         for k, m in enumerate((1, dx, dy, r2, dx * dx, dx * dy, dx * r2, dy * dy, dy * r2, r2 * r2)):
             acc[k] += w * m
@@ -226,7 +226,7 @@ def fit_scratch(scratch):
         new_y = clamp(new_y, D0_LIMIT)
         settled = used > 1 and abs(new_x - d0x) <= CONVERGED_LSB and abs(new_y - d0y) <= CONVERGED_LSB
         d0x, d0y = new_x, new_y
-        fitted = (d0x, d0y, min((-a3) >> 8, G_LIMIT))
+        fitted = (d0x, d0y, min((-a3) >> 12, G_LIMIT))
         vx, vy = d0x, d0y
         if settled:
             status |= STATUS_CONVERGED

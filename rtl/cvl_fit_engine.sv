@@ -2,6 +2,7 @@
 module cvl_fit_engine (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_en,
   input  logic               fit_start,
   input  logic [2:0]         fit_cell,
   output logic               busy,
@@ -36,7 +37,7 @@ module cvl_fit_engine (
   localparam int ALL_LAGS = INTER_LAGS + SAME_LAGS;
   localparam int ITERATIONS = 4;
   localparam int MAG_SLOTS = 19;
-  localparam int PHASE_SLOTS = 6;
+  localparam int PHASE_SLOTS = 5;
   localparam int FETCH_SLOT = 3;
   localparam logic [6:0] MAG_PROGRAM = 7'd16;
   localparam logic signed [15:0] D0_LIMIT = 16'sd2047;
@@ -162,15 +163,6 @@ module cvl_fit_engine (
     endcase
   endfunction
 
-  function automatic logic signed [31:0] clamp32(input logic signed [65:0] value);
-    if (value > 66'sh0_7FFF_FFFF) begin
-      return 32'sh7FFF_FFFF;
-    end else if (value < -66'sh0_7FFF_FFFF) begin
-      return -32'sh7FFF_FFFF;
-    end
-    return 32'(value);
-  endfunction
-
   function automatic logic signed [15:0] clamp16(input logic signed [31:0] value, input logic signed [15:0] limit);
     if (value > 32'(limit)) begin
       return limit;
@@ -183,9 +175,9 @@ module cvl_fit_engine (
   // SOLVER MICROCODE
   typedef enum logic [2:0] {
     OP_MUL,       // accumulator +/- R[x] * R[y]
-    OP_MULC,      // accumulator +/- R[x] shifted
+    OP_MULC,      // accumulator +/- R[x] times a power of two
     OP_DIV,       // R[dst] = accumulator / R[x], then clear
-    OP_MOV,       // R[dst] = accumulator clamped, then clear
+    OP_MOV,       // R[dst] = accumulator clamped, as a division by one
     OP_CHKPOS,    // fail unless R[x] > 0
     OP_CHKNEG,    // fail unless R[x] < 0
     OP_OUT,       // R[x] to the result register dst
@@ -207,7 +199,7 @@ module cvl_fit_engine (
   typedef enum logic [1:0] {
     SHIFT_0,
     SHIFT_7,
-    SHIFT_24
+    SHIFT_27
   } shift_t;
 
   typedef struct packed {
@@ -289,13 +281,13 @@ module cvl_fit_engine (
       7'd65: word = '{OP_MUL, 1'b1, 4'd8, 4'd12, 4'd0, FAIL_NONE, SHIFT_0};
       7'd66: word = '{OP_DIV, 1'b0, 4'd7, 4'd0, 4'd13, FAIL_NONE, SHIFT_0};
       7'd67: word = '{OP_CHKPOS, 1'b0, 4'd9, 4'd0, 4'd0, FAIL_SINGULAR, SHIFT_0};
-      7'd68: word = '{OP_MULC, 1'b0, 4'd13, 4'd0, 4'd0, FAIL_NONE, SHIFT_24};
+      7'd68: word = '{OP_MULC, 1'b0, 4'd13, 4'd0, 4'd0, FAIL_NONE, SHIFT_27};
       7'd69: word = '{OP_DIV, 1'b0, 4'd9, 4'd0, 4'd14, FAIL_NONE, SHIFT_0};
       7'd70: word = '{OP_CHKNEG, 1'b0, 4'd14, 4'd0, 4'd0, FAIL_NO_PEAK, SHIFT_0};
-      7'd71: word = '{OP_MULC, 1'b0, 4'd12, 4'd0, 4'd0, FAIL_NONE, SHIFT_24};
+      7'd71: word = '{OP_MULC, 1'b0, 4'd12, 4'd0, 4'd0, FAIL_NONE, SHIFT_27};
       7'd72: word = '{OP_MUL, 1'b1, 4'd8, 4'd14, 4'd0, FAIL_NONE, SHIFT_0};
       7'd73: word = '{OP_DIV, 1'b0, 4'd7, 4'd0, 4'd15, FAIL_NONE, SHIFT_0};
-      7'd74: word = '{OP_MULC, 1'b0, 4'd11, 4'd0, 4'd0, FAIL_NONE, SHIFT_24};
+      7'd74: word = '{OP_MULC, 1'b0, 4'd11, 4'd0, 4'd0, FAIL_NONE, SHIFT_27};
       7'd75: word = '{OP_MUL, 1'b1, 4'd5, 4'd15, 4'd0, FAIL_NONE, SHIFT_0};
       7'd76: word = '{OP_MUL, 1'b1, 4'd6, 4'd14, 4'd0, FAIL_NONE, SHIFT_0};
       7'd77: word = '{OP_DIV, 1'b0, 4'd4, 4'd0, 4'd0, FAIL_NONE, SHIFT_0};
@@ -321,7 +313,6 @@ module cvl_fit_engine (
     DEST_EXPONENT,  // weight exponent, Q.4
     DEST_WEIGHT,    // weight of the next lag
     DEST_LEVEL,     // weight times level of the current lag
-    DEST_PHASE,     // weight times phase of the current lag
     DEST_SOLVER     // solver accumulator
   } dest_t;
 
@@ -334,7 +325,8 @@ module cvl_fit_engine (
     A_COUNT,
     A_LEVEL,
     A_PHASE_WEIGHT,
-    A_PHASE,
+    A_PHASE_DX,
+    A_PHASE_DY,
     A_SOLVER
   } a_select_t;
 
@@ -401,12 +393,11 @@ module cvl_fit_engine (
     slot_t op;
     op = '{A_ZERO, B_ZERO, DEST_NONE};
     case (slot)
-      5'd0: op = '{A_PHASE_WEIGHT, B_PHASE, DEST_PHASE};
-      5'd1: op = '{A_PHASE_WEIGHT, B_DX2, DEST_ACC};
-      5'd2: op = '{A_PHASE_WEIGHT, B_DXDY, DEST_ACC};
-      5'd3: op = '{A_PHASE_WEIGHT, B_DY2, DEST_ACC};
-      5'd4: op = '{A_PHASE, B_DX, DEST_ACC};
-      5'd5: op = '{A_PHASE, B_DY, DEST_ACC};
+      5'd0: op = '{A_PHASE_WEIGHT, B_DX2, DEST_ACC};
+      5'd1: op = '{A_PHASE_WEIGHT, B_DXDY, DEST_ACC};
+      5'd2: op = '{A_PHASE_WEIGHT, B_DY2, DEST_ACC};
+      5'd3: op = '{A_PHASE_DX, B_PHASE, DEST_ACC};
+      5'd4: op = '{A_PHASE_DY, B_PHASE, DEST_ACC};
       default: op = '{A_ZERO, B_ZERO, DEST_NONE};
     endcase
     return op;
@@ -422,13 +413,13 @@ module cvl_fit_engine (
   logic               fitted;          // later iterations weight by the fitted peak
   logic signed [15:0] d0x;
   logic signed [15:0] d0y;
-  logic [20:0]        gain;            // minus the curvature, Q.16
+  logic [16:0]        gain;            // minus the curvature, Q.12
   logic signed [17:0] zero_level;      // same-ping zero lag level per pair, Q.10
   logic signed [15:0] pitch_fit;
   logic signed [15:0] roll_fit;
   logic signed [15:0] new_x;
   logic signed [15:0] new_y;
-  logic [20:0]        new_gain;
+  logic [16:0]        new_gain;
   logic               flag_no_peak;
   logic               flag_singular;
   logic               flag_phase_bad;
@@ -489,6 +480,8 @@ module cvl_fit_engine (
   logic signed [16:0] cur_level;
   logic [14:0]        cur_weight;
   logic [7:0]         cur_phase_weight;
+  logic signed [10:0] cur_phase_dx;    // phase weight times dx
+  logic signed [10:0] cur_phase_dy;
   logic signed [15:0] cur_phase;
   logic               cur_valid;
 
@@ -561,8 +554,7 @@ module cvl_fit_engine (
   logic [16:0]        distance;
   logic [7:0]         exponent;
   logic [14:0]        next_weight;
-  logic signed [20:0] weight_level;
-  logic signed [21:0] weight_phase;
+  logic signed [17:0] weight_level;
 
   // ACCUMULATORS AND SOLVER
   // The sums of a pass are copied to scratch words SOLVER_BASE and up, where
@@ -616,7 +608,7 @@ module cvl_fit_engine (
   assign divide_next = divide_step(divide_step(solver_acc[62:0], reg_x[30:0]), reg_x[30:0]);
   assign divide_overflow = solver_acc[64:31] >= {3'b0, reg_x[30:0]};
   assign divide_saturate = (divide_count == 5'd0) & divide_overflow;
-  assign divide_done = executing & (micro.op == OP_DIV) & divide_running
+  assign divide_done = executing & ((micro.op == OP_DIV) | (micro.op == OP_MOV)) & divide_running
                      & (divide_saturate | (divide_count == 5'd16));
 
   always_comb begin
@@ -632,12 +624,12 @@ module cvl_fit_engine (
     logic       valid;
     dest_t      dest;
     logic       negate;
-    logic [5:0] shift;
+    logic [1:0] shift;   // product shifted by 16 times this
   } tag_t;
 
-  logic signed [21:0] mul_a;
+  logic signed [17:0] mul_a;
   logic signed [17:0] mul_b;
-  logic signed [39:0] product;
+  logic signed [35:0] product;
   tag_t               tag_issue;
   tag_t               tag_multiply;
   tag_t               tag_product;
@@ -661,7 +653,7 @@ module cvl_fit_engine (
   assign solver_issue = executing & ((micro.op == OP_MUL) | (micro.op == OP_MULC));
 
   always_comb begin
-    tag_issue = '{1'b0, DEST_NONE, 1'b0, 6'd0};
+    tag_issue = '{1'b0, DEST_NONE, 1'b0, 2'd0};
     a_select = A_ZERO;
     b_select = B_ZERO;
     if (in_pass && !pass_done) begin
@@ -675,14 +667,14 @@ module cvl_fit_engine (
       tag_issue.valid = 1'b1;
       tag_issue.dest = DEST_SOLVER;
       tag_issue.negate = micro.negate;
+      // Shifts of 0, 16 and 32 only: a constant multiply takes the power of
+      // two above 16 in its second operand.
       if (micro.op == OP_MUL) begin
-        tag_issue.shift = {part[0] & part[1], part[0] ^ part[1], 4'd0};
+        tag_issue.shift = {part[0] & part[1], part[0] ^ part[1]};
+      end else if (micro.shift == SHIFT_27) begin
+        tag_issue.shift = {part[0], ~part[0]};
       end else begin
-        case (micro.shift)
-          SHIFT_7: tag_issue.shift = part[0] ? 6'd23 : 6'd7;
-          SHIFT_24: tag_issue.shift = part[0] ? 6'd40 : 6'd24;
-          default: tag_issue.shift = part[0] ? 6'd16 : 6'd0;
-        endcase
+        tag_issue.shift = {1'b0, part[0]};
       end
     end
   end
@@ -690,7 +682,7 @@ module cvl_fit_engine (
   // OPERANDS
   logic signed [12:0] ex_next;
   logic signed [12:0] ey_next;
-  logic signed [21:0] a_value;
+  logic signed [17:0] a_value;
   logic signed [17:0] b_value;
   logic               x_high;
   logic               y_high;
@@ -705,15 +697,16 @@ module cvl_fit_engine (
 
   always_comb begin
     case (a_select)
-      A_EX: a_value = 22'(ex_next);
-      A_EY: a_value = 22'(ey_next);
-      A_WEIGHT: a_value = 22'({1'b0, cur_weight});
-      A_GAIN: a_value = 22'({1'b0, gain});
-      A_COUNT: a_value = 22'({1'b0, next_count});
-      A_LEVEL: a_value = 22'(weight_level);
-      A_PHASE_WEIGHT: a_value = 22'({1'b0, cur_phase_weight});
-      A_PHASE: a_value = weight_phase;
-      A_SOLVER: a_value = x_high ? 22'($signed(reg_x[31:16])) : 22'({1'b0, reg_x[15:0]});
+      A_EX: a_value = 18'(ex_next);
+      A_EY: a_value = 18'(ey_next);
+      A_WEIGHT: a_value = 18'({1'b0, cur_weight});
+      A_GAIN: a_value = 18'({1'b0, gain});
+      A_COUNT: a_value = 18'({1'b0, next_count});
+      A_LEVEL: a_value = weight_level;
+      A_PHASE_WEIGHT: a_value = 18'({1'b0, cur_phase_weight});
+      A_PHASE_DX: a_value = 18'(cur_phase_dx);
+      A_PHASE_DY: a_value = 18'(cur_phase_dy);
+      A_SOLVER: a_value = x_high ? 18'($signed(reg_x[31:16])) : 18'({1'b0, reg_x[15:0]});
       default: a_value = '0;
     endcase
   end
@@ -738,7 +731,7 @@ module cvl_fit_engine (
       B_PHASE: b_value = 18'(cur_phase);
       B_SOLVER: begin
         if (micro.op == OP_MULC) begin
-          b_value = 18'sd1;
+          b_value = (micro.shift == SHIFT_27) ? 18'sd2048 : 18'sd128;
         end else begin
           b_value = y_high ? 18'($signed(reg_y[31:16])) : 18'({1'b0, reg_y[15:0]});
         end
@@ -758,7 +751,7 @@ module cvl_fit_engine (
       mul_a <= a_value;
       mul_b <= b_value;
       tag_multiply <= tag_issue;
-      product <= 40'(mul_a * mul_b);
+      product <= 36'(mul_a * mul_b);
       tag_product <= tag_multiply;
     end
   end
@@ -767,7 +760,13 @@ module cvl_fit_engine (
   logic signed [65:0] shifted_product;
   logic [14:0]        weight_shifted;
 
-  assign shifted_product = 66'(product) <<< tag_product.shift;
+  always_comb begin
+    case (tag_product.shift)
+      2'd1: shifted_product = 66'(product) <<< 16;
+      2'd2: shifted_product = 66'(product) <<< 32;
+      default: shifted_product = 66'(product);
+    endcase
+  end
   assign weight_shifted = product[14:0] >> exponent[7:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -777,7 +776,6 @@ module cvl_fit_engine (
       exponent <= '0;
       next_weight <= '0;
       weight_level <= '0;
-      weight_phase <= '0;
     end else if (tag_product.valid) begin
       case (tag_product.dest)
         DEST_SQUARE: square <= product[23:0];
@@ -785,15 +783,14 @@ module cvl_fit_engine (
         DEST_EXPONENT: begin
           if (!fitted) begin
             exponent <= next_exponent;
-          end else if (|product[39:28]) begin
+          end else if (|product[35:24]) begin
             exponent <= 8'd255;
           end else begin
-            exponent <= product[27:20];
+            exponent <= product[23:16];
           end
         end
         DEST_WEIGHT: next_weight <= (next_level == 16'd0) ? 15'd0 : weight_shifted;
-        DEST_LEVEL: weight_level <= 21'(product >>> 10);
-        DEST_PHASE: weight_phase <= 22'(product);
+        DEST_LEVEL: weight_level <= 18'((product + 36'sd4096) >>> 13);
         default: begin
         end
       endcase
@@ -809,13 +806,13 @@ module cvl_fit_engine (
   assign period_end = in_pass & ~pass_done & (slot == last_slot);
   assign last_period = (state == FIT_MAG_PASS) ? (period == 7'(INTER_LAGS + 1)) : (period == 7'(SAME_LAGS));
   assign check_failed = (micro.op == OP_CHKPOS) ? (reg_x <= 0) : (reg_x >= 0);
-  assign divide_start = executing & (micro.op == OP_DIV) & ~divide_running & ~pipe_busy;
+  assign divide_start = executing & ((micro.op == OP_DIV) | (micro.op == OP_MOV)) & ~divide_running & ~pipe_busy;
 
   logic signed [15:0] step_x;
   logic signed [15:0] step_y;
-  logic [23:0]        curvature;
+  logic [19:0]        curvature;
 
-  assign curvature = 24'((-reg_x) >>> 8);
+  assign curvature = 20'((-reg_x) >>> 12);
 
   assign step_x = new_x - d0x;
   assign step_y = new_y - d0y;
@@ -868,6 +865,8 @@ module cvl_fit_engine (
       cur_level <= '0;
       cur_weight <= '0;
       cur_phase_weight <= '0;
+      cur_phase_dx <= '0;
+      cur_phase_dy <= '0;
       cur_phase <= '0;
       cur_valid <= 1'b0;
       cur_terms <= '0;
@@ -981,6 +980,8 @@ module cvl_fit_engine (
               cur_dy <= fetch_lag.dy;
               cur_phase <= fetch_word[15:0];
               cur_phase_weight <= fetch_phase_weight;
+              cur_phase_dx <= 11'($signed({1'b0, fetch_phase_weight}) * fetch_lag.dx);
+              cur_phase_dy <= 11'($signed({1'b0, fetch_phase_weight}) * fetch_lag.dy);
               cur_terms <= monomials(fetch_lag.dx, fetch_lag.dy);
               cur_valid <= fetch_count < 7'(SAME_LAGS);
             end
@@ -1043,25 +1044,22 @@ module cvl_fit_engine (
                 end
               end
 
-              OP_DIV: begin
+              OP_DIV, OP_MOV: begin
                 if (divide_start) begin
                   divide_running <= 1'b1;
                   divide_count <= '0;
-                  divide_negative <= solver_acc[65] ^ reg_x[31];
-                  reg_x <= reg_x[31] ? -reg_x : reg_x;
+                  if (micro.op == OP_MOV) begin
+                    divide_negative <= solver_acc[65];
+                    reg_x <= 32'sd1;
+                  end else begin
+                    divide_negative <= solver_acc[65] ^ reg_x[31];
+                    reg_x <= reg_x[31] ? -reg_x : reg_x;
+                  end
                 end else if (divide_running) begin
                   divide_count <= divide_count + 5'd1;
                 end
                 if (divide_done) begin
                   divide_running <= 1'b0;
-                  pc <= pc + 7'd1;
-                  operands_ready <= 1'b0;
-                  fetch_step <= '0;
-                end
-              end
-
-              OP_MOV: begin
-                if (!pipe_busy) begin
                   pc <= pc + 7'd1;
                   operands_ready <= 1'b0;
                   fetch_step <= '0;
@@ -1074,7 +1072,7 @@ module cvl_fit_engine (
                   OUT_ROLL: roll_fit <= clamp16(reg_x, 16'sh7FFF);
                   OUT_D0X: new_x <= clamp16(reg_x, D0_LIMIT);
                   OUT_D0Y: new_y <= clamp16(reg_x, D0_LIMIT);
-                  default: new_gain <= (|curvature[23:21]) ? '1 : curvature[20:0];
+                  default: new_gain <= (|curvature[19:17]) ? '1 : curvature[16:0];
                 endcase
                 if ((micro.dst == OUT_D0X || micro.dst == OUT_D0Y)
                     && (reg_x > 32'(D0_LIMIT) || reg_x < -32'(D0_LIMIT))) begin
@@ -1184,7 +1182,18 @@ module cvl_fit_engine (
   assign short_ring = (state == FIT_PHASE_PASS) | ((state == FIT_DUMP) & ~dump_mag);
   assign ring_head = ring_add ? sums[0] + product[31:0] : sums[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The ring has its own clock gate because all 448 bits load together, and
+  // an enable on each bit would cost more than the ring itself.
+  logic ring_clk;
+
+  cvl_icg u_ring_icg (
+    .clk     (clk),
+    .enable  (ring_turn | pass_clear),
+    .test_en (test_en),
+    .gclk    (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int r = 0; r < 14; r++) begin
         sums[r] <= '0;
@@ -1193,7 +1202,7 @@ module cvl_fit_engine (
       for (int r = 0; r < 14; r++) begin
         sums[r] <= '0;
       end
-    end else if (ring_turn) begin
+    end else begin
       for (int r = 0; r < 13; r++) begin
         sums[r] <= sums[r + 1];
       end
@@ -1232,7 +1241,7 @@ module cvl_fit_engine (
   assign dump_write = state == FIT_DUMP;
   assign solver_read = in_solve & ~operands_ready
                      & (((fetch_step == 3'd0) & needs_x) | ((fetch_step == 3'd1) & needs_y));
-  assign solver_write = executing & (((micro.op == OP_DIV) & divide_done) | ((micro.op == OP_MOV) & ~pipe_busy));
+  assign solver_write = divide_done;
   assign solver_index = solver_write ? micro.dst : ((fetch_step == 3'd0) ? micro.x : micro.y);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1254,7 +1263,7 @@ module cvl_fit_engine (
         sram_din <= sums[0];
       end else if (in_solve) begin
         sram_addr <= SOLVER_BASE + 8'(solver_index);
-        sram_din <= (micro.op == OP_DIV) ? divide_quotient : clamp32(solver_acc);
+        sram_din <= divide_quotient;
       end else begin
         sram_addr <= fetch_addr;
       end

@@ -129,6 +129,7 @@ module cvl_fitter
   cvl_fit_engine u_engine (
     .clk          (engine_clk),
     .rst_n        (rst_n),
+    .test_en      (test_en),
     .fit_start    (fit_start),
     .fit_cell     (fit_cell),
     .busy         (engine_busy),
