@@ -74,6 +74,8 @@ module cvl_fit_arbiter
   // GRANT
   // One request is outstanding at a time. The fitter comes first, then the
   // tracker, then the host, and nobody is sent to a lane that is not idle.
+  // A tracker read waits for the end of a fit because the fitter converts
+  // its bins straight from the answer register.
   always_comb begin
     grant_fit = 1'b0;
     grant_trk = 1'b0;
@@ -83,7 +85,7 @@ module cvl_fit_arbiter
       if (fit_pending) begin
         grant_fit = lane_idle[fit_lane];
       end else if (trk_pending) begin
-        grant_trk = lane_idle[trk_lane];
+        grant_trk = lane_idle[trk_lane] & ~fit_busy;
       end else if (host_pending) begin
         refuse_host = host_now_busy;
         grant_host = ~host_now_busy;

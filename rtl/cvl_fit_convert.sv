@@ -3,9 +3,10 @@ module cvl_fit_convert (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
-  input  logic signed [31:0] bin_i,
+  input  logic signed [31:0] bin_i,      // held from start to the cycle after
   input  logic signed [31:0] bin_q,
   output logic               busy,
+  output logic               reading,    // the bin inputs are still in use
   output logic               done,
   output logic [15:0]        log_mag,   // Q6.10, 0 for an empty bin
   output logic signed [15:0] phase      // Q3.12 rad
@@ -16,7 +17,6 @@ module cvl_fit_convert (
 
   typedef enum logic [2:0] {
     STAGE_IDLE,
-    STAGE_LEAD,
     STAGE_SHIFT,
     STAGE_ROTATE,
     STAGE_TOP,
@@ -43,6 +43,8 @@ module cvl_fit_convert (
   logic [31:0] both;
   logic [4:0]  both_lead;
 
+  assign abs_i = bin_i[31] ? 32'(-bin_i) : 32'(bin_i);
+  assign abs_q = bin_q[31] ? 32'(-bin_q) : 32'(bin_q);
   assign both = abs_i | abs_q;
 
   always_comb begin
@@ -267,8 +269,6 @@ module cvl_fit_convert (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= STAGE_IDLE;
-      abs_i <= '0;
-      abs_q <= '0;
       neg_i <= 1'b0;
       neg_q <= 1'b0;
       lead <= '0;
@@ -288,18 +288,12 @@ module cvl_fit_convert (
       case (stage)
         STAGE_IDLE: begin
           if (start) begin
-            abs_i <= bin_i[31] ? 32'(-bin_i) : 32'(bin_i);
-            abs_q <= bin_q[31] ? 32'(-bin_q) : 32'(bin_q);
             neg_i <= bin_i[31];
             neg_q <= bin_q[31];
-            stage <= STAGE_LEAD;
+            lead <= both_lead;
+            empty <= ~|both;
+            stage <= STAGE_SHIFT;
           end
-        end
-
-        STAGE_LEAD: begin
-          lead <= both_lead;
-          empty <= ~|both;
-          stage <= STAGE_SHIFT;
         end
 
         STAGE_SHIFT: begin
@@ -353,5 +347,6 @@ module cvl_fit_convert (
   end
 
   assign busy = stage != STAGE_IDLE;
+  assign reading = stage == STAGE_SHIFT;
 
 endmodule

@@ -417,9 +417,8 @@ module cvl_fit_engine (
   logic signed [17:0] zero_level;      // same-ping zero lag level per pair, Q.10
   logic signed [15:0] pitch_fit;
   logic signed [15:0] roll_fit;
-  logic signed [15:0] new_x;
-  logic signed [15:0] new_y;
-  logic [16:0]        new_gain;
+  logic               settled_x;       // the new offset moved by CONVERGED_LSB or less
+  logic               settled_y;
   logic               flag_no_peak;
   logic               flag_singular;
   logic               flag_phase_bad;
@@ -430,27 +429,28 @@ module cvl_fit_engine (
   lag_t        read_lag;
   logic [7:0]  read_count;
   logic        read_wait;
-  logic        buffer_full;
-  logic [63:0] buffer;
+  logic        bin_ready;        // an answer waits in the arbiter's data register
   logic [7:0]  convert_count;
   lane_slot_t  read_place;
 
   logic        convert_start;
   logic        convert_busy;
+  logic        convert_reading;
   logic        convert_done;
   logic [15:0] convert_level;
   logic signed [15:0] convert_phase;
 
   assign read_place = lag_lane_slot(read_lag.kind, read_lag.dx, read_lag.dy);
-  assign convert_start = (state == FIT_CONVERT) & buffer_full & ~convert_busy;
+  assign convert_start = (state == FIT_CONVERT) & bin_ready & ~convert_busy;
 
   cvl_fit_convert u_convert (
     .clk     (clk),
     .rst_n   (rst_n),
     .start   (convert_start),
-    .bin_i   (buffer[63:32]),
-    .bin_q   (buffer[31:0]),
+    .bin_i   (bin_data[63:32]),
+    .bin_q   (bin_data[31:0]),
     .busy    (convert_busy),
+    .reading (convert_reading),
     .done    (convert_done),
     .log_mag (convert_level),
     .phase   (convert_phase)
@@ -496,6 +496,8 @@ module cvl_fit_engine (
   } monomial_t;
 
   monomial_t cur_terms;
+
+  assign cur_terms = monomials(cur_dx, cur_dy);
 
   function automatic monomial_t monomials(input logic signed [2:0] dx, input logic signed [3:0] dy);
     monomial_t terms;
@@ -808,14 +810,14 @@ module cvl_fit_engine (
   assign check_failed = (micro.op == OP_CHKPOS) ? (reg_x <= 0) : (reg_x >= 0);
   assign divide_start = executing & ((micro.op == OP_DIV) | (micro.op == OP_MOV)) & ~divide_running & ~pipe_busy;
 
-  logic signed [15:0] step_x;
-  logic signed [15:0] step_y;
+  logic signed [15:0] clamped;
+  logic signed [15:0] step;
   logic [19:0]        curvature;
 
   assign curvature = 20'((-reg_x) >>> 12);
 
-  assign step_x = new_x - d0x;
-  assign step_y = new_y - d0y;
+  assign clamped = clamp16(reg_x, D0_LIMIT);
+  assign step = clamped - ((micro.dst == OUT_D0X) ? d0x : d0y);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -829,9 +831,8 @@ module cvl_fit_engine (
       zero_level <= '0;
       pitch_fit <= '0;
       roll_fit <= '0;
-      new_x <= '0;
-      new_y <= '0;
-      new_gain <= '0;
+      settled_x <= 1'b0;
+      settled_y <= 1'b0;
       flag_no_peak <= 1'b0;
       flag_singular <= 1'b0;
       flag_phase_bad <= 1'b0;
@@ -840,8 +841,7 @@ module cvl_fit_engine (
       read_lag <= FIRST_INTER;
       read_count <= '0;
       read_wait <= 1'b0;
-      buffer_full <= 1'b0;
-      buffer <= '0;
+      bin_ready <= 1'b0;
       convert_count <= '0;
       fit_rd_req <= 1'b0;
       fit_rd_lane <= '0;
@@ -869,7 +869,6 @@ module cvl_fit_engine (
       cur_phase_dy <= '0;
       cur_phase <= '0;
       cur_valid <= 1'b0;
-      cur_terms <= '0;
       pc <= '0;
       part <= '0;
       fetch_step <= '0;
@@ -907,7 +906,7 @@ module cvl_fit_engine (
             read_lag <= FIRST_INTER;
             read_count <= '0;
             read_wait <= 1'b0;
-            buffer_full <= 1'b0;
+            bin_ready <= 1'b0;
             convert_count <= '0;
             state <= FIT_CONVERT;
           end
@@ -915,7 +914,10 @@ module cvl_fit_engine (
 
         // READOUT AND CONVERSION
         FIT_CONVERT: begin
-          if (!read_wait && !buffer_full && read_count != 8'(ALL_LAGS)) begin
+          // The next bin is asked for only once the conversion unit has
+          // read the last one, because the answer lands in the same register.
+          if (!read_wait && !bin_ready && !convert_start && !convert_reading
+              && read_count != 8'(ALL_LAGS)) begin
             fit_rd_req <= 1'b1;
             fit_rd_lane <= read_place.lane;
             fit_rd_addr <= {read_place.slot, range_cell};
@@ -925,11 +927,10 @@ module cvl_fit_engine (
           end
 
           if (fit_rd_valid) begin
-            buffer <= bin_data;
-            buffer_full <= 1'b1;
+            bin_ready <= 1'b1;
             read_wait <= 1'b0;
           end else if (convert_start) begin
-            buffer_full <= 1'b0;
+            bin_ready <= 1'b0;
           end
 
           if (convert_done) begin
@@ -967,7 +968,6 @@ module cvl_fit_engine (
               cur_dy <= next_dy;
               cur_level <= 17'(next_level) - 17'(log2_count(next_count));
               cur_weight <= next_weight;
-              cur_terms <= monomials(next_dx, next_dy);
               cur_valid <= next_valid;
               next_dx <= fetch_lag.dx;
               next_dy <= fetch_lag.dy;
@@ -982,7 +982,6 @@ module cvl_fit_engine (
               cur_phase_weight <= fetch_phase_weight;
               cur_phase_dx <= 11'($signed({1'b0, fetch_phase_weight}) * fetch_lag.dx);
               cur_phase_dy <= 11'($signed({1'b0, fetch_phase_weight}) * fetch_lag.dy);
-              cur_terms <= monomials(fetch_lag.dx, fetch_lag.dy);
               cur_valid <= fetch_count < 7'(SAME_LAGS);
             end
             if (last_period) begin
@@ -1070,9 +1069,15 @@ module cvl_fit_engine (
                 case (micro.dst)
                   OUT_PITCH: pitch_fit <= clamp16(reg_x, 16'sh7FFF);
                   OUT_ROLL: roll_fit <= clamp16(reg_x, 16'sh7FFF);
-                  OUT_D0X: new_x <= clamp16(reg_x, D0_LIMIT);
-                  OUT_D0Y: new_y <= clamp16(reg_x, D0_LIMIT);
-                  default: new_gain <= (|curvature[19:17]) ? '1 : curvature[16:0];
+                  OUT_D0X: begin
+                    d0x <= clamped;
+                    settled_x <= (step <= CONVERGED_LSB) && (step >= -CONVERGED_LSB);
+                  end
+                  OUT_D0Y: begin
+                    d0y <= clamped;
+                    settled_y <= (step <= CONVERGED_LSB) && (step >= -CONVERGED_LSB);
+                  end
+                  default: gain <= (|curvature[19:17]) ? '1 : curvature[16:0];
                 endcase
                 if ((micro.dst == OUT_D0X || micro.dst == OUT_D0Y)
                     && (reg_x > 32'(D0_LIMIT) || reg_x < -32'(D0_LIMIT))) begin
@@ -1123,12 +1128,8 @@ module cvl_fit_engine (
 
         // ITERATION CONTROL
         FIT_DECIDE: begin
-          d0x <= new_x;
-          d0y <= new_y;
-          gain <= new_gain;
           fitted <= 1'b1;
-          if (iteration != 3'd1 && step_x <= CONVERGED_LSB && step_x >= -CONVERGED_LSB
-              && step_y <= CONVERGED_LSB && step_y >= -CONVERGED_LSB) begin
+          if (iteration != 3'd1 && settled_x && settled_y) begin
             flag_converged <= 1'b1;
             state <= FIT_FINISH;
           end else if (iteration == 3'(ITERATIONS)) begin
