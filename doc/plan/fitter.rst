@@ -154,12 +154,13 @@ exponent ``e`` in sixteenths, limited to 0..255. Empty bins get ``w = 0``.
 
 - First iteration, from the measured level: ``e = (Z - Lc) >> 6``.
 - Later iterations, from the previous fit: ``ex = (dx << 8) - d0x``, ``ey = (dy << 8) - d0y``,
-  ``q = (ex^2 + ey^2) >> 8`` and ``e = (G q) >> 20``, where ``G = min((-a3q) >> 8, 2^21 - 1)`` is the
-  curvature in Q.16.
+  ``q = (ex^2 + ey^2) >> 8`` and ``e = (G q) >> 16``, where ``G = min((-a3q) >> 12, 2^17 - 1)`` is the
+  curvature in Q.12.
 
-With ``v = (w Lc) >> 10`` and the basis ``(1, dx, dy, r2)``, ``r2 = dx^2 + dy^2``, the pass sums the ten
-products ``w b_i b_j`` (i <= j) and the four products ``v b_i``. All sums stay below 2^31, because the
-pair counts of the inter-ping lags add up to 1,024 and ``|Lc| < 36``.
+With ``v = (w Lc + 4096) >> 13`` and the basis ``(1, dx, dy, r2)``, ``r2 = dx^2 + dy^2``, the pass sums
+the ten products ``w b_i b_j`` (i <= j) and the four products ``v b_i``. All sums stay below 2^31,
+because the pair counts of the inter-ping lags add up to 1,024 and ``|Lc| < 36``. The rounding of ``v``
+matters. Truncating it doubled the offset error.
 
 Solver
 ~~~~~~
@@ -173,11 +174,12 @@ Elimination runs over the upper triangle of the symmetric 4x4 matrix ``M`` and t
 - ``M[i][j] = (M[i][j] M[k][k] - M[k][i] M[k][j]) / M[k][k]`` for ``j >= i``;
 - ``c[i] = (c[i] M[k][k] - M[k][i] c[k]) / M[k][k]``.
 
-With ``M[3][3] > 0``, back substitution in Q.24 gives
+With ``M[3][3] > 0``, back substitution gives the coefficients in Q.24 (the sums of ``v`` carry a factor
+of 2^-3):
 
-- ``a3q = (c3 << 24) / M[3][3]``, with NO_PEAK when ``a3q >= 0``;
-- ``a2q = ((c2 << 24) - M[2][3] a3q) / M[2][2]``;
-- ``a1q = ((c1 << 24) - M[1][2] a2q - M[1][3] a3q) / M[1][1]``;
+- ``a3q = (c3 << 27) / M[3][3]``, with NO_PEAK when ``a3q >= 0``;
+- ``a2q = ((c2 << 27) - M[2][3] a3q) / M[2][2]``;
+- ``a1q = ((c1 << 27) - M[1][2] a2q - M[1][3] a3q) / M[1][1]``;
 - ``d0x = -(a1q << 7) / a3q`` and ``d0y = -(a2q << 7) / a3q`` in Q8.8, limited to +-2047 (CLIPPED).
 
 Iteration ``i`` (1 to 4) stops the fit when ``i >= 2`` and both components of ``d0`` moved by 4 or less
@@ -204,7 +206,7 @@ widths 0.8 to 3 pitches, peaks of 2^12 to 2^29, slopes that do not wrap) we meas
      - 0.006
      - 0.00026
    * - noise 0.1% of the peak, against the floating-point fit
-     - 0.008
+     - 0.007
      - 0.03
 
 The offset error comes mostly from the truncating divisions (1 LSB is 0.004 pitch). The larger slope
@@ -218,20 +220,26 @@ Datapath
 The engine runs on a clock gated by ``cvl_icg``, enabled from ``fit_start`` until the engine is idle.
 The arbiter, the ``fit_done`` flag, the macro and its collar run on ``clk``. The engine holds:
 
-- a conversion unit (two cycles of normalization, 14 CORDIC cycles, two cycles of log and phase);
-- one 22 x 18 signed multiplier, with registered operands and product, so a product is usable three
-  cycles after it is issued;
-- fourteen 32-bit pass sums, and a 66-bit solver accumulator that adds the product shifted by 0, 7,
-  16, 23, 24, 32 or 40 bits;
-- a sequential divider, one quotient bit per cycle, 34 cycles a division;
-- a microcode ROM for the solver (MUL, MULC, DIV, MOV, CHKPOS, CHKNEG, OUT, END).
+- a conversion unit, one cycle for the absolute values and the leading one, one for the normalizing
+  shift, 14 CORDIC cycles and two for the log and the phase;
+- one 18 x 18 signed multiplier with registered operands and product, so that a product can be used
+  three cycles after it is issued;
+- a ring of fourteen 32-bit pass sums with its own clock gate, which turns once for each product and
+  once for each word written to scratch (the phase pass turns the first five only);
+- a 66-bit solver accumulator, which adds the product shifted by 0, 16 or 32 bits and also serves as
+  the dividend and quotient register of the division, two quotient bits a cycle;
+- a microcode ROM for the solver (MUL, MULC, DIV, MOV, CHKPOS, CHKNEG, OUT, END), in which MOV is a
+  division by one.
 
-Readout and conversion overlap. The next bin is requested as soon as the previous one has entered the
-conversion unit, and each result is written to scratch when it is ready. A pass reads one lag word per
-period. The magnitude pass takes 19 cycles per lag, of which four form the weight of the next lag and
-fifteen accumulate the current one, so no slot waits for a product. The phase pass takes 6 cycles per
-lag. At the end of a pass the sums are written to scratch, and the solver reads its operands from there
-(four cycles for one operand, five for two) and writes its results back.
+The conversion unit takes its bin straight from the arbiter's answer register. The next bin is
+requested as soon as the unit has taken the last one, so the read latency is hidden behind the 17
+cycles of a conversion, and each result is written to scratch when it is ready.
+
+A pass reads one lag word per period. The magnitude pass takes 19 cycles per lag, of which four form
+the weight of the next lag and fifteen accumulate the current one, so no slot waits for a product. The
+phase pass takes 5 cycles per lag. At the end of a pass the sums are written to scratch, and the solver
+reads its operands from there (four cycles for one operand, five for two) and writes its results back.
+A division takes 19 cycles including the write.
 
 Read data from the macro goes straight into a capture register. A read issued in cycle ``t`` is in that
 register at the end of ``t + 2``.
@@ -244,11 +252,15 @@ tracker, and the tracker over the host. A request waits until its lane reports `
 registered ``rd_req`` follows one cycle after the grant. The answer is returned with one cycle of
 ``*_rd_valid`` and the 64-bit bin on ``trk_rd_data`` or ``host_rd_data``.
 
-A host read that arrives while the fit runs or any lane is not idle, or that finds this when its turn
-comes, is answered in the next cycle with ``host_rd_valid``, ``host_rd_busy`` and data 0.
+A tracker read that arrives during a fit waits for the end of the fit, because the fitter converts its
+bins from the shared answer register. A host read that arrives while the fit runs or any lane is not
+idle, or that finds this when its turn comes, is answered in the next cycle with ``host_rd_valid``,
+``host_rd_busy`` and data 0.
 
 Cycle budget
 ~~~~~~~~~~~~
+
+Measured in the unit bench, with lane answers 2 to 9 cycles after the request:
 
 .. list-table::
    :header-rows: 1
@@ -256,17 +268,45 @@ Cycle budget
    * - Step
      - Cycles
    * - readout and conversion of 158 bins
-     - about 3,300
-   * - phase pass and 2x2 solve
-     - about 500
-   * - one magnitude iteration (pass 2,033, sums to scratch 14, solve about 1,300)
-     - about 3,350
+     - 2,690
+   * - phase pass, sums to scratch and 2x2 solve
+     - 422
+   * - one magnitude iteration (pass 2,036, sums to scratch 14, solve 849)
+     - 2,900
    * - worst fit, four iterations, ``fit_start`` to ``fit_done``
-     - 16,455
+     - 14,883
 
-With the 410-cycle lane drain and the tracker's 200 cycles, a fit result is ready 17,065 cycles after
-the last sample, within the specification's 20,000. It is 5,000 cycles more than the plan's share for
-the fitter, because the solver reads its operands from scratch and divides one bit per cycle.
+With the 410-cycle lane drain and the tracker's 200 cycles, a fit result is ready about 15,500 cycles
+after the last sample, within the specification's 20,000. It is 3,900 cycles more than the plan's share
+for the fitter. The solver spends about half of its time reading operands from scratch.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+A quick synthesis against the slow library (1.08 V, 125 C) with the scratch macro gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - engine (multiplier, sums, solver, sequencing)
+     - 9,098
+   * - conversion unit
+     - 2,110
+   * - readout arbiter
+     - 724
+   * - collar, clock gate and top
+     - 207
+   * - fitter, 1,581 of them registers
+     - 12,139
+
+This is more than twice the plan's estimate of 5,000 cells. The largest parts are the multiplier (about
+1,750 cells), the solver accumulator with the division (about 1,900), the sum ring (448 registers) and
+the CORDIC unit. The kit has no register with an enable, so each enabled register costs a multiplexer.
+Synthesis with clock gates inferred from the enables gives 11,047 cells. The estimate of the layout
+meets 8.68 ns, and the same RTL still meets 7.8 ns, so about 0.9 ns are left on the worst path (the
+solver accumulator and the multiplier).
 
 Corner cases
 ~~~~~~~~~~~~
@@ -288,7 +328,8 @@ tiny random, a peak off the grid, wrapping phase, the largest peak, every third 
 Gaussian cases with noise of 0 to 0.3% of the peak. The unit testbench (``tests/unit/fitter/run.sh``,
 Verilator with the kit's SRAM and cell models) places the bins in four lane stand-ins at a random cell,
 fills the other addresses with random data, answers each read after 2 to 9 cycles and, in every other
-case, drops ``lane_idle`` at random. It checks
+case, drops ``lane_idle`` at random. It prints ``FIGURE fit_unit_cycles``, the worst fit without lane
+stalls. It checks
 
 - all five results of every case against the model, bit for bit;
 - that no read reaches a lane that was not idle, and that each lane has one read outstanding;
