@@ -190,8 +190,9 @@ Accuracy
 ~~~~~~~~
 
 ``model/cvl_fit.py`` also holds the same method in floating point and a generator of Gaussian
-correlations scaled by the pair counts. Over 300 random cases (peak offsets within +-1.5 x +-3 pitches,
-widths 0.8 to 3 pitches, peaks of 2^12 to 2^29, slopes that do not wrap) we measured:
+correlations scaled by the pair counts. ``tests/unit/fitter/check_accuracy.py`` runs 300 random cases
+(peak offsets within +-1.5 x +-3 pitches, widths 0.8 to 3 pitches, peaks of 2^12 to 2^29, slopes that do
+not wrap) and holds the fixed-point fit to these bounds:
 
 .. list-table::
    :header-rows: 1
@@ -199,20 +200,20 @@ widths 0.8 to 3 pitches, peaks of 2^12 to 2^29, slopes that do not wrap) we meas
    * - Case
      - Offset error (pitches)
      - Slope error (rad per pitch)
+     - Measured
    * - no noise, against the true values
-     - 0.006
-     - 0.00026
-   * - no noise, against the floating-point fit
-     - 0.006
-     - 0.00026
+     - 0.0065
+     - 0.0003
+     - 0.0054, 0.00027
    * - noise 0.1% of the peak, against the floating-point fit
-     - 0.007
-     - 0.03
+     - 0.0075
+     - not bounded
+     - 0.0073
 
-The offset error comes mostly from the truncating divisions (1 LSB is 0.004 pitch). The larger slope
-difference under noise comes from lags that fall on the other side of a power-of-two step of ``u`` in
-the two models. With the weights of the fixed-point model, the floating-point slopes agree within
-0.00026.
+The offset error comes mostly from the truncating divisions (1 LSB is 0.004 pitch). Under noise the
+slopes of the two models differ by up to 0.03 rad per pitch, because a lag can fall on the other side
+of a power-of-two step of ``u`` in one of them. With the weights of the fixed-point model, the
+floating-point slopes agree within 0.0003.
 
 Datapath
 ~~~~~~~~
