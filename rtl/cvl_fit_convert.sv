@@ -7,7 +7,7 @@ module cvl_fit_convert (
   input  logic signed [31:0] bin_q,
   output logic               busy,
   output logic               reading,    // the bin inputs are still in use
-  output logic               done,
+  output logic               done,      // the results are valid in this cycle only
   output logic [15:0]        log_mag,   // Q6.10, 0 for an empty bin
   output logic signed [15:0] phase      // Q3.12 rad
 );
@@ -280,11 +280,7 @@ module cvl_fit_convert (
       top <= '0;
       index <= '0;
       angle_q12 <= '0;
-      log_mag <= '0;
-      phase <= '0;
-      done <= 1'b0;
     end else begin
-      done <= 1'b0;
       case (stage)
         STAGE_IDLE: begin
           if (start) begin
@@ -302,10 +298,7 @@ module cvl_fit_convert (
           z <= '0;
           step <= '0;
           if (empty) begin
-            log_mag <= '0;
-            phase <= '0;
-            done <= 1'b1;
-            stage <= STAGE_IDLE;
+            stage <= STAGE_RESULT;
           end else begin
             stage <= STAGE_ROTATE;
           end
@@ -335,9 +328,6 @@ module cvl_fit_convert (
         end
 
         STAGE_RESULT: begin
-          log_mag <= {exponent, fraction};
-          phase <= quadrant_phase;
-          done <= 1'b1;
           stage <= STAGE_IDLE;
         end
 
@@ -346,6 +336,9 @@ module cvl_fit_convert (
     end
   end
 
+  assign done = stage == STAGE_RESULT;
+  assign log_mag = empty ? 16'd0 : {exponent, fraction};
+  assign phase = empty ? 16'sd0 : quadrant_phase;
   assign busy = stage != STAGE_IDLE;
   assign reading = stage == STAGE_SHIFT;
 
