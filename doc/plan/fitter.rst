@@ -275,7 +275,7 @@ Measured in the unit bench, with lane answers 2 to 9 cycles after the request:
    * - one magnitude iteration (pass 2,036, sums to scratch 14, solve 849)
      - 2,900
    * - worst fit, four iterations, ``fit_start`` to ``fit_done``
-     - 14,883
+     - 14,881
 
 With the 410-cycle lane drain and the tracker's 200 cycles, a fit result is ready about 15,500 cycles
 after the last sample, within the specification's 20,000. It is 3,900 cycles more than the plan's share
@@ -292,20 +292,20 @@ A quick synthesis against the slow library (1.08 V, 125 C) with the scratch macr
    * - Part
      - Cells
    * - engine (multiplier, sums, solver, sequencing)
-     - 9,098
+     - 9,176
    * - conversion unit
-     - 2,110
+     - 2,005
    * - readout arbiter
-     - 724
-   * - collar, clock gate and top
-     - 207
-   * - fitter, 1,581 of them registers
-     - 12,139
+     - 725
+   * - collar, clock gates and top
+     - 209
+   * - fitter, 1,548 of them registers
+     - 12,115
 
 This is more than twice the plan's estimate of 5,000 cells. The largest parts are the multiplier (about
 1,750 cells), the solver accumulator with the division (about 1,900), the sum ring (448 registers) and
 the CORDIC unit. The kit has no register with an enable, so each enabled register costs a multiplexer.
-Synthesis with clock gates inferred from the enables gives 11,047 cells. The estimate of the layout
+Synthesis with clock gates inferred from the enables saves about 1,100 cells. The estimate of the layout
 meets 8.68 ns, and the same RTL still meets 7.8 ns, so about 0.9 ns are left on the worst path (the
 solver accumulator and the multiplier).
 
