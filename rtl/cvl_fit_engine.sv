@@ -357,10 +357,9 @@ module cvl_fit_engine (
     dest_t     dest;
   } slot_t;
 
-  // Sums are accumulated in ring order, 0 to 13 in a magnitude period and 0
-  // to 4 in a phase period. One period per lag. Slots 0, 1, 4 and 7 work out the weight of the next
-  // lag while the others accumulate the current lag, so that every product
-  // waits the three cycles it needs without idle slots.
+  // One period per lag. Slots 0, 1, 4 and 7 work out the weight of the next
+  // lag while the others add the current lag into the sums in ring order, so
+  // that every product waits the three cycles it needs without idle slots.
   function automatic slot_t mag_slot(input logic [4:0] slot);
     slot_t op;
     op = '{A_ZERO, B_ZERO, DEST_NONE};
@@ -1183,8 +1182,8 @@ module cvl_fit_engine (
   assign short_ring = (state == FIT_PHASE_PASS) | ((state == FIT_DUMP) & ~dump_mag);
   assign ring_head = ring_add ? sums[0] + product[31:0] : sums[0];
 
-  // The ring has its own clock gate because all 448 bits load together, and
-  // an enable on each bit would cost more than the ring itself.
+  // The ring has its own clock gate because all 448 bits load together,
+  // which saves a multiplexer on each bit.
   logic ring_clk;
 
   cvl_icg u_ring_icg (
