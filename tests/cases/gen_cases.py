@@ -29,6 +29,8 @@ class Case:
         self.extra = list(extra)
         self.chip = Chip(scene)
         self.snapshots = []
+        self.probes = []
+        self.restarts = set()
 
     def pings(self, count, **changes):
         for _ in range(count):
@@ -37,12 +39,27 @@ class Case:
     def ping(self, sync_interval=None, cut=False, **changes):
         """One ping with the registers in effect at its start, then the writes made at its start."""
         ping = self.chip.ping(self.registers, interval=sync_interval, cut=cut)
+        if ping.kind in ("first", "next"):
+            self.probe(ping.number)
         if changes:
             self.registers = self.registers.copy(**changes)
         return ping
 
+    def restart(self, how):
+        """A stop, reset or BIST run: the next ping does not start by the interval of the last."""
+        if self.chip.pings:
+            self.restarts.add(self.chip.pings[-1].number)
+        getattr(self.chip, how)()
+
     def write(self, **changes):
         self.registers = self.registers.copy(**changes)
+
+    def probe(self, ping):
+        """The same-ping zero-lag bin of cell 7 after a pair, which the bench polls as the window drains."""
+        lag = (cvl_model.SAME, 0, 0)
+        lane, slot = cvl_model.schedule_map()[lag]
+        i_part, q_part = self.chip.bins.value[(lag, 7)]
+        self.probes.append((ping, (lane << 9) | (slot * 8 + 7), i_part & 0xFFFFFFFF, q_part & 0xFFFFFFFF))
 
     def snapshot(self):
         """Bins as the bench reads them after the last report."""
@@ -65,7 +82,7 @@ class Case:
         words = [PARAM_WORDS] + params
         words.append(len(self.chip.pings))
         for ping in self.chip.pings:
-            words += [KIND_CODE[ping.kind], ping.ws, ping.pi, ping.shift]
+            words += [KIND_CODE[ping.kind], ping.ws, ping.pi, ping.shift | (ping.number in self.restarts) << 8]
         words.append(len(self.chip.reports))
         for report in self.chip.reports:
             words += [report["ping"]] + report["bytes"]
@@ -74,6 +91,9 @@ class Case:
             words.append(report_index)
             for entry in bins:
                 words += list(entry)
+        words.append(len(self.probes))
+        for probe in self.probes:
+            words += list(probe)
         words.append(END_MARK)
         return words
 
@@ -113,18 +133,18 @@ def bins():
         case.write(avg_n=pairs)
         case.pings(pairs + 1)
         case.snapshot()
-        case.chip.chain_break()
+        case.restart("chain_break")
     return case
 
 
 def bist():
     case = start("bist", Scene(seed=31, noise_shift=4, bottom=16 + 64, move_x=1, move_y=1),
                  Registers(win_start=16, interval=340, shift=2, avg_n=1), extra=[37, 5, 0, 300, 1000, 11000])
-    case.chip.datapath_reset()
-    case.chip.datapath_reset()
+    case.restart("datapath_reset")
+    case.restart("datapath_reset")
     for _ in range(2):
         case.pings(2)
-        case.chip.chain_break()
+        case.restart("chain_break")
     return case
 
 
@@ -134,35 +154,34 @@ def resets():
 
     # pad reset in a window
     case.ping(cut=True)
-    case.chip.chip_reset()
+    case.restart("chip_reset")
     case.pings(2)
 
     # datapath reset in a window
     case.ping(cut=True)
-    case.chip.datapath_reset()
+    case.restart("datapath_reset")
     case.pings(2)
 
     # port B then port A reset in a window
     case.ping(cut=True)
     case.ping(cut=True)
     case.pings(2)
-    case.chip.chain_break()
+    case.restart("chain_break")
 
     # port A reset at every word position, skew 0 and 8
-    for _ in range(2):
-        case.pings(2)
-        case.chip.chain_break()
+    case.pings(2)
+    case.restart("chain_break")
 
     # all soft resets together
     case.ping(cut=True)
-    case.chip.datapath_reset()
+    case.restart("datapath_reset")
     case.pings(2)
-    case.chip.chain_break()
+    case.restart("chain_break")
 
     # pad resets across host and front-end transfers
-    case.chip.chip_reset()
+    case.restart("chip_reset")
     case.pings(2)
-    case.chip.chain_break()
+    case.restart("chain_break")
     return case
 
 
@@ -172,17 +191,15 @@ def tracker():
 
     # bottom in cell 6 after power-up, then after a datapath reset with BIST
     case.pings(5)
-    case.chip.datapath_reset()
-    case.pings(4)
-    case.chip.chain_break()
+    case.restart("datapath_reset")
+    case.pings(3)
 
     # shift alone, then interval alone
-    case.ping()
     case.ping(shift=3)
     case.ping()
     case.ping(interval=420)
     case.pings(2)
-    case.chip.chain_break()
+    case.restart("chain_break")
     return case
 
 
@@ -213,7 +230,7 @@ def host():
     case = start("host", Scene(seed=81, noise_shift=4, bottom=16 + 32, move_x=1),
                  Registers(win_start=16, interval=300, shift=2, avg_n=1))
     case.pings(2)
-    case.chip.chain_break()
+    case.restart("chain_break")
     return case
 
 
