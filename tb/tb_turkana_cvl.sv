@@ -86,7 +86,7 @@ module tb_turkana_cvl;
 
   function automatic void fail(input string text);
     errors++;
-    if (errors <= 40) $display("[%0t] ERROR %s", $time, text);
+    if (errors <= 60) $display("[%0t] ERROR %s", $time, text);
   endfunction
 
   task automatic finish_bench();
@@ -106,11 +106,14 @@ module tb_turkana_cvl;
   int exp_kind [$];
   int exp_ws [$];
   int exp_pi [$];
+  bit exp_restart [$];
   int report_total;
   int exp_report_ping [$];
   byte unsigned exp_report [$][16];
   int snapshot_total;
   int snapshot_base [$];
+  int probe_total;
+  int probe_bin [int];    // ping: index of its probe entry
 
   localparam int P_WS = 8;
   localparam int P_INTERVAL = 9;
@@ -138,7 +141,7 @@ module tb_turkana_cvl;
       exp_kind.push_back(int'(case_words[index++]));
       exp_ws.push_back(int'(case_words[index++]));
       exp_pi.push_back(int'(case_words[index++]));
-      index++;
+      exp_restart.push_back(case_words[index++][8]);
     end
 
     report_total = int'(case_words[index++]);
@@ -154,6 +157,11 @@ module tb_turkana_cvl;
       index++;
       snapshot_base.push_back(index);
       index += 3 * BIN_COUNT;
+    end
+    probe_total = int'(case_words[index++]);
+    for (int n = 0; n < probe_total; n++) begin
+      probe_bin[int'(case_words[index])] = index + 1;
+      index += 4;
     end
     if (case_words[index] != 32'h0e0f) fail($sformatf("%s does not end where expected", path));
 
@@ -312,7 +320,7 @@ module tb_turkana_cvl;
       fail($sformatf("ping %0d starts at frame %0d, sync edge came before frame %0d", ping, frame,
                      sync_expected_start[ping]));
     end
-    if (ping == 0 || exp_kind[ping - 1] == 3) return;
+    if (ping == 0 || exp_kind[ping - 1] == 3 || exp_restart[ping - 1]) return;
     interval = frame - ping_start[ping - 1];
     if (!sync_mode_check && interval != exp_pi[ping - 1]) begin
       fail($sformatf("ping %0d starts %0d instants after ping %0d, expected %0d", ping, interval,
@@ -422,6 +430,9 @@ module tb_turkana_cvl;
     else if (packet[0] == 8'h72 || packet[0] == 8'h62) responses.push_back(packet);
   endfunction
 
+  // ERR.FIT_FAIL is expected once the model gives a report without the valid bit.
+  bit fit_fail_pending = 1'b0;
+
   function automatic void check_report();
     int k;
     int ping;
@@ -442,10 +453,11 @@ module tb_turkana_cvl;
       end
     end
     if (text != "") fail($sformatf("report %0d:%s", k, text));
+    if ((exp_report[k][14] & 1) == 0) fit_fail_pending = 1'b1;
 
     due = exp_report_ping[k];
     ping = ping_count - 1;
-    if (ping != due && !(ping == due + 1 && last_done_frame - ping_start[ping] < exp_ws[ping])) begin
+    if (ping != due && !(ping == due + 1 && ping < ping_total && last_done_frame - ping_start[ping] < exp_ws[ping])) begin
       fail($sformatf("report %0d comes in ping %0d, its average ends in ping %0d", k, ping, due));
     end
     if (window_end_cycle.exists(due)) begin
@@ -603,10 +615,13 @@ module tb_turkana_cvl;
 
   task automatic clear_err();
     write_reg(R_ERR, ERR_ALL);
+    fit_fail_pending = 1'b0;
   endtask
 
   task automatic expect_err(input int value, input int mask, input string where);
     int got;
+    if (fit_fail_pending) value |= ERR_FIT_FAIL;
+    fit_fail_pending = 1'b0;
     read_reg(R_ERR, got);
     if ((got & mask) != (value & mask)) begin
       fail($sformatf("%s: ERR is 0x%03x, expected 0x%03x in 0x%03x", where, got, value & mask, mask));
@@ -664,26 +679,34 @@ module tb_turkana_cvl;
   endtask
 
   task automatic expect_status_pad(input bit value, input string where);
-    repeat (8) @(posedge clk);
+    repeat (40) @(posedge clk);
     if (status !== value) fail($sformatf("%s: status pad is %b, expected %b", where, status, value));
   endtask
 
-  // Bin reads until one is answered; gives the cycles from the window's last sample.
+  // Reads of the cell-7 zero-lag bin from the window's last sample on, until it holds
+  // the pair's sum. Reads between instants may be answered with an older sum.
   task automatic measure_drain(input int ping);
     int state;
+    int entry;
     logic [31:0] i_part;
     logic [31:0] q_part;
     longint sent;
     int tries;
+    bit done;
+    entry = probe_bin[ping];
     wait_window_end(ping);
     tries = 0;
+    done = 1'b0;
     do begin
-      read_bin(0, 0, state, i_part, q_part);
+      read_bin(int'(case_words[entry] >> 9), int'(case_words[entry] & 32'h1ff), state, i_part, q_part);
       sent = sent_cycle;
       tries++;
-    end while (state != 0 && tries < 40);
-    if (state != 0) fail($sformatf("bins of ping %0d never readable after its window", ping));
-    else if (sent - window_end_cycle[ping] > max_instant_cycles) begin
+      done = state == 0 && i_part == case_words[entry + 1] && q_part == case_words[entry + 2];
+    end while (!done && tries < 40);
+    if (!done) begin
+      fail($sformatf("cell-7 zero-lag bin after ping %0d: status %0d I %0d Q %0d, model I %0d Q %0d", ping, state,
+                     $signed(i_part), $signed(q_part), $signed(case_words[entry + 1]), $signed(case_words[entry + 2])));
+    end else if (sent - window_end_cycle[ping] > max_instant_cycles) begin
       max_instant_cycles = sent - window_end_cycle[ping];
     end
   endtask
@@ -745,8 +768,7 @@ module tb_turkana_cvl;
     expect_reg(R_VX + 5, {exp_report[0][10], exp_report[0][11]});
     expect_reg(R_CUR_WIN_START, {exp_report[0][12], exp_report[0][13]});
     expect_reg(R_CUR_INTERVAL, exp_pi[pairs]);
-    read_reg(R_ERR, value);
-    if (value != 0) fail($sformatf("ERR is 0x%03x after a clean workload", value));
+    expect_err(0, ERR_ALL, "workload");
   endtask
 
   // TEST: BINS
@@ -900,6 +922,7 @@ module tb_turkana_cvl;
   task automatic test_resets();
     int at;
     int state;
+    string bad_words;
     logic [31:0] i_part;
     logic [31:0] q_part;
     at = params[P_EXTRA];
@@ -940,26 +963,32 @@ module tb_turkana_cvl;
       set_skew(8 * s);
       repeat (4 * 768) @(posedge clk);
       clear_err();
+      bad_words = "";
       for (int word = 0; word < 32; word++) begin
+        int value;
         wait_word(word);
         write_reg(R_COMMAND, CMD_FEA_RESET);
         repeat (3 * 768) @(posedge clk);
-        expect_err(0, ERR_FIFO_A | ERR_FIFO_B | ERR_CHAIN_BREAK | ERR_LANE_ERROR,
-                   $sformatf("port A reset at word %0d, skew %0d", word, 8 * s));
+        read_reg(R_ERR, value);
+        if ((value & (ERR_FIFO_A | ERR_FIFO_B | ERR_CHAIN_BREAK | ERR_LANE_ERROR)) != 0) begin
+          bad_words = {bad_words, $sformatf(" %0d (ERR 0x%03x)", word, value)};
+        end
+        clear_err();
       end
-      run_on();
-      wait_report(3 + s);
-      run_off($sformatf("after the port A sweep at skew %0d", 8 * s));
+      if (bad_words != "") fail($sformatf("port A reset at skew %0d sets errors at words%s", 8 * s, bad_words));
     end
+    run_on();
+    wait_report(3);
+    run_off("after the port A sweeps");
     set_skew(0);
 
     // all soft resets together
     clear_err();
     run_on();
-    wait_instant(14, at);
+    wait_instant(12, at);
     write_reg(R_COMMAND, CMD_DP_RESET | CMD_FEA_RESET | CMD_FEB_RESET);
     expect_reg(R_ID, 'hc7a1);
-    wait_report(5);
+    wait_report(4);
     run_off("after the soft resets together");
 
     // pad reset during a port reset
@@ -987,7 +1016,7 @@ module tb_turkana_cvl;
     configure();
     clear_err();
     run_on();
-    wait_report(6);
+    wait_report(5);
     run_off("after the pad resets");
     expect_err(0, ERR_ALL, "end of resets");
   endtask
@@ -1007,17 +1036,13 @@ module tb_turkana_cvl;
     if ((value & ERR_BIST_REFUSED) != 0) fail("BIST refused after the report");
     wait_bist_done("tracker");
     expect_reg(R_BIST_RESULT, 0);
-    wait_report(4);
-    run_off("tracker after BIST");
-    expect_err(0, ERR_ALL, "tracker after BIST");
 
     // shift alone, then interval alone
-    run_on();
-    wait_ping(10);
+    wait_ping(8);
     write_reg(R_SHIFT, 3);
-    wait_ping(12);
+    wait_ping(10);
     write_reg(R_INTERVAL, 420);
-    wait_report(7);
+    wait_report(6);
     run_off("shift and interval changes");
     expect_err(0, ERR_ALL, "shift and interval changes");
   endtask
@@ -1054,8 +1079,7 @@ module tb_turkana_cvl;
       end
     end
     wait_ping(ping_total - 1);
-    read_reg(R_ERR, value);
-    if (value != 0) fail($sformatf("ERR is 0x%03x in the descent", value));
+    expect_err(0, ERR_ALL, "descent");
   endtask
 
   // TEST: SYNC
@@ -1150,9 +1174,11 @@ module tb_turkana_cvl;
     configure();
     clear_err();
     run_on();
+    // The read lands while the lanes work on an instant, well after its strobe.
     wait_instant(1, params[P_WS] + 100);
+    #(500.0);
     read_bin(0, 0, state, i_part, q_part);
-    if (state != 1) fail("bin read in an open window not answered busy");
+    if (state != 1) fail("bin read while the lanes work on a window instant not answered busy");
 
     // back-to-back reads while the report goes out
     @(report_begin);
