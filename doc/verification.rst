@@ -1,0 +1,170 @@
+Verification
+============
+
+The chip is verified at its pins by one self-checking testbench, ``tb_turkana_cvl``, against a
+bit-accurate reference model in Python. The bench drives the two front ends, the host link, ``sync``
+and ``rst_n`` the way the board does, and reads everything back through host packets and the output
+pads. It never looks inside the design. The RTL is written from the specification by others, so the
+bench and the model are read against the specification only.
+
+Reference model
+---------------
+
+``model/cvl_model.py`` models what the chip computes, ping by ping:
+
+- the per-ping shift of each 12-bit word to 8 bits, rounded and saturated,
+- every inter-ping and same-ping product of a window instant, summed by lag into 22-bit lag sums,
+- the 1,264 bins (158 lags by 8 cells) after an average, the first pair clearing each bin,
+- the bottom pick from the same-ping zero-lag bins, the altitude filter and the window tracking,
+- the ping sequencer: fill-only pings, first pairs, averages, chain breaks and the held window start,
+  interval and shift,
+- the fit of the bottom cell, through the fitter's own bit-exact model ``model/cvl_fit.py``, and the
+  16 report bytes.
+
+The lag placement (lane and slot of each lag) comes from the schedule generator. The model checks that
+the committed schedule package places every lag where the generator does, so the bench and the RTL
+cannot drift apart on bin addresses.
+
+Test inputs and expected values
+-------------------------------
+
+The bench replays a sample scene that ``tests/cases/scene.py`` defines and ``tb/tb_pkg.sv`` computes
+again in SystemVerilog: hash noise on every instant, plus a bottom echo over a set run of instants whose
+pattern moves across the array from ping to ping, so that the inter-ping correlation has a real peak.
+A run's scene parameters (seed, noise and echo levels, motion, bottom position and descent) sit at the
+head of its case file. The two scene codes were compared on 600 samples over echo, motion and descent
+before the first run.
+
+``tests/cases/gen_cases.py`` plays each bench run through the model and writes
+``tests/cases/<run>.hex``: the parameters, the kind, window start and interval of every ping, the 16
+bytes and ping of every report, and the bins the run reads back. Each file says that it is generated.
+The files must be written again whenever the model, the fitter model or the schedule changes::
+
+    python3 tests/cases/gen_cases.py
+
+The bench numbers pings by the rising edges of ``tx_gate``. A ping starts on the instant taken just
+before its edge, which is the last frame that both front ends have finished, so each frame that follows
+carries the ping and instant number that the model gives it. Window instants never start before instant
+16, so the one or two frames already on the wire when an edge is seen do not matter.
+
+Bench
+-----
+
+Clocks run at their stated periods (``clk`` 8.680 ns, ``fea_clk`` and ``feb_clk`` 208.33 ns,
+``hin_clk`` 40 ns) in every run but ``sync``, where both front-end clocks are 50 ppm slow. Front-end
+words are driven 50 ns and host bytes 10 ns after their clock edge. Port B starts each frame a set
+number of words after port A, 0 unless a test changes it. ``rst_n`` pulses are 1 us, the shortest that
+the specification allows.
+
+.. list-table:: Checks made in every run
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - reports
+     - every byte equal to the model, in the ping the model gives, none missing or extra
+   * - ping starts
+     - interval between ``tx_gate`` edges equal to the held interval of the model
+   * - ``tx_gate``, ``tr_switch``
+     - high for ``TX_LEN`` and ``TX_LEN`` + ``TR_GUARD`` instants
+   * - ``tx_gate``, ``tr_switch``, ``status``
+     - no change in two consecutive ``clk`` cycles
+   * - host-out
+     - ``hout_data`` and ``hout_valid`` change within 2 ns of the falling edge of ``hout_clk``,
+       ``hout_data`` is 0 while ``hout_valid`` is 0, packets are whole and separated by an idle period
+   * - reads
+     - every register and bin read gets its response within 20,000 cycles, with the address echoed; a
+       busy bin read carries zero data
+   * - SRAM models
+     - ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and after every ``A_BIST_EN`` change (an
+       assertion in each of the nine macro models)
+
+The SRAM models in ``tb/models`` behave as the macros' data sheet describes (write with bit mask, write
+through on a read-write, read data held until the next read, BIST port selected by ``A_BIST_EN``) and
+start with pseudo-random contents. A variable of ``tb_pkg`` forces one bit of one word of every model
+whose instance path contains a given name, which is how a stuck bit is placed in lane 2's bank.
+
+Figures
+~~~~~~~
+
+Each run prints ``FIGURE instant_cycles``, ``FIGURE fit_cycles`` and ``FIGURE bist_cycles`` at its end,
+the worst value it measured or 0. All are ``clk`` cycles taken at the pins:
+
+- ``instant_cycles``: from the last word of a window's instant 255 at the front-end pads to the host
+  bin read that is first answered not busy. It bounds the time the lanes take to commit the last instant
+  of a window, with the resolution of one read, about 75 cycles.
+- ``fit_cycles``: from the last word of the window's last instant to the first byte of its report.
+- ``bist_cycles``: from the last byte of the ``BIST_START`` write to the rise of the ``status`` pad.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - What it does and checks
+     - Review findings
+   * - ``workload``
+     - A full average of three pairs at the lowest window start (16) and the shortest interval (300),
+       then the next average starting at once. Checks the report and the result registers, measures all
+       three figures and gives the activity for power.
+     - DR-2 (drain time)
+   * - ``bins``
+     - Averages of N = 1, 2 and 16 over random samples with the echo in cell 7, each followed by a read
+       of all 1,264 bins through host bin reads. The clock gates are active throughout.
+     - DR-1, DR-2, R2-1
+   * - ``bist``
+     - BIST from idle (nine passes, status pad for every ``STATUS_SEL``); a stuck bit in lane 2's bank
+       with a datapath reset written with the start, and again 2,000 cycles into the run, with bin reads
+       across the end of the run; starts at +0, +300, +1,000 and +11,000 cycles after the window's last
+       sample, refused while the bottom pick, fit or report are pending and accepted after; a run between
+       the report and the next ping with both ports streaming, then an exact average.
+     - DR-5, DR-6, DR-8, DR-15
+   * - ``resets``
+     - Pad reset, datapath reset, port B reset and port A reset, each alone in a window, each followed
+       by an access (a register read 16 ``hin_clk`` periods after ``rst_n``, a bin read right behind the
+       datapath reset, front-end words in every cycle); port A reset at each of the 32 word positions at
+       skews 0 and 8 words; all soft resets together; a pad reset during a port reset; pad resets in each
+       of 8 ``clk`` cycles after a host byte and released in each of 24 cycles of a front-end word. Every
+       group ends with an exact average.
+     - DR-5
+   * - ``tracker``
+     - A bottom in cell 6 after power-up (random SRAM contents) and again after a datapath reset with
+       BIST (zeroed SRAMs): one window move and one fill-only ping each; then a shift change alone and an
+       interval change alone, each giving one fill-only ping.
+     - DR-3, R2-3
+   * - ``descent``
+     - A bottom descending 12 instants a ping with tracking on and averages of two pairs. At every ping
+       the bench reads ``CUR_WIN_START`` and ``CUR_INTERVAL`` and asserts that no average spans two of
+       either, besides comparing them with the model.
+     - DR-4
+   * - ``sync``
+     - Pings on ``sync`` edges with both front-end clocks 50 ppm off. Each ping must start on the first
+       instant after its edge; an edge before instant WS + 283 is ignored; a change of the sync interval
+       breaks the chain.
+     - R2-2
+   * - ``host``
+     - Reset value, write and read-back of every register, writes to read-only and unlisted addresses,
+       ``ERR`` write-one-to-clear, bad command bytes, a packet abandoned after 1,024 cycles, a bin read in
+       an open window (busy), and three back-to-back reads during a report (one answered,
+       ``RD_OVERRUN`` set).
+     - R2-5
+
+The shift in the scan chains (DR-7) and the floorplan findings are covered outside this bench.
+
+Four-state reset simulation
+---------------------------
+
+``tests/reset_x/tb_reset_x.sv`` runs the chip RTL in the simulator's four-state mode with the kit's cell
+and pad models and the bench's SRAM models. Every flop starts unknown. ``rst_n`` is held low for 1 us
+with all clocks running and no traffic, and ``status``, ``tx_gate``, ``tr_switch``, ``hout_valid``,
+``hout_clk`` and ``hout_data`` must be known in the last cycles of reset and in each of the 4,000
+cycles after it. ``make reset-x`` runs it. A scratch copy of the top with an unreset flop on ``status``
+made it fail, as it should.
+
+Results
+-------
+
+The results of the runs on the RTL as it stands are in ``runs/`` with the sign-off report.
