@@ -167,4 +167,105 @@ made it fail, as it should.
 Results
 -------
 
-The results of the runs on the RTL as it stands are in ``runs/`` with the sign-off report.
+All eight runs pass on the RTL as it stands, built with Verilator 5.046 (``--binary --timing``, one
+thread). The simulator reaches about 3.0 ms of chip time per second, about 345,000 ``clk`` cycles a
+second. The clock gates put much of the combinational logic in front of the clock edges, so the speed
+changes little between an idle chip (3.4 ms/s) and full load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Chip time (ms)
+     - Wall time (s)
+     - ``instant_cycles``
+     - ``fit_cycles``
+     - ``bist_cycles``
+   * - ``workload``
+     - pass
+     - 8
+     - 2.9
+     - 523
+     - 15,446
+     - 
+   * - ``bins``
+     - pass
+     - 47
+     - 15.6
+     - 
+     - 15,445
+     - 
+   * - ``bist``
+     - pass
+     - 9
+     - 2.9
+     - 
+     - 15,446
+     - 5,152
+   * - ``resets``
+     - pass
+     - 32
+     - 10.9
+     - 
+     - 15,446
+     - 
+   * - ``tracker``
+     - pass
+     - 34
+     - 11.1
+     - 
+     - 15,446
+     - 
+   * - ``descent``
+     - pass
+     - 21
+     - 7.0
+     - 
+     - 15,445
+     - 
+   * - ``sync``
+     - pass
+     - 15
+     - 4.9
+     - 
+     - 15,445
+     - 
+   * - ``host``
+     - pass
+     - 4
+     - 1.3
+     - 
+     - 15,444
+     - 
+
+The worst figures are 523, 15,446 and 5,152 cycles against the specification's 768, 20,000 and
+16,000. The sign-off bench check passed all 14 of its items on the same sources, with the case files
+listed as bench data. The runs take 57 s together here and 72 s in the sign-off build, over the 40 s
+that sign-off aims at. Most of it is pings: the
+``bins`` run needs 22 pings of 300 instants for its three averages, and no ping can be shorter than
+285 instants. We have not shortened any run below what its review finding asks for.
+
+The checks were each seen to fail on a bad input:
+
+- a stuck bit in one word of lane 1's bank model made the ``bins`` run report that bin against the
+  model,
+- a fitter model older than the fitter RTL made the ``workload`` report differ in ``VX``,
+- a behavioural stand-in of the sample unit, used to bring the bench up before the RTL existed, did
+  not drain one port while the other was in reset, and the ``resets`` run flagged ``FIFO_A`` and
+  ``FIFO_B`` at all 32 word positions,
+- an SRAM model driven with ``A_MEN`` high in the cycle before an ``A_BIST_EN`` edge stopped on its
+  assertion,
+- the four-state reset simulation failed on a copy of the top whose ``status`` came from an unreset
+  flop.
+
+Not covered
+~~~~~~~~~~~
+
+- A random start state reaches the design only through the SRAM models' contents and the traffic before
+  each reset. Random flop values are left to the gate-level starts of sign-off.
+- Pad resets are placed in each ``clk`` cycle after a host byte and of a front-end word. The transfers
+  inside the chip (FIFO pointer crossings) are not observed, only their effect on registers, errors and
+  the next exact average.
+- The ``instant_cycles`` figure bounds the drain of the last window instant from outside, with the
+  resolution of one bin read.
