@@ -40,7 +40,6 @@
       "rtl/cvl_sample.sv",
       "rtl/cvl_operand.sv",
       "rtl/cvl_tracker.sv",
-      "rtl/cvl_fit_divider.sv",
       "rtl/cvl_fit_convert.sv",
       "rtl/cvl_fit_engine.sv",
       "rtl/cvl_fit_arbiter.sv",
@@ -64,6 +63,9 @@
       "+test=descent",
       "+test=sync",
       "+test=host"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

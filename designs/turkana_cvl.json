@@ -16,7 +16,6 @@
     "rtl/cvl_operand.sv",
     "rtl/cvl_lane.sv",
     "rtl/cvl_tracker.sv",
-    "rtl/cvl_fit_divider.sv",
     "rtl/cvl_fit_convert.sv",
     "rtl/cvl_fit_engine.sv",
     "rtl/cvl_fit_arbiter.sv",
@@ -71,6 +70,9 @@
       "+test=descent",
       "+test=sync",
       "+test=host"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
