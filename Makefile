@@ -139,6 +139,7 @@ place: $(TOP)/placed.odb
 TOP_ENV = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
   LIBS="$(LIBS_slow) $(CURDIR)/$(LANE)/cvl_lane_slow.lib" \
   SDC=constraints/turkana_cvl_flow.sdc SCAN_ENABLE_NET=u_pad_scan_en/p2c \
+  SCAN_GATE_NET=u_pad_test_mode/p2c \
   SCAN_CHAINS="$(foreach n,4 5 6 7,{u_pad_fea_data$(n)/p2c u_pad_hout_data$(n)/c2p 0}) \
   $(foreach n,0 1 2 3,{u_lane$(n)/scan_out u_pad_hout_data$(n)/c2p $$(cut -d' ' -f3 $(LANE)/chains.txt)})" \
   DONT_USE="$(CORE_DONT_USE)"

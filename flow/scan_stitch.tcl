@@ -37,7 +37,8 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    lappend flops [list $x $y $inst $clock]
   }
 }
 set flops [lsort -integer -index 0 $flops]
@@ -70,17 +71,34 @@ foreach chain $chains {
   set count [expr {max(0, $length - $held)}]
   set part [lrange $flops $first [expr {$first + $count - 1}]]
   incr first $count
+  # Flops of one clock net stay together, so that a chain crosses between
+  # clocks as seldom as it can.
   set walk {}
   foreach flop $part {
-    lassign $flop x y inst
+    lassign $flop x y inst clock
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend walk [list $row $key $inst]
+    lappend walk [list $row $key $inst $clock]
   }
   set walk [lsort -integer -index 1 $walk]
   set walk [lsort -integer -index 0 $walk]
+  set walk [lsort -index 3 $walk]
 
+  # A chain that starts at a pad takes its data through an AND with test
+  # mode, so that the pad reaches no flop outside test mode.
   set previous $feed
+  if {[info exists ::env(SCAN_GATE_NET)] && $held == 0 && [llength $walk] > 0} {
+    set gate_name [string map {/ _ . _} "scan_gate_$feed_name"]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $gate_name]
+    set gated [odb::dbNet_create $block "[$gate getName]_out"]
+    [$gate findITerm A] connect $feed
+    [$gate findITerm B] connect [net_of $::env(SCAN_GATE_NET)]
+    [$gate findITerm X] connect $gated
+    lassign [[lindex $walk 0 2] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set previous $gated
+  }
   foreach step $walk {
     set inst [lindex $step 2]
     set scan_data [$inst findITerm SCD]

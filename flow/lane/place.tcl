@@ -8,10 +8,12 @@ set_dont_use $::env(DONT_USE)
 remove_buffers
 global_placement -density 0.8 -pad_left 1 -pad_right 1
 source $::env(FLOW_DIR)/scan_stitch.tcl
+global_connect
 
-# DESIGN RULES
+# DESIGN RULES AND SETUP
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/checks.tcl
 
