@@ -25,6 +25,22 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      - 0.0998
      - not routed
      - 71,239
+   * - `First synthesis: size and LANES <first_synthesis.rst>`_
+     - synthesis
+     - -0.25 (estimate)
+     -
+     -
+     -
+     -
+     - 499,087 top, 71,239 lane
+   * - `Chip: first floorplan and global placement <top_first_placement.rst>`_
+     - chip global placement
+     - -3.62 (``clk`` +0.52)
+     - -30.84
+     - -0.69
+     - 0.0991
+     - not routed
+     - 499,087
    * - `Floorplan check on a bad input <floorplan_check_fault.rst>`_
      - check only
      -
