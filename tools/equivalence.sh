@@ -22,7 +22,7 @@ for lib in $EQ_LIBS; do
   libs+=(--lib "$lib")
 done
 gatesyn ref --top "$EQ_TOP" "${libs[@]}" "${boxes[@]}" "${removed[@]}" \
-  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $EQ_RTL
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $EQ_RTL tools/equivalence_pads.v
 
 # CANDIDATE
 # Scan outputs go from a copy of the netlist too, where they become plain wires.
@@ -39,6 +39,11 @@ open(path, "w").write(head + ";" + body)
 PY
 done
 
+# Pad cells are read as plain logic on both sides. Supply pads carry none and
+# leave the copy of the netlist, as they leave the reference.
+cp tools/equivalence_pads.v "$work/in/pads.v"
+sed -i -E '/^\s*sg13g2_IOPad(IO)?V(dd|ss) \S+ \(\);$/d' "$work/in/net.v"
+
 # The synthesis stages guide the search; nothing in them is taken on trust.
 cp -r "$EQ_STAGES" "$work/in/stages"
 
@@ -52,7 +57,7 @@ fi
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes', 'in/pads.v']"
   echo "verilog_design1_top: '$EQ_TOP'"
   echo "verilog_design2_top: '$EQ_TOP'"
   echo "liberty_files: [$(printf "'%s', " $EQ_LIBS | sed 's/, $//')]"
