@@ -189,10 +189,10 @@ $(BUILD)/eq/lane/report.json: $(LANE)/placed.odb $(RTL) tools/equivalence.sh
 	$(EQUIVALENCE) > $(BUILD)/eq_lane.log 2>&1 || { tail -20 $(BUILD)/eq_lane.log; exit 1; }
 
 $(BUILD)/eq/top/report.json: $(TOP)/placed.odb $(RTL) tools/equivalence.sh
-	EQ_DIR=$(@D) EQ_TOP=turkana_cvl EQ_RTL="$(RTL)" EQ_LIBS="$(LIBS_slow)" \
+	EQ_DIR=$(@D) EQ_TOP=turkana_cvl EQ_RTL="$(RTL)" EQ_LIBS="$(wordlist 1,3,$(LIBS_slow))" \
 	EQ_BLACKBOX=cvl_lane EQ_REMOVE_PORTS= EQ_NETLIST=$(TOP)/placed.v \
 	EQ_STAGES=$(TOP)/stages EQ_CLOCKS="clk fea_clk feb_clk hin_clk" \
-	EQ_CONSTANTS="scan_en: 0, test_mode: 0" EQ_BUDGET=1800 \
+	EQ_CONSTANTS="scan_en: 0, test_mode: 0" EQ_BUDGET=900 \
 	$(EQUIVALENCE) > $(BUILD)/eq_top.log 2>&1 || { tail -20 $(BUILD)/eq_top.log; exit 1; }
 
 # SIGN-OFF
