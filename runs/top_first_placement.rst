@@ -62,6 +62,16 @@ source latency for the clock pad before the tree and read -0.62 ns. The clock
 tree stage, which propagates the clock through its pad, has to settle these
 paths. They are not closed at this stage.
 
+Equivalence
+-----------
+
+The first proofs of the placed chip against its RTL found 5,336 differing
+points, nearly every flop, and the search without pairs ran out of its 600 s
+budget. The constants on ``scan_en`` and ``test_mode`` did not pass the input
+pads, which the checker took for boxes, so every scan flop read its scan data.
+With the pads given as plain logic the placed chip proved equal in 4 s, with
+``scan_en`` and ``test_mode`` held at 0 and the lanes compared at their pins.
+
 Open
 ----
 
@@ -70,6 +80,3 @@ Open
   port, but the port has no input delay, so the timer sees no path. The fix
   belongs in the constraints.
 - No lockup latches are inserted where a chain changes clock.
-- Equivalence of the placed chip netlist with the RTL was not proved. Register
-  pairing fails on registers that synthesis found constant or equal, and the
-  free-register search ran out of its 600 s budget without a result.
