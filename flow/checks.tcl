@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 set faults 0
 
 # An output port that carries a generated clock has no data check and is
-# passed over.
+# passed over. An endpoint that only a path delay bounds, from a port without
+# an input delay, is listed by the setup check but timed all the same.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -20,6 +21,10 @@ foreach line [split $report "\n"] {
     continue
   }
   if {$endpoint in $clock_ports} {
+    continue
+  }
+  set pins [get_pins -quiet $endpoint]
+  if {$pins != "" && [find_timing_paths -to $pins] != ""} {
     continue
   }
   puts "check: unconstrained endpoint $endpoint"
