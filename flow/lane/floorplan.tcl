@@ -25,7 +25,8 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 \
 
 source $::env(FLOW_DIR)/figures.tcl
 
-# TAPS AND SCAN
+# ROWS AND SCAN
+# The kit needs no tap cells. Rows are cut round the macros for the keep-out.
 cut_rows -halo_width_x 6 -halo_width_y 6
 source $::env(FLOW_DIR)/scan_swap.tcl
 

@@ -39,7 +39,8 @@ source $::env(FLOW_DIR)/tracks.tcl
 source $::env(FLOW_DIR)/top/pad_ring.tcl
 source $::env(FLOW_DIR)/top/macros.tcl
 
-# TAPS AND SCAN
+# ROWS AND SCAN
+# The kit needs no tap cells. Rows are cut round the macros for the keep-out.
 cut_rows -halo_width_x 10 -halo_width_y 10
 source $::env(FLOW_DIR)/scan_swap.tcl
 
