@@ -6,6 +6,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # so layouts pass to the open tools as DEF.
 LAYOUT = laypnr -exit
 
+# Messages of the router for a constraint whose object list came out empty.
+UNMATCHED_CONSTRAINT = STA-036[0-9]|STA-0471
+
 # SIMULATION
 SIMULATE = poppy sim
 
