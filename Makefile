@@ -61,7 +61,7 @@ endef
 # A constraint that matches nothing is only a warning in the router, so its
 # codes are looked for in each stage's log.
 define no_unmatched
-	@if grep -E 'STA-036[0-9]|STA-0471' $(1); then echo "constraints that match nothing in $(1)"; exit 1; fi
+	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(1); then echo "constraints that match nothing in $(1)"; exit 1; fi
 endef
 
 all: place
