@@ -41,7 +41,7 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      - 0.0991
      - not routed
      - 499,087
-   * - `Floorplan check on a bad input <floorplan_check_fault.rst>`_
+   * - `Checks on bad inputs <floorplan_check_fault.rst>`_
      - check only
      -
      -
