@@ -46,7 +46,8 @@ Each side of the core keeps at least 370 um to the die edge:
      - 370
 
 So the die is the core plus 741 um in each direction, about 2,740 x 2,440 um
-at the estimate.
+at the estimate. The first full synthesis gave 0.78 mm2 of cells, which made the
+core 2,067 x 1,758 um and the die 2,808 x 2,499 um.
 
 Pad ring
 ~~~~~~~~
