@@ -52,6 +52,9 @@ set first 0
 set record [open $::env(OUT_CHAINS) w]
 
 # STITCH
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set lockups 0
 foreach chain $chains {
   lassign $chain feed_name end_name held
   set feed [net_of $feed_name]
@@ -99,12 +102,40 @@ foreach chain $chains {
     $gate setPlacementStatus PLACED
     set previous $gated
   }
+  # Where the chain passes to a flop on another clock net, a lockup latch
+  # holds the data for the low half of the launching clock, so that skew
+  # between the branches cannot cost hold in shift. A chain fed from a lane
+  # starts on the lane's clock.
+  set launch_clock ""
+  if {$held > 0} {
+    set launch_clock [[[$block findInst [lindex [split $feed_name /] 0]] findITerm clk] getNet]
+  }
   foreach step $walk {
     set inst [lindex $step 2]
+    set clock [[$inst findITerm CLK] getNet]
+    if {$launch_clock != "" && $clock != $launch_clock} {
+      set lockup [odb::dbInst_create $block $latch_master "scan_lockup_$lockups"]
+      set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$lockups"]
+      set latched [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
+      set high [odb::dbNet_create $block "scan_lockup_${lockups}_high"]
+      [$tie findITerm L_HI] connect $high
+      [$lockup findITerm RESET_B] connect $high
+      [$lockup findITerm D] connect $previous
+      [$lockup findITerm GATE_N] connect $launch_clock
+      [$lockup findITerm Q] connect $latched
+      lassign [$inst getLocation] x y
+      foreach cell [list $lockup $tie] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+      set previous $latched
+      incr lockups
+    }
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
     $scan_data connect $previous
     set previous [[$inst findITerm Q] getNet]
+    set launch_clock $clock
   }
   $reader disconnect
   $reader connect $previous
@@ -112,6 +143,7 @@ foreach chain $chains {
   puts $record "$feed_name $end_name [expr {[llength $walk] + $held}]"
 }
 close $record
+puts "scan: $lockups lockup latches"
 if {$first < [llength $flops]} {
   error "scan: [expr {[llength $flops] - $first}] flops left out of the chains"
 }

@@ -197,7 +197,8 @@ puts "pins: checked sides and layers"
 
 # SCAN CHAINS
 # Each chain is walked from its feed through the scan data pins, across the
-# buffers that repair puts on them and the test mode gate at a pad. A chain fed from a lane counts the lane's
+# buffers that repair puts on them, the test mode gate at a pad and the lockup
+# latches. A chain fed from a lane counts the lane's
 # own chain ahead of it.
 proc next_flop {net} {
   foreach iterm [$net getITerms] {
@@ -207,7 +208,9 @@ proc next_flop {net} {
     if {[string match sg13g2_sdfrbp* $master] && $pin == "SCD"} {
       return $inst
     }
-    if {([regexp {^sg13g2_buf_} $master] || [string match scan_gate_* [$inst getName]]) && [$iterm isInputSignal]} {
+    set name [$inst getName]
+    if {([regexp {^sg13g2_buf_} $master] || [string match scan_gate_* $name] ||
+         ([string match scan_lockup_* $name] && $pin == "D")) && [$iterm isInputSignal]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           set found [next_flop [$output getNet]]
