@@ -28,7 +28,8 @@ that condition. Each chain that starts at a pad now passes an AND with
 ``test_mode``, as the lanes do with their ``scan_in``, so that case analysis
 cuts it. A chain also crossed from ``clk`` flops into ``hin_clk`` flops
 (``u_host_rx.write_gray[2]/SCD``, -0.46 ns). Each chain now keeps the flops of
-one clock net together, which leaves few such crossings. All eight chains hold
+one clock net together, and a lockup latch stands at each change of clock net:
+50 at the top and one in the lane. All eight chains hold
 1,149 flops, four of them 946 in a lane and 203 at the top.
 
 Timing
@@ -79,4 +80,3 @@ Open
   ``u_sync_in.sync_meta/D``. ``sync`` is bounded by ``set_max_delay`` from its
   port, but the port has no input delay, so the timer sees no path. The fix
   belongs in the constraints.
-- No lockup latches are inserted where a chain changes clock.

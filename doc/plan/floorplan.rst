@@ -185,8 +185,13 @@ by location after the first global placement. The lane has one chain from
 ``hout_data[7]``, and chains 0 to 3 run through one lane each and then through
 top flops to ``hout_data[0]`` to ``hout_data[3]``. The top flops are shared out
 from west to east so that all eight chains have the same length, about 1,140
-flops at the first synthesis, within the limit of 1,200. Lockup latches between
-clock tree branches are not inserted yet.
+flops at the first synthesis, within the limit of 1,200. Each chain keeps the
+flops of one clock net together, and where it passes to another clock net a
+lockup latch (``sg13g2_dllrq_1``, reset tied high) opens on the low half of the
+launching clock. The first placement needed 50 of them at the top and one in
+the lane, where the chain enters the gated multiply and accumulate registers.
+A chain that starts at an ``fea_data`` pad passes an AND with ``test_mode``
+first, so that no pad reaches a flop outside test mode.
 
 Checks
 ~~~~~~
