@@ -196,7 +196,7 @@ $(BUILD)/eq/top/report.json: $(TOP)/placed.odb $(RTL) tools/equivalence.sh
 	$(EQUIVALENCE) > $(BUILD)/eq_top.log 2>&1 || { tail -20 $(BUILD)/eq_top.log; exit 1; }
 
 # SIGN-OFF
-early: $(LANE)/placed.odb $(TOP)/placed.odb
+early: lane $(TOP)/placed.odb
 	signoff run signoff/cvl_lane.toml --early $(LANE)/placed.def
 	signoff run signoff/turkana_cvl.toml --early $(TOP)/placed.def
 
