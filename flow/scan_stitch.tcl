@@ -1,14 +1,9 @@
-# Stitches the scan flops into chains by location after global placement. Each
-# chain in SCAN_CHAINS names the port, pin or net that feeds it and the one where
-# it ends; the cell pin that reads the feed on the way to that end is moved onto the
-# last flop of the chain. A third number counts the flops that the chain holds
-# ahead of its feed, in a lane. Flops are shared out from west to east so that
-# the chains come out equally long, and each part is walked in bands of rows,
-# turning at each band.
 source $::env(FLOW_DIR)/nets.tcl
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
+# The RTL passes each chain's feed straight to its end. The pin that reads the
+# feed on that way is the one that the last flop of the chain takes over.
 proc find_reader {net feed depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -33,6 +28,8 @@ proc find_reader {net feed depth} {
 }
 
 # FLOPS BY LOCATION
+# Flops are shared out from west to east so that all chains come out equally
+# long, counting the flops that a chain holds in a lane ahead of its feed.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
@@ -74,8 +71,8 @@ foreach chain $chains {
   set count [expr {max(0, $length - $held)}]
   set part [lrange $flops $first [expr {$first + $count - 1}]]
   incr first $count
-  # Flops of one clock net stay together, so that a chain crosses between
-  # clocks as seldom as it can.
+  # The part is walked in bands of rows, turning at each band. Flops of one
+  # clock net stay together, so that a chain crosses between clocks seldom.
   set walk {}
   foreach flop $part {
     lassign $flop x y inst clock
