@@ -1,11 +1,7 @@
-# STAGE CHECKS
-# A stage fails on an endpoint that no constraint times, a macro that is not
-# fixed inside the core on the row and Metal2 grid or that overlaps another, and
-# a supply pin or grid shape that is not joined. Constraints that match nothing
-# are caught in the log by their message codes.
 set block [ord::get_db_block]
 set faults 0
 
+# UNCONSTRAINED ENDPOINTS
 # An output port that carries a generated clock has no data check and is
 # passed over. An endpoint that only a path delay bounds, from a port without
 # an input delay, is listed by the setup check but timed all the same.
@@ -31,6 +27,7 @@ foreach line [split $report "\n"] {
   incr faults
 }
 
+# MACROS
 set core [$block getCoreArea]
 set site_width [ord::microns_to_dbu 0.48]
 set row_height [ord::microns_to_dbu 3.78]
@@ -65,6 +62,7 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# SUPPLIES
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {

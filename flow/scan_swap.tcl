@@ -1,7 +1,3 @@
-# Every flop of the netlist becomes the scan flop of the same drive. The cells
-# differ in their pins, so each flop is rebuilt: a new instance takes over the
-# connections, the old one is deleted and the new one takes its name. Until the
-# chains are stitched, each scan data pin reads the flop's own output.
 source $::env(FLOW_DIR)/nets.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -10,6 +6,10 @@ if {$scan_enable == "NULL"} {
   error "scan enable net $::env(SCAN_ENABLE_NET) not found"
 }
 
+# SCAN SWAP
+# A scan flop has more pins than its plain twin, so the master cannot simply be
+# swapped. A new instance takes over the connections and then the old one's
+# name. Until the chains are stitched, each scan data pin reads its own flop.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
