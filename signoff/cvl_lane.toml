@@ -6,9 +6,30 @@ synth = "build/flow/lane/synth.v"
 def = "build/flow/lane/final.def"
 gds = "build/flow/lane/final.gds"
 
+# CORNERS
+# The lane is tested where it stands in the chip, so its bench needs the pad
+# cells, which come with the corners' pad Liberty.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/models/tb_sram_1p.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+# The fitter's scratch memory is outside the lane but in its bench.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/tb_sram_1p.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 # MODES
 [[mode]]
