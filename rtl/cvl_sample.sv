@@ -52,8 +52,8 @@ module cvl_sample
 
   localparam int FRAME_WORDS = 32;
   localparam int HALF_BITS = FRAME_WORDS * 8;
-  // Frame ends more than 8.5 words (204 cycles) apart are a slip, so a skew
-  // of 8 words passes with the synchronizers' jitter of a few cycles.
+  // Frame starts or ends more than 8.5 words (204 cycles) apart are a slip,
+  // so a skew of 8 words passes with the synchronizers' jitter.
   localparam int PAIR_LIMIT = 204;
   // Next frame held this long after inst_stb, so its words take the shift
   // the sequencer sets for the new instant.
@@ -104,6 +104,9 @@ module cvl_sample
   logic        a_long;
   logic        b_long;
   logic        pair_late;
+  logic        a_started;
+  logic        b_started;
+  logic        pair_uneven;
   logic        near_full_seen;
   logic        near_full_rise;
   logic        slip_now;
@@ -187,11 +190,18 @@ module cvl_sample
     end
   end
 
-  // Runs while exactly one half is full.
+  // Runs while one port has started its frame and the other has not, and
+  // again while one half is full and the other is not. The second check
+  // matters in steady operation, where the leading port's frame start waits
+  // in its FIFO and so arrives late.
+  assign a_started = (a_state == FILL) | (a_state == FULL);
+  assign b_started = (b_state == FILL) | (b_state == FULL);
+  assign pair_uneven = (a_started ^ b_started) | ((a_state == FULL) ^ (b_state == FULL));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_timer <= '0;
-    end else if (((a_state == FULL) ^ (b_state == FULL)) & pair_open & ~slip_now) begin
+    end else if (pair_uneven & pair_open & ~slip_now) begin
       pair_timer <= pair_timer + 1'b1;
     end else begin
       pair_timer <= '0;
