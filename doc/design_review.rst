@@ -47,7 +47,8 @@ First review
      - serious
      - Window start, interval and shift change only between averages. Any break ends the average without
        a result.
-     - Bench run ``tracker``: descending bottom with an assertion that no average spans two settings.
+     - Bench run ``descent``: descending bottom with an assertion that no average spans two window
+       starts or intervals.
    * - DR-5
      - A port reset in mid-window lets the other port's frames overflow its FIFO and pairs frames of
        different instants. Free-running front ends drift apart.
@@ -142,7 +143,7 @@ Second review
      - serious
      - Pings, the window and the interval are counted in received instants. A sync-triggered ping starts
        on a received instant, and in sync mode an interval mismatch breaks the chain.
-     - Bench run ``tracker`` with front-end clocks 50 ppm off the core clock.
+     - Bench run ``sync``: sync-triggered pings with front-end clocks 50 ppm off the core clock.
    * - R2-3
      - A shift or interval change without a window change paired pings of different settings.
      - serious
