@@ -118,12 +118,7 @@ module cvl_clk_rst (
     end
   end
 
-  cvl_clk_mux u_mux_dp_rst (
-    .clk0    (dp_active_n),
-    .clk1    (rst_n_pad),
-    .sel     (test_mode),
-    .clk_out (dp_rst_n)
-  );
+  assign dp_rst_n = test_mode ? rst_n_pad : dp_active_n;
 
   // FRONT-END PORT A RESET
   logic                           fea_request;
@@ -147,12 +142,7 @@ module cvl_clk_rst (
     end
   end
 
-  cvl_clk_mux u_mux_fea_core_rst (
-    .clk0    (fea_active_n),
-    .clk1    (rst_n_pad),
-    .sel     (test_mode),
-    .clk_out (fea_core_rst_n)
-  );
+  assign fea_core_rst_n = test_mode ? rst_n_pad : fea_active_n;
 
   // The front-end side is reset asynchronously from the clk-domain flop and
   // released through its own synchronizer. fea_active_n only falls after the
@@ -190,12 +180,7 @@ module cvl_clk_rst (
     end
   end
 
-  cvl_clk_mux u_mux_feb_core_rst (
-    .clk0    (feb_active_n),
-    .clk1    (rst_n_pad),
-    .sel     (test_mode),
-    .clk_out (feb_core_rst_n)
-  );
+  assign feb_core_rst_n = test_mode ? rst_n_pad : feb_active_n;
 
   assign feb_async_n = rst_n_pad & (feb_active_n | test_mode);
 

@@ -22,11 +22,6 @@ module cvl_reset_sync (
 
   // In test mode the pad drives the domain reset directly, so a value shifted
   // into the synchronizer flops never resets the domain during scan.
-  cvl_clk_mux u_bypass (
-    .clk0    (sync_q),
-    .clk1    (rst_n_pad),
-    .sel     (test_mode),
-    .clk_out (rst_n_out)
-  );
+  assign rst_n_out = test_mode ? rst_n_pad : sync_q;
 
 endmodule
