@@ -56,7 +56,7 @@ module cvl_sample
   // so a skew of 8 words passes with the synchronizers' jitter.
   localparam int PAIR_LIMIT = 204;
   // Next frame held this long after inst_stb, so its words take the shift
-  // the sequencer sets for the new instant.
+  // the sequencer sets for the new instant (registered here once more).
   localparam int SETTLE_CYCLES = 4;
 
   typedef enum logic [1:0] {
@@ -229,7 +229,13 @@ module cvl_sample
   logic [HALF_BITS-1:0] b_half;
   logic [2:0]           shift_amount;
 
-  assign shift_amount = (shift > 3'd4) ? 3'd4 : shift;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_amount <= '0;
+    end else begin
+      shift_amount <= (shift > 3'd4) ? 3'd4 : shift;
+    end
+  end
 
   cvl_icg u_icg_a (
     .clk     (clk),

@@ -10,8 +10,8 @@ starts the operand network.
 Word reduction
 ~~~~~~~~~~~~~~
 
-Every word is reduced as it is popped from its FIFO, with the ``shift`` s present in that cycle
-(values above 4 are taken as 4). For s > 0 the 12-bit word w becomes (w + 2^(s-1)) >>> s, and the
+Every word is reduced as it is popped from its FIFO, with the ``shift`` s registered in the cycle
+before (values above 4 are taken as 4). For s > 0 the 12-bit word w becomes (w + 2^(s-1)) >>> s, and the
 result is saturated to [-128, 127]. The byte enters a 32-byte shift register on a gated clock, so
 after a frame byte 2k holds I and byte 2k+1 holds Q of channel k. X element k is
 {I[7:0], Q[7:0]}.
@@ -50,8 +50,8 @@ FIFO then holds at most 9 words.
 
 ``inst_stb`` is a one-cycle pulse in the cycle after both halves are full. The tracker's
 ``next_*`` inputs are sampled in the cycle before it. The next frames are held for four cycles
-after the take, so the tracker must present the next instant's ``shift`` within three cycles of
-``inst_stb``.
+after the take, and ``shift`` passes one register, so the tracker must present the next instant's
+``shift`` within two cycles of ``inst_stb``.
 
 Slips
 ~~~~~
@@ -119,4 +119,5 @@ Clock gating and size
 
 Five ``cvl_icg`` gate the two halves, X and the two Y groups, with ``test_en`` on ``scan_en``.
 Their registers load at most once per word or instant and need no enable muxes. Synthesis of the
-unit gave 3,115 cells, 1,875 of them registers, against the estimate of 4,500.
+unit gave 3,121 cells, 1,878 of them registers, against the estimate of 4,500. Its estimate of
+the layout meets 8.68 ns with 0.83 ns to spare when 40% of the period is given to each port.
