@@ -60,7 +60,7 @@ request holds low for a fixed count of cycles. A second request during the count
   the core side of the FIFO directly and is ANDed with the pad into the asynchronous input of the
   front-end reset synchronizer. The flop only falls after the pad has been released, so the AND
   cannot glitch. The core side leaves reset first, and the port stays closed until the front-end
-  side has left reset and ``port_open`` has crossed back (see the receiver below).
+  side has left reset and ``port_open`` has crossed back (see Front-end receivers).
 - In test mode the requests are ignored, the AND term is forced to 1 and every output follows the
   pad through a kept mux, so shifting never resets a flop.
 
