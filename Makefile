@@ -166,7 +166,8 @@ $(TOP)/placed.odb: $(TOP)/place.sum
 	$(call no_unmatched,$(TOP)/place.log)
 
 # PLACED TIMING
-timing: $(foreach mode,func mbist,$(LANE)/timing_$(mode).txt $(TOP)/timing_$(mode).txt)
+timing: $(foreach mode,func mbist,$(LANE)/timing_$(mode).txt) \
+  $(foreach mode,func mbist shift,$(TOP)/timing_$(mode).txt) $(TOP)/capture.txt $(TOP)/forwarded_clock.txt
 
 $(LANE)/timing_%.txt: $(LANE)/placed.odb constraints/cvl_lane_%.sdc flow/timing.tcl
 	$(LANE_ENV) SDC=constraints/cvl_lane_$*.sdc IN_DB=$< \
@@ -175,6 +176,18 @@ $(LANE)/timing_%.txt: $(LANE)/placed.odb constraints/cvl_lane_%.sdc flow/timing.
 $(TOP)/timing_%.txt: $(TOP)/placed.odb constraints/turkana_cvl_%.sdc flow/timing.tcl
 	$(TOP_ENV) SDC=constraints/turkana_cvl_$*.sdc IN_DB=$< \
 	$(LAYOUT) flow/timing.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+# Shift mode must time capture as well as shift, so every scan flop's D needs
+# a timed path there.
+$(TOP)/capture.txt: $(TOP)/placed.odb constraints/turkana_cvl_shift.sdc flow/top/capture.tcl
+	$(TOP_ENV) SDC=constraints/turkana_cvl_shift.sdc IN_DB=$< \
+	$(LAYOUT) flow/top/capture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+$(TOP)/forwarded_clock.txt: $(TOP)/placed.odb constraints/turkana_cvl_func.sdc flow/top/forwarded_clock.tcl
+	$(TOP_ENV) SDC=constraints/turkana_cvl_func.sdc IN_DB=$< \
+	$(LAYOUT) flow/top/forwarded_clock.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
 
 # EQUIVALENCE
 # Scan enable is held at 0 and the lane's scan output is taken off. At the top

@@ -13,19 +13,10 @@ set_input_delay -clock clk -min 2 [get_ports {test_mode scan_en}]
 # TEST CLOCK PATHS
 # With test_mode free, clk also reaches the front-end and host-in registers
 # through the test muxes, and clk itself and the scan outputs reach the
-# host-out pads. These pairings exist only in test mode, where the shift
-# constraints time them.
+# host-out pads, from whichever domain a chain ends in. These pairings exist
+# only in test mode, where the shift constraints time them.
 set_false_path -from [get_ports {fea_frame fea_data[*] feb_frame feb_data[*] hin_valid hin_data[*]}] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -to [get_ports {hout_clk hout_data[*]}]
-
-# FORWARDED CLOCK BEFORE THE TREE
-# With ideal clocks the hout_clk edge leaves out its own pad, about 4 ns into
-# 10 pF, while the host-out data paths count theirs. Until the tree is built,
-# the difference between the two pad paths is given as source latency, and
-# afterwards the propagated clocks trace it.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set_clock_latency -source 3.0 [get_clocks hout_clk]
-}
+set_false_path -from [get_clocks {clk fea_clk feb_clk hin_clk}] -to [get_ports {hout_clk hout_data[*]}]
 
 # UNSTITCHED CHAINS
 # Until the chains are stitched after placement, each scan input passes

@@ -14,6 +14,16 @@ create_generated_clock -name hout_div -source [get_ports clk] -divide_by 4 \
 create_generated_clock -name hout_clk -master_clock hout_div -divide_by 1 \
     -source [get_pins u_clk_rst.u_mux_hout_div.u_mux/X] [get_ports hout_clk]
 
+# With ideal clocks the hout_clk edge is taken at its port, although it has to
+# pass its own 16 mA pad into 10 pF, while the host-out data count theirs.
+# Until the tree is built, that pad path less the inverter ahead of the launch
+# flops stands in as source latency. The timer put it at 3.82 to 3.90 ns on the
+# placements so far (make timing prints it). Sign-off and the flow after the
+# tree propagate both paths instead.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency -source 3.90 [get_clocks hout_clk]
+}
+
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
