@@ -6,6 +6,10 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # so layouts pass to the open tools as DEF.
 LAYOUT = laypnr -exit
 
+# The router's tree builder spends skew on setup slack unless -max_skew bounds
+# it, and it copies clock gates unless told not to.
+CTS_OPTIONS = -max_skew 0.15 -no_gate_clones
+
 # Messages of the router for a constraint whose object list came out empty.
 UNMATCHED_CONSTRAINT = STA-036[0-9]|STA-0471
 
