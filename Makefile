@@ -91,7 +91,7 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 # LANE
-lane: $(LANE)/placed.odb $(LANE)/cvl_lane.lef $(LANE)/cvl_lane_slow.lib \
+lane: $(LANE)/final.gds $(LANE)/cvl_lane.lef $(LANE)/cvl_lane_slow.lib \
   $(LANE)/cvl_lane_typ.lib $(LANE)/cvl_lane_fast.lib
 
 LANE_ENV = LEF_MACROS="$(word 1,$(LEF_SRAMS))" LIBS="$(LIBS_slow)" \
@@ -117,7 +117,38 @@ $(LANE)/placed.odb: $(LANE)/place.sum
 	$(LAYOUT) flow/lane/place.tcl > $(LANE)/place.log 2>&1 || { tail -30 $(LANE)/place.log; exit 1; }
 	$(call no_unmatched,$(LANE)/place.log)
 
-$(LANE)/cvl_lane.lef: $(LANE)/placed.odb flow/lane/abstract.tcl
+# The tree and its repairs read both corners, so that hold is repaired at the
+# fast one too.
+LANE_CORNERS = $(LANE_ENV) LIBS_FAST="$(LIBS_fast)" CTS_OPTIONS="$(CTS_OPTIONS)"
+
+$(LANE)/cts.sum: $(LANE)/placed.odb flow/lane/cts.tcl flow/lane/corners.tcl flow/lane/report.tcl \
+  $(SDC) $(FLOW_COMMON) FORCE
+	$(call content,$(LANE_CORNERS))
+
+$(LANE)/cts.odb: $(LANE)/cts.sum
+	$(LANE_CORNERS) IN_DB=$(LANE)/placed.odb OUT_DB=$@ \
+	$(LAYOUT) flow/lane/cts.tcl > $(LANE)/cts.log 2>&1 || { tail -30 $(LANE)/cts.log; exit 1; }
+	$(call no_unmatched,$(LANE)/cts.log)
+
+$(LANE)/route.sum: $(LANE)/cts.odb flow/lane/route.tcl flow/lane/corners.tcl flow/lane/report.tcl \
+  $(SDC) $(FLOW_COMMON) FORCE
+	$(call content,$(LANE_CORNERS))
+
+$(LANE)/final.odb: $(LANE)/route.sum
+	$(LANE_CORNERS) IN_DB=$(LANE)/cts.odb OUT_DB=$@ OUT_DEF=$(LANE)/final.def \
+	OUT_NETLIST=$(LANE)/final.v OUT_SPEF=$(LANE)/final.spef OUT_DRC=$(LANE)/route_drc.rpt \
+	OUT_CONGESTION=$(LANE)/congestion.rpt \
+	$(LAYOUT) flow/lane/route.tcl > $(LANE)/route.log 2>&1 || { tail -30 $(LANE)/route.log; exit 1; }
+	$(call no_unmatched,$(LANE)/route.log)
+
+$(LANE)/final.gds: $(LANE)/final.odb flow/lane/gds.py
+	klayout -zz -r flow/lane/gds.py -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	-rd lef_files="$(LEF_TECH) $(LEF_STDCELL) $(word 1,$(LEF_SRAMS))" \
+	-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_LONG).gds" \
+	-rd in_def=$(LANE)/final.def -rd top_name=cvl_lane -rd out_gds=$@ > $(LANE)/gds.log 2>&1 || { tail -20 $(LANE)/gds.log; exit 1; }
+
+# The abstract and the views are taken from the routed lane.
+$(LANE)/cvl_lane.lef: $(LANE)/final.odb flow/lane/abstract.tcl
 	$(LANE_ENV) IN_DB=$< OUT_LEF=$@ \
 	$(LAYOUT) flow/lane/abstract.tcl > $(LANE)/abstract.log 2>&1 || { tail -20 $(LANE)/abstract.log; exit 1; }
 
@@ -127,9 +158,9 @@ $(LANE)/views.sdc: constraints/cvl_lane_func.sdc
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(LANE)/cvl_lane_%.lib: $(LANE)/placed.odb $(LANE)/views.sdc flow/lane/timing_model.tcl
+$(LANE)/cvl_lane_%.lib: $(LANE)/final.odb $(LANE)/views.sdc flow/lane/timing_model.tcl
 	LEF_MACROS="$(word 1,$(LEF_SRAMS))" LIBS="$(LIBS_$*)" SDC=$(LANE)/views.sdc \
-	CORNER=$* IN_DB=$< OUT_LIB=$@ \
+	CORNER=$* IN_DB=$< IN_SPEF=$(LANE)/final.spef OUT_LIB=$@ \
 	$(LAYOUT) flow/lane/timing_model.tcl > $(LANE)/view_$*.log 2>&1 || { tail -20 $(LANE)/view_$*.log; exit 1; }
 
 # TOP
