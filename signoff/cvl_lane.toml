@@ -1,10 +1,14 @@
 include = "signoff/cvl_lane.limits.toml"
 design = "designs/cvl_lane.json"
 
+# The flow's folder can be moved with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/lane/synth.v"
-def = "build/flow/lane/final.def"
-gds = "build/flow/lane/final.gds"
+synth = "$flow/lane/synth.v"
+def = "$flow/lane/final.def"
+gds = "$flow/lane/final.gds"
 
 # CORNERS
 # The lane is tested where it stands in the chip, so its bench needs the pad
@@ -53,6 +57,18 @@ driver = "sg13g2_buf_4"
 load_ff = 50
 
 # SCAN
+# The chain passes from the free-running registers to the gated multiply and
+# accumulate registers once, through a lockup latch.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch of the scan chain (sg13g2_dllrq_1, reset tied high), open in the low half of the launching clock"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's chain is stitched after placement and needs no test mode gating; the chip's port list fixes the pin"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out"]
