@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lane top place timing eqcheck early floorplan-check pictures ci signoff clean FORCE
+.PHONY: all synth lane top place timing chip eqcheck early floorplan-check pictures ci signoff clean FORCE
 
 include tools/tools.mk
 
@@ -219,6 +219,52 @@ $(TOP)/forwarded_clock.txt: $(TOP)/placed.odb constraints/turkana_cvl_func.sdc f
 	$(TOP_ENV) SDC=constraints/turkana_cvl_func.sdc IN_DB=$< \
 	$(LAYOUT) flow/top/forwarded_clock.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
+
+# CHIP CLOCK TREE AND ROUTING
+# The tree and its repairs read both corners, so that hold is repaired at the
+# fast one too.
+TOP_CORNERS = $(TOP_ENV) LIBS_FAST="$(LIBS_fast) $(CURDIR)/$(LANE)/cvl_lane_fast.lib"
+
+$(TOP)/cts.sum: $(TOP)/placed.odb $(LANE)/cvl_lane_fast.lib flow/top/cts.tcl flow/top/corners.tcl \
+  $(SDC) $(FLOW_COMMON) FORCE
+	$(call content,$(TOP_CORNERS))
+
+$(TOP)/cts.odb: $(TOP)/cts.sum
+	$(TOP_CORNERS) IN_DB=$(TOP)/placed.odb OUT_DB=$@ OUT_DEF=$(TOP)/cts.def \
+	$(LAYOUT) flow/top/cts.tcl > $(TOP)/cts.log 2>&1 || { tail -30 $(TOP)/cts.log; exit 1; }
+	$(call no_unmatched,$(TOP)/cts.log)
+
+$(TOP)/route.sum: $(TOP)/cts.odb flow/top/route.tcl flow/top/corners.tcl $(SDC) $(FLOW_COMMON) FORCE
+	$(call content,$(TOP_CORNERS))
+
+$(TOP)/final.odb: $(TOP)/route.sum
+	$(TOP_CORNERS) IN_DB=$(TOP)/cts.odb OUT_DB=$@ OUT_DEF=$(TOP)/final.def \
+	OUT_NETLIST=$(TOP)/final.v OUT_DRC=$(TOP)/route_drc.rpt OUT_CONGESTION=$(TOP)/congestion.rpt \
+	$(LAYOUT) flow/top/route.tcl > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
+	$(call no_unmatched,$(TOP)/route.log)
+
+# CHIP GDS
+chip: $(TOP)/final.gds
+
+$(TOP)/merged.gds: $(TOP)/final.odb $(LANE)/final.gds flow/top/gds.py
+	klayout -zz -r flow/top/gds.py -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	-rd lef_files="$(LEF_TECH) $(LEF_STDCELL) $(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
+	-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_LONG).gds \
+	$(KIT)/sg13g2_sram/gds/$(SRAM_SHORT).gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+	$(PLATFORM_DIR)/gds/bondpad_70x70.gds $(CURDIR)/$(LANE)/final.gds" \
+	-rd in_def=$(TOP)/final.def -rd top_name=turkana_cvl -rd out_gds=$@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
+# The kit's seal ring cell takes its width along y, so the die's height is
+# given as its width.
+$(TOP)/sealring.gds: $(TOP)/final.odb
+	read width height < <(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $(TOP)/final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	-rd width=$$height -rd height=$$width -rd output=$(CURDIR)/$@ > $(TOP)/sealring.log 2>&1
+
+$(TOP)/final.gds: $(TOP)/merged.gds $(TOP)/sealring.gds flow/top/fill.py
+	klayout -zz -r flow/top/fill.py -rd in_gds=$(TOP)/merged.gds -rd seal_gds=$(TOP)/sealring.gds \
+	-rd top_name=turkana_cvl -rd out_gds=$@ > $(TOP)/fill.log 2>&1 || { tail -20 $(TOP)/fill.log; exit 1; }
 
 # EQUIVALENCE
 # Scan enable is held at 0 and the lane's scan output is taken off. At the top

@@ -2,10 +2,13 @@ include = "signoff/turkana_cvl.limits.toml"
 design = "designs/turkana_cvl.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/top/synth.v"
-def = "build/flow/top/final.def"
-gds = "build/flow/top/final.gds"
+synth = "$flow/top/synth.v"
+def = "$flow/top/final.def"
+gds = "$flow/top/final.gds"
 
 # CORNERS
 # The pad cells have Liberty of their own, which each corner reads beside the
@@ -33,9 +36,9 @@ model = ["tb/models/tb_sram_1p.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.s
 
 [[macro]]
 name = "cvl_lane"
-lef = "build/flow/lane/cvl_lane.lef"
-gds = "build/flow/lane/final.gds"
-lib = { slow = "build/flow/lane/cvl_lane_slow.lib", typical = "build/flow/lane/cvl_lane_typ.lib", fast = "build/flow/lane/cvl_lane_fast.lib" }
+lef = "$flow/lane/cvl_lane.lef"
+gds = "$flow/lane/final.gds"
+lib = { slow = "$flow/lane/cvl_lane_slow.lib", typical = "$flow/lane/cvl_lane_typ.lib", fast = "$flow/lane/cvl_lane_fast.lib" }
 
 # PAD RING
 # The I/O cells and the platform's bond pad are not in the standard-cell
