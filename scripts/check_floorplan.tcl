@@ -197,8 +197,8 @@ puts "pins: checked sides and layers"
 
 # SCAN CHAINS
 # Each chain is walked from its feed through the scan data pins, across the
-# buffers that repair puts on them, the test mode gate at a pad and the lockup
-# latches. A chain fed from a lane counts the lane's
+# buffers, inverters and delay cells that repair puts on them, the test mode
+# gate at a pad and the lockup latches. A chain fed from a lane counts the lane's
 # own chain ahead of it.
 proc next_flop {net} {
   foreach iterm [$net getITerms] {
@@ -209,7 +209,7 @@ proc next_flop {net} {
       return $inst
     }
     set name [$inst getName]
-    if {([regexp {^sg13g2_buf_} $master] || [string match scan_gate_* $name] ||
+    if {([regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match scan_gate_* $name] ||
          ([string match scan_lockup_* $name] && $pin == "D")) && [$iterm isInputSignal]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
