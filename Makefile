@@ -301,11 +301,15 @@ signoff: place
 	signoff run signoff/turkana_cvl.toml
 
 # PICTURES
-pictures: runs/cvl_lane_placed.png runs/turkana_cvl_placed.png
+pictures: runs/cvl_lane_placed.png runs/cvl_lane_routed.png runs/turkana_cvl_placed.png
 
 runs/cvl_lane_placed.png: $(LANE)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_MACROS="$(word 1,$(LEF_SRAMS))" IN_DEF=$(LANE)/placed.def \
 	OUT_PNG=$@ RESOLUTION=0.6 openroad -exit -no_init flow/picture.tcl > $(LANE)/picture.log 2>&1
+
+runs/cvl_lane_routed.png: $(LANE)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_MACROS="$(word 1,$(LEF_SRAMS))" IN_DEF=$(LANE)/final.def \
+	OUT_PNG=$@ RESOLUTION=0.6 openroad -exit -no_init flow/picture.tcl > $(LANE)/picture_routed.log 2>&1
 
 runs/turkana_cvl_placed.png: $(TOP)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
