@@ -43,6 +43,16 @@ set fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$fillers
 }
+
+# SUPPLY RAILS
+# The supply pads' pins join the core nets before the rails are joined by
+# abutment. Otherwise abutment puts the ring on nets of its own, which the core
+# ring never reaches.
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset {5.0 -70.0}
 remove_io_rows
