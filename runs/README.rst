@@ -41,6 +41,14 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      - 0.0991
      - not routed
      - 499,087
+   * - `Lane: clock tree, routing and first whole sign-off <lane_first_signoff.rst>`_
+     - lane routed, sign-off OPEN
+     - +0.92 (sign-off)
+     - 0.00
+     - +0.107 (fast)
+     - 0
+     - 0
+     - 71,239
    * - `Checks on bad inputs <floorplan_check_fault.rst>`_
      - check only
      -
@@ -51,4 +59,5 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
 
 The pictures ``cvl_lane_placed.png`` and ``turkana_cvl_placed.png`` show the
-placed lane and chip. ``make pictures`` draws them again.
+placed lane and chip, and ``cvl_lane_routed.png`` the routed lane. ``make
+pictures`` draws them again.
