@@ -23,6 +23,9 @@ empty = [cell.name for cell in placed if cell.is_ghost_cell() or cell.is_empty()
 if empty:
     raise RuntimeError("cells without layout: " + " ".join(sorted(empty)[:20]))
 
+# Without time stamps the same DEF always streams to the same file.
 top.name = top_name
-layout.write(out_gds)
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_gds, save)
 print("gds: %s with %d cells, top %s" % (out_gds, layout.cells(), top.name))
