@@ -121,7 +121,7 @@ $(LANE)/placed.odb: $(LANE)/place.sum
 # fast one too.
 LANE_CORNERS = $(LANE_ENV) LIBS_FAST="$(LIBS_fast)" CTS_OPTIONS="$(CTS_OPTIONS)"
 
-$(LANE)/cts.sum: $(LANE)/placed.odb flow/lane/cts.tcl flow/lane/corners.tcl flow/lane/report.tcl \
+$(LANE)/cts.sum: $(LANE)/placed.odb flow/lane/cts.tcl flow/lane/corners.tcl flow/lane/report.tcl flow/checks.tcl \
   $(SDC) $(FLOW_COMMON) FORCE
 	$(call content,$(LANE_CORNERS))
 
@@ -131,6 +131,7 @@ $(LANE)/cts.odb: $(LANE)/cts.sum
 	$(call no_unmatched,$(LANE)/cts.log)
 
 $(LANE)/route.sum: $(LANE)/cts.odb flow/lane/route.tcl flow/lane/corners.tcl flow/lane/report.tcl \
+  flow/checks.tcl \
   $(SDC) $(FLOW_COMMON) FORCE
 	$(call content,$(LANE_CORNERS))
 
@@ -315,6 +316,15 @@ runs/turkana_cvl_placed.png: $(TOP)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
 	IN_DEF=$(TOP)/placed.def OUT_PNG=$@ RESOLUTION=2.2 \
 	openroad -exit -no_init flow/picture.tcl > $(TOP)/picture.log 2>&1
+
+# The routed chip is drawn with its signal wires and without the grid above
+# them.
+pictures: runs/turkana_cvl_routed.png
+
+runs/turkana_cvl_routed.png: $(TOP)/final.odb flow/top/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
+	IN_DEF=$(TOP)/final.def OUT_PNG=$@ RESOLUTION=2.2 \
+	openroad -exit -no_init flow/top/picture_routed.tcl > $(TOP)/picture_routed.log 2>&1
 
 # CI
 ci:

@@ -80,6 +80,18 @@ foreach {launch capture} {fea_clk clk clk fea_clk feb_clk clk clk feb_clk hin_cl
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
+# SCAN DATA BETWEEN DOMAINS
+# Where a chain passes between the front-end and host-in domains, its lockup
+# latch and the next scan data pin run on two clocks that no other path joins.
+# Such paths are used only in shift, where every domain runs on clk, so they
+# get the crossing bound too. The latches exist only once the chains are
+# stitched.
+set lockups [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockups] > 0} {
+    set_max_delay 8.68 -ignore_clock_latency -through $lockups
+    set_false_path -hold -through $lockups
+}
+
 # MACRO BIST ENABLES
 # A_BIST_EN has no timing arc in the macro model. It changes only with both
 # memory enables low for a cycle on each side, so one core period from the

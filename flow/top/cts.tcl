@@ -21,10 +21,27 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
 
 # HOST-OUT LAUNCH FLOPS
 # The forwarded clock reaches its pad with no tree, so the flops that launch the
-# host-out data keep the plain inverter from the divided clock. Balanced to the
-# clk registers, they launched 2 ns late against the 2.10 ns window.
-set launch_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_host_tx.hout_*] -filter "lib_pin_name == CLK"]]
-set_dont_touch $launch_nets
+# host-out data keep plain inverters from the divided clock. Balanced to the
+# clk registers, they launched 2 ns late against the 2.10 ns window. The
+# inverter is doubled to stay within the fanout limit of 8.
+set launch_pins [lmap pin [get_pins -of_objects [get_cells u_host_tx.hout_*] -filter "lib_pin_name == CLK"] {
+  [$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK
+}]
+set launch_net [[lindex $launch_pins 0] getNet]
+set inverter [[lindex [lmap iterm [$launch_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+set twin [odb::dbInst_create $block [$inverter getMaster] hout_launch_clock_twin]
+set twin_net [odb::dbNet_create $block hout_launch_clock_twin]
+$twin_net setSigType CLOCK
+[$twin findITerm A] connect [[$inverter findITerm A] getNet]
+[$twin findITerm Y] connect $twin_net
+foreach pin [lrange $launch_pins 0 [expr {[llength $launch_pins] / 2 - 1}]] {
+  $pin disconnect
+  $pin connect $twin_net
+}
+$twin setLocation {*}[$inverter getLocation]
+$twin setPlacementStatus PLACED
+global_connect
+set_dont_touch [get_nets [list [$launch_net getName] [$twin_net getName]]]
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too. The lanes' views give

@@ -34,10 +34,12 @@ def grown(region, distance):
 # INSTANCES
 # Cells with their own fill or dense layers (logic, SRAMs, pads, lanes) are
 # kept clear of fill as whole outlines. The kit's fill cells and I/O fillers
-# carry only rails and guard rings, so fill goes round their shapes.
+# carry only rails and guard rings, so fill goes round their shapes. The bond
+# pads hold only top metal, so Activ and GatPoly may lie under them.
 outlined = set()
 logic_outlines = db.Region()
 block_outlines = db.Region()
+bond_outlines = db.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     box = db.Region(instance.bbox())
@@ -45,6 +47,9 @@ for instance in top.each_inst():
         continue
     if name.startswith("sg13g2_") and not name.startswith("sg13g2_IOPad") and name != "sg13g2_Corner":
         logic_outlines += box
+        outlined.add(instance.cell_index)
+    elif name.startswith("bondpad"):
+        bond_outlines += box
         outlined.add(instance.cell_index)
     elif instance.bbox().width() > 20 * um:
         block_outlines += box
@@ -70,7 +75,7 @@ def fill(region, name, boxes, width, height):
 
 
 # ACTIV AND GATPOLY
-# One pattern carries a 3.4 um Activ square and a 4.2 x 2.6 um GatPoly bar
+# One pattern carries a 3.6 um Activ square and a 4.2 x 2.9 um GatPoly bar
 # 1.1 um above it, which keeps the kit's spacings between them.
 activ = shapes(1)
 poly = shapes(5)
@@ -81,14 +86,14 @@ well_edges = grown(nwell, 1.1) - grown(nwell, -1.1)
 keepout = (grown(block_outlines, 2.0) + grown(logic_outlines, 1.1) + grown(activ, 1.1)
            + grown(poly, 1.1) + grown(contacts, 1.1) + grown(select, 1.1) + well_edges)
 fill(inside - keepout, "fill_activ_poly",
-     [(1, 22, (0.8, 0.8, 4.2, 4.2)), (5, 22, (0.4, 5.3, 4.6, 7.9))], 5.0, 8.7)
+     [(1, 22, (0.7, 0.7, 4.3, 4.3)), (5, 22, (0.4, 5.4, 4.6, 8.3))], 5.0, 9.1)
 
 # METALS
 # Metal1 is filled only off the rows. Metal2 to Metal5 are filled round the
 # routing and the grid, 1.0 um clear of every drawn shape.
 for number, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
     drawn = shapes(number)
-    keepout = grown(block_outlines, 2.0) + grown(drawn, 1.0)
+    keepout = grown(block_outlines + bond_outlines, 2.0) + grown(drawn, 1.0)
     if number == 8:
         keepout += grown(row_outlines, 1.0)
     fill(inside - keepout, "fill_" + name.lower(), [(number, 22, (0.3, 0.3, 4.7, 4.7))], 5.0, 5.0)

@@ -52,8 +52,10 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $::env(OUT_CONGESTION)
 
 # REPAIR ON GLOBAL ROUTES
+# A margin of 5% on slew and load keeps nets that end just inside a limit
+# from crossing it after extraction.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
