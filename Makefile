@@ -121,8 +121,8 @@ $(LANE)/placed.odb: $(LANE)/place.sum
 # fast one too.
 LANE_CORNERS = $(LANE_ENV) LIBS_FAST="$(LIBS_fast)" CTS_OPTIONS="$(CTS_OPTIONS)"
 
-$(LANE)/cts.sum: $(LANE)/placed.odb flow/lane/cts.tcl flow/lane/corners.tcl flow/lane/report.tcl flow/checks.tcl \
-  $(SDC) $(FLOW_COMMON) FORCE
+$(LANE)/cts.sum: $(LANE)/placed.odb flow/lane/cts.tcl flow/lane/corners.tcl flow/lane/report.tcl \
+  flow/checks.tcl $(SDC) $(FLOW_COMMON) FORCE
 	$(call content,$(LANE_CORNERS))
 
 $(LANE)/cts.odb: $(LANE)/cts.sum
@@ -131,8 +131,7 @@ $(LANE)/cts.odb: $(LANE)/cts.sum
 	$(call no_unmatched,$(LANE)/cts.log)
 
 $(LANE)/route.sum: $(LANE)/cts.odb flow/lane/route.tcl flow/lane/corners.tcl flow/lane/report.tcl \
-  flow/checks.tcl \
-  $(SDC) $(FLOW_COMMON) FORCE
+  flow/checks.tcl $(SDC) $(FLOW_COMMON) FORCE
 	$(call content,$(LANE_CORNERS))
 
 $(LANE)/final.odb: $(LANE)/route.sum

@@ -90,5 +90,6 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 source $::env(FLOW_DIR)/lane/report.tcl
+source $::env(FLOW_DIR)/checks.tcl
 
 write_db $::env(OUT_DB)

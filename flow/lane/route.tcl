@@ -8,7 +8,7 @@ unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 
 # GLOBAL ROUTE
 # Metal2 is kept light because pin access crowds it, which speeds up the
-# detailed route. Metal5 carries the grid straps over the rows.
+# detailed route.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
@@ -36,6 +36,7 @@ check_antennas
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
+source $::env(FLOW_DIR)/checks.tcl
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
