@@ -296,7 +296,7 @@ floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
 	$(TOP_ENV) LEVEL=turkana_cvl IN_DB=$(TOP)/placed.odb FIGURES=$(TOP)/figures.txt \
 	LANE_FIGURES=$(LANE)/figures.txt $(LAYOUT) scripts/check_floorplan.tcl
 
-signoff: place
+signoff: lane place
 	signoff run signoff/cvl_lane.toml
 	signoff run signoff/turkana_cvl.toml
 
