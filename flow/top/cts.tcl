@@ -30,7 +30,7 @@ set launch_pins [lmap pin [get_pins -of_objects [get_cells u_host_tx.hout_*] -fi
 set launch_net [[lindex $launch_pins 0] getNet]
 set inverter [[lindex [lmap iterm [$launch_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
 set twin [odb::dbInst_create $block [$inverter getMaster] hout_launch_clock_twin]
-set twin_net [odb::dbNet_create $block hout_launch_clock_twin]
+set twin_net [odb::dbNet_create $block hout_launch_clock_twin_out]
 $twin_net setSigType CLOCK
 [$twin findITerm A] connect [[$inverter findITerm A] getNet]
 [$twin findITerm Y] connect $twin_net
