@@ -10,12 +10,19 @@ module tb_turkana_cvl;
   localparam real FE_DRIVE_NS = 50.0;      // inside the 2 to 94 ns input window
   localparam real HIN_DRIVE_NS = 10.0;     // inside the 2 to 20 ns input window
   localparam real RESET_NS = 1000.0;       // shortest rst_n pulse
+  localparam real SYNC_HIGH_NS = 40 * FE_PERIOD_NS;
+  localparam real CLK_PERIOD_NS = 8.68;
+  localparam real FE_SLOW_PPM = 50.0;      // sync run only
   localparam int  RESPONSE_CYCLES = 20000;
   localparam int  BIN_COUNT = 1264;
 
-  real clk_half = 4.34;
-  real fe_half = FE_PERIOD_NS / 2.0;
-  real hin_half = HIN_PERIOD_NS / 2.0;
+  // Every delay in this bench is a constant. A delay read from a variable made
+  // the simulator evaluate the whole design in its active region, which cost
+  // 45% more instructions per run.
+  localparam real CLK_HALF_NS = CLK_PERIOD_NS / 2.0;
+  localparam real FE_HALF_NS = FE_PERIOD_NS / 2.0;
+  localparam real FE_SLOW_HALF_NS = FE_HALF_NS * (1.0 + 1.0e-6 * FE_SLOW_PPM);
+  localparam real HIN_HALF_NS = HIN_PERIOD_NS / 2.0;
 
   // PINS
   logic        clk = 1'b0;
@@ -62,16 +69,18 @@ module tb_turkana_cvl;
     .tr_switch  (tr_switch)
   );
 
-  always #(clk_half) clk = ~clk;
-  always #(hin_half) hin_clk = ~hin_clk;
+  always #(CLK_HALF_NS) clk = ~clk;
+  always #(HIN_HALF_NS) hin_clk = ~hin_clk;
 
   initial begin
-    forever #(fe_half) fea_clk = ~fea_clk;
+    if ($test$plusargs("test=sync")) forever #(FE_SLOW_HALF_NS) fea_clk = ~fea_clk;
+    else forever #(FE_HALF_NS) fea_clk = ~fea_clk;
   end
 
   initial begin
     #(FEB_PHASE_NS);
-    forever #(fe_half) feb_clk = ~feb_clk;
+    if ($test$plusargs("test=sync")) forever #(FE_SLOW_HALF_NS) feb_clk = ~feb_clk;
+    else forever #(FE_HALF_NS) feb_clk = ~feb_clk;
   end
 
   longint cycle = 0;
@@ -378,6 +387,38 @@ module tb_turkana_cvl;
     end
   end
 
+  // CHIP START AFTER RESET
+  // The core leaves reset on the second clk edge after rst_n rises and the
+  // host-out divider then puts the first hout_clk rise on the fourth edge.
+  // Releases within 1 ns of a clk edge are not judged.
+  localparam int START_EDGES = 4;
+
+  realtime clk_rise = 0;
+  realtime release_time = 0;
+  bit      start_watch = 1'b0;
+  int      start_edges = 0;
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+    if (start_watch) start_edges++;
+  end
+
+  always @(rst_n) begin
+    start_watch = rst_n && $realtime - clk_rise > 1.0 && $realtime - clk_rise < CLK_PERIOD_NS - 1.0;
+    start_edges = 0;
+    release_time = $realtime;
+  end
+
+  always @(posedge hout_clk) begin
+    if (start_watch) begin
+      start_watch = 1'b0;
+      if (start_edges != START_EDGES) begin
+        fail($sformatf("first hout_clk rise on clk edge %0d after rst_n rose at %0t, expected edge %0d", start_edges,
+                       release_time, START_EDGES));
+      end
+    end
+  end
+
   // HOST-OUT MONITOR
   byte unsigned packet [$];
   byte unsigned responses [$][$];
@@ -595,9 +636,10 @@ module tb_turkana_cvl;
   // COMMON STEPS
   int ctrl_mode = 0;    // SYNC_MODE and TRACK bits of the running test
 
-  task automatic chip_reset(input real length_ns = RESET_NS);
+  task automatic chip_reset(input int extra_cycles = 0);
     rst_n = 1'b0;
-    #(length_ns);
+    #(RESET_NS);
+    repeat (extra_cycles) #(CLK_PERIOD_NS);
     rst_n = 1'b1;
     tx_len_now = 8;
     tr_guard_now = 4;
@@ -663,7 +705,7 @@ module tb_turkana_cvl;
   endtask
 
   task automatic wait_window_end(input int ping);
-    while (!window_end_cycle.exists(ping)) @(posedge clk);
+    while (!window_end_cycle.exists(ping)) @(frame_done);
   endtask
 
   task automatic wait_bist_done(input string where);
@@ -711,8 +753,10 @@ module tb_turkana_cvl;
     end
   endtask
 
-  task automatic check_bins(input int snapshot);
+  // A range cell of -1 reads all 1,264 bins.
+  task automatic check_bins(input int snapshot, input int range_cell = -1);
     int base;
+    int total;
     int state;
     int wrong;
     int tries;
@@ -720,11 +764,14 @@ module tb_turkana_cvl;
     logic [31:0] q_part;
     base = snapshot_base[snapshot];
     wrong = 0;
+    total = 0;
     for (int n = 0; n < BIN_COUNT; n++) begin
       int lane;
       int address;
       lane = int'(case_words[base + 3 * n] >> 9);
       address = int'(case_words[base + 3 * n] & 32'h1ff);
+      if (range_cell >= 0 && address % 8 != range_cell) continue;
+      total++;
       tries = 0;
       do begin
         read_bin(lane, address, state, i_part, q_part);
@@ -739,8 +786,8 @@ module tb_turkana_cvl;
         end
       end
     end
-    if (wrong > 0) fail($sformatf("snapshot %0d: %0d of %0d bins differ from the model", snapshot, wrong, BIN_COUNT));
-    else $display("[%0t] snapshot %0d: all %0d bins equal the model", $time, snapshot, BIN_COUNT);
+    if (wrong > 0) fail($sformatf("snapshot %0d: %0d of %0d bins differ from the model", snapshot, wrong, total));
+    else $display("[%0t] snapshot %0d: all %0d bins read equal the model", $time, snapshot, total);
   endtask
 
   task automatic expect_reports(input int count, input string where);
@@ -919,6 +966,42 @@ module tb_turkana_cvl;
     expect_err(0, ERR_ALL & ~ERR_SLIP, where);
   endtask
 
+  // rst_n rises 10 ns after a hin_clk edge, and the read's first byte is
+  // sampled on edge first_edge after that. A dropped 0x52 leaves the address
+  // byte 0x00 to be taken as a bad command.
+  localparam int FIRST_HOST_EDGE = 4;
+
+  // Resets in a window are placed this many cycles after an instant's last
+  // word, while the lanes are in the middle of its products.
+  localparam int MID_INSTANT_CYCLES = 200;
+
+  task automatic reset_then_read(input int first_edge);
+    byte unsigned bytes [$];
+    bit ok;
+    @(posedge hin_clk);
+    #(HIN_DRIVE_NS);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    tx_len_now = 8;
+    tr_guard_now = 4;
+    repeat (first_edge - 2) @(posedge hin_clk);
+    host_send('{8'h52, R_ID});
+    if (first_edge >= FIRST_HOST_EDGE) begin
+      take_response(8'h72, bytes, ok);
+      if (ok && {bytes[2], bytes[3]} != 'hc7a1) fail($sformatf("read on hin_clk edge %0d after reset", first_edge));
+      expect_err(0, ERR_ALL & ~ERR_SLIP, $sformatf("read on hin_clk edge %0d after reset", first_edge));
+    end else begin
+      repeat (400) @(posedge clk);
+      if (responses.size() != 0) begin
+        fail($sformatf("read on hin_clk edge %0d after reset answered, the first byte taken is on edge %0d",
+                       first_edge, FIRST_HOST_EDGE));
+        responses.delete();
+      end
+      expect_err(ERR_BAD_CMD, ERR_ALL & ~ERR_SLIP, $sformatf("read on hin_clk edge %0d after reset", first_edge));
+    end
+  endtask
+
   task automatic test_resets();
     int at;
     int state;
@@ -927,11 +1010,12 @@ module tb_turkana_cvl;
     logic [31:0] q_part;
     at = params[P_EXTRA];
 
-    // pad reset in a window, first access 16 hin_clk periods later
+    // pad reset in the window of a first pair, first access 16 hin_clk periods later
     configure();
     clear_err();
     run_on();
-    wait_instant(0, at);
+    wait_instant(1, at);
+    repeat (MID_INSTANT_CYCLES) @(posedge clk);
     chip_reset();
     expect_reg(R_ID, 'hc7a1);
     expect_reset_values("after a pad reset");
@@ -939,19 +1023,22 @@ module tb_turkana_cvl;
     clear_err();
     run_on();
     wait_report(0);
+    check_bins(0, 7);
 
-    // datapath reset in a window, bin read right behind it
-    wait_instant(3, at);
+    // datapath reset in the window of a first pair, bin read right behind it
+    wait_instant(4, at);
+    repeat (MID_INSTANT_CYCLES - 40) @(posedge clk);
     write_reg(R_COMMAND, CMD_DP_RESET);
     read_bin(1, 3, state, i_part, q_part);
     wait_report(1);
+    check_bins(1, 7);
 
     // port B reset, then port A reset, each in a window
-    wait_instant(6, at);
+    wait_instant(7, at);
     write_reg(R_COMMAND, CMD_FEB_RESET);
     repeat (3 * 768) @(posedge clk);
     expect_err(ERR_CHAIN_BREAK, ERR_ALL & ~ERR_SLIP, "port B reset");
-    wait_instant(7, at);
+    wait_instant(8, at);
     write_reg(R_COMMAND, CMD_FEA_RESET);
     repeat (3 * 768) @(posedge clk);
     expect_err(ERR_CHAIN_BREAK, ERR_ALL & ~ERR_SLIP, "port A reset");
@@ -985,7 +1072,8 @@ module tb_turkana_cvl;
     // all soft resets together
     clear_err();
     run_on();
-    wait_instant(12, at);
+    wait_instant(13, at);
+    repeat (MID_INSTANT_CYCLES + 60) @(posedge clk);
     write_reg(R_COMMAND, CMD_DP_RESET | CMD_FEA_RESET | CMD_FEB_RESET);
     expect_reg(R_ID, 'hc7a1);
     wait_report(4);
@@ -997,10 +1085,14 @@ module tb_turkana_cvl;
     chip_reset();
     expect_reset_values("pad reset during a port reset");
 
+    // host bytes on the first hin_clk edges after a pad reset
+    reset_then_read(FIRST_HOST_EDGE - 1);
+    reset_then_read(FIRST_HOST_EDGE);
+
     // pad reset in each clk cycle after a host byte
     for (int offset = 0; offset < 8; offset++) begin
       write_reg(R_STATUS_SEL, 5);
-      #(offset * 2.0 * clk_half);
+      repeat (offset) #(CLK_PERIOD_NS);
       chip_reset();
       expect_reg(R_STATUS_SEL, 0);
       expect_err(0, ERR_ALL & ~ERR_SLIP, $sformatf("pad reset %0d cycles after a host byte", offset));
@@ -1009,8 +1101,8 @@ module tb_turkana_cvl;
     // pad reset released in each clk cycle of a front-end word
     for (int offset = 0; offset < 24; offset++) begin
       wait_word(31);
-      #(offset * 2.0 * clk_half);
-      chip_reset(RESET_NS + offset * 2.0 * clk_half);
+      repeat (offset) #(CLK_PERIOD_NS);
+      chip_reset(offset);
     end
     repeat (3 * 768) @(posedge clk);
     configure();
@@ -1086,8 +1178,10 @@ module tb_turkana_cvl;
   task automatic sync_edge_at(input int frame);
     while (a_frame < frame || a_last_word != 16) @(posedge fea_clk);
     #(FE_DRIVE_NS + 1.0);
+    // The pulse ends 24 words into the next frame, so a ping started by the
+    // falling edge would start one instant late.
     sync = 1'b1;
-    #(100.0);
+    #(SYNC_HIGH_NS);
     sync = 1'b0;
   endtask
 
@@ -1192,15 +1286,18 @@ module tb_turkana_cvl;
   endtask
 
   // START
-  longint watchdog_ns = 400_000_000;
+  int watchdog_ms = 400;
 
   initial begin
     real period;
-    if ($value$plusargs("period_ns=%f", period)) clk_half = period / 2.0;
+    if ($value$plusargs("period_ns=%f", period) && (period < 0.99 * CLK_PERIOD_NS || period > 1.01 * CLK_PERIOD_NS)) begin
+      fail($sformatf("clk period %0.3f ns asked for, the bench runs at %0.3f ns", period, CLK_PERIOD_NS));
+    end
     void'($value$plusargs("test=%s", test_name));
     load_case(test_name);
-    if (test_name == "sync") begin
-      fe_half = FE_PERIOD_NS * (1.0 + 1.0e-6 * params[P_EXTRA + 2]) / 2.0;
+    if (test_name == "sync" && real'(params[P_EXTRA + 2]) != FE_SLOW_PPM) begin
+      fail($sformatf("sync case asks for front ends %0d ppm slow, the bench runs them %0.0f ppm slow",
+                     params[P_EXTRA + 2], FE_SLOW_PPM));
     end
 
     rst_n = 1'b0;
@@ -1226,8 +1323,8 @@ module tb_turkana_cvl;
   end
 
   initial begin
-    if ($value$plusargs("watchdog_ns=%d", watchdog_ns)) $display("watchdog at %0d ns", watchdog_ns);
-    #(watchdog_ns);
+    if ($value$plusargs("watchdog_ms=%d", watchdog_ms)) $display("watchdog at %0d ms", watchdog_ms);
+    repeat (watchdog_ms) #(1_000_000.0);
     fail("watchdog");
     finish_bench();
   end

@@ -152,15 +152,18 @@ def resets():
     case = start("resets", Scene(seed=41, noise_shift=3, bottom=16 + 160, move_y=-1),
                  Registers(win_start=16, interval=300, shift=2, avg_n=1), extra=[100])
 
-    # pad reset in a window
+    # pad reset in the window of a first pair, then the cell-7 bins
+    case.ping()
     case.ping(cut=True)
     case.restart("chip_reset")
     case.pings(2)
+    case.snapshot()
 
-    # datapath reset in a window
+    # datapath reset in the window of a first pair, then the cell-7 bins
     case.ping(cut=True)
     case.restart("datapath_reset")
     case.pings(2)
+    case.snapshot()
 
     # port B then port A reset in a window
     case.ping(cut=True)
@@ -227,7 +230,9 @@ def sync():
 
 
 def host():
-    case = start("host", Scene(seed=81, noise_shift=4, bottom=16 + 32, move_x=1),
+    # Silent water: every word is 0, -1 or -2, which shift 2 rounds to 0, so every bin is
+    # empty and both the phase and the magnitude fit are singular.
+    case = start("host", Scene(seed=81, noise_shift=12, echo_shift=12, bottom=16 + 32, move_x=1),
                  Registers(win_start=16, interval=300, shift=2, avg_n=1))
     case.pings(2)
     case.restart("chain_break")
