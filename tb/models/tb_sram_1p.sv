@@ -79,15 +79,18 @@ module tb_sram_1p #(
   // BIST ENABLE RULE
   // A_MEN and A_BIST_MEN must be low in the cycle before and the cycle after
   // every change of A_BIST_EN.
+  // The check starts 16 clock edges after power-up, well inside the chip's
+  // minimum reset, because from an arbitrary start state the collars reach
+  // their reset values only at a clock edge.
   logic last_en;
   logic last_men;
   logic last_bist_men;
-  logic primed;
+  int   edges_seen;
 
-  initial primed = 1'b0;
+  initial edges_seen = 0;
 
   always @(posedge clock) begin
-    if (primed && bist_en !== last_en) begin
+    if (edges_seen >= 16 && bist_en !== last_en) begin
       assert (!last_men && !last_bist_men && !men && !bist_men)
         else $error("%s: A_BIST_EN changed from %b with A_MEN %b/%b and A_BIST_MEN %b/%b (before/after)",
                     path, last_en, last_men, men, last_bist_men, bist_men);
@@ -95,7 +98,7 @@ module tb_sram_1p #(
     last_en <= bist_en;
     last_men <= men;
     last_bist_men <= bist_men;
-    primed <= 1'b1;
+    if (edges_seen < 16) edges_seen <= edges_seen + 1;
   end
 
 endmodule
