@@ -84,8 +84,10 @@ Each was taken in turn:
   scratch memory. The RTL testbench built by sign-off stops at the same point when it is started with
   random reset values (``+verilator+rand+reset+2``), so the lane's netlist is not the cause. From a
   random or all-ones start the BIST collar's ``en_q`` and ``men_q`` fall together when reset first
-  takes hold, and the model counts that as a change of ``A_BIST_EN`` under ``A_BIST_MEN``. The row
-  stays in ``signoff/pending`` for the owners of the model and the collar.
+  takes hold, and the model counts that as a change of ``A_BIST_EN`` under ``A_BIST_MEN``. Once the
+  model's check was started 16 clock edges after power-up, the runs from a random start stopped
+  instead at 1,029 ns on ``hout_data not 0 while hout_valid is 0``, and the RTL testbench with random
+  reset values stops there too. The row stays in ``signoff/pending`` with that cause.
 - The second run was made with ``--record``, which wrote the lane's rows of ``runs/signoff.csv``.
 
 The second run, on the layout with port buffers, passed 26 checks and left two open:
