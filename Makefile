@@ -223,7 +223,8 @@ $(TOP)/forwarded_clock.txt: $(TOP)/placed.odb constraints/turkana_cvl_func.sdc f
 # CHIP CLOCK TREE AND ROUTING
 # The tree and its repairs read both corners, so that hold is repaired at the
 # fast one too.
-TOP_CORNERS = $(TOP_ENV) LIBS_FAST="$(LIBS_fast) $(CURDIR)/$(LANE)/cvl_lane_fast.lib"
+TOP_CORNERS = $(TOP_ENV) LIBS_FAST="$(LIBS_fast) $(CURDIR)/$(LANE)/cvl_lane_fast.lib" \
+  CTS_OPTIONS="$(CTS_OPTIONS)"
 
 $(TOP)/cts.sum: $(TOP)/placed.odb $(LANE)/cvl_lane_fast.lib flow/top/cts.tcl flow/top/corners.tcl \
   $(SDC) $(FLOW_COMMON) FORCE
@@ -239,12 +240,13 @@ $(TOP)/route.sum: $(TOP)/cts.odb flow/top/route.tcl flow/top/corners.tcl $(SDC) 
 
 $(TOP)/final.odb: $(TOP)/route.sum
 	$(TOP_CORNERS) IN_DB=$(TOP)/cts.odb OUT_DB=$@ OUT_DEF=$(TOP)/final.def \
-	OUT_NETLIST=$(TOP)/final.v OUT_DRC=$(TOP)/route_drc.rpt OUT_CONGESTION=$(TOP)/congestion.rpt \
-	$(LAYOUT) flow/top/route.tcl > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
+	OUT_NETLIST=$(TOP)/final.v OUT_SPEF=$(TOP)/final.spef OUT_DRC=$(TOP)/route_drc.rpt \
+	OUT_CONGESTION=$(TOP)/congestion.rpt $(LAYOUT) flow/top/route.tcl > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
 	$(call no_unmatched,$(TOP)/route.log)
 
 # CHIP GDS
-chip: $(TOP)/final.gds
+# Sign-off reads the lane's typical view as well.
+chip: $(TOP)/final.gds $(LANE)/cvl_lane_typ.lib
 
 $(TOP)/merged.gds: $(TOP)/final.odb $(LANE)/final.gds flow/top/gds.py
 	klayout -zz -r flow/top/gds.py -rd map_file=$(PLATFORM_DIR)/sg13g2.map \

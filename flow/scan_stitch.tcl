@@ -73,15 +73,20 @@ foreach chain $chains {
   incr first $count
   # The part is walked in bands of rows, turning at each band. Flops of one
   # clock net stay together, so that a chain crosses between clocks seldom.
+  # A synchronizer's first stage goes to the front of its clock's group: last
+  # in it, the stage would feed a lockup latch or the chain's end, and a first
+  # stage must feed nothing but its second.
   set walk {}
   foreach flop $part {
     lassign $flop x y inst clock
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend walk [list $row $key $inst $clock]
+    set later [expr {[string match *sync_meta* [$inst getName]] ? 0 : 1}]
+    lappend walk [list $row $key $inst $clock $later]
   }
   set walk [lsort -integer -index 1 $walk]
   set walk [lsort -integer -index 0 $walk]
+  set walk [lsort -integer -index 4 $walk]
   set walk [lsort -index 3 $walk]
 
   # A chain that starts at a pad takes its data through an AND with test

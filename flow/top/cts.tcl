@@ -46,7 +46,7 @@ set_dont_touch [get_nets [list [$launch_net getName] [$twin_net getName]]]
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too. The lanes' views give
 # their internal insertion delay, which the builder balances against.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
+clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_OPTIONS)
 estimate_parasitics -placement
 
 # SRAM TAPS

@@ -88,8 +88,11 @@ set physical [lsort -unique [lmap inst [$block getInsts] {
 write_verilog -remove_cells $physical $::env(OUT_NETLIST)
 
 # ROUTED TIMING
-# Extraction drops the router's patches, so it follows the writes.
+# Extraction drops the router's patches, so it follows the writes. The timer
+# takes the extraction from the SPEF.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+read_spef $::env(OUT_SPEF)
 report_checks -path_delay max -group_path_count 3 -format end -corner slow
 report_checks -path_delay min -group_path_count 3 -format end -corner fast
 report_worst_slack -max
