@@ -49,6 +49,14 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      - 0
      - 0
      - 71,239
+   * - `Chip: clock tree, routing and first whole sign-off <top_first_backend.rst>`_
+     - chip routed, sign-off FAIL
+     - +0.04
+     - 0.00
+     - +0.09
+     - none
+     - 0 (router), 21 density windows
+     - 499,087
    * - `Checks on bad inputs <floorplan_check_fault.rst>`_
      - check only
      -

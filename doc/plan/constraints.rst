@@ -88,6 +88,13 @@ operation.
 wrongly on silicon. No functional crossing exception applies in ``shift``, since every domain runs on
 ``clk`` there.
 
+``make timing`` also times the placed chip in ``shift`` and checks that capture is covered: every scan
+flop whose D is not tied must have a timed path to D. On the placed chip 5,403 of the 5,411 scan flops
+have one, and the other 8 have D tied off. The worst capture path meets by 6.3 ns and the worst shift
+path by 19.1 ns against the 40 ns clock. Note that the timer keeps timing D with ``scan_en`` held at 1,
+because it does not apply the scan flops' condition on SCE, so the check cannot tell a held
+``scan_en``. It does fail on a file that leaves ``test_mode`` at 0 (670 flops without a path).
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -234,6 +241,14 @@ enable, so case analysis on ``scan_en`` does not remove it. The chain heads must
 ``test_mode``, the lanes' ``scan_in`` in the top RTL and the heads of chains 4 to 7 where they are
 stitched, so that case analysis leaves them constant in ``func`` and ``mbist``.
 
+Further along a chain, a lockup latch stands wherever the chain passes to another clock net, and the
+next scan data pin is clocked by the other domain. In ``func`` and ``mbist`` these scan data paths are
+timed as crossings under the one-period bound above. A chain can also pass between two pad clocks that
+no other path joins (``hin_clk`` into ``fea_clk`` read -0.94 ns after routing), so every path that
+leaves a lockup latch gets the same bound. Sign-off's
+crossing search holds ``scan_en`` at 0 and does not follow scan paths, so they need no scheme of their
+own. The latches themselves are listed as allowed latches in the sign-off configuration.
+
 Files
 ~~~~~
 
@@ -258,12 +273,20 @@ also reaches the front-end and host-in registers through the test muxes, and the
 time. Both flow files also cut the scan inputs from the scan outputs, which are joined by plain wires
 until the chains are stitched.
 
-Before the clock tree is built, the chip's flow file gives ``hout_clk`` 3.0 ns of source latency. With
-ideal clocks the forwarded clock would leave out its own pad (about 4 ns into 10 pF) while the data
-paths count theirs, and the host-out paths would read 3 ns short. Once the tree exists, propagated
-clocks trace both pad paths and the latency is left out. The timer's own setup check lists ``hout_clk``
-and the first ``sync`` flop as unconstrained. The first is the forwarded clock's pad, and the second is
-bounded by the ``set_max_delay`` on ``sync``.
+Before the clock tree is built, the functional file gives ``hout_clk`` 3.90 ns of source latency. With
+ideal clocks the forwarded clock's edge is taken at its port, although it leaves through its own 16 mA
+pad into 10 pF, while the data paths count their pads. The stand-in is measured, not estimated:
+``flow/top/forwarded_clock.tcl`` (part of ``make timing``) defines the divided clock at the output of
+the mux, which the ``hout_clk`` pad and the launch flops share, propagates it on the placed chip, and
+takes the latency at the port less the latency at the launch flops. The pad path at 10 pF came to
+4.35 to 4.61 ns and the inverter ahead of the launch flops to 0.53 to 0.71 ns on the placements so far,
+so the stand-in is 3.82 to 3.90 ns, and the larger value is used. With it the host-out outputs meet at
+placement (+0.19 ns on the last one). Once the tree exists, ``clock_tree_built`` is set, the latency is left out and the
+propagated clocks trace both pad paths.
+
+The timer's own setup check lists ``hout_clk`` and the first ``sync`` flop as unconstrained. The first
+is the forwarded clock's pad, and the second is bounded by the ``set_max_delay`` on ``sync``, which the
+stage check and sign-off both count as a bound.
 
 The ``mbist`` and flow files locate their ``func`` file through ``info script``, so they must be read in
 place. The lane files source ``/opt/signoff/sdc.tcl``, and synthesis must be given that folder for it.
@@ -277,5 +300,6 @@ hides hold at the top.
 Open items
 ~~~~~~~~~~
 
-Open items stand in ``signoff/pending``. The scan-input gating above is not in the RTL yet, and no whole
-run on a routed layout has judged the pad timing, the lane's reference pins or the crossings.
+Open items stand in ``signoff/pending``. The first whole run on the routed chip met setup (+0.04 ns),
+hold (+0.09 ns) and the host-out window (+0.58 ns at the slow corner) with propagated clocks. The reset
+crossings are still open.
