@@ -439,7 +439,7 @@ module tb_turkana_cvl;
   endfunction
 
   always @(posedge hout_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || test_mode) begin
       packet.delete();
       need_gap = 1'b0;
     end else if (hout_valid) begin
@@ -1224,6 +1224,7 @@ module tb_turkana_cvl;
                                      R_TRACK_MIN, R_STATUS_SEL};
     int rw_mask [9] = '{'h0006, 'h001f, 'hffff, 'hffff, 'h0007, 'h00ff, 'h00ff, 'hffff, 'h000f};
     byte unsigned unlisted [5] = '{8'h0e, 8'h0f, 8'h18, 8'h80, 8'hff};
+    byte unsigned test_bytes [4] = '{8'h57, R_COMMAND, 8'h00, 8'(CMD_BIST_START)};
 
     // every register
     expect_reset_values("host reset values");
@@ -1283,6 +1284,24 @@ module tb_turkana_cvl;
     if (responses.size() != 0) fail($sformatf("%0d responses to reads that should be dropped", responses.size()));
     expect_err(ERR_RD_OVERRUN, ERR_ALL, "reads during a report");
     run_off("host");
+
+    // In test mode the host-in port runs on clk. A BIST start written there
+    // shows on the status pad, since hout_data carries the scan chains.
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    foreach (test_bytes[n]) begin
+      @(posedge clk);
+      #(2.0);
+      hin_valid = 1'b1;
+      hin_data = test_bytes[n];
+    end
+    @(posedge clk);
+    #(2.0);
+    hin_valid = 1'b0;
+    hin_data = '0;
+    repeat (8000) @(posedge clk);
+    if (status !== 1'b1) fail("BIST start written in test mode: status pad never rose");
+    test_mode = 1'b0;
   endtask
 
   // START
