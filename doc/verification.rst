@@ -69,6 +69,10 @@ the specification allows.
      - high for ``TX_LEN`` and ``TX_LEN`` + ``TR_GUARD`` instants
    * - ``tx_gate``, ``tr_switch``, ``status``
      - no change in two consecutive ``clk`` cycles
+   * - chip start
+     - the first ``hout_clk`` rise after ``rst_n`` rises falls on the fourth rising ``clk`` edge (two edges
+       of reset synchronizer, two of the host-out divider); a release within 1 ns of a ``clk`` edge is
+       not judged
    * - host-out
      - ``hout_data`` and ``hout_valid`` change within 2 ns of the falling edge of ``hout_clk``,
        ``hout_data`` is 0 while ``hout_valid`` is 0, packets are whole and separated by an idle period
@@ -125,10 +129,13 @@ Runs
    * - ``resets``
      - Pad reset, datapath reset, port B reset and port A reset, each alone in a window, each followed
        by an access (a register read 16 ``hin_clk`` periods after ``rst_n``, a bin read right behind the
-       datapath reset, front-end words in every cycle); port A reset at each of the 32 word positions at
-       skews 0 and 8 words; all soft resets together; a pad reset during a port reset; pad resets in each
-       of 8 ``clk`` cycles after a host byte and released in each of 24 cycles of a front-end word. Every
-       group ends with an exact average.
+       datapath reset, front-end words in every cycle). The pad and datapath resets land 200 cycles after
+       an instant of a first pair, while the lanes work on it, and the 158 cell-7 bins are read back after
+       the next average. Then port A reset at each of the 32 word positions at skews 0 and 8 words; all
+       soft resets together; a pad reset during a port reset; a register read whose first byte is sampled
+       on the third and on the fourth ``hin_clk`` edge after ``rst_n`` rises (dropped with ``BAD_CMD``,
+       then answered); pad resets in each of 8 ``clk`` cycles after a host byte and released in each of 24
+       cycles of a front-end word. Every group ends with an exact average.
      - DR-5
    * - ``tracker``
      - A bottom in cell 6 after power-up (random SRAM contents) and again after a datapath reset with
@@ -142,17 +149,63 @@ Runs
      - DR-4
    * - ``sync``
      - Pings on ``sync`` edges with both front-end clocks 50 ppm off. Each ping must start on the first
-       instant after its edge; an edge before instant WS + 283 is ignored; a change of the sync interval
+       instant after its rising edge. Pulses last 40 words, so a ping started on the falling edge would
+       start one instant late. An edge before instant WS + 283 is ignored; a change of the sync interval
        breaks the chain.
      - R2-2
    * - ``host``
      - Reset value, write and read-back of every register, writes to read-only and unlisted addresses,
        ``ERR`` write-one-to-clear, bad command bytes, a packet abandoned after 1,024 cycles, a bin read in
        an open window (busy), and three back-to-back reads during a report (one answered,
-       ``RD_OVERRUN`` set).
+       ``RD_OVERRUN`` set). The scene is silent water (every word rounds to 0), so every bin is empty and
+       the report carries ``PHASE_BAD`` and ``SINGULAR`` without ``VALID``.
      - R2-5
 
 The shift in the scan chains (DR-7) and the floorplan findings are covered outside this bench.
+
+Mutants and coverage
+--------------------
+
+We answer mutant survivors with tests at the pins. The new checks are the chip start after ``rst_n``,
+the first host byte taken after ``rst_n``, ping starts against 40-word ``sync`` pulses, cell-7 bins after
+resets in the middle of an instant, a fit of silent water and a BIST start written in test mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught before
+     - Caught after
+     - Control logic after
+   * - chip
+     - 23 of 30
+     - 25 of 30 (the test-mode check was added after this run)
+     - 17 of 20
+   * - lane
+     - 23 of 30
+     - 24 of 30
+     - 15 of 20
+
+The survivors below change no output under the stimulus that the specification allows:
+
+- ``read_count[6]`` set while the fit engine is idle is cleared by ``fit_start`` before it is read.
+- ``busy_seen`` with its hold inverted moves the window close by at most one ``clk`` cycle, and no rule
+  gives the report latency to the cycle.
+- The fitter's clock gate held on reloads only the multiplier pipeline and the scratch capture register
+  while idle, and both are written again before the next fit reads them.
+- A front-end pointer synchronizer, a lane's ``rd_valid`` and the collar's ``cmp_q`` and
+  ``cmp_capture`` without reset are cleared on the first ``clk`` edge of every reset, because ``clk``
+  runs through the 1 us reset and their inputs are reset flops.
+- ``read_lag`` after the same-ping zero lag is never used, since that lag is the last one read.
+- The lane's overflow flag (``~queue_pop`` stuck or inverted) needs a full queue at a push, which the
+  lag schedule never gives.
+- A stuck-high BIST read enable gives a write-through that lands one edge after the collar captures.
+- The lane's multiply clock inverted only moves those registers to the falling edge, which timing
+  analysis judges and a zero-delay simulation cannot.
+
+Coverage over all eight runs is 98.4% of lines and 96.3% of branches (98.1% and 95.9% before). The
+``log2_count`` entries for pair counts 11, 13, 17, 19, 22, 23, 25 to 27 and 29 to 31 are unreachable,
+since no lag has those pair counts.
 
 Four-state reset simulation
 ---------------------------
@@ -241,12 +294,21 @@ changes little between an idle chip (3.4 ms/s) and full load.
 
 The worst figures are 523, 15,446 and 5,152 cycles against the specification's 768, 20,000 and
 16,000. The sign-off bench check passed all 14 of its items on the same sources, with the case files
-listed as bench data. The runs take 57 s together here and 72 s in the sign-off build, over the 40 s
-that sign-off aims at. Most of it is pings: the
+listed as bench data. The runs took 57 s together here and 72 s in the sign-off build before every
+bench delay was made a constant. Since then the ``host`` run takes 6.8 rather than 9.9 billion
+instructions, and the eight runs took 39 s together on a lightly loaded machine and 49 s on a busy one,
+against the 40 s that sign-off aims at. Most of it is pings: the
 ``bins`` run needs 22 pings of 300 instants for its three averages, and no ping can be shorter than
 285 instants. We have not shortened any run below what its review finding asks for.
 
 The checks were each seen to fail on a bad input:
+
+- an inverted ``sync`` pad started ping 0 at frame 3 instead of 2,
+- a core reset taken straight from the pad put the first ``hout_clk`` rise on edge 2,
+- a host-in reset taken straight from the pad answered a read sampled on the third edge,
+- a lane queue read pointer without reset left 8 of 158 cell-7 bins wrong,
+- a ``CHKPOS`` check that never fails gave ``PITCH`` 0x7fff on the silent-water report,
+- a host-in clock mux with ``clk`` tied low kept the status pad low in test mode,
 
 - a stuck bit in one word of lane 1's bank model made the ``bins`` run report that bin against the
   model,
