@@ -170,6 +170,16 @@ Rules that hold for every reset:
   dropped.
 - In test mode every reset follows the ``rst_n`` pad and the soft resets have no effect.
 
+Leaving chip reset
+~~~~~~~~~~~~~~~~~~
+
+The release of ``rst_n`` is synchronized in each domain, so the chip starts at fixed edges after
+``rst_n`` rises, provided that ``rst_n`` rises at least 1 ns away from the edges of the clock concerned:
+
+- the core leaves reset on the second rising ``clk`` edge, and ``hout_clk`` first rises on the fourth;
+- host-in bytes are taken from the one sampled on the fourth rising ``hin_clk`` edge. Earlier bytes are
+  dropped, and a packet that starts with a dropped byte is seen as a bad command.
+
 Registers and packets
 ---------------------
 
