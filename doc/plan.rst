@@ -80,6 +80,7 @@ products an instant and the chip has nine SRAMs. The first synthesis decides it,
 .. include:: plan/clocking.rst
 .. include:: plan/constraints.rst
 .. include:: plan/floorplan.rst
+.. include:: plan/lane_layout.rst
 
 Sizes and margins
 -----------------
