@@ -35,7 +35,9 @@ module tb_turkana_cvl;
   logic [11:0] feb_data = '0;
   logic        hin_valid = 1'b0;
   logic [7:0]  hin_data = '0;
-  logic        rst_n = 1'b0;
+  // rst_n powers up high, so that the first reset is a falling edge that every
+  // asynchronous reset sees, also in domains whose clock is stopped in reset.
+  logic        rst_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic        sync = 1'b0;
