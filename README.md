@@ -56,8 +56,9 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Mutants: the chip's bench catches 25 of 30 and the lane's 24 of 30, against 26. The survivors and
-  why most of them cannot show at the pins are in `doc/verification.rst`.
+- Lane mutants: the bench catches 24 of 30 of the lane's draw, against 26. The chip's draw passes
+  (26 of 30, and 17 of 20 in control logic, commit `3661070`). The survivors and why most of them
+  cannot show at the pins are in `doc/verification.rst`.
 - Chip crossings: the reset search follows the reset synchronizers' clear into 2,735 registers, and two
   synchronizer first stages fed lockup latches in the run's chains (the stitch order has since been
   changed, not yet rerun).
