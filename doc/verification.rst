@@ -179,7 +179,7 @@ resets in the middle of an instant, a fit of silent water and a BIST start writt
      - Control logic after
    * - chip
      - 23 of 30
-     - 25 of 30 (the test-mode check was added after this run)
+     - 26 of 30, after the test-mode check and the power-up reset edge (commit 3661070)
      - 17 of 20
    * - lane
      - 23 of 30
