@@ -327,6 +327,10 @@ runs/turkana_cvl_routed.png: $(TOP)/final.odb flow/top/picture_routed.tcl
 	IN_DEF=$(TOP)/final.def OUT_PNG=$@ RESOLUTION=2.2 \
 	openroad -exit -no_init flow/top/picture_routed.tcl > $(TOP)/picture_routed.log 2>&1
 
+# PROJECT CHECKS
+# Each check of the final layout keeps its rules in a make file of its own.
+include $(sort $(wildcard mk/*.mk))
+
 # CI
 ci:
 	bash .ci/run
