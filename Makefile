@@ -330,6 +330,7 @@ runs/turkana_cvl_routed.png: $(TOP)/final.odb flow/top/picture_routed.tcl
 # PROJECT CHECKS
 # Each check of the final layout keeps its rules in a make file of its own.
 include $(sort $(wildcard mk/*.mk))
+include $(filter-out tools/tools.mk tools/reset_x.mk,$(sort $(wildcard tools/*.mk)))
 
 # CI
 ci:
