@@ -33,6 +33,7 @@
     "files": [
       "rtl/cvl_clk_mux.sv",
       "rtl/cvl_sync.sv",
+      "rtl/cvl_reset_mux.sv",
       "rtl/cvl_reset_sync.sv",
       "rtl/cvl_sram_256x32.sv",
       "rtl/cvl_clk_rst.sv",

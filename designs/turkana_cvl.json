@@ -5,6 +5,7 @@
     "rtl/cvl_schedule_pkg.sv",
     "rtl/cvl_clk_mux.sv",
     "rtl/cvl_sync.sv",
+    "rtl/cvl_reset_mux.sv",
     "rtl/cvl_reset_sync.sv",
     "rtl/cvl_icg.sv",
     "rtl/cvl_sram_512x64.sv",

@@ -118,7 +118,12 @@ module cvl_clk_rst (
     end
   end
 
-  assign dp_rst_n = test_mode ? rst_n_pad : dp_active_n;
+  cvl_reset_mux u_bypass_dp (
+    .rst_n_func (dp_active_n),
+    .rst_n_test (rst_n_pad),
+    .test_mode  (test_mode),
+    .rst_n_out  (dp_rst_n)
+  );
 
   // FRONT-END PORT A RESET
   logic                           fea_request;
@@ -142,7 +147,12 @@ module cvl_clk_rst (
     end
   end
 
-  assign fea_core_rst_n = test_mode ? rst_n_pad : fea_active_n;
+  cvl_reset_mux u_bypass_fea_core (
+    .rst_n_func (fea_active_n),
+    .rst_n_test (rst_n_pad),
+    .test_mode  (test_mode),
+    .rst_n_out  (fea_core_rst_n)
+  );
 
   // The front-end side is reset asynchronously from the clk-domain flop and
   // released through its own synchronizer. fea_active_n only falls after the
@@ -180,7 +190,12 @@ module cvl_clk_rst (
     end
   end
 
-  assign feb_core_rst_n = test_mode ? rst_n_pad : feb_active_n;
+  cvl_reset_mux u_bypass_feb_core (
+    .rst_n_func (feb_active_n),
+    .rst_n_test (rst_n_pad),
+    .test_mode  (test_mode),
+    .rst_n_out  (feb_core_rst_n)
+  );
 
   assign feb_async_n = rst_n_pad & (feb_active_n | test_mode);
 

@@ -22,6 +22,11 @@ module cvl_reset_sync (
 
   // In test mode the pad drives the domain reset directly, so a value shifted
   // into the synchronizer flops never resets the domain during scan.
-  assign rst_n_out = test_mode ? rst_n_pad : sync_q;
+  cvl_reset_mux u_bypass (
+    .rst_n_func (sync_q),
+    .rst_n_test (rst_n_pad),
+    .test_mode  (test_mode),
+    .rst_n_out  (rst_n_out)
+  );
 
 endmodule

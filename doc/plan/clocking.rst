@@ -79,6 +79,8 @@ Every crossing uses one of three structures that the sign-off crossing check rec
 
 The divider output belongs to the ``clk`` family and needs no synchronizer.
 
-Synthesis of ``cvl_clk_rst`` gave 127 cells, 34 of them registers. It warns that the reset
-bypass muxes are built of gates and that a change of ``test_mode`` races the synchronizers. Both
-are accepted because ``test_mode`` is constant within every mode.
+The reset bypass muxes are kit cells inside ``cvl_reset_mux``. Built of gates, as in the first
+synthesis, the select folded into the reset logic, and the pad reset reached 2,735 registers and the
+lanes' ``dp_rst_n`` in functional mode by a path that ``test_mode = 0`` could not cut. The crossing
+check of the first whole sign-off run failed on it. A change of ``test_mode`` still races the
+synchronizers, which is accepted because ``test_mode`` is constant within every mode.
