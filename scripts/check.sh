@@ -19,10 +19,10 @@ step() {
 }
 
 # SIGN-OFF OF THE SOURCES
-step "sign-off lock, design, bench and mutants of the lane" \
-  signoff run signoff/cvl_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_cvl_lane
-step "sign-off lock, design, bench and mutants of the chip" \
-  signoff run signoff/turkana_cvl.toml --only lock,design,bench,mutants --out build/signoff/ci_turkana_cvl
+step "sign-off lock, design, bench, coverage and mutants of the lane" \
+  signoff run signoff/cvl_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_cvl_lane
+step "sign-off lock, design, bench, coverage and mutants of the chip" \
+  signoff run signoff/turkana_cvl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_turkana_cvl
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step "flow through global placement" make place
