@@ -3,16 +3,18 @@ Netlist checks on the routed snapshot
 
 The macro path and scan chain checks were run on the routed snapshot of both
 levels, before their make rules had a routed build of their own. The scripts
-were called through the router with the variables that ``mk/netchk.mk`` sets,
-the lane's netlist first:
+were called through the router with the variables that ``mk/netchk.mk`` sets
+and with ``LANE`` and ``TOP`` at the snapshot, the lane first, since the chip's
+chain check reads the lane's chain length:
 
 .. code-block:: text
 
-   make netlist-checks    # with LANE and TOP at the routed levels
+   $(LAYOUT) scripts/macro_paths.tcl    # lane, then chip
+   $(LAYOUT) scripts/scan_chains.tcl    # lane, then chip
 
-The rules were also run by make on a copy of the snapshot, with the routed
-databases marked old, and gave the same reports. Each of the four runs takes
-about a second.
+``make netlist-checks`` was then run on a copy of the snapshot's netlists,
+with the routed databases marked old (``-o``), and gave the same reports. The
+four runs take about a second together.
 
 Result
 ------
@@ -42,7 +44,7 @@ one lockup latch, as its placement recorded.
 Bad inputs
 ----------
 
-Three copies of the chip's routed netlist were edited by hand, and each check
+Three copies of the chip's routed netlist were edited by a short script, and each check
 failed on them with exit status 1 from the script and 2 from make.
 
 .. list-table::
