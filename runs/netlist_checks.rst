@@ -75,8 +75,18 @@ failed on them with exit status 1 from the script and 2 from make.
 The mux was given a numbered name, as repair cells have, so it was found
 through its sources alone.
 
+The lane's netlist with the scan input of ``bank_din[5]`` tied to its own
+output failed the lane's chain check, and a chip run given that lane's empty
+chain record stopped at the lane:
+
+.. code-block:: text
+
+   FAIL: chain from scan_in is cut after u_collar.dout_capture[6]$_DFF_P_
+   FAIL: 28 scan flops are on no chain, among them bank_din[0]$_DFF_PN0_, ...
+   FAIL: chain from u_pad_fea_data0/p2c is cut after u_pad_fea_data0/p2c
+
 Not run
 -------
 
-The rules have not yet run on a routed build of the current flow, and the
-lane's netlist was not given a bad input of its own.
+The rules have not yet run on a routed build of the current flow. The lane's
+macro path check was not given a bad input of its own.

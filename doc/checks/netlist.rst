@@ -180,7 +180,9 @@ Each check was seen to fail on an edited copy of the chip's routed netlist:
 - Sixty scan flops added at the head of the chain from ``fea_data4``. The
   chain held 1,210 flops, over the limit and against the placement's 1,150.
 
-The run record gives the lines of each failure.
+A lane netlist with one scan input tied to its flop's output failed the
+lane's chain check, and the chip's walk then stopped at the lane. The run
+record gives the lines of each failure.
 
 Limits
 ------
