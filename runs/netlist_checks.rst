@@ -75,6 +75,12 @@ failed on them with exit status 1 from the script and 2 from make.
 The mux was given a numbered name, as repair cells have, so it was found
 through its sources alone.
 
+A flop whose scan enable was moved to the test mode pad was found as well:
+
+.. code-block:: text
+
+   FAIL: scan enable of u_fitter.u_engine.divide_count[1]$_DFFE_PP0P_ is not on the scan enable net
+
 The lane's netlist with the scan input of ``bank_din[5]`` tied to its own
 output failed the lane's chain check, and a chip run given that lane's empty
 chain record stopped at the lane:

@@ -29,6 +29,11 @@ proc in_test_mode {net} {
   return [expr {$net != "NULL" && [dict exists $test_mode $net] && [dict get $test_mode $net] == 1}]
 }
 
+proc in_scan_enable {net} {
+  global scan_enable
+  return [expr {$net != "NULL" && [dict exists $scan_enable $net] && [dict get $scan_enable $net] == 1}]
+}
+
 # A lane holds a chain of its own between two of its pins. Its length is read
 # from the lane's own run of this check.
 set block_chains [dict create]
@@ -135,8 +140,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set scan_flops [$inst getName] 0
-  if {![dict exists $scan_enable [[$inst findITerm SCE] getNet]] ||
-      [dict get $scan_enable [[$inst findITerm SCE] getNet]] != 1} {
+  if {![in_scan_enable [[$inst findITerm SCE] getNet]]} {
     fault "scan enable of [plain [$inst getName]] is not on the scan enable net"
   }
 }
@@ -200,7 +204,7 @@ foreach chain $::env(SCAN_CHAINS) {
       set last "[plain [$inst getName]]/$out"
       set net [[$inst findITerm $out] getNet]
       if {[info exists ::env(BLOCK_SCAN_ENABLE)] &&
-          ![dict exists $scan_enable [[$inst findITerm $::env(BLOCK_SCAN_ENABLE)] getNet]]} {
+          ![in_scan_enable [[$inst findITerm $::env(BLOCK_SCAN_ENABLE)] getNet]]} {
         fault "[plain [$inst getName]]/$::env(BLOCK_SCAN_ENABLE) is not on the scan enable net"
       }
     }
