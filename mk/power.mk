@@ -11,8 +11,12 @@ POWER_VOLTS := 1.32
 # pin, at the kit's current densities, since the kit rates no pad.
 POWER_PAD_LIMIT_MA := sg13g2_IOPadVdd 880 sg13g2_IOPadVss 110
 
+# Costliest access of each SRAM at the fast corner, a read and a write in one
+# cycle, from their Liberty.
+POWER_SRAM_PJ := $(SRAM_LONG) 108.3 $(SRAM_SHORT) 46.5
+
 POWER_ENV = LEF_TECH=$(LEF_TECH) SUPPLY_VOLTS=$(POWER_VOLTS) WINDOW=$(POWER)/window.txt \
-  VCD=$(POWER)/bist.vcd PAD_LIMIT_MA="$(POWER_PAD_LIMIT_MA)"
+  VCD=$(POWER)/bist.vcd PAD_LIMIT_MA="$(POWER_PAD_LIMIT_MA)" SRAM_ACCESS_PJ="$(POWER_SRAM_PJ)" CLOCK=clk
 
 power-grid: $(POWER)/top/report.txt
 

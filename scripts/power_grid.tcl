@@ -85,6 +85,32 @@ proc group_power {} {
   return $result
 }
 
+# SRAM ACCESS ENERGY
+# The power of an SRAM's clock pin depends on when-conditions of its enables,
+# which power analysis takes as independent. The memory test's read and write
+# enables never rise together and rarely both rest, so that figure runs about
+# a fifth low. Each SRAM is charged instead its costliest access in every cycle
+# of the window, as the grid was sized.
+set period [get_property [get_clocks $::env(CLOCK)] period]
+set access_energy [dict create {*}$::env(SRAM_ACCESS_PJ)]
+set sram_power 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $access_energy $master]} {
+    set power [expr {[dict get $access_energy $master] * 1e-3 / $period}]
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
+    set sram_power [expr {$sram_power + $power}]
+  }
+}
+figure sram_power_mw [format %.3f [expr {$sram_power * 1e3}]]
+
+# The level's power, with the SRAMs' Liberty power replaced and the pads' own
+# left out.
+proc level_power {groups} {
+  global sram_power
+  return [expr {[dict get $groups total] - [dict get $groups macro] - [dict get $groups pad] + $sram_power}]
+}
+
 # POWER
 # A lane's share is the highest of the four lanes' own activity. At the top each
 # lane draws what its own run found for it.
@@ -94,7 +120,7 @@ if {$level == "cvl_lane"} {
   set worst_power 0.0
   foreach scope $::env(VCD_SCOPES) {
     read_activity $scope
-    set power [dict get [group_power] total]
+    set power [level_power [group_power]]
     set lane [lindex [split $scope /] end]
     say [format "lane power %s %.2f mW" $lane [expr {$power * 1e3}]]
     figure lane_power_w "$lane $power"
@@ -134,11 +160,12 @@ foreach inst [$block getInsts] {
     set_pdnsim_inst_power -inst [$inst getName] -power 0.0
   }
 }
-set core_power [expr {[dict get $groups total] - [dict get $groups pad] + $lane_total}]
-say [format "full-load power %.2f mW, core %.2f mW (lanes %.2f mW), pads %.2f mW" \
-  [expr {([dict get $groups total] + $lane_total) * 1e3}] [expr {$core_power * 1e3}] \
-  [expr {$lane_total * 1e3}] [expr {[dict get $groups pad] * 1e3}]]
-figure full_load_power_mw [format %.3f [expr {([dict get $groups total] + $lane_total) * 1e3}]]
+set core_power [expr {[level_power $groups] + $lane_total}]
+set full_power [expr {$core_power + [dict get $groups pad]}]
+say [format "full-load power %.2f mW, core %.2f mW (SRAMs %.2f mW, Liberty %.2f mW, lanes %.2f mW), pads %.2f mW" \
+  [expr {$full_power * 1e3}] [expr {$core_power * 1e3}] [expr {$sram_power * 1e3}] \
+  [expr {[dict get $groups macro] * 1e3}] [expr {$lane_total * 1e3}] [expr {[dict get $groups pad] * 1e3}]]
+figure full_load_power_mw [format %.3f [expr {$full_power * 1e3}]]
 figure core_power_mw [format %.3f [expr {$core_power * 1e3}]]
 
 # SUPPLY PADS
