@@ -138,8 +138,8 @@ Results on the routed snapshot
 
 The chip draws 135.2 mW from VDD, which is 102.4 mA. The nine SRAMs take
 105.2 mW of it and the pads draw another 4.9 mW from their own supply. The
-worst drop of both levels lies in the middle of the spine, at the leaves of the
-clock tree. With the Liberty power of the SRAMs (111.4 mW in all), the top
+top's worst drop is at a clock buffer near the middle of the core, furthest
+from all four pads. With the Liberty power of the SRAMs (111.4 mW in all), the top
 dropped 0.97% on VDD and the chip 1.11%.
 
 .. list-table:: Worst fraction of the DC limit by layer at the top
