@@ -99,10 +99,13 @@ module cvl_operand
     end
 
     // Element index registers
-    logic [4:0] a_index;
-    logic [5:0] b_index;
-    logic       index_last;
-    logic [5:0] index_slot;
+    logic [4:0]            a_index;
+    logic [5:0]            b_next;
+    logic [2*ELEMENTS-1:0] b_select;  // one-hot index into xy_word
+    logic                  index_last;
+    logic [5:0]            index_slot;
+
+    assign b_next = {walk.kind, walk.jx0 + row, walk.jy0 + col};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -110,13 +113,24 @@ module cvl_operand
         index_last        <= 1'b0;
         index_slot        <= '0;
         a_index           <= '0;
-        b_index           <= '0;
+        b_select          <= '0;
       end else begin
         index_valid[lane] <= walking;
         index_last        <= lag_end;
         index_slot        <= slot;
         a_index           <= {walk.ix0 + row, walk.iy0 + col};
-        b_index           <= {walk.kind, walk.jx0 + row, walk.jy0 + col};
+        b_select          <= (2*ELEMENTS)'(1) << b_next;
+      end
+    end
+
+    // The b select is kept one-hot, because its decode ahead of the 64-way
+    // selection spread over the spine missed setup at the slow corner.
+    logic [15:0] b_word;
+
+    always_comb begin
+      b_word = '0;
+      for (int e = 0; e < 2*ELEMENTS; e++) begin
+        b_word = b_word | (xy_word[e] & {16{b_select[e]}});
       end
     end
 
@@ -137,7 +151,7 @@ module cvl_operand
         op_cell[lane]  <= range_cell;
         op_first[lane] <= first_update;
         op_a[lane]     <= x_word[a_index];
-        op_b[lane]     <= xy_word[b_index];
+        op_b[lane]     <= b_word;
       end
     end
 
