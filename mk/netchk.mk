@@ -2,6 +2,7 @@
 # Both checks read the routed netlists that are written with final.odb. The
 # chip's scan check takes the lane's chain length from the lane's own run.
 .PHONY: netlist-checks
+LAYOUT_CHECKS += netlist-checks
 NETCHK := build/netchk
 
 netlist-checks: $(NETCHK)/lane/macro_paths.txt $(NETCHK)/top/macro_paths.txt \

@@ -2,6 +2,7 @@
 # Scan shift through the eight chains, memory test runs and the four-state
 # reset, each on the routed chip with the four routed lanes.
 .PHONY: netsim netsim-faults
+LAYOUT_CHECKS += netsim netsim-faults
 
 NETSIM_DIR := build/netsim
 NETSIM_INPUTS := $(TOP)/final.odb $(LANE)/final.odb $(NETSIM_SOURCES)

@@ -3,6 +3,7 @@
 # activity, fast corner. The lane runs first, so that the chip can draw each
 # lane's power at its pins and add the lane's own drop to its own.
 .PHONY: power-grid
+LAYOUT_CHECKS += power-grid
 
 POWER := build/power
 POWER_VOLTS := 1.32

@@ -84,7 +84,18 @@ switch $kind {
     # The core reset is taken from the synchronizer alone, as if test mode
     # did not select the pad, which is the fault of review finding DR-7.
     set sync_q {\u_clk_rst.u_rst_core.sync_q}
+    set bypass {\u_clk_rst.u_rst_core.u_bypass.u_mux}
+    if {[info exists cell_of($bypass)]} {
+      set source [dict get $pins_of($bypass) A0]
+      set output [dict get $pins_of($bypass) X]
+      lset statements $where($bypass) "\n sg13g2_buf_2 $bypass (.A($source ), .X($output ))"
+      puts "reset_bypass: $bypass ($cell_of($bypass)) replaced by a buffer from its synchronizer input"
+      set sync_q ""
+    }
     foreach name [lsort [array names cell_of]] {
+      if {$sync_q eq ""} {
+        break
+      }
       if {[regexp {sdfrbp|buf|dlygate} $cell_of($name)] || ![dict exists $pins_of($name) X]} {
         continue
       }
