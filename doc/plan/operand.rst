@@ -31,8 +31,8 @@ Pipeline
      - slot, row, column, step
      - ``lane_walk`` ROM, end-of-row and end-of-lag compare, increment
    * - Index
-     - ``a`` index (5 bits), ``b`` index (6 bits), last, slot
-     - 2-bit and 3-bit adds of the first row and column
+     - ``a`` index (5 bits), ``b`` select (64 bits, one-hot), last, slot
+     - 2-bit and 3-bit adds of the first row and column, 6-to-64 decode for ``b``
    * - Output
      - ``op_*`` of each lane
      - 32:1 select of X for ``op_a``, 64:1 select of Y and X for ``op_b``
@@ -41,6 +41,9 @@ The ``b`` index is ``{kind, j}``. Entries 0 to 31 of the 64:1 select are Y and e
 so an inter-ping lag takes Y and a same-ping lag takes X. The index registers are a separate stage so
 that they can be placed next to the selects, which are the largest wiring load of the chip (each lane
 takes 2 x 16 bits from 1,024 flops). Every select is the same regular tree on the same index bits.
+The ``b`` index is decoded ahead of its register and kept one-hot, so the 64:1 select is a plain
+AND-OR tree. With the decode behind the register, the routed chip missed setup at the slow corner
+by up to 1.2 ns on ``op_b``, whose select spans the spine from the ping buffers to the lanes.
 
 The first operand leaves the output register 2 cycles after ``go`` and the last 389 cycles after it.
 ``op_last`` marks the last pair of a lag, and ``op_slot``, ``op_cell`` and ``op_first`` are valid with it.
