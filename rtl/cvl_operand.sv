@@ -102,6 +102,7 @@ module cvl_operand
     logic [4:0]            a_index;
     logic [5:0]            b_next;
     logic [2*ELEMENTS-1:0] b_select;  // one-hot index into xy_word
+    logic                  b_kind;    // 1 takes op_b from X
     logic                  index_last;
     logic [5:0]            index_slot;
 
@@ -114,25 +115,37 @@ module cvl_operand
         index_slot        <= '0;
         a_index           <= '0;
         b_select          <= '0;
+        b_kind            <= 1'b0;
       end else begin
         index_valid[lane] <= walking;
         index_last        <= lag_end;
         index_slot        <= slot;
         a_index           <= {walk.ix0 + row, walk.iy0 + col};
         b_select          <= (2*ELEMENTS)'(1) << b_next;
+        b_kind            <= b_next[5];
       end
     end
 
-    // The b select is kept one-hot, because its decode ahead of the 64-way
-    // selection spread over the spine missed setup at the slow corner.
-    logic [15:0] b_word;
+    // The b select is kept one-hot and split into a Y and an X half, each
+    // registered beside its own sources. The 64-way select over the whole
+    // spine missed setup at the slow corner, and the 2:1 choice after the
+    // registers has the wire to the lane for itself.
+    logic [15:0] b_word_y;
+    logic [15:0] b_word_x;
+    logic [15:0] op_b_y;
+    logic [15:0] op_b_x;
+    logic        op_b_from_x;
 
     always_comb begin
-      b_word = '0;
-      for (int e = 0; e < 2*ELEMENTS; e++) begin
-        b_word = b_word | (xy_word[e] & {16{b_select[e]}});
+      b_word_y = '0;
+      b_word_x = '0;
+      for (int e = 0; e < ELEMENTS; e++) begin
+        b_word_y = b_word_y | (xy_word[e] & {16{b_select[e]}});
+        b_word_x = b_word_x | (xy_word[ELEMENTS+e] & {16{b_select[ELEMENTS+e]}});
       end
     end
+
+    assign op_b[lane] = op_b_from_x ? op_b_x : op_b_y;
 
     // Operand selects and output registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -143,7 +156,9 @@ module cvl_operand
         op_cell[lane]  <= '0;
         op_first[lane] <= 1'b0;
         op_a[lane]     <= '0;
-        op_b[lane]     <= '0;
+        op_b_y         <= '0;
+        op_b_x         <= '0;
+        op_b_from_x    <= 1'b0;
       end else begin
         op_valid[lane] <= index_valid[lane];
         op_last[lane]  <= index_valid[lane] & index_last;
@@ -151,7 +166,9 @@ module cvl_operand
         op_cell[lane]  <= range_cell;
         op_first[lane] <= first_update;
         op_a[lane]     <= x_word[a_index];
-        op_b[lane]     <= b_word;
+        op_b_y         <= b_word_y;
+        op_b_x         <= b_word_x;
+        op_b_from_x    <= b_kind;
       end
     end
 

@@ -31,19 +31,22 @@ Pipeline
      - slot, row, column, step
      - ``lane_walk`` ROM, end-of-row and end-of-lag compare, increment
    * - Index
-     - ``a`` index (5 bits), ``b`` select (64 bits, one-hot), last, slot
+     - ``a`` index (5 bits), ``b`` select (64 bits, one-hot), ``b`` kind, last, slot
      - 2-bit and 3-bit adds of the first row and column, 6-to-64 decode for ``b``
    * - Output
      - ``op_*`` of each lane
-     - 32:1 select of X for ``op_a``, 64:1 select of Y and X for ``op_b``
+     - 32:1 select of X for ``op_a``, 32:1 selects of Y and of X for the two halves of ``op_b``
 
-The ``b`` index is ``{kind, j}``. Entries 0 to 31 of the 64:1 select are Y and entries 32 to 63 are X,
+The ``b`` index is ``{kind, j}``. Entries 0 to 31 of the ``b`` index are Y and entries 32 to 63 are X,
 so an inter-ping lag takes Y and a same-ping lag takes X. The index registers are a separate stage so
 that they can be placed next to the selects, which are the largest wiring load of the chip (each lane
 takes 2 x 16 bits from 1,024 flops). Every select is the same regular tree on the same index bits.
-The ``b`` index is decoded ahead of its register and kept one-hot, so the 64:1 select is a plain
-AND-OR tree. With the decode behind the register, the routed chip missed setup at the slow corner
-by up to 1.2 ns on ``op_b``, whose select spans the spine from the ping buffers to the lanes.
+The ``b`` index is decoded ahead of its register and kept one-hot. Its select is split into a Y half
+and an X half of 32 words each, and each half has an output register of its own, which can stand beside
+its sources (the ping buffers' Y registers and the X registers). A registered copy of ``kind`` picks one
+of the two after the registers, so ``op_b`` leaves the unit through one 2:1 mux and has the wire to the
+lane for the rest of the cycle. With one 64:1 select and its decode behind the index register, the routed
+chip missed setup at the slow corner by up to 1.2 ns on ``op_b``.
 
 The first operand leaves the output register 2 cycles after ``go`` and the last 389 cycles after it.
 ``op_last`` marks the last pair of a lag, and ``op_slot``, ``op_cell`` and ``op_first`` are valid with it.
