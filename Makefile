@@ -224,7 +224,7 @@ $(TOP)/forwarded_clock.txt: $(TOP)/placed.odb constraints/turkana_cvl_func.sdc f
 # The tree and its repairs read both corners, so that hold is repaired at the
 # fast one too.
 TOP_CORNERS = $(TOP_ENV) LIBS_FAST="$(LIBS_fast) $(CURDIR)/$(LANE)/cvl_lane_fast.lib" \
-  CTS_OPTIONS="$(CTS_OPTIONS)"
+  CTS_OPTIONS="$(CTS_OPTIONS)" REPAIR_CONFIG="$(REPAIR_CONFIG)"
 
 $(TOP)/cts.sum: $(TOP)/placed.odb $(LANE)/cvl_lane_fast.lib flow/top/cts.tcl flow/top/corners.tcl \
   $(SDC) $(FLOW_COMMON) FORCE
@@ -298,9 +298,14 @@ floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
 	$(TOP_ENV) LEVEL=turkana_cvl IN_DB=$(TOP)/placed.odb FIGURES=$(TOP)/figures.txt \
 	LANE_FIGURES=$(LANE)/figures.txt $(LAYOUT) scripts/check_floorplan.tcl
 
-signoff: lane place
-	signoff run signoff/cvl_lane.toml
-	signoff run signoff/turkana_cvl.toml
+# Both levels are signed off and every layout check runs, whatever an earlier
+# one says, and the target fails if any of them did.
+signoff: lane chip
+	status=0; \
+	signoff run signoff/cvl_lane.toml --out build/signoff/cvl_lane || status=1; \
+	signoff run signoff/turkana_cvl.toml --out build/signoff/turkana_cvl || status=1; \
+	$(MAKE) -k $(LAYOUT_CHECKS) || status=1; \
+	exit $$status
 
 # PICTURES
 pictures: runs/cvl_lane_placed.png runs/cvl_lane_routed.png runs/turkana_cvl_placed.png
@@ -328,9 +333,21 @@ runs/turkana_cvl_routed.png: $(TOP)/final.odb flow/top/picture_routed.tcl
 	openroad -exit -no_init flow/top/picture_routed.tcl > $(TOP)/picture_routed.log 2>&1
 
 # PROJECT CHECKS
+# Each check adds its target to LAYOUT_CHECKS.
+LAYOUT_CHECKS :=
 # Each check of the final layout keeps its rules in a make file of its own.
 include $(sort $(wildcard mk/*.mk))
 include $(filter-out tools/tools.mk tools/reset_x.mk,$(sort $(wildcard tools/*.mk)))
+
+# SCRATCH SESSIONS
+# Runs a script of one's own on a level's databases with the flow's settings,
+# e.g. make top-script SCRIPT=x.tcl IN_DB=build/flow/top/final.odb
+.PHONY: lane-script top-script
+lane-script:
+	$(LANE_CORNERS) $(LAYOUT) $(SCRIPT)
+
+top-script:
+	$(TOP_CORNERS) $(LAYOUT) $(SCRIPT)
 
 # CI
 ci:

@@ -38,6 +38,27 @@ foreach inst [$block getInsts] {
     lappend flops [list $x $y $inst $clock]
   }
 }
+# A synchronizer's first stage takes the place of its second, ahead of it,
+# so that both land in one chain and the first stage never ends a part.
+set second_of {}
+foreach flop $flops {
+  lassign $flop x y inst clock
+  if {[string match *sync_meta* [$inst getName]]} {
+    foreach sink [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$sink getMTerm] getName] == "D" && [string match sg13g2_sdfrbp* [[[$sink getInst] getMaster] getName]]} {
+        dict set second_of [$inst getName] [$sink getInst]
+      }
+    }
+  }
+}
+set flops [lmap flop $flops {
+  lassign $flop x y inst clock
+  if {[dict exists $second_of [$inst getName]]} {
+    lassign [[dict get $second_of [$inst getName]] getLocation] x y
+  }
+  list $x $y $inst $clock [expr {[dict exists $second_of [$inst getName]] ? 0 : 1}]
+}]
+set flops [lsort -integer -index 4 $flops]
 set flops [lsort -integer -index 0 $flops]
 set ahead 0
 foreach chain $chains {
@@ -69,6 +90,9 @@ foreach chain $chains {
   }
 
   set count [expr {max(0, $length - $held)}]
+  while {$first + $count < [llength $flops] && [lindex $flops [expr {$first + $count - 1}] 4] == 0} {
+    incr count
+  }
   set part [lrange $flops $first [expr {$first + $count - 1}]]
   incr first $count
   # The part is walked in bands of rows, turning at each band. Flops of one
@@ -79,6 +103,7 @@ foreach chain $chains {
   set walk {}
   foreach flop $part {
     lassign $flop x y inst clock
+    lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
     set later [expr {[string match *sync_meta* [$inst getName]] ? 0 : 1}]

@@ -115,6 +115,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # REPAIR
+set_opt_config {*}$::env(REPAIR_CONFIG)
 repair_design
 repair_timing -setup
 

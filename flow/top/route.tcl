@@ -55,8 +55,12 @@ global_route -congestion_report_file $::env(OUT_CONGESTION)
 # A margin of 5% on slew and load keeps nets that end just inside a limit
 # from crossing it after extraction.
 estimate_parasitics -global_routing
+set_opt_config {*}$::env(REPAIR_CONFIG)
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup
+# The long operand wires from the spine to the lanes lost up to 0.09 ns
+# between the global routes and the extraction, so repair aims that far
+# beyond zero.
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -start_incremental
