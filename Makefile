@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-export THREADS ?= 4
+export THREADS ?= 6
 export FLOW_DIR := $(CURDIR)/flow
 export SDC_HELPER_DIR := /opt/signoff
 BUILD := build/flow
