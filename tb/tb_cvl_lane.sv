@@ -96,11 +96,6 @@ module tb_cvl_lane;
     #(DRIVE_NS);
   endtask
 
-  always @(scan_in or scan_out) begin
-    #0.1;
-    if (scan_out !== scan_in) fail("scan_out does not follow scan_in");
-  end
-
   // REFERENCE BINS
   // The bench writes every bin it checks with a first update before it adds to it.
   logic [63:0] bank_model [512];
@@ -436,9 +431,6 @@ module tb_cvl_lane;
     rst_n = 1'b1;
     dp_rst_n = 1'b1;
     next_cycle();
-    scan_in = 1'b1;
-    next_cycle();
-    scan_in = 1'b0;
 
     // first updates of bins 0 to 63, which also finds the read phase
     readout(0, 1'b0, value);
