@@ -399,6 +399,16 @@ module tb_cvl_lane;
     bus_idle(8);
     expect_fail(1'b0, "after a passing read");
 
+    // zeros in the upper half beside ones in the lower half
+    bus(1'b1);
+    bus(1'b1);
+    bus(1'b1, 1, 1, 0, 263, 0);
+    bus(1'b1, 1, 1, 0, 7, 1);
+    bus(1'b1, 1, 0, 1, 263, 0, 1, 0);
+    bus(1'b1, 1, 0, 1, 7, 0, 1, 1);
+    bus_idle(8);
+    expect_fail(1'b0, "zeros at word 263, ones at word 7");
+
     // an access in the first cycle of bist_en enables nothing
     bus(1'b1, 1, 1, 0, 7, 0);
     bus(1'b1);
