@@ -7,6 +7,9 @@ and ``rst_n`` the way the board does, and reads everything back through host pac
 pads. It never looks inside the design. The RTL is written from the specification by others, so the
 bench and the model are read against the specification only.
 
+A second, small bench, ``tb_cvl_lane``, drives one lane at its own pins. Some rules of the lane section
+cannot be seen at the chip's pins, and this bench checks them to the cycle.
+
 Reference model
 ---------------
 
@@ -163,12 +166,62 @@ Runs
 
 The shift in the scan chains (DR-7) and the floorplan findings are covered outside this bench.
 
+Lane bench
+----------
+
+``tb/tb_cvl_lane.sv`` connects one ``cvl_lane`` to the bench's SRAM model and drives its pins directly.
+It exists because the chip never exercises some of the lane's rules. The lag schedule never fills the
+queue, every reset reaches the lane through a reset synchronizer with ``clk`` running, and the chip
+only looks at ``rd_data`` with ``rd_valid``.
+
+The bench keeps its own copy of the bins and a model of the queue as the lane section gives it. An
+entry is pushed 4 cycles after the last operand of its lag, one entry is popped in every read cycle that
+finds the queue not empty, and a push into a full queue without a pop in the same cycle is dropped. The
+read phase is taken from a readout, which is answered 6 cycles after its request when the second cycle
+after it is a read cycle and 7 cycles otherwise. The write of an entry popped in cycle r lands at the
+end of cycle r + 4, so ``lane_idle`` must be 1 again in cycle r + 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Checks
+   * - 64 lags of 1 to 5 pairs, each a first update
+     - every bin, ``lane_idle`` low from the second cycle after the first operand until 6 cycles after
+       the last pop, ``lane_error`` low in every cycle
+   * - 7 lags of one pair and 8 of two, the first push in a read cycle
+     - the queue reaches 4 entries and every later push meets a pop, so nothing is dropped and
+       ``lane_error`` stays low
+   * - 9 lags of one pair
+     - the eighth is dropped, ``lane_error`` rises in the next cycle and stays, the other bins are right
+   * - ``dp_rst_n`` falling 2 ns into the cycle of a readout answer
+     - ``rd_valid``, ``rd_data`` and ``lane_error`` 0 and ``lane_idle`` 1 before the next edge, and a
+       readout in the first cycle after the release answered with the bin
+   * - a compared read that fails, then ``bist_clear``
+     - ``bist_fail`` high exactly 6 cycles after the bus cycle, low after the clear
+   * - a bus access in the last cycle of ``bist_en`` and one in its first cycle
+     - the first writes nothing, and the SRAM model's ``A_BIST_EN`` rule holds
+   * - an ``rst_n`` pulse inside one cycle while a compared read is in the collar's pin register, and
+       again while it is in the capture stage
+     - ``bist_fail`` stays low
+
+Every readout must come after 6 or 7 cycles, in step with the read phase, with ``rd_valid`` for one
+cycle. The chip reset pulse is 4 ns long, far below the chip's 1 us. The lane section gives ``rst_n`` as
+asynchronous without a length, and a pulse between two ``clk`` edges is the case in which a flop that
+lacks its reset keeps its value. The run takes about 2,000 cycles and a few milliseconds.
+
 Mutants and coverage
 --------------------
 
 We answer mutant survivors with tests at the pins. The new checks are the chip start after ``rst_n``,
 the first host byte taken after ``rst_n``, ping starts against 40-word ``sync`` pulses, cell-7 bins after
 resets in the middle of an instant, a fit of silent water and a BIST start written in test mode.
+
+The lane's six survivors of the chip bench changed nothing at the chip's pins. We ran each of them
+through all eight runs with a log of every output pad, and only the inverted multiply clock left a
+trace, a report one ``hout_clk`` period early. The lane bench counts with the chip bench in the lane's
+draw as an extra bench of the same top. Sign-off counts an extra bench only outside a release, and the
+lane bench alone fails 29 of the 30 mutants and 18 of the 20 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +235,9 @@ resets in the middle of an instant, a fit of silent water and a BIST start writt
      - 26 of 30, after the test-mode check and the power-up reset edge (commit 3661070)
      - 17 of 20
    * - lane
-     - 23 of 30
-     - 24 of 30
-     - 15 of 20
+     - 24 of 30 (23 before the chip bench's own checks)
+     - 29 of 30, with the lane bench
+     - 18 of 20
 
 The survivors below change no output under the stimulus that the specification allows:
 
@@ -193,15 +246,22 @@ The survivors below change no output under the stimulus that the specification a
   gives the report latency to the cycle.
 - The fitter's clock gate held on reloads only the multiplier pipeline and the scratch capture register
   while idle, and both are written again before the next fit reads them.
-- A front-end pointer synchronizer, a lane's ``rd_valid`` and the collar's ``cmp_q`` and
-  ``cmp_capture`` without reset are cleared on the first ``clk`` edge of every reset, because ``clk``
-  runs through the 1 us reset and their inputs are reset flops.
+- A front-end pointer synchronizer without reset is cleared on the first ``clk`` edge of every reset,
+  because ``clk`` runs through the 1 us reset and its input is a reset flop.
 - ``read_lag`` after the same-ping zero lag is never used, since that lag is the last one read.
-- The lane's overflow flag (``~queue_pop`` stuck or inverted) needs a full queue at a push, which the
-  lag schedule never gives.
-- A stuck-high BIST read enable gives a write-through that lands one edge after the collar captures.
-- The lane's multiply clock inverted only moves those registers to the falling edge, which timing
-  analysis judges and a zero-delay simulation cannot.
+- A stuck-high BIST read enable (the collar's ``A_BIST_REN``, or the lane's ``test_ren``) turns BIST
+  writes into write-throughs. The new ``A_DOUT`` lands one edge after the collar captures, every compared
+  read replaces it, and the functional side reads before it uses ``A_DOUT``. The data sheet states no
+  rule that such a write breaks.
+- ``queue_count == 0`` stuck at 1 in the lane's readout issue lets a readout take a read cycle while the
+  queue holds entries, but a readout is only allowed while ``lane_idle`` is 1.
+
+The lane bench catches what the chip's pins could not show. A lane's ``rd_valid`` without reset stays
+high after ``dp_rst_n`` falls, the collar's ``cmp_q`` or ``cmp_capture`` without reset sets ``bist_fail``
+after a reset inside one cycle, the overflow flag with ``~queue_pop`` stuck or inverted rises on a full
+queue whose pushes meet pops, the inverted multiply clock pushes every sum one cycle early so that the
+full-queue stream drops one, and ``|pipe_update`` stuck at 0 raises ``lane_idle`` before the last bank
+write. The collar's ``access_ok`` stuck at 1 breaks the SRAM model's ``A_BIST_EN`` rule.
 
 Coverage over all eight runs is 98.4% of lines and 96.3% of branches (98.1% and 95.9% before). The
 ``log2_count`` entries for pair counts 11, 13, 17, 19, 22, 23, 25 to 27 and 29 to 31 are unreachable,
