@@ -199,6 +199,8 @@ end of cycle r + 4, so ``lane_idle`` must be 1 again in cycle r + 6.
        readout in the first cycle after the release answered with the bin
    * - a compared read that fails, then ``bist_clear``
      - ``bist_fail`` high exactly 6 cycles after the bus cycle, low after the clear
+   * - zeros written to word 263 and ones to word 7, then both compared
+     - ``bist_fail`` stays low
    * - a bus access in the last cycle of ``bist_en`` and one in its first cycle
      - the first writes nothing, and the SRAM model's ``A_BIST_EN`` rule holds
    * - an ``rst_n`` pulse inside one cycle while a compared read is in the collar's pin register, and
