@@ -103,9 +103,24 @@ proc next_steps {net end_name latches {seen {}}} {
         }
       }
       logic {
-        if {[string match sg13g2_and2_* $master]} {
-          set other [$inst findITerm [expr {$pin == "A" ? "B" : "A"}]]
-          set through [in_test_mode [$other getNet]]
+        # A two-input gate passes the chain, straight or inverted, where its
+        # other input holds the value in test mode that opens it. Synthesis
+        # picks the gate, an AND with test mode or a NOR with its complement.
+        set opening [switch -glob -- "$master $pin" {
+          "sg13g2_and2_* A" - "sg13g2_nand2_* A" {list B 1}
+          "sg13g2_and2_* B" - "sg13g2_nand2_* B" {list A 1}
+          "sg13g2_or2_* A" - "sg13g2_nor2_* A" {list B 0}
+          "sg13g2_or2_* B" - "sg13g2_nor2_* B" {list A 0}
+          "sg13g2_nor2b_* B_N" {list A 0}
+          "sg13g2_nor2b_* A" {list B_N 1}
+          "sg13g2_nand2b_* B" {list A_N 0}
+          "sg13g2_nand2b_* A_N" {list B 1}
+          default {list}
+        }]
+        if {[llength $opening] == 2} {
+          lassign $opening other_pin value
+          set other [[$inst findITerm $other_pin] getNet]
+          set through [expr {$other != "NULL" && [dict exists $::test_mode $other] && [dict get $::test_mode $other] == $value}]
         } elseif {[string match sg13g2_mux2_* $master] && $pin in {A0 A1}} {
           set select [[$inst findITerm S] getNet]
           if {$select != "NULL" && [dict exists $::test_mode $select]} {
