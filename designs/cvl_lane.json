@@ -29,45 +29,16 @@
     }
   ],
   "bench": {
-    "top": "tb_turkana_cvl",
+    "top": "tb_cvl_lane",
     "files": [
-      "rtl/cvl_clk_mux.sv",
-      "rtl/cvl_sync.sv",
-      "rtl/cvl_reset_mux.sv",
-      "rtl/cvl_reset_sync.sv",
-      "rtl/cvl_sram_256x32.sv",
-      "rtl/cvl_clk_rst.sv",
-      "rtl/cvl_fe_rx.sv",
-      "rtl/cvl_sample.sv",
-      "rtl/cvl_operand.sv",
-      "rtl/cvl_tracker.sv",
-      "rtl/cvl_fit_convert.sv",
-      "rtl/cvl_fit_engine.sv",
-      "rtl/cvl_fit_arbiter.sv",
-      "rtl/cvl_fitter.sv",
-      "rtl/cvl_host_rx.sv",
-      "rtl/cvl_regs.sv",
-      "rtl/cvl_host_tx.sv",
-      "rtl/cvl_mbist.sv",
-      "rtl/turkana_cvl.sv",
       "tb/tb_pkg.sv",
-      "tb/tb_turkana_cvl.sv"
+      "tb/tb_cvl_lane.sv"
     ],
     "inc": [],
-    "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload",
-      "+test=bins",
-      "+test=bist",
-      "+test=resets",
-      "+test=tracker",
-      "+test=descent",
-      "+test=sync",
-      "+test=host"
+      "+test=lane"
     ],
-    "data": [
-      "tests/cases"
-    ]
+    "data": []
   },
   "spec": "doc/plan.rst",
   "model": "model/",

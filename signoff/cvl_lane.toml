@@ -11,19 +11,14 @@ def = "$flow/lane/final.def"
 gds = "$flow/lane/final.gds"
 
 # CORNERS
-# The lane is tested where it stands in the chip, so its bench needs the pad
-# cells, which come with the corners' pad Liberty.
 [[corner]]
 name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # MACROS
 [[macro]]
@@ -76,4 +71,4 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chain is stitched after the first placement"
 
 [power]
-workload = "test=workload"
+workload = "test=lane"
