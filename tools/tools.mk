@@ -13,7 +13,7 @@ CTS_OPTIONS = -max_skew 0.15 -no_gate_clones
 # Setup repair gives up on every end once the worst one is out of reach, and
 # the host-out ports look out of reach in a session with both corners loaded.
 # It is told to close the ends within reach, and that area is cheap here.
-REPAIR_CONFIG = -close_reachable 1 -area_per_period 30
+REPAIR_CONFIG = -close_reachable 1 -area_per_period 30 -disable_buffer_pruning 1
 
 # Messages of the router for a constraint whose object list came out empty.
 UNMATCHED_CONSTRAINT = STA-036[0-9]|STA-0471
