@@ -117,7 +117,7 @@ set_propagated_clock [all_clocks]
 # REPAIR
 set_opt_config {*}$::env(REPAIR_CONFIG)
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 
 # Delay cells are freed for hold repair, which would otherwise string buffers
 # at the SRAM inputs. A margin of 0.1 ns at both corners keeps hold into the
