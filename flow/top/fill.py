@@ -1,102 +1,167 @@
+import os
+import time
+
 import klayout.db as db
 
+started = time.time()
 layout = db.Layout()
 layout.read(in_gds)
 top = layout.cell(top_name)
-um = 1 / layout.dbu
-
-# SEAL RING
-seal_layout = db.Layout()
-seal_layout.read(seal_gds)
-seal_top = seal_layout.top_cell()
-seal = layout.create_cell("sealring")
-seal.copy_tree(seal_top)
-top.insert(db.CellInstArray(seal.cell_index(), db.Trans()))
-edge_seal = db.Region(seal.begin_shapes_rec(layout.layer(39, 0))).merged()
-inside = edge_seal.holes().merged().sized(int(-2 * um))
-print("fill: inside the seal ring %s" % inside.bbox())
+dbu = layout.dbu
+um = 1 / dbu
+threads = int(os.environ.get("THREADS", "4"))
+added = {}
 
 
 def layer(number, datatype=0):
     return layout.layer(number, datatype)
 
 
-def shapes(number, datatype=0):
-    iterator = db.RecursiveShapeIterator(layout, top, layer(number, datatype))
-    iterator.unselect_cells(outlined)
-    return db.Region(iterator)
-
-
 def grown(region, distance):
-    return region.sized(int(distance * um))
+    return region.sized(int(round(distance * um)))
 
 
-# INSTANCES
-# Cells with their own fill or dense layers (logic, SRAMs, pads, lanes) are
-# kept clear of fill as whole outlines. The kit's fill cells and I/O fillers
-# carry only rails and guard rings, so fill goes round their shapes. The bond
-# pads hold only top metal, so Activ and GatPoly may lie under them.
+# SEAL RING
+seal_layout = db.Layout()
+seal_layout.read(seal_gds)
+seal = layout.create_cell("sealring")
+seal.copy_tree(seal_layout.top_cell())
+top.insert(db.CellInstArray(seal.cell_index(), db.Trans()))
+edge_seal = db.Region(seal.begin_shapes_rec(layer(39, 0))).merged()
+inside = grown(edge_seal.holes().merged(), -2.0)
+print("fill: inside the seal ring %s" % inside.bbox())
+
+# OUTLINES
+# Pads, bond pads, corners and I/O fillers get no fill of any kind. Standard
+# cells (the rows' filler cells too), SRAMs and lanes get no Activ, GatPoly or
+# Metal1 fill over them, while Metal2 and up are filled between their shapes.
+pads = db.Region()
+rows = db.Region()
+blocks = db.Region()
+srams = db.Region()
 outlined = set()
-logic_outlines = db.Region()
-block_outlines = db.Region()
-bond_outlines = db.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     box = db.Region(instance.bbox())
-    if name.startswith("sg13g2_fill_") or name.startswith("sg13g2_Filler") or name == "sealring":
+    if name == "sealring" or name.startswith("VIA"):
         continue
-    if name.startswith("sg13g2_") and not name.startswith("sg13g2_IOPad") and name != "sg13g2_Corner":
-        logic_outlines += box
-        outlined.add(instance.cell_index)
-    elif name.startswith("bondpad"):
-        bond_outlines += box
-        outlined.add(instance.cell_index)
-    elif instance.bbox().width() > 20 * um:
-        block_outlines += box
-        outlined.add(instance.cell_index)
-logic_outlines.merge()
-block_outlines.merge()
-row_outlines = logic_outlines.dup()
-for instance in top.each_inst():
-    if instance.cell.name.startswith("sg13g2_fill_"):
-        row_outlines += db.Region(instance.bbox())
-row_outlines.merge()
-outlined = list(outlined)
+    outlined.add(instance.cell_index)
+    if name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+        pads += box
+    elif name.startswith("sg13g2_"):
+        rows += box
+    else:
+        blocks += box
+        if name.startswith("RM_"):
+            srams += box
+pads.merge()
+rows.merge()
+blocks.merge()
+srams.merge()
+outlined = sorted(outlined)
 
 
-def fill(region, name, boxes, width, height):
-    cell = layout.create_cell(name)
-    for number, datatype, box in boxes:
-        cell.shapes(layer(number, datatype)).insert(db.DBox(*box).to_itype(layout.dbu))
-    footprint = db.DBox(0, 0, width, height).to_itype(layout.dbu)
-    before = top.child_instances()
-    top.fill_region(region, cell.cell_index(), footprint, db.Point(0, 0))
-    print("fill: %s, %d tiles in %.3f mm2" % (name, top.child_instances() - before, region.area() / um / um / 1e6))
+# SPACE LEFT ON A LAYER
+# The layer's shapes are grown by the clearance and taken from the room in
+# tiles of 200 um, which run in parallel.
+def free(room, layers, clearance, skip_outlined=False):
+    tiles = db.TilingProcessor()
+    tiles.dbu = dbu
+    tiles.threads = threads
+    tiles.tile_size(200.0, 200.0)
+    tiles.tile_border(clearance + 1.0, clearance + 1.0)
+    tiles.input("room", room)
+    names = []
+    for number, datatype in layers:
+        iterator = db.RecursiveShapeIterator(layout, top, layer(number, datatype))
+        if skip_outlined:
+            iterator.unselect_cells(outlined)
+        names.append("layer%d_%d" % (number, datatype))
+        tiles.input(names[-1], iterator)
+    result = db.Region()
+    tiles.output("result", result)
+    tiles.var("clearance", int(round(clearance * um)))
+    drawn = " + ".join(names)
+    tiles.queue("_output(result, (room & _tile) - (%s).sized(clearance))" % drawn)
+    tiles.execute("free space")
+    return result.merged()
+
+
+# FILL PASSES
+# Each pass places one tile shape where it fits whole, and the next pass works
+# on what is left. A tile's shape sits half its spacing inside its footprint,
+# so tiles of one pass and of two passes keep at least that spacing.
+def fill(region, name, shapes_of_pass):
+    placed = 0
+    for index, (width, height, spacing, shapes) in enumerate(shapes_of_pass):
+        cell = layout.create_cell("%s_%d" % (name, index))
+        for number, datatype, box in shapes:
+            cell.shapes(layer(number, datatype)).insert(db.DBox(*box).to_itype(dbu))
+        footprint = db.DBox(0, 0, width + spacing, height + spacing).to_itype(dbu)
+        left = db.Region()
+        top.fill_region(region, cell.cell_index(), footprint, None, left, db.Vector(), None)
+        tiles = sum(parent.inst().size() for parent in cell.each_parent_inst())
+        for number, datatype, box in shapes:
+            added[number] = added.get(number, 0.0) + tiles * db.DBox(*box).area()
+        placed += tiles
+        region = left
+    print("fill: %s, %d tiles, %.0f s" % (name, placed, time.time() - started))
+
+
+def squares(number, passes):
+    return [(width, height, spacing,
+             [(number, 22, (spacing / 2, spacing / 2, width + spacing / 2, height + spacing / 2))])
+            for width, height, spacing in passes]
 
 
 # ACTIV AND GATPOLY
-# One pattern carries a 3.6 um Activ square and a 4.2 x 2.9 um GatPoly bar
-# 1.1 um above it, which keeps the kit's spacings between them.
-activ = shapes(1)
-poly = shapes(5)
-contacts = shapes(6)
-nwell = shapes(31)
-select = shapes(14)
-well_edges = grown(nwell, 1.1) - grown(nwell, -1.1)
-keepout = (grown(block_outlines, 2.0) + grown(logic_outlines, 1.1) + grown(activ, 1.1)
-           + grown(poly, 1.1) + grown(contacts, 1.1) + grown(select, 1.1) + well_edges)
-fill(inside - keepout, "fill_activ_poly",
-     [(1, 22, (0.7, 0.7, 4.3, 4.3)), (5, 22, (0.4, 5.4, 4.6, 8.3))], 5.0, 9.1)
+# Only the channels between blocks and the bands beside the pad ring are free
+# of cells, so the patterns are dense. The first carries a 4.6 x 4.3 um Activ
+# block and a 4.9 x 3.4 um GatPoly block, 0.5 um apart, which the kit allows
+# between the two fills. The next passes fill what is left with GatPoly bars
+# and Activ squares. Every shape keeps 1.2 um from the cells, so no device
+# layer lies over a cell.
+room = inside - grown(pads + rows + blocks, 1.2)
+fill(room, "fill_activ_poly", [
+    (5.8, 8.7, 0.0, [(1, 22, (0.6, 0.3, 5.2, 4.6)), (5, 22, (0.45, 5.1, 5.35, 8.5))]),
+    (4.9, 1.7, 0.9, [(5, 22, (0.45, 0.45, 5.35, 2.15))]),
+    (3.0, 3.0, 0.9, [(1, 22, (0.45, 0.45, 3.45, 3.45))]),
+    (1.2, 1.2, 0.9, [(1, 22, (0.45, 0.45, 1.65, 1.65))]),
+])
 
 # METALS
-# Metal1 is filled only off the rows. Metal2 to Metal5 are filled round the
-# routing and the grid, 1.0 um clear of every drawn shape.
-for number, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
-    drawn = shapes(number)
-    keepout = grown(block_outlines + bond_outlines, 2.0) + grown(drawn, 1.0)
+# Fill keeps 0.6 um from drawn metal, above the kit's 0.42 um, and the passes
+# go from squares down to 1 um bars in the gaps between routes. Metal1 and
+# Metal2 are drawn sparsely, so their squares are 4.4 um on a 5 um pitch to
+# reach the global minimum of 35%. Metal3 to Metal5 are drawn at about 35%
+# already and take 3 um squares on a 4.2 um pitch, which keeps them under the
+# global maximum of 60%. Metal1 stays off the rows and blocks, whose own
+# Metal1 is dense, and Metal2 to Metal4 stay off the SRAMs, which route on
+# them inside.
+dense = [(4.4, 4.4, 0.6), (1.0, 4.4, 0.6), (4.4, 1.0, 0.6), (1.0, 1.0, 0.6)]
+sparse = [(3.0, 3.0, 1.2), (1.0, 3.0, 0.6), (3.0, 1.0, 0.6), (1.0, 1.0, 0.6)]
+for number, name, passes in ((8, "metal1", dense), (10, "metal2", dense), (30, "metal3", sparse),
+                             (50, "metal4", sparse), (67, "metal5", sparse)):
+    keep_out = grown(pads, 2.0)
     if number == 8:
-        keepout += grown(row_outlines, 1.0)
-    fill(inside - keepout, "fill_" + name.lower(), [(number, 22, (0.3, 0.3, 4.7, 4.7))], 5.0, 5.0)
+        keep_out += grown(rows + blocks, 0.6)
+    elif number != 67:
+        keep_out += grown(srams, 0.6)
+    room = free(inside - keep_out, [(number, 0), (number, 2)], 0.3, number == 8)
+    fill(room, "fill_" + name, squares(number, passes))
 
-layout.write(out_gds)
-print("gds: %s" % out_gds)
+# TOP METALS
+# The kit asks for 5 to 10 um squares, 3 um apart and 3 um from drawn metal.
+# They are placed 3.2 um apart and 3.6 um from drawn metal.
+for number, name in ((126, "topmetal1"), (134, "topmetal2")):
+    room = free(inside - grown(pads, 3.0), [(number, 0), (number, 2)], 2.0)
+    fill(room, "fill_" + name, squares(number, [(6.0, 6.0, 3.2)]))
+
+die = top.dbbox().area()
+for number in sorted(added):
+    print("fill: layer %d, %.3f mm2, %.1f%% of the die" % (number, added[number] * 1e-6, 100 * added[number] / die))
+
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_gds, options)
+print("gds: %s in %.0f s" % (out_gds, time.time() - started))
