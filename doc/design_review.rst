@@ -71,8 +71,9 @@ First review
      - serious
      - In ``test_mode`` every reset synchronizer passes the ``rst_n`` pad and soft resets are forced
        inactive. The shift procedure holds ``rst_n`` high.
-     - Scan shift simulation on the netlist with a load that puts 0 in every reset flop (open: chains are
-       stitched in the first full pass).
+     - Scan shift simulation of the routed netlist (``make netsim``): loads of zeros and ones with a
+       capture and a pad reset between them, all eight chains flushed after it. It fails on a netlist whose
+       core reset follows its synchronizer in test mode (``make netsim-faults``).
    * - DR-8
      - A BIST start 1,000 cycles after window close overwrites the fitter's scratch data.
      - serious
@@ -99,7 +100,8 @@ First review
      - Nine macros accessed every cycle take 105 mW at the fast corner, more than first estimated.
      - minor
      - Grid sized for 130 mW with clock and logic.
-     - Electromigration and IR scripts on the BIST activity (open: first full pass).
+     - Full-load grid check (``make power-grid``) on the memory test's activity at the fast corner:
+       141.8 mW, 1.34% drop on VDD through top and lane, every layer and supply pad within its DC limit.
    * - DR-13
      - With supplies at the middle of each side some interfaces split. The host-out window is 2.10 ns.
      - minor
