@@ -48,13 +48,18 @@ module tb_turkana_cvl;
   wire         tx_gate;
   wire         tr_switch;
 
+  // Front-end words on clk in test mode, the same on both ports
+  bit          clk_words = 1'b0;
+  logic        clk_frame = 1'b0;
+  logic [11:0] clk_word = '0;
+
   turkana_cvl dut (
     .fea_clk    (fea_clk),
-    .fea_frame  (fea_frame),
-    .fea_data   (fea_data),
+    .fea_frame  (clk_words ? clk_frame : fea_frame),
+    .fea_data   (clk_words ? clk_word : fea_data),
     .feb_clk    (feb_clk),
-    .feb_frame  (feb_frame),
-    .feb_data   (feb_data),
+    .feb_frame  (clk_words ? clk_frame : feb_frame),
+    .feb_data   (clk_words ? clk_word : feb_data),
     .hin_clk    (hin_clk),
     .hin_valid  (hin_valid),
     .hin_data   (hin_data),
@@ -313,7 +318,7 @@ module tb_turkana_cvl;
   int sync_expected_start [int];
 
   always @(posedge tx_gate) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       ping_start.push_back(last_done_frame);
       check_ping_start(ping_count, last_done_frame);
       ping_count++;
@@ -340,7 +345,7 @@ module tb_turkana_cvl;
   endfunction
 
   always @(negedge tx_gate) begin
-    if (rst_n && ping_count > 0 && ping_count <= ping_total && exp_kind[ping_count - 1] != 3) begin
+    if (rst_n && !test_mode && ping_count > 0 && ping_count <= ping_total && exp_kind[ping_count - 1] != 3) begin
       if (tx_frames != tx_len_now) begin
         fail($sformatf("tx_gate of ping %0d lasts %0d instants, TX_LEN is %0d", ping_count - 1,
                        tx_frames, tx_len_now));
@@ -351,7 +356,7 @@ module tb_turkana_cvl;
   always @(posedge tr_switch) tr_frames = 0;
 
   always @(negedge tr_switch) begin
-    if (rst_n && ping_count > 0 && ping_count <= ping_total && exp_kind[ping_count - 1] != 3) begin
+    if (rst_n && !test_mode && ping_count > 0 && ping_count <= ping_total && exp_kind[ping_count - 1] != 3) begin
       if (tr_frames != tx_len_now + tr_guard_now) begin
         fail($sformatf("tr_switch of ping %0d lasts %0d instants, expected %0d", ping_count - 1,
                        tr_frames, tx_len_now + tr_guard_now));
@@ -1214,6 +1219,115 @@ module tb_turkana_cvl;
     end
   endtask
 
+  // TEST MODE
+  // Every domain runs on clk in test mode, so host bytes and front-end words
+  // are driven 2 ns after a clk edge, one a cycle.
+  task automatic clk_send(input byte unsigned bytes [$]);
+    foreach (bytes[n]) begin
+      @(posedge clk);
+      #(2.0);
+      hin_valid = 1'b1;
+      hin_data = bytes[n];
+    end
+    @(posedge clk);
+    #(2.0);
+    hin_valid = 1'b0;
+    hin_data = '0;
+  endtask
+
+  // Sends frames back to back until two have followed the first tx_gate rise,
+  // and gives the frame during which it rose (-1 if it did not).
+  task automatic clk_frames(input int count, output int ping_frame, output longint ping_delay);
+    longint first_end;
+    ping_frame = -1;
+    ping_delay = -1;
+    first_end = 0;
+    clk_words = 1'b1;
+    for (int frame = 0; frame < count && (ping_frame < 0 || frame < ping_frame + 2); frame++) begin
+      for (int word = 0; word < 32; word++) begin
+        @(posedge clk);
+        if (tx_gate === 1'b1 && ping_frame < 0) begin
+          ping_frame = frame;
+          ping_delay = cycle - first_end;
+        end
+        #(2.0);
+        clk_frame = word == 0;
+        clk_word = 12'(word);
+      end
+      if (frame == 0) first_end = cycle + 1;
+    end
+    @(posedge clk);
+    #(2.0);
+    clk_frame = 1'b0;
+  endtask
+
+  // A pad reset entered in test mode and released in functional mode, so that
+  // the clock muxes switch back while every domain is held.
+  task automatic leave_test_mode();
+    rst_n = 1'b0;
+    #(10.0);
+    test_mode = 1'b0;
+    clk_words = 1'b0;
+    clk_frame = 1'b0;
+    a_run = 1'b1;
+    b_start = 1'b1;
+    chip_reset();
+  endtask
+
+  localparam longint ENTRY_CYCLES = 80;  // well inside the 256-cycle port reset
+  localparam int OPEN_CYCLES = 16;       // for in_live and port_open to cross
+
+  task automatic expect_first_frame_ping(input int ping_frame, input longint ping_delay, input string where);
+    if (ping_frame < 0) begin
+      fail($sformatf("%s: no ping in four frames", where));
+    end else begin
+      $display("[%0t] %s: tx_gate rises %0d cycles after the first frame", $time, where, ping_delay);
+      if (ping_frame != 1) fail($sformatf("%s: tx_gate rises during frame %0d, expected frame 1", where, ping_frame));
+    end
+  endtask
+
+  // Soft resets that are still running when test mode is entered must end at
+  // once, since every domain reset then follows the pad. The first frame pair
+  // sent on clk is therefore taken, and tx_gate rises while the second is sent.
+  task automatic test_mode_resets();
+    longint request;
+    longint ping_delay;
+    int ping_frame;
+
+    // both port resets
+    chip_reset();
+    write_reg(R_COMMAND, CMD_FEA_RESET | CMD_FEB_RESET);
+    request = sent_cycle;
+    write_reg(R_CTRL, 1);
+    a_run = 1'b0;
+    b_run = 1'b0;
+    while (cycle < request + ENTRY_CYCLES) @(posedge clk);
+    test_mode = 1'b1;
+    repeat (OPEN_CYCLES) @(posedge clk);
+    clk_frames(4, ping_frame, ping_delay);
+    expect_first_frame_ping(ping_frame, ping_delay, "port resets cut by test mode");
+    leave_test_mode();
+
+    // A datapath reset requested during a BIST run starts when the run ends,
+    // here in test mode. The first frame starts as the status pad rises, so
+    // that it falls inside the reset's 16 cycles.
+    write_reg(R_COMMAND, CMD_BIST_START);
+    write_reg(R_COMMAND, CMD_DP_RESET);
+    request = sent_cycle;
+    write_reg(R_CTRL, 1);
+    a_run = 1'b0;
+    b_run = 1'b0;
+    while (cycle < request + ENTRY_CYCLES) @(posedge clk);
+    test_mode = 1'b1;
+    clk_words = 1'b1;
+    while (status !== 1'b1 && cycle - request < 20000) @(posedge clk);
+    #(2.0);
+    if (status !== 1'b1) fail("datapath reset after a BIST run in test mode: status pad never rose");
+    clk_frames(4, ping_frame, ping_delay);
+    expect_first_frame_ping(ping_frame, ping_delay, "datapath reset after a BIST run in test mode");
+    leave_test_mode();
+  endtask
+
   // TEST: HOST
   task automatic test_host();
     int value;
@@ -1226,7 +1340,7 @@ module tb_turkana_cvl;
                                      R_TRACK_MIN, R_STATUS_SEL};
     int rw_mask [9] = '{'h0006, 'h001f, 'hffff, 'hffff, 'h0007, 'h00ff, 'h00ff, 'hffff, 'h000f};
     byte unsigned unlisted [5] = '{8'h0e, 8'h0f, 8'h18, 8'h80, 8'hff};
-    byte unsigned test_bytes [4] = '{8'h57, R_COMMAND, 8'h00, 8'(CMD_BIST_START)};
+    byte unsigned test_bytes [$] = '{8'h57, R_COMMAND, 8'h00, 8'(CMD_BIST_START)};
 
     // every register
     expect_reset_values("host reset values");
@@ -1291,19 +1405,12 @@ module tb_turkana_cvl;
     // shows on the status pad, since hout_data carries the scan chains.
     test_mode = 1'b1;
     repeat (4) @(posedge clk);
-    foreach (test_bytes[n]) begin
-      @(posedge clk);
-      #(2.0);
-      hin_valid = 1'b1;
-      hin_data = test_bytes[n];
-    end
-    @(posedge clk);
-    #(2.0);
-    hin_valid = 1'b0;
-    hin_data = '0;
+    clk_send(test_bytes);
     repeat (8000) @(posedge clk);
     if (status !== 1'b1) fail("BIST start written in test mode: status pad never rose");
     test_mode = 1'b0;
+
+    test_mode_resets();
   endtask
 
   // START
