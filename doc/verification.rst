@@ -162,10 +162,35 @@ Runs
        ``ERR`` write-one-to-clear, bad command bytes, a packet abandoned after 1,024 cycles, a bin read in
        an open window (busy), and three back-to-back reads during a report (one answered,
        ``RD_OVERRUN`` set). The scene is silent water (every word rounds to 0), so every bin is empty and
-       the report carries ``PHASE_BAD`` and ``SINGULAR`` without ``VALID``.
-     - R2-5
+       the report carries ``PHASE_BAD`` and ``SINGULAR`` without ``VALID``. Then a BIST start and soft
+       resets in test mode (see Test mode).
+     - R2-5, DR-7
 
-The shift in the scan chains (DR-7) and the floorplan findings are covered outside this bench.
+The shift in the scan chains (DR-7) and the floorplan findings are covered outside this bench. The
+rule behind DR-7, that no soft reset acts in test mode, is checked at the pins in the ``host`` run.
+
+Test mode
+~~~~~~~~~
+
+In test mode every domain runs on ``clk`` and every domain reset follows the ``rst_n`` pad, so a value
+left in a soft-reset flop must not reset anything. The RTL has no scan chains, but a soft reset that is
+still running when test mode is entered holds its flop at 0 just as a scan load would. The ``host`` run
+uses that. The bench then drives host bytes and front-end words 2 ns after each ``clk`` edge, one a
+cycle, with the same frames on both ports. The first frame pair must be taken and start a ping, so
+``tx_gate`` must rise while the second frame is sent. On the RTL it rises 8 and 9 cycles after the
+first frame.
+
+- Port resets. ``FEA_RESET`` and ``FEB_RESET`` are written in functional mode and ``RUN`` after them,
+  while both ports are closed. Test mode is entered 80 cycles after the command, well inside the
+  256-cycle reset, and the frames start 16 cycles later.
+- Datapath reset. ``DP_RESET`` is written during a BIST run, so it waits for the end of the run, which
+  comes in test mode. The frames start as the ``status`` pad rises, so that the first frame falls inside
+  the 16 cycles of the reset.
+
+Each step ends with a pad reset that is entered in test mode and released in functional mode, so the
+clock muxes switch back while every domain is held. The output rules on ping lengths are not applied
+in test mode. At one word a cycle the FIFOs soon fill and the chip slips, so only the first ping is
+judged.
 
 Lane bench
 ----------
@@ -218,7 +243,13 @@ Mutants and coverage
 
 We answer mutant survivors with tests at the pins. The new checks are the chip start after ``rst_n``,
 the first host byte taken after ``rst_n``, ping starts against 40-word ``sync`` pulses, cell-7 bins after
-resets in the middle of an instant, a fit of silent water and a BIST start written in test mode.
+resets in the middle of an instant, a fit of silent water, a BIST start written in test mode and soft
+resets cut short by test mode.
+
+The kept reset bypass muxes of ``cvl_reset_mux`` brought a new survivor into the chip's draw. With the
+select of port B's core bypass stuck at 0, ``feb_active_n`` keeps the core side of port B in reset in
+test mode. The chip's pins showed nothing, because no run entered test mode during a soft reset. The
+test-mode steps of the ``host`` run now fail it.
 
 The lane's six survivors of the chip bench changed nothing at the chip's pins. We ran each of them
 through all eight runs with a log of every output pad, and only the inverted multiply clock left a
@@ -238,6 +269,10 @@ bench would not count in a release run, which is why the lane bench is not one.
      - 23 of 30
      - 26 of 30, after the test-mode check and the power-up reset edge (commit 3661070)
      - 17 of 20
+   * - chip, with ``cvl_reset_mux``
+     - 25 of 30
+     - 26 of 30, after the soft resets in test mode
+     - 18 of 20
    * - lane
      - 24 of 30 (23 before the chip bench's own checks)
      - 29 of 30, with the lane bench as the lane's bench
@@ -267,9 +302,10 @@ queue whose pushes meet pops, the inverted multiply clock pushes every sum one c
 full-queue stream drops one, and ``|pipe_update`` stuck at 0 raises ``lane_idle`` before the last bank
 write. The collar's ``access_ok`` stuck at 1 breaks the SRAM model's ``A_BIST_EN`` rule.
 
-Coverage over all eight runs is 98.4% of lines and 96.3% of branches (98.1% and 95.9% before). The
-``log2_count`` entries for pair counts 11, 13, 17, 19, 22, 23, 25 to 27 and 29 to 31 are unreachable,
-since no lag has those pair counts.
+Coverage over all eight runs is 98.4% of lines and 96.8% of branches, the same with and without the
+soft resets in test mode (98.1% and 95.9% before the checks above). The ``log2_count`` entries for pair
+counts 11, 13, 17, 19, 22, 23, 25 to 27 and 29 to 31 are unreachable, since no lag has those pair
+counts.
 
 Four-state reset simulation
 ---------------------------
@@ -351,7 +387,7 @@ changes little between an idle chip (3.4 ms/s) and full load.
    * - ``host``
      - pass
      - 4
-     - 1.3
+     - 1.2
      - 
      - 15,444
      - 
@@ -361,9 +397,11 @@ The worst figures are 523, 15,446 and 5,152 cycles against the specification's 7
 listed as bench data. The runs took 57 s together here and 72 s in the sign-off build before every
 bench delay was made a constant. Since then the ``host`` run takes 6.8 rather than 9.9 billion
 instructions, and the eight runs took 39 s together on a lightly loaded machine and 49 s on a busy one,
-against the 40 s that sign-off aims at. Most of it is pings: the
-``bins`` run needs 22 pings of 300 instants for its three averages, and no ping can be shorter than
-285 instants. We have not shortened any run below what its review finding asks for.
+against the 40 s that sign-off aims at. Most of it is pings: the ``bins`` run needs 22 pings of 300
+instants for its three averages, and no ping can be shorter than 285 instants. We have not shortened
+any run below what its review finding asks for. The soft resets in test mode add 6,053 ``clk`` cycles
+to the ``host`` run, and the sign-off bench check then timed the eight runs at 47 s in all (53 s in
+the run before them, on a busier machine).
 
 The checks were each seen to fail on a bad input:
 
@@ -373,6 +411,10 @@ The checks were each seen to fail on a bad input:
 - a lane queue read pointer without reset left 8 of 158 cell-7 bins wrong,
 - a ``CHKPOS`` check that never fails gave ``PITCH`` 0x7fff on the silent-water report,
 - a host-in clock mux with ``clk`` tied low kept the status pad low in test mode,
+- a scratch copy of the clock and reset unit whose port B core bypass ignored ``test_mode`` started no
+  ping in four frames after the port resets, as did the same fault on port A and sign-off's mutant of
+  port B's bypass select, and a copy whose datapath bypass ignored ``test_mode`` started the ping with
+  the second frame after the BIST run, 40 cycles after the first,
 
 - a stuck bit in one word of lane 1's bank model made the ``bins`` run report that bin against the
   model,
