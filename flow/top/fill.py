@@ -119,11 +119,12 @@ def squares(number, passes):
 # of cells, so the patterns are dense. The first carries a 4.6 x 4.3 um Activ
 # block and a 4.9 x 3.4 um GatPoly block, 0.5 um apart, which the kit allows
 # between the two fills. The next passes fill what is left with GatPoly bars
-# and Activ squares. Every shape keeps 1.2 um from the cells, so no device
-# layer lies over a cell.
+# and Activ squares. GatPoly sits 0.4 um or more inside every footprint, so
+# that GatPoly of two passes keeps the kit's 0.8 um. Every shape keeps 1.2 um
+# from the cells, so no device layer lies over a cell.
 room = inside - grown(pads + rows + blocks, 1.2)
 fill(room, "fill_activ_poly", [
-    (5.8, 8.7, 0.0, [(1, 22, (0.6, 0.3, 5.2, 4.6)), (5, 22, (0.45, 5.1, 5.35, 8.5))]),
+    (5.8, 8.9, 0.0, [(1, 22, (0.6, 0.3, 5.2, 4.6)), (5, 22, (0.45, 5.1, 5.35, 8.5))]),
     (4.9, 1.7, 0.9, [(5, 22, (0.45, 0.45, 5.35, 2.15))]),
     (3.0, 3.0, 0.9, [(1, 22, (0.45, 0.45, 3.45, 3.45))]),
     (1.2, 1.2, 0.9, [(1, 22, (0.45, 0.45, 1.65, 1.65))]),
