@@ -91,6 +91,28 @@ if len(changed) > 10:
 if changed:
     misses.append("added shapes")
 
+# FILL AGAINST FILL
+# The kit's extra rules on filler width and spacing, which its main deck does
+# not hold: (layer, least width, least space, largest width) in um.
+limits = [(1, 1.0, 0.42, 5.0), (5, 0.7, 0.8, 5.0), (8, 1.0, 0.42, 5.0), (10, 1.0, 0.42, 5.0), (30, 1.0, 0.42, 5.0),
+          (50, 1.0, 0.42, 5.0), (67, 1.0, 0.42, 5.0), (126, 5.0, 3.0, 10.0), (134, 5.0, 3.0, 10.0)]
+broken = []
+for number, width, space, widest in limits:
+    index = after.find_layer(number, 22)
+    if index is None:
+        continue
+    region = db.Region(top.begin_shapes_rec(index)).merged()
+    counts = (region.width_check(int(round(width / after.dbu))).count(),
+              region.space_check(int(round(space / after.dbu))).count(),
+              region.sized(-int(round(widest / 2 / after.dbu))).count())
+    for count, what in zip(counts, ("under %.2f um wide" % width, "under %.2f um apart" % space,
+                                    "over %.1f um wide" % widest)):
+        if count:
+            broken.append("%d on %d/22 %s" % (count, number, what))
+say("Fill against fill: %s" % ("; ".join(broken) or "no marker"))
+if broken:
+    misses.append("fill against fill")
+
 # WINDOWS
 # The kit's deck reports only the windows that fail, so the lowest and highest
 # window of each layer are measured here on the same grid: 800 um windows in
