@@ -57,6 +57,78 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      - none
      - 0 (router), 21 density windows
      - 499,087
+   * - `Chip: second pass to a whole sign-off <top_second_backend.rst>`_
+     - chip routed, every sign-off check passes
+     - +0.632 (sign-off)
+     - 0.00
+     - +0.061 (fast)
+     - none
+     - 0
+     - 512,653
+   * - `Lane: its own bench and mutants <lane_mutants.rst>`_
+     - lane SIGNOFF PASS
+     - +1.148 (sign-off)
+     - 0.00
+     - +0.099 (fast)
+     - none
+     - 0
+     - 71,239
+   * - `Chip mutants after the reset bypass change <chipmut.rst>`_
+     - bench only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Flat timing, clock insertion and utilization <flat_timing.rst>`_
+     - check of the routed layouts
+     - +0.373 (flat)
+     - 0.00
+     - +0.028 (flat, fast)
+     -
+     -
+     -
+   * - `Test logic at the macros and scan chains <netlist_checks.rst>`_
+     - check of the routed netlists
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Simulations of the routed netlist <netsim.rst>`_
+     - check of the routed netlists
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Full-load power grid <power_grid.rst>`_
+     - check of the routed layouts
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Metal fill <fill.rst>`_
+     - check of the chip GDS
+     -
+     -
+     -
+     -
+     - 0 density markers
+     -
+   * - `make signoff from a clean checkout <make_signoff.rst>`_
+     - both levels rebuilt and signed off
+     -
+     -
+     -
+     -
+     -
+     -
    * - `Checks on bad inputs <floorplan_check_fault.rst>`_
      - check only
      -
@@ -67,5 +139,6 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
 
 The pictures ``cvl_lane_placed.png`` and ``turkana_cvl_placed.png`` show the
-placed lane and chip, and ``cvl_lane_routed.png`` the routed lane. ``make
+placed lane and chip, and ``cvl_lane_routed.png`` and ``turkana_cvl_routed.png``
+the routed lane and chip of commit 11aa7d1. ``make
 pictures`` draws them again.
