@@ -8,7 +8,7 @@ of an average it picks the bottom, moves the range window, fits a Gaussian spati
 for both horizontal velocity components and the pitch and roll bias, and reports them on an 8-bit host
 link. It also drives the transmit gate and the T/R switch.
 
-The chip is built in IHP SG13G2 at 115.2 MHz (8.680 ns) with about 45,000 standard cells, nine SRAM
+The chip is built in IHP SG13G2 at 115.2 MHz (8.680 ns) with about 45,000 standard cells (31,049 at the top and 3,555 in each lane), nine SRAM
 macros, March C- memory BIST, full scan in eight chains and a 72-pad QFN ring. The covariance lane
 `cvl_lane` is hardened once and placed four times.
 
@@ -19,62 +19,70 @@ SRAM at the north-west, the four lanes in the east column and the logic in the s
 
 ## Targets
 
-Nothing is signed off yet. The chip figures come from the first whole sign-off run of the chip, on a
-layout built from commit `00efca5` (record `runs/top_first_backend.rst`); the lane figures from the
-lane's second whole run on commit `2832cc1` (`runs/lane_first_signoff.rst`); the cycle figures from the
-testbench on commit `3661070`. The layout of the last flow commit misses setup by 0.14 ns (see Open).
+Both levels are signed off (SIGNOFF PASS). The chip and lane figures come from the whole sign-off runs
+of `make signoff` on a clean checkout of commit `11aa7d1` (records `runs/make_signoff.rst`,
+`runs/top_second_backend.rst` and `runs/lane_mutants.rst`); the flat, grid, fill and netlist figures
+from the layout checks of the same run, whose first runs and bad inputs are recorded in
+`runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/fill.rst`, `runs/netsim.rst` and
+`runs/netlist_checks.rst`; the cycle figures from the testbench at that commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func and mbist | met at slow, 1.08 V, 125 C, 5% OCV | chip +0.036 ns, lane +0.92 ns | whole sign-off |
-| Setup, shift (40 ns) | met | chip +1.20 ns, lane +13.50 ns | whole sign-off |
-| Hold, every mode | met at slow and fast | chip +0.085 ns, lane +0.107 ns (fast) | whole sign-off |
-| Utilization | 56% flat | 56.0% (core 2,067 x 1,758 um, die 2,808 x 2,499 um) | floorplan check |
-| Static IR drop | 3% per rail, 2.0% top and 1.0% lane | chip 0.15%, lane 0.026%, on the workload's 18.2 mW | whole sign-off |
-| BIST run | 16,000 cycles | 5,152 cycles | bench run `bist` |
-| Scan chains | at most 1,200 flops | 8 chains of 1,145 to 1,150 flops | floorplan check |
+| Setup, func and mbist | met at slow, 1.08 V, 125 C, 5% OCV | chip +0.632 ns, lane +1.148 ns; flat +0.373 ns | whole sign-off; flat timing |
+| Setup, shift (40 ns) | met | chip +1.256 ns, lane +13.68 ns | whole sign-off |
+| Hold, every mode | met at slow and fast | chip +0.061 ns, lane +0.099 ns (fast); flat +0.028 ns | whole sign-off; flat timing |
+| Clock insertion, clk, slow | balanced across both levels | 1.605 to 2.042 ns over 8,886 registers of the chip and its lanes (spread 0.438 ns); lane alone 0.812 to 0.910 ns | flat clock report |
+| Utilization | 56% flat | 55.9% as synthesized, 63.8% as built (core 2,074.6 x 1,765.3 um, die 2,815.2 x 2,506.1 um) | flat utilization |
+| Static IR drop, workload | 3% per rail, 2.0% top and 1.0% lane | chip 0.36%, lane 0.026%, on 41.7 mW | whole sign-off |
+| Static IR drop, full load | the same, memory test at the fast corner | 1.22% top, 1.34% with the lane (VDD), on 141.8 mW | grid check |
+| Electromigration | DC limits of the kit | worst Metal5 at 0.28, worst supply pad at 0.43 of its limit | grid check |
+| BIST run | 16,000 cycles | 5,152 cycles (bench), 5,151 on the routed netlist | bench run `bist`; netlist simulation |
+| Scan chains | at most 1,200 flops | 8 chains of 1,183 to 1,188 flops, flushed on the routed netlist | netlist checks; netlist simulation |
 | Fit latency | 20,000 cycles | 15,446 cycles | bench run `workload` |
 | Products of an instant | 768 cycles | 523 cycles | bench runs |
+| Metal density | the kit's bars, every layer | lowest 800 um window 28.5% (Metal2), 0 markers | fill check |
 
-The IR figures rest on the functional workload. The full-load case of the plan (130 mW during a BIST
-run, with electromigration of the grid and supply pads) has not been run. SRAM power comes from the
-kit's Liberty, and the SRAM timing views are the kit's.
+SRAM power comes from the kit's Liberty, and the SRAM timing views are the kit's. The first whole run's
+18.2 mW on the workload had almost no SRAM activity annotated; the 41.7 mW here includes 21.0 mW of
+SRAM power, against the plan's estimate of 40 mW.
 
 ## Status
+
+RTL freeze: the RTL is frozen at commit `8fbf1cd`. The die measured there is 2,815.2 x 2,506.1 um
+(7,055,285 um2), with a core of 2,074.6 x 1,765.3 um (3,662,138 um2), from the flat 56% utilization. A
+later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 Closed:
 
 - RTL of every unit at full size with four lanes, lint clean.
-- Reference model and self-checking chip testbench, eight runs, all passing on the RTL and on the
-  netlists of both levels. Coverage 98.4% of lines and 96.3% of branches.
+- Reference model and self-checking chip testbench (eight runs), and the lane's own bench, passing on
+  the RTL and on the netlists of both levels. Coverage 98.4% of lines and 96.8% of branches at the chip,
+  100% at the lane, checked in CI.
+- Mutants: chip 26 of 30 and 18 of 20 in control logic, lane 29 of 30 and 18 of 20.
 - Constraints for func, shift and mbist at both levels.
-- Flow through global placement at both levels on the designed floorplan (pad ring, macro placement,
-  power grid, scan with lockup latches), proved equal to the RTL, in CI.
-- Lane: clock tree, routing and GDS; its whole sign-off passes every check but mutants (SIGNOFF OPEN).
-- Chip: clock tree, routing, GDS with the lane merged, seal ring and fill; 26 sign-off checks pass,
-  among them slack, clocks, electrical, routing, antenna, lvs, gatesim, equiv, rtl, power and ir.
+- Both levels from RTL to GDS by `make signoff`: floorplan, pad ring, power grid, scan with lockup
+  latches, clock trees, routing, the lane's abstract and views per corner, the chip's GDS with the lanes
+  merged, seal ring and fill.
+- Whole sign-off of both levels by `make signoff` from a clean checkout of commit `11aa7d1`: SIGNOFF
+  PASS for `cvl_lane` (28 checks) and for `turkana_cvl` (30 checks, in func, shift and mbist), with
+  the figures matching `runs/signoff.csv` (`runs/make_signoff.rst`). The lock check reads N/A there,
+  because a clone outside the project folder does not reach the locked limits; it passes in place.
+- Layout checks of the project, each seen to fail on a bad input: flat timing across the hierarchy in
+  every mode and corner, clock insertion at both levels, flat utilization, test logic off the macros'
+  functional pins, scan chain lengths, full-load IR drop and electromigration, metal fill, and the scan
+  shift, BIST and four-state reset simulations of the routed netlist.
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
 
-- Lane mutants: the bench catches 24 of 30 of the lane's draw, against 26. The chip's draw passes
-  (26 of 30, and 17 of 20 in control logic, commit `3661070`). The survivors and why most of them
-  cannot show at the pins are in `doc/verification.rst`.
-- Chip crossings: the reset search follows the reset synchronizers' clear into 2,735 registers, and two
-  synchronizer first stages fed lockup latches in the run's chains (the stitch order has since been
-  changed, not yet rerun).
-- Chip drc: Metal2 to Metal5 density below 25% in 21 windows of 800 um, because the own fill keeps off
-  the logic rows and the macros.
-- Chip setup on the last flow commit: -0.14 ns on two `u_operand.op_b` endpoints after the clock tree's
-  skew bound and the stitch order changed.
-- `levels` and `record` follow from the above.
-- Size: the chip has 45,106 cells against the plan's 31,000 (the fitter alone 12,359 against 5,000). By
-  the plan's rule `LANES` would be 3, which would still leave about 40,000 cells and cannot split the
-  1,552 products evenly; we keep four lanes and nine SRAMs until the plan is revisited
-  (`runs/first_synthesis.rst`).
-- Not yet done: scan-shift simulation of the final netlist, flat timing across both levels, the
-  electromigration and full-load IR script, the script that checks the functional macro paths for test
-  logic, clock skew and insertion reports across levels, and the BIST simulation on the final netlist.
-  The testbench takes 39 to 49 s against an aim of 40 s.
+- Size: the chip has about 45,000 cells against the plan's 31,000 (the fitter alone about 12,400 against
+  5,000). By the plan's rule `LANES` would be 3, which would still leave about 40,000 cells and cannot
+  split the 1,552 products evenly; we keep four lanes and nine SRAMs until the plan is revisited
+  (`runs/first_synthesis.rst`). The top's count meets the specification's limit of 42,000.
+- The testbench's eight runs take about 47 s against sign-off's aim of 40 s.
+- Hold margins are thin at the fast corner: +0.061 ns in sign-off and +0.028 ns in the flat timing at the
+  scratch SRAM's BIST address. The ping buffers' clocks run 0.37 to 0.67 ns ahead of the registers,
+  in the flow's estimate, and 0.26 to 0.48 ns in the flat clock report, against the plan's 0.5 ns.
+- Four survivors of the chip's mutant draw and one of the lane's, argued in `doc/verification.rst`.
 
 ## Using the repository
 
@@ -83,8 +91,9 @@ open tools of the machine, and the synthesis, place-and-route, simulation and eq
 in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
 - Test command (what CI runs): `scripts/check.sh`
-- Flow through global placement: `make place`
-- Whole sign-off of both levels: `make signoff`
+- Flow through global placement: `make place`; both levels to GDS: `make chip`
+- Whole sign-off of both levels and every layout check: `make signoff`
+- Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid fill-check`
 
 `build/` holds every generated file and starts empty.
 
@@ -95,4 +104,5 @@ in [tools/README.rst](tools/README.rst), which also says which tool runs each st
 - `doc/integration.rst`: integration notes for the board and host software
 - `doc/design_review.rst`: review cases and the tests that cover them
 - `doc/verification.rst`: the verification plan
+- `doc/checks.rst`: the layout checks of the project
 - `runs/`: run records, table of runs and layout pictures
