@@ -129,6 +129,14 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      -
      -
+   * - `Antennas in the strict reading <antenna.rst>`_
+     - check of both GDS
+     -
+     -
+     -
+     -
+     - 0 antenna markers
+     -
    * - `Checks on bad inputs <floorplan_check_fault.rst>`_
      - check only
      -

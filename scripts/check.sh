@@ -30,5 +30,8 @@ step "equivalence of the placed netlists" make eqcheck
 step "floorplan and scan check" make floorplan-check
 step "early sign-off" make early
 
+# BAD INPUTS OF THE PROJECT'S OWN CHECKS
+step "antenna check on its drawn cases" make antenna-cases
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
