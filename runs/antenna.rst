@@ -1,7 +1,8 @@
 Both levels: antennas in the strict reading
 ===========================================
 
-Sign-off's ``antenna`` and ``drc`` checks run the kit's antenna deck, which counts a gate as
+Sign-off's ``antenna`` check passes at both levels, but it does not see a gate whose only protection
+joins its net on a higher metal, and neither does the kit's antenna deck, which counts a gate as
 protected once any diffusion joins its net, at whatever metal. The strict check of ``make
 antenna-check`` counts a diode only from the layer where it joins (the layout checks, "Antennas in
 the strict reading"). It ran on the GDS of the ``make signoff`` run from a clean checkout of commit

@@ -1,11 +1,11 @@
 Antennas in the strict reading
 ==============================
 
-Sign-off runs the kit's antenna deck on each level's GDS. That deck flags a
-net as protected at every metal once any diffusion joins it, a diode or a
-driver's drain, even where only a higher metal makes the join. While the
-lower metals are etched, such a gate has no protection. Two places on this
-chip are exposed to it:
+The kit's antenna deck flags a net as protected at every metal once any
+diffusion joins it, a diode or a driver's drain, even where only a higher
+metal makes the join. While the lower metals are etched, such a gate has no
+protection, and sign-off's antenna check does not see it either. Two places
+on this chip are exposed to it:
 
 - The lane's abstract carries no antenna values, so the router at the top
   does not see the gates behind a lane input or the drains behind a lane
@@ -22,8 +22,9 @@ The check
 ---------
 
 ``scripts/check_antenna.py`` writes a strict copy of the kit's deck into its
-output folder at run time, with three edits, each of which must match the
-kit's deck exactly once or the check stops:
+output folder at run time, with four edits, each of which must match the
+kit's deck exactly once or the check stops. Together they make these
+changes:
 
 - the ratio of a gate on a layer counts as 0 only where a diode of more than
   0.16 um2 joins its net up to that layer;
@@ -41,8 +42,9 @@ report or a marker whose ratios cannot be read. The report is
 ``build/antenna/LEVEL/report.txt``.
 
 The allowance of 1.1 applies only to this reading, which is stricter than
-the kit's: the kit's own deck, run by sign-off, judges the same gates with
-their diodes counted.
+the kit's deck: that deck, unchanged, judges the same gates with every diode
+on their nets counted. The check covers what sign-off does not measure; it is
+no test of sign-off's own antenna check, which passes at both levels.
 
 Bad inputs
 ----------

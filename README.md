@@ -20,11 +20,13 @@ SRAM at the north-west, the four lanes in the east column and the logic in the s
 ## Targets
 
 Both levels are signed off (SIGNOFF PASS). The chip and lane figures come from the whole sign-off runs
-of `make signoff` on a clean checkout of commit `11aa7d1` (records `runs/make_signoff.rst`,
-`runs/top_second_backend.rst` and `runs/lane_mutants.rst`); the flat, grid, fill and netlist figures
-from the layout checks of the same run, whose first runs and bad inputs are recorded in
-`runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/fill.rst`, `runs/netsim.rst` and
-`runs/netlist_checks.rst`; the cycle figures from the testbench at that commit.
+of `make signoff` on a clean checkout of commit `3a43cfd` (record `runs/make_signoff.rst`), which
+agreed in every recorded figure with the in-place run of commit `11aa7d1` (`runs/top_second_backend.rst`,
+`runs/lane_mutants.rst`); the flat, grid, fill and netlist figures from the layout checks of the same
+`make signoff` run, whose first runs and bad inputs are recorded in `runs/flat_timing.rst`,
+`runs/power_grid.rst`, `runs/fill.rst`, `runs/netsim.rst` and `runs/netlist_checks.rst`; the antenna
+figure from the strict antenna check on that run's GDS (`runs/antenna.rst`); the cycle figures from the
+testbench at that commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,6 +43,7 @@ from the layout checks of the same run, whose first runs and bad inputs are reco
 | Fit latency | 20,000 cycles | 15,446 cycles | bench run `workload` |
 | Products of an instant | 768 cycles | 523 cycles | bench runs |
 | Metal density | the kit's bars, every layer | lowest 800 um window 28.5% (Metal2), 0 markers | fill check |
+| Antennas | checked by sign-off | sign-off's antenna check passes at both levels; 0 markers with diodes counted only from the layer where they join | whole sign-off; strict antenna check |
 
 SRAM power comes from the kit's Liberty, and the SRAM timing views are the kit's. The first whole run's
 18.2 mW on the workload had almost no SRAM activity annotated; the 41.7 mW here includes 21.0 mW of
@@ -63,14 +66,16 @@ Closed:
 - Both levels from RTL to GDS by `make signoff`: floorplan, pad ring, power grid, scan with lockup
   latches, clock trees, routing, the lane's abstract and views per corner, the chip's GDS with the lanes
   merged, seal ring and fill.
-- Whole sign-off of both levels by `make signoff` from a clean checkout of commit `11aa7d1`: SIGNOFF
+- Whole sign-off of both levels by `make signoff` from a clean checkout of commit `3a43cfd`: SIGNOFF
   PASS for `cvl_lane` (28 checks) and for `turkana_cvl` (30 checks, in func, shift and mbist), with
-  the figures matching `runs/signoff.csv` (`runs/make_signoff.rst`). The lock check reads N/A there,
-  because a clone outside the project folder does not reach the locked limits; it passes in place.
+  every figure matching `runs/signoff.csv`, and every layout check passed (`runs/make_signoff.rst`).
+  The lock check reads N/A there, because a clone outside the project folder does not reach the
+  locked limits; it passes in place.
 - Layout checks of the project, each seen to fail on a bad input: flat timing across the hierarchy in
   every mode and corner, clock insertion at both levels, flat utilization, test logic off the macros'
   functional pins, scan chain lengths, full-load IR drop and electromigration, metal fill, and the scan
-  shift, BIST and four-state reset simulations of the routed netlist.
+  shift, BIST and four-state reset simulations of the routed netlist; and a strict antenna check of both
+  GDS, added after that run and run on its GDS.
 
 Open:
 
@@ -93,7 +98,8 @@ in [tools/README.rst](tools/README.rst), which also says which tool runs each st
 - Test command (what CI runs): `scripts/check.sh`
 - Flow through global placement: `make place`; both levels to GDS: `make chip`
 - Whole sign-off of both levels and every layout check: `make signoff`
-- Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid fill-check`
+- Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid fill-check antenna-check`
+  (the antenna check takes about 85 minutes on the chip); its drawn bad inputs: `make antenna-cases`
 
 `build/` holds every generated file and starts empty.
 
