@@ -10,10 +10,12 @@ ANTENNA := build/antenna
 antenna-check: $(ANTENNA)/cvl_lane/report.txt $(ANTENNA)/turkana_cvl/report.txt
 
 $(ANTENNA)/cvl_lane/report.txt: $(LANE)/final.gds scripts/check_antenna.py
+	mkdir -p $(@D)
 	THREADS=$(THREADS) python3 scripts/check_antenna.py $< cvl_lane $(@D) > $(@D).log 2>&1 \
 	|| { tail -30 $(@D).log; exit 1; }
 
 $(ANTENNA)/turkana_cvl/report.txt: $(TOP)/final.gds scripts/check_antenna.py
+	mkdir -p $(@D)
 	THREADS=$(THREADS) python3 scripts/check_antenna.py $< turkana_cvl $(@D) > $(@D).log 2>&1 \
 	|| { tail -30 $(@D).log; exit 1; }
 
