@@ -134,11 +134,44 @@ Every layout check passed, and each of its fault cases failed as it should:
 
 The strict antenna check was added after this run and ran on its GDS (``antenna.rst``).
 
+Second run, with the antenna check
+----------------------------------
+
+``make signoff`` ran again, the same way, on a fresh clone of commit 222f965, whose layout checks
+include the strict antenna check. It started at 09:24:44, with CI of the same commit beside it for
+its first 14 minutes, and ended with exit code 0 at 12:47:24, after 3 h 23 min, of which the strict
+antenna check took 1 h 36 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+   * - both levels to GDS
+     - 09:33:52
+   * - whole sign-off of ``cvl_lane``: SIGNOFF PASS, 28 passed, record 15 of 15
+     - 09:37:43
+   * - whole sign-off of ``turkana_cvl``: SIGNOFF PASS, 30 passed, record 19 of 19 (``drc`` 59 min)
+     - 10:36:56
+   * - strict antenna check, lane: PASS, no marker
+     - 10:39:18
+   * - strict antenna check, chip: PASS, no marker (93 min)
+     - 12:12:37
+   * - fill check, flat timing and clocks, flat utilization, netlist checks, netlist simulations and
+       their faults, full-load grid: all passed, with the same results as the first run (the reports
+       differ only in the run times that they print)
+     - 12:47:24
+
+Every DEF, netlist, GDS, SPEF and timing view of both levels that this run built is byte for byte the
+same as the first run's (``cmp`` of ``final.def``, ``final.v`` and ``final.gds`` of both levels, the
+chip's ``final.spef`` and the lane's fast view).
+
 What was not run
 ----------------
 
-- Determinism was not compared file by file here, since the earlier machine's build folder is gone.
-  The record check's agreement of every figure, and ``make pictures`` in the clone, which drew the four
-  layout pictures of ``runs/`` again byte for byte, stand for it.
+- Determinism against the earlier machine was not compared file by file, since its build folder is
+  gone. The record check's agreement of every figure, and ``make pictures`` in the clone, which drew
+  the four layout pictures of ``runs/`` again byte for byte, stand for it. Between the two runs on
+  this machine the files were compared, and are equal.
 - The lock check reads N/A outside the project folder, in this run and in CI; it was run in place
   with ``--only lock``.

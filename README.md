@@ -74,8 +74,9 @@ Closed:
 - Layout checks of the project, each seen to fail on a bad input: flat timing across the hierarchy in
   every mode and corner, clock insertion at both levels, flat utilization, test logic off the macros'
   functional pins, scan chain lengths, full-load IR drop and electromigration, metal fill, and the scan
-  shift, BIST and four-state reset simulations of the routed netlist; and a strict antenna check of both
-  GDS, added after that run and run on its GDS.
+  shift, BIST and four-state reset simulations of the routed netlist, and a strict antenna check of both
+  GDS. A second `make signoff` from a clean checkout of commit `222f965`, with the antenna check among
+  the layout checks, passed as a whole and built the same files byte for byte.
 
 Open:
 
