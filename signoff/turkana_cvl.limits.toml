@@ -129,3 +129,9 @@ max = 20000
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 16000
+
+# Outline fixed at RTL freeze: 56% flat utilization gives a core of
+# 2,074.56 x 1,765.26 um inside a die of 2,815.20 x 2,506.14 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7056000
