@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lane top place timing chip eqcheck early floorplan-check pictures ci signoff clean FORCE
+.PHONY: all synth lane top place timing chip equivalence early floorplan-check pictures ci signoff clean FORCE
 
 include tools/tools.mk
 
@@ -272,7 +272,7 @@ $(TOP)/final.gds: $(TOP)/merged.gds $(TOP)/sealring.gds flow/top/fill.py
 # Scan enable is held at 0 and the lane's scan output is taken off. At the top
 # test_mode is held at 0 as well, since the host-out pads carry the chain ends
 # in test mode.
-eqcheck: $(BUILD)/eq/lane/report.json $(BUILD)/eq/top/report.json
+equivalence: $(BUILD)/eq/lane/report.json $(BUILD)/eq/top/report.json
 
 $(BUILD)/eq/lane/report.json: $(LANE)/placed.odb $(RTL) tools/equivalence.sh
 	EQ_DIR=$(@D) EQ_TOP=cvl_lane EQ_RTL="$(RTL)" EQ_LIBS="$(wordlist 1,2,$(LIBS_slow))" \

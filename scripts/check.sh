@@ -26,7 +26,7 @@ step "sign-off lock, design, bench, coverage and mutants of the chip" \
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step "flow through global placement" make place
-step "equivalence of the placed netlists" make eqcheck
+step "equivalence of the placed netlists" make equivalence
 step "floorplan and scan check" make floorplan-check
 step "early sign-off" make early
 
