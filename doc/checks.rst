@@ -1,10 +1,59 @@
 Checks of the final layout
 ==========================
 
-Sign-off judges each level on its own. The checks below cover what it leaves
-out: timing and clocking across the hierarchy, the test logic around the
-macros, full-load supply current, and simulations of the final netlist. Each
-one reads the routed databases of both levels and exits non-zero on a miss.
+Sign-off judges each level on its own, and its verdict on timing, slew,
+routing, antennas by the technology LEF, density, the kit's decks, LVS,
+workload power and IR drop is final. The project adds checks only where
+sign-off makes no judgement. Each one reads the routed databases, runs in
+``make signoff`` after both sign-off runs, and exits non-zero on a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it judges
+     - What sign-off leaves out
+   * - ``antenna-check``
+     - the kit's antenna deck with a diode counted only from the layer where
+       it joins, on the lane GDS and the filled chip GDS
+     - Sign-off's antenna check reads the technology LEF's rules and sees a
+       lane only through its abstract, which has no antenna values. The
+       kit's deck counts a driver that only a higher metal joins.
+   * - ``power-grid``
+     - static drop and DC electromigration of VDD and VSS of both levels at
+       the memory test's activity, at the fast corner, on every grid layer,
+       via and supply pad
+     - Sign-off computes drop at the functional workload alone (about a
+       fifth of the full load) and does not judge current density.
+   * - ``flat-checks``
+     - timing of the chip with the routed lane netlists and their parasitics
+       in place, in every mode and corner, clock insertion from the clock
+       ports to every register of both levels, and the flat utilization
+     - Sign-off times the chip with each lane as a Liberty view, so a path
+       inside a lane is never timed against the chip's clock tree, and no
+       report spans both levels.
+   * - ``netlist-checks``
+     - no test logic between a macro's functional pins and its functional
+       registers, and the eight scan chains traced from pad to pad with their
+       lengths
+     - Sign-off traces no scan chain and does not look at the structure
+       around a macro.
+   * - ``netsim``, ``netsim-faults``
+     - scan shift through every chain, memory test runs and the four-state
+       reset, on the routed chip netlist with the four routed lane netlists,
+       and each bench failing on a netlist with a planted fault
+     - Sign-off's gate simulation holds ``scan_en`` and ``test_mode`` at 0,
+       starts from two-state values, and runs each lane as its RTL inside
+       the chip netlist.
+   * - ``pad-list``
+     - the pad table of the package pins, written again from the routed
+       database and compared with the committed one
+     - Sign-off does not know the package or its pin numbers.
+
+The fill is not checked by the project. Sign-off's drc runs the kit's density
+deck, filler tables and extra rules on the filled GDS and holds it to the
+routed database, so ``make fill-report`` only gives the density figures of
+each layer, as described in "Fill and density".
 
 .. toctree::
    :glob:

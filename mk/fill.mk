@@ -1,15 +1,12 @@
-# FILL AND DENSITY
-# The filled chip GDS is measured with the kit's density deck and checked
-# with the filler tables of its main deck. It is also held to the merged GDS,
-# since fill may add only the seal ring and cells of filler shapes.
-.PHONY: fill-check
-LAYOUT_CHECKS += fill-check
+# FILL DENSITY REPORT
+# Sign-off judges density with the kit's deck. This report only gives the
+# global density and the lowest and highest window of each filled layer,
+# which the deck does not print for passing windows.
+.PHONY: fill-report
 
-FILL := build/fill/chip
+fill-report: build/fill/chip/density.txt
 
-fill-check: $(FILL)/report.txt
-
-$(FILL)/report.txt: $(TOP)/final.gds $(TOP)/merged.gds $(TOP)/final.odb scripts/check_fill.py
+build/fill/chip/density.txt: $(TOP)/final.gds scripts/fill_report.py
 	mkdir -p $(@D)
-	python3 scripts/check_fill.py $(TOP)/merged.gds $(TOP)/final.gds turkana_cvl $(@D) \
-	> $(@D)/run.log 2>&1 || { tail -30 $(@D)/run.log; exit 1; }
+	python3 scripts/fill_report.py $(TOP)/final.gds turkana_cvl $@.new > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
+	mv $@.new $@

@@ -8,7 +8,8 @@ for Activ and Metal1 to Metal5, over every window of 800 x 800 um in steps of
 die against a global minimum of 35%, and the windows over the standard-cell
 spine and the SRAM column carry 15% to 23% of Metal2 to Metal5 against 25%.
 ``flow/top/fill.py`` adds filler shapes to the merged chip GDS to close that
-gap, and ``make fill-check`` checks the result.
+gap. Sign-off judges the result with the kit's density deck and its filler
+rules.
 
 The fill
 --------
@@ -64,36 +65,25 @@ The lane's own GDS is left as it is. Sign-off does not judge density on the
 lane, and the chip's fill covers the lanes' area from the top cell, so the
 windows over the lanes pass with the lane unchanged.
 
-The check
----------
+Density report
+--------------
 
-``scripts/check_fill.py`` reads the merged and the filled GDS and exits
-non-zero if any of these fails:
-
-- The filled GDS holds every cell of the merged one with the same shapes and
-  instances. The top cell gains only the seal ring and cells of filler
-  shapes, and every fill instance lies on the 5 nm grid.
-- The kit's density deck runs as in sign-off and reports no marker.
-- The main deck's filler tables (Activ, GatPoly, MetalN, TopMetal1 and
-  TopMetal2 filler) report no marker. These hold the fill to its spacing from
-  the drawn shapes of every cell on the chip.
-- The filler shapes of each layer keep the kit's extra rules among
-  themselves: least width, least spacing and largest width, for example
-  0.7 um, 0.8 um and 5 um on GatPoly and 5 um, 3 um and 10 um on the top
-  metals.
-
-It also measures the global density and the lowest and highest window of each
-layer on the deck's window grid, since the deck names only failing windows.
-The extra rules between fill and the TRANS layer or PWell:block, and the main
-deck's grid and angle tables, are left to sign-off, since the decks take over
-half an hour on the whole chip. The report is ``build/fill/chip/report.txt``, and
-the whole check takes about 20 minutes.
+Sign-off runs the kit's density deck, its filler tables and its extra rules
+on the filled GDS, and holds the GDS to the routed database. The project
+therefore keeps no check of its own on the fill. The deck names only the
+windows that fail, so ``make fill-report`` measures the global density and
+the lowest and highest window of each filled layer on the deck's window grid
+(800 um windows in 400 um steps) and writes them to
+``build/fill/chip/density.txt``. It takes about three minutes and is not part
+of ``make signoff``.
 
 Results
 -------
 
-On the routed chip of the current flow the fill added these areas, and the
-check passed:
+The fill added these areas. The figures after fill are those of
+``make fill-report`` on the chip that the flow built at the commit which added
+the report. The density deck passed on the same layout in sign-off. GatPoly has no window bar, and its lowest window
+stands below its global minimum.
 
 .. list-table::
    :header-rows: 1
@@ -105,45 +95,42 @@ check passed:
    * - Activ
      - 35-55%, 25-65%
      - 37.1%, 31.7%
-     - 37.2%, 31.8%, 40.4%
+     - 37.1%, 32.2%, 40.7%
    * - GatPoly
      - 15% min
      - 16.4%
-     - 16.9%
+     - 17.0%, 13.8%, 25.3%
    * - Metal1
      - 35-60%, 25-75%
      - 40.8%, 28.2%
-     - 41.5%, 29.7%, 47.9%
+     - 41.7%, 30.0%, 48.4%
    * - Metal2
      - 35-60%, 25-75%
      - 35.7%, 18.8%
-     - 38.0%, 27.8%, 44.7%
+     - 38.2%, 28.5%, 44.9%
    * - Metal3
      - 35-60%, 25-75%
      - 49.7%, 22.9%
-     - 49.0%, 29.6%, 57.8%
+     - 49.2%, 30.5%, 57.6%
    * - Metal4
      - 35-60%, 25-75%
      - 49.8%, 22.1%
-     - 53.0%, 35.1%, 61.7%
+     - 53.2%, 36.0%, 62.1%
    * - Metal5
      - 35-60%, 25-75%
      - 46.6%, 22.8%
-     - 53.8%, 40.1%, 60.6%
+     - 54.1%, 40.9%, 61.1%
    * - TopMetal1
      - 25-70%
      - 33.6%
-     - 49.3%
+     - 49.2%, 32.9%, 55.9%
    * - TopMetal2
      - 25-70%
      - 28.4%
-     - 44.5%
+     - 44.5%, 38.7%, 47.8%
 
 "Before" is the chip GDS with the earlier fill, which kept Metal2 to Metal5
 off the rows and the blocks and placed Activ, GatPoly and metal fill in the
-I/O filler cells and under the bond pads. The check was seen to fail on a
-filled GDS with its Metal2 fill taken out, one Metal3 filler square 0.2 um
-from a wire, a drawn Metal2 box added and one Metal4 fill tile moved by 1 nm
-(``tests/fill/bad_fill.py``). The part on fill against fill was seen to fail
-on a first version of the present fill, in which 1,868 GatPoly fill pairs
-were 0.65 um apart, the same count that sign-off's extra rules reported.
+I/O filler cells and under the bond pads. A first version of the present fill
+had 1,868 GatPoly fill pairs 0.65 um apart, which sign-off's extra rules
+reported.

@@ -42,7 +42,7 @@ testbench at that commit.
 | Scan chains | at most 1,200 flops | 8 chains of 1,183 to 1,188 flops, flushed on the routed netlist | netlist checks; netlist simulation |
 | Fit latency | 20,000 cycles | 15,446 cycles | bench run `workload` |
 | Products of an instant | 768 cycles | 523 cycles | bench runs |
-| Metal density | the kit's bars, every layer | lowest 800 um window 28.5% (Metal2), 0 markers | fill check |
+| Metal density | the kit's bars, every layer | sign-off density deck passes; lowest 800 um window 28.5% (Metal2) | whole sign-off; fill report |
 | Antennas | checked by sign-off | sign-off's antenna check passes at both levels; 0 markers with diodes counted only from the layer where they join | whole sign-off; strict antenna check |
 
 SRAM power comes from the kit's Liberty, and the SRAM timing views are the kit's. The first whole run's
@@ -73,7 +73,7 @@ Closed:
   locked limits; it passes in place.
 - Layout checks of the project, each seen to fail on a bad input: flat timing across the hierarchy in
   every mode and corner, clock insertion at both levels, flat utilization, test logic off the macros'
-  functional pins, scan chain lengths, full-load IR drop and electromigration, metal fill, and the scan
+  functional pins, scan chain lengths, full-load IR drop and electromigration, and the scan
   shift, BIST and four-state reset simulations of the routed netlist, and a strict antenna check of both
   GDS. A second `make signoff` from a clean checkout of commit `222f965`, with the antenna check among
   the layout checks, passed as a whole and built the same files byte for byte.
@@ -99,7 +99,7 @@ in [tools/README.rst](tools/README.rst), which also says which tool runs each st
 - Test command (what CI runs): `scripts/check.sh`
 - Flow through global placement: `make place`; both levels to GDS: `make chip`
 - Whole sign-off of both levels and every layout check: `make signoff`
-- Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid fill-check antenna-check`
+- Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid antenna-check`
   (the antenna check takes about 85 minutes on the chip); its drawn bad inputs: `make antenna-cases`
 
 `build/` holds every generated file and starts empty.
