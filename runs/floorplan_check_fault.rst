@@ -28,13 +28,9 @@ The checks at the end of each layout stage were seen to fail as well:
 
 - A lane constraints file with one more line,
   ``set_false_path -from [get_ports no_such_port]``, let the floorplan stage
-  itself end with 0, and the search of its log stopped the stage:
-
-  .. code-block:: text
-
-     [WARNING STA-0366] port 'no_such_port' not found.
-     [WARNING STA-0471] set_false_path does nothing: one of its lists is empty.
-     constraints that match nothing
+  itself end with 0. The router only warned that the port was not found and
+  that the false path had an empty list, and the search of its log stopped
+  the stage with ``constraints that match nothing``.
 
 - The chip's flow constraints with the input delays of ``scan_en``,
   ``test_mode`` and the FE-A pins taken out gave

@@ -23,12 +23,11 @@ Back end
 
 The first routed pass showed that the core ring reached no supply pad: the pads' rails had been joined
 by abutment onto nets of their own. The supply pins now join the core nets first. The Metal1 rails then
-broke cut spacing where they ran on into the ring (207 markers), so they stop at the core's edge.
+broke cut spacing where they ran on into the ring (207 markers), so they stop at the core's edge. The
+router then reported no violation and no antenna net, and the flow's clock report read:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO ANT-0002] Found 0 net violations.
    sram clock: u_fitter.u_scratch.u_macro at 1.64 ns against the registers' mean 2.11 ns
    sram clock: u_sample.g_buffer\[2\].u_sram.u_macro at 1.48 ns against the registers' mean 2.11 ns
 
