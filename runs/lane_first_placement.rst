@@ -9,12 +9,8 @@ Power grid channels
 -------------------
 
 The first grid put the Metal5 straps (2.2 um at 37.8 um) on top of every tenth
-Metal1 rail. The grid generator then stopped:
-
-.. code-block:: text
-
-   [WARNING PDN-0178] Remaining channel (4.8000, 14.9000) - (795.3600, 30.4600) on Metal1 for nets: VDD
-   [ERROR PDN-0179] Unable to repair all channels.
+Metal1 rail. The grid generator then stopped, unable to repair the channels it
+had left on Metal1 for VDD, the first from (4.8, 14.9) to (795.36, 30.46) um.
 
 A Metal5 strap of one net over a rail blocks the via stacks from the rails to
 the TopMetal1 straps, so whole bands of rails stayed unjoined. With the straps
@@ -25,7 +21,7 @@ a strap any more.
 Bank on the track grid
 ----------------------
 
-Placed at x = 8.1 um, only 11 of 346 bank pins met a Metal2 track (MPL-0002).
+Placed at x = 8.1 um, only 11 of 346 bank pins met a Metal2 track, as the macro placer warned.
 Nearly all pins of the 512x64 macro sit on a multiple of 0.48 um from its
 origin, so the bank is now placed exactly at (7.68, 162.54), a whole number of
 Metal2 pitches and rows, and the warning is gone.
