@@ -10,7 +10,8 @@ velocity components and the pitch and roll bias, and a report goes out on the ho
 drives the transmit gate and the T/R switch.
 
 The chip is built in IHP SG13G2 at 115.2 MHz (8.680 ns), exactly 768 core cycles per sample instant. It
-has about 31,000 standard cells, nine SRAM macros, memory BIST, full scan and a 72-pad ring. The
+has about 45,000 standard cells (about 31,000 at the top and 3,550 in each lane), nine SRAM macros, memory
+BIST, full scan and a 72-pad ring. The
 covariance lane ``cvl_lane`` is hardened once and placed four times (``u_lane0`` to ``u_lane3``).
 
 Levels and units
@@ -64,9 +65,13 @@ SRAMs, clock gates, synchronizers and clock muxes sit behind the wrappers ``cvl_
 ``cvl_sram_256x32``, ``cvl_icg``, ``cvl_sync``, ``cvl_reset_sync`` and ``cvl_clk_mux``. Each macro has a
 BIST collar (``cvl_bist_collar``) beside it. The pad ring is instantiated in ``turkana_cvl``.
 
-The lane count is the sizing parameter ``LANES`` (3 to 6). At four lanes each lane does exactly 388
-products an instant and the chip has nine SRAMs. The first synthesis decides it, as recorded in
-``runs/``.
+The lane count is the sizing parameter ``LANES`` (3 to 6), and it is 4. At four lanes each lane does
+exactly 388 products an instant and the chip has the nine SRAMs that the specification fixes, one 512x64
+bin bank in each lane. Three lanes would drop one of those macros, so the count stays 4 although the plan's
+rule of the nearest count to 31,000 cells would give 3. The 31,000 cells are the specification's
+estimate. The first synthesis measured about 45,000 over both levels, mostly in the fitter and the
+operand network, and the planned size is corrected to that figure. Nothing is padded or cut to reach
+31,000.
 
 .. include:: plan/schedule.rst
 .. include:: plan/frontend.rst

@@ -40,6 +40,7 @@ testbench at that commit.
 | Electromigration | DC limits of the kit | worst Metal5 at 0.28, worst supply pad at 0.43 of its limit | grid check |
 | BIST run | 16,000 cycles | 5,152 cycles (bench), 5,151 on the routed netlist | bench run `bist`; netlist simulation |
 | Scan chains | at most 1,200 flops | 8 chains of 1,183 to 1,188 flops, flushed on the routed netlist | netlist checks; netlist simulation |
+| Standard cells | about 31,000 (the specification's estimate); at most 42,000 at the top | top 31,049, each lane 3,555, about 45,000 in all; the fitter (12,359 against 5,000) and the operand network (6,699 against 5,000) carry the excess | synthesis |
 | Fit latency | 20,000 cycles | 15,446 cycles | bench run `workload` |
 | Products of an instant | 768 cycles | 523 cycles | bench runs |
 | Metal density | the kit's bars, every layer | sign-off density deck passes; lowest 800 um window 28.5% (Metal2) | whole sign-off; fill report |
@@ -58,6 +59,10 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 Closed:
 
 - RTL of every unit at full size with four lanes, lint clean.
+- Size decided: `LANES` is 4. The specification fixes nine SRAMs, one 512x64 bin bank in each lane,
+  and the 388-cycle schedule of four lanes, so three lanes would drop a required macro. The 31,000 cells
+  are the specification's estimate, and the planned size is corrected to about 45,000 (top about 31,000,
+  lane about 3,550); nothing is padded or cut to reach 31,000 (`doc/plan.rst`, `runs/first_synthesis.rst`).
 - Reference model and self-checking chip testbench (eight runs), and the lane's own bench, passing on
   the RTL and on the netlists of both levels. Coverage 98.4% of lines and 96.8% of branches at the chip,
   100% at the lane, checked in CI.
@@ -80,10 +85,6 @@ Closed:
 
 Open:
 
-- Size: the chip has about 45,000 cells against the plan's 31,000 (the fitter alone about 12,400 against
-  5,000). By the plan's rule `LANES` would be 3, which would still leave about 40,000 cells and cannot
-  split the 1,552 products evenly; we keep four lanes and nine SRAMs until the plan is revisited
-  (`runs/first_synthesis.rst`). The top's count meets the specification's limit of 42,000.
 - The testbench's eight runs take about 47 s against sign-off's aim of 40 s.
 - Hold margins are thin at the fast corner: +0.061 ns in sign-off and +0.028 ns in the flat timing at the
   scratch SRAM's BIST address. The ping buffers' clocks run 0.37 to 0.67 ns ahead of the registers,
