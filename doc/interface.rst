@@ -12,7 +12,7 @@ The chip is packaged in a QFN-72. Every output pad is a 16 mA cell driving a 10 
 interface is one contiguous group of pads, and each side also carries one core (``VDD``, ``VSS``, 1.2 V)
 and one I/O (``IOVDD``, ``IOVSS``, 3.3 V) supply pair. The table below groups the pads by side and
 function, not by position. Package pin numbers, pad cells and bond pad positions are given in the pad
-list ("Pad list and bonding diagram"), which is written from the routed chip.
+list ("Pads and bonding"), which is written from the routed chip.
 
 .. list-table::
    :header-rows: 1
