@@ -281,33 +281,161 @@ With the 410-cycle lane drain and the tracker's 200 cycles, a fit result is read
 after the last sample, within the specification's 20,000. It is 3,900 cycles more than the plan's share
 for the fitter. The solver spends about half of its time reading operands from scratch.
 
-Size and timing
-~~~~~~~~~~~~~~~
+Size
+~~~~
 
-A quick synthesis against the slow library (1.08 V, 125 C) with the scratch macro gives:
+We count the fitter in a synthesis of the whole chip as the flow runs it, against the slow library
+(1.08 V, 125 C) with the flow constraints and every register kept under its RTL name, but with the
+fitter modules (``cvl_fitter``, ``cvl_fit_engine``, ``cvl_fit_convert``, ``cvl_fit_arbiter``, the
+collar, the clock gates and the macro wrapper) and the other units of the top kept apart. The engine
+holds most of the datapath in one module, so its cells are split further. ``make fitter-breakdown``
+runs this synthesis, the same one with the fitter kept whole and the flat one, and writes the tables
+below.
+
+Each register goes to a sub-block by its RTL name. A gate goes to the sub-block whose registers it
+feeds, or, where it feeds several, to the one sub-block whose registers feed it. Where the input logic of
+one register holds two sub-blocks, its gates are split by what they read:
+
+- gates of the accumulator's input that read the divisor, and the negation of the quotient, count as
+  the divider;
+- gates of the operand select that read only the lag position count as the lag monomials;
+- the normalizing shift into the CORDIC registers counts as normalization, and the exponent sum of the
+  logarithm as the logarithm.
+
+Gates that still feed several sub-blocks and read several count as shared. The area includes the
+scratch macro (49,489 um2).
+
+.. include:: fitter_cells.rst
+
+With its modules kept the fitter has 12,338 cells and 225,721 um2, of which 176,233 um2 are standard
+cells. Its 1,576 registers take about 77,000 um2 of that (44%), and the kit has no register with an
+enable, so each enabled bit also costs a multiplexer. The largest parts are the 18 x 18 multiplier with
+its operand select (2,099 cells), the sequencer and microcode (1,335), the sum ring (1,100, of which 448
+are registers), the readout arbiter (975), the solver accumulator (961), the magnitude weights (952) and
+the CORDIC x and y (737). The divider is 718 cells. The conversion unit as a whole, from the absolute
+values to the phase, takes 1,639 cells, and 1,787 with the shifter that it shares (see below).
+
+Of the 402 shared gates, 359 are three operators that serve two sub-blocks each:
+
+- 136 form one adder that synthesis uses both for the head of the sum ring and for the weight path;
+- 148 form one shifter that synthesis uses both for the normalizing shift of Q and for the index of the
+  logarithm, which are needed in different cycles of a conversion;
+- 75 compute how far a lag lies below the zero lag, which the RTL uses for both the magnitude exponent
+  and the phase weight.
+
+The rest is decode shared by control and the datapath.
+
+The first synthesis counted 12,359 cells for the fitter, kept whole in a chip synthesis with each unit
+kept apart. The 12,338 cells of the breakdown are 21 fewer (0.2%), from two effects that nearly cancel. The
+fitter's RTL has not changed since, but the rest of the chip and the constraints have, and the same
+synthesis with the fitter kept whole now gives 12,213 cells, 146 fewer than then. Keeping the fitter
+modules apart adds 125 cells (1.0%) to that, because logic is no longer merged across their borders, for
+example the conversion results with the scratch port. The flat synthesis, whose netlist is the flow's
+own (31,074 cells), puts 12,296 cells in the fitter by the same attribution, 42 (0.3%) fewer than with
+the modules kept. Its sub-blocks agree with the kept ones within 5%, except the arbiter (65 fewer, where
+the host answer is gated on its way to the register unit and can merge with that unit's logic) and the
+split between CORDIC x and y, whose sum agrees within 2%.
+
+The estimate of the layout meets 8.68 ns, and the same RTL still meets 7.8 ns, so about 0.9 ns are left
+on the worst path (the solver accumulator and the multiplier).
+
+Sharing of arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+Most of the arithmetic of an iteration is already shared:
+
+- The 18 x 18 multiplier forms every product of the fit: the five weight products and fourteen sum
+  products of each magnitude lag, the five products of each phase lag and the solver products, which
+  take four partial products of 16 x 16 bits (MUL) or two (MULC). Its operand select, 702 cells, is the
+  price of that sharing.
+- One 32-bit adder serves all fourteen pass sums, which turn past it in the ring.
+- Every division of the fit, the clamps (MOV) included, runs on the one divider, and the solver
+  accumulator is its dividend and quotient register.
+- The solver's values live in the scratch SRAM, so the solver has two operand registers and no register
+  file.
+
+Not shared are the conversion unit, which works only during readout, the divider's two
+compare-and-subtract stages and the sign changes of a division, the lag monomials, the phase weight
+products, the adders and the shifter of the weight path, and the storage of the ring.
+
+The fit uses 15,446 of its 20,000 cycles at the chip, so 4,554 are left. The table gives, for each unshared
+unit, the cycles that sharing it adds to the worst fit (four iterations) and the cells that it saves.
+Cell savings start from the breakdown above and subtract the multiplexers and registers that the
+sharing needs. A fit has 87 divisions (three in the phase solve and 21 in each magnitude solve), 158 bin
+conversions, 54 phase periods and 107 magnitude periods per iteration.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Cells
-   * - engine (multiplier, sums, solver, sequencing)
-     - 9,176
-   * - conversion unit
-     - 2,005
-   * - readout arbiter
-     - 725
-   * - collar, clock gates and top
-     - 209
-   * - fitter, 1,548 of them registers
-     - 12,115
+   * - Unit (cells now)
+     - Sharing
+     - Cycles added
+     - Cells saved
+   * - divider (718)
+     - one quotient bit a cycle on the accumulator adder, 16 more cycles a division
+     - 1,392
+     - about 500
+   * - sign changes of a division (dividend 66 bits, divisor and quotient 32 bits)
+     - on the accumulator adder, 3 more cycles a division
+     - 261
+     - about 250
+   * - phase weight products u dx and u dy (within 334)
+     - on the multiplier, 2 more slots a phase period
+     - 108
+     - about 150
+   * - normalization (275)
+     - one absolute value and one shift for I, then Q, 1 more cycle a bin
+     - 158
+     - about 100
+   * - leading one of the logarithm (within 253)
+     - on the detector of the normalization, which is idle by then
+     - 0
+     - about 30
+   * - CORDIC x and y (737)
+     - one adder and one shifter in turn, 14 more cycles a bin
+     - 2,212
+     - about 200
+   * - lag monomials (132)
+     - on the multiplier, 6 more slots a magnitude period
+     - 2,568
+     - at most 118
+   * - adders of the weight path (within 952)
+     - on the ring adder, 1 more slot a magnitude period for each
+     - 428 each
+     - about 40 each
+   * - sum ring (1,100)
+     - sums in scratch, read and written for each product, at least 29 cycles a magnitude period and 11 a
+       phase period
+     - about 4,530
+     - about 900
 
-This is more than twice the plan's estimate of 5,000 cells. The largest parts are the multiplier (about
-1,750 cells), the solver accumulator with the division (about 1,900), the sum ring (448 registers) and
-the CORDIC unit. The kit has no register with an enable, so each enabled register costs a multiplexer.
-Synthesis with clock gates inferred from the enables saves about 1,100 cells. The estimate of the layout
-meets 8.68 ns, and the same RTL still meets 7.8 ns, so about 0.9 ns are left on the worst path (the
-solver accumulator and the multiplier).
+The bases of the cell figures are these. A planned area is the one that synthesis lists for the
+operator before mapping (``build/breakdown/modules/estimate.txt``).
+
+- The divider's two stages and its range compare go, and a 66-bit select on the adder's second input is
+  added.
+- The 66-bit negation alone is planned at 1,408 um2, about 150 cells, and each 32-bit one at 668 um2,
+  about 70.
+- The two products of the phase weight are planned at 1,859 um2 together, about 200 cells before
+  mapping, which usually ends smaller. Their 22 registers stay as the destinations of the products.
+- A 20-bit leading-one detector goes, and a 20-bit select in front of the other one is added.
+- CORDIC x and y each hold an add-subtract and a 21-bit shifter, planned at 1,086 um2 each. Sharing
+  them saves one of each and adds a 21-bit holding register with its selects.
+- The offsets of the weight path are planned at 363 um2 each, about 40 cells.
+- The 14 registers of the monomials stay, and each needs a slot because the magnitude pass has no idle slot.
+- The ring keeps its adder for the read-modify-write, and its 448 registers and their selects go. The
+  cycles are 10 more in each of 428 magnitude periods and 6 more in each of 54 phase periods, less the
+  70 cycles that writing the sums to scratch takes now.
+
+The first five rows together add about 1,920 cycles, which brings the fit to about 17,400 cycles, and
+save about 1,000 cells, so the fitter would keep about 11,300. The divider on the accumulator adder
+puts a select into the worst path, which has about 0.9 ns left. Sharing the CORDIC adder as well would
+leave under 500 cycles of the budget for 200 cells. The monomials and the weight path cost more cycles
+than they are worth, and the ring in scratch would take all but about 20 of the cycles left.
+
+Sharing alone therefore cannot bring the fitter near the plan's 5,000 cells. Its registers alone are
+1,576 cells, and the enable multiplexers in front of them are the next target. An earlier synthesis with
+clock gates inferred from the enables saved about 1,100 cells.
 
 Corner cases
 ~~~~~~~~~~~~
