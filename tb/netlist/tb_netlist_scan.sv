@@ -7,6 +7,7 @@ module tb_netlist_scan;
   localparam int  PASS_STEPS = MAX_LENGTH + 16;
   localparam real SHIFT_HALF_NS = 20.0;    // 25 MHz shift clock
   localparam real RESET_NS = 1000.0;
+  localparam int  RANDOM = 7;              // pattern kind of the position check
 
   // PINS
   logic        clk = 1'b0;
@@ -127,11 +128,20 @@ module tb_netlist_scan;
   // PATTERNS
   // A 0011 background, its phase set by the chain, with one inverted marker
   // that walks by pass and by chain. Chains of equal length therefore still
-  // differ, so that swapped chains are seen.
+  // differ, so that swapped chains are seen. The position check loads a
+  // pseudo-random pattern instead, in which two flops of one chain hold
+  // different bits in half the cases whatever their distance.
   function automatic logic pattern_bit(input int kind, input int chain, input int step);
     logic bit_value;
+    logic [31:0] mixed;
     if (kind == 0) return 1'b0;
     if (kind == 1) return 1'b1;
+    if (kind == RANDOM) begin
+      mixed = 32'(step + 1) * 32'h9e3779b1 ^ 32'(chain + 1) * 32'h85ebca6b;
+      mixed = mixed ^ (mixed >> 15);
+      mixed = mixed * 32'h2c1b3c6d;
+      return mixed[19];
+    end
     bit_value = 1'(((step + chain + kind) >> 1) & 1);
     if (step == 24 + 7 * kind + 5 * chain) bit_value = ~bit_value;
     return bit_value;
@@ -197,6 +207,66 @@ module tb_netlist_scan;
     $display("[%0t] pad reset released", $time);
   endtask
 
+  // CHAIN ORDER
+  // The order file lists every flop of a chain by its position from the scan
+  // input. Its count per chain must be the listed length, which the flush
+  // from power-up then measures.
+  task automatic read_order(input string path);
+    int file;
+    int chain;
+    int position;
+    int listed [CHAINS];
+    string line;
+    string flop_name;
+    string clock_name;
+    string edge_name;
+    for (int c = 0; c < CHAINS; c++) listed[c] = 0;
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open chain order %s", path);
+    while ($fgets(line, file) != 0) begin
+      if (line.len() == 0 || line[0] == "#") continue;
+      if ($sscanf(line, "%d %d %s %s %s", chain, position, flop_name, clock_name, edge_name) != 5 || chain < 0 || chain >= CHAINS) begin
+        fail($sformatf("chain order: unread line %s", line));
+        continue;
+      end
+      if (position != listed[chain] + 1) fail($sformatf("chain order: chain %0d position %0d after %0d", chain, position, listed[chain]));
+      listed[chain] = position;
+    end
+    $fclose(file);
+    for (int c = 0; c < CHAINS; c++) begin
+      if (listed[c] != length[c]) fail($sformatf("chain order: chain %0d lists %0d flops, the chain list %0d", c, listed[c], length[c]));
+      else $display("chain %0d: %0d flops in the chain order", c, listed[c]);
+    end
+  endtask
+
+  // CHAIN POSITIONS
+  // Built with CHAIN_PROBES, the bench reads every flop of the chain order
+  // after a load, and each must hold the bit that its position predicts. The
+  // host-out registers take their bit on the falling edge, so they are read a
+  // quarter period after it.
+  int probed = 0;
+
+  task automatic probe(input int chain, input int position, input logic value);
+    logic expected;
+    probed++;
+    expected = content[chain][length[chain] - position];
+    if (!agrees(expected, value)) begin
+      fail($sformatf("chain order: chain %0d position %0d holds %b, expected %b", chain, position, value, expected));
+    end
+  endtask
+
+  task automatic position_check(input string name);
+    int misplaced;
+    misplaced = errors;
+    probed = 0;
+`ifdef CHAIN_PROBES
+    #(SHIFT_HALF_NS / 2.0);
+`include "chain_probes.svh"
+    misplaced = errors - misplaced;
+    $display("[%0t] chain order, %s: %0d flops read, %0d of them off their position", $time, name, probed, misplaced);
+`endif
+  endtask
+
   // FIRST X
   // From power-up every chain reads X until the first shifted bit arrives,
   // so the first known bit gives the chain's length exactly.
@@ -223,6 +293,7 @@ module tb_netlist_scan;
 
     if (!$value$plusargs("chains=%s", path)) $fatal(1, "+chains=FILE not given");
     read_chains(path);
+    if ($value$plusargs("order=%s", path)) read_order(path);
     for (int c = 0; c < CHAINS; c++) begin
       for (int n = 0; n < length[c]; n++) content[c].push_back(1'bz);
     end
@@ -239,6 +310,8 @@ module tb_netlist_scan;
     shift_pass("load of ones", 1);
     capture();
     shift_pass("unload after a capture of ones", 5);
+    shift_pass("load of a random pattern", RANDOM);
+    position_check("random load");
     shift_pass("flush", 6);
 
     total = 0;
