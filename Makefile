@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lane top place timing chip equivalence early floorplan-check pictures ci signoff clean FORCE
+.PHONY: all synth lane top place timing chip equivalence early floorplan-check pictures ci signoff release-signoff clean FORCE
 
 include tools/tools.mk
 
@@ -299,12 +299,33 @@ floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
 	LANE_FIGURES=$(LANE)/figures.txt $(LAYOUT) scripts/check_floorplan.tcl
 
 # Both levels are signed off and every layout check runs, whatever an earlier
-# one says, and the target fails if any of them did.
+# one says, and the target fails if any of them did. The two sign-off runs
+# and the checks go side by side, each sign-off run into a log of its own.
+CHECK_JOBS ?= 3
+
 signoff: lane chip
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/cvl_lane.toml --out build/signoff/cvl_lane || status=1; \
-	signoff run signoff/turkana_cvl.toml --out build/signoff/turkana_cvl || status=1; \
-	$(MAKE) -k $(LAYOUT_CHECKS) || status=1; \
+	signoff run signoff/cvl_lane.toml --out build/signoff/cvl_lane > build/signoff/cvl_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/turkana_cvl.toml --out build/signoff/turkana_cvl > build/signoff/turkana_cvl.log 2>&1 & chip=$$!; \
+	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) || status=1; \
+	wait $$lane || status=1; \
+	wait $$chip || status=1; \
+	tail -3 build/signoff/cvl_lane.log build/signoff/turkana_cvl.log; \
+	exit $$status
+
+# RELEASE
+# The release bars of both levels, on the layouts that make signoff judges.
+release-signoff: lane chip
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/cvl_lane.toml --release --out build/signoff/release_cvl_lane \
+	  > build/signoff/release_cvl_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/turkana_cvl.toml --release --out build/signoff/release_turkana_cvl \
+	  > build/signoff/release_turkana_cvl.log 2>&1 & chip=$$!; \
+	wait $$lane || status=1; \
+	wait $$chip || status=1; \
+	tail -3 build/signoff/release_cvl_lane.log build/signoff/release_turkana_cvl.log; \
 	exit $$status
 
 # PICTURES
