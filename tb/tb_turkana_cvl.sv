@@ -96,19 +96,21 @@ module tb_turkana_cvl;
   // RESULTS
   int     errors = 0;
   string  test_name = "workload";
-  longint max_instant_cycles = 0;
-  longint max_fit_cycles = 0;
-  longint max_bist_cycles = 0;
+  longint max_instant_cycles = -1;    // -1 until the run measures it
+  longint max_fit_cycles = -1;
+  longint max_bist_cycles = -1;
 
   function automatic void fail(input string text);
     errors++;
     if (errors <= 60) $display("[%0t] ERROR %s", $time, text);
   endfunction
 
+  // A run prints only the figures it has measured, since sign-off takes a
+  // figure from the first run that prints it.
   task automatic finish_bench();
-    $display("FIGURE instant_cycles %0d", max_instant_cycles);
-    $display("FIGURE fit_cycles %0d", max_fit_cycles);
-    $display("FIGURE bist_cycles %0d", max_bist_cycles);
+    if (max_instant_cycles >= 0) $display("FIGURE instant_cycles %0d", max_instant_cycles);
+    if (max_fit_cycles >= 0) $display("FIGURE fit_cycles %0d", max_fit_cycles);
+    if (max_bist_cycles >= 0) $display("FIGURE bist_cycles %0d", max_bist_cycles);
     $display("test %s: %0d errors, %0d cycles", test_name, errors, cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
