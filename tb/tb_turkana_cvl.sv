@@ -79,19 +79,7 @@ module tb_turkana_cvl;
   always #(CLK_HALF_NS) clk = ~clk;
   always #(HIN_HALF_NS) hin_clk = ~hin_clk;
 
-  initial begin
-    if ($test$plusargs("test=sync")) forever #(FE_SLOW_HALF_NS) fea_clk = ~fea_clk;
-    else forever #(FE_HALF_NS) fea_clk = ~fea_clk;
-  end
-
-  initial begin
-    #(FEB_PHASE_NS);
-    if ($test$plusargs("test=sync")) forever #(FE_SLOW_HALF_NS) feb_clk = ~feb_clk;
-    else forever #(FE_HALF_NS) feb_clk = ~feb_clk;
-  end
-
-  longint cycle = 0;
-  always @(posedge clk) cycle <= cycle + 1;
+  longint cycle = 0;    // rising clk edges so far
 
   // RESULTS
   int     errors = 0;
@@ -204,6 +192,7 @@ module tb_turkana_cvl;
   int  a_frame = 0;
   int  a_last_word = -1;
   int  a_last_frame = 0;
+  realtime a_drive_time = 0;
   int  b_word = 0;
   int  b_frame = 0;
   int  a_done = 0;
@@ -218,7 +207,6 @@ module tb_turkana_cvl;
   int     taken_frames = 0;
   int     last_done_frame = -1;
   longint last_done_cycle = 0;
-  event   frame_done;
 
   function automatic void identify(input int frame);
     if (frame_ping.exists(frame)) return;
@@ -231,18 +219,19 @@ module tb_turkana_cvl;
     end
   endfunction
 
-  always @(posedge fea_clk) begin
-    #(FE_DRIVE_NS);
+  task automatic drive_a();
     if (a_run) begin
       if (a_word == 0) identify(a_frame);
       fea_frame <= (a_word == 0);
       fea_data <= scene_word(frame_ping[a_frame], frame_instant[a_frame], a_word / 2, a_word % 2);
       a_last_word = a_word;
       a_last_frame = a_frame;
+      a_drive_time = $realtime;
       if (a_word == 31) begin
         a_word = 0;
         a_frame++;
         a_done = a_frame;
+        take_frames();
       end else begin
         a_word++;
       end
@@ -250,10 +239,9 @@ module tb_turkana_cvl;
       fea_frame <= 1'b0;
       fea_data <= '0;
     end
-  end
+  endtask
 
-  always @(posedge feb_clk) begin
-    #(FE_DRIVE_NS);
+  task automatic drive_b();
     if (!b_run && b_start && a_run && a_last_word == skew_words) begin
       b_run = 1'b1;
       b_start = 1'b0;
@@ -269,6 +257,7 @@ module tb_turkana_cvl;
         b_word = 0;
         b_frame++;
         b_done = b_frame;
+        take_frames();
       end else begin
         b_word++;
       end
@@ -276,16 +265,51 @@ module tb_turkana_cvl;
       feb_frame <= 1'b0;
       feb_data <= '0;
     end
+  endtask
+
+  // Each front-end clock process also drives its port's words, so that no
+  // other process wakes on the front-end edges.
+  initial begin
+    if ($test$plusargs("test=sync")) begin
+      forever begin
+        #(FE_SLOW_HALF_NS) fea_clk = 1'b1;
+        #(FE_DRIVE_NS) drive_a();
+        #(FE_SLOW_HALF_NS - FE_DRIVE_NS) fea_clk = 1'b0;
+      end
+    end else begin
+      forever begin
+        #(FE_HALF_NS) fea_clk = 1'b1;
+        #(FE_DRIVE_NS) drive_a();
+        #(FE_HALF_NS - FE_DRIVE_NS) fea_clk = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    #(FEB_PHASE_NS);
+    if ($test$plusargs("test=sync")) begin
+      forever begin
+        #(FE_SLOW_HALF_NS) feb_clk = 1'b1;
+        #(FE_DRIVE_NS) drive_b();
+        #(FE_SLOW_HALF_NS - FE_DRIVE_NS) feb_clk = 1'b0;
+      end
+    end else begin
+      forever begin
+        #(FE_HALF_NS) feb_clk = 1'b1;
+        #(FE_DRIVE_NS) drive_b();
+        #(FE_HALF_NS - FE_DRIVE_NS) feb_clk = 1'b0;
+      end
+    end
   end
 
   // Restart port B at a new skew; the pause itself is a slip for the chip.
   task automatic set_skew(input int words);
     b_run = 1'b0;
-    repeat (40) @(posedge feb_clk);
+    #(40 * FE_PERIOD_NS);
     skew_words = words;
     b_start = 1'b1;
-    wait (b_run);
-    repeat (70) @(posedge feb_clk);
+    while (!b_run) @(posedge clk);
+    #(70 * FE_PERIOD_NS);
   endtask
 
   // TX GATE AND PINGS
@@ -294,12 +318,12 @@ module tb_turkana_cvl;
   int tx_len_now = 8;
   int tr_guard_now = 4;
 
-  always @(a_done or b_done) begin
+  function automatic void take_frames();
     while (taken_frames < ((a_done < b_done) ? a_done : b_done)) begin
       frame_taken(taken_frames);
       taken_frames++;
     end
-  end
+  endfunction
 
   function automatic void frame_taken(input int frame);
     int ping;
@@ -313,20 +337,19 @@ module tb_turkana_cvl;
         window_end_cycle[ping] = cycle;
       end
     end
-    -> frame_done;
   endfunction
 
   bit sync_mode_check = 1'b0;
   int sync_expected_start [int];
 
-  always @(posedge tx_gate) begin
+  function automatic void tx_gate_rose();
     if (rst_n && !test_mode) begin
       ping_start.push_back(last_done_frame);
       check_ping_start(ping_count, last_done_frame);
       ping_count++;
       tx_frames = 0;
     end
-  end
+  endfunction
 
   function automatic void check_ping_start(input int ping, input int frame);
     int interval;
@@ -346,55 +369,46 @@ module tb_turkana_cvl;
     end
   endfunction
 
-  always @(negedge tx_gate) begin
+  function automatic void tx_gate_fell();
     if (rst_n && !test_mode && ping_count > 0 && ping_count <= ping_total && exp_kind[ping_count - 1] != 3) begin
       if (tx_frames != tx_len_now) begin
         fail($sformatf("tx_gate of ping %0d lasts %0d instants, TX_LEN is %0d", ping_count - 1,
                        tx_frames, tx_len_now));
       end
     end
-  end
+  endfunction
 
-  always @(posedge tr_switch) tr_frames = 0;
-
-  always @(negedge tr_switch) begin
+  function automatic void tr_switch_fell();
     if (rst_n && !test_mode && ping_count > 0 && ping_count <= ping_total && exp_kind[ping_count - 1] != 3) begin
       if (tr_frames != tx_len_now + tr_guard_now) begin
         fail($sformatf("tr_switch of ping %0d lasts %0d instants, expected %0d", ping_count - 1,
                        tr_frames, tx_len_now + tr_guard_now));
       end
     end
+  endfunction
+
+  // One process follows both pins. The simulator evaluates every event that
+  // a process waits on in each of its passes, so the bench keeps few.
+  logic tx_gate_last = 1'b0;
+  logic tr_switch_last = 1'b0;
+
+  always @({tx_gate, tr_switch}) begin
+    if (tx_gate === 1'b1 && tx_gate_last !== 1'b1) tx_gate_rose();
+    if (tx_gate !== 1'b1 && tx_gate_last === 1'b1) tx_gate_fell();
+    if (tr_switch === 1'b1 && tr_switch_last !== 1'b1) tr_frames = 0;
+    if (tr_switch !== 1'b1 && tr_switch_last === 1'b1) tr_switch_fell();
+    tx_gate_last = tx_gate;
+    tr_switch_last = tr_switch;
   end
 
   // OUTPUT PIN RULES
   // tx_gate, tr_switch and status are timed as two-cycle paths, so none may
-  // change in two consecutive clk cycles.
+  // change in two consecutive clk cycles. hout_data and hout_valid change
+  // only with the falling edge of hout_clk.
   logic [2:0] slow_last = '0;
   logic [2:0] slow_changed = '0;
   int         slow_quiet = 4;
-
-  always @(negedge clk) begin
-    logic [2:0] now;
-    logic [2:0] changed;
-    now = {status, tr_switch, tx_gate};
-    changed = now ^ slow_last;
-    if (!rst_n) slow_quiet = 4;
-    else if (slow_quiet > 0) slow_quiet--;
-    else if ((changed & slow_changed) != 0) begin
-      fail($sformatf("output %b (status, tr_switch, tx_gate) changed in two consecutive cycles", changed & slow_changed));
-    end
-    slow_changed = changed;
-    slow_last = now;
-  end
-
-  realtime hout_fall = 0;
-  always @(negedge hout_clk) hout_fall = $realtime;
-
-  always @(hout_data or hout_valid) begin
-    if (rst_n && !test_mode && $realtime > 0 && $realtime - hout_fall > 2.0) begin
-      fail($sformatf("hout changed %0.2f ns after the falling edge of hout_clk", $realtime - hout_fall));
-    end
-  end
+  logic       hout_clk_low = 1'b0;    // before the last rising clk edge
 
   // CHIP START AFTER RESET
   // The core leaves reset on the second clk edge after rst_n rises and the
@@ -406,25 +420,25 @@ module tb_turkana_cvl;
   realtime release_time = 0;
   bit      start_watch = 1'b0;
   int      start_edges = 0;
+  logic    edge_rst_n = 1'b0;         // at the last rising clk edge
+  logic    edge_test_mode = 1'b0;
 
-  always @(posedge clk) begin
-    clk_rise = $realtime;
-    if (start_watch) start_edges++;
-  end
-
-  always @(rst_n) begin
+  // rst_n changes at most once in a clk cycle.
+  function automatic void set_reset(input logic level);
+    if (level === rst_n) return;
+    rst_n = level;
     start_watch = rst_n && $realtime - clk_rise > 1.0 && $realtime - clk_rise < CLK_PERIOD_NS - 1.0;
     start_edges = 0;
     release_time = $realtime;
-  end
+  endfunction
 
-  always @(posedge hout_clk) begin
-    if (start_watch) begin
-      start_watch = 1'b0;
-      if (start_edges != START_EDGES) begin
-        fail($sformatf("first hout_clk rise on clk edge %0d after rst_n rose at %0t, expected edge %0d", start_edges,
-                       release_time, START_EDGES));
-      end
+  function automatic logic reset_pad_at(input realtime at);
+    return (at < release_time) ? !rst_n : rst_n;
+  endfunction
+
+  always @({hout_valid, hout_data}) begin
+    if (rst_n && !test_mode && $realtime > 0 && !(hout_clk === 1'b0 && !hout_clk_low && $realtime == clk_rise)) begin
+      fail($sformatf("hout changed at %0t, not with a falling edge of hout_clk", $realtime));
     end
   end
 
@@ -435,8 +449,7 @@ module tb_turkana_cvl;
   bit           need_gap = 1'b0;
   int           reports_seen = 0;
   longint       report_cycle [int];
-  event         report_begin;
-  event         report_done;
+  bit           report_begun = 1'b0;
 
   function automatic int packet_length(input byte unsigned first);
     case (first)
@@ -447,8 +460,17 @@ module tb_turkana_cvl;
     endcase
   endfunction
 
-  always @(posedge hout_clk) begin
-    if (!rst_n || test_mode) begin
+  // Runs one clk edge after the hout_clk rise, with rst_n and test_mode as
+  // they were at the rise. The host-out pins hold until the falling edge.
+  function automatic void hout_clk_rose();
+    if (start_watch) begin
+      start_watch = 1'b0;
+      if (start_edges != START_EDGES) begin
+        fail($sformatf("first hout_clk rise on clk edge %0d after rst_n rose at %0t, expected edge %0d", start_edges,
+                       release_time, START_EDGES));
+      end
+    end
+    if (!edge_rst_n || edge_test_mode) begin
       packet.delete();
       need_gap = 1'b0;
     end else if (hout_valid) begin
@@ -457,7 +479,7 @@ module tb_turkana_cvl;
       if (packet.size() == 0) begin
         packet_cycle = cycle;
         if (packet_length(hout_data) == 0) fail($sformatf("host-out packet starts with 0x%02x", hout_data));
-        if (hout_data == 8'h56) -> report_begin;
+        if (hout_data == 8'h56) report_begun = 1'b1;
       end
       packet.push_back(hout_data);
       if (packet.size() == packet_length(packet[0]) || packet_length(packet[0]) == 0) begin
@@ -473,6 +495,39 @@ module tb_turkana_cvl;
       if (hout_data != 0) fail("hout_data not 0 while hout_valid is 0");
       need_gap = 1'b0;
     end
+  endfunction
+
+  // PIN SAMPLES
+  // The output pins are read in this one process, which sees each pin as it
+  // was before the edge. A process on the falling clk edge or on a hout_clk
+  // edge cost the simulator a further pass of the design each time it ran.
+  always @(posedge clk) begin
+    logic [2:0] now;
+    logic [2:0] changed;
+    now = {status, tr_switch, tx_gate};
+    changed = now ^ slow_last;
+    if (!reset_pad_at(clk_rise + CLK_HALF_NS)) slow_quiet = 4;
+    else if (slow_quiet > 0) slow_quiet--;
+    else if ((changed & slow_changed) != 0) begin
+      fail($sformatf("output %b (status, tr_switch, tx_gate) changed in two consecutive cycles", changed & slow_changed));
+    end
+    slow_changed = changed;
+    slow_last = now;
+
+    // In test mode hout_clk follows clk, so it has already risen here.
+    if (test_mode) begin
+      packet.delete();
+      need_gap = 1'b0;
+    end else if (hout_clk === 1'b1 && hout_clk_low) begin
+      hout_clk_rose();
+    end
+    hout_clk_low = hout_clk !== 1'b1;
+
+    if (start_watch) start_edges++;
+    clk_rise = $realtime;
+    edge_rst_n = rst_n;
+    edge_test_mode = test_mode;
+    cycle <= cycle + 1;
   end
 
   function automatic void dispatch_packet();
@@ -491,7 +546,6 @@ module tb_turkana_cvl;
     k = reports_seen;
     reports_seen++;
     report_cycle[k] = packet_cycle;
-    -> report_done;
     if (k >= report_total) begin
       fail($sformatf("report %0d not expected", k));
       return;
@@ -646,10 +700,10 @@ module tb_turkana_cvl;
   int ctrl_mode = 0;    // SYNC_MODE and TRACK bits of the running test
 
   task automatic chip_reset(input int extra_cycles = 0);
-    rst_n = 1'b0;
+    set_reset(1'b0);
     #(RESET_NS);
     repeat (extra_cycles) #(CLK_PERIOD_NS);
-    rst_n = 1'b1;
+    set_reset(1'b1);
     tx_len_now = 8;
     tr_guard_now = 4;
     repeat (16) @(posedge hin_clk);
@@ -694,19 +748,24 @@ module tb_turkana_cvl;
     if (ping_count != pings_before) fail($sformatf("%s: a ping started while RUN was cleared", where));
   endtask
 
+  // Returns in the clk cycle in which port A drives the next word, counting
+  // only words whose fea_clk edge comes after the call.
   task automatic wait_word(input int word);
-    @(posedge fea_clk);
-    while (a_last_word != word) @(posedge fea_clk);
-    #(FE_DRIVE_NS + 1.0);
+    realtime called;
+    called = $realtime;
+    @(posedge clk);
+    while (a_last_word != (word + 1) % 32 || a_drive_time - FE_DRIVE_NS <= called) @(posedge clk);
   endtask
 
   task automatic wait_ping(input int ping);
     while (ping_count <= ping) @(posedge clk);
   endtask
 
+  // Returns on the first rising clk edge after the frame is taken, which
+  // callers count as the first cycle after it.
   task automatic wait_instant(input int ping, input int instant);
     wait_ping(ping);
-    while (ping_count == ping + 1 && last_done_frame - ping_start[ping] < instant) @(frame_done);
+    while (ping_count == ping + 1 && last_done_frame - ping_start[ping] < instant) @(posedge clk);
   endtask
 
   task automatic wait_report(input int k);
@@ -714,7 +773,7 @@ module tb_turkana_cvl;
   endtask
 
   task automatic wait_window_end(input int ping);
-    while (!window_end_cycle.exists(ping)) @(frame_done);
+    while (!window_end_cycle.exists(ping)) @(posedge clk);
   endtask
 
   task automatic wait_bist_done(input string where);
@@ -989,9 +1048,9 @@ module tb_turkana_cvl;
     bit ok;
     @(posedge hin_clk);
     #(HIN_DRIVE_NS);
-    rst_n = 1'b0;
+    set_reset(1'b0);
     #(RESET_NS);
-    rst_n = 1'b1;
+    set_reset(1'b1);
     tx_len_now = 8;
     tr_guard_now = 4;
     repeat (first_edge - 2) @(posedge hin_clk);
@@ -1024,7 +1083,7 @@ module tb_turkana_cvl;
     clear_err();
     run_on();
     wait_instant(1, at);
-    repeat (MID_INSTANT_CYCLES) @(posedge clk);
+    repeat (MID_INSTANT_CYCLES - 1) @(posedge clk);
     chip_reset();
     expect_reg(R_ID, 'hc7a1);
     expect_reset_values("after a pad reset");
@@ -1036,7 +1095,7 @@ module tb_turkana_cvl;
 
     // datapath reset in the window of a first pair, bin read right behind it
     wait_instant(4, at);
-    repeat (MID_INSTANT_CYCLES - 40) @(posedge clk);
+    repeat (MID_INSTANT_CYCLES - 41) @(posedge clk);
     write_reg(R_COMMAND, CMD_DP_RESET);
     read_bin(1, 3, state, i_part, q_part);
     wait_report(1);
@@ -1082,7 +1141,7 @@ module tb_turkana_cvl;
     clear_err();
     run_on();
     wait_instant(13, at);
-    repeat (MID_INSTANT_CYCLES + 60) @(posedge clk);
+    repeat (MID_INSTANT_CYCLES + 59) @(posedge clk);
     write_reg(R_COMMAND, CMD_DP_RESET | CMD_FEA_RESET | CMD_FEB_RESET);
     expect_reg(R_ID, 'hc7a1);
     wait_report(4);
@@ -1185,8 +1244,8 @@ module tb_turkana_cvl;
 
   // TEST: SYNC
   task automatic sync_edge_at(input int frame);
-    while (a_frame < frame || a_last_word != 16) @(posedge fea_clk);
-    #(FE_DRIVE_NS + 1.0);
+    while (a_frame < frame || a_last_word != 17) @(posedge clk);
+    #(1.0);
     // The pulse ends 24 words into the next frame, so a ping started by the
     // falling edge would start one instant late.
     sync = 1'b1;
@@ -1266,7 +1325,7 @@ module tb_turkana_cvl;
   // A pad reset entered in test mode and released in functional mode, so that
   // the clock muxes switch back while every domain is held.
   task automatic leave_test_mode();
-    rst_n = 1'b0;
+    set_reset(1'b0);
     #(10.0);
     test_mode = 1'b0;
     clk_words = 1'b0;
@@ -1394,7 +1453,8 @@ module tb_turkana_cvl;
     if (state != 1) fail("bin read while the lanes work on a window instant not answered busy");
 
     // back-to-back reads while the report goes out
-    @(report_begin);
+    report_begun = 1'b0;
+    while (!report_begun) @(posedge clk);
     host_send('{8'h52, R_ID, 8'h52, R_STATUS, 8'h52, R_AVG_N});
     take_response(8'h72, bytes, ok);
     if (ok && (bytes[1] != R_ID || {bytes[2], bytes[3]} != 'hc7a1)) fail("first read during a report");
@@ -1430,9 +1490,9 @@ module tb_turkana_cvl;
                      params[P_EXTRA + 2], FE_SLOW_PPM));
     end
 
-    rst_n = 1'b0;
+    set_reset(1'b0);
     #(RESET_NS);
-    rst_n = 1'b1;
+    set_reset(1'b1);
     repeat (16) @(posedge hin_clk);
 
     case (test_name)
