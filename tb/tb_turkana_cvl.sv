@@ -1476,7 +1476,21 @@ module tb_turkana_cvl;
   endtask
 
   // START
-  int watchdog_ms = 400;
+  // Each run's watchdog is set a quarter, and at least 2 ms, above the chip
+  // time the run takes, so that a run that hangs ends soon.
+  function automatic int watchdog_default(input string name);
+    case (name)
+      "workload": return 11;
+      "bins": return 59;
+      "bist": return 11;
+      "resets": return 43;
+      "tracker": return 43;
+      "descent": return 27;
+      "sync": return 19;
+      "host": return 7;
+      default: return 1;
+    endcase
+  endfunction
 
   initial begin
     real period;
@@ -1513,6 +1527,11 @@ module tb_turkana_cvl;
   end
 
   initial begin
+    string name;
+    int watchdog_ms;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    watchdog_ms = watchdog_default(name);
     if ($value$plusargs("watchdog_ms=%d", watchdog_ms)) $display("watchdog at %0d ms", watchdog_ms);
     repeat (watchdog_ms) #(1_000_000.0);
     fail("watchdog");
