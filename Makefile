@@ -299,18 +299,21 @@ floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
 	LANE_FIGURES=$(LANE)/figures.txt $(LAYOUT) scripts/check_floorplan.tcl
 
 # Both levels are signed off and every layout check runs, whatever an earlier
-# one says, and the target fails if any of them did. The two sign-off runs
-# and the checks go side by side, each sign-off run into a log of its own.
+# one says, and the target fails if any of them did. The chip's run reads the
+# lane's from build/signoff/cvl_lane (its power and the levels check), so the
+# lane runs first. The layout checks go alongside, three at a time.
 CHECK_JOBS ?= 3
 
 signoff: lane chip
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/cvl_lane.toml --out build/signoff/cvl_lane > build/signoff/cvl_lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/turkana_cvl.toml --out build/signoff/turkana_cvl > build/signoff/turkana_cvl.log 2>&1 & chip=$$!; \
+	{ signoff run signoff/cvl_lane.toml --out build/signoff/cvl_lane > build/signoff/cvl_lane.log 2>&1; \
+	  lane=$$?; \
+	  signoff run signoff/turkana_cvl.toml --out build/signoff/turkana_cvl > build/signoff/turkana_cvl.log 2>&1; \
+	  chip=$$?; \
+	  exit $$((lane | chip)); } & runs=$$!; \
 	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) || status=1; \
-	wait $$lane || status=1; \
-	wait $$chip || status=1; \
+	wait $$runs || status=1; \
 	tail -3 build/signoff/cvl_lane.log build/signoff/turkana_cvl.log; \
 	exit $$status
 
@@ -320,11 +323,9 @@ release-signoff: lane chip
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/cvl_lane.toml --release --out build/signoff/release_cvl_lane \
-	  > build/signoff/release_cvl_lane.log 2>&1 & lane=$$!; \
+	  > build/signoff/release_cvl_lane.log 2>&1 || status=1; \
 	signoff run signoff/turkana_cvl.toml --release --out build/signoff/release_turkana_cvl \
-	  > build/signoff/release_turkana_cvl.log 2>&1 & chip=$$!; \
-	wait $$lane || status=1; \
-	wait $$chip || status=1; \
+	  > build/signoff/release_turkana_cvl.log 2>&1 || status=1; \
 	tail -3 build/signoff/release_cvl_lane.log build/signoff/release_turkana_cvl.log; \
 	exit $$status
 
