@@ -1,8 +1,14 @@
 Integration notes
 =================
 
-These notes are for the board and for whoever integrates the chip into the sonar's processor board. The
-pads and registers are specified in the interface document.
+The Turkana-CVL sits on the sonar's processor board between two front ends, the host processor and
+the transmitter. It takes a 115.2 MHz core clock and a 1.2 V core and 3.3 V I/O supply, receives
+forwarded clocks with the data of both front ends and of the host, and forwards a clock of its own
+with the host-out data. The pads and registers are specified in the interface document, and the
+package pins in "Pads and bonding".
+
+Every figure below names the run that measured it, and the runs are listed at the end. The layout
+is that of the flow of commit d03c327, which is byte for byte the layout of make signoff of 3a43cfd.
 
 Board
 -----
@@ -13,18 +19,381 @@ Board
   in about 17 ms and the chip then reports slips.
 - The core clock ``clk`` is 115.2 MHz, 768 times the 150 kHz sample rate. It need not be locked to the
   front ends, because all sequencing is counted in received instants.
-- ``rst_n`` must be held low for at least 1 us with every clock running.
-- Every output pad drives a 10 pF load. ``tx_gate``, ``tr_switch`` and ``status`` settle within 12 ns of
-  the ``clk`` edge. ``hout_data`` and ``hout_valid`` change 17.36 ns before each rising edge of
-  ``hout_clk``.
+- Every output pad is a 16 mA cell, timed into a 10 pF board load at the pin.
 - ``test_mode`` and ``scan_en`` are tied low on the board.
-- Each side has one core and one I/O supply pair. All four pairs must be connected.
+- All eight supply pairs must be connected, one core and one I/O pair on each side.
+
+Supplies
+--------
+
+Each side of the die carries one core pair (``VDD``, ``VSS``) and one I/O pair (``IOVDD``, ``IOVSS``).
+Signal pads swing at the I/O supply. The pins below are those of the pad list.
+
+.. list-table:: Supply pins by side (QFN-72)
+   :header-rows: 1
+
+   * - Side
+     - ``VDD``
+     - ``VSS``
+     - ``IOVDD``
+     - ``IOVSS``
+   * - west
+     - 4
+     - 3
+     - 2
+     - 1
+   * - south
+     - 33
+     - 34
+     - 35
+     - 36
+   * - east
+     - 43
+     - 44
+     - 41
+     - 42
+   * - north
+     - 67
+     - 66
+     - 70
+     - 69
+
+.. list-table:: Supply range as timed
+   :header-rows: 1
+
+   * - Supply
+     - Nominal
+     - Slow corner
+     - Fast corner
+   * - ``VDD``
+     - 1.2 V
+     - 1.08 V, 125 C
+     - 1.32 V, -40 C
+   * - ``IOVDD``
+     - 3.3 V
+     - 3.0 V, 125 C
+     - 3.6 V, -40 C
+
+The fast views of the SRAMs are the kit's -55 C views. The board must keep both supplies inside
+these ranges at the die, since nothing was timed outside them.
+
+The core grid was checked with each supply net fed at all four of its pads. Fed at the west pads
+alone, the top's ``VDD`` drop rose to 2.25% against its 2.0% share and the west ``VSS`` pad carried
+0.93 of its rating (grid check on the routed snapshot). The current is not shared evenly. The west and
+east pads sit next to the ping buffers and the lanes and carry most of it:
+
+.. list-table:: Core current per supply pad at full load, 141.83 mW (make signoff of 3a43cfd)
+   :header-rows: 1
+
+   * - Side
+     - ``VDD``
+     - ``VSS``
+   * - west
+     - 42.97 mA
+     - 39.15 mA
+   * - south
+     - 11.79 mA
+     - 12.02 mA
+   * - east
+     - 42.34 mA
+     - 47.20 mA
+   * - north
+     - 6.65 mA
+     - 5.39 mA
+
+The kit rates no pad cell for current. We rated the supply pads from the narrowest section of their
+own metal at 880 mA (``sg13g2_IOPadVdd``) and 110 mA (``sg13g2_IOPadVss``), so the east ``VSS`` pad is
+the most loaded, at 0.43 of its rating. The pad cells draw a further 4.88 mW from the I/O supply at
+full load, without the board loads.
+
+Clocks
+------
+
+.. list-table:: Clocks at the pads
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Direction
+     - Frequency
+     - Period timed
+     - Source
+   * - ``clk``
+     - 65
+     - in
+     - 115.2 MHz
+     - 8.680 ns
+     - board oscillator, core clock
+   * - ``fea_clk``
+     - 18
+     - in
+     - 4.8 MHz
+     - 208.33 ns
+     - front end A, with its data
+   * - ``feb_clk``
+     - 19
+     - in
+     - 4.8 MHz
+     - 208.33 ns
+     - front end B, with its data
+   * - ``hin_clk``
+     - 45
+     - in
+     - 25 MHz
+     - 40.000 ns
+     - host, with host-in data
+   * - ``hout_clk``
+     - 64
+     - out
+     - 28.8 MHz
+     - 34.72 ns
+     - ``clk`` divided by 4, with host-out data
+   * - ``clk`` in scan shift
+     - 65
+     - in
+     - 25 MHz
+     - 40.000 ns
+     - tester
+
+The periods are the shortest that were timed. ``clk`` must in addition be at least 768 times the sample
+rate. The front-end and host-in clocks are asynchronous to ``clk`` and to each other.
+
+The constraints take every clock at a 50% duty cycle and model no jitter of their own. Each clock
+carries 0.26 ns of setup and 0.05 ns of hold uncertainty, and that is the whole allowance for the
+period jitter of ``clk``, so the oscillator's cycle-to-cycle jitter must stay well inside 0.26 ns. The
+forwarded clocks travel with their data, so their jitter is part of the input budgets below.
+
+Functional and memory-test timing uses only the rising edge of ``clk``. Its falling edge times only
+the scan lockup latches (under the one-period bound on crossings) and, in scan shift, the host-out
+launch registers. The duty cycle of ``clk`` therefore enters the functional modes only through the
+cells' minimum pulse widths, which sign-off's pulse-width check meets with at least 2.75 ns to spare
+on each 4.34 ns phase (lane clock pins, slow corner). In scan shift the constraints take 20 ns phases.
+
+Resets and synchronizers
+------------------------
+
+- ``rst_n`` must be held low for at least 1 us with every clock running (four periods of the slowest
+  clock). Assertion is asynchronous. The clocks must not stop during reset, since the testbench
+  results for the front-end pointer synchronizers hold only with ``clk`` running (see Known limits).
+- Release is synchronized in each domain by a two-flop ``cvl_reset_sync``. If ``rst_n`` rises at
+  least 1 ns away from the edges of each clock, the core leaves reset on the second rising ``clk``
+  edge, ``hout_clk`` first rises on the fourth, and host-in bytes are taken from the one sampled on
+  the fourth rising ``hin_clk`` edge. Earlier host-in bytes are dropped.
+- ``sync``, the external ping trigger, is taken on its rising edge through a two-flop ``cvl_sync`` on
+  ``clk``. It must stay high or low for at least two ``clk`` cycles.
+- In test mode every reset follows the ``rst_n`` pad, which must be held high while shifting.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``rst_n``
+     - ``clk``, ``hin_clk``, ``fea_clk``, ``feb_clk``
+     - ``cvl_reset_sync`` in each domain, asserted asynchronously
+   * - ``sync``
+     - ``clk``
+     - ``cvl_sync``
+   * - ``fea_clk``, ``feb_clk``
+     - ``clk``
+     - asynchronous FIFO of 16 words, Gray pointers through ``cvl_sync``
+   * - ``hin_clk``
+     - ``clk``
+     - asynchronous FIFO of 16 bytes
+   * - ``clk``
+     - ``hout_clk``
+     - none, divided from ``clk`` and timed with it
+
+Timing at the pins
+------------------
+
+Sign-off times the chip in each mode at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
+corner, with its own extraction, propagated clocks and 5% on-chip variation. Port budgets count from
+the clock's edge at its own pin. Every input is driven with a 1.0 ns transition, and every output
+drives 10 pF. A margin is sign-off's slack, after the clock uncertainty, and the worst pin and corner
+over the functional and memory-test modes is given (they agree at every pin).
+
+Inputs
+~~~~~~
+
+An input's setup margin is how much later than its budget the data may arrive, and its hold margin
+how much earlier than 2 ns after the edge it may change. The last column gives the same as the chip's
+own setup and hold time at its pins.
+
+.. list-table:: Input pins, whole sign-off of the chip (development run of d03c327)
+   :header-rows: 1
+
+   * - Pins
+     - Budget after the rising edge of the own clock
+     - Setup margin
+     - Hold margin
+     - Setup / hold at the pins
+   * - ``fea_frame``, ``fea_data`` (``fea_clk``)
+     - valid from 94 ns, held to 2 ns
+     - +111.90 ns, ``fea_data[4]``, slow
+     - +1.53 ns, ``fea_frame``, slow
+     - 2.43 / 0.47 ns
+   * - ``feb_frame``, ``feb_data`` (``feb_clk``)
+     - valid from 94 ns, held to 2 ns
+     - +113.15 ns, ``feb_data[2]``, slow
+     - +0.93 ns, ``feb_frame``, slow
+     - 1.18 / 1.07 ns
+   * - ``hin_valid``, ``hin_data`` (``hin_clk``)
+     - valid from 20 ns, held to 2 ns
+     - +18.85 ns, ``hin_data[5]``, slow
+     - +1.13 ns, ``hin_data[4]``, slow
+     - 1.15 / 0.88 ns
+
+Note that the inputs' hold margins are smallest at the slow corner, where the clock pad and tree
+slow down more than the data pad. At the fast corner they are +1.70, +1.54 and +1.60 ns.
+
+Outputs
+~~~~~~~
+
+.. list-table:: Output pins into 10 pF, whole sign-off of the chip (development run of d03c327)
+   :header-rows: 1
+
+   * - Pins
+     - Requirement
+     - Setup margin
+     - Hold margin
+   * - ``tx_gate``, ``tr_switch``, ``status``
+     - at most 12 ns from the rising ``clk`` edge at its pin (two-cycle path)
+     - +3.290 ns, ``tx_gate``, slow
+     - +2.572 ns, ``tr_switch``, fast
+   * - ``hout_valid``, ``hout_data``
+     - valid 15 ns before the rising edge of ``hout_clk`` at its pin, held 0 ns after it
+     - +0.632 ns, ``hout_data[6]``, slow
+     - +17.109 ns, ``hout_valid``, fast
+
+The pin timing session reports the same paths as times at the pins:
+
+.. list-table:: Output times at the pins (pin timing session on the layout of d03c327)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``tx_gate``, ``tr_switch``, ``status``: latest clock-to-out
+     - 8.45 ns
+     - 5.15 ns
+     - 3.45 ns
+   * - the same, earliest clock-to-out
+     - 6.83 ns
+     - 3.99 ns
+     - 2.62 ns
+   * - ``hout_valid``, ``hout_data``: settled before the rising edge of ``hout_clk``
+     - 15.89 ns
+     - 16.43 ns
+     - 16.70 ns
+   * - the same, held after the rising edge of ``hout_clk``
+     - 17.44 ns
+     - 17.23 ns
+     - 17.16 ns
+   * - output transition (10% to 90%), rise / fall
+     - 2.81 / 2.66 ns
+     - 1.83 / 1.70 ns
+     - 1.30 / 1.21 ns
+
+Times are taken at the 50% points at the bond pad, with the common part of the clock paths counted
+once. Host-out data therefore change between 17.16 ns (fast) and 18.83 ns (slow) after a rising edge
+of ``hout_clk``, around the middle of its 34.72 ns period. The host-out setup margin is the smallest
+of any path in the chip: ``hout_data[6]`` is the worst setup path of the whole sign-off run.
+
+The board load moves these figures. With 15 pF and 20 pF on every output instead of 10 pF, the
+slow-corner margins become +0.547 and +0.464 ns on host-out and +2.412 and +1.535 ns on
+``tx_gate`` (pin timing session, not a sign-off). A larger load must be timed again.
+
+Asynchronous inputs
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``sync`` are bounded to one core period (8.68 ns) from the pad to their first flops,
+with hold cut. The smallest margins are +4.556 ns on ``rst_n`` (slow) and +7.99 ns on ``sync``
+(fast) in the functional modes, and +1.936 ns on ``rst_n`` in scan shift (slow), where it reaches
+every reset pin through the test bypass.
+
+Scan shift
+~~~~~~~~~~
+
+.. list-table:: Tester pins in scan shift at 40 ns, whole sign-off of the chip (development run of d03c327)
+   :header-rows: 1
+
+   * - Pins
+     - Budget after the rising ``clk`` edge
+     - Setup margin
+     - Hold margin
+   * - ``scan_en``, ``fea_*``, ``feb_*``, ``hin_*`` inputs
+     - valid from 10 ns, held to 2 ns
+     - +8.31 ns, ``scan_en``, slow
+     - +0.73 ns, ``hin_data[4]``, slow
+   * - every output
+     - valid 10 ns before the next rising edge, held 0 ns
+     - +1.255 ns, ``hout_data[7]``, slow
+     - +2.311 ns, ``hout_clk``, fast
+
+Chains 2 and 7 end on host-out launch registers, which take the falling edge of ``clk`` in test mode.
+Their outputs (``hout_data[2]`` and ``hout_data[7]``) settle up to 28.5 ns after the rising edge at the
+slow corner, so the tester must strobe in the last 10 ns of the period, as the constraints assume.
+
+Power
+-----
+
+Sign-off takes power at the typical corner on the activity of the testbench's workload run. The
+development run of d03c327 found no sign-off run of the lane's own for the lane's GDS, so it counted
+each lane at 0 mW (its ``levels`` and ``record`` checks failed on that). The lane's own development
+run gives each lane, and the chip's total agrees with make signoff of 3a43cfd, in which sign-off
+counted the lanes itself:
+
+.. list-table:: Power on the workload, typical corner
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Run
+   * - top logic, with 5.48 mW of clock tree and 0.015 mW in the ping buffers and scratch SRAM
+     - 17.08 mW
+     - whole sign-off of the chip, development run of d03c327
+   * - pad cells, without the board loads
+     - 3.58 mW
+     - whole sign-off of the chip, development run of d03c327
+   * - each lane, with 0.30 mW in its bank SRAM
+     - 5.26 mW, 21.03 mW for four
+     - whole sign-off of the lane, development run of d03c327
+   * - chip
+     - 41.69 mW
+     - make signoff of 3a43cfd (the sum of the rows above)
+
+.. list-table:: Static IR drop and full load
+   :header-rows: 1
+
+   * - Case
+     - Figure
+     - Run
+   * - IR drop on the workload
+     - 0.364% at the top, 0.026% in a lane
+     - make signoff of 3a43cfd; lane's development run of d03c327
+   * - power at full load: memory test at the fast corner, every SRAM charged a read and a write in
+       every cycle
+     - 141.83 mW, of which 4.88 mW in the pad cells and 55.26 mW in the SRAMs
+     - make signoff of 3a43cfd (full-load grid check)
+   * - IR drop at full load
+     - ``VDD`` 1.217% at the top and 1.342% with the lane's own, ``VSS`` 0.849% and 0.991%
+     - make signoff of 3a43cfd (full-load grid check)
+
+The development run of d03c327 put the top's drop on the workload at 0.202%, without the lanes'
+current. The full-load figure is an upper bound for the SRAMs, since no March C- cycle does a read
+and a write, and it is the load for which the grid and the supply pads were sized. Neither figure
+holds the power that the pads spend on the 10 pF board loads.
 
 Host software
 -------------
 
 - At most one register or bin read may be outstanding. The response to a read comes before a pending
   velocity report, and a packet on host-out is never interrupted.
+- The latency of a velocity report is not fixed to the cycle. Software must wait for the packet and
+  not count ``hout_clk`` periods.
 - A BIST run is accepted only between averages. Start it with ``COMMAND.BIST_START``, wait for
   ``STATUS.BIST_DONE`` and read ``BIST_RESULT``. The ``status`` pad shows the aggregate pass after a run.
 - Changing the window start, interval or shift restarts averaging: the next ping only fills the ping
@@ -36,5 +405,78 @@ Test
 - Scan: ``test_mode`` = 1 switches every domain to ``clk`` and takes every reset from the ``rst_n`` pad,
   which must be held high while shifting. Eight chains of at most 1,200 flops run from
   ``fea_data[7:0]`` to ``hout_data[7:0]``. Shift at up to 25 MHz with ``scan_en`` = 1, capture with
-  ``scan_en`` = 0.
-- Memory test: one March C- run tests all nine SRAMs in parallel in about 5,200 cycles at 115.2 MHz.
+  ``scan_en`` = 0. The chains hold 1,183 to 1,188 flops each and were shifted on the routed netlist
+  (make signoff of 3a43cfd).
+- Memory test: one March C- run tests all nine SRAMs in parallel at 115.2 MHz. It took 5,152 cycles in
+  the testbench and 5,151 cycles from the start to the ``status`` pad on the routed netlist (make
+  signoff of 3a43cfd).
+
+Known limits
+------------
+
+- Hold is thin at the fast corner: +0.061 ns in sign-off (every mode, development run of d03c327) and
+  +0.028 ns in the flat timing across the lanes (make signoff of 3a43cfd), both on the memory test's
+  address into the scratch SRAM (``u_fitter.u_collar.addr_q[7]`` to ``A_BIST_ADDR[7]``). The macro uses
+  that address only during a memory test, so a shortfall would show as a failing memory test of the
+  scratch SRAM rather than in operation.
+- Every timing figure through an SRAM and the SRAMs' share of power rest on the kit's Liberty views of
+  the two macros, at all three corners, and are estimates to that extent. This holds for the thin
+  hold above and for the read path, which the kit's slow view puts at 6.4 to 6.6 ns of the 8.68 ns
+  period. On the workload the SRAMs take about 1.2 mW of the 41.69 mW, at full load 55.26 mW of the
+  141.83 mW, charged from the fast view's access energies.
+- Four of the chip's 30 drawn mutants and one of the lane's 30 survive the testbenches (development
+  runs of d03c327 at both levels). Three of them touch the system: a front-end
+  pointer synchronizer without reset is harmless only because ``clk`` runs through reset,
+  the window close may move by one ``clk`` cycle (so a report's latency is not exact to the cycle),
+  and a stuck-high BIST read enable in a lane turns BIST writes into write-throughs that no compared
+  read sees. The others (``read_count[6]``, the fitter's clock gate held on while idle) change no
+  output. Of the chip's control draw, 18 of 20 are caught. Its survivor in ``cvl_fit_convert``, the
+  case match of ``STAGE_TOP`` inverted for the register ``top``, is not yet argued in the
+  verification plan.
+- The package drawing is not fixed. The pad list assumes a 10 x 10 mm QFN-72 body, and its bond wires
+  run from 3.50 mm up to 4.89 mm at the corner pins 36 (``IOVSS``) and 55 (``hout_data[7]``). The
+  assembly house must confirm them. The pin timing stops at the bond pad, with the wire, the lead and
+  the board lumped into the 10 pF.
+- The full-load grid, the flat timing and the netlist simulations were not run again for d03c327.
+  Its flow built the same layout as make signoff of 3a43cfd, byte for byte (DEF, netlist and GDS of
+  both levels and the chip's extraction), so that run's figures stand for it.
+- The testbench's eight runs took 102 s in sign-off's bench check (development run of d03c327), and
+  about 47 s in the project's own bench check (``runs/chipmut.rst``), against the 40 s that sign-off aims at. This is still
+  open. It slows the netlist simulations and the mutants, not the chip.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is
+     - Figures taken here
+   * - whole sign-off of the chip, development run of d03c327
+     - ``signoff run signoff/turkana_cvl.toml``, started at 15:47 UTC on 2026-12-23 on the layout built
+       by the flow of commit d03c327, with its timing reports by mode and corner. It ended SIGNOFF
+       FAIL on ``levels`` and ``record`` only, as told under Power.
+     - every pin margin, hold +0.061 ns, top and pad power, mutants, bench time
+   * - whole sign-off of the lane, development run of d03c327
+     - ``signoff run signoff/cvl_lane.toml`` on the lane of the same flow, SIGNOFF PASS
+     - lane power and drop, lane mutants
+   * - pin timing session on the layout of d03c327
+     - ``scripts/pin_timing.tcl`` in the router, once per mode and corner, on the routed DEF with the
+       extraction of the chip's development run. It agrees with that run's slacks within 9 ps at every
+       pin.
+     - times at the pins, transitions, the 15 pF and 20 pF margins
+   * - make signoff of 3a43cfd
+     - ``runs/make_signoff.rst``, on a layout that is byte for byte the one of d03c327
+     - chip power on the workload, full-load power, drop and pad currents, flat hold, scan and BIST
+       on the routed netlist
+   * - grid check on the routed snapshot
+     - ``runs/power_grid.rst``
+     - the west-only feed
+   * - pad list
+     - "Pads and bonding", written from the routed chip
+     - supply pins, bond wires
+
+The pin timing session is run with the layout's libraries in ``LIBS``, ``MODE``, ``CORNER``, ``SDC``,
+``SPEF`` and ``IN_DEF`` set, as ``$(LAYOUT) scripts/pin_timing.tcl``. It fails when a pin of an
+interface has no timed path or a negative slack, or when a net off the pad nets lacks parasitics.
