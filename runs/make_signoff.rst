@@ -97,7 +97,7 @@ reads 0. The goal of 16,000 cycles is judged on the longest run, ``bench_max_bis
      - +0.061
    * - Power on the workload (mW)
      - 5.26
-     - 41.69 (SRAMs 21.05, pads 3.58)
+     - 41.69 (lanes 21.05, pads 3.58)
    * - Static IR drop
      - 0.026%
      - 0.364%

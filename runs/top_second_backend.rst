@@ -155,8 +155,9 @@ The run recorded the chip's figures in ``runs/signoff.csv``, and the pending lis
      - 30,856
      - 31,049
 
-The first run's power had 0.015 mW in the SRAMs, so their activity was hardly annotated. This run gives
-them 21.0 mW, and the 41.7 mW agree with the plan's estimate of 40 mW.
+The first run's power had 0.015 mW in its macros. This run gives them 21.0 mW, and the 41.7 mW agree
+with the plan's estimate of 40 mW. Correction, found later: the 21.0 mW are the four lanes, each counted
+with its own lane run's 5.26 mW, which the first run did not find; the SRAMs take about 1.2 mW.
 
 What is left
 ------------

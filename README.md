@@ -46,9 +46,10 @@ testbench at that commit.
 | Metal density | the kit's bars, every layer | sign-off density deck passes; lowest 800 um window 28.5% (Metal2) | whole sign-off; fill report |
 | Antennas | checked by sign-off | sign-off's antenna check passes at both levels; 0 markers with diodes counted only from the layer where they join | whole sign-off; strict antenna check |
 
-SRAM power comes from the kit's Liberty, and the SRAM timing views are the kit's. The first whole run's
-18.2 mW on the workload had almost no SRAM activity annotated; the 41.7 mW here includes 21.0 mW of
-SRAM power, against the plan's estimate of 40 mW.
+SRAM power comes from the kit's Liberty, and the SRAM timing views are the kit's. Of the 41.7 mW on the
+workload, 21.0 mW are the four lanes, each counted with its own run's 5.26 mW, and the SRAMs take about
+1.2 mW (0.015 mW at the top and 0.30 mW in each lane's bank); the plan estimated 40 mW. A chip run that
+does not find the lane's own run counts the lanes as 0 mW, as the first whole run did (18.2 mW).
 
 ## Status
 
