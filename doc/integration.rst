@@ -477,6 +477,6 @@ Runs
      - "Pads and bonding", written from the routed chip
      - supply pins, bond wires
 
-The pin timing session is run with the layout's libraries in ``LIBS``, ``MODE``, ``CORNER``, ``SDC``,
-``SPEF`` and ``IN_DEF`` set, as ``$(LAYOUT) scripts/pin_timing.tcl``. It fails when a pin of an
+``make pin-timing`` runs the pin timing session once per mode and corner, after the chip's sign-off
+run, whose extraction it reads, and writes ``build/pins/MODE_CORNER.txt``. It fails when a pin of an
 interface has no timed path or a negative slack, or when a net off the pad nets lacks parasitics.
