@@ -421,7 +421,8 @@ module tb_cvl_lane;
   endtask
 
   // START
-  int watchdog_cycles = 200000;
+  // The run takes about 2,000 cycles, so a run that hangs ends after 10,000.
+  localparam int WATCHDOG_CYCLES = 10000;
 
   initial begin
     real period;
@@ -498,7 +499,7 @@ module tb_cvl_lane;
   end
 
   initial begin
-    repeat (watchdog_cycles) @(posedge clk);
+    #(WATCHDOG_CYCLES * CLK_PERIOD_NS);
     fail("watchdog");
     $display("BENCH FAIL");
     $finish;
