@@ -12,9 +12,9 @@ cvl_lane,setup_slack_ns,1.14782
 cvl_lane,synth_cells,3555
 cvl_lane,timed_endpoints,9864
 cvl_lane,wire_length_um,222367
-turkana_cvl,bench_bist_cycles,0
+turkana_cvl,bench_bist_cycles,5152
 turkana_cvl,bench_fit_cycles,15446
-turkana_cvl,bench_instant_cycles,523
+turkana_cvl,bench_instant_cycles,445
 turkana_cvl,cell_area_um2,705763
 turkana_cvl,core_area_um2,3.66214e+06
 turkana_cvl,die_area_um2,7.05529e+06
@@ -24,7 +24,7 @@ turkana_cvl,hold_slack_ns,0.061127
 turkana_cvl,max_delays_ns,8.68
 turkana_cvl,multicycles,3
 turkana_cvl,period_ns,8.68
-turkana_cvl,power_mw,41.6863
+turkana_cvl,power_mw,41.6912
 turkana_cvl,setup_slack_ns,0.632339
 turkana_cvl,synth_cells,31049
 turkana_cvl,timed_endpoints,52792
