@@ -12,39 +12,58 @@ The chip is built in IHP SG13G2 at 115.2 MHz (8.680 ns) with about 45,000 standa
 macros, March C- memory BIST, full scan in eight chains and a 72-pad QFN ring. The covariance lane
 `cvl_lane` is hardened once and placed four times.
 
-![Routed chip](runs/turkana_cvl_routed.png)
+<img src="runs/turkana_cvl_routed.png" alt="Routed chip" width="480">
 
 The picture shows the routed chip: ping buffers in the west column, the fitter's scratch
 SRAM at the north-west, the four lanes in the east column and the logic in the spine between them.
 
+## Release 1.0
+
+Release 1.0 is this commit, tagged `v1.0`. It hands over, built by `make views` from the databases that
+sign-off judged (`doc/views.rst`):
+
+- the chip GDS with seal ring and fill, and the lane's GDS;
+- the routed netlists of both levels, with and without supply pins, and their parasitics at the slow,
+  typical and fast corners;
+- plain SDC of every mode (func, shift, mbist) at both levels, both abstracts, the lane's Liberty at
+  three corners and a pin timing model of the chip per corner;
+- the scan chain order of the final netlist and a manifest of every file with its checksum.
+
+The Liberty views, the abstracts and every timing and power figure rest on the kit's SRAM models. The
+pad list and bonding diagram are in `doc/pads.rst`, the memory test procedure in
+`doc/memory_test.rst`, the scan procedure in `doc/scan.rst`, and the integration notes for the board and
+host software in `doc/integration.rst`.
+
 ## Targets
 
-Both levels are signed off (SIGNOFF PASS). The chip and lane figures come from the whole sign-off runs
-of `make signoff` on a clean checkout of commit `3a43cfd` (record `runs/make_signoff.rst`), which
-agreed in every recorded figure with the in-place run of commit `11aa7d1` (`runs/top_second_backend.rst`,
-`runs/lane_mutants.rst`); the flat, grid, fill and netlist figures from the layout checks of the same
-`make signoff` run, whose first runs and bad inputs are recorded in `runs/flat_timing.rst`,
-`runs/power_grid.rst`, `runs/fill.rst`, `runs/netsim.rst` and `runs/netlist_checks.rst`; the antenna
-figure from the strict antenna check on that run's GDS (`runs/antenna.rst`); the cycle figures from the
-testbench at that commit.
+Both levels are signed off (SIGNOFF PASS), with the outline fixed at RTL freeze as a locked goal. The
+chip and lane figures come from the whole sign-off runs of the layouts of this commit, which are byte
+for byte those of `make signoff` on clean checkouts of `3a43cfd` and `222f965` (`runs/make_signoff.rst`);
+power and the bench figures from the in-place sign-off run of this commit's testbench (bench and power,
+23 December, recorded in `runs/signoff.csv`); the flat, grid and netlist figures from the layout checks
+of `make signoff` (`runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsim.rst`,
+`runs/netlist_checks.rst`); the antenna figure from the strict antenna check (`runs/antenna.rst`). The
+record of the release's own clean-checkout run is `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup, func and mbist | met at slow, 1.08 V, 125 C, 5% OCV | chip +0.632 ns, lane +1.148 ns; flat +0.373 ns | whole sign-off; flat timing |
-| Setup, shift (40 ns) | met | chip +1.256 ns, lane +13.68 ns | whole sign-off |
+| Setup, shift (40 ns) | met | chip +1.255 ns, lane +13.68 ns | whole sign-off |
 | Hold, every mode | met at slow and fast | chip +0.061 ns, lane +0.099 ns (fast); flat +0.028 ns | whole sign-off; flat timing |
 | Clock insertion, clk, slow | balanced across both levels | 1.605 to 2.042 ns over 8,886 registers of the chip and its lanes (spread 0.438 ns); lane alone 0.812 to 0.910 ns | flat clock report |
-| Utilization | 56% flat | 55.9% as synthesized, 63.8% as built (core 2,074.6 x 1,765.3 um, die 2,815.2 x 2,506.1 um) | flat utilization |
+| Outline | die area at most 7,056,000 um2 (locked goal) | die 2,815.2 x 2,506.1 um = 7,055,285 um2, core 2,074.6 x 1,765.3 um | whole sign-off, goals |
+| Utilization | 56% flat | 55.9% as synthesized, 63.8% as built | flat utilization |
+| Standard cells | about 31,000 (the specification's estimate); at most 42,000 at the top | top 31,049, each lane 3,555, about 45,000 in all; the fitter (12,359 against 5,000) and the operand network (6,699 against 5,000) carry the excess | synthesis |
 | Static IR drop, workload | 3% per rail, 2.0% top and 1.0% lane | chip 0.36%, lane 0.026%, on 41.7 mW | whole sign-off |
 | Static IR drop, full load | the same, memory test at the fast corner | 1.22% top, 1.34% with the lane (VDD), on 141.8 mW | grid check |
 | Electromigration | DC limits of the kit | worst Metal5 at 0.28, worst supply pad at 0.43 of its limit | grid check |
-| BIST run | 16,000 cycles | 5,152 cycles (bench), 5,151 on the routed netlist | bench run `bist`; netlist simulation |
-| Scan chains | at most 1,200 flops | 8 chains of 1,183 to 1,188 flops, flushed on the routed netlist | netlist checks; netlist simulation |
-| Standard cells | about 31,000 (the specification's estimate); at most 42,000 at the top | top 31,049, each lane 3,555, about 45,000 in all; the fitter (12,359 against 5,000) and the operand network (6,699 against 5,000) carry the excess | synthesis |
+| BIST run | 16,000 cycles | 5,152 cycles (bench), 5,150 to 5,152 at the `status` pad on the routed netlist, equal to the RTL at each start phase | bench run `bist`; netlist simulation |
+| Scan chains | at most 1,200 flops | 8 chains of 1,183 to 1,188 flops; every one of the 9,499 flops checked at its chain order position on the routed netlist | netlist checks; netlist simulation |
 | Fit latency | 20,000 cycles | 15,446 cycles | bench run `workload` |
-| Products of an instant | 768 cycles | 523 cycles | bench runs |
+| Products of an instant | 768 cycles | 445 cycles | bench run `workload` |
 | Metal density | the kit's bars, every layer | sign-off density deck passes; lowest 800 um window 28.5% (Metal2) | whole sign-off; fill report |
 | Antennas | checked by sign-off | sign-off's antenna check passes at both levels; 0 markers with diodes counted only from the layer where they join | whole sign-off; strict antenna check |
+| Bond wires | QFN-72 | 3.50 to 4.89 mm in an assumed 10 x 10 mm body | pad list |
 
 SRAM power comes from the kit's Liberty, and the SRAM timing views are the kit's. Of the 41.7 mW on the
 workload, 21.0 mW are the four lanes, each counted with its own run's 5.26 mW, and the SRAMs take about
@@ -54,8 +73,9 @@ does not find the lane's own run counts the lanes as 0 mW, as the first whole ru
 ## Status
 
 RTL freeze: the RTL is frozen at commit `8fbf1cd`. The die measured there is 2,815.2 x 2,506.1 um
-(7,055,285 um2), with a core of 2,074.6 x 1,765.3 um (3,662,138 um2), from the flat 56% utilization. A
-later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+(7,055,285 um2), with a core of 2,074.6 x 1,765.3 um (3,662,138 um2), from the flat 56% utilization. The
+die area is a locked goal of sign-off. A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
 
 Closed:
 
@@ -64,33 +84,35 @@ Closed:
   and the 388-cycle schedule of four lanes, so three lanes would drop a required macro. The 31,000 cells
   are the specification's estimate, and the planned size is corrected to about 45,000 (top about 31,000,
   lane about 3,550); nothing is padded or cut to reach 31,000 (`doc/plan.rst`, `runs/first_synthesis.rst`).
+  The fitter's cells by sub-block, and what sharing more arithmetic would cost and save, are in
+  `doc/plan/fitter.rst` (`make fitter-breakdown`).
 - Reference model and self-checking chip testbench (eight runs), and the lane's own bench, passing on
-  the RTL and on the netlists of both levels. Coverage 98.4% of lines and 96.8% of branches at the chip,
-  100% at the lane, checked in CI.
-- Mutants: chip 26 of 30 and 18 of 20 in control logic, lane 29 of 30 and 18 of 20.
+  the RTL and on the netlists of both levels. Every bench figure comes from a run that measures it.
+  Coverage and mutants are checked in CI (`doc/verification.rst`).
 - Constraints for func, shift and mbist at both levels.
 - Both levels from RTL to GDS by `make signoff`: floorplan, pad ring, power grid, scan with lockup
   latches, clock trees, routing, the lane's abstract and views per corner, the chip's GDS with the lanes
-  merged, seal ring and fill.
-- Whole sign-off of both levels by `make signoff` from a clean checkout of commit `3a43cfd`: SIGNOFF
-  PASS for `cvl_lane` (28 checks) and for `turkana_cvl` (30 checks, in func, shift and mbist), with
-  every figure matching `runs/signoff.csv`, and every layout check passed (`runs/make_signoff.rst`).
-  The lock check reads N/A there, because a clone outside the project folder does not reach the
-  locked limits; it passes in place.
-- Layout checks of the project, each seen to fail on a bad input: flat timing across the hierarchy in
-  every mode and corner, clock insertion at both levels, flat utilization, test logic off the macros'
-  functional pins, scan chain lengths, full-load IR drop and electromigration, and the scan
-  shift, BIST and four-state reset simulations of the routed netlist, and a strict antenna check of both
-  GDS. A second `make signoff` from a clean checkout of commit `222f965`, with the antenna check among
-  the layout checks, passed as a whole and built the same files byte for byte.
+  merged, seal ring and fill. Macro and lane positions follow their masters' sizes.
+- Layout checks of the project, each of which judges what sign-off leaves out and was seen to fail on a
+  bad input (`doc/checks.rst`): flat timing across the hierarchy in every mode and corner, clock
+  insertion at both levels, flat utilization, test logic off the macros' functional pins, scan chain
+  lengths, full-load IR drop and electromigration, the scan shift, memory test and four-state reset
+  simulations of the routed netlist, a strict antenna check of both GDS, and the pad list against the
+  routed chip. The fill has no check of its own, since sign-off's density deck judges it.
+- Hand-off: views, pad list and bonding diagram, memory test and scan procedures, integration notes.
 
 Open:
 
-- The testbench's eight runs take about 47 s against sign-off's aim of 40 s.
+- The testbench's runs take 61 to 108 s together in sign-off on this machine, depending on its load,
+  against sign-off's aim of 40 s (`runs/bench_time.rst`).
 - Hold margins are thin at the fast corner: +0.061 ns in sign-off and +0.028 ns in the flat timing at the
-  scratch SRAM's BIST address. The ping buffers' clocks run 0.37 to 0.67 ns ahead of the registers,
-  in the flow's estimate, and 0.26 to 0.48 ns in the flat clock report, against the plan's 0.5 ns.
-- Four survivors of the chip's mutant draw and one of the lane's, argued in `doc/verification.rst`.
+  scratch SRAM's BIST address. The ping buffers' clocks run 0.26 to 0.48 ns ahead of the registers in
+  the flat clock report, against the plan's 0.5 ns.
+- Mutant survivors, argued in `doc/verification.rst`.
+- Bond wires of up to 4.89 mm in the assumed 10 x 10 mm package body, which the assembly house has to
+  accept (`doc/pads.rst`).
+- The chip's pin timing model leaves out the two-cycle exceptions of `tx_gate`, `tr_switch` and
+  `status`, so it is pessimistic there (`doc/views.rst`).
 
 ## Using the repository
 
@@ -100,9 +122,15 @@ in [tools/README.rst](tools/README.rst), which also says which tool runs each st
 
 - Test command (what CI runs): `scripts/check.sh`
 - Flow through global placement: `make place`; both levels to GDS: `make chip`
-- Whole sign-off of both levels and every layout check: `make signoff`
-- Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid antenna-check`
-  (the antenna check takes about 85 minutes on the chip); its drawn bad inputs: `make antenna-cases`
+- Whole sign-off of both levels and every layout check: `make signoff` (about two hours; the strict
+  antenna check of the chip is the longest part)
+- Release bars of both levels, after `make signoff`: `make release-signoff`
+- Hand-off views into `build/views/`: `make views`
+- Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid antenna-check
+  pad-list pad-list-fault`; the antenna check's drawn bad inputs: `make antenna-cases`
+- Reports outside the checks: `make fill-report`, `make pin-timing` (after the chip's sign-off run),
+  `make fitter-breakdown`, and `make pads-doc`, which writes the pad list and diagram again after a
+  layout change
 
 `build/` holds every generated file and starts empty.
 
@@ -110,8 +138,13 @@ in [tools/README.rst](tools/README.rst), which also says which tool runs each st
 
 - `doc/plan.rst`: the specification, with floorplan, clocking and the derivation of sizes and budgets
 - `doc/interface.rst`: pads, resets, registers and packets
+- `doc/pads.rst`: pad list by package pin, bonding diagram and bond wire lengths, generated from the
+  routed chip
+- `doc/memory_test.rst`: the memory test procedure
+- `doc/scan.rst`: the scan procedure and chain table
 - `doc/integration.rst`: integration notes for the board and host software
+- `doc/views.rst`: the hand-off views and their uses
 - `doc/design_review.rst`: review cases and the tests that cover them
 - `doc/verification.rst`: the verification plan
-- `doc/checks.rst`: the layout checks of the project
+- `doc/checks.rst`: the layout checks of the project, and what sign-off leaves out that each covers
 - `runs/`: run records, table of runs and layout pictures
