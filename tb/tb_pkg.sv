@@ -86,7 +86,10 @@ package tb_pkg;
     return {scene_mix(seed + address * 2), scene_mix(seed + address * 2 + 1)};
   endfunction
 
+  // The models test fault_on before calling this, but the simulator evaluates
+  // the call on every read all the same, so it returns at once without a fault.
   function automatic bit path_has(input string path, input string part);
+    if (!fault_on) return 1'b0;
     if (part.len() == 0 || part.len() > path.len()) return 1'b0;
     for (int n = 0; n + part.len() <= path.len(); n++) begin
       if (path.substr(n, n + part.len() - 1) == part) return 1'b1;
