@@ -314,7 +314,7 @@ signoff: lane chip
 	  exit $$((lane | chip)); } & runs=$$!; \
 	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) || status=1; \
 	wait $$runs || status=1; \
-	tail -3 build/signoff/cvl_lane.log build/signoff/turkana_cvl.log; \
+	tail -n 3 build/signoff/cvl_lane.log build/signoff/turkana_cvl.log; \
 	exit $$status
 
 # RELEASE
@@ -326,7 +326,7 @@ release-signoff: lane chip
 	  > build/signoff/release_cvl_lane.log 2>&1 || status=1; \
 	signoff run signoff/turkana_cvl.toml --release --out build/signoff/release_turkana_cvl \
 	  > build/signoff/release_turkana_cvl.log 2>&1 || status=1; \
-	tail -3 build/signoff/release_cvl_lane.log build/signoff/release_turkana_cvl.log; \
+	tail -n 3 build/signoff/release_cvl_lane.log build/signoff/release_turkana_cvl.log; \
 	exit $$status
 
 # PICTURES
