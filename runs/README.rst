@@ -129,6 +129,14 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      -
      -
+   * - `Release 1.0 <release_1_0.rst>`_
+     - both levels rebuilt, signed off and released
+     - +0.632
+     - 0.00
+     - +0.061
+     -
+     - 0
+     -
    * - `Antennas in the strict reading <antenna.rst>`_
      - check of both GDS
      -

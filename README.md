@@ -19,8 +19,14 @@ SRAM at the north-west, the four lanes in the east column and the logic in the s
 
 ## Release 1.0
 
-Release 1.0 is this commit, tagged `v1.0`. It hands over, built by `make views` from the databases that
-sign-off judged (`doc/views.rst`):
+Release 1.0 is commit `e402107`, tagged `v1.0`. From a fresh clone of it, `make signoff` gave SIGNOFF
+PASS at both levels with every layout check passed, `make release-signoff` passed the release bars at
+both levels, `make views` built every view, and the scan-shift and memory-test simulations passed on the
+final netlist (`runs/release_1_0.rst`). Both make targets still ended with exit 2 from a faulty last
+line that only printed the verdicts, mended after the release in `b4bbd0b`. Later commits add the run
+record, documentation and a testbench speed-up that changes no figure (`3203cc0`).
+
+The release hands over, built by `make views` from the databases that sign-off judged (`doc/views.rst`):
 
 - the chip GDS with seal ring and fill, and the lane's GDS;
 - the routed netlists of both levels, with and without supply pins, and their parasitics at the slow,
@@ -37,13 +43,12 @@ host software in `doc/integration.rst`.
 ## Targets
 
 Both levels are signed off (SIGNOFF PASS), with the outline fixed at RTL freeze as a locked goal. The
-chip and lane figures come from the whole sign-off runs of the layouts of this commit, which are byte
-for byte those of `make signoff` on clean checkouts of `3a43cfd` and `222f965` (`runs/make_signoff.rst`);
-power and the bench figures from the in-place sign-off run of this commit's testbench (bench and power,
-23 December, recorded in `runs/signoff.csv`); the flat, grid and netlist figures from the layout checks
-of `make signoff` (`runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsim.rst`,
-`runs/netlist_checks.rst`); the antenna figure from the strict antenna check (`runs/antenna.rst`). The
-record of the release's own clean-checkout run is `runs/release_1_0.rst`.
+figures come from the release run of commit `e402107` (`runs/release_1_0.rst`): the chip and lane
+figures from its whole sign-off runs, the flat, grid, netlist, antenna and pad figures from the layout
+checks of its `make signoff`. The first runs and bad inputs of each layout check are recorded in
+`runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsim.rst`, `runs/netlist_checks.rst` and
+`runs/antenna.rst`. The layouts are byte for byte those of the earlier clean runs of `3a43cfd` and
+`222f965` (`runs/make_signoff.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -103,8 +108,10 @@ Closed:
 
 Open:
 
-- The testbench's runs take 61 to 108 s together in sign-off on this machine, depending on its load,
-  against sign-off's aim of 40 s (`runs/bench_time.rst`).
+- The testbench's runs take 61 to 108 s together in sign-off on this machine, depending on its load
+  (77 s in the release's sign-off run), against sign-off's bound of 40 s. The bench was profiled and
+  made 17% cheaper per simulated cycle without losing a check; the rest is the pings that the cases
+  need (`runs/bench_time.rst`).
 - Hold margins are thin at the fast corner: +0.061 ns in sign-off and +0.028 ns in the flat timing at the
   scratch SRAM's BIST address. The ping buffers' clocks run 0.26 to 0.48 ns ahead of the registers in
   the flat clock report, against the plan's 0.5 ns.
