@@ -1,0 +1,231 @@
+Testbench run time
+==================
+
+Sign-off's bench check builds the chip bench once and runs its eight plusargs entries. It timed the
+runs at 47 s together against the 40 s it aims at, because gate-level simulation and mutants repeat
+them many times. We looked for where the time goes before changing anything, and changed only the
+bench. No check, case, run or assertion was removed, and the case files are the same.
+
+Where the time goes
+-------------------
+
+The build takes about 28 s and is not part of the 40 s: Verilator itself needs 2 s, and 20 s go to
+compiling the one 2.7 MB function that holds the main process with every test task inlined, which
+sign-off builds without optimization. The simulator does not take tasks that touch module variables
+out of line, so we left the build as it is.
+
+The runs need 172 ms of chip time together (``bins`` 47, ``resets`` and ``tracker`` 34, ``descent`` 21,
+``sync`` 15, ``bist`` 9, ``workload`` 8 and ``host`` 4). We marked the phases of every run with the
+time of each ping start, report, run stop and bin readout. About 96% of the chip time is the pings
+that the case files ask for, at 2.0 ms for a ping of 300 instants. The rest is small:
+
+- three readouts of all 1,264 bins in ``bins``, 1.0 ms each,
+- the two sweeps of port A resets over the 32 word positions in ``resets``, 0.9 ms each,
+- BIST runs, run stops of 200 cycles, register checks and pad reset sweeps, together below 0.5 ms.
+
+None of these idle gaps can shrink much without changing what a run checks, and a ping cannot be
+shorter than 285 instants. The time is therefore in the cost of a simulated cycle, which we measured
+as instructions with callgrind on the first 2 ms and the whole of the ``workload`` run. A ``clk``
+cycle took about 19,000 instructions. 35% of them are the logic of the design and of the bench's
+processes. The rest is the simulator's scheduling, which evaluates every event that some process
+waits on about four times in each time step, at 2.7 time steps to a ``clk`` cycle (``clk``, ``hin_clk``
+and the front-end clocks):
+
+.. code-block:: text
+
+   whole workload run, 8 ms       17.6 billion instructions, 45 events, 7 waiting lists
+   design and bench logic         35.0%
+   events evaluated               21.2%
+   waiting lists and delays       18.7%
+   nba dispatcher                 12.9%
+   rest of the scheduling loop    11.3%
+
+Of the 45 events, 14 were the bench's own, and 7 edge lists had processes waiting on them: ``clk``,
+``hin_clk``, ``fea_clk``, ``feb_clk``, two named events and a ``wait`` on ``b_run``. Taking bench
+processes out one at a time, on the first 2 ms of ``workload`` (4.18 billion instructions), showed
+their share:
+
+.. code-block:: text
+
+   pin rule process on the falling clk edge      -5.0%
+   tx_gate and tr_switch edge processes          -3.6%
+   host-out timing check on hout_clk edges       -1.3%
+   chip start process on rst_n and hout_clk      -0.8%
+   all bench processes on pins (first 4 ms)     -14%
+
+A process on the falling ``clk`` edge makes the simulator take a second pass through its regions in
+every cycle. A process on a ``hout_clk`` edge does so every other cycle, because ``hout_clk`` only
+changes after the design's registers have been updated. The test-mode clock muxes of the chip cost
+another 8% (measured with ``test_mode`` never written), but they are the design's. Printing is a few
+lines a run and plays no part.
+
+The profile of the whole run also showed string copies and their memory calls. The SRAM models test
+``fault_on`` before they call ``path_has`` of ``tb_pkg`` to match the stuck bit's instance path, but
+the simulator evaluates the call, with a substring copy for every position of the path, on every read
+of all nine SRAMs. The test's own waits, polled on ``clk`` edges, take 0.7% of a whole run.
+
+The watchdog was 400 ms in every run, so a run that hangs under a mutant ran for about two minutes
+before it failed, and on a netlist, which simulates at about 0.5 ms a second, for about 13 minutes.
+
+Fixes
+-----
+
+- The output pins are read in one process on the rising ``clk`` edge, which sees each pin as it was
+  before the edge. It checks the pin rule, takes the host-out bytes one ``clk`` cycle after the
+  ``hout_clk`` rise, with ``rst_n`` and ``test_mode`` as they were at the rise, and counts the chip
+  start. The bench keeps ``rst_n``'s last change in the task that drives it instead of a process on
+  it.
+- ``tx_gate`` and ``tr_switch`` are followed by one process, and the host-out timing check by one on
+  the data pins, which asks for a change at the ``clk`` edge at which ``hout_clk`` falls.
+- The front-end clock processes drive their own words 50 ns after the rising edge, so nothing else
+  waits on those edges. Frames are taken by a call instead of a process on ``a_done`` and ``b_done``.
+- The named events and the ``wait`` became polls on ``clk``, and the pauses of the skew change are
+  constant delays. ``wait_instant`` now returns on the first ``clk`` edge after the frame, and the
+  resets placed after it count that edge, so they land on the same cycle as before.
+- ``path_has`` returns at once while no fault is on. The models are unchanged.
+- Each run has its own watchdog, a quarter and at least 2 ms above its chip time (7 to 59 ms), and the
+  lane bench's watchdog is 10,000 cycles instead of 200,000.
+
+The bench now adds 5 events and 2 waiting lists (``clk`` and ``hin_clk``) to the simulator's work, 36
+events in all. The whole ``workload`` run takes 14.65 billion instructions instead of 17.65 (-17%): 15.34
+billion after the pins were read in one process, and the fault path match saved 4.5% more.
+
+The one change that a run can see is that a host response or report is taken one ``clk`` cycle later.
+The reads that follow then start up to one ``hin_clk`` period later, and the read that first finds the
+drained bin in ``workload`` is one read earlier: ``instant_cycles`` reads 445 instead of 523, within its
+stated resolution of one read. Every other figure of every run is the same.
+
+Each changed check was seen to fail on a scratch copy of the RTL, built with the new bench:
+
+.. code-block:: text
+
+   host-out registers on the rising divider edge   ERROR hout changed at 3820298020, not with a falling edge of hout_clk
+   core reset taken straight from the pad          ERROR first hout_clk rise on clk edge 2 after rst_n rose at 1000000, expected edge 4
+   status pad inverted for one cycle in 256        ERROR output 100 (status, tr_switch, tx_gate) changed in two consecutive cycles
+   tx_gate one instant longer                      ERROR tx_gate of ping 0 lasts 9 instants, TX_LEN is 8
+   tx_gate never rises                             ERROR report 0: no window end seen for ping 3 ... ERROR watchdog (at 11 ms)
+   lane bench with a 1,000-cycle watchdog          ERROR cycle 1000: watchdog
+
+Figures
+-------
+
+Every run printed all three ``FIGURE`` lines, with 0 for a figure it had not measured. Sign-off takes
+``bench_bist_cycles`` from the ``workload`` run, else from the first run that prints it, so it recorded
+0. A run now prints only the figures it measured, and the report of the bench check gives
+``bench_bist_cycles`` 5,152 from the ``bist`` run (commit ``1a93a6d``, ``build/bench/chip_1``), with
+``bench_min_bist_cycles`` and ``bench_max_bist_cycles`` both 5,152 and ``bench_min_instant_cycles``
+523 instead of 0.
+
+Before and after
+----------------
+
+The instructions are callgrind's count of each whole run, on the bench built as sign-off builds it,
+before (commit ``cd5cb78``) and after (commit ``3203cc0``). The seconds are the runs' own times from
+two sign-off bench checks with ``-j 1``, one right after the other on a quiet machine
+(``build/bench/cmp_old_j1_15315`` and ``build/bench/cmp_new_j1_16437``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Chip time (ms)
+     - Instructions before (billions)
+     - Instructions after
+     - Change
+     - Seconds before
+     - Seconds after
+   * - ``workload``
+     - 8
+     - 17.6
+     - 14.7
+     - -17%
+     - 3.3
+     - 3.3
+   * - ``bins``
+     - 47
+     - 105.6
+     - 85.4
+     - -19%
+     - 18.8
+     - 15.5
+   * - ``bist``
+     - 9
+     - 19.4
+     - 16.0
+     - -17%
+     - 3.4
+     - 3.3
+   * - ``resets``
+     - 34
+     - 74.4
+     - 61.5
+     - -17%
+     - 17.8
+     - 12.4
+   * - ``tracker``
+     - 34
+     - 74.8
+     - 61.5
+     - -18%
+     - 14.6
+     - 12.9
+   * - ``descent``
+     - 21
+     - 47.3
+     - 38.7
+     - -18%
+     - 9.5
+     - 7.0
+   * - ``sync``
+     - 15
+     - 32.1
+     - 26.9
+     - -16%
+     - 6.0
+     - 4.8
+   * - ``host``
+     - 4
+     - 9.1
+     - 7.4
+     - -19%
+     - 1.7
+     - 1.4
+   * - all eight
+     - 172
+     - 380.3
+     - 312.0
+     - -18%
+     - 75.1
+     - 60.5
+
+The pair before it gave 82.5 s and 66.6 s. Six pairs of checks with ``-j 4``, taken while others loaded
+the machine up to a load of 35, gave 108/98, 80/61, 102/100, 124/85, 88/86 and 88/69 s. The build
+takes 28 to 33 s of each check, before and after.
+
+Sign-off's checks of the new bench, with the commits above:
+
+.. code-block:: text
+
+   turkana_cvl  --only lock,design,bench,coverage,mutants   all PASS
+     coverage   lines 98.682 % (2096 of 2124), branches 96.881 % (963 of 994); before 98.446 %, 96.781 %
+     mutants    26 of 30 caught, control 18 of 20; the same six survivors as before
+   turkana_cvl  --only gatesim                              16 of 16 items passed, 553 s
+   cvl_lane     --only lock,design,bench,coverage,mutants   all PASS, 100 % lines and branches, 29 of 30, 18 of 20
+   cvl_lane     --only gatesim                              2 of 2 items passed, 24 s
+
+Open
+----
+
+The seconds depend on the machine far more than on the bench. On this machine the bench before took 75
+to 83 s with ``-j 1``, not the 47 s recorded earlier, and the shared machine was busy during most of our
+measurements. The instruction counts are exact. The bench now needs 18% fewer instructions, so the
+eight runs that took 47 s take about 38.5 s on that machine, just under the 40 s and well above the
+30 s we aimed at. The rest is the pings that the cases ask for and the design's own events: the
+chip's test-mode clock muxes alone cost 8%. A larger saving needs fewer or shorter pings in the cases,
+which would change what the runs check, or a faster build of the simulation, which sign-off makes.
+
+Gate-level simulation and mutants were not timed before and after on equal terms. Sign-off's netlist
+runs took 680 s (before the fault path change) and 553 s for the 16 items with the new bench, where earlier whole sign-off runs took
+463 to 798 s, and the mutant check took 1,124 s and 1,312 s against 997 to 1,366 s. A netlist simulates
+about five times slower than the RTL, so the bench's share there is smaller. The new watchdogs shorten
+only runs that hang.
