@@ -78,7 +78,7 @@ the specification allows.
        of reset synchronizer, two of the host-out divider); a release within 1 ns of a ``clk`` edge is
        not judged
    * - host-out
-     - ``hout_data`` and ``hout_valid`` change within 2 ns of the falling edge of ``hout_clk``,
+     - ``hout_data`` and ``hout_valid`` change only at the ``clk`` edge at which ``hout_clk`` falls,
        ``hout_data`` is 0 while ``hout_valid`` is 0, packets are whole and separated by an idle period
    * - reads
      - every register and bin read gets its response within 20,000 cycles, with the address echoed; a
@@ -86,6 +86,20 @@ the specification allows.
    * - SRAM models
      - ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and after every ``A_BIST_EN`` change (an
        assertion in each of the nine macro models)
+
+The bench reads ``status``, ``tx_gate``, ``tr_switch``, ``hout_clk``, ``hout_valid`` and ``hout_data``
+in one process on the rising ``clk`` edge, where each pin still shows the value it took at the edge
+before. A ``hout_clk`` rise is therefore taken one ``clk`` cycle after it happens, with ``rst_n`` and
+``test_mode`` as they were at the rise. The host-out pins hold until the falling edge of ``hout_clk``,
+so the byte is the one the board would sample, but the bench sees a response one cycle later than the
+pins give it. Changes of ``hout_valid`` and ``hout_data`` and the edges of ``tx_gate`` and
+``tr_switch`` are followed as events, at the time they happen. The bench has few processes on pins and
+clock edges, because the simulator evaluates every event that a process waits on several times in each
+time step (see ``runs/bench_time.rst``).
+
+Each run has a watchdog set a quarter, and at least 2 ms, above the chip time it takes (the table under
+Results), so that a run that hangs under a mutant or a netlist ends early. ``+watchdog_ms=N`` overrides
+it.
 
 The SRAM models in ``tb/models`` behave as the macros' data sheet describes (write with bit mask, write
 through on a read-write, read data held until the next read, BIST port selected by ``A_BIST_EN``) and
@@ -95,8 +109,11 @@ whose instance path contains a given name, which is how a stuck bit is placed in
 Figures
 ~~~~~~~
 
-Each run prints ``FIGURE instant_cycles``, ``FIGURE fit_cycles`` and ``FIGURE bist_cycles`` at its end,
-the worst value it measured or 0. All are ``clk`` cycles taken at the pins:
+A run prints at its end a ``FIGURE`` line for each figure it measured, with the worst value, and none
+for a figure it did not measure. Sign-off takes a figure from the ``workload`` run, or else from the
+first run that prints it. ``instant_cycles`` comes from the ``workload`` run, ``fit_cycles`` from every
+run that sees a report and ``bist_cycles`` from the ``bist`` run. All are ``clk`` cycles taken at the
+pins:
 
 - ``instant_cycles``: from the last word of a window's instant 255 at the front-end pads to the host
   bin read that is first answered not busy. It bounds the time the lanes take to commit the last instant
@@ -236,7 +253,8 @@ end of cycle r + 4, so ``lane_idle`` must be 1 again in cycle r + 6.
 Every readout must come after 6 or 7 cycles, in step with the read phase, with ``rd_valid`` for one
 cycle. The chip reset pulse is 4 ns long, far below the chip's 1 us. The lane section gives ``rst_n`` as
 asynchronous without a length, and a pulse between two ``clk`` edges is the case in which a flop that
-lacks its reset keeps its value. The run takes about 2,000 cycles and a few milliseconds.
+lacks its reset keeps its value. The run takes 1,954 cycles (17 us of chip time) and a few
+milliseconds, and its watchdog ends a run that hangs after 10,000 cycles.
 
 Mutants and coverage
 --------------------
@@ -278,7 +296,10 @@ bench would not count in a release run, which is why the lane bench is not one.
      - 29 of 30, with the lane bench as the lane's bench
      - 18 of 20
 
-The survivors below change no output under the stimulus that the specification allows:
+The bench that reads its pins in one process (``runs/bench_time.rst``) catches the same mutants as
+before: 26 of 30 and 18 of 20 at the chip, with the same six survivors, and 29 of 30 and 18 of 20 at
+the lane, with the same three. The survivors below change no output under the stimulus that the
+specification allows:
 
 - ``read_count[6]`` set while the fit engine is idle is cleared by ``fit_start`` before it is read.
 - ``busy_seen`` with its hold inverted moves the window close by at most one ``clk`` cycle, and no rule
@@ -288,6 +309,11 @@ The survivors below change no output under the stimulus that the specification a
 - A front-end pointer synchronizer without reset is cleared on the first ``clk`` edge of every reset,
   because ``clk`` runs through the 1 us reset and its input is a reset flop.
 - ``read_lag`` after the same-ping zero lag is never used, since that lag is the last one read.
+- The converter's ``STAGE_TOP`` match inverted for ``top`` alone loads the leading-one position of the
+  magnitude in the last rotation cycle instead of the cycle after it. The last rotation step moves the
+  magnitude by at most ``|y| >> 13``, a few LSBs, so ``top`` differs only for a magnitude within a few
+  LSBs of a power of two, and only then is the log magnitude an octave off. No bin sum of the bench's
+  scenes lands there, and no test at the pins can place one there without a scene built for it.
 - A stuck-high BIST read enable (the collar's ``A_BIST_REN``, or the lane's ``test_ren``) turns BIST
   writes into write-throughs. The new ``A_DOUT`` lands one edge after the collar captures, every compared
   read replaces it, and the functional side reads before it uses ``A_DOUT``. The data sheet states no
@@ -302,8 +328,9 @@ queue whose pushes meet pops, the inverted multiply clock pushes every sum one c
 full-queue stream drops one, and ``|pipe_update`` stuck at 0 raises ``lane_idle`` before the last bank
 write. The collar's ``access_ok`` stuck at 1 breaks the SRAM model's ``A_BIST_EN`` rule.
 
-Coverage over all eight runs is 98.4% of lines and 96.8% of branches, the same with and without the
-soft resets in test mode (98.1% and 95.9% before the checks above). The ``log2_count`` entries for pair
+Coverage over all eight runs is 98.7% of lines and 96.9% of branches (2,096 of 2,124 and 963 of 994).
+It was 98.4% and 96.8% with and without the soft resets in test mode, before the bench read its pins in
+one process, and 98.1% and 95.9% before the checks above. The ``log2_count`` entries for pair
 counts 11, 13, 17, 19, 22, 23, 25 to 27 and 29 to 31 are unreachable, since no lag has those pair
 counts.
 
@@ -320,88 +347,90 @@ made it fail, as it should.
 Results
 -------
 
-All eight runs pass on the RTL as it stands, built with Verilator 5.046 (``--binary --timing``, one
-thread). The simulator reaches about 3.0 ms of chip time per second, about 345,000 ``clk`` cycles a
-second. The clock gates put much of the combinational logic in front of the clock edges, so the speed
-changes little between an idle chip (3.4 ms/s) and full load.
+All eight runs pass on the RTL as it stands, built by sign-off with Verilator 5.046 (``--binary
+--timing``, one thread), and on the synthesized and the routed netlist from three random starts and
+from all ones. The runs take 172 ms of chip time together, and 96% of it is the pings that the case
+files ask for: the ``bins`` run needs 22 pings of 300 instants for its three averages, and no ping can
+be shorter than 285 instants. We have not shortened any run below what its review finding asks for.
+
+The seconds a run takes follow the load of the machine more than anything else, so the table gives the
+simulator's instructions, counted with callgrind on the bench as sign-off builds it. A ``clk`` cycle
+costs about 16,000 of them, most of it for the design's own logic and events. ``runs/bench_time.rst`` says where the
+time goes and what the bench does to keep its share small.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
      - Chip time (ms)
-     - Wall time (s)
+     - Watchdog (ms)
+     - Instructions (billions)
      - ``instant_cycles``
      - ``fit_cycles``
      - ``bist_cycles``
    * - ``workload``
-     - pass
      - 8
-     - 2.9
-     - 523
+     - 11
+     - 14.7
+     - 445
      - 15,446
      - 
    * - ``bins``
-     - pass
      - 47
-     - 15.6
+     - 59
+     - 85.4
      - 
      - 15,445
      - 
    * - ``bist``
-     - pass
      - 9
-     - 2.9
+     - 11
+     - 16.0
      - 
      - 15,446
      - 5,152
    * - ``resets``
-     - pass
-     - 32
-     - 10.9
+     - 34
+     - 43
+     - 61.5
      - 
-     - 15,446
+     - 15,448
      - 
    * - ``tracker``
-     - pass
      - 34
-     - 11.1
+     - 43
+     - 61.5
      - 
      - 15,446
      - 
    * - ``descent``
-     - pass
      - 21
-     - 7.0
+     - 27
+     - 38.7
      - 
      - 15,445
      - 
    * - ``sync``
-     - pass
      - 15
-     - 4.9
+     - 19
+     - 26.9
      - 
      - 15,445
      - 
    * - ``host``
-     - pass
      - 4
-     - 1.2
+     - 7
+     - 7.4
      - 
-     - 15,444
+     - 5,164
      - 
 
-The worst figures are 523, 15,446 and 5,152 cycles against the specification's 768, 20,000 and
-16,000. The sign-off bench check passed all 14 of its items on the same sources, with the case files
-listed as bench data. The runs took 57 s together here and 72 s in the sign-off build before every
-bench delay was made a constant. Since then the ``host`` run takes 6.8 rather than 9.9 billion
-instructions, and the eight runs took 39 s together on a lightly loaded machine and 49 s on a busy one,
-against the 40 s that sign-off aims at. Most of it is pings: the ``bins`` run needs 22 pings of 300
-instants for its three averages, and no ping can be shorter than 285 instants. We have not shortened
-any run below what its review finding asks for. The soft resets in test mode add 6,053 ``clk`` cycles
-to the ``host`` run, and the sign-off bench check then timed the eight runs at 47 s in all (53 s in
-the run before them, on a busier machine).
+The worst figures are 445, 15,448 and 5,152 cycles against the specification's 768, 20,000 and
+16,000. The sign-off bench check passed all 14 of its items, with the case files listed as bench data.
+The eight runs take 312 billion instructions, 380 billion before (-18%). On the machine of that
+measurement one check with ``-j 1`` timed them at 60.5 s, against 75.1 s for the bench before in the
+check just ahead of it. Scaled to the 47 s that the bench before took on a quieter machine, the eight
+runs take about 38.5 s, just under the 40 s that sign-off aims at.
 
 The checks were each seen to fail on a bad input:
 
@@ -425,7 +454,12 @@ The checks were each seen to fail on a bad input:
 - an SRAM model driven with ``A_MEN`` high in the cycle before an ``A_BIST_EN`` edge stopped on its
   assertion,
 - the four-state reset simulation failed on a copy of the top whose ``status`` came from an unreset
-  flop.
+  flop,
+- with the pins read in one process, host-out registers clocked on the rising divider edge changed
+  ``hout_data`` off the falling edge of ``hout_clk``, a ``status`` pad inverted for one cycle in 256
+  changed in two consecutive cycles, ``tx_gate`` one instant longer broke ``TX_LEN``, a core reset taken
+  from the pad put the first ``hout_clk`` rise on edge 2, and a tracker that never raises ``tx_gate``
+  ended the ``workload`` run at its 11 ms watchdog.
 
 Not covered
 ~~~~~~~~~~~
