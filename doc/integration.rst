@@ -437,12 +437,14 @@ Known limits
   run from 3.50 mm up to 4.89 mm at the corner pins 36 (``IOVSS``) and 55 (``hout_data[7]``). The
   assembly house must confirm them. The pin timing stops at the bond pad, with the wire, the lead and
   the board lumped into the 10 pF.
-- The full-load grid, the flat timing and the netlist simulations were not run again for d03c327.
-  Its flow built the same layout as make signoff of 3a43cfd, byte for byte (DEF, netlist and GDS of
-  both levels and the chip's extraction), so that run's figures stand for it.
-- The testbench's eight runs took 102 s in sign-off's bench check (development run of d03c327), and
-  about 47 s in the project's own bench check (``runs/chipmut.rst``), against the 40 s that sign-off aims at. This is still
-  open. It slows the netlist simulations and the mutants, not the chip.
+- The full-load grid, the flat timing and the netlist simulations of d03c327 were not run apart. Its
+  flow built the same layout as make signoff of 3a43cfd, byte for byte (DEF, netlist and GDS of both
+  levels and the chip's extraction), and the release run of e402107 built it again and passed them
+  all with the same figures (``runs/release_1_0.rst``).
+- The testbench's eight runs take 60.5 s together on a quiet machine (75.1 s before the bench was made
+  18% cheaper per simulated cycle) and 77 s in the release's sign-off run, against the 40 s that
+  sign-off aims at (``runs/bench_time.rst``). This is still open. It slows the netlist simulations and
+  the mutants, not the chip.
 
 Runs
 ----

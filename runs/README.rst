@@ -129,6 +129,14 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      -
      -
+   * - `Testbench run time <bench_time.rst>`_
+     - testbench only
+     -
+     -
+     -
+     -
+     -
+     -
    * - `Release 1.0 <release_1_0.rst>`_
      - both levels rebuilt, signed off and released
      - +0.632
