@@ -158,9 +158,20 @@ $(LANE)/views.sdc: constraints/cvl_lane_func.sdc
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(LANE)/cvl_lane_%.lib: $(LANE)/final.odb $(LANE)/views.sdc flow/lane/timing_model.tcl
+# PARASITICS BY CORNER
+# The router's extraction is nominal. As in sign-off, the slow corner takes
+# its capacitance times 1.12 and the fast corner times 0.88, so that each
+# view of the lane has the wires that sign-off gives it at that corner.
+RC_SCALE_slow := 1.12
+RC_SCALE_typ := 1.00
+RC_SCALE_fast := 0.88
+
+$(LANE)/final_%.spef: $(LANE)/final.odb scripts/scale_spef.py
+	python3 scripts/scale_spef.py $(RC_SCALE_$*) $(LANE)/final.spef $@
+
+$(LANE)/cvl_lane_%.lib: $(LANE)/final.odb $(LANE)/final_%.spef $(LANE)/views.sdc flow/lane/timing_model.tcl
 	LEF_MACROS="$(word 1,$(LEF_SRAMS))" LIBS="$(LIBS_$*)" SDC=$(LANE)/views.sdc \
-	CORNER=$* IN_DB=$< IN_SPEF=$(LANE)/final.spef OUT_LIB=$@ \
+	CORNER=$* IN_DB=$< IN_SPEF=$(LANE)/final_$*.spef OUT_LIB=$@ \
 	$(LAYOUT) flow/lane/timing_model.tcl > $(LANE)/view_$*.log 2>&1 || { tail -20 $(LANE)/view_$*.log; exit 1; }
 
 # TOP

@@ -78,7 +78,8 @@ How they are made
 -----------------
 
 The GDS, the lane's abstract and the lane's timing models are copies of the
-flow's files, which sign-off read. The chip's timing model is written in one
+flow's files, which sign-off read. The lane's model of each corner comes from
+the parasitics of that corner, scaled as below. The chip's timing model is written in one
 session per corner, from the functional constraints, with the lanes by their
 Liberty.
 

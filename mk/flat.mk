@@ -18,20 +18,16 @@ flat-clocks: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,func shift,\
 flat-utilization: $(FLAT)/utilization.txt
 
 # PARASITICS BY CORNER
-# The router's extraction is nominal. As in sign-off, the slow corner takes
-# its capacitance times 1.12 and the fast corner times 0.88.
-FLAT_RC_slow := 1.12
-FLAT_RC_typ := 1.00
-FLAT_RC_fast := 0.88
+# Each corner scales the router's extraction by the factors of the lane's views.
 FLAT_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/spef/turkana_cvl_$(corner).spef $(FLAT)/spef/cvl_lane_$(corner).spef)
 
 $(FLAT)/spef/turkana_cvl_%.spef: $(TOP)/final.odb scripts/scale_spef.py
 	mkdir -p $(@D)
-	python3 scripts/scale_spef.py $(FLAT_RC_$*) $(TOP)/final.spef $@
+	python3 scripts/scale_spef.py $(RC_SCALE_$*) $(TOP)/final.spef $@
 
 $(FLAT)/spef/cvl_lane_%.spef: $(LANE)/final.odb scripts/scale_spef.py
 	mkdir -p $(@D)
-	python3 scripts/scale_spef.py $(FLAT_RC_$*) $(LANE)/final.spef $@
+	python3 scripts/scale_spef.py $(RC_SCALE_$*) $(LANE)/final.spef $@
 
 FLAT_INPUTS := $(TOP)/final.odb $(LANE)/final.odb $(FLAT_SPEFS) scripts/flat_design.tcl flow/libraries.tcl
 flat_env = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" TOP_NETLIST=$(TOP)/final.v LANE_NETLIST=$(LANE)/final.v \

@@ -94,10 +94,10 @@ $(VIEWS)/spef/cvl_lane_typ.spef: $(VIEWS_LANE_DB) $(VIEWS_LANE_SPEF) scripts/vie
 	mv $@.new $@
 
 $(VIEWS)/spef/%_slow.spef: $(VIEWS)/spef/%_typ.spef scripts/scale_spef.py
-	python3 scripts/scale_spef.py $(FLAT_RC_slow) $< $@
+	python3 scripts/scale_spef.py $(RC_SCALE_slow) $< $@
 
 $(VIEWS)/spef/%_fast.spef: $(VIEWS)/spef/%_typ.spef scripts/scale_spef.py
-	python3 scripts/scale_spef.py $(FLAT_RC_fast) $< $@
+	python3 scripts/scale_spef.py $(RC_SCALE_fast) $< $@
 
 # CONSTRAINTS
 # Each mode is read at the three corners at once, with each corner's

@@ -69,8 +69,10 @@ Views
 ~~~~~
 
 The abstract LEF blocks every layer in use over the whole lane. The Liberty views for the slow,
-typical and fast corners are written each in a session of its own, from the routed database and its
-extracted SPEF, with the functional constraints less their ``set_driving_cell`` line.
+typical and fast corners are written each in a session of its own, from the routed database and the
+parasitics of that corner, with the functional constraints less their ``set_driving_cell`` line. The
+router's extraction is nominal, so the slow view takes every capacitance times 1.12 and the fast view
+times 0.88, as sign-off extracts the lane at those corners.
 
 Results
 ~~~~~~~
