@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/lane/corners.tcl
 read_db $::env(IN_DB)
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/nets.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
@@ -26,22 +27,21 @@ clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_OPTIONS)
 estimate_parasitics -placement
 
 # BANK TAP
-# The bank's clock pin is driven from a tree net about 0.5 ns ahead of the
-# registers. This takes about half of the bank's input hold (up to 1.4 ns at the
-# slow corner) off the hold buffers at its inputs, and gives the read path the
-# same time. The tap buffer stands beside the tree cell whose input it shares,
-# so that the long wire to the bank stays off the tree.
+# The bank's clock pin is driven from a net of its own clock's tree about 0.5 ns
+# ahead of the registers. This takes about half of the bank's input hold (up to
+# 1.4 ns at the slow corner) off the hold buffers at its inputs, and gives the
+# read path the same time. Only buffers below the pin's own net qualify, since
+# the tree of a gated clock nearby would change what the bank does. The tap
+# buffer stands beside the tree cell whose input it shares, so that the long
+# wire to the bank stays off the tree.
 set ::clock_tree_built 1
 set target [expr {[mean_clock_arrival clk slow] - 0.5}]
 lassign [$bank_clock getAvgXY] found pin_x pin_y
 set tap ""
 set best_distance 1e12
-foreach inst [$block getInsts] {
-  set output [$inst getFirstOutput]
-  if {$output == "NULL" || [[$output getNet] getSigType] != "CLOCK" || [$inst findITerm A] == "NULL"} {
-    continue
-  }
-  set arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+foreach candidate [clock_tree_inputs $root] {
+  set inst [$candidate getInst]
+  set arrival [get_property [get_pins [$inst getName]/[[$candidate getMTerm] getName]] arrival_max_rise]
   if {$arrival > $target - 0.1 || $arrival < $target - 0.4} {
     continue
   }
@@ -49,11 +49,11 @@ foreach inst [$block getInsts] {
   set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
   if {$distance < $best_distance} {
     set best_distance $distance
-    set tap [$inst findITerm A]
+    set tap $candidate
   }
 }
 if {$tap == ""} {
-  error "no clock tree input ahead of the registers by 0.5 ns for the bank"
+  error "no input of [$root getName]'s tree ahead of the registers by 0.5 ns for the bank"
 }
 set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] bank_clock_tap]
 set tap_net [odb::dbNet_create $block bank_clock_tap_out]

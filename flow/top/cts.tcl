@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/rc.tcl
 source $::env(SDC_HELPER_DIR)/sdc.tcl
+source $::env(FLOW_DIR)/nets.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
@@ -50,32 +51,27 @@ clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_OPTIONS)
 estimate_parasitics -placement
 
 # SRAM TAPS
-# Each SRAM clock pin is driven from a tree net about 0.5 ns ahead of the
-# registers, which gives its read path that time and takes it off the hold
-# buffers at its inputs. The tap buffer stands beside the tree cell whose input
-# it shares, so that the long wire to the SRAM stays off the tree.
+# Each SRAM clock pin is driven from a net of its own clock's tree about 0.5 ns
+# ahead of the registers, which gives its read path that time and takes it off
+# the hold buffers at its inputs. Only buffers below the pin's own net qualify,
+# since a nearer tree of another clock, such as a gated one, would change what
+# the SRAM does. The tap buffer stands beside the tree cell whose input it
+# shares, so that the long wire to the SRAM stays off the tree.
 set mean [mean_clock_arrival clk slow]
 set target [expr {$mean - 0.5}]
-set inputs {}
-foreach inst [$block getInsts] {
-  set output [$inst getFirstOutput]
-  if {$output == "NULL" || [[$output getNet] getSigType] != "CLOCK" || [$inst findITerm A] == "NULL"} {
-    continue
-  }
-  set arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
-  if {$arrival > $target - 0.1 || $arrival < $target - 0.4} {
-    continue
-  }
-  lappend inputs [list [$inst findITerm A] {*}[$inst getLocation] $arrival]
-}
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach sram $srams {
   lassign $sram inst pin root
   lassign [$inst getLocation] sram_x sram_y
   set tap ""
   set best 1e12
-  foreach input $inputs {
-    lassign $input candidate x y arrival
+  foreach candidate [clock_tree_inputs $root] {
+    set buffer [$candidate getInst]
+    set arrival [get_property [get_pins [$buffer getName]/[[$candidate getMTerm] getName]] arrival_max_rise]
+    if {$arrival > $target - 0.1 || $arrival < $target - 0.4} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
     if {$distance < $best} {
       set best $distance
@@ -83,7 +79,7 @@ foreach sram $srams {
     }
   }
   if {$tap == ""} {
-    error "no clock tree input 0.5 ns ahead of the registers for [$inst getName]"
+    error "no input of [$root getName]'s tree 0.5 ns ahead of the registers for [$inst getName]"
   }
   set name "sram_clock_tap_[llength [get_cells -quiet sram_clock_tap_*]]"
   set tap_buffer [odb::dbInst_create $block $buffer_master $name]
