@@ -213,10 +213,47 @@ Sign-off's checks of the new bench, with the commits above:
    cvl_lane     --only lock,design,bench,coverage,mutants   all PASS, 100 % lines and branches, 29 of 30, 18 of 20
    cvl_lane     --only gatesim                              2 of 2 items passed, 24 s
 
+On a second machine
+-------------------
+
+The same bench (commit ``3203cc0``, unchanged since) was timed again on the machine of the later
+sign-off runs, with sign-off 1.6d, on a quiet machine. The eight runs took 93 s with ``-j 1``
+(``build/bench/quiet_j1``) and 82 s with ``-j 8`` (``build/bench/quiet_j8``), with the build taking
+another 80 to 85 s, and 94 s when the built runs were started one after the other by hand. The
+instructions are those of the first machine, which took 60.5 s for them, so this machine simulates
+about 1.5 times slower, and the bench would need about 2.3 times fewer instructions to meet 40 s on
+it. Single runs varied by up to 50% between these measurements (``workload`` 3.6 to 5.4 s).
+
+.. code-block:: text
+
+   run        chip time   seconds, -j 1   seconds, -j 8
+   bins         47 ms        21.6            23.6
+   resets       34 ms        18.3            15.5
+   tracker      34 ms        16.5            15.4
+   descent      21 ms        12.6            10.1
+   sync         15 ms        12.0             7.4
+   bist          9 ms         4.6             4.3
+   workload      8 ms         5.4             4.2
+   host          4 ms         2.3             1.9
+   all eight   172 ms        93              82
+
+A profile of the ``workload`` run on this machine (perf, whole run) gives the same picture as before.
+The design's own sequential and combinational functions and the dispatcher that calls them, with
+design logic inlined in it, take about 42% of the time, the computation of the design's 45 triggers
+and the evaluation loop another 17%, and the simulator's run-time library, its delay and trigger
+queues, coroutine resumes, memory calls and locks, about 15%. The bench's own processes are a small
+part of every group.
+
+Two ways to fewer cycles were looked at and not taken. Fewer or shorter pings change what the cases
+check, and a ping already has the shortest interval that its window start allows (the window start
+plus 284 instants). Running the core clock slower, or the front ends faster, in seven of the eight runs
+would bring the 768 cycles of an instant towards the 388 of the lanes' schedule, at most by a factor
+of about 1.8 and to about 50 s here, and it would test the chip away from its specified clock ratios.
+
 Open
 ----
 
-The seconds depend on the machine far more than on the bench. On this machine the bench before took 75
+The seconds depend on the machine far more than on the bench. On the first machine the bench before took 75
 to 83 s with ``-j 1``, not the 47 s recorded earlier, and the shared machine was busy during most of our
 measurements. The instruction counts are exact. The bench now needs 18% fewer instructions, so the
 eight runs that took 47 s take about 38.5 s on that machine, just under the 40 s and well above the
