@@ -26,7 +26,8 @@ The bank's clock pin is taken off the tree and tapped about 0.5 ns ahead of the 
 0.33 ns of clock to output, so with the bank on the tree each of its inputs would need about 0.7 ns of
 added delay. We therefore drive ``A_CLK`` from its own ``sg13g2_buf_8`` (``bank_clock_tap``), which
 shares the input of the tree cell nearest to the pin among those whose input arrives 0.1 to 0.4 ns
-before the target of mean arrival less 0.5 ns. The tap buffer stands beside that cell, so that the
+before the target of mean arrival less 0.5 ns. Only buffers of the tree below the pin's own net are
+candidates, so the tap never moves the bank onto a gated clock. The tap buffer stands beside that cell, so that the
 long wire to the bank loads only the tap. This leaves about 0.2 ns of hold delay for each bank input,
 and the read path from ``A_DOUT`` to its capture register gains the same 0.5 ns.
 
