@@ -11,6 +11,11 @@ Host-in
 A byte is taken at a rising edge of ``hin_clk`` when ``hin_valid`` is 1. The bytes of a packet may follow
 each other in consecutive ``hin_clk`` cycles or with gaps. The chip takes bytes at the full rate of
 ``hin_clk`` through a 16-byte FIFO and never holds the host back, whatever host-out is doing.
+The host may stop ``hin_clk`` low between packets, once it has given at least two rising edges with
+``hin_valid`` low after the last byte, which move that byte into the FIFO; it must keep the clock
+running while ``rst_n`` is low and for 16 periods after it rises. The chip's testbench stops the clock
+after 16 idle edges while it waits for pings and reports, and a bench that stops it at once loses the
+last byte and hangs.
 
 .. list-table::
    :header-rows: 1

@@ -250,6 +250,51 @@ plus 284 instants). Running the core clock slower, or the front ends faster, in 
 would bring the 768 cycles of an instant towards the 388 of the lanes' schedule, at most by a factor
 of about 1.8 and to about 50 s here, and it would test the chip away from its specified clock ratios.
 
+On the machine of release 1.1
+-----------------------------
+
+The clean-checkout runs of commit ``88dbbdf`` ran on a machine that built both levels in 3 minutes,
+where the second machine took 7. Sign-off's own figure for the eight runs (``rtl_simulation_s``, the
+sum of their times) was 39.1 s in the chip's sign-off run of ``make signoff`` and 43.9 s in the release
+run beside it, with the layout checks running at the same time. On a machine loaded only by the strict
+antenna check, two bench checks gave 39.9 s and 39.2 s (sign-off folders ``bench_q1`` and ``bench_q2``), and the
+built runs took 37.0 s one after the other by hand:
+
+.. code-block:: text
+
+   run        by hand, before   by hand, after
+   workload        1.78             1.66
+   bins           10.17             9.57
+   bist            1.90             1.77
+   resets          7.21             6.73
+   tracker         7.27             6.77
+   descent         4.58             4.32
+   sync            3.25             3.15
+   host            0.87             0.82
+   all eight      37.0             34.8
+
+That met the 40 s with no margin. One source of time steps was still the bench's: ``hin_clk`` ran at
+25 MHz through every run, and its edges are 0.43 of the 2.7 time steps of a ``clk`` cycle, while the host
+link is idle for most of a ping. With ``hin_clk`` at a quarter of its rate as a probe (not kept), ``bins``,
+``tracker`` and ``workload`` ran 7 to 11% faster and still passed.
+
+The host now stops ``hin_clk`` low while the bench waits for a ping, an instant, a report or a window end,
+once the clock has given 16 rising edges with no host byte and with ``rst_n`` high, out of test mode, and
+it starts again within half a period when the wait ends. A host that forwards its clock only while it
+has work is one that the chip must serve, and ``doc/interface_packets.rst`` now states when the host may
+stop the clock. The clock runs as before in every reset, every host transfer and every test-mode
+sequence. The 16 edges are a margin: with none, the last byte of a write stays in the host-in capture
+register and all four runs tried (``workload``, ``bins``, ``tracker``, ``host``) end on their watchdog;
+with two they pass.
+
+The eight runs then took 34.8 s by hand (-6%, table above) and 36.6 s in a bench check with the chip's
+strict antenna check beside it (sign-off folder ``scr_gate_chk``). Every run passes with the same cycle counts
+within 12 cycles, coverage is unchanged (98.682% of lines, 96.881% of branches), the mutants are
+caught as before (26 of 30 and 18 of 20, the same six survivors), and the 16 netlist runs pass. The
+workload's ``instant_cycles`` reads 524 instead of 445. The reads that follow a wait now start once the
+host's clock has started again, so the read that first finds the drained bin can come one read later. Both
+are within the figure's stated resolution of one read and well under the 768 cycles of an instant.
+
 Open
 ----
 
@@ -260,6 +305,11 @@ eight runs that took 47 s take about 38.5 s on that machine, just under the 40 s
 30 s we aimed at. The rest is the pings that the cases ask for and the design's own events: the
 chip's test-mode clock muxes alone cost 8%. A larger saving needs fewer or shorter pings in the cases,
 which would change what the runs check, or a faster build of the simulation, which sign-off makes.
+
+The seconds follow the machine: the same instructions took 60.5 s on the first machine, 93 s on the
+second and 37.0 s on that of release 1.1. On the second machine no change to the bench alone could reach 40 s,
+since the design's own functions took about 42% of the 93 s, or 39 s. The release run's figure is in
+``runs/release_1_1.rst``.
 
 Gate-level simulation and mutants were not timed before and after on equal terms. Sign-off's netlist
 runs took 680 s (before the fault path change) and 553 s for the 16 items with the new bench, where earlier whole sign-off runs took

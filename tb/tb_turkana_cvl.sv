@@ -77,7 +77,6 @@ module tb_turkana_cvl;
   );
 
   always #(CLK_HALF_NS) clk = ~clk;
-  always #(HIN_HALF_NS) hin_clk = ~hin_clk;
 
   longint cycle = 0;    // rising clk edges so far
 
@@ -577,6 +576,22 @@ module tb_turkana_cvl;
   bit     host_busy = 1'b0;
   longint sent_cycle = 0;
 
+  // The host forwards hin_clk. It parks the clock low while the bench waits
+  // for pings, instants, reports or window ends (hin_park above 0), once it
+  // has been idle for HIN_IDLE_EDGES rising edges, with rst_n high and out of
+  // test mode, so the last byte and the FIFO pointers have settled. It runs
+  // again within half a period when the wait ends.
+  localparam int HIN_IDLE_EDGES = 16;
+  int hin_park = 0;
+  int hin_idle_edges = 0;
+  always begin
+    #(HIN_HALF_NS) hin_clk = 1'b1;
+    if (host_busy || !rst_n || test_mode) hin_idle_edges = 0;
+    else if (hin_idle_edges < HIN_IDLE_EDGES) hin_idle_edges++;
+    #(HIN_HALF_NS) hin_clk = 1'b0;
+    if (hin_park > 0 && hin_idle_edges >= HIN_IDLE_EDGES) wait (hin_park == 0);
+  end
+
   task automatic host_send(input byte unsigned bytes [$]);
     while (host_busy) @(posedge hin_clk);
     host_busy = 1'b1;
@@ -758,22 +773,30 @@ module tb_turkana_cvl;
   endtask
 
   task automatic wait_ping(input int ping);
+    hin_park++;
     while (ping_count <= ping) @(posedge clk);
+    hin_park--;
   endtask
 
   // Returns on the first rising clk edge after the frame is taken, which
   // callers count as the first cycle after it.
   task automatic wait_instant(input int ping, input int instant);
+    hin_park++;
     wait_ping(ping);
     while (ping_count == ping + 1 && last_done_frame - ping_start[ping] < instant) @(posedge clk);
+    hin_park--;
   endtask
 
   task automatic wait_report(input int k);
+    hin_park++;
     while (reports_seen <= k) @(posedge clk);
+    hin_park--;
   endtask
 
   task automatic wait_window_end(input int ping);
+    hin_park++;
     while (!window_end_cycle.exists(ping)) @(posedge clk);
+    hin_park--;
   endtask
 
   task automatic wait_bist_done(input string where);
