@@ -14,18 +14,18 @@ cvl_lane,timed_endpoints,9864
 cvl_lane,wire_length_um,222367
 turkana_cvl,bench_bist_cycles,5152
 turkana_cvl,bench_fit_cycles,15446
-turkana_cvl,bench_instant_cycles,445
-turkana_cvl,cell_area_um2,705763
+turkana_cvl,bench_instant_cycles,524
+turkana_cvl,cell_area_um2,716764
 turkana_cvl,core_area_um2,3.66214e+06
 turkana_cvl,die_area_um2,7.05529e+06
 turkana_cvl,excepted_endpoints,7318
 turkana_cvl,exceptions,15
-turkana_cvl,hold_slack_ns,0.061127
+turkana_cvl,hold_slack_ns,0.073472
 turkana_cvl,max_delays_ns,8.68
 turkana_cvl,multicycles,3
 turkana_cvl,period_ns,8.68
-turkana_cvl,power_mw,41.6912
-turkana_cvl,setup_slack_ns,0.632339
+turkana_cvl,power_mw,41.4519
+turkana_cvl,setup_slack_ns,0.55218
 turkana_cvl,synth_cells,31049
 turkana_cvl,timed_endpoints,52792
-turkana_cvl,wire_length_um,2.90593e+06
+turkana_cvl,wire_length_um,2.98013e+06
