@@ -161,8 +161,33 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      -
      -
+   * - `Lane views at their corners <lane_views.rst>`_
+     - lane views rebuilt, chip rebuilt and signed off, ``record`` failed on the moved wire length
+     - +0.552
+     - 0.00
+     - +0.073
+     -
+     - 0
+     -
+   * - `SRAM clock taps <sram_clock_tap.rst>`_
+     - chip sign-off failed ``equiv`` and ``rtl`` on a tap from a gated tree, then passed after the fix
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Release 1.1 <release_1_1.rst>`_
+     - both levels rebuilt, signed off and released
+     - +0.552
+     - 0.00
+     - +0.073
+     -
+     - 0
+     -
 
 The pictures ``cvl_lane_placed.png`` and ``turkana_cvl_placed.png`` show the
 placed lane and chip, and ``cvl_lane_routed.png`` and ``turkana_cvl_routed.png``
-the routed lane and chip of commit 11aa7d1. ``make
-pictures`` draws them again.
+the routed lane and chip, as ``make pictures`` drew them in the clean checkout
+of release 1.1 (commit a46b5dd). The lane's pictures are unchanged since commit
+11aa7d1.
