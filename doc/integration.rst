@@ -8,7 +8,8 @@ with the host-out data. The pads and registers are specified in the interface do
 package pins in "Pads and bonding".
 
 Every figure below names the run that measured it, and the runs are listed at the end. The layout
-is that of the flow of commit d03c327, which is byte for byte the layout of make signoff of 3a43cfd.
+is that of release 1.1, built and signed off by make signoff in a clean checkout of commit a46b5dd
+(``runs/release_1_1.rst``). A few figures come from the layout of release 1.0 and say so.
 
 Board
 -----
@@ -79,20 +80,21 @@ these ranges at the die, since nothing was timed outside them.
 
 The core grid was checked with each supply net fed at all four of its pads. Fed at the west pads
 alone, the top's ``VDD`` drop rose to 2.25% against its 2.0% share and the west ``VSS`` pad carried
-0.93 of its rating (grid check on the routed snapshot). The current is not shared evenly. The west and
+0.93 of its rating (grid check on a routed snapshot before release 1.0, ``runs/power_grid.rst``; not
+repeated on the layout of release 1.1, whose full-load pad currents are within 0.01 mA of it). The current is not shared evenly. The west and
 east pads sit next to the ping buffers and the lanes and carry most of it:
 
-.. list-table:: Core current per supply pad at full load, 141.83 mW (make signoff of 3a43cfd)
+.. list-table:: Core current per supply pad at full load, 141.81 mW (make signoff of a46b5dd)
    :header-rows: 1
 
    * - Side
      - ``VDD``
      - ``VSS``
    * - west
-     - 42.97 mA
-     - 39.15 mA
+     - 42.96 mA
+     - 39.14 mA
    * - south
-     - 11.79 mA
+     - 11.78 mA
      - 12.02 mA
    * - east
      - 42.34 mA
@@ -221,7 +223,7 @@ An input's setup margin is how much later than its budget the data may arrive, a
 how much earlier than 2 ns after the edge it may change. The last column gives the same as the chip's
 own setup and hold time at its pins.
 
-.. list-table:: Input pins, whole sign-off of the chip (development run of d03c327)
+.. list-table:: Input pins, whole sign-off of the chip (make signoff of a46b5dd)
    :header-rows: 1
 
    * - Pins
@@ -231,27 +233,27 @@ own setup and hold time at its pins.
      - Setup / hold at the pins
    * - ``fea_frame``, ``fea_data`` (``fea_clk``)
      - valid from 94 ns, held to 2 ns
-     - +111.90 ns, ``fea_data[4]``, slow
-     - +1.53 ns, ``fea_frame``, slow
-     - 2.43 / 0.47 ns
+     - +111.69 ns, ``fea_data[4]``, slow
+     - +1.51 ns, ``fea_data[0]``, slow
+     - 2.64 / 0.49 ns
    * - ``feb_frame``, ``feb_data`` (``feb_clk``)
      - valid from 94 ns, held to 2 ns
-     - +113.15 ns, ``feb_data[2]``, slow
-     - +0.93 ns, ``feb_frame``, slow
-     - 1.18 / 1.07 ns
+     - +113.16 ns, ``feb_data[10]``, slow
+     - +0.90 ns, ``feb_frame``, slow
+     - 1.17 / 1.10 ns
    * - ``hin_valid``, ``hin_data`` (``hin_clk``)
      - valid from 20 ns, held to 2 ns
-     - +18.85 ns, ``hin_data[5]``, slow
-     - +1.13 ns, ``hin_data[4]``, slow
-     - 1.15 / 0.88 ns
+     - +18.72 ns, ``hin_data[3]``, slow
+     - +1.09 ns, ``hin_data[1]``, slow
+     - 1.28 / 0.91 ns
 
 Note that the inputs' hold margins are smallest at the slow corner, where the clock pad and tree
-slow down more than the data pad. At the fast corner they are +1.70, +1.54 and +1.60 ns.
+slow down more than the data pad. At the fast corner they are +1.70, +1.53 and +1.60 ns.
 
 Outputs
 ~~~~~~~
 
-.. list-table:: Output pins into 10 pF, whole sign-off of the chip (development run of d03c327)
+.. list-table:: Output pins into 10 pF, whole sign-off of the chip (make signoff of a46b5dd)
    :header-rows: 1
 
    * - Pins
@@ -260,16 +262,20 @@ Outputs
      - Hold margin
    * - ``tx_gate``, ``tr_switch``, ``status``
      - at most 12 ns from the rising ``clk`` edge at its pin (two-cycle path)
-     - +3.290 ns, ``tx_gate``, slow
-     - +2.572 ns, ``tr_switch``, fast
+     - +3.446 ns, ``status``, slow
+     - +2.547 ns, ``tr_switch``, fast
    * - ``hout_valid``, ``hout_data``
      - valid 15 ns before the rising edge of ``hout_clk`` at its pin, held 0 ns after it
-     - +0.632 ns, ``hout_data[6]``, slow
-     - +17.109 ns, ``hout_valid``, fast
+     - +0.665 ns, ``hout_data[3]``, slow
+     - +17.112 ns, ``hout_valid``, fast
 
-The pin timing session reports the same paths as times at the pins:
+The pin timing session reports the same paths as times at the pins. On this layout it reads 9 to
+84 ps less margin than sign-off at every output, most on host-out at the slow corner (+0.587 against
++0.665 ns on ``hout_data[3]``); the Q net of the launch register carries about 10% more capacitance
+in the session than in sign-off's report of the same path. On the layout of release 1.0 the two
+agreed within 9 ps. The cause is not traced; the times below are the session's, the more pessimistic.
 
-.. list-table:: Output times at the pins (pin timing session on the layout of d03c327)
+.. list-table:: Output times at the pins (pin timing session on the layout of a46b5dd)
    :header-rows: 1
 
    * - Figure
@@ -277,47 +283,49 @@ The pin timing session reports the same paths as times at the pins:
      - Typical
      - Fast
    * - ``tx_gate``, ``tr_switch``, ``status``: latest clock-to-out
-     - 8.45 ns
-     - 5.15 ns
-     - 3.45 ns
+     - 8.32 ns
+     - 5.07 ns
+     - 3.42 ns
    * - the same, earliest clock-to-out
-     - 6.83 ns
-     - 3.99 ns
-     - 2.62 ns
+     - 6.73 ns
+     - 3.92 ns
+     - 2.58 ns
    * - ``hout_valid``, ``hout_data``: settled before the rising edge of ``hout_clk``
-     - 15.89 ns
-     - 16.43 ns
-     - 16.70 ns
+     - 15.85 ns
+     - 16.41 ns
+     - 16.68 ns
    * - the same, held after the rising edge of ``hout_clk``
-     - 17.44 ns
-     - 17.23 ns
-     - 17.16 ns
+     - 17.37 ns
+     - 17.18 ns
+     - 17.13 ns
    * - output transition (10% to 90%), rise / fall
      - 2.81 / 2.66 ns
      - 1.83 / 1.70 ns
      - 1.30 / 1.21 ns
 
 Times are taken at the 50% points at the bond pad, with the common part of the clock paths counted
-once. Host-out data therefore change between 17.16 ns (fast) and 18.83 ns (slow) after a rising edge
+once. Host-out data therefore change between 17.13 ns (fast) and 18.87 ns (slow) after a rising edge
 of ``hout_clk``, around the middle of its 34.72 ns period. The host-out setup margin is the smallest
-of any path in the chip: ``hout_data[6]`` is the worst setup path of the whole sign-off run.
+of any pin: in the whole sign-off run only a path inside the top, into the operand network of lane 1,
+has less (+0.552 ns).
 
 The board load moves these figures. With 15 pF and 20 pF on every output instead of 10 pF, the
-slow-corner margins become +0.547 and +0.464 ns on host-out and +2.412 and +1.535 ns on
-``tx_gate`` (pin timing session, not a sign-off). A larger load must be timed again.
+slow-corner margins become +0.503 and +0.420 ns on host-out and +2.547 and +1.671 ns on
+``tx_gate``, ``tr_switch`` and ``status`` (pin timing session on the layout of a46b5dd, with the load
+set before the extraction is read; not a sign-off). A larger load must be timed again.
 
 Asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` and ``sync`` are bounded to one core period (8.68 ns) from the pad to their first flops,
-with hold cut. The smallest margins are +4.556 ns on ``rst_n`` (slow) and +7.99 ns on ``sync``
-(fast) in the functional modes, and +1.936 ns on ``rst_n`` in scan shift (slow), where it reaches
-every reset pin through the test bypass.
+with hold cut. The smallest margins in sign-off are +5.003 ns on ``rst_n`` (slow) and +8.04 ns on
+``sync`` (fast) in the functional modes, and +2.417 ns on ``rst_n`` in scan shift (slow), where it
+reaches every reset pin through the test bypass (make signoff of a46b5dd).
 
 Scan shift
 ~~~~~~~~~~
 
-.. list-table:: Tester pins in scan shift at 40 ns, whole sign-off of the chip (development run of d03c327)
+.. list-table:: Tester pins in scan shift at 40 ns, whole sign-off of the chip (make signoff of a46b5dd)
    :header-rows: 1
 
    * - Pins
@@ -326,25 +334,22 @@ Scan shift
      - Hold margin
    * - ``scan_en``, ``fea_*``, ``feb_*``, ``hin_*`` inputs
      - valid from 10 ns, held to 2 ns
-     - +8.31 ns, ``scan_en``, slow
-     - +0.73 ns, ``hin_data[4]``, slow
+     - +7.96 ns, ``scan_en``, slow
+     - +0.59 ns, ``feb_frame``, slow
    * - every output
      - valid 10 ns before the next rising edge, held 0 ns
-     - +1.255 ns, ``hout_data[7]``, slow
-     - +2.311 ns, ``hout_clk``, fast
+     - +1.088 ns, ``hout_data[7]``, slow
+     - +2.375 ns, ``hout_clk``, fast
 
 Chains 2 and 7 end on host-out launch registers, which take the falling edge of ``clk`` in test mode.
-Their outputs (``hout_data[2]`` and ``hout_data[7]``) settle up to 28.5 ns after the rising edge at the
+Their outputs (``hout_data[2]`` and ``hout_data[7]``) settle up to 28.7 ns after the rising edge at the
 slow corner, so the tester must strobe in the last 10 ns of the period, as the constraints assume.
 
 Power
 -----
 
-Sign-off takes power at the typical corner on the activity of the testbench's workload run. The
-development run of d03c327 found no sign-off run of the lane's own for the lane's GDS, so it counted
-each lane at 0 mW (its ``levels`` and ``record`` checks failed on that). The lane's own development
-run gives each lane, and the chip's total agrees with make signoff of 3a43cfd, in which sign-off
-counted the lanes itself:
+Sign-off takes power at the typical corner on the activity of the testbench's workload run, and
+counts each lane with the power of the lane's own sign-off run (make signoff of a46b5dd):
 
 .. list-table:: Power on the workload, typical corner
    :header-rows: 1
@@ -352,18 +357,22 @@ counted the lanes itself:
    * - Part
      - Power
      - Run
-   * - top logic, with 5.48 mW of clock tree and 0.015 mW in the ping buffers and scratch SRAM
-     - 17.08 mW
-     - whole sign-off of the chip, development run of d03c327
+   * - top logic, with 5.40 mW of clock tree and 0.015 mW in the ping buffers and scratch SRAM
+     - 16.84 mW
+     - whole sign-off of the chip, make signoff of a46b5dd
    * - pad cells, without the board loads
      - 3.58 mW
-     - whole sign-off of the chip, development run of d03c327
+     - whole sign-off of the chip, make signoff of a46b5dd
    * - each lane, with 0.30 mW in its bank SRAM
      - 5.26 mW, 21.03 mW for four
-     - whole sign-off of the lane, development run of d03c327
+     - whole sign-off of the lane, make signoff of a46b5dd
    * - chip
-     - 41.69 mW
-     - make signoff of 3a43cfd (the sum of the rows above)
+     - 41.45 mW
+     - whole sign-off of the chip, make signoff of a46b5dd
+
+The workload's host clock stops while the bench waits for pings (``doc/interface_packets.rst``). On
+the same layout, the workload with ``hin_clk`` running throughout gave 41.71 mW (sign-off of the clean
+checkout of 88dbbdf), so a host that keeps its clock running costs about 0.25 mW more.
 
 .. list-table:: Static IR drop and full load
    :header-rows: 1
@@ -372,18 +381,21 @@ counted the lanes itself:
      - Figure
      - Run
    * - IR drop on the workload
-     - 0.364% at the top, 0.026% in a lane
-     - make signoff of 3a43cfd; lane's development run of d03c327
+     - 0.396% at the top, 0.026% in a lane
+     - whole sign-off of both levels, make signoff of a46b5dd
    * - power at full load: memory test at the fast corner, every SRAM charged a read and a write in
        every cycle
-     - 141.83 mW, of which 4.88 mW in the pad cells and 55.26 mW in the SRAMs
-     - make signoff of 3a43cfd (full-load grid check)
+     - 141.81 mW, of which 4.88 mW in the pad cells and 55.26 mW in the SRAMs
+     - make signoff of a46b5dd (full-load grid check)
    * - IR drop at full load
-     - ``VDD`` 1.217% at the top and 1.342% with the lane's own, ``VSS`` 0.849% and 0.991%
-     - make signoff of 3a43cfd (full-load grid check)
+     - ``VDD`` 1.170% at the top and 1.295% with the lane's own, ``VSS`` 0.848% and 0.989%
+     - make signoff of a46b5dd (full-load grid check)
+   * - electromigration at full load
+     - worst Metal5 at 0.27 of the kit's DC limit, worst via at 0.11, worst supply pad (east ``VSS``)
+       at 0.43 of its rating
+     - make signoff of a46b5dd (full-load grid check)
 
-The development run of d03c327 put the top's drop on the workload at 0.202%, without the lanes'
-current. The full-load figure is an upper bound for the SRAMs, since no March C- cycle does a read
+The full-load figure is an upper bound for the SRAMs, since no March C- cycle does a read
 and a write, and it is the load for which the grid and the supply pads were sized. Neither figure
 holds the power that the pads spend on the 10 pF board loads.
 
@@ -406,45 +418,43 @@ Test
   which must be held high while shifting. Eight chains of at most 1,200 flops run from
   ``fea_data[7:0]`` to ``hout_data[7:0]``. Shift at up to 25 MHz with ``scan_en`` = 1, capture with
   ``scan_en`` = 0. The chains hold 1,183 to 1,188 flops each and were shifted on the routed netlist
-  (make signoff of 3a43cfd).
+  (make signoff of a46b5dd).
 - Memory test: one March C- run tests all nine SRAMs in parallel at 115.2 MHz. It took 5,152 cycles in
-  the testbench and 5,151 cycles from the start to the ``status`` pad on the routed netlist (make
-  signoff of 3a43cfd).
+  the testbench and 5,150 to 5,152 cycles from the start to the ``status`` pad on the routed netlist,
+  over 13 start phases (make signoff of a46b5dd).
 
 Known limits
 ------------
 
-- Hold is thin at the fast corner: +0.061 ns in sign-off (every mode, development run of d03c327) and
-  +0.028 ns in the flat timing across the lanes (make signoff of 3a43cfd), both on the memory test's
-  address into the scratch SRAM (``u_fitter.u_collar.addr_q[7]`` to ``A_BIST_ADDR[7]``). The macro uses
-  that address only during a memory test, so a shortfall would show as a failing memory test of the
-  scratch SRAM rather than in operation.
+- Hold is thin at the fast corner: +0.073 ns in sign-off (functional and shift modes) and +0.063 ns
+  in the flat timing across the lanes (make signoff of a46b5dd), both on the fitter's data input into
+  the scratch SRAM (``u_fitter.u_engine.sram_din[0]`` to ``A_DIN[0]``). In the memory-test mode the
+  thinnest is +0.092 ns in sign-off. Both rest on the kit's SRAM views.
 - Every timing figure through an SRAM and the SRAMs' share of power rest on the kit's Liberty views of
   the two macros, at all three corners, and are estimates to that extent. This holds for the thin
   hold above and for the read path, which the kit's slow view puts at 6.4 to 6.6 ns of the 8.68 ns
-  period. On the workload the SRAMs take about 1.2 mW of the 41.69 mW, at full load 55.26 mW of the
-  141.83 mW, charged from the fast view's access energies.
-- Four of the chip's 30 drawn mutants and one of the lane's 30 survive the testbenches (development
-  runs of d03c327 at both levels). Three of them touch the system: a front-end
+  period. On the workload the SRAMs take about 1.2 mW of the 41.45 mW, at full load 55.26 mW of the
+  141.81 mW, charged from the fast view's access energies.
+- Four of the chip's 30 drawn mutants and one of the lane's 30 survive the testbenches (make signoff
+  of a46b5dd at both levels). Three of them touch the system: a front-end
   pointer synchronizer without reset is harmless only because ``clk`` runs through reset,
   the window close may move by one ``clk`` cycle (so a report's latency is not exact to the cycle),
   and a stuck-high BIST read enable in a lane turns BIST writes into write-throughs that no compared
   read sees. The others (``read_count[6]``, the fitter's clock gate held on while idle) change no
-  output. Of the chip's control draw, 18 of 20 are caught. Its survivor in ``cvl_fit_convert``, the
-  case match of ``STAGE_TOP`` inverted for the register ``top``, is not yet argued in the
-  verification plan.
+  output. Of the chip's control draw, 18 of 20 are caught; its two survivors, the converter's
+  ``STAGE_TOP`` match inverted for ``top`` and the end test of ``read_lag`` at the same-ping zero lag
+  held at 0, are argued in the verification plan.
 - The package drawing is not fixed. The pad list assumes a 10 x 10 mm QFN-72 body, and its bond wires
   run from 3.50 mm up to 4.89 mm at the corner pins 36 (``IOVSS``) and 55 (``hout_data[7]``). The
   assembly house must confirm them. The pin timing stops at the bond pad, with the wire, the lead and
   the board lumped into the 10 pF.
-- The full-load grid, the flat timing and the netlist simulations of d03c327 were not run apart. Its
-  flow built the same layout as make signoff of 3a43cfd, byte for byte (DEF, netlist and GDS of both
-  levels and the chip's extraction), and the release run of e402107 built it again and passed them
-  all with the same figures (``runs/release_1_0.rst``).
-- The testbench's eight runs take 60.5 s together on a quiet machine (75.1 s before the bench was made
-  18% cheaper per simulated cycle) and 77 s in the release's sign-off run, against the 40 s that
-  sign-off aims at (``runs/bench_time.rst``). This is still open. It slows the netlist simulations and
-  the mutants, not the chip.
+- The pin timing session reads up to 84 ps less output margin than sign-off on this layout, where the
+  two agreed within 9 ps on the layout of release 1.0; the cause is not traced (Timing at the pins).
+- The testbench's eight runs took 37.3 s together in the chip's sign-off run of release 1.1 and 38.1 s
+  in its release run, under the 40 s that sign-off asks for, on a machine that ran the layout checks at
+  the same time. On the slower machine of the runs before, the same bench needed about 2.5 times as
+  long (``runs/bench_time.rst``). The time matters for the netlist simulations and the mutants, not
+  the chip.
 
 Runs
 ----
@@ -455,24 +465,17 @@ Runs
    * - Run
      - What it is
      - Figures taken here
-   * - whole sign-off of the chip, development run of d03c327
-     - ``signoff run signoff/turkana_cvl.toml``, started at 15:47 UTC on 2026-12-23 on the layout built
-       by the flow of commit d03c327, with its timing reports by mode and corner. It ended SIGNOFF
-       FAIL on ``levels`` and ``record`` only, as told under Power.
-     - every pin margin, hold +0.061 ns, top and pad power, mutants, bench time
-   * - whole sign-off of the lane, development run of d03c327
-     - ``signoff run signoff/cvl_lane.toml`` on the lane of the same flow, SIGNOFF PASS
-     - lane power and drop, lane mutants
-   * - pin timing session on the layout of d03c327
-     - ``scripts/pin_timing.tcl`` in the router, once per mode and corner, on the routed DEF with the
-       extraction of the chip's development run. It agrees with that run's slacks within 9 ps at every
-       pin.
+   * - make signoff of a46b5dd
+     - ``runs/release_1_1.rst``: both levels' whole sign-off runs (SIGNOFF PASS) and the layout checks,
+       in a clean checkout of commit a46b5dd, with the chip's timing reports by mode and corner
+     - every pin margin, hold, chip, lane and pad power, drop, full-load power, drop, pad currents and
+       electromigration, scan and BIST on the routed netlist, mutants, bench time
+   * - pin timing session on the layout of a46b5dd
+     - ``scripts/pin_timing.tcl`` in the router (``make pin-timing``), once per mode and corner, on the
+       routed DEF with the extraction of that sign-off run, and again at the slow corner with 15 pF and
+       20 pF set on every output before the extraction is read
      - times at the pins, transitions, the 15 pF and 20 pF margins
-   * - make signoff of 3a43cfd
-     - ``runs/make_signoff.rst``, on a layout that is byte for byte the one of d03c327
-     - chip power on the workload, full-load power, drop and pad currents, flat hold, scan and BIST
-       on the routed netlist
-   * - grid check on the routed snapshot
+   * - grid check on a routed snapshot before release 1.0
      - ``runs/power_grid.rst``
      - the west-only feed
    * - pad list

@@ -262,6 +262,6 @@ forced failure of lane 1 planted in lane 0, and both must fail. The second fails
 ``runs/netsim.rst``.
 
 The simulation has no timing. The run at 115.2 MHz is timed by sign-off's ``mbist`` mode
-(``constraints/turkana_cvl_mbist.sdc``). A slack-only sign-off run on the same databases gave +0.632
-ns of setup at the slow corner (``hout_data[6]`` to its pad) and +0.061 ns of hold at the fast
-corner, on the collar's BIST address into the scratch SRAM.
+(``constraints/turkana_cvl_mbist.sdc``). The whole sign-off run of release 1.1 (``runs/release_1_1.rst``)
+gave +0.552 ns of setup at the slow corner (inside the operand network) and +0.092 ns of hold at the
+fast corner (``u_sample.b_half[201]`` to ``u_sample.x_bus[449]``) in that mode.

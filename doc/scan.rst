@@ -68,11 +68,9 @@ Sign-off's ``shift`` mode (``constraints/turkana_cvl_shift.sdc``) times shift an
 ``scan_en`` left free, 10 ns input and output delays at the pads (2 ns and 0 ns for hold), and
 ``rst_n`` bounded to one core period.
 
-``runs/signoff.csv`` keeps only the worst slack over the three modes (setup +0.632 ns and hold
-+0.061 ns), and neither is a shift path. The shift figures come from sign-off's slack check. The
-whole run on the clean checkout of commit 3a43cfd (``runs/make_signoff.rst``) gave +1.255 ns of
-setup at the slow corner, and a slack-only run on the final databases used here, which are byte for
-byte those of that run, gave the same:
+``runs/signoff.csv`` keeps only the worst slack over the three modes (setup +0.552 ns and hold
++0.073 ns). The shift figures come from sign-off's slack check, in the whole run of release 1.1 on the
+clean checkout of commit a46b5dd (``runs/release_1_1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -83,24 +81,25 @@ byte those of that run, gave the same:
      - Worst path
    * - output setup
      - slow
-     - +1.255
+     - +1.088
      - ``u_host_tx.hout_valid`` (falling edge) to ``hout_data[7]``
    * - setup
      - slow
-     - +1.936
-     - ``rst_n`` under its 8.68 ns bound, to ``lane_antenna_579/A``
+     - +2.417
+     - ``rst_n`` under its 8.68 ns bound, to ``lane_antenna_434/A``
    * - recovery
      - slow
-     - +3.158
-     - ``rst_n`` to a fitter register
+     - +3.978
+     - ``rst_n`` to a tracker register (``u_tracker.first_interval[15]``)
    * - hold
      - fast
-     - +0.061
-     - the collar's BIST address into the scratch SRAM
+     - +0.073
+     - the fitter's data input into the scratch SRAM (``A_DIN[0]``)
 
 The worst setup is the half-cycle path of the falling-edge host-out registers to their pads, which
 must settle 30 ns after the rising edge. Every path between flops, in shift and in capture, has more
-setup slack than the bound on ``rst_n``, and the worst hold is a memory test path, not a chain.
+setup slack than the bound on ``rst_n``, and the worst hold is a functional path into the scratch
+SRAM, not a chain.
 
 Chains
 ------

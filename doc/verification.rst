@@ -372,7 +372,7 @@ time goes and what the bench does to keep its share small.
      - 8
      - 11
      - 14.7
-     - 445
+     - 524
      - 15,446
      - 
    * - ``bins``
@@ -425,12 +425,15 @@ time goes and what the bench does to keep its share small.
      - 5,164
      - 
 
-The worst figures are 445, 15,448 and 5,152 cycles against the specification's 768, 20,000 and
-16,000. The sign-off bench check passed all 14 of its items, with the case files listed as bench data.
+The worst figures are 524, 15,448 and 5,152 cycles against the specification's 768, 20,000 and
+16,000. The figures are those of the bench of commit ``edc4684``, whose host stops ``hin_clk`` while
+the bench waits for pings and reports; the instructions were counted on the bench before it (commit
+``3203cc0``), with which ``instant_cycles`` read 445, one read earlier. The sign-off bench check passed all 14 of its items, with the case files listed as bench data.
 The eight runs take 312 billion instructions, 380 billion before (-18%). On the machine of that
 measurement one check with ``-j 1`` timed them at 60.5 s, against 75.1 s for the bench before in the
 check just ahead of it. Scaled to the 47 s that the bench before took on a quieter machine, the eight
-runs take about 38.5 s, just under the 40 s that sign-off aims at.
+runs take about 38.5 s, just under the 40 s that sign-off aims at. On the machine of release 1.1 they
+took 37.0 s by hand, and 34.8 s once the host's clock stopped in the waits (``runs/bench_time.rst``).
 
 The checks were each seen to fail on a bad input:
 

@@ -89,12 +89,15 @@ the 56% target. The final layout's figure by the same definition is printed
 beside it, with the points that each class takes, and with the lane's own
 utilization and the top's figure with the lanes as blocks.
 
-Results on the routed snapshot
-------------------------------
+Results on the release layout
+-----------------------------
 
-The figures below are from the routed snapshot of both levels. Flat timing
-(flat) and timing with the lanes' views (views) use the same scaled
-extractions and agree within 10 ps.
+The figures below are from the layout checks of ``make signoff`` of release 1.1, in the clean checkout
+of commit ``a46b5dd`` (``runs/release_1_1.rst``); the clean checkout of ``88dbbdf`` built the same
+layout and gave the same figures. Flat timing reads
+the router's extraction of each level scaled to the corner, with the lanes' netlists in place. The
+sign-off columns are sign-off's own slack check of the same layout, which extracts the chip itself
+and times the lanes by their Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -102,54 +105,69 @@ extractions and agree within 10 ps.
    * - Mode
      - Corner
      - Setup flat (ns)
-     - Setup views (ns)
+     - Setup sign-off (ns)
      - Hold flat (ns)
-     - Hold views (ns)
-   * - func, mbist
+     - Hold sign-off (ns)
+   * - func
      - slow
-     - -0.216
-     - -0.216
-     - 0.237
-     - 0.238
-   * - func, mbist
+     - 0.489
+     - 0.552
+     - 0.131
+     - 0.166
+   * - func
      - typ
-     - 1.176
-     - 1.176
-     - 0.117
-     - 0.117
-   * - func, mbist
+     - 1.138
+     - 1.199
+     - 0.090
+     - 0.125
+   * - func
      - fast
-     - 1.467
-     - 1.467
-     - 0.046
-     - 0.046
+     - 1.436
+     - 1.468
+     - 0.063
+     - 0.073
    * - shift
      - slow
-     - 0.814
-     - 0.823
-     - 0.237
-     - 0.238
+     - 0.751
+     - 1.088
+     - 0.131
+     - 0.166
    * - shift
      - typ
-     - 3.502
-     - 3.502
-     - 0.117
-     - 0.117
+     - 3.903
+     - 4.077
+     - 0.090
+     - 0.125
    * - shift
      - fast
-     - 5.033
-     - 5.029
-     - 0.046
-     - 0.046
+     - 5.529
+     - 5.594
+     - 0.063
+     - 0.073
+   * - mbist
+     - slow
+     - 0.489
+     - 0.552
+     - 0.131
+     - 0.166
+   * - mbist
+     - typ
+     - 1.138
+     - 1.199
+     - 0.090
+     - 0.125
+   * - mbist
+     - fast
+     - 1.436
+     - 1.468
+     - 0.064
+     - 0.092
 
-The slow corner misses setup at three ``u_operand.op_b`` endpoints (TNS
--0.354 ns). With the router's nominal extraction the same path passes at
-+0.315 ns. Every path across a lane boundary has at least 0.22 ns of hold at
-the fast corner and 1.15 ns of setup at the slow corner. On these paths the
-flat figures are up to 65 ps worse than the views' at the slow corner and
-16 ps worse at the fast corner, because the lane's views are written from its
-nominal extraction while the flat run scales the lane's capacitance too. With
-the nominal extraction on both sides the two agree within 8 ps.
+The worst setup path at the slow corner is the same in both (``u_operand`` lane 1 operand select, inside
+the top), and the flat figure is 63 ps lower. The thinnest hold is the scratch SRAM's data input
+(``u_fitter.u_engine.sram_din[0]``) at the fast corner. Flat timing is the lower of the two in every
+mode and corner. The lane's views are written from its extraction scaled to their corner, with the
+same factors as the flat run.
 
 Insertion of ``clk`` in the functional mode (ns):
 
@@ -160,36 +178,28 @@ Insertion of ``clk`` in the functional mode (ns):
      - All registers
      - Spread
      - Top flops
-     - Lane registers at the chip
-     - Lane registers at the lane pin
-     - SRAMs ahead of their registers
+     - SRAMs ahead of their level's register mean
    * - slow
-     - 1.730 to 2.192
-     - 0.462
-     - 1.770 to 2.192
-     - 1.773 to 1.916
-     - 0.827 to 0.912
-     - 0.20 to 0.41 top, 0.59 lanes
+     - 1.719 to 2.152
+     - 0.433
+     - 1.800 to 2.152
+     - 0.33 to 0.47 ping buffers, 0.39 scratch, 0.58 lane banks
    * - typ
-     - 1.065 to 1.366
-     - 0.300
-     - 1.104 to 1.366
-     - 1.101 to 1.208
-     - 0.512 to 0.574
-     - 0.12 to 0.26 top, 0.37 lanes
+     - 1.067 to 1.335
+     - 0.268
+     - 1.124 to 1.335
+     - 0.20 to 0.27 ping buffers, 0.25 scratch, 0.36 lane banks
    * - fast
-     - 0.692 to 0.889
-     - 0.198
-     - 0.726 to 0.889
-     - 0.722 to 0.801
-     - 0.332 to 0.373
-     - 0.08 to 0.16 top, 0.24 lanes
+     - 0.695 to 0.882
+     - 0.187
+     - 0.736 to 0.882
+     - 0.13 to 0.16 ping buffers, 0.16 scratch, 0.24 lane banks
 
-The four ping buffers run only 0.20 to 0.34 ns ahead of the top registers at
-the slow corner, against the 0.5 ns that their read path budget assumes. The
-lane banks keep 0.59 ns. In the shift mode every domain runs on ``clk`` and the
-spread over all registers grows to 1.17 ns at the slow corner, set by the
-host-out launch flops at 2.90 ns.
+Each lane's own registers span 0.098 ns at the slow corner (0.812 to 0.910 ns at the lane's pin). The
+four ping buffers run 0.33 to 0.47 ns ahead of the top registers at the slow corner, against the 0.5 ns
+that their read path budget assumes; the read paths still meet setup with the margins above. In the
+shift mode every domain runs on ``clk`` and the spread over all registers grows to 1.28 ns at the slow
+corner, set by the host-out launch flops at 3.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -197,15 +207,15 @@ host-out launch flops at 2.90 ns.
    * - Utilization
      - Value
    * - Flat, as synthesized (target 56%)
-     - 56.0%
+     - 55.9%
    * - Flat, final layout
-     - 63.3%
+     - 64.1%
    * - Registers, clock tree, delay cells, other logic (points)
-     - 16.1, 0.8, 0.4, 11.6
+     - 16.5, 0.8, 0.3, 12.4
    * - Lane, own core, final layout
-     - 87.8%
+     - 88.7%
    * - Top with the lanes as blocks
-     - 68.0%
+     - 68.6%
 
 Bad inputs
 ----------

@@ -17,14 +17,15 @@ macros, March C- memory BIST, full scan in eight chains and a 72-pad QFN ring. T
 The picture shows the routed chip: ping buffers in the west column, the fitter's scratch
 SRAM at the north-west, the four lanes in the east column and the logic in the spine between them.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `e402107`, tagged `v1.0`. From a fresh clone of it, `make signoff` gave SIGNOFF
-PASS at both levels with every layout check passed, `make release-signoff` passed the release bars at
-both levels, `make views` built every view, and the scan-shift and memory-test simulations passed on the
-final netlist (`runs/release_1_0.rst`). Both make targets still ended with exit 2 from a faulty last
-line that only printed the verdicts, mended after the release in `b4bbd0b`. Later commits add the run
-record, documentation and a testbench speed-up that changes no figure (`3203cc0`).
+Release 1.1 is commit `a46b5dd`, tagged `v1.1`. From a fresh clone of it, `make signoff` gave SIGNOFF
+PASS at both levels with every layout check passed, `make release-signoff` passed the release bars at both
+levels, and `make views` built every view (`runs/release_1_1.rst`). Against release 1.0 (commit `e402107`,
+`runs/release_1_0.rst`) it writes the lane's slow and fast views from its extraction scaled to their
+corner, takes every SRAM clock tap from its own clock's tree, and lets the testbench's host stop its
+clock while the bench waits, which brought the bench's eight runs under sign-off's 40 s. Later commits
+add the run records and documentation.
 
 The release hands over, built by `make views` from the databases that sign-off judged (`doc/views.rst`):
 
@@ -43,34 +44,34 @@ host software in `doc/integration.rst`.
 ## Targets
 
 Both levels are signed off (SIGNOFF PASS), with the outline fixed at RTL freeze as a locked goal. The
-figures come from the release run of commit `e402107` (`runs/release_1_0.rst`): the chip and lane
+figures come from the release run of commit `a46b5dd` (`runs/release_1_1.rst`): the chip and lane
 figures from its whole sign-off runs, the flat, grid, netlist, antenna and pad figures from the layout
 checks of its `make signoff`. The first runs and bad inputs of each layout check are recorded in
 `runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsim.rst`, `runs/netlist_checks.rst` and
-`runs/antenna.rst`. The layouts are byte for byte those of the earlier clean runs of `3a43cfd` and
-`222f965` (`runs/make_signoff.rst`).
+`runs/antenna.rst`. The layouts are byte for byte those of the clean checkout of `88dbbdf`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func and mbist | met at slow, 1.08 V, 125 C, 5% OCV | chip +0.632 ns, lane +1.148 ns; flat +0.373 ns | whole sign-off; flat timing |
-| Setup, shift (40 ns) | met | chip +1.255 ns, lane +13.68 ns | whole sign-off |
-| Hold, every mode | met at slow and fast | chip +0.061 ns, lane +0.099 ns (fast); flat +0.028 ns | whole sign-off; flat timing |
-| Clock insertion, clk, slow | balanced across both levels | 1.605 to 2.042 ns over 8,886 registers of the chip and its lanes (spread 0.438 ns); lane alone 0.812 to 0.910 ns | flat clock report |
+| Setup, func and mbist | met at slow, 1.08 V, 125 C, 5% OCV | chip +0.552 ns, lane +1.148 ns; flat +0.489 ns | whole sign-off; flat timing |
+| Setup, shift (40 ns) | met | chip +1.088 ns, lane +13.68 ns | whole sign-off |
+| Hold, every mode | met at slow and fast | chip +0.073 ns, lane +0.099 ns (fast); flat +0.063 ns | whole sign-off; flat timing |
+| Clock insertion, clk, slow | balanced across both levels | 1.719 to 2.152 ns over 8,886 registers of the chip and its lanes (spread 0.433 ns); lane alone 0.812 to 0.910 ns | flat clock report |
 | Outline | die area at most 7,056,000 um2 (locked goal) | die 2,815.2 x 2,506.1 um = 7,055,285 um2, core 2,074.6 x 1,765.3 um | whole sign-off, goals |
-| Utilization | 56% flat | 55.9% as synthesized, 63.8% as built | flat utilization |
+| Utilization | 56% flat | 55.9% as synthesized, 64.1% as built | flat utilization |
 | Standard cells | about 31,000 (the specification's estimate); at most 42,000 at the top | top 31,049, each lane 3,555, about 45,000 in all; the fitter (12,359 against 5,000) and the operand network (6,699 against 5,000) carry the excess | synthesis |
-| Static IR drop, workload | 3% per rail, 2.0% top and 1.0% lane | chip 0.36%, lane 0.026%, on 41.7 mW | whole sign-off |
-| Static IR drop, full load | the same, memory test at the fast corner | 1.22% top, 1.34% with the lane (VDD), on 141.8 mW | grid check |
-| Electromigration | DC limits of the kit | worst Metal5 at 0.28, worst supply pad at 0.43 of its limit | grid check |
+| Static IR drop, workload | 3% per rail, 2.0% top and 1.0% lane | chip 0.40%, lane 0.026%, on 41.5 mW | whole sign-off |
+| Static IR drop, full load | the same, memory test at the fast corner | 1.17% top, 1.30% with the lane (VDD), on 141.8 mW | grid check |
+| Electromigration | DC limits of the kit | worst Metal5 at 0.27, worst supply pad at 0.43 of its limit | grid check |
 | BIST run | 16,000 cycles | 5,152 cycles (bench), 5,150 to 5,152 at the `status` pad on the routed netlist, equal to the RTL at each start phase | bench run `bist`; netlist simulation |
 | Scan chains | at most 1,200 flops | 8 chains of 1,183 to 1,188 flops; every one of the 9,499 flops checked at its chain order position on the routed netlist | netlist checks; netlist simulation |
 | Fit latency | 20,000 cycles | 15,446 cycles | bench run `workload` |
-| Products of an instant | 768 cycles | 445 cycles | bench run `workload` |
-| Metal density | the kit's bars, every layer | sign-off density deck passes; lowest 800 um window 28.5% (Metal2) | whole sign-off; fill report |
+| Products of an instant | 768 cycles | 524 cycles (resolution one read, about 80 cycles) | bench run `workload` |
+| Testbench run time | all runs under 40 s (sign-off's bench check) | 37.3 s in the chip's sign-off run, 38.1 s in its release run, beside the layout checks | bench check |
+| Metal density | the kit's bars, every layer | sign-off density deck passes; lowest 800 um window 28.6% (Metal2) | whole sign-off; fill report |
 | Antennas | checked by sign-off | sign-off's antenna check passes at both levels; 0 markers with diodes counted only from the layer where they join | whole sign-off; strict antenna check |
 | Bond wires | QFN-72 | 3.50 to 4.89 mm in an assumed 10 x 10 mm body | pad list |
 
-SRAM power comes from the kit's Liberty, and the SRAM timing views are the kit's. Of the 41.7 mW on the
+SRAM power comes from the kit's Liberty, and the SRAM timing views are the kit's. Of the 41.5 mW on the
 workload, 21.0 mW are the four lanes, each counted with its own run's 5.26 mW, and the SRAMs take about
 1.2 mW (0.015 mW at the top and 0.30 mW in each lane's bank); the plan estimated 40 mW. A chip run that
 does not find the lane's own run counts the lanes as 0 mW, as the first whole run did (18.2 mW).
@@ -93,6 +94,8 @@ Closed:
   `doc/plan/fitter.rst` (`make fitter-breakdown`).
 - Reference model and self-checking chip testbench (eight runs), and the lane's own bench, passing on
   the RTL and on the netlists of both levels. Every bench figure comes from a run that measures it.
+  The eight runs take 37.3 s together in sign-off, under its 40 s, after the bench was made 18%
+  cheaper per simulated cycle and its host clock stops while it waits (`runs/bench_time.rst`).
   Coverage and mutants are checked in CI (`doc/verification.rst`).
 - Constraints for func, shift and mbist at both levels.
 - Both levels from RTL to GDS by `make signoff`: floorplan, pad ring, power grid, scan with lockup
@@ -108,13 +111,14 @@ Closed:
 
 Open:
 
-- The testbench's eight runs take 60.5 s together on a quiet machine and 77 s in the release's
-  sign-off run, against sign-off's bound of 40 s. The bench was profiled and made 18% cheaper per
-  simulated cycle without losing a check (75.1 s before); the rest is the pings that the cases need
-  (`runs/bench_time.rst`).
-- Hold margins are thin at the fast corner: +0.061 ns in sign-off and +0.028 ns in the flat timing at the
-  scratch SRAM's BIST address. The ping buffers' clocks run 0.26 to 0.48 ns ahead of the registers in
-  the flat clock report, against the plan's 0.5 ns.
+- The bench's margin to 40 s is small and depends on the machine: on the machine of the runs before
+  release 1.1 the bench, before its host clock stopped in waits, took 93 s (`runs/bench_time.rst`).
+- Hold margins are thin at the fast corner: +0.073 ns in sign-off and +0.063 ns in the flat timing at the
+  scratch SRAM's data input. The ping buffers' clocks run 0.33 to 0.47 ns ahead of the registers in
+  the flat clock report at the slow corner, against the plan's 0.5 ns.
+- The pin timing session, which gives the integration notes their times at the pins, reads 9 to 84 ps
+  less output margin than sign-off on this layout; on release 1.0's they agreed within 9 ps. The cause
+  is not traced (`doc/integration.rst`).
 - Mutant survivors, argued in `doc/verification.rst`.
 - Bond wires of up to 4.89 mm in the assumed 10 x 10 mm package body, which the assembly house has to
   accept (`doc/pads.rst`).
