@@ -271,9 +271,13 @@ Outputs
 
 The pin timing session reports the same paths as times at the pins. On this layout it reads 9 to
 84 ps less margin than sign-off at every output, most on host-out at the slow corner (+0.587 against
-+0.665 ns on ``hout_data[3]``); the Q net of the launch register carries about 10% more capacitance
-in the session than in sign-off's report of the same path. On the layout of release 1.0 the two
-agreed within 9 ps. The cause is not traced; the times below are the session's, the more pessimistic.
++0.665 ns on ``hout_data[3]``). Both read the same extraction and the same wire capacitance (1.46 fF on
+the launch register's output net); the difference is the load pins. The router's timer, which runs
+the session, takes the upper end of a pin's ``rise_capacitance_range`` in the Liberty (0.0121 pF for
+the ``sg13g2_inv_4`` behind the ``hout_data[3]`` register), where sign-off's timer takes its
+``rise_capacitance`` (0.0108 pF). On the layout of release 1.0 the two agreed within 9 ps; its
+host-out paths were buffered differently and were not compared pin by pin. The times below are the
+session's, the more pessimistic.
 
 .. list-table:: Output times at the pins (pin timing session on the layout of a46b5dd)
    :header-rows: 1
@@ -448,8 +452,9 @@ Known limits
   run from 3.50 mm up to 4.89 mm at the corner pins 36 (``IOVSS``) and 55 (``hout_data[7]``). The
   assembly house must confirm them. The pin timing stops at the bond pad, with the wire, the lead and
   the board lumped into the 10 pF.
-- The pin timing session reads up to 84 ps less output margin than sign-off on this layout, where the
-  two agreed within 9 ps on the layout of release 1.0; the cause is not traced (Timing at the pins).
+- The pin timing session reads up to 84 ps less output margin than sign-off on this layout, because
+  its timer takes the upper end of the load pins' capacitance ranges (Timing at the pins); its times
+  at the pins are the more pessimistic.
 - The testbench's eight runs took 37.3 s together in the chip's sign-off run of release 1.1 and 38.1 s
   in its release run, under the 40 s that sign-off asks for, on a machine that ran the layout checks at
   the same time. On the slower machine of the runs before, the same bench needed about 2.5 times as

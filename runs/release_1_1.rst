@@ -128,5 +128,7 @@ What was not met or not run
   run of the same GDS ran them and passed.
 - No ``[[fault]]`` of the project's own is listed, so the faults check reads N/A at both levels.
 - The pin timing session reads 9 to 84 ps less output margin than sign-off on this layout (it agreed
-  within 9 ps on release 1.0's); the cause is not traced (``doc/integration.rst``).
+  within 9 ps on release 1.0's). Found after the run: its timer takes the upper end of the load pins'
+  Liberty capacitance ranges, where sign-off takes the rise and fall capacitance; on ``hout_data[3]``
+  the ``sg13g2_inv_4`` behind the register reads 0.0121 pF against 0.0108 pF (``doc/integration.rst``).
 - CI on commit a46b5dd: 7 passed, 0 failed, in 6 minutes, in another fresh clone with an empty home folder.

@@ -116,9 +116,6 @@ Open:
 - Hold margins are thin at the fast corner: +0.073 ns in sign-off and +0.063 ns in the flat timing at the
   scratch SRAM's data input. The ping buffers' clocks run 0.33 to 0.47 ns ahead of the registers in
   the flat clock report at the slow corner, against the plan's 0.5 ns.
-- The pin timing session, which gives the integration notes their times at the pins, reads 9 to 84 ps
-  less output margin than sign-off on this layout; on release 1.0's they agreed within 9 ps. The cause
-  is not traced (`doc/integration.rst`).
 - Mutant survivors, argued in `doc/verification.rst`.
 - Bond wires of up to 4.89 mm in the assumed 10 x 10 mm package body, which the assembly house has to
   accept (`doc/pads.rst`).
