@@ -306,6 +306,18 @@ $(ECO_SRC)/applied: $(ECO_SRC)/sources.sum
 .PHONY: eco-sources eco
 eco-sources: $(ECO_SRC)/applied
 
+# The patched RTL is synthesized as release 1.1's was. Its netlist is the
+# reference of the ECO's equivalence and the source of the patch's cones.
+$(ECO)/synth.sum: $(ECO_SRC)/applied $(SDC) tools/synth.tcl $(FLOW_COMMON) FORCE
+	$(call content,$(DONT_USE))
+
+$(ECO)/synth.v: $(ECO)/synth.sum
+	SYNTH_TOP=turkana_cvl SYNTH_BLACKBOX=cvl_lane SYNTH_SOURCES="$(ECO_RTL)" \
+	SYNTH_SDC=constraints/turkana_cvl_flow.sdc SYNTH_OUT=$(@D) \
+	SYNTH_DONT_USE="$(DONT_USE)" LIB_STDCELL_SLOW=$(word 1,$(LIBS_slow)) \
+	LIB_MACROS_SLOW="$(wordlist 2,4,$(LIBS_slow))" \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
 # EQUIVALENCE
 # Scan enable is held at 0 and the lane's scan output is taken off. At the top
 # test_mode is held at 0 as well, since the host-out pads carry the chain ends
