@@ -17,22 +17,23 @@ gds = "$flow/eco1/final.gds"
 start = "$flow/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# Estimate of the patch before its first layout run: 10 new flops and about
-# 45 gates from the synthesized cones, 15 repair buffers and diodes, and 40
-# fill cells in the gaps that the new cells leave. About 15 old gates and 70
-# fill cells give way. About 60 new nets and 40 nets with new pins are routed.
-# Each ceiling is twice the estimate.
+# Estimate of the patch before its first layout run, from the cones of the
+# patched synthesis: 10 new flops and 84 cone cells, with about 10 repair
+# buffers and 6 antenna diodes. The old load logic of the five frame bits
+# gives about 10 cells. 94 new nets, about 40 nets that gain pins (cone
+# inputs, clock, reset, scan) and the old D nets are routed again. Fill
+# cells are not counted. Each ceiling is twice the estimate.
 [[goal]]
 figure = "cells_added"
 max = 220
 
 [[goal]]
 figure = "cells_removed"
-max = 170
+max = 20
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 280
 
 # CORNERS
 # The pad cells have Liberty of their own, which each corner reads beside the
