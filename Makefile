@@ -318,6 +318,46 @@ $(ECO)/synth.v: $(ECO)/synth.sum
 	LIB_MACROS_SLOW="$(wordlist 2,4,$(LIBS_slow))" \
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
+# The registers that the patch changes or adds. Their fan-in cones are
+# copied from the patched synthesis into the released chip's database.
+ECO_REGISTERS := u_tracker.avg_pairs* u_tracker.fit_pairs* u_host_tx.frame[[][3-7]]*
+
+$(ECO)/patch.tcl: $(ECO)/synth.v $(TOP)/synth.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --netlist $(ECO)/synth.v --base $(TOP)/synth.v \
+	--liberty $(word 1,$(LIBS_slow)) $(foreach register,$(ECO_REGISTERS),--register '$(register)') --out $@
+
+$(ECO)/eco.sum: $(TOP)/final.odb $(TOP)/chains.txt $(ECO)/patch.tcl flow/eco1.tcl flow/top/corners.tcl \
+  $(SDC) $(FLOW_COMMON) FORCE
+	$(call content,$(TOP_CORNERS))
+
+$(ECO)/final.odb: $(ECO)/eco.sum
+	$(TOP_CORNERS) IN_DB=$(TOP)/final.odb IN_CHAINS=$(TOP)/chains.txt PATCH=$(ECO)/patch.tcl \
+	OUT_DB=$@ OUT_DEF=$(ECO)/final.def OUT_NETLIST=$(ECO)/final.v OUT_SPEF=$(ECO)/final.spef \
+	OUT_DRC=$(ECO)/route_drc.rpt OUT_CHAINS=$(ECO)/chains.txt \
+	$(LAYOUT) flow/eco1.tcl > $(ECO)/route.log 2>&1 || { tail -30 $(ECO)/route.log; exit 1; }
+	$(call no_unmatched,$(ECO)/route.log)
+
+$(ECO)/figures.txt: $(TOP)/figures.txt
+	cp $< $@
+
+# The ECO's GDS is merged, sealed and filled as the release's is.
+$(ECO)/merged.gds: $(ECO)/final.odb $(LANE)/final.gds flow/top/gds.py
+	klayout -zz -r flow/top/gds.py -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	-rd lef_files="$(LEF_TECH) $(LEF_STDCELL) $(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
+	-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_LONG).gds \
+	$(KIT)/sg13g2_sram/gds/$(SRAM_SHORT).gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+	$(PLATFORM_DIR)/gds/bondpad_70x70.gds $(CURDIR)/$(LANE)/final.gds" \
+	-rd in_def=$(ECO)/final.def -rd top_name=turkana_cvl -rd out_gds=$@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+
+$(ECO)/sealring.gds: $(TOP)/sealring.gds
+	cp $< $@
+
+$(ECO)/final.gds: $(ECO)/merged.gds $(ECO)/sealring.gds flow/top/fill.py
+	klayout -zz -r flow/top/fill.py -rd in_gds=$(ECO)/merged.gds -rd seal_gds=$(ECO)/sealring.gds \
+	-rd top_name=turkana_cvl -rd out_gds=$@ > $(ECO)/fill.log 2>&1 || { tail -20 $(ECO)/fill.log; exit 1; }
+
+eco: $(ECO)/final.gds $(ECO)/figures.txt $(ECO)/synth.v $(LANE)/cvl_lane_typ.lib
+
 # EQUIVALENCE
 # Scan enable is held at 0 and the lane's scan output is taken off. At the top
 # test_mode is held at 0 as well, since the host-out pads carry the chain ends
