@@ -358,6 +358,36 @@ $(ECO)/final.gds: $(ECO)/merged.gds $(ECO)/sealring.gds flow/top/fill.py
 
 eco: $(ECO)/final.gds $(ECO)/figures.txt $(ECO)/synth.v $(LANE)/cvl_lane_typ.lib
 
+# PATHS OF THE PATCH
+# The worst paths into and out of the patch's registers and to the host-out
+# pads, flat through the lanes, in every mode, before and after the ECO.
+ECO_PATHS := $(ECO)/paths
+ECO_PATH_REGISTERS := ^u_tracker\.(avg|fit)_pairs\[|^u_host_tx\.frame\[[3-7]\]
+ECO_PATH_LAYOUTS := release:$(TOP) eco:$(ECO)
+eco_path_dir = $(patsubst $(1):%,%,$(filter $(1):%,$(ECO_PATH_LAYOUTS)))
+
+$(ECO_PATHS)/%.spef: $(ECO)/final.odb $(TOP)/final.odb $(LANE)/final.odb scripts/scale_spef.py
+	mkdir -p $(@D)
+	python3 scripts/scale_spef.py $(RC_SCALE_$(word 2,$(subst _, ,$*))) \
+	$(if $(filter lane,$(word 1,$(subst _, ,$*))),$(LANE),$(call eco_path_dir,$(word 1,$(subst _, ,$*))))/final.spef $@
+
+define eco_path_rule
+$(ECO_PATHS)/$(1)_$(2)_$(3).txt: $(ECO_PATHS)/$(1)_$(3).spef $(ECO_PATHS)/lane_$(3).spef scripts/eco_paths.tcl \
+  scripts/flat_design.tcl $(SDC)
+	LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" LEVEL=turkana_cvl \
+	TOP_NETLIST=$(call eco_path_dir,$(1))/final.v LANE_NETLIST=$(LANE)/final.v \
+	TOP_SPEF=$(ECO_PATHS)/$(1)_$(3).spef LANE_SPEF=$(ECO_PATHS)/lane_$(3).spef \
+	MODE=$(2) CORNER=$(3) LIBS="$(LIBS_$(3))" SDC=constraints/turkana_cvl_$(2).sdc \
+	REGISTERS='$(ECO_PATH_REGISTERS)' $(LAYOUT) scripts/eco_paths.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	mv $$@.log $$@
+endef
+$(foreach layout,release eco,$(foreach mode,func shift mbist,$(foreach corner,slow fast,\
+  $(eval $(call eco_path_rule,$(layout),$(mode),$(corner))))))
+
+.PHONY: eco-paths
+eco-paths: $(foreach layout,release eco,$(foreach mode,func shift mbist,$(foreach corner,slow fast,\
+  $(ECO_PATHS)/$(layout)_$(mode)_$(corner).txt)))
+
 # EQUIVALENCE
 # Scan enable is held at 0 and the lane's scan output is taken off. At the top
 # test_mode is held at 0 as well, since the host-out pads carry the chain ends

@@ -34,9 +34,15 @@ remove_fillers
 global_route -start_incremental
 
 # PATCH
+# The database keeps the brackets of bus bits in names escaped, as the
+# released registers and nets have them.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc new_net {name} {
   global block touched
-  set net_name [expr {[string match {_*_} $name] ? "eco1_net$name" : $name}]
+  set net_name [expr {[string match {_*_} $name] ? "eco1_net$name" : [db_name $name]}]
   set net [$block findNet $net_name]
   if {$net == "NULL"} {
     set net [odb::dbNet_create $block $net_name]
@@ -70,7 +76,7 @@ proc net_of_reference {reference} {
 }
 
 proc cell_name {name} {
-  return [expr {[string match {_*_} $name] ? "eco1_cell$name" : $name}]
+  return [expr {[string match {_*_} $name] ? "eco1_cell$name" : [db_name $name]}]
 }
 
 set touched [dict create]
@@ -94,7 +100,7 @@ foreach register $patch_registers {
   if {$master != "sg13g2_dfrbpq_1"} {
     error "eco: $name is a $master, which has no scan twin here"
   }
-  set inst [odb::dbInst_create $block $scan_master $name]
+  set inst [odb::dbInst_create $block $scan_master [db_name $name]]
   foreach pin $pins {
     if {[lindex $pin 1] != "sibling"} {
       [$inst findITerm [lindex $pin 0]] connect [net_of_reference [lrange $pin 1 end]]

@@ -16,6 +16,16 @@ gds = "$flow/eco1/final.gds"
 [frozen]
 start = "$flow/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Placement: the five gates that loaded a constant 0 into frame bits 3 to 7
+# lose their loads and are removed. Clock tree: the ten flops of the two pairs
+# registers are new sinks of leaf nets that had room under the fanout limit.
+except = ["_48256_", "_48257_", "_48259_", "_48260_", "_48261_",
+          "u_tracker.avg_pairs[0]$_DFFE_PN0P_", "u_tracker.avg_pairs[1]$_DFFE_PN0P_",
+          "u_tracker.avg_pairs[2]$_DFFE_PN0P_", "u_tracker.avg_pairs[3]$_DFFE_PN0P_",
+          "u_tracker.avg_pairs[4]$_DFFE_PN0P_", "u_tracker.fit_pairs[0]$_DFFE_PN0P_",
+          "u_tracker.fit_pairs[1]$_DFFE_PN0P_", "u_tracker.fit_pairs[2]$_DFFE_PN0P_",
+          "u_tracker.fit_pairs[3]$_DFFE_PN0P_", "u_tracker.fit_pairs[4]$_DFFE_PN0P_"]
+reason = "ECO 1 sweeps the old load gates of frame bits 3 to 7 (_48256_, _48257_, _48259_, _48260_, _48261_), whose outputs the patch leaves unloaded, and adds the pairs registers u_tracker.avg_pairs and u_tracker.fit_pairs as ten new flops on the clk tree"
 
 # Estimate of the patch before its first layout run, from the cones of the
 # patched synthesis: 10 new flops and 84 cone cells, with about 10 repair
