@@ -5,14 +5,15 @@ make signoff from a clean checkout
 ``cvl_lane``, the whole sign-off of ``turkana_cvl`` and every layout check of the project, whatever
 an earlier step says, and fails if any of them failed. It ran once on a fresh clone of commit
 3a43cfd, outside the project folder, with an empty build folder, an empty home folder and only the
-kit, flow and tool paths in the environment, at the Makefile's six threads:
+kit, flow and tool paths in the environment, at the Makefile's six threads. The commands are given
+from the folder that holds the project's checkout (``turkana-cvl`` here) and place the clone in the
+folder above it, where the lock check finds no locked limits:
 
 .. code-block:: text
 
-   git clone /work/main /var/cache/turkana_cvl/release
-   cd /var/cache/turkana_cvl/release
+   git clone turkana-cvl ../turkana-cvl-signoff && cd ../turkana-cvl-signoff && git checkout 3a43cfd
    env -i PATH="$PATH" PDK_ROOT="$PDK_ROOT" PDK="$PDK" FLOW_HOME="$FLOW_HOME" \
-     PYTHON_EXE="$PYTHON_EXE" HOME=/var/cache/turkana_cvl/home make signoff
+     PYTHON_EXE="$PYTHON_EXE" HOME="$(mktemp -d)" make signoff
 
 It ended with exit code 0 after 1 h 37 min (07:31 to 09:08 UTC on 2026-12-23), on a machine that
 also ran CI and the strict antenna check beside it.

@@ -3,14 +3,18 @@ Release 1.0
 
 Release 1.0 is commit e402107 (tag ``v1.0``). It was built and judged once from a fresh clone of that
 commit in a folder beside the project, so that the lock check reaches the locked limits, with an
-empty build folder, an empty home folder and only the kit and tool paths in the environment:
+empty build folder, an empty home folder and only the kit and tool paths in the environment. The
+commands are given from the folder that holds the project's checkout (``turkana-cvl`` here), and the
+build folder can be any empty scratch folder:
 
 .. code-block:: text
 
-   git clone /work/main rel10 && cd rel10 && git checkout e402107
-   ln -s /var/cache/turkana_cvl/rel10_build build
-   env -i PATH=... PDK_ROOT=... PDK=... FLOW_HOME=... PYTHON_EXE=... HOME=(empty folder) make lane chip
-   then, side by side: make signoff, make views, and make release-signoff once the lane's run had ended
+   git clone turkana-cvl turkana-cvl-1.0 && cd turkana-cvl-1.0 && git checkout e402107
+   mkdir -p ../scratch/turkana-cvl-1.0 && ln -s ../scratch/turkana-cvl-1.0 build
+   env -i PATH="$PATH" PDK_ROOT="$PDK_ROOT" PDK="$PDK" FLOW_HOME="$FLOW_HOME" \
+     PYTHON_EXE="$PYTHON_EXE" HOME="$(mktemp -d)" make lane chip
+   then, side by side in the same environment: make signoff, make views, and make release-signoff
+   once the lane's run had ended
 
 The same commit passed CI in another fresh clone with an empty home folder: 7 passed, 0 failed, in
 16 minutes.

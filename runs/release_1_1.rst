@@ -10,15 +10,17 @@ and routing are new; the lane's layout is unchanged byte for byte.
 
 It was built and judged once from a fresh clone of that commit in a folder beside the project, so that
 the lock check reaches the locked limits, with an empty build folder, an empty home folder and only the
-kit and tool paths in the environment:
+kit and tool paths in the environment. The commands are given from the folder that holds the project's
+checkout (``turkana-cvl`` here), and the build folder can be any empty scratch folder:
 
 .. code-block:: text
 
-   git clone /work/main rel14 && cd rel14
-   ln -s /var/cache/turkana_cvl/rel14_build build
-   env -i PATH=... PDK_ROOT=... PDK=... FLOW_HOME=... PYTHON_EXE=... HOME=(empty folder) make chip; make lane
-   then, side by side: make signoff followed by make views, and make release-signoff once the lane's
-   sign-off run had ended
+   git clone turkana-cvl turkana-cvl-1.1 && cd turkana-cvl-1.1 && git checkout a46b5dd
+   mkdir -p ../scratch/turkana-cvl-1.1 && ln -s ../scratch/turkana-cvl-1.1 build
+   env -i PATH="$PATH" PDK_ROOT="$PDK_ROOT" PDK="$PDK" FLOW_HOME="$FLOW_HOME" \
+     PYTHON_EXE="$PYTHON_EXE" HOME="$(mktemp -d)" sh -c 'make chip; make lane'
+   then, side by side in the same environment: make signoff followed by make views, and
+   make release-signoff once the lane's sign-off run had ended
 
 Results
 -------
