@@ -455,11 +455,13 @@ Known limits
 - The pin timing session reads up to 84 ps less output margin than sign-off on this layout, because
   its timer takes the upper end of the load pins' capacitance ranges (Timing at the pins); its times
   at the pins are the more pessimistic.
-- The testbench's eight runs took 37.3 s together in the chip's sign-off run of release 1.1 and 38.1 s
-  in its release run, under the 40 s that sign-off asks for, on a machine that ran the layout checks at
-  the same time. On the slower machine of the runs before, the same bench needed about 2.5 times as
-  long (``runs/bench_time.rst``). The time matters for the netlist simulations and the mutants, not
-  the chip.
+- The testbench's eight runs take 37.3 to 42 s together, depending on the machine, so the 40 s that
+  sign-off asks for is not met on every machine. They took 37.3 s in the chip's sign-off run of
+  release 1.1 and 38.1 s in its release run (make signoff of a46b5dd), on a machine that ran the layout
+  checks at the same time. In make signoff of a clean checkout of f56bef1 on another machine, sign-off's
+  bench check noted 42 s, over the bound. On the slower machine of the runs before release 1.1, the
+  same bench needed about 2.5 times as long ("Testbench run time"). The time matters for the netlist
+  simulations and the mutants, not the chip.
 
 Runs
 ----
@@ -475,6 +477,10 @@ Runs
        in a clean checkout of commit a46b5dd, with the chip's timing reports by mode and corner
      - every pin margin, hold, chip, lane and pad power, drop, full-load power, drop, pad currents and
        electromigration, scan and BIST on the routed netlist, mutants, bench time
+   * - make signoff of f56bef1 on another machine
+     - a clean checkout of commit f56bef1, built and judged by ``make signoff`` on a machine other
+       than that of the release 1.1 runs
+     - bench time (42 s)
    * - pin timing session on the layout of a46b5dd
      - ``scripts/pin_timing.tcl`` in the router (``make pin-timing``), once per mode and corner, on the
        routed DEF with the extraction of that sign-off run, and again at the slow corner with 15 pF and

@@ -24,8 +24,8 @@ PASS at both levels with every layout check passed, `make release-signoff` passe
 levels, and `make views` built every view (`runs/release_1_1.rst`). Against release 1.0 (commit `e402107`,
 `runs/release_1_0.rst`) it writes the lane's slow and fast views from its extraction scaled to their
 corner, takes every SRAM clock tap from its own clock's tree, and lets the testbench's host stop its
-clock while the bench waits, which brought the bench's eight runs under sign-off's 40 s. Later commits
-add the run records and documentation.
+clock while the bench waits, which brought the bench's eight runs under sign-off's 40 s on the machine
+of the release runs. Later commits add the run records and documentation.
 
 The release hands over, built by `make views` from the databases that sign-off judged (`doc/views.rst`):
 
@@ -66,7 +66,7 @@ checks of its `make signoff`. The first runs and bad inputs of each layout check
 | Scan chains | at most 1,200 flops | 8 chains of 1,183 to 1,188 flops; every one of the 9,499 flops checked at its chain order position on the routed netlist | netlist checks; netlist simulation |
 | Fit latency | 20,000 cycles | 15,446 cycles | bench run `workload` |
 | Products of an instant | 768 cycles | 524 cycles (resolution one read, about 80 cycles) | bench run `workload` |
-| Testbench run time | all runs under 40 s (sign-off's bench check) | 37.3 s in the chip's sign-off run, 38.1 s in its release run, beside the layout checks | bench check |
+| Testbench run time | all runs under 40 s (sign-off's bench check) | 37.3 to 42 s depending on the machine: 37.3 s in the chip's sign-off run and 38.1 s in its release run, beside the layout checks, and 42 s, over the bound, in `make signoff` of a clean checkout of `f56bef1` on another machine. The bound is not met on every machine. | bench check |
 | Metal density | the kit's bars, every layer | sign-off density deck passes; lowest 800 um window 28.6% (Metal2) | whole sign-off; fill report |
 | Antennas | checked by sign-off | sign-off's antenna check passes at both levels; 0 markers with diodes counted only from the layer where they join | whole sign-off; strict antenna check |
 | Bond wires | QFN-72 | 3.50 to 4.89 mm in an assumed 10 x 10 mm body | pad list |
@@ -94,8 +94,8 @@ Closed:
   `doc/plan/fitter.rst` (`make fitter-breakdown`).
 - Reference model and self-checking chip testbench (eight runs), and the lane's own bench, passing on
   the RTL and on the netlists of both levels. Every bench figure comes from a run that measures it.
-  The eight runs take 37.3 s together in sign-off, under its 40 s, after the bench was made 18%
-  cheaper per simulated cycle and its host clock stops while it waits (`runs/bench_time.rst`).
+  The bench was made 18% cheaper per simulated cycle and its host clock stops while it waits (run
+  record "Testbench run time"). Its eight runs take 37.3 to 42 s together, depending on the machine.
   Coverage and mutants are checked in CI (`doc/verification.rst`).
 - Constraints for func, shift and mbist at both levels.
 - Both levels from RTL to GDS by `make signoff`: floorplan, pad ring, power grid, scan with lockup
@@ -111,8 +111,10 @@ Closed:
 
 Open:
 
-- The bench's margin to 40 s is small and depends on the machine: on the machine of the runs before
-  release 1.1 the bench, before its host clock stopped in waits, took 93 s (`runs/bench_time.rst`).
+- Sign-off's 40 s bound on the bench's eight runs is not met on every machine. They took 37.3 s in the
+  chip's sign-off run and 38.1 s in the release run of release 1.1, and 42 s in `make signoff` of a
+  clean checkout of `f56bef1` on another machine. On the machine of the runs before release 1.1 the
+  bench took 93 s, before its host clock stopped in waits (run record "Testbench run time").
 - Hold margins are thin at the fast corner: +0.073 ns in sign-off and +0.063 ns in the flat timing at the
   scratch SRAM's data input. The ping buffers' clocks run 0.33 to 0.47 ns ahead of the registers in
   the flat clock report at the slow corner, against the plan's 0.5 ns.
