@@ -333,7 +333,7 @@ $(ECO)/eco.sum: $(TOP)/final.odb $(TOP)/chains.txt $(ECO)/patch.tcl flow/eco1.tc
 $(ECO)/final.odb: $(ECO)/eco.sum
 	$(TOP_CORNERS) IN_DB=$(TOP)/final.odb IN_CHAINS=$(TOP)/chains.txt PATCH=$(ECO)/patch.tcl \
 	OUT_DB=$@ OUT_DEF=$(ECO)/final.def OUT_NETLIST=$(ECO)/final.v OUT_SPEF=$(ECO)/final.spef \
-	OUT_DRC=$(ECO)/route_drc.rpt OUT_CHAINS=$(ECO)/chains.txt \
+	OUT_DRC=$(ECO)/route_drc.rpt OUT_CHAINS=$(ECO)/chains.txt OUT_CELLS=$(ECO)/added.txt \
 	$(LAYOUT) flow/eco1.tcl > $(ECO)/route.log 2>&1 || { tail -30 $(ECO)/route.log; exit 1; }
 	$(call no_unmatched,$(ECO)/route.log)
 

@@ -518,6 +518,17 @@ filler_placement -prefix ECO1_FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2
 global_connect
 check_placement
 
+# PATCH RECORD
+set record [open $::env(OUT_CELLS) w]
+foreach inst [$block getInsts] {
+  if {![dict exists $released [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    puts $record "[$inst getName] [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  }
+}
+close $record
+puts "eco: removed [llength $removed] cells: [join $removed { }]"
+
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
 set physical [lsort -unique [lmap inst [$block getInsts] {
