@@ -120,12 +120,47 @@ A report of 16 bytes is sent after every fit.
    * - 14
      - fit status[7:0]
    * - 15
-     - {5'b0, bottom cell[2:0]}
+     - {pairs[4:0], bottom cell[2:0]}
 
 The fields are the register values when the report's first byte is prepared. ``CUR_WIN_START`` is
 then still the window start of the average that was fitted, because the fit ends before the next ping
 starts. ``SEQ`` is 0 in the first report after a chip reset and counts up by one per report, wrapping
 from 255 to 0. A datapath reset does not change it.
+
+Byte 15 is changed by ECO 1. Release 1.1 sends 0 in bits 7:3. With ECO 1 they carry the ping pairs of
+the average that was fitted (1 to 16), as the sequencer held them for that average. The sequencer takes
+``AVG_N`` when the fill-only ping or first pair of an average starts, with 0 taken as 1 and values
+above 16 as 16. ``AVG_N`` is five bits wide, so a written value keeps only its low five bits (32 reads
+back as 0 and gives one pair). The pairs are kept when the average completes, are passed on with the
+bottom cell when the fit starts, and are taken into the frame when the report is loaded for sending.
+``FIT_STATUS`` is unchanged and shows the bottom cell alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``AVG_N`` written in the middle of an average
+     - The average keeps the pairs it started with, and its report carries them. The new value counts
+       from the next first pair or fill-only ping.
+   * - ``AVG_N`` written as 0
+     - 1 pair.
+   * - ``AVG_N`` written as 17 to 31
+     - 16 pairs.
+   * - ``AVG_N`` written as 32 or more
+     - Only the low five bits are kept, so 32 gives 1 pair and 49 gives 16.
+   * - datapath reset between the fit and the report
+     - The report is lost and ``SEQ`` does not advance. The next report carries the pairs of its own
+       average. A report that is already being sent goes out whole, because the host-out transmitter
+       is reset only by a chip reset.
+   * - ``RUN`` cleared between the fit and the report
+     - The fit ends and is reported with the pairs of its average.
+   * - report held behind a read response
+     - The report follows the response with the pairs of its average, also when ``AVG_N`` is written
+       while it waits.
+   * - first report after a chip reset
+     - ``SEQ`` is 0 and the pairs are those of the first average after the reset. ``AVG_N`` resets to
+       1, so without a write that is 1 pair.
 
 Host-out timing and order
 ^^^^^^^^^^^^^^^^^^^^^^^^^
