@@ -358,6 +358,15 @@ $(ECO)/final.gds: $(ECO)/merged.gds $(ECO)/sealring.gds flow/top/fill.py
 
 eco: $(ECO)/final.gds $(ECO)/figures.txt $(ECO)/synth.v $(LANE)/cvl_lane_typ.lib
 
+# PICTURES OF THE ECO
+runs/turkana_cvl_eco1_routed.png: $(ECO)/final.odb flow/top/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
+	IN_DEF=$(ECO)/final.def OUT_PNG=$@ RESOLUTION=2.2 \
+	openroad -exit -no_init flow/top/picture_routed.tcl > $(ECO)/picture_routed.log 2>&1
+
+.PHONY: eco-pictures
+eco-pictures: runs/turkana_cvl_eco1_routed.png
+
 # PATHS OF THE PATCH
 # The worst paths into and out of the patch's registers and to the host-out
 # pads, flat through the lanes, in every mode, before and after the ECO.
