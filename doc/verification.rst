@@ -464,6 +464,72 @@ The checks were each seen to fail on a bad input:
   from the pad put the first ``hout_clk`` rise on edge 2, and a tracker that never raises ``tx_gate``
   ended the ``workload`` run at its 11 ms watchdog.
 
+ECO 1
+~~~~~
+
+ECO 1 puts the pairs of the fitted average into bits 7:3 of the report's byte 15. The released bench,
+model and case generator stay as they are. ``eco/bench.patch`` changes copies of them, which
+``make eco-sources`` writes with the patched RTL into ``build/eco1/src`` and whose case files it
+generates there. The patched model gives byte 15 from the pairs that the sequencer held for the
+average, and the patched bench compares all 16 bytes of every report with it, as before. The patched
+bench reads its case files from that folder, so it never judges the patched chip against release
+1.1's reports.
+
+The cases of the change went into the existing runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Outcome checked
+   * - ``AVG_N`` written in the middle of an average
+     - ``descent``: 3 written after ping 4, the first pair of an average of 2
+     - the average's report keeps 2 and the next average takes 3, with no chain break (2, 2, 3)
+   * - ``AVG_N`` written as 0
+     - ``host``
+     - 1 pair
+   * - ``AVG_N`` written as 17
+     - ``bins``, third average
+     - 16 pairs
+   * - ``AVG_N`` written as 32
+     - ``bins``, first average
+     - reads back as 0, 1 pair
+   * - datapath reset between the fit and the report
+     - ``resets``: a one-pair average with the reset in its fit
+     - the report is lost, ``SEQ`` does not advance, the next report carries its own pairs; ``STATUS``
+       shows the fitter busy before the reset and idle after it
+   * - ``RUN`` cleared between the fit and the report
+     - ``bins``, average of 16
+     - the fit ends and its report carries 16; ``STATUS`` shows the fitter busy after ``RUN`` was cleared
+   * - report held behind a read response
+     - ``tracker``, report 3, with ``AVG_N`` written as 5 while it waits and then written back as 1
+     - 1 pair; the run fails unless the report starts right after the response
+   * - first report after a chip reset
+     - ``resets``, ``AVG_N`` not written after the reset
+     - ``SEQ`` 0 and 1 pair
+
+The eight runs simulate 173.6 ms instead of 171.5 ms (+1.2%), most of it in ``resets`` and
+``descent``. On the released RTL (copies without ``eco/rtl.patch``) all eight patched runs fail, with
+one error on byte 15 in each of the 25 reports and no other, for example ``byte 15 is 0x03, model
+0x1b`` in ``workload``. The results on the patched sources, the ECO's netlists and its mutants are in
+``runs/eco1.rst``.
+
+Weaknesses of these cases:
+
+- The held report depends on the fit taking 15,443 to 15,448 cycles, as in every earlier fit of the
+  run. The bin read that holds it is placed 65 cycles before the report is due, and the report was
+  held for leads of 45 to 85 cycles. A fit that moves by more than about 20 cycles fails the run.
+- The held-report check is made at the pins. It cannot tell a report that waited from one requested
+  during the last byte of the response.
+- The report lost to the datapath reset comes from a one-pair average, as the one before it, so the
+  report after it cannot show that no old count leaked through.
+- A datapath reset after the report has been loaded, a chip reset between fit and report and ``RUN``
+  cleared before the fit starts are not run.
+- Taking the pairs when the fit starts or when the report is loaded would give the same bytes as
+  taking them when the average completes, because the next ping always starts after the report. No
+  case tells these designs apart.
+
 Not covered
 ~~~~~~~~~~~
 
