@@ -427,35 +427,42 @@ floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
 	$(TOP_ENV) LEVEL=turkana_cvl IN_DB=$(TOP)/placed.odb FIGURES=$(TOP)/figures.txt \
 	LANE_FIGURES=$(LANE)/figures.txt $(LAYOUT) scripts/check_floorplan.tcl
 
-# Both levels are signed off and every layout check runs, whatever an earlier
-# one says, and the target fails if any of them did. The chip's run reads the
-# lane's from build/signoff/cvl_lane (its power and the levels check), so the
-# lane runs first. The layout checks go alongside, three at a time.
+# The lane, release 1.1's chip and ECO 1 are signed off, every layout check
+# runs on the ECO's layout, whatever an earlier step says, and the target
+# fails if any of them did. The chip runs read the lane's from
+# build/signoff/cvl_lane (its power and the levels check), so the lane runs
+# first. The two chip runs go one after the other because the bench check must
+# end within 40 s and took 37.3 s at release 1.1 with only the layout checks
+# beside it. The layout checks go alongside, three at a time.
 CHECK_JOBS ?= 3
+SIGNOFF_RUNS := cvl_lane turkana_cvl turkana_cvl_eco1
 
-signoff: lane chip
+signoff: lane chip eco
 	mkdir -p build/signoff
 	status=0; \
-	{ signoff run signoff/cvl_lane.toml --out build/signoff/cvl_lane > build/signoff/cvl_lane.log 2>&1; \
-	  lane=$$?; \
-	  signoff run signoff/turkana_cvl.toml --out build/signoff/turkana_cvl > build/signoff/turkana_cvl.log 2>&1; \
-	  chip=$$?; \
-	  exit $$((lane | chip)); } & runs=$$!; \
-	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) || status=1; \
+	{ runs=0; \
+	  for run in $(SIGNOFF_RUNS); do \
+	    signoff run signoff/$$run.toml --out build/signoff/$$run > build/signoff/$$run.log 2>&1 || runs=1; \
+	  done; \
+	  exit $$runs; } & runs=$$!; \
+	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) CHIP_LAYOUT=$(ECO) || status=1; \
 	wait $$runs || status=1; \
-	tail -n 3 build/signoff/cvl_lane.log build/signoff/turkana_cvl.log; \
+	tail -n 3 $(foreach run,$(SIGNOFF_RUNS),build/signoff/$(run).log); \
 	exit $$status
 
 # RELEASE
-# The release bars of both levels, on the layouts that make signoff judges.
-release-signoff: lane chip
+# The release bars of release 1.2, the lane and ECO 1, on the layouts that
+# make signoff judges.
+RELEASE_RUNS := cvl_lane turkana_cvl_eco1
+
+release-signoff: lane chip eco
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/cvl_lane.toml --release --out build/signoff/release_cvl_lane \
-	  > build/signoff/release_cvl_lane.log 2>&1 || status=1; \
-	signoff run signoff/turkana_cvl.toml --release --out build/signoff/release_turkana_cvl \
-	  > build/signoff/release_turkana_cvl.log 2>&1 || status=1; \
-	tail -n 3 build/signoff/release_cvl_lane.log build/signoff/release_turkana_cvl.log; \
+	for run in $(RELEASE_RUNS); do \
+	  signoff run signoff/$$run.toml --release --out build/signoff/release_$$run \
+	    > build/signoff/release_$$run.log 2>&1 || status=1; \
+	done; \
+	tail -n 3 $(foreach run,$(RELEASE_RUNS),build/signoff/release_$(run).log); \
 	exit $$status
 
 # PICTURES
@@ -486,9 +493,29 @@ runs/turkana_cvl_routed.png: $(TOP)/final.odb flow/top/picture_routed.tcl
 # PROJECT CHECKS
 # Each check adds its target to LAYOUT_CHECKS.
 LAYOUT_CHECKS :=
+
+# CHIP LAYOUT UNDER CHECK
+# The checks judge the routed chip in CHIP_LAYOUT, the ECO's unless it is set
+# (CHIP_LAYOUT=build/flow/top for release 1.1), and write their results under
+# a folder named after it. The ECO's layout is judged with the patched RTL and
+# benches.
+CHIP_LAYOUT ?= $(ECO)
+CHIP_RUN := $(notdir $(abspath $(CHIP_LAYOUT)))
+CHIP_ECO := $(filter $(abspath $(ECO)),$(abspath $(CHIP_LAYOUT)))
+CHIP_RTL := $(if $(CHIP_ECO),$(ECO_RTL),$(RTL))
+CHIP_SIGNOFF := build/signoff/$(if $(CHIP_ECO),turkana_cvl_eco1,turkana_cvl)
+
+# $(call chip_src,FILES) names the sources of the layout under check, and
+# $(call chip_src_deps,FILES) what its rules depend on. The patched copies
+# are all rewritten together, so their rules wait for the patch alone.
+chip_src = $(if $(CHIP_ECO),$(addprefix $(ECO_SRC)/,$(1)),$(1))
+chip_src_deps = $(if $(CHIP_ECO),$(ECO_SRC)/applied,$(1))
+
 # Each check of the final layout keeps its rules in a make file of its own.
+# The simulator's file lists come first, since the checks' rules name them.
+include tools/netsim.mk
 include $(sort $(wildcard mk/*.mk))
-include $(filter-out tools/tools.mk tools/reset_x.mk,$(sort $(wildcard tools/*.mk)))
+include $(filter-out tools/tools.mk tools/reset_x.mk tools/netsim.mk,$(sort $(wildcard tools/*.mk)))
 
 # SCRATCH SESSIONS
 # Runs a script of one's own on a level's databases with the flow's settings,

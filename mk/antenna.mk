@@ -1,20 +1,21 @@
 # STRICT ANTENNA CHECK
 # The kit's antenna deck, read strictly (a diode protects a gate only from
 # the layer where it joins the net), on the lane's GDS and on the filled chip
-# GDS. The cases under tests/antenna are its bad inputs.
+# GDS. The cases under tests/antenna are its bad inputs. The lane's report
+# serves every chip layout.
 .PHONY: antenna-check antenna-cases
 LAYOUT_CHECKS += antenna-check
 
 ANTENNA := build/antenna
 
-antenna-check: $(ANTENNA)/cvl_lane/report.txt $(ANTENNA)/turkana_cvl/report.txt
+antenna-check: $(ANTENNA)/cvl_lane/report.txt $(ANTENNA)/$(CHIP_RUN)/report.txt
 
 $(ANTENNA)/cvl_lane/report.txt: $(LANE)/final.gds scripts/check_antenna.py
 	mkdir -p $(@D)
 	THREADS=$(THREADS) python3 scripts/check_antenna.py $< cvl_lane $(@D) > $(@D).log 2>&1 \
 	|| { tail -30 $(@D).log; exit 1; }
 
-$(ANTENNA)/turkana_cvl/report.txt: $(TOP)/final.gds scripts/check_antenna.py
+$(ANTENNA)/$(CHIP_RUN)/report.txt: $(CHIP_LAYOUT)/final.gds scripts/check_antenna.py
 	mkdir -p $(@D)
 	THREADS=$(THREADS) python3 scripts/check_antenna.py $< turkana_cvl $(@D) > $(@D).log 2>&1 \
 	|| { tail -30 $(@D).log; exit 1; }

@@ -4,9 +4,9 @@
 # which the deck does not print for passing windows.
 .PHONY: fill-report
 
-fill-report: build/fill/chip/density.txt
+fill-report: build/fill/$(CHIP_RUN)/density.txt
 
-build/fill/chip/density.txt: $(TOP)/final.gds scripts/fill_report.py
+build/fill/$(CHIP_RUN)/density.txt: $(CHIP_LAYOUT)/final.gds scripts/fill_report.py
 	mkdir -p $(@D)
-	python3 scripts/fill_report.py $(TOP)/final.gds turkana_cvl $@.new > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
+	python3 scripts/fill_report.py $(CHIP_LAYOUT)/final.gds turkana_cvl $@.new > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
 	mv $@.new $@

@@ -3,7 +3,7 @@
 # parasitics read under its instance, in one session for each mode and
 # corner, since corners in one session mix their latencies.
 .PHONY: flat-checks flat-timing flat-clocks flat-utilization
-FLAT := build/flat
+FLAT := build/flat/$(CHIP_RUN)
 FLAT_CORNERS := slow typ fast
 FLAT_MODES := func shift mbist
 LAYOUT_CHECKS += flat-checks
@@ -21,16 +21,16 @@ flat-utilization: $(FLAT)/utilization.txt
 # Each corner scales the router's extraction by the factors of the lane's views.
 FLAT_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/spef/turkana_cvl_$(corner).spef $(FLAT)/spef/cvl_lane_$(corner).spef)
 
-$(FLAT)/spef/turkana_cvl_%.spef: $(TOP)/final.odb scripts/scale_spef.py
+$(FLAT)/spef/turkana_cvl_%.spef: $(CHIP_LAYOUT)/final.odb scripts/scale_spef.py
 	mkdir -p $(@D)
-	python3 scripts/scale_spef.py $(RC_SCALE_$*) $(TOP)/final.spef $@
+	python3 scripts/scale_spef.py $(RC_SCALE_$*) $(CHIP_LAYOUT)/final.spef $@
 
 $(FLAT)/spef/cvl_lane_%.spef: $(LANE)/final.odb scripts/scale_spef.py
 	mkdir -p $(@D)
 	python3 scripts/scale_spef.py $(RC_SCALE_$*) $(LANE)/final.spef $@
 
-FLAT_INPUTS := $(TOP)/final.odb $(LANE)/final.odb $(FLAT_SPEFS) scripts/flat_design.tcl flow/libraries.tcl
-flat_env = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" TOP_NETLIST=$(TOP)/final.v LANE_NETLIST=$(LANE)/final.v \
+FLAT_INPUTS := $(CHIP_LAYOUT)/final.odb $(LANE)/final.odb $(FLAT_SPEFS) scripts/flat_design.tcl flow/libraries.tcl
+flat_env = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" TOP_NETLIST=$(CHIP_LAYOUT)/final.v LANE_NETLIST=$(LANE)/final.v \
   TOP_SPEF=$(FLAT)/spef/turkana_cvl_$(1).spef LANE_SPEF=$(FLAT)/spef/cvl_lane_$(1).spef
 
 # A failed check leaves its lines in the log, since its report is not written.
@@ -69,9 +69,9 @@ $(FLAT)/lane_utilization.txt: $(LANE)/final.odb scripts/flat_utilization.tcl
 	IN_DB=$(LANE)/final.odb OUT_FIGURES=$(@D)/lane_figures.txt,flat_utilization)
 
 # The synthesized areas are the figures that the floorplans wrote.
-$(FLAT)/utilization.txt: $(TOP)/final.odb $(FLAT)/lane_utilization.txt $(LANE)/cvl_lane.lef \
+$(FLAT)/utilization.txt: $(CHIP_LAYOUT)/final.odb $(FLAT)/lane_utilization.txt $(LANE)/cvl_lane.lef \
   $(LANE)/cvl_lane_slow.lib scripts/flat_utilization.tcl
 	$(call flat_run,LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
-	LIBS="$(LIBS_slow) $(CURDIR)/$(LANE)/cvl_lane_slow.lib" LEVEL=turkana_cvl IN_DB=$(TOP)/final.odb \
-	LANE_AREA=$(@D)/lane_figures.txt FIGURES=$(TOP)/figures.txt LANE_FIGURES=$(LANE)/figures.txt \
+	LIBS="$(LIBS_slow) $(CURDIR)/$(LANE)/cvl_lane_slow.lib" LEVEL=turkana_cvl IN_DB=$(CHIP_LAYOUT)/final.odb \
+	LANE_AREA=$(@D)/lane_figures.txt FIGURES=$(CHIP_LAYOUT)/figures.txt LANE_FIGURES=$(LANE)/figures.txt \
 	TARGET=56,flat_utilization)

@@ -1,17 +1,19 @@
 # NETLIST CHECKS
 # Both checks read the routed netlists that are written with final.odb. The
 # chip's scan check takes the lane's chain length from the lane's own run.
+# The lane's results serve every chip layout.
 .PHONY: netlist-checks
 LAYOUT_CHECKS += netlist-checks
 NETCHK := build/netchk
+NETCHK_CHIP := $(NETCHK)/$(CHIP_RUN)
 
-netlist-checks: $(NETCHK)/lane/macro_paths.txt $(NETCHK)/top/macro_paths.txt \
-  $(NETCHK)/lane/scan_chains.txt $(NETCHK)/top/scan_chains.txt
+netlist-checks: $(NETCHK)/lane/macro_paths.txt $(NETCHK_CHIP)/macro_paths.txt \
+  $(NETCHK)/lane/scan_chains.txt $(NETCHK_CHIP)/scan_chains.txt
 
 NETCHK_LANE = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" LIBS="$(LIBS_slow)" \
   NETLIST=$(LANE)/final.v DESIGN=cvl_lane
 NETCHK_TOP = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
-  LIBS="$(LIBS_slow) $(CURDIR)/$(LANE)/cvl_lane_slow.lib" NETLIST=$(TOP)/final.v DESIGN=turkana_cvl
+  LIBS="$(LIBS_slow) $(CURDIR)/$(LANE)/cvl_lane_slow.lib" NETLIST=$(CHIP_LAYOUT)/final.v DESIGN=turkana_cvl
 
 # A failed check leaves its lines in the log, since its report is removed.
 define netchk_run
@@ -27,7 +29,7 @@ $(NETCHK)/lane/macro_paths.txt: $(LANE)/final.odb scripts/macro_paths.tcl script
 	$(call netchk_run,$(NETCHK_LANE) MACROS=1 TEST_NETS="{test_mode test_mode} {scan_en scan_en}" \
 	BIST_CELLS="u_collar.* test_* bist_fail*" BIST_PORTS="bist_*",macro_paths)
 
-$(NETCHK)/top/macro_paths.txt: $(TOP)/final.odb $(LANE)/cvl_lane.lef $(LANE)/cvl_lane_slow.lib \
+$(NETCHK_CHIP)/macro_paths.txt: $(CHIP_LAYOUT)/final.odb $(LANE)/cvl_lane.lef $(LANE)/cvl_lane_slow.lib \
   scripts/macro_paths.tcl scripts/netlist.tcl
 	$(call netchk_run,$(NETCHK_TOP) MACROS=5 \
 	TEST_NETS="{test_mode u_pad_test_mode/p2c} {scan_en u_pad_scan_en/p2c}" \
@@ -38,9 +40,9 @@ $(NETCHK)/lane/scan_chains.txt: $(LANE)/final.odb scripts/scan_chains.tcl script
 	$(call netchk_run,$(NETCHK_LANE) SCAN_ENABLE_NET=scan_en SCAN_CHAINS="{scan_in scan_out}" \
 	CHAIN_LIMIT=1200 REFERENCE=$(LANE)/chains.txt OUT_CHAINS=$(@D)/chains.txt,scan_chains)
 
-$(NETCHK)/top/scan_chains.txt: $(TOP)/final.odb $(NETCHK)/lane/scan_chains.txt $(LANE)/cvl_lane.lef \
+$(NETCHK_CHIP)/scan_chains.txt: $(CHIP_LAYOUT)/final.odb $(NETCHK)/lane/scan_chains.txt $(LANE)/cvl_lane.lef \
   $(LANE)/cvl_lane_slow.lib scripts/scan_chains.tcl scripts/netlist.tcl
 	$(call netchk_run,$(NETCHK_TOP) TEST_MODE_NET=u_pad_test_mode/p2c SCAN_ENABLE_NET=u_pad_scan_en/p2c \
 	BLOCK_SCAN_ENABLE=scan_en SCAN_CHAINS="$(foreach n,0 1 2 3 4 5 6 7,{u_pad_fea_data$(n)/p2c u_pad_hout_data$(n)/c2p})" \
-	BLOCK_CHAINS="cvl_lane $(NETCHK)/lane/chains.txt" CHAIN_LIMIT=1200 REFERENCE=$(TOP)/chains.txt \
+	BLOCK_CHAINS="cvl_lane $(NETCHK)/lane/chains.txt" CHAIN_LIMIT=1200 REFERENCE=$(CHIP_LAYOUT)/chains.txt \
 	OUT_CHAINS=$(@D)/chains.txt,scan_chains)

@@ -4,8 +4,8 @@
 .PHONY: netsim netsim-faults netsim-rtl
 LAYOUT_CHECKS += netsim netsim-faults
 
-NETSIM_DIR := build/netsim
-NETSIM_INPUTS := $(TOP)/final.odb $(LANE)/final.odb $(NETSIM_SOURCES)
+NETSIM_DIR := build/netsim/$(CHIP_RUN)
+NETSIM_INPUTS = $(CHIP_LAYOUT)/final.odb $(LANE)/final.odb $(call chip_src_deps,$(NETSIM_SOURCES))
 
 netsim: $(NETSIM_DIR)/scan.log $(NETSIM_DIR)/bist.log $(NETSIM_DIR)/reset_x.log \
   $(NETSIM_DIR)/bist_forced_lane1.log $(NETSIM_DIR)/bist_forced_buffer0.log
@@ -13,12 +13,12 @@ netsim: $(NETSIM_DIR)/scan.log $(NETSIM_DIR)/bist.log $(NETSIM_DIR)/reset_x.log 
 # CHAIN ORDER
 # Every flop of every chain in shift order, through the lanes, from both
 # routed netlists. The scan bench holds its counts to the chain list.
-CHAIN_ORDER_ENV = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" NETLISTS="$(LANE)/final.v $(TOP)/final.v" \
+CHAIN_ORDER_ENV = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" NETLISTS="$(LANE)/final.v $(CHIP_LAYOUT)/final.v" \
   DESIGN=turkana_cvl TEST_MODE_NET=u_pad_test_mode/p2c TEST_CLOCK=clk \
   GENERATED_CLOCKS="{u_clk_rst.hout_phase[1] hout_div}" \
   SCAN_CHAINS="$(foreach n,0 1 2 3 4 5 6 7,{u_pad_fea_data$(n)/p2c u_pad_hout_data$(n)/c2p})"
 
-$(NETSIM_DIR)/chain_order.txt: $(TOP)/final.odb $(LANE)/final.odb scripts/chain_order.tcl
+$(NETSIM_DIR)/chain_order.txt: $(CHIP_LAYOUT)/final.odb $(LANE)/final.odb scripts/chain_order.tcl
 	mkdir -p $(@D)
 	$(CHAIN_ORDER_ENV) OUT_FILE=$@ $(LAYOUT) scripts/chain_order.tcl > $(@D)/chain_order.log 2>&1 || \
 	  { grep -E '^chain|rror' $(@D)/chain_order.log || tail -20 $(@D)/chain_order.log; exit 1; }
@@ -34,15 +34,15 @@ $(NETSIM_DIR)/chain_probes.svh: $(NETSIM_DIR)/chain_order.txt
 	$(call chain_probes,$<,$@)
 
 $(NETSIM_DIR)/scan.log: $(NETSIM_INPUTS) $(NETSIM_DIR)/chain_order.txt $(NETSIM_DIR)/chain_probes.svh \
-  tb/netlist/tb_netlist_scan.sv
+  $(call chip_src_deps,tb/netlist/tb_netlist_scan.sv)
 	mkdir -p $(@D)
-	$(call netsim,tb_netlist_scan,$(TOP)/final.v,$(LANE)/final.v,$(@D),+chains=$(TOP)/chains.txt \
+	$(call netsim,tb_netlist_scan,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(@D),+chains=$(CHIP_LAYOUT)/chains.txt \
 	  +order=$(NETSIM_DIR)/chain_order.txt $(NETSIM_CHAIN_PROBES)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
 
-$(NETSIM_DIR)/bist.log: $(NETSIM_INPUTS) tb/netlist/tb_netlist_bist.sv
+$(NETSIM_DIR)/bist.log: $(NETSIM_INPUTS) $(call chip_src_deps,tb/netlist/tb_netlist_bist.sv)
 	mkdir -p $(@D)
-	$(call netsim,tb_netlist_bist,$(TOP)/final.v,$(LANE)/final.v,$(@D)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
+	$(call netsim,tb_netlist_bist,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(@D)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
 
 # FORCED FAILURES
@@ -50,26 +50,26 @@ $(NETSIM_DIR)/bist.log: $(NETSIM_INPUTS) tb/netlist/tb_netlist_bist.sv
 # that only their own result bit and STATUS_SEL show it. They run after the
 # first build of the bench, so that parallel jobs never write one entry of the
 # simulator's cache together.
-$(NETSIM_DIR)/bist_forced_lane1.log: $(NETSIM_INPUTS) tb/netlist/tb_netlist_bist.sv | $(NETSIM_DIR)/bist.log
+$(NETSIM_DIR)/bist_forced_lane1.log: $(NETSIM_INPUTS) $(call chip_src_deps,tb/netlist/tb_netlist_bist.sv) | $(NETSIM_DIR)/bist.log
 	mkdir -p $(@D)
-	$(call netsim,tb_netlist_bist,$(TOP)/final.v,$(LANE)/final.v,$(@D),+fault_macro=u_lane1 +timed_starts=0) \
+	$(call netsim,tb_netlist_bist,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(@D),+fault_macro=u_lane1 +timed_starts=0) \
 	  > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
 
-$(NETSIM_DIR)/bist_forced_buffer0.log: $(NETSIM_INPUTS) tb/netlist/tb_netlist_bist.sv | $(NETSIM_DIR)/bist.log
+$(NETSIM_DIR)/bist_forced_buffer0.log: $(NETSIM_INPUTS) $(call chip_src_deps,tb/netlist/tb_netlist_bist.sv) | $(NETSIM_DIR)/bist.log
 	mkdir -p $(@D)
-	$(call netsim,tb_netlist_bist,$(TOP)/final.v,$(LANE)/final.v,$(@D),'+fault_macro=g_buffer[0]' +timed_starts=0) \
+	$(call netsim,tb_netlist_bist,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(@D),'+fault_macro=g_buffer[0]' +timed_starts=0) \
 	  > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
 
 # Flops with a reset, less the data registers listed with their reason.
-$(NETSIM_DIR)/reset_flops.svh: $(TOP)/final.odb $(LANE)/final.odb tests/netlist/reset_flops.tcl \
+$(NETSIM_DIR)/reset_flops.svh: $(CHIP_LAYOUT)/final.odb $(LANE)/final.odb tests/netlist/reset_flops.tcl \
   tests/netlist/data_registers.txt
 	mkdir -p $(@D)
-	tclsh tests/netlist/reset_flops.tcl $(TOP)/final.v $(LANE)/final.v tests/netlist/data_registers.txt $@
+	tclsh tests/netlist/reset_flops.tcl $(CHIP_LAYOUT)/final.v $(LANE)/final.v tests/netlist/data_registers.txt $@
 
-$(NETSIM_DIR)/reset_x.log: $(NETSIM_INPUTS) $(NETSIM_DIR)/reset_flops.svh tb/netlist/tb_netlist_reset_x.sv
-	$(call netsim,tb_netlist_reset_x,$(TOP)/final.v,$(LANE)/final.v,$(@D)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
+$(NETSIM_DIR)/reset_x.log: $(NETSIM_INPUTS) $(NETSIM_DIR)/reset_flops.svh $(call chip_src_deps,tb/netlist/tb_netlist_reset_x.sv)
+	$(call netsim,tb_netlist_reset_x,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(@D)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
 
 # RTL COMPARISON
@@ -80,9 +80,9 @@ netsim-rtl: $(NETSIM_DIR)/bist.log $(NETSIM_DIR)/rtl/bist.log
 	  <(grep 'done at the pad' $(NETSIM_DIR)/bist.log | cut -d' ' -f2-)
 	grep 'NETLIST BIST PASS' $(NETSIM_DIR)/rtl/bist.log
 
-$(NETSIM_DIR)/rtl/bist.log: $(RTL) $(NETSIM_SOURCES) tb/netlist/tb_netlist_bist.sv
+$(NETSIM_DIR)/rtl/bist.log: $(call chip_src_deps,$(RTL) $(NETSIM_SOURCES) tb/netlist/tb_netlist_bist.sv)
 	mkdir -p $(@D)
-	$(call netsim,tb_netlist_bist,$(RTL),,$(@D)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
+	$(call netsim,tb_netlist_bist,$(CHIP_RTL),,$(@D)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
 
 # BAD INPUTS
@@ -100,10 +100,10 @@ netsim-faults: $(NETSIM_DIR)/reset_flops.svh $(NETSIM_DIR)/chain_order.txt
 	mkdir -p $(NETSIM_FAULTS)
 	cp $(NETSIM_DIR)/reset_flops.svh $(NETSIM_FAULTS)/
 	for fault in shorten swap reset_bypass unreset; do \
-	  tclsh tests/netlist/mutate.tcl $$fault $(TOP)/final.v $(NETSIM_FAULTS)/$$fault.v; \
+	  tclsh tests/netlist/mutate.tcl $$fault $(CHIP_LAYOUT)/final.v $(NETSIM_FAULTS)/$$fault.v; \
 	done
 	for fault in shorten swap reset_bypass; do \
-	  if $(call netsim,tb_netlist_scan,$(NETSIM_FAULTS)/$$fault.v,$(LANE)/final.v,$(NETSIM_FAULTS),+chains=$(TOP)/chains.txt) \
+	  if $(call netsim,tb_netlist_scan,$(NETSIM_FAULTS)/$$fault.v,$(LANE)/final.v,$(NETSIM_FAULTS),+chains=$(CHIP_LAYOUT)/chains.txt) \
 	    > $(NETSIM_FAULTS)/scan_$$fault.log 2>&1; then echo "scan shift passed with $$fault"; exit 1; fi; \
 	  grep "NETLIST SCAN FAIL" $(NETSIM_FAULTS)/scan_$$fault.log; \
 	done
@@ -113,7 +113,7 @@ netsim-faults: $(NETSIM_DIR)/reset_flops.svh $(NETSIM_DIR)/chain_order.txt
 	grep -E 'chain 4 from' $(NETSIM_FAULTS)/chain_order_swap.log
 	awk 'NR == FNR { if ($$1 == 5) last = $$2; next } !($$1 == 5 && $$2 == last)' \
 	  $(NETSIM_DIR)/chain_order.txt $(NETSIM_DIR)/chain_order.txt > $(NETSIM_FAULTS)/chain_order_short.txt
-	if $(call netsim,tb_netlist_scan,$(TOP)/final.v,$(LANE)/final.v,$(NETSIM_FAULTS),+chains=$(TOP)/chains.txt \
+	if $(call netsim,tb_netlist_scan,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(NETSIM_FAULTS),+chains=$(CHIP_LAYOUT)/chains.txt \
 	  +order=$(NETSIM_FAULTS)/chain_order_short.txt) > $(NETSIM_FAULTS)/scan_order.log 2>&1; then \
 	  echo "scan shift passed with a chain order one flop short"; exit 1; fi
 	grep -E "chain order: chain 5|NETLIST SCAN FAIL" $(NETSIM_FAULTS)/scan_order.log
@@ -121,17 +121,17 @@ netsim-faults: $(NETSIM_DIR)/reset_flops.svh $(NETSIM_DIR)/chain_order.txt
 	  $$1 == 4 && $$2 >= 100 && $$2 < 132 { $$3 = name[231 - $$2] } { print }' \
 	  $(NETSIM_DIR)/chain_order.txt $(NETSIM_DIR)/chain_order.txt > $(NETSIM_FAULTS)/chain_order_swapped.txt
 	$(call chain_probes,$(NETSIM_FAULTS)/chain_order_swapped.txt,$(NETSIM_FAULTS)/chain_probes.svh)
-	if $(call netsim,tb_netlist_scan,$(TOP)/final.v,$(LANE)/final.v,$(NETSIM_FAULTS),+chains=$(TOP)/chains.txt \
+	if $(call netsim,tb_netlist_scan,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(NETSIM_FAULTS),+chains=$(CHIP_LAYOUT)/chains.txt \
 	  +order=$(NETSIM_FAULTS)/chain_order_swapped.txt $(NETSIM_CHAIN_PROBES)) > $(NETSIM_FAULTS)/scan_order_swapped.log 2>&1; \
 	  then echo "scan shift passed with 32 flops of the chain order reversed"; exit 1; fi
 	grep -E "chain 4 position|NETLIST SCAN FAIL" $(NETSIM_FAULTS)/scan_order_swapped.log
 	if $(call netsim,tb_netlist_reset_x,$(NETSIM_FAULTS)/unreset.v,$(LANE)/final.v,$(NETSIM_FAULTS)) \
 	  > $(NETSIM_FAULTS)/reset_x_unreset.log 2>&1; then echo "reset check passed with unreset"; exit 1; fi
 	grep "NETLIST RESET_X FAIL" $(NETSIM_FAULTS)/reset_x_unreset.log
-	if $(call netsim,tb_netlist_bist,$(TOP)/final.v,$(LANE)/final.v,$(NETSIM_FAULTS),+fault_in_first_run=u_lane1 +timed_starts=0) \
+	if $(call netsim,tb_netlist_bist,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(NETSIM_FAULTS),+fault_in_first_run=u_lane1 +timed_starts=0) \
 	  > $(NETSIM_FAULTS)/bist_fault.log 2>&1; then echo "memory test passed with a stuck bit"; exit 1; fi
 	grep "NETLIST BIST FAIL" $(NETSIM_FAULTS)/bist_fault.log
-	if $(call netsim,tb_netlist_bist,$(TOP)/final.v,$(LANE)/final.v,$(NETSIM_FAULTS),+fault_macro=u_lane1 \
+	if $(call netsim,tb_netlist_bist,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(NETSIM_FAULTS),+fault_macro=u_lane1 \
 	  +fault_planted_in=u_lane0 +timed_starts=0) > $(NETSIM_FAULTS)/bist_misplaced.log 2>&1; then \
 	  echo "memory test passed with the forced failure in another lane"; exit 1; fi
 	grep -E "ERROR run from reset|NETLIST BIST FAIL" $(NETSIM_FAULTS)/bist_misplaced.log

@@ -6,7 +6,7 @@
 .PHONY: pad-list pad-list-fault pads-doc
 LAYOUT_CHECKS += pad-list pad-list-fault
 
-PADS := build/pads
+PADS := build/pads/$(CHIP_RUN)
 PAD_DOCS := pads_table.rst pads_bonding.rst
 PAD_SWAP := sync tx_gate
 
@@ -30,10 +30,10 @@ define pad_compare
 	exit $$status
 endef
 
-$(PADS)/final/pads_table.rst: $(TOP)/final.def scripts/pad_list.tcl scripts/bonding_diagram.py
+$(PADS)/final/pads_table.rst: $(CHIP_LAYOUT)/final.def scripts/pad_list.tcl scripts/bonding_diagram.py
 	$(pad_list)
 
-$(PADS)/fault/final.def: $(TOP)/final.def tests/pads/swap_pads.py
+$(PADS)/fault/final.def: $(CHIP_LAYOUT)/final.def tests/pads/swap_pads.py
 	mkdir -p $(@D)
 	python3 tests/pads/swap_pads.py $< $@ $(PAD_SWAP)
 

@@ -5,7 +5,7 @@
 .PHONY: power-grid
 LAYOUT_CHECKS += power-grid
 
-POWER := build/power
+POWER := build/power/$(CHIP_RUN)
 POWER_VOLTS := 1.32
 
 # Narrowest metal of each supply pad cell between its ring rails and its core
@@ -29,12 +29,12 @@ $(POWER)/lane/report.txt: $(LANE)/final.odb $(LANE)/final.spef $(POWER)/bist.vcd
 	VCD_SCOPES="$(foreach n,0 1 2 3,tb_turkana_cvl/dut/u_lane$(n))" \
 	$(LAYOUT) scripts/power_grid.tcl > $(@D)/run.log 2>&1 || { tail -30 $(@D)/run.log; exit 1; }
 
-$(POWER)/top/report.txt: $(TOP)/final.odb $(TOP)/final.spef $(LANE)/cvl_lane_fast.lib $(POWER)/lane/report.txt \
+$(POWER)/top/report.txt: $(CHIP_LAYOUT)/final.odb $(CHIP_LAYOUT)/final.spef $(LANE)/cvl_lane_fast.lib $(POWER)/lane/report.txt \
   $(POWER)/bist.vcd $(POWER)/window.txt scripts/power_grid.tcl constraints/turkana_cvl_mbist.sdc \
   signoff/turkana_cvl.limits.toml signoff/cvl_lane.limits.toml
 	mkdir -p $(@D)
-	$(POWER_ENV) LIBS="$(LIBS_fast) $(CURDIR)/$(LANE)/cvl_lane_fast.lib" IN_DB=$(TOP)/final.odb \
-	IN_SPEF=$(TOP)/final.spef SDC=constraints/turkana_cvl_mbist.sdc LIMITS=signoff/turkana_cvl.limits.toml \
+	$(POWER_ENV) LIBS="$(LIBS_fast) $(CURDIR)/$(LANE)/cvl_lane_fast.lib" IN_DB=$(CHIP_LAYOUT)/final.odb \
+	IN_SPEF=$(CHIP_LAYOUT)/final.spef SDC=constraints/turkana_cvl_mbist.sdc LIMITS=signoff/turkana_cvl.limits.toml \
 	LANE_LIMITS=signoff/cvl_lane.limits.toml LANE_FIGURES=$(POWER)/lane/figures.txt OUT_DIR=$(@D) \
 	VCD_SCOPES=tb_turkana_cvl/dut \
 	$(LAYOUT) scripts/power_grid.tcl > $(@D)/run.log 2>&1 || { tail -30 $(@D)/run.log; exit 1; }

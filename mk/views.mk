@@ -3,7 +3,22 @@
 # levels, taken from the routed databases that sign-off judges.
 .PHONY: views
 
-VIEWS := build/views
+# CHIP
+# The views hand over ECO 1 by default. Release 1.1's are written into a
+# folder of their own with VIEWS_CHIP=release1.1. The lane is the same in both.
+VIEWS_CHIP ?= eco1
+VIEWS_LAYOUT_eco1 := $(ECO)
+VIEWS_TITLE_eco1 := turkana_cvl ECO 1 (release 1.2)
+VIEWS_FOLDER_eco1 := build/views
+VIEWS_LAYOUT_release1.1 := $(TOP)
+VIEWS_TITLE_release1.1 := turkana_cvl release 1.1
+VIEWS_FOLDER_release1.1 := build/views_release1.1
+ifeq ($(VIEWS_LAYOUT_$(VIEWS_CHIP)),)
+$(error VIEWS_CHIP is eco1 or release1.1, not $(VIEWS_CHIP))
+endif
+VIEWS_LAYOUT := $(VIEWS_LAYOUT_$(VIEWS_CHIP))
+
+VIEWS := $(VIEWS_FOLDER_$(VIEWS_CHIP))
 VIEWS_LEVELS := turkana_cvl cvl_lane
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift mbist
@@ -15,11 +30,11 @@ VIEWS_MODES := func shift mbist
 # either. A missing file is made by the flow.
 views_flow = $(if $(wildcard $(1)),$(CURDIR)/$(1),$(2))
 
-VIEWS_TOP_DB := $(call views_flow,$(TOP)/final.odb,$(TOP)/final.odb)
-VIEWS_TOP_DEF := $(call views_flow,$(TOP)/final.def,$(TOP)/final.odb)
-VIEWS_TOP_SPEF := $(call views_flow,$(TOP)/final.spef,$(TOP)/final.odb)
-VIEWS_TOP_GDS := $(call views_flow,$(TOP)/final.gds,$(TOP)/final.gds)
-VIEWS_TOP_LOG := $(call views_flow,$(TOP)/route.log,$(TOP)/final.odb)
+VIEWS_TOP_DB := $(call views_flow,$(VIEWS_LAYOUT)/final.odb,$(VIEWS_LAYOUT)/final.odb)
+VIEWS_TOP_DEF := $(call views_flow,$(VIEWS_LAYOUT)/final.def,$(VIEWS_LAYOUT)/final.odb)
+VIEWS_TOP_SPEF := $(call views_flow,$(VIEWS_LAYOUT)/final.spef,$(VIEWS_LAYOUT)/final.odb)
+VIEWS_TOP_GDS := $(call views_flow,$(VIEWS_LAYOUT)/final.gds,$(VIEWS_LAYOUT)/final.gds)
+VIEWS_TOP_LOG := $(call views_flow,$(VIEWS_LAYOUT)/route.log,$(VIEWS_LAYOUT)/final.odb)
 VIEWS_LANE_DB := $(call views_flow,$(LANE)/final.odb,$(LANE)/final.odb)
 VIEWS_LANE_DEF := $(call views_flow,$(LANE)/final.def,$(LANE)/final.odb)
 VIEWS_LANE_SPEF := $(call views_flow,$(LANE)/final.spef,$(LANE)/final.odb)
@@ -166,6 +181,8 @@ $(VIEWS_CHAIN_ORDER): $(VIEWS)/verilog/turkana_cvl.v $(VIEWS)/verilog/cvl_lane.v
 VIEWS_SOURCES := turkana_cvl $(VIEWS_TOP_DB) $(VIEWS_TOP_DEF) $(VIEWS_TOP_GDS) $(VIEWS_TOP_LOG) \
   cvl_lane $(VIEWS_LANE_DB) $(VIEWS_LANE_DEF) $(VIEWS_LANE_GDS) $(VIEWS_LANE_LOG)
 
+# The chip's name and release follow the first line.
 $(VIEWS)/manifest.txt: $(VIEWS_FILES) $(filter-out $(VIEWS_LEVELS),$(VIEWS_SOURCES)) scripts/views/manifest.py
-	python3 scripts/views/manifest.py --views $(VIEWS) --sources $(VIEWS_SOURCES) --files $(VIEWS_FILES) > $@.new
+	python3 scripts/views/manifest.py --views $(VIEWS) --sources $(VIEWS_SOURCES) --files $(VIEWS_FILES) \
+	| sed '1a chip $(VIEWS_TITLE_$(VIEWS_CHIP))' > $@.new
 	mv $@.new $@
