@@ -433,7 +433,8 @@ floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
 # build/signoff/cvl_lane (its power and the levels check), so the lane runs
 # first. The two chip runs go one after the other because the bench check must
 # end within 40 s and took 37.3 s at release 1.1 with only the layout checks
-# beside it. The layout checks go alongside, three at a time.
+# beside it. The layout checks go alongside, three at a time. Note that
+# make -n signoff starts the sign-off runs too, because the recipe calls make.
 CHECK_JOBS ?= 3
 SIGNOFF_RUNS := cvl_lane turkana_cvl turkana_cvl_eco1
 
