@@ -29,3 +29,20 @@ turkana_cvl,setup_slack_ns,0.55218
 turkana_cvl,synth_cells,31049
 turkana_cvl,timed_endpoints,52792
 turkana_cvl,wire_length_um,2.98013e+06
+turkana_cvl_eco1,bench_bist_cycles,5152
+turkana_cvl_eco1,bench_fit_cycles,15446
+turkana_cvl_eco1,bench_instant_cycles,524
+turkana_cvl_eco1,cell_area_um2,717967
+turkana_cvl_eco1,core_area_um2,3.66214e+06
+turkana_cvl_eco1,die_area_um2,7.05529e+06
+turkana_cvl_eco1,excepted_endpoints,7338
+turkana_cvl_eco1,exceptions,15
+turkana_cvl_eco1,hold_slack_ns,0.072898
+turkana_cvl_eco1,max_delays_ns,8.68
+turkana_cvl_eco1,multicycles,3
+turkana_cvl_eco1,period_ns,8.68
+turkana_cvl_eco1,power_mw,41.5201
+turkana_cvl_eco1,setup_slack_ns,0.550706
+turkana_cvl_eco1,synth_cells,31042
+turkana_cvl_eco1,timed_endpoints,52892
+turkana_cvl_eco1,wire_length_um,2.98786e+06
