@@ -5,7 +5,15 @@ Sign-off judges each level on its own, and its verdict on timing, slew,
 routing, antennas by the technology LEF, density, the kit's decks, LVS,
 workload power and IR drop is final. The project adds checks only where
 sign-off makes no judgement. Each one reads the routed databases, runs in
-``make signoff`` after both sign-off runs, and exits non-zero on a miss.
+``make signoff`` beside the sign-off runs, and exits non-zero on a miss.
+
+The chip's checks judge the layout that ``CHIP_LAYOUT`` names: ECO 1's
+(``build/flow/eco1``) by default, since it is the one that ships, and
+release 1.1's with ``CHIP_LAYOUT=build/flow/top``. Each writes under a
+folder named after the layout (``eco1`` or ``top``). The netlist
+simulations of ECO 1's layout run the patched RTL and testbench from
+``build/eco1/src``, and the scan shift takes its chain lengths from that
+layout's chain list.
 
 .. list-table::
    :header-rows: 1

@@ -190,7 +190,7 @@ Position 1 takes the scan input, and the flop at the last position drives the sc
 shifted in at clock k of a load of L clocks ends at position L - k + 1. Instances are named as in
 the routed netlists, without the Verilog escape, and a lane's flops carry the lane's instance
 name in front (``u_lane0/``). The clock is the functional domain and the edge the one on which the
-flop takes its bit in test mode. ``make build/netsim/chain_order.txt`` writes it, or by hand:
+flop takes its bit in test mode. ``make build/netsim/eco1/chain_order.txt`` writes it, or by hand:
 
 .. code-block:: text
 

@@ -4,7 +4,9 @@ Hand-off views
 The views of the chip (``turkana_cvl``) and of the lane (``cvl_lane``) are
 taken from the routed databases of the flow, the same ones that sign-off
 judges. ``make views`` writes them into ``build/views/``, together with a
-manifest. It never starts a flow stage while the routed files exist, so a
+manifest. The chip's views come from ECO 1's databases (release 1.2), and the
+manifest names the ECO. ``make views VIEWS_CHIP=release1.1`` writes release
+1.1's into ``build/views_release1.1/``. It never starts a flow stage while the routed files exist, so a
 later edit of the Makefile or the constraints leaves the layout alone. Each
 session that reads a database runs on its own, so ``make -j`` runs the
 corners side by side.

@@ -8,7 +8,7 @@ eight scan chains from the scan-in pads to the scan-out pads and counts their
 flops. Both run on the lane's netlist first and then on the chip's, where each
 lane is a block. ``make netlist-checks`` runs them after routing and exits
 non-zero on any fault. The reports are written to ``build/netchk/lane`` and
-``build/netchk/top``.
+``build/netchk/eco1`` (``build/netchk/top`` with ``CHIP_LAYOUT=build/flow/top``).
 
 Macro paths
 -----------

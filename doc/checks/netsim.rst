@@ -65,7 +65,7 @@ Chain order and flop positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/chain_order.tcl`` walks the eight chains through both routed
-netlists and writes ``build/netsim/chain_order.txt``, one line per flop with
+netlists and writes ``build/netsim/eco1/chain_order.txt``, one line per flop with
 its chain, its position from the scan input, its functional clock and the edge
 on which it shifts in test mode. The format is described in ``doc/scan.rst``.
 The script fails on a chain that forks, is cut, comes back to a flop or
@@ -75,7 +75,7 @@ flop that no chain reaches.
 The bench reads the order with ``+order``. Positions must follow each other
 without a gap, and each chain must list as many flops as the chain list gives
 it. The make rule turns the order into one probe per flop
-(``build/netsim/chain_probes.svh``), which the bench includes when it is built
+(``build/netsim/eco1/chain_probes.svh``), which the bench includes when it is built
 with ``CHAIN_PROBES``. After the pseudo-random load it reads the output of
 every listed flop by its netlist name, and each must hold the bit that its
 position predicts. In this pattern two flops of one chain hold different bits
