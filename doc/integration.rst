@@ -8,8 +8,13 @@ with the host-out data. The pads and registers are specified in the interface do
 package pins in "Pads and bonding".
 
 Every figure below names the run that measured it, and the runs are listed at the end. The layout
-is that of release 1.1, built and signed off by make signoff in a clean checkout of commit a46b5dd
-(``runs/release_1_1.rst``). A few figures come from the layout of release 1.0 and say so.
+is that of release 1.2: release 1.1's routed chip with ECO 1, which adds the pairs of the average to
+the velocity report (``runs/eco1.rst``), built and signed off by make signoff in a clean checkout of
+commit 6b4990a (``runs/release_1_2.rst``). ECO 1 is an all-layer ECO, since release 1.1 has no spare
+cells: its 85 new cells stand in free sites of the base layers, and every released cell keeps its
+place. It moves no timing figure by more than 5 ps and the power by 0.07 mW, so figures that it
+leaves within that are those of release 1.1 (make signoff of a46b5dd, ``runs/release_1_1.rst``) and
+say so. A few figures come from the layout of release 1.0 and say so.
 
 Board
 -----
@@ -269,6 +274,13 @@ Outputs
      - +0.665 ns, ``hout_data[3]``, slow
      - +17.112 ns, ``hout_valid``, fast
 
+On the layout of release 1.2 the host-out setup margin is +0.670 ns (``hout_data[3]``, slow, func
+and mbist) and +1.085 ns in scan shift (``hout_data[7]``), against +0.665 and +1.088 ns above (make
+signoff of 6b4990a). ECO 1 drives no host-out pad from new logic: its logic ends at the report frame's
+bits 3 to 7, two registers ahead of the host-out launch registers, whose paths to the pads are
+unchanged. The pin timing session on that layout reads ``hout_data[3]`` settled 15.846 ns before the
+rising edge of ``hout_clk`` at the slow corner.
+
 The pin timing session reports the same paths as times at the pins. On this layout it reads 9 to
 84 ps less margin than sign-off at every output, most on host-out at the slow corner (+0.587 against
 +0.665 ns on ``hout_data[3]``). Both read the same extraction and the same wire capacitance (1.46 fF on
@@ -373,6 +385,9 @@ counts each lane with the power of the lane's own sign-off run (make signoff of 
    * - chip
      - 41.45 mW
      - whole sign-off of the chip, make signoff of a46b5dd
+   * - chip with ECO 1 (release 1.2), 5.42 mW of it in the clock tree
+     - 41.52 mW
+     - whole sign-off of the ECO's chip, make signoff of 6b4990a
 
 The workload's host clock stops while the bench waits for pings (``doc/interface_packets.rst``). On
 the same layout, the workload with ``hin_clk`` running throughout gave 41.71 mW (sign-off of the clean
@@ -426,8 +441,8 @@ Test
 - Scan: ``test_mode`` = 1 switches every domain to ``clk`` and takes every reset from the ``rst_n`` pad,
   which must be held high while shifting. Eight chains of at most 1,200 flops run from
   ``fea_data[7:0]`` to ``hout_data[7:0]``. Shift at up to 25 MHz with ``scan_en`` = 1, capture with
-  ``scan_en`` = 0. The chains hold 1,183 to 1,188 flops each and were shifted on the routed netlist
-  (make signoff of a46b5dd).
+  ``scan_en`` = 0. The chains hold 1,183 to 1,198 flops each (chain 6 took ECO 1's ten new flops) and
+  were shifted on the routed netlist (make signoff of 6b4990a).
 - Memory test: one March C- run tests all nine SRAMs in parallel at 115.2 MHz. It took 5,152 cycles in
   the testbench and 5,150 to 5,152 cycles from the start to the ``status`` pad on the routed netlist,
   over 13 start phases (make signoff of a46b5dd).
@@ -482,6 +497,13 @@ Runs
        in a clean checkout of commit a46b5dd, with the chip's timing reports by mode and corner
      - every pin margin, hold, chip, lane and pad power, drop, full-load power, drop, pad currents and
        electromigration, scan and BIST on the routed netlist, mutants, bench time
+   * - make signoff of 6b4990a
+     - ``runs/release_1_2.rst``: the lane's, release 1.1's and the ECO's whole sign-off runs (SIGNOFF
+       PASS) and the layout checks on the ECO's layout, in a clean checkout of commit 6b4990a
+     - the ECO's host-out margins, chip power and scan chain lengths
+   * - pin timing session on the layout of 6b4990a
+     - ``make pin-timing`` on the ECO's routed DEF with the extraction of its sign-off run
+     - the ECO's host-out settle time
    * - make signoff of f56bef1 on another machine
      - a clean checkout of commit f56bef1, built and judged by ``make signoff`` on a machine other
        than that of the release 1.1 runs

@@ -1,7 +1,7 @@
 Scan
 ====
 
-Every flop of the chip and of its four lanes is a scan flop (``sg13g2_sdfrbpq``), 9,499 in all,
+Every flop of the chip and of its four lanes is a scan flop (``sg13g2_sdfrbpq``), 9,509 in all with ECO 1,
 stitched into eight chains from the front-end A data pads to the host-out data pads. Test mode
 switches every domain clock to ``clk`` through its ``cvl_clk_mux`` and takes every domain reset
 straight from the ``rst_n`` pad, so a chain shifts on one clock and a shifted value never resets a
@@ -45,8 +45,9 @@ Sequence
 #. Set ``scan_en`` to 1 and shift. Each rising edge of ``clk`` moves every chain by one flop. Drive
    the scan inputs between 2 and 10 ns after a rising edge and strobe the scan outputs from 30 ns
    after it until the next rising edge. These are the input and output delays of the shift
-   constraints. A load takes 1,188 clocks. Chain 3 has 1,183 flops, so its first five bits of a load
-   fall out of its end.
+   constraints. A load takes 1,198 clocks, the length of chain 6, which took ECO 1's ten new flops.
+   The other chains have 1,188 flops (chain 3 1,183), so the first ten bits of their load (fifteen
+   for chain 3) fall out of their end.
 #. For a capture, set ``scan_en`` to 0 and the functional inputs between 2 and 10 ns after the last
    shift edge, give one rising edge of ``clk``, and set ``scan_en`` back to 1 between 2 and 10 ns after
    it. Capture runs at the shift period.
@@ -159,8 +160,8 @@ chain passes to another clock net, also between gated branches of ``clk``.
    * - 6
      - ``fea_data[6]``
      - ``hout_data[6]``
-     - 1,188
-     - ``clk`` 1,080, ``fea_clk`` 6, ``feb_clk`` 102
+     - 1,198 (1,188 in release 1.1)
+     - ``clk`` 1,090, ``fea_clk`` 6, ``feb_clk`` 102
      - 6
    * - 7
      - ``fea_data[7]``
@@ -174,6 +175,11 @@ The 56 lockup latches are 52 at the top and one in each lane, where the lane's c
 gated multiply and accumulate registers. Every chain passes a gate with ``test_mode`` right after its
 scan input (for chains 0 to 3 ahead of the lane), so that no data pad reaches a flop outside test
 mode. No chain inverts its data.
+
+ECO 1 added the flops of ``u_tracker.avg_pairs`` and ``u_tracker.fit_pairs`` to chain 6, in front of
+``u_tracker.candidate[1]`` and behind ``u_tracker.track_ws[4]``, on the same clock, so the chain needs
+no new lockup latch. The figures of this page are those of the layout of release 1.2 (make signoff of
+6b4990a).
 
 Chain order
 -----------
@@ -216,9 +222,9 @@ each must hold the bit that its position predicts.
 
 .. code-block:: text
 
-   chain 0: 1188 flops   (1,188 for chains 0 to 2 and 4 to 7, 1,183 for chain 3)
-   chain order, random load: 9499 flops read, 0 of them off their position
-   NETLIST SCAN PASS: 8 chains, 9499 flops, longest 1188, 10944 shift clocks
+   chain 0: 1188 flops   (1,188 for chains 0 to 2, 4, 5 and 7, 1,183 for chain 3, 1,198 for chain 6)
+   chain order, random load: 9509 flops read, 0 of them off their position
+   NETLIST SCAN PASS: 8 chains, 9509 flops, longest 1198, 10944 shift clocks
 
 ``make netsim-faults`` shows each part failing on a bad input: a chain one flop short, two chain
 ends swapped (which the chain order script refuses as well), a domain reset taken from its synchronizer in test mode, a chain order without the
