@@ -164,3 +164,34 @@ Second review
      - The receiver consumes packets at the full input rate and never waits for host-out. At most one
        read may be outstanding, and a second read while one is pending is dropped and flagged.
      - Bench run ``host``: back-to-back reads during a report.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was reviewed after its hand-off, on its run records and on a clean checkout of ``f56bef1``
+built and judged by ``make signoff`` on another machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The run records of release 1.0, release 1.1 and the clean-checkout ``make signoff`` gave absolute
+       folders of the machine they ran on, which a reader elsewhere cannot type.
+     - minor
+     - The commands are written relative to the checkout: a fresh clone beside the project folder, a
+       build link to any scratch folder and an empty home.
+     - The three run records as they stand; the release 1.2 record is written the same way.
+   * - RR-2
+     - On the other machine, sign-off noted 42 s for the chip bench's eight runs, over its 40 s, where
+       the README gave 37.3 s. Every other figure equalled the README's.
+     - minor
+     - The README and the integration notes give the bench time as the range seen on different
+       machines and say that the bound is not met on every machine. ECO 1's cases went into the
+       existing runs, and its record gives the bench time before and after the patch on one machine.
+     - ``runs/release_1_2.rst`` and ``runs/eco1.rst`` (bench time); open in the README.

@@ -185,9 +185,27 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      - 0
      -
+   * - `ECO 1 <eco1.rst>`_
+     - release 1.1's routed chip patched, placed, repaired and routed again; ECO signed off
+     - +0.551
+     - 0.00
+     - +0.073
+     -
+     - 0
+     -
+   * - `Release 1.2 <release_1_2.rst>`_
+     - lane, release 1.1 and ECO 1 rebuilt and signed off, ECO released
+     - +0.551
+     - 0.00
+     - +0.073
+     -
+     - 0
+     -
 
 The pictures ``cvl_lane_placed.png`` and ``turkana_cvl_placed.png`` show the
 placed lane and chip, and ``cvl_lane_routed.png`` and ``turkana_cvl_routed.png``
 the routed lane and chip, as ``make pictures`` drew them in the clean checkout
 of release 1.1 (commit a46b5dd). The lane's pictures are unchanged since commit
 11aa7d1.
+``turkana_cvl_eco1_routed.png`` shows the routed chip of ECO 1, as ``make
+eco-pictures`` drew it from the layout that commit 6b4990a builds.

@@ -12,20 +12,36 @@ The chip is built in IHP SG13G2 at 115.2 MHz (8.680 ns) with about 45,000 standa
 macros, March C- memory BIST, full scan in eight chains and a 72-pad QFN ring. The covariance lane
 `cvl_lane` is hardened once and placed four times.
 
-<img src="runs/turkana_cvl_routed.png" alt="Routed chip" width="480">
+<img src="runs/turkana_cvl_eco1_routed.png" alt="Routed chip of release 1.2" width="480">
 
-The picture shows the routed chip: ping buffers in the west column, the fitter's scratch
+The picture shows the routed chip of release 1.2: ping buffers in the west column, the fitter's scratch
 SRAM at the north-west, the four lanes in the east column and the logic in the spine between them.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `a46b5dd`, tagged `v1.1`. From a fresh clone of it, `make signoff` gave SIGNOFF
-PASS at both levels with every layout check passed, `make release-signoff` passed the release bars at both
-levels, and `make views` built every view (`runs/release_1_1.rst`). Against release 1.0 (commit `e402107`,
-`runs/release_1_0.rst`) it writes the lane's slow and fast views from its extraction scaled to their
-corner, takes every SRAM clock tap from its own clock's tree, and lets the testbench's host stop its
-clock while the bench waits, which brought the bench's eight runs under sign-off's 40 s on the machine
-of the release runs. Later commits add the run records and documentation.
+Release 1.2 is commit `6b4990a`, tagged `v1.2`: release 1.1 with ECO 1, which puts the ping pairs of each
+fitted average into bits 7:3 of the velocity report's byte 15, where release 1.1 sends 0
+(`doc/interface_packets.rst`, Velocity report). The change is a patch of the RTL, testbench and model
+in `eco/` and a scripted stage on release 1.1's routed chip (`runs/eco1.rst`). `rtl/`, `tb/`, `model/`
+and the flow stay as released, so `make` still builds release 1.1's databases, and the lane keeps its
+release 1.1 layout and views. Release 1.1 has no spare cells, so ECO 1 is an all-layer ECO that keeps
+every released cell where it is: 85 cells were added and 5 removed, and 204 nets were routed again.
+
+From a fresh clone of `6b4990a` (`runs/release_1_2.rst`), `make signoff` gave SIGNOFF PASS for `cvl_lane`,
+`turkana_cvl` (release 1.1) and `turkana_cvl_eco1` with every layout check passed on the ECO's layout,
+`make release-signoff` passed the release bars of `cvl_lane` and `turkana_cvl_eco1` with nothing
+pending, and `make views` built every view from the ECO's databases. Later commits add the run records
+and documentation.
+
+Against release 1.1 it changes:
+
+- the report's byte 15 (pairs in bits 7:3), from 10 new flops and 75 new cells on the routed chip;
+- a scan chain: the ten new flops join chain 6, which grows from 1,188 to 1,198 flops;
+- the bench, model and cases of the chip, as patched copies, with the new cases in the existing runs;
+- the hand-off views, which `make views` now takes from the ECO's databases (release 1.1's with
+  `make views VIEWS_CHIP=release1.1`).
+
+What stays open is listed under Status.
 
 The release hands over, built by `make views` from the databases that sign-off judged (`doc/views.rst`):
 
@@ -41,30 +57,41 @@ pad list and bonding diagram are in `doc/pads.rst`, the memory test procedure in
 `doc/memory_test.rst`, the scan procedure in `doc/scan.rst`, and the integration notes for the board and
 host software in `doc/integration.rst`.
 
+## Release 1.1
+
+Release 1.1 is commit `a46b5dd`, tagged `v1.1`. From a fresh clone of it, `make signoff` gave SIGNOFF
+PASS at both levels with every layout check passed, `make release-signoff` passed the release bars at both
+levels, and `make views` built every view (`runs/release_1_1.rst`). Against release 1.0 (commit `e402107`,
+`runs/release_1_0.rst`) it writes the lane's slow and fast views from its extraction scaled to their
+corner, takes every SRAM clock tap from its own clock's tree, and lets the testbench's host stop its
+clock while the bench waits.
+
 ## Targets
 
-Both levels are signed off (SIGNOFF PASS), with the outline fixed at RTL freeze as a locked goal. The
-figures come from the release run of commit `a46b5dd` (`runs/release_1_1.rst`): the chip and lane
-figures from its whole sign-off runs, the flat, grid, netlist, antenna and pad figures from the layout
-checks of its `make signoff`. The first runs and bad inputs of each layout check are recorded in
+Both levels and ECO 1 are signed off (SIGNOFF PASS), with the outline fixed at RTL freeze as a locked
+goal. The figures are those of release 1.2, from `make signoff` of a clean checkout of commit `6b4990a`
+(`runs/release_1_2.rst`): the chip and lane figures from the whole sign-off runs of `turkana_cvl_eco1`
+and `cvl_lane`, the flat, grid, netlist, antenna and pad figures from the layout checks on the ECO's
+layout. Release 1.1's figures are in `runs/release_1_1.rst`, and ECO 1 moves none of its timing figures
+by more than 5 ps (`runs/eco1.rst`). The first runs and bad inputs of each layout check are recorded in
 `runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsim.rst`, `runs/netlist_checks.rst` and
-`runs/antenna.rst`. The layouts are byte for byte those of the clean checkout of `88dbbdf`.
+`runs/antenna.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func and mbist | met at slow, 1.08 V, 125 C, 5% OCV | chip +0.552 ns, lane +1.148 ns; flat +0.489 ns | whole sign-off; flat timing |
-| Setup, shift (40 ns) | met | chip +1.088 ns, lane +13.68 ns | whole sign-off |
+| Setup, func and mbist | met at slow, 1.08 V, 125 C, 5% OCV | chip +0.551 ns, lane +1.148 ns; flat +0.487 ns | whole sign-off; flat timing |
+| Setup, shift (40 ns) | met | chip +1.085 ns, lane +13.68 ns | whole sign-off |
 | Hold, every mode | met at slow and fast | chip +0.073 ns, lane +0.099 ns (fast); flat +0.063 ns | whole sign-off; flat timing |
-| Clock insertion, clk, slow | balanced across both levels | 1.719 to 2.152 ns over 8,886 registers of the chip and its lanes (spread 0.433 ns); lane alone 0.812 to 0.910 ns | flat clock report |
+| Clock insertion, clk, slow | balanced across both levels | 1.720 to 2.154 ns over 8,896 registers of the chip and its lanes (spread 0.433 ns); lane alone 0.812 to 0.910 ns | flat clock report |
 | Outline | die area at most 7,056,000 um2 (locked goal) | die 2,815.2 x 2,506.1 um = 7,055,285 um2, core 2,074.6 x 1,765.3 um | whole sign-off, goals |
-| Utilization | 56% flat | 55.9% as synthesized, 64.1% as built | flat utilization |
-| Standard cells | about 31,000 (the specification's estimate); at most 42,000 at the top | top 31,049, each lane 3,555, about 45,000 in all; the fitter (12,359 against 5,000) and the operand network (6,699 against 5,000) carry the excess | synthesis |
+| Utilization | 56% flat | 55.9% as synthesized (release 1.1's synthesis), 64.2% as built | flat utilization |
+| Standard cells | about 31,000 (the specification's estimate); at most 42,000 at the top | top 31,049 in release 1.1, 31,042 in the patched synthesis, with 85 cells added and 5 removed by ECO 1 on the layout; each lane 3,555, about 45,000 in all; the fitter (12,359 against 5,000) and the operand network (6,699 against 5,000) carry the excess | synthesis; frozen check |
 | Static IR drop, workload | 3% per rail, 2.0% top and 1.0% lane | chip 0.40%, lane 0.026%, on 41.5 mW | whole sign-off |
 | Static IR drop, full load | the same, memory test at the fast corner | 1.17% top, 1.30% with the lane (VDD), on 141.8 mW | grid check |
 | Electromigration | DC limits of the kit | worst Metal5 at 0.27, worst supply pad at 0.43 of its limit | grid check |
 | BIST run | 16,000 cycles | 5,152 cycles (bench), 5,150 to 5,152 at the `status` pad on the routed netlist, equal to the RTL at each start phase | bench run `bist`; netlist simulation |
-| Scan chains | at most 1,200 flops | 8 chains of 1,183 to 1,188 flops; every one of the 9,499 flops checked at its chain order position on the routed netlist | netlist checks; netlist simulation |
-| Fit latency | 20,000 cycles | 15,446 cycles | bench run `workload` |
+| Scan chains | at most 1,200 flops | 8 chains of 1,183 to 1,198 flops; every one of the 9,509 flops checked at its chain order position on the routed netlist | netlist checks; netlist simulation |
+| Fit latency | 20,000 cycles | 15,446 cycles in `workload`, at most 15,473 over the eight runs | bench |
 | Products of an instant | 768 cycles | 524 cycles (resolution one read, about 80 cycles) | bench run `workload` |
 | Testbench run time | all runs under 40 s (sign-off's bench check) | 37.3 to 42 s depending on the machine: 37.3 s in the chip's sign-off run and 38.1 s in its release run, beside the layout checks, and 42 s, over the bound, in `make signoff` of a clean checkout of `f56bef1` on another machine. The bound is not met on every machine. | bench check |
 | Metal density | the kit's bars, every layer | sign-off density deck passes; lowest 800 um window 28.6% (Metal2) | whole sign-off; fill report |
@@ -82,6 +109,9 @@ RTL freeze: the RTL is frozen at commit `8fbf1cd`. The die measured there is 2,8
 (7,055,285 um2), with a core of 2,074.6 x 1,765.3 um (3,662,138 um2), from the flat 56% utilization. The
 die area is a locked goal of sign-off. A later RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
+
+After release 1.1 the RTL changes only through ECO patches in `eco/`, applied to copies in the build
+folder, so that `rtl/`, `tb/` and `model/` keep building release 1.1.
 
 Closed:
 
@@ -108,9 +138,21 @@ Closed:
   simulations of the routed netlist, a strict antenna check of both GDS, and the pad list against the
   routed chip. The fill has no check of its own, since sign-off's density deck judges it.
 - Hand-off: views, pad list and bonding diagram, memory test and scan procedures, integration notes.
+- ECO 1 (release 1.2): the pairs of the average in the report's byte 15, as an RTL, bench and model
+  patch and a scripted all-layer ECO stage on release 1.1's routed chip (`runs/eco1.rst`). The ECO
+  layout is signed off by its own configuration `signoff/turkana_cvl_eco1.toml`, which includes the
+  chip's locked limits and freezes ports, pins, pin order, outline, placement and the clock tree of
+  release 1.1 (5 removed gates and 10 new clock sinks listed with their reason), with goals on cells
+  added (85 of at most 220), removed (5 of 20) and nets routed again (204 of 280). Every layout check
+  passes on it, and the hand-off views are taken from it.
 
 Open:
 
+- The ECO's new logic is a copy of the synthesized cones, about 20 cells larger than a hand-made patch
+  that shared the released decode logic. The ECO's flat utilization "as synthesized" is release 1.1's.
+- The patched bench names its case folder in the build folder, so it runs only from the project's
+  root. Its held-report case depends on the fit's length to about 20 cycles, and some cases of the
+  change are not run (`doc/verification.rst`, ECO 1).
 - Sign-off's 40 s bound on the bench's eight runs is not met on every machine. They took 37.3 s in the
   chip's sign-off run and 38.1 s in the release run of release 1.1, and 42 s in `make signoff` of a
   clean checkout of `f56bef1` on another machine. On the machine of the runs before release 1.1 the
@@ -132,10 +174,15 @@ in [tools/README.rst](tools/README.rst), which also says which tool runs each st
 
 - Test command (what CI runs): `scripts/check.sh`
 - Flow through global placement: `make place`; both levels to GDS: `make chip`
-- Whole sign-off of both levels and every layout check: `make signoff` (about two hours; the strict
-  antenna check of the chip is the longest part)
-- Release bars of both levels, after `make signoff`: `make release-signoff`
-- Hand-off views into `build/views/`: `make views`
+- ECO 1: `make eco-sources` (patched sources and cases in `build/eco1/src`), `make eco` (the patched
+  synthesis and the ECO stage to a filled and sealed GDS in `build/flow/eco1`), `make eco-paths` (paths
+  into and out of the patch in every mode, before and after), `make eco-pictures`
+- Whole sign-off of the lane, release 1.1's chip and ECO 1, and every layout check on the ECO's
+  layout: `make signoff` (about two hours; the strict antenna check of the chip is the longest part).
+  The checks take release 1.1's layout with `CHIP_LAYOUT=build/flow/top`.
+- Release bars of the lane and ECO 1, after `make signoff`: `make release-signoff`
+- Hand-off views into `build/views/` from the ECO's databases: `make views`; release 1.1's into
+  `build/views_release1.1/`: `make views VIEWS_CHIP=release1.1`
 - Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid antenna-check
   pad-list pad-list-fault`; the antenna check's drawn bad inputs: `make antenna-cases`
 - Reports outside the checks: `make fill-report`, `make pin-timing` (after the chip's sign-off run),
@@ -157,4 +204,5 @@ in [tools/README.rst](tools/README.rst), which also says which tool runs each st
 - `doc/design_review.rst`: review cases and the tests that cover them
 - `doc/verification.rst`: the verification plan
 - `doc/checks.rst`: the layout checks of the project, and what sign-off leaves out that each covers
+- `eco/`: the patches of ECO 1 (RTL, and testbench with model and case generator)
 - `runs/`: run records, table of runs and layout pictures
