@@ -87,14 +87,14 @@ by more than 5 ps (`runs/eco1.rst`). The first runs and bad inputs of each layou
 | Utilization | 56% flat | 55.9% as synthesized (release 1.1's synthesis), 64.2% as built | flat utilization |
 | Standard cells | about 31,000 (the specification's estimate); at most 42,000 at the top | top 31,049 in release 1.1, 31,042 in the patched synthesis, with 85 cells added and 5 removed by ECO 1 on the layout; each lane 3,555, about 45,000 in all; the fitter (12,359 against 5,000) and the operand network (6,699 against 5,000) carry the excess | synthesis; frozen check |
 | Static IR drop, workload | 3% per rail, 2.0% top and 1.0% lane | chip 0.40%, lane 0.026%, on 41.5 mW | whole sign-off |
-| Static IR drop, full load | the same, memory test at the fast corner | 1.17% top, 1.30% with the lane (VDD), on 141.8 mW | grid check |
+| Static IR drop, full load | the same, memory test at the fast corner | 1.17% top, 1.30% with the lane (VDD), on 141.9 mW | grid check |
 | Electromigration | DC limits of the kit | worst Metal5 at 0.27, worst supply pad at 0.43 of its limit | grid check |
 | BIST run | 16,000 cycles | 5,152 cycles (bench), 5,150 to 5,152 at the `status` pad on the routed netlist, equal to the RTL at each start phase | bench run `bist`; netlist simulation |
 | Scan chains | at most 1,200 flops | 8 chains of 1,183 to 1,198 flops; every one of the 9,509 flops checked at its chain order position on the routed netlist | netlist checks; netlist simulation |
 | Fit latency | 20,000 cycles | 15,446 cycles in `workload`, at most 15,473 over the eight runs | bench |
 | Products of an instant | 768 cycles | 524 cycles (resolution one read, about 80 cycles) | bench run `workload` |
 | Testbench run time | all runs under 40 s (sign-off's bench check) | 37.3 to 42 s depending on the machine: 37.3 s in the chip's sign-off run and 38.1 s in its release run, beside the layout checks, and 42 s, over the bound, in `make signoff` of a clean checkout of `f56bef1` on another machine. The bound is not met on every machine. | bench check |
-| Metal density | the kit's bars, every layer | sign-off density deck passes; lowest 800 um window 28.6% (Metal2) | whole sign-off; fill report |
+| Metal density | the kit's bars, every layer | sign-off density deck passes; lowest 800 um window 28.5% (Metal2) on the ECO's GDS | whole sign-off; fill report |
 | Antennas | checked by sign-off | sign-off's antenna check passes at both levels; 0 markers with diodes counted only from the layer where they join | whole sign-off; strict antenna check |
 | Bond wires | QFN-72 | 3.50 to 4.89 mm in an assumed 10 x 10 mm body | pad list |
 
