@@ -475,11 +475,12 @@ Known limits
 - The pin timing session reads up to 84 ps less output margin than sign-off on this layout, because
   its timer takes the upper end of the load pins' capacitance ranges (Timing at the pins); its times
   at the pins are the more pessimistic.
-- The testbench's eight runs take 37.3 to 42 s together, depending on the machine, so the 40 s that
+- The testbench's eight runs take 37.3 to 56 s together, depending on the machine and its load, so the 40 s that
   sign-off asks for is not met on every machine. They took 37.3 s in the chip's sign-off run of
   release 1.1 and 38.1 s in its release run (make signoff of a46b5dd), on a machine that ran the layout
   checks at the same time. In make signoff of a clean checkout of f56bef1 on another machine, sign-off's
-  bench check noted 42 s, over the bound. On the slower machine of the runs before release 1.1, the
+  bench check noted 42 s, over the bound, and in make signoff of 6b4990a 48 s for release 1.1's bench
+  and 56 s for the bench patched for ECO 1. On the slower machine of the runs before release 1.1, the
   same bench needed about 2.5 times as long ("Testbench run time"). The time matters for the netlist
   simulations and the mutants, not the chip.
 
