@@ -251,9 +251,19 @@ full-load grid (141.87 mW, ``VDD`` drop 1.170% and 1.295% with the lane's own, w
 (``runs/release_1_2.rst``).
 
 The bench figures that sign-off records are unchanged (524, 15,446 and 5,152 cycles). The patched
-runs simulate 1.2% more chip time. Their wall time on one machine is given above from one make
-signoff, with other checks beside both runs; the 17% between them is more than the chip time explains
-and follows what else the machine ran at the time.
+runs simulate 1.2% more chip time. In the make signoff above, with other checks beside both runs, the
+released bench took 48 s and the patched one 56 s. Run alone afterwards on the same machine and the
+same clone, with nothing else loading it, sign-off's bench check noted:
+
+.. code-block:: text
+
+   signoff run ... --only bench     release 1.1 bench   patched bench
+   first pair, one after the other       49 s               49 s
+   second pair                           46 s               44 s
+
+So the patch costs no measurable bench time, and the 8 s of the make signoff came from the load
+beside it. On this machine both benches are over sign-off's 40 s even when it is idle, where the
+machine of release 1.1 ran the released bench in 37.3 s.
 
 Not done
 --------

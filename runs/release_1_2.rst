@@ -105,7 +105,8 @@ What was not met or not run
 
 - The bench's eight runs took 48 s (release 1.1's bench) and 56 s (the patched bench) in this make
   signoff, over sign-off's 40 s, which sign-off notes without failing the check. Both ran beside the
-  layout checks. The bound is not met on every machine, and not in this run.
+  layout checks. Run alone afterwards, with the machine idle, both took 44 to 49 s
+  (``runs/eco1.rst``). The bound is not met on this machine.
 - The release bars leave out the kit's extra DRC rules on a design of over 10,000 cells. The sign-off
   run of the same GDS ran them and passed.
 - No ``[[fault]]`` of the project's own is listed, so the faults check reads N/A.

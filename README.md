@@ -93,7 +93,7 @@ by more than 5 ps (`runs/eco1.rst`). The first runs and bad inputs of each layou
 | Scan chains | at most 1,200 flops | 8 chains of 1,183 to 1,198 flops; every one of the 9,509 flops checked at its chain order position on the routed netlist | netlist checks; netlist simulation |
 | Fit latency | 20,000 cycles | 15,446 cycles in `workload`, at most 15,473 over the eight runs | bench |
 | Products of an instant | 768 cycles | 524 cycles (resolution one read, about 80 cycles) | bench run `workload` |
-| Testbench run time | all runs under 40 s (sign-off's bench check) | 37.3 to 56 s depending on the machine and its load: 37.3 s and 38.1 s in release 1.1's sign-off and release runs, 42 s in `make signoff` of a clean checkout of `f56bef1` on another machine, and 48 s (release 1.1's bench) and 56 s (the patched bench, 1.2% more chip time) in `make signoff` of `6b4990a`, beside the layout checks. The bound is not met on every machine. | bench check |
+| Testbench run time | all runs under 40 s (sign-off's bench check) | 37.3 to 56 s depending on the machine and its load: 37.3 s and 38.1 s in release 1.1's sign-off and release runs, 42 s in `make signoff` of a clean checkout of `f56bef1` on another machine, 48 s (release 1.1's bench) and 56 s (the patched bench, 1.2% more chip time) in `make signoff` of `6b4990a`, beside the layout checks, and 44 to 49 s for either bench alone on that idle machine. The bound is not met on every machine. | bench check |
 | Metal density | the kit's bars, every layer | sign-off density deck passes; lowest 800 um window 28.5% (Metal2) on the ECO's GDS | whole sign-off; fill report |
 | Antennas | checked by sign-off | sign-off's antenna check passes at both levels; 0 markers with diodes counted only from the layer where they join | whole sign-off; strict antenna check |
 | Bond wires | QFN-72 | 3.50 to 4.89 mm in an assumed 10 x 10 mm body | pad list |
@@ -156,7 +156,8 @@ Open:
 - Sign-off's 40 s bound on the bench's eight runs is not met on every machine. They took 37.3 s in the
   chip's sign-off run and 38.1 s in the release run of release 1.1, 42 s in `make signoff` of a
   clean checkout of `f56bef1` on another machine, and 48 s (release 1.1's bench) and 56 s (the
-  patched bench) in `make signoff` of `6b4990a`, where sign-off noted them without failing. On the machine of the runs before release 1.1 the
+  patched bench) in `make signoff` of `6b4990a`, where sign-off noted them without failing, and 44
+  to 49 s for either bench alone on that machine when idle. On the machine of the runs before release 1.1 the
   bench took 93 s, before its host clock stopped in waits (run record "Testbench run time").
 - Hold margins are thin at the fast corner: +0.073 ns in sign-off and +0.063 ns in the flat timing at the
   scratch SRAM's data input. The ping buffers' clocks run 0.33 to 0.47 ns ahead of the registers in
