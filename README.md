@@ -23,7 +23,7 @@ Release 1.2 is commit `6b4990a`, tagged `v1.2`: release 1.1 with ECO 1, which pu
 fitted average into bits 7:3 of the velocity report's byte 15, where release 1.1 sends 0
 (`doc/interface_packets.rst`, Velocity report). The change is a patch of the RTL, testbench and model
 in `eco/` and a scripted stage on release 1.1's routed chip (`runs/eco1.rst`). `rtl/`, `tb/`, `model/`
-and the flow stay as released, so `make` still builds release 1.1's databases, and the lane keeps its
+and the flow's stages stay as released, so `make` still builds release 1.1's databases, and the lane keeps its
 release 1.1 layout and views. Release 1.1 has no spare cells, so ECO 1 is an all-layer ECO that keeps
 every released cell where it is: 85 cells were added and 5 removed, and 204 nets were routed again.
 
