@@ -264,7 +264,11 @@ class Chip:
         shift = min(registers.shift & 7, 4)
         return ws, pi, shift
 
-    def datapath_reset(self):
+    def datapath_reset(self, in_fit=False):
+        """With in_fit the reset lands while the last complete average is fitted, which loses its report."""
+        if in_fit:
+            self.reports.pop()
+            self.report_count -= 1
         self.altitude = Altitude()
         self.tracker_ws = None
         self.chain_break()
@@ -338,7 +342,7 @@ class Chip:
         report = [0x56, self.report_count & 0xFF]
         for value in (result["vx"], result["vy"], result["pitch"], result["roll"], altitude, ping.ws):
             report += [(value >> 8) & 0xFF, value & 0xFF]
-        report += [result["status"] & 0xFF, cell]
+        report += [result["status"] & 0xFF, ping.avg_n << 3 | cell]
         self.report_count += 1
-        self.reports.append({"ping": ping.number, "bytes": report, "cell": cell, "fit": result,
-                             "altitude": altitude})
+        self.reports.append({"ping": ping.number, "bytes": report, "cell": cell, "pairs": ping.avg_n,
+                             "fit": result, "altitude": altitude})

@@ -23,6 +23,7 @@ module cvl_host_tx (
   input  logic [15:0] fit_roll,
   input  logic [7:0]  fit_status,
   input  logic [2:0]  bottom_cell,
+  input  logic [4:0]  fit_pairs,
   input  logic [15:0] altitude,
   input  logic [15:0] cur_win_start,
 
@@ -57,7 +58,7 @@ module cvl_host_tx (
   end
 
   assign report_frame = {8'h56, report_seq, fit_vx, fit_vy, fit_pitch, fit_roll, altitude, cur_win_start,
-                         fit_status, 5'd0, bottom_cell};
+                         fit_status, fit_pairs, bottom_cell};
 
   // PACKET SHIFTER
   logic [FRAME_BITS-1:0] frame;

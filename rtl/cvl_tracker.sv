@@ -59,6 +59,7 @@ module cvl_tracker
   output logic [15:0]      cur_win_start,
   output logic [15:0]      cur_interval,
   output logic [2:0]       bottom_cell,
+  output logic [4:0]       fit_pairs,
   output logic             report_req,
   input  logic             report_ack
 );
@@ -396,6 +397,7 @@ module cvl_tracker
   stage_t             stage;
   logic               pick_pending;
   logic [15:0]        avg_ws;          // window start of the completed average
+  logic [4:0]         avg_pairs;       // ping pairs in the completed average
   logic [2:0]         pick_cell;
   logic signed [31:0] best_power;
   logic [2:0]         best_cell;
@@ -425,6 +427,7 @@ module cvl_tracker
       stage <= STAGE_IDLE;
       pick_pending <= 1'b0;
       avg_ws <= '0;
+      avg_pairs <= '0;
       pick_cell <= '0;
       best_power <= '0;
       best_cell <= '0;
@@ -438,6 +441,7 @@ module cvl_tracker
       fit_start <= 1'b0;
       fit_cell <= '0;
       bottom_cell <= '0;
+      fit_pairs <= '0;
       report_req <= 1'b0;
     end else begin
       trk_rd_req <= 1'b0;
@@ -446,6 +450,7 @@ module cvl_tracker
       if (average_complete) begin
         pick_pending <= 1'b1;
         avg_ws <= ws_held;
+        avg_pairs <= avgn_held;
       end
 
       if (!track_en) begin
@@ -516,6 +521,7 @@ module cvl_tracker
           fit_start <= 1'b1;
           fit_cell <= best_cell;
           bottom_cell <= best_cell;
+          fit_pairs <= avg_pairs;
           stage <= STAGE_FIT_WAIT;
         end
 

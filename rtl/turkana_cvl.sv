@@ -493,6 +493,7 @@ module turkana_cvl
   logic [15:0] cur_win_start;
   logic [15:0] cur_interval;
   logic [2:0]  bottom_cell;
+  logic [4:0]  fit_pairs;
   logic        report_req;
   logic        report_ack;
 
@@ -539,6 +540,7 @@ module turkana_cvl
     .cur_win_start   (cur_win_start),
     .cur_interval    (cur_interval),
     .bottom_cell     (bottom_cell),
+    .fit_pairs       (fit_pairs),
     .report_req      (report_req),
     .report_ack      (report_ack)
   );
@@ -715,6 +717,7 @@ module turkana_cvl
     .fit_roll      (fit_roll),
     .fit_status    (fit_status),
     .bottom_cell   (bottom_cell),
+    .fit_pairs     (fit_pairs),
     .altitude      (altitude),
     .cur_win_start (cur_win_start),
     .hout_valid    (hout_valid_out),

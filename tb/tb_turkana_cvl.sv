@@ -449,6 +449,8 @@ module tb_turkana_cvl;
   int           reports_seen = 0;
   longint       report_cycle [int];
   bit           report_begun = 1'b0;
+  longint       response_end_cycle = -1;
+  bit           report_held [int];    // loaded in the idle byte right after a response
 
   function automatic int packet_length(input byte unsigned first);
     case (first)
@@ -530,8 +532,12 @@ module tb_turkana_cvl;
   end
 
   function automatic void dispatch_packet();
-    if (packet[0] == 8'h56) check_report();
-    else if (packet[0] == 8'h72 || packet[0] == 8'h62) responses.push_back(packet);
+    if (packet[0] == 8'h56) begin
+      check_report();
+    end else if (packet[0] == 8'h72 || packet[0] == 8'h62) begin
+      responses.push_back(packet);
+      response_end_cycle = cycle;
+    end
   endfunction
 
   // ERR.FIT_FAIL is expected once the model gives a report without the valid bit.
@@ -545,6 +551,7 @@ module tb_turkana_cvl;
     k = reports_seen;
     reports_seen++;
     report_cycle[k] = packet_cycle;
+    report_held[k] = response_end_cycle >= 0 && packet_cycle == response_end_cycle + 8;
     if (k >= report_total) begin
       fail($sformatf("report %0d not expected", k));
       return;
@@ -709,6 +716,7 @@ module tb_turkana_cvl;
   localparam int ST_BIST_BUSY = 1 << 0;
   localparam int ST_BIST_DONE = 1 << 1;
   localparam int ST_BIST_PASS = 1 << 2;
+  localparam int ST_FIT_BUSY = 1 << 3;
   localparam int ST_PORTS_OPEN = 3 << 5;
 
   // COMMON STEPS
@@ -724,11 +732,11 @@ module tb_turkana_cvl;
     repeat (16) @(posedge hin_clk);
   endtask
 
-  task automatic configure();
+  task automatic configure(input bit keep_avg_n = 1'b0);
     write_reg(R_WIN_START, params[P_WS]);
     write_reg(R_INTERVAL, params[P_INTERVAL]);
     write_reg(R_SHIFT, params[P_SHIFT]);
-    write_reg(R_AVG_N, params[P_AVG_N]);
+    if (!keep_avg_n) write_reg(R_AVG_N, params[P_AVG_N]);
     write_reg(R_TRACK_MIN, params[P_TRACK_MIN]);
     write_reg(R_CTRL, ctrl_mode);
   endtask
@@ -797,6 +805,15 @@ module tb_turkana_cvl;
     hin_park++;
     while (!window_end_cycle.exists(ping)) @(posedge clk);
     hin_park--;
+  endtask
+
+  // Returns early in the third instant after the window of a complete average,
+  // while its fit runs. Fits start about 600 cycles after the window end and
+  // none in the cases ends within 5,000.
+  localparam int FIT_INSTANTS = 3;
+
+  task automatic wait_in_fit(input int ping);
+    wait_instant(ping, exp_ws[ping] + 255 + FIT_INSTANTS);
   endtask
 
   task automatic wait_bist_done(input string where);
@@ -911,20 +928,25 @@ module tb_turkana_cvl;
 
   // TEST: BINS
   task automatic test_bins();
-    int first_ping;
     configure();
-    first_ping = 0;
     for (int s = 0; s < 3; s++) begin
-      int pairs;
-      pairs = params[P_EXTRA + s];
-      write_reg(R_AVG_N, pairs);
+      int written;
+      written = params[P_EXTRA + s];
+      write_reg(R_AVG_N, written);
       clear_err();
       run_on();
-      wait_report(s);
-      run_off($sformatf("bins N=%0d", pairs));
-      expect_err(0, ERR_ALL, $sformatf("bins N=%0d", pairs));
+      if (s < 2) begin
+        wait_report(s);
+        run_off($sformatf("bins AVG_N=%0d", written));
+      end else begin
+        // RUN cleared in the fit, which still ends in a report
+        wait_in_fit(exp_report_ping[s]);
+        run_off($sformatf("bins AVG_N=%0d, in the fit", written));
+        expect_reg(R_STATUS, ST_FIT_BUSY, ST_FIT_BUSY);
+        wait_report(s);
+      end
+      expect_err(0, ERR_ALL, $sformatf("bins AVG_N=%0d", written));
       check_bins(s);
-      first_ping += pairs + 1;
     end
   endtask
 
@@ -1110,7 +1132,7 @@ module tb_turkana_cvl;
     chip_reset();
     expect_reg(R_ID, 'hc7a1);
     expect_reset_values("after a pad reset");
-    configure();
+    configure(1'b1);
     clear_err();
     run_on();
     wait_report(0);
@@ -1134,7 +1156,13 @@ module tb_turkana_cvl;
     repeat (3 * 768) @(posedge clk);
     expect_err(ERR_CHAIN_BREAK, ERR_ALL & ~ERR_SLIP, "port A reset");
     wait_report(2);
-    run_off("after the port resets");
+
+    // datapath reset in the fit of the next average, which is never reported
+    wait_in_fit(params[P_EXTRA + 1]);
+    expect_reg(R_STATUS, ST_FIT_BUSY, ST_FIT_BUSY);
+    write_reg(R_COMMAND, CMD_DP_RESET);
+    run_off("after a datapath reset in a fit");
+    expect_reg(R_STATUS, 0, ST_FIT_BUSY);
 
     // port A reset at each word position
     for (int s = 0; s < 2; s++) begin
@@ -1163,7 +1191,7 @@ module tb_turkana_cvl;
     // all soft resets together
     clear_err();
     run_on();
-    wait_instant(13, at);
+    wait_instant(14, at);
     repeat (MID_INSTANT_CYCLES + 59) @(posedge clk);
     write_reg(R_COMMAND, CMD_DP_RESET | CMD_FEA_RESET | CMD_FEB_RESET);
     expect_reg(R_ID, 'hc7a1);
@@ -1196,7 +1224,7 @@ module tb_turkana_cvl;
       chip_reset(offset);
     end
     repeat (3 * 768) @(posedge clk);
-    configure();
+    configure(1'b1);
     clear_err();
     run_on();
     wait_report(5);
@@ -1205,8 +1233,19 @@ module tb_turkana_cvl;
   endtask
 
   // TEST: TRACKER
+  // Every fit that runs all its iterations takes the same number of cycles to
+  // within a few, and the earlier reports of the tracker run give it. A bin
+  // read sent this many cycles before the report is due is answered while
+  // the fit ends. The report was held for leads of 45 to 85 cycles.
+  localparam int HOLD_LEAD_CYCLES = 65;
+
   task automatic test_tracker();
     int value;
+    int held;
+    int ping;
+    int state;
+    logic [31:0] i_part;
+    logic [31:0] q_part;
     ctrl_mode = 4;
     configure();
     clear_err();
@@ -1219,6 +1258,21 @@ module tb_turkana_cvl;
     if ((value & ERR_BIST_REFUSED) != 0) fail("BIST refused after the report");
     wait_bist_done("tracker");
     expect_reg(R_BIST_RESULT, 0);
+
+    // report held behind a bin read response, AVG_N changed and restored
+    // while it waits
+    held = params[P_EXTRA];
+    ping = exp_report_ping[held];
+    wait_in_fit(ping);
+    write_reg(R_AVG_N, params[P_EXTRA + 1]);
+    hin_park++;
+    while (cycle < window_end_cycle[ping] + max_fit_cycles - HOLD_LEAD_CYCLES) @(posedge clk);
+    hin_park--;
+    read_bin(0, 0, state, i_part, q_part);
+    wait_report(held);
+    write_reg(R_AVG_N, params[P_AVG_N]);
+    if (report_held[held]) $display("[%0t] report %0d held behind a response", $time, held);
+    else fail($sformatf("report %0d not held behind a response", held));
 
     // shift alone, then interval alone
     wait_ping(8);
@@ -1260,6 +1314,8 @@ module tb_turkana_cvl;
         held_ws = ws;
         held_pi = pi;
       end
+      // AVG_N written in the middle of an average
+      if (ping == params[P_EXTRA]) write_reg(R_AVG_N, params[P_EXTRA + 1]);
     end
     wait_ping(ping_total - 1);
     expect_err(0, ERR_ALL, "descent");
@@ -1506,7 +1562,7 @@ module tb_turkana_cvl;
       "workload": return 11;
       "bins": return 59;
       "bist": return 11;
-      "resets": return 43;
+      "resets": return 45;
       "tracker": return 43;
       "descent": return 27;
       "sync": return 19;
