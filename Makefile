@@ -90,6 +90,21 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 	LIB_MACROS_SLOW="$(wordlist 2,4,$(LIBS_slow))" \
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
+# SPARE CELLS
+# Islands of one fixed mix on a regular pitch over each level's rows, at half
+# pitch where the chip's control logic sits. The plan derives the mix, the
+# pitches and the figures that the checks compare against.
+SPARE_MIX := sg13g2_sdfrbpq_1 2 sg13g2_inv_1 4 sg13g2_nand2_1 2 sg13g2_nor2_1 2 \
+  sg13g2_a22oi_1 2 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1
+SPARE_PITCH_lane := 130
+SPARE_PITCH_top := 200
+SPARE_DENSE_top := u_tracker.* u_host_tx.* u_host_rx.* u_regs.* u_fitter.u_arbiter.*
+
+LANE_SPARES = SPARE_MIX="$(SPARE_MIX)" SPARE_PITCH=$(SPARE_PITCH_lane) SPARE_DENSE= \
+  SPARE_DENSE_CELLS=0 SPARE_KEEPOUT=6 SPARE_CHANNEL=12 SPARE_CLOCK=clk
+TOP_SPARES = SPARE_MIX="$(SPARE_MIX)" SPARE_PITCH=$(SPARE_PITCH_top) SPARE_DENSE="$(SPARE_DENSE_top)" \
+  SPARE_DENSE_CELLS=40 SPARE_KEEPOUT=36 SPARE_CHANNEL=100 SPARE_CLOCK=u_pad_clk/p2c
+
 # LANE
 lane: $(LANE)/final.gds $(LANE)/cvl_lane.lef $(LANE)/cvl_lane_slow.lib \
   $(LANE)/cvl_lane_typ.lib $(LANE)/cvl_lane_fast.lib
@@ -107,13 +122,13 @@ $(LANE)/floorplan.odb: $(LANE)/floorplan.sum
 	$(LAYOUT) flow/lane/floorplan.tcl > $(LANE)/floorplan.log 2>&1 || { tail -20 $(LANE)/floorplan.log; exit 1; }
 	$(call no_unmatched,$(LANE)/floorplan.log)
 
-$(LANE)/place.sum: $(LANE)/floorplan.odb flow/lane/place.tcl flow/scan_stitch.tcl \
+$(LANE)/place.sum: $(LANE)/floorplan.odb flow/lane/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
   flow/report.tcl flow/checks.tcl $(SDC) $(FLOW_COMMON) FORCE
-	$(call content,$(LANE_ENV))
+	$(call content,$(LANE_ENV) $(LANE_SPARES))
 
 $(LANE)/placed.odb: $(LANE)/place.sum
-	$(LANE_ENV) IN_DB=$(LANE)/floorplan.odb OUT_DB=$@ OUT_DEF=$(LANE)/placed.def \
-	OUT_NETLIST=$(LANE)/placed.v OUT_CHAINS=$(LANE)/chains.txt \
+	$(LANE_ENV) $(LANE_SPARES) IN_DB=$(LANE)/floorplan.odb OUT_DB=$@ OUT_DEF=$(LANE)/placed.def \
+	OUT_NETLIST=$(LANE)/placed.v OUT_CHAINS=$(LANE)/chains.txt OUT_SPARES=$(LANE)/spares.txt \
 	$(LAYOUT) flow/lane/place.tcl > $(LANE)/place.log 2>&1 || { tail -30 $(LANE)/place.log; exit 1; }
 	$(call no_unmatched,$(LANE)/place.log)
 
@@ -198,12 +213,12 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	$(call no_unmatched,$(TOP)/floorplan.log)
 
 $(TOP)/place.sum: $(TOP)/floorplan.odb $(LANE)/placed.odb flow/top/place.tcl flow/scan_stitch.tcl \
-  flow/report.tcl flow/checks.tcl $(SDC) $(FLOW_COMMON) FORCE
-	$(call content,$(TOP_ENV))
+  flow/spares.tcl flow/report.tcl flow/checks.tcl $(SDC) $(FLOW_COMMON) FORCE
+	$(call content,$(TOP_ENV) $(TOP_SPARES))
 
 $(TOP)/placed.odb: $(TOP)/place.sum
-	$(TOP_ENV) IN_DB=$(TOP)/floorplan.odb OUT_DB=$@ OUT_DEF=$(TOP)/placed.def \
-	OUT_NETLIST=$(TOP)/placed.v OUT_CHAINS=$(TOP)/chains.txt \
+	$(TOP_ENV) $(TOP_SPARES) IN_DB=$(TOP)/floorplan.odb OUT_DB=$@ OUT_DEF=$(TOP)/placed.def \
+	OUT_NETLIST=$(TOP)/placed.v OUT_CHAINS=$(TOP)/chains.txt OUT_SPARES=$(TOP)/spares.txt \
 	$(LAYOUT) flow/top/place.tcl > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; exit 1; }
 	$(call no_unmatched,$(TOP)/place.log)
 
@@ -279,124 +294,6 @@ $(TOP)/final.gds: $(TOP)/merged.gds $(TOP)/sealring.gds flow/top/fill.py
 	klayout -zz -r flow/top/fill.py -rd in_gds=$(TOP)/merged.gds -rd seal_gds=$(TOP)/sealring.gds \
 	-rd top_name=turkana_cvl -rd out_gds=$@ > $(TOP)/fill.log 2>&1 || { tail -20 $(TOP)/fill.log; exit 1; }
 
-# ECO 1
-# The velocity report's byte 15 carries the pairs of its average. The change
-# is a patch on copies of the released sources, so that rtl/, tb/ and model/
-# still build release 1.1, and a stage on the chip's routed database.
-ECO := $(BUILD)/eco1
-ECO_SRC := build/eco1/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
-ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*/*.sv model/*.py scripts/*.py tests/cases/*))
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-
-$(ECO_SRC)/sources.sum: $(ECO_COPIED) $(ECO_PATCHES) FORCE
-	$(call content,$(ECO_PATCHES))
-
-# The expected values of the bench come from the patched model.
-$(ECO_SRC)/applied: $(ECO_SRC)/sources.sum
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/scripts $(ECO_SRC)/tests
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model scripts $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
-	if [ -n "$(filter eco/bench.patch,$(ECO_PATCHES))" ]; then \
-	  cd $(ECO_SRC) && python3 tests/cases/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }; fi
-	touch $@
-
-.PHONY: eco-sources eco
-eco-sources: $(ECO_SRC)/applied
-
-# The patched RTL is synthesized as release 1.1's was. Its netlist is the
-# reference of the ECO's equivalence and the source of the patch's cones.
-$(ECO)/synth.sum: $(ECO_SRC)/applied $(SDC) tools/synth.tcl $(FLOW_COMMON) FORCE
-	$(call content,$(DONT_USE))
-
-$(ECO)/synth.v: $(ECO)/synth.sum
-	SYNTH_TOP=turkana_cvl SYNTH_BLACKBOX=cvl_lane SYNTH_SOURCES="$(ECO_RTL)" \
-	SYNTH_SDC=constraints/turkana_cvl_flow.sdc SYNTH_OUT=$(@D) \
-	SYNTH_DONT_USE="$(DONT_USE)" LIB_STDCELL_SLOW=$(word 1,$(LIBS_slow)) \
-	LIB_MACROS_SLOW="$(wordlist 2,4,$(LIBS_slow))" \
-	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-
-# The registers that the patch changes or adds. Their fan-in cones are
-# copied from the patched synthesis into the released chip's database.
-ECO_REGISTERS := u_tracker.avg_pairs* u_tracker.fit_pairs* u_host_tx.frame[[][3-7]]*
-
-$(ECO)/patch.tcl: $(ECO)/synth.v $(TOP)/synth.v scripts/eco_patch.py
-	python3 scripts/eco_patch.py --netlist $(ECO)/synth.v --base $(TOP)/synth.v \
-	--liberty $(word 1,$(LIBS_slow)) $(foreach register,$(ECO_REGISTERS),--register '$(register)') --out $@
-
-$(ECO)/eco.sum: $(TOP)/final.odb $(TOP)/chains.txt $(ECO)/patch.tcl flow/eco1.tcl flow/top/corners.tcl \
-  $(SDC) $(FLOW_COMMON) FORCE
-	$(call content,$(TOP_CORNERS))
-
-$(ECO)/final.odb: $(ECO)/eco.sum
-	$(TOP_CORNERS) IN_DB=$(TOP)/final.odb IN_CHAINS=$(TOP)/chains.txt PATCH=$(ECO)/patch.tcl \
-	OUT_DB=$@ OUT_DEF=$(ECO)/final.def OUT_NETLIST=$(ECO)/final.v OUT_SPEF=$(ECO)/final.spef \
-	OUT_DRC=$(ECO)/route_drc.rpt OUT_CHAINS=$(ECO)/chains.txt OUT_CELLS=$(ECO)/added.txt \
-	$(LAYOUT) flow/eco1.tcl > $(ECO)/route.log 2>&1 || { tail -30 $(ECO)/route.log; exit 1; }
-	$(call no_unmatched,$(ECO)/route.log)
-
-$(ECO)/figures.txt: $(TOP)/figures.txt
-	cp $< $@
-
-# The ECO's GDS is merged, sealed and filled as the release's is.
-$(ECO)/merged.gds: $(ECO)/final.odb $(LANE)/final.gds flow/top/gds.py
-	klayout -zz -r flow/top/gds.py -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
-	-rd lef_files="$(LEF_TECH) $(LEF_STDCELL) $(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
-	-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_LONG).gds \
-	$(KIT)/sg13g2_sram/gds/$(SRAM_SHORT).gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
-	$(PLATFORM_DIR)/gds/bondpad_70x70.gds $(CURDIR)/$(LANE)/final.gds" \
-	-rd in_def=$(ECO)/final.def -rd top_name=turkana_cvl -rd out_gds=$@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
-
-$(ECO)/sealring.gds: $(TOP)/sealring.gds
-	cp $< $@
-
-$(ECO)/final.gds: $(ECO)/merged.gds $(ECO)/sealring.gds flow/top/fill.py
-	klayout -zz -r flow/top/fill.py -rd in_gds=$(ECO)/merged.gds -rd seal_gds=$(ECO)/sealring.gds \
-	-rd top_name=turkana_cvl -rd out_gds=$@ > $(ECO)/fill.log 2>&1 || { tail -20 $(ECO)/fill.log; exit 1; }
-
-eco: $(ECO)/final.gds $(ECO)/figures.txt $(ECO)/synth.v $(LANE)/cvl_lane_typ.lib
-
-# PICTURES OF THE ECO
-runs/turkana_cvl_eco1_routed.png: $(ECO)/final.odb flow/top/picture_routed.tcl
-	QT_QPA_PLATFORM=offscreen LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
-	IN_DEF=$(ECO)/final.def OUT_PNG=$@ RESOLUTION=2.2 \
-	openroad -exit -no_init flow/top/picture_routed.tcl > $(ECO)/picture_routed.log 2>&1
-
-.PHONY: eco-pictures
-eco-pictures: runs/turkana_cvl_eco1_routed.png
-
-# PATHS OF THE PATCH
-# The worst paths into and out of the patch's registers and to the host-out
-# pads, flat through the lanes, in every mode, before and after the ECO.
-ECO_PATHS := $(ECO)/paths
-ECO_PATH_REGISTERS := ^u_tracker\.(avg|fit)_pairs\[|^u_host_tx\.frame\[[3-7]\]
-ECO_PATH_LAYOUTS := release:$(TOP) eco:$(ECO)
-eco_path_dir = $(patsubst $(1):%,%,$(filter $(1):%,$(ECO_PATH_LAYOUTS)))
-
-$(ECO_PATHS)/%.spef: $(ECO)/final.odb $(TOP)/final.odb $(LANE)/final.odb scripts/scale_spef.py
-	mkdir -p $(@D)
-	python3 scripts/scale_spef.py $(RC_SCALE_$(word 2,$(subst _, ,$*))) \
-	$(if $(filter lane,$(word 1,$(subst _, ,$*))),$(LANE),$(call eco_path_dir,$(word 1,$(subst _, ,$*))))/final.spef $@
-
-define eco_path_rule
-$(ECO_PATHS)/$(1)_$(2)_$(3).txt: $(ECO_PATHS)/$(1)_$(3).spef $(ECO_PATHS)/lane_$(3).spef scripts/eco_paths.tcl \
-  scripts/flat_design.tcl $(SDC)
-	LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" LEVEL=turkana_cvl \
-	TOP_NETLIST=$(call eco_path_dir,$(1))/final.v LANE_NETLIST=$(LANE)/final.v \
-	TOP_SPEF=$(ECO_PATHS)/$(1)_$(3).spef LANE_SPEF=$(ECO_PATHS)/lane_$(3).spef \
-	MODE=$(2) CORNER=$(3) LIBS="$(LIBS_$(3))" SDC=constraints/turkana_cvl_$(2).sdc \
-	REGISTERS='$(ECO_PATH_REGISTERS)' $(LAYOUT) scripts/eco_paths.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
-	mv $$@.log $$@
-endef
-$(foreach layout,release eco,$(foreach mode,func shift mbist,$(foreach corner,slow fast,\
-  $(eval $(call eco_path_rule,$(layout),$(mode),$(corner))))))
-
-.PHONY: eco-paths
-eco-paths: $(foreach layout,release eco,$(foreach mode,func shift mbist,$(foreach corner,slow fast,\
-  $(ECO_PATHS)/$(layout)_$(mode)_$(corner).txt)))
-
 # EQUIVALENCE
 # Scan enable is held at 0 and the lane's scan output is taken off. At the top
 # test_mode is held at 0 as well, since the host-out pads carry the chain ends
@@ -427,18 +324,15 @@ floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
 	$(TOP_ENV) LEVEL=turkana_cvl IN_DB=$(TOP)/placed.odb FIGURES=$(TOP)/figures.txt \
 	LANE_FIGURES=$(LANE)/figures.txt $(LAYOUT) scripts/check_floorplan.tcl
 
-# The lane, release 1.1's chip and ECO 1 are signed off, every layout check
-# runs on the ECO's layout, whatever an earlier step says, and the target
-# fails if any of them did. The chip runs read the lane's from
-# build/signoff/cvl_lane (its power and the levels check), so the lane runs
-# first. The two chip runs go one after the other because the bench check must
-# end within 40 s and took 37.3 s at release 1.1 with only the layout checks
-# beside it. The layout checks go alongside, three at a time. Note that
-# make -n signoff starts the sign-off runs too, because the recipe calls make.
+# Both levels are signed off and every layout check runs alongside, three at a
+# time. The chip's run reads the lane's results from build/signoff/cvl_lane
+# (its power and the levels check), so the lane runs first. The target fails if
+# any run or check did. Note that make -n signoff starts the sign-off runs too,
+# because the recipe calls make.
 CHECK_JOBS ?= 3
-SIGNOFF_RUNS := cvl_lane turkana_cvl turkana_cvl_eco1
+SIGNOFF_RUNS := cvl_lane turkana_cvl
 
-signoff: lane chip eco
+signoff: lane chip
 	mkdir -p build/signoff
 	status=0; \
 	{ runs=0; \
@@ -446,24 +340,20 @@ signoff: lane chip eco
 	    signoff run signoff/$$run.toml --out build/signoff/$$run > build/signoff/$$run.log 2>&1 || runs=1; \
 	  done; \
 	  exit $$runs; } & runs=$$!; \
-	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) CHIP_LAYOUT=$(ECO) || status=1; \
+	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) || status=1; \
 	wait $$runs || status=1; \
 	tail -n 3 $(foreach run,$(SIGNOFF_RUNS),build/signoff/$(run).log); \
 	exit $$status
 
 # RELEASE
-# The release bars of release 1.2, the lane and ECO 1, on the layouts that
-# make signoff judges.
-RELEASE_RUNS := cvl_lane turkana_cvl_eco1
-
-release-signoff: lane chip eco
+release-signoff: lane chip
 	mkdir -p build/signoff
 	status=0; \
-	for run in $(RELEASE_RUNS); do \
+	for run in $(SIGNOFF_RUNS); do \
 	  signoff run signoff/$$run.toml --release --out build/signoff/release_$$run \
 	    > build/signoff/release_$$run.log 2>&1 || status=1; \
 	done; \
-	tail -n 3 $(foreach run,$(RELEASE_RUNS),build/signoff/release_$(run).log); \
+	tail -n 3 $(foreach run,$(SIGNOFF_RUNS),build/signoff/release_$(run).log); \
 	exit $$status
 
 # PICTURES
@@ -496,21 +386,14 @@ runs/turkana_cvl_routed.png: $(TOP)/final.odb flow/top/picture_routed.tcl
 LAYOUT_CHECKS :=
 
 # CHIP LAYOUT UNDER CHECK
-# The checks judge the routed chip in CHIP_LAYOUT, the ECO's unless it is set
-# (CHIP_LAYOUT=build/flow/top for release 1.1), and write their results under
-# a folder named after it. The ECO's layout is judged with the patched RTL and
-# benches.
-CHIP_LAYOUT ?= $(ECO)
+# The checks judge the routed chip in CHIP_LAYOUT and write their results
+# under a folder named after it.
+CHIP_LAYOUT ?= $(TOP)
 CHIP_RUN := $(notdir $(abspath $(CHIP_LAYOUT)))
-CHIP_ECO := $(filter $(abspath $(ECO)),$(abspath $(CHIP_LAYOUT)))
-CHIP_RTL := $(if $(CHIP_ECO),$(ECO_RTL),$(RTL))
-CHIP_SIGNOFF := build/signoff/$(if $(CHIP_ECO),turkana_cvl_eco1,turkana_cvl)
-
-# $(call chip_src,FILES) names the sources of the layout under check, and
-# $(call chip_src_deps,FILES) what its rules depend on. The patched copies
-# are all rewritten together, so their rules wait for the patch alone.
-chip_src = $(if $(CHIP_ECO),$(addprefix $(ECO_SRC)/,$(1)),$(1))
-chip_src_deps = $(if $(CHIP_ECO),$(ECO_SRC)/applied,$(1))
+CHIP_RTL := $(RTL)
+CHIP_SIGNOFF := build/signoff/turkana_cvl
+chip_src = $(1)
+chip_src_deps = $(1)
 
 # Each check of the final layout keeps its rules in a make file of its own.
 # The simulator's file lists come first, since the checks' rules name them.

@@ -4,21 +4,9 @@
 .PHONY: views
 
 # CHIP
-# The views hand over ECO 1 by default. Release 1.1's are written into a
-# folder of their own with VIEWS_CHIP=release1.1. The lane is the same in both.
-VIEWS_CHIP ?= eco1
-VIEWS_LAYOUT_eco1 := $(ECO)
-VIEWS_TITLE_eco1 := turkana_cvl ECO 1 (release 1.2)
-VIEWS_FOLDER_eco1 := build/views
-VIEWS_LAYOUT_release1.1 := $(TOP)
-VIEWS_TITLE_release1.1 := turkana_cvl release 1.1
-VIEWS_FOLDER_release1.1 := build/views_release1.1
-ifeq ($(VIEWS_LAYOUT_$(VIEWS_CHIP)),)
-$(error VIEWS_CHIP is eco1 or release1.1, not $(VIEWS_CHIP))
-endif
-VIEWS_LAYOUT := $(VIEWS_LAYOUT_$(VIEWS_CHIP))
-
-VIEWS := $(VIEWS_FOLDER_$(VIEWS_CHIP))
+VIEWS_LAYOUT := $(TOP)
+VIEWS_TITLE := turkana_cvl release 2.0
+VIEWS := build/views
 VIEWS_LEVELS := turkana_cvl cvl_lane
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift mbist
@@ -184,5 +172,5 @@ VIEWS_SOURCES := turkana_cvl $(VIEWS_TOP_DB) $(VIEWS_TOP_DEF) $(VIEWS_TOP_GDS) $
 # The chip's name and release follow the first line.
 $(VIEWS)/manifest.txt: $(VIEWS_FILES) $(filter-out $(VIEWS_LEVELS),$(VIEWS_SOURCES)) scripts/views/manifest.py
 	python3 scripts/views/manifest.py --views $(VIEWS) --sources $(VIEWS_SOURCES) --files $(VIEWS_FILES) \
-	| sed '1a chip $(VIEWS_TITLE_$(VIEWS_CHIP))' > $@.new
+	| sed '1a chip $(VIEWS_TITLE)' > $@.new
 	mv $@.new $@

@@ -24,13 +24,6 @@ step "sign-off lock, design, bench, coverage and mutants of the lane" \
 step "sign-off lock, design, bench, coverage and mutants of the chip" \
   signoff run signoff/turkana_cvl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_turkana_cvl
 
-# SIGN-OFF OF THE ECO'S SOURCES
-eco_sources() {
-  make eco-sources &&
-    signoff run signoff/turkana_cvl_eco1.toml --only lock,design,bench --out build/signoff/ci_turkana_cvl_eco1
-}
-step "sign-off lock, design and bench of ECO 1 on its patched sources" eco_sources
-
 # FLOW THROUGH GLOBAL PLACEMENT
 step "flow through global placement" make place
 step "equivalence of the placed netlists" make equivalence

@@ -8,6 +8,7 @@ set_dont_use $::env(DONT_USE)
 remove_buffers
 global_placement -density 0.8 -pad_left 1 -pad_right 1
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/spares.tcl
 global_connect
 
 # DESIGN RULES AND SETUP

@@ -7,10 +7,11 @@ source $::env(FLOW_DIR)/rc.tcl
 source $::env(FLOW_DIR)/figures.tcl
 
 # OUTLINE
-# The core holds the leaf cells of both levels as synthesized and every SRAM
-# at 56% flat utilization, with a height of 0.85 of its width. Each side keeps
-# 370 um for seal ring, bond pad, I/O cell, core ring and channel. The core is
-# never lower than the lane column, four lanes and their gaps.
+# The outline is the released die's. It was sized from the leaf cells of both
+# levels as synthesized and every SRAM at 56% flat utilization, with a height
+# of 0.85 of its width, and each side keeps 370 um for seal ring, bond pad, I/O
+# cell, core ring and channel. The flat utilization of this netlist is only
+# reported.
 set lane_figures [open $::env(LANE_FIGURES)]
 set lane_text [read $lane_figures]
 close $lane_figures
@@ -23,10 +24,10 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   set sram_area [expr {$sram_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set flat_area [expr {$cell_area + $lane_count * ($lane_cells + $lane_bank) + $sram_area}]
-set core_width [expr {sqrt($flat_area / 0.56 / 0.85)}]
-set sites [expr {int(ceil($core_width / 0.48))}]
-set rows [expr {max(int(ceil(0.85 * $core_width / 3.78)), 445)}]
-puts [format "core: %d sites by %d rows for %.0f um2 of cells and SRAM" $sites $rows $flat_area]
+set sites 4322
+set rows 467
+puts [format "core: %d sites by %d rows, %.1f%% flat utilization by %.0f um2 of cells and SRAM" \
+  $sites $rows [expr {100.0 * $flat_area / ($sites * 0.48 * $rows * 3.78)}] $flat_area]
 set core_left 370.08
 set core_bottom 370.44
 set core_right [expr {$core_left + $sites * 0.48}]
