@@ -11,8 +11,8 @@ NETSIM_CELLS := -v $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 
 # $(call netsim,BENCH,CHIP NETLIST,LANE NETLIST,WORK DIRECTORY,PLUSARGS)
 # The bench and its models are those of the layout under check.
-netsim = poppy sim -nospecify --threads 4 --cache $(4)/cache +incdir+$(4) $(call chip_src,$(NETSIM_SOURCES)) $(3) $(2) \
-  $(NETSIM_CELLS) $(call chip_src,tb/netlist/$(1).sv) --top $(1) $(5)
+netsim = poppy sim -nospecify --threads 4 --cache $(4)/cache +incdir+$(4) $(NETSIM_SOURCES) $(3) $(2) \
+  $(NETSIM_CELLS) tb/netlist/$(1).sv --top $(1) $(5)
 
 # Builds the scan bench with a probe of every flop in the chain order.
 NETSIM_CHAIN_PROBES := +define+CHAIN_PROBES

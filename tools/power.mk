@@ -10,11 +10,9 @@ POWER_BENCH := tb/tb_pkg.sv tb/models/tb_sram_1p.sv \
 POWER_CELLS := -v $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   -v $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(POWER_KIT)/sg13g2_io/verilog/sg13g2_io.v
 
-# The ECO's bench names the folder of its own cases, so both runs start in
-# the project folder whichever layout is under check.
-$(POWER)/window.txt: $(call chip_src_deps,$(RTL) $(POWER_BENCH) tests/cases/bist.hex) tests/power/bist_window.sv
+$(POWER)/window.txt: $(RTL) $(POWER_BENCH) tests/cases/bist.hex tests/power/bist_window.sv
 	mkdir -p $(@D)
-	poppy sim $(CHIP_RTL) $(call chip_src,$(POWER_BENCH)) tests/power/bist_window.sv $(POWER_CELLS) \
+	poppy sim $(RTL) $(POWER_BENCH) tests/power/bist_window.sv $(POWER_CELLS) \
 	  --top tb_turkana_cvl --top bist_window +test=bist --threads 4 --cache $(@D)/rtl_cache \
 	  > $(@D)/window.log 2>&1 || { tail -20 $(@D)/window.log; exit 1; }
 	grep BIST_WINDOW $(@D)/window.log > $@.new
@@ -23,8 +21,8 @@ $(POWER)/window.txt: $(call chip_src_deps,$(RTL) $(POWER_BENCH) tests/cases/bist
 
 # The run is cut at the window's end, so it exits 1, and its status line must
 # name that time.
-$(POWER)/bist.vcd: $(POWER)/window.txt $(CHIP_LAYOUT)/final.v $(LANE)/final.v $(call chip_src_deps,$(POWER_BENCH))
-	poppy sim -nospecify $(CHIP_LAYOUT)/final.v $(LANE)/final.v $(call chip_src,$(POWER_BENCH)) $(POWER_CELLS) \
+$(POWER)/bist.vcd: $(POWER)/window.txt $(CHIP_LAYOUT)/final.v $(LANE)/final.v $(POWER_BENCH)
+	poppy sim -nospecify $(CHIP_LAYOUT)/final.v $(LANE)/final.v $(POWER_BENCH) $(POWER_CELLS) \
 	  --top tb_turkana_cvl +test=bist --threads 4 --cache $(@D)/netlist_cache \
 	  -vcd $@ -timeout $$(awk '/end/ {print $$3}' $<) --status $(@D)/netlist.status --status-ended \
 	  > $(@D)/netlist.log 2>&1 || true
