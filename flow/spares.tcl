@@ -164,11 +164,11 @@ foreach point $points {
     }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] != "SIGNAL" || [$mterm getIoType] != "INPUT"} {
-        continue
-      }
       if {[$mterm getName] == "CLK"} {
         $iterm connect $clock_net
+        continue
+      }
+      if {[$mterm getSigType] != "SIGNAL" || [$mterm getIoType] != "INPUT"} {
         continue
       }
       $iterm connect [$block findNet "${prefix}_lo_[expr {$tie_loads / 8}]"]
