@@ -46,6 +46,12 @@ The files must be written again whenever the model, the fitter model or the sche
 
     python3 tests/cases/gen_cases.py
 
+The bench reads a run's file from ``tests/cases`` beside its own ``tb`` folder, which it finds from the
+path of its source as the simulator was given it, and prints the path it read. Sign-off builds the bench
+from full paths, so the built bench runs from any working folder. A bench built from relative paths
+needs ``+cases=FOLDER`` when it is started elsewhere. A file that cannot be read, or that does not end
+where its counts say, fails the run.
+
 The bench numbers pings by the rising edges of ``tx_gate``. A ping starts on the instant taken just
 before its edge, which is the last frame that both front ends have finished, so each frame that follows
 carries the ping and instant number that the model gives it. Window instants never start before instant

@@ -128,12 +128,27 @@ module tb_turkana_cvl;
   localparam int P_TRACK_MIN = 13;
   localparam int P_EXTRA = 16;
 
+  // The case files lie in tests/cases beside the bench's own folder, so the
+  // bench finds them from any working folder when it was built from full
+  // paths. +cases=FOLDER names another folder.
+  function automatic string case_folder();
+    string source;
+    string folder;
+    if ($value$plusargs("cases=%s", folder)) return folder;
+    source = `__FILE__;
+    for (int n = source.len() - 1; n >= 0; n--) begin
+      if (source[n] == "/") return {source.substr(0, n), "../tests/cases"};
+    end
+    return "../tests/cases";
+  endfunction
+
   task automatic load_case(input string name);
     int index;
     string path;
-    path = {"tests/cases/", name, ".hex"};
+    path = {case_folder(), "/", name, ".hex"};
     for (int n = 0; n < $size(case_words); n++) case_words[n] = 32'hdead_beef;
     $readmemh(path, case_words);
+    $display("case file %s", path);
     if (case_words[0] != 32) begin
       fail($sformatf("cannot read %s", path));
       finish_bench();
