@@ -127,13 +127,13 @@ then still the window start of the average that was fitted, because the fit ends
 starts. ``SEQ`` is 0 in the first report after a chip reset and counts up by one per report, wrapping
 from 255 to 0. A datapath reset does not change it.
 
-Byte 15 is changed by ECO 1. Release 1.1 sends 0 in bits 7:3. With ECO 1 they carry the ping pairs of
-the average that was fitted (1 to 16), as the sequencer held them for that average. The sequencer takes
-``AVG_N`` when the fill-only ping or first pair of an average starts, with 0 taken as 1 and values
-above 16 as 16. ``AVG_N`` is five bits wide, so a written value keeps only its low five bits (32 reads
-back as 0 and gives one pair). The pairs are kept when the average completes, are passed on with the
-bottom cell when the fit starts, and are taken into the frame when the report is loaded for sending.
-``FIT_STATUS`` is unchanged and shows the bottom cell alone.
+Byte 15 holds the ping pairs of the average that was fitted (1 to 16) in bits 7:3 and its bottom cell
+in bits 2:0. Release 1.1 sends 0 in bits 7:3, so a pairs field of 0 marks a report of that release.
+The sequencer takes ``AVG_N`` when the fill-only ping or first pair of an average starts, with 0 taken
+as 1 and values above 16 as 16. ``AVG_N`` is five bits wide, so a written value keeps only its low five
+bits (32 reads back as 0 and gives one pair). The pairs are kept when the average completes, are passed
+on with the bottom cell when the fit starts, and are taken into the frame when the report is loaded for
+sending. ``FIT_STATUS`` shows the bottom cell alone.
 
 .. list-table::
    :header-rows: 1
@@ -149,12 +149,18 @@ bottom cell when the fit starts, and are taken into the frame when the report is
      - 16 pairs.
    * - ``AVG_N`` written as 32 or more
      - Only the low five bits are kept, so 32 gives 1 pair and 49 gives 16.
-   * - datapath reset between the fit and the report
-     - The report is lost and ``SEQ`` does not advance. The next report carries the pairs of its own
-       average. A report that is already being sent goes out whole, because the host-out transmitter
-       is reset only by a chip reset.
+   * - ``RUN`` cleared after the last window instant of an average and before its fit starts
+     - The average is complete, so it is fitted and reported with its pairs.
    * - ``RUN`` cleared between the fit and the report
      - The fit ends and is reported with the pairs of its average.
+   * - datapath reset between the fit and the report
+     - The report is lost and ``SEQ`` does not advance. The next report carries the pairs of its own
+       average.
+   * - datapath reset while the report is sent
+     - The report goes out whole with the bytes it was loaded with, because the host-out transmitter is
+       reset only by a chip reset, and ``SEQ`` advances.
+   * - chip reset between the fit and the report
+     - The report is lost. The next report has ``SEQ`` 0, and ``AVG_N`` is back at 1.
    * - report held behind a read response
      - The report follows the response with the pairs of its average, also when ``AVG_N`` is written
        while it waits.

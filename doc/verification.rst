@@ -143,8 +143,10 @@ Runs
        three figures and gives the activity for power.
      - DR-2 (drain time)
    * - ``bins``
-     - Averages of N = 1, 2 and 16 over random samples with the echo in cell 7, each followed by a read
-       of all 1,264 bins through host bin reads. The clock gates are active throughout.
+     - Averages of N = 1, 2 and 16 over random samples with the echo in cell 7 (``AVG_N`` written as
+       32, 2 and 17), each followed by a read of all 1,264 bins through host bin reads. ``RUN`` is
+       cleared before the first fit and in the last, and a datapath reset lands while the last report
+       is sent. The clock gates are active throughout.
      - DR-1, DR-2, R2-1
    * - ``bist``
      - BIST from idle (nine passes, status pad for every ``STATUS_SEL``); a stuck bit in lane 2's bank
@@ -162,12 +164,15 @@ Runs
        soft resets together; a pad reset during a port reset; a register read whose first byte is sampled
        on the third and on the fourth ``hin_clk`` edge after ``rst_n`` rises (dropped with ``BAD_CMD``,
        then answered); pad resets in each of 8 ``clk`` cycles after a host byte and released in each of 24
-       cycles of a front-end word. Every group ends with an exact average.
+       cycles of a front-end word. A datapath reset lands in the fit of one average and the pad reset
+       during a port reset in the fit of another, and neither is reported. Every group ends with an
+       exact average.
      - DR-5
    * - ``tracker``
      - A bottom in cell 6 after power-up (random SRAM contents) and again after a datapath reset with
        BIST (zeroed SRAMs): one window move and one fill-only ping each; then a shift change alone and an
-       interval change alone, each giving one fill-only ping.
+       interval change alone, each giving one fill-only ping. A report is held behind a bin read
+       response.
      - DR-3, R2-3
    * - ``descent``
      - A bottom descending 12 instants a ping with tracking on and averages of two pairs. At every ping
@@ -470,18 +475,13 @@ The checks were each seen to fail on a bad input:
   from the pad put the first ``hout_clk`` rise on edge 2, and a tracker that never raises ``tx_gate``
   ended the ``workload`` run at its 11 ms watchdog.
 
-ECO 1
-~~~~~
+Pairs in the report
+~~~~~~~~~~~~~~~~~~~
 
-ECO 1 puts the pairs of the fitted average into bits 7:3 of the report's byte 15. The released bench,
-model and case generator stay as they are. ``eco/bench.patch`` changes copies of them, which
-``make eco-sources`` writes with the patched RTL into ``build/eco1/src`` and whose case files it
-generates there. The patched model gives byte 15 from the pairs that the sequencer held for the
-average, and the patched bench compares all 16 bytes of every report with it, as before. The patched
-bench reads its case files from that folder, so it never judges the patched chip against release
-1.1's reports.
-
-The cases of the change went into the existing runs:
+Byte 15 of the report carries the pairs of the fitted average in bits 7:3 (``doc/interface_packets.rst``,
+Velocity report). The model gives them from the pairs that the sequencer held for the average, and the
+bench compares all 16 bytes of every report with it, as for every other field. The cases of the field
+are ordinary cases of the runs:
 
 .. list-table::
    :header-rows: 1
@@ -501,37 +501,66 @@ The cases of the change went into the existing runs:
    * - ``AVG_N`` written as 32
      - ``bins``, first average
      - reads back as 0, 1 pair
+   * - ``RUN`` cleared before the fit
+     - ``bins``, first average: ``RUN`` written 100 cycles after the last word of the window
+     - ``STATUS`` shows the fitter idle after the write, and the report follows with 1 pair
+   * - ``RUN`` cleared between the fit and the report
+     - ``bins``, average of 16
+     - ``STATUS`` shows the fitter busy after ``RUN`` was cleared, and the report carries 16
+   * - datapath reset while the report is sent
+     - ``bins``, average of 16: ``DP_RESET`` written once the report's first byte is seen
+     - the report is whole and equal to the model, and every bin reads back as before; the write's last
+       byte must be taken at least 16 cycles before the report's last byte (38 in the run)
    * - datapath reset between the fit and the report
      - ``resets``: a one-pair average with the reset in its fit
      - the report is lost, ``SEQ`` does not advance, the next report carries its own pairs; ``STATUS``
        shows the fitter busy before the reset and idle after it
-   * - ``RUN`` cleared between the fit and the report
-     - ``bins``, average of 16
-     - the fit ends and its report carries 16; ``STATUS`` shows the fitter busy after ``RUN`` was cleared
+   * - chip reset between the fit and the report
+     - ``resets``: the pad reset during a port reset, placed in the fit of the average after the soft
+       resets
+     - ``STATUS`` shows the fitter busy before the reset, no report follows, the registers read their
+       reset values, and the next report has ``SEQ`` 0 and 1 pair
    * - report held behind a read response
-     - ``tracker``, report 3, with ``AVG_N`` written as 5 while it waits and then written back as 1
-     - 1 pair; the run fails unless the report starts right after the response
+     - ``tracker``, reports 3 to 6 until one is held, with ``AVG_N`` written as 5 while each waits and
+       then written back as 1
+     - 1 pair; the run fails unless one of the four reports starts in the idle byte right after a
+       response
    * - first report after a chip reset
      - ``resets``, ``AVG_N`` not written after the reset
      - ``SEQ`` 0 and 1 pair
 
-The eight runs simulate 173.6 ms instead of 171.5 ms (+1.2%), most of it in ``resets`` and
-``descent``. On the released RTL (copies without ``eco/rtl.patch``) all eight patched runs fail, with
-one error on byte 15 in each of the 25 reports and no other, for example ``byte 15 is 0x03, model
-0x1b`` in ``workload``. The results on the patched sources, the ECO's netlists and its mutants are in
-``runs/eco1.rst``.
+The held report waits on the bench's own events, not on the fit's length. From the third instant after
+the window, bin reads follow one another, each sent once the response before it has been taken, until
+one is answered not busy or the report begins. A bin read response takes 48 cycles and the next read
+about 25 cycles more, so a report requested between two responses goes out at once. Each try starts
+its reads 18 cycles later than the one before, about a quarter of the time between two reads, so one
+of the four tries falls on a response whatever the fit's length. In the run the reports of tries 0 and 1
+went out at once and that of try 2 (report 5) was held.
+
+On release 1.1's RTL (bits 7:3 sent as 0, scratch copies of its three changed files) every run fails,
+with one error on byte 15 in each of the 25 reports and no other, for example ``byte 15 is 0x03, model
+0x1b`` in ``workload``. The checks of the new cases were
+each seen to fail on a bad input:
+
+- with a scratch copy of the host-out transmitter that leaves a second idle byte after a response
+  before it loads a waiting report, none of the four reports of the ``tracker`` run was held and the
+  run failed;
+- with ``RUN`` written 700 cycles after the window instead of 100, ``STATUS`` showed the fitter busy
+  and the ``bins`` run failed;
+- with the host-out transmitter reset by the datapath reset (a scratch copy of the top), the report
+  sent during the reset was cut after 9 bytes and the ``bins`` run failed;
+- with a landing bound of 60 cycles, the datapath reset during the report was judged too late;
+- with expected values that keep the report of the fit cut by the chip reset, the ``resets`` run
+  failed on the missing report.
 
 Weaknesses of these cases:
 
-- The held report depends on the fit taking 15,443 to 15,448 cycles, as in every earlier fit of the
-  run. The bin read that holds it is placed 65 cycles before the report is due, and the report was
-  held for leads of 45 to 85 cycles. A fit that moves by more than about 20 cycles fails the run.
 - The held-report check is made at the pins. It cannot tell a report that waited from one requested
   during the last byte of the response.
-- The report lost to the datapath reset comes from a one-pair average, as the one before it, so the
-  report after it cannot show that no old count leaked through.
-- A datapath reset after the report has been loaded, a chip reset between fit and report and ``RUN``
-  cleared before the fit starts are not run.
+- The reports lost to a datapath or chip reset come from one-pair averages, as do the ones after them,
+  so the report after a loss cannot show that no old count leaked through.
+- The datapath reset during the report is judged from the write's last byte, with a bound taken from
+  the bench runs, because no pin shows the reset itself.
 - Taking the pairs when the fit starts or when the report is loaded would give the same bytes as
   taking them when the average completes, because the next ping always starts after the report. No
   case tells these designs apart.

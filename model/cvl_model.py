@@ -276,9 +276,9 @@ class Chip:
     def chain_break(self):
         self.broken = True
 
-    def chip_reset(self):
+    def chip_reset(self, in_fit=False):
+        self.datapath_reset(in_fit)
         self.report_count = 0
-        self.datapath_reset()
 
     def ping(self, registers, interval=None, cut=False):
         """One ping: choose its kind, take its window and finish an average if it completes one.

@@ -463,6 +463,7 @@ module tb_turkana_cvl;
   bit           need_gap = 1'b0;
   int           reports_seen = 0;
   longint       report_cycle [int];
+  longint       report_end_cycle [int];
   bit           report_begun = 1'b0;
   longint       response_end_cycle = -1;
   bit           report_held [int];    // loaded in the idle byte right after a response
@@ -566,6 +567,8 @@ module tb_turkana_cvl;
     k = reports_seen;
     reports_seen++;
     report_cycle[k] = packet_cycle;
+    report_end_cycle[k] = cycle;
+    report_begun = 1'b0;
     report_held[k] = response_end_cycle >= 0 && packet_cycle == response_end_cycle + 8;
     if (k >= report_total) begin
       fail($sformatf("report %0d not expected", k));
@@ -941,6 +944,35 @@ module tb_turkana_cvl;
     expect_err(0, ERR_ALL, "workload");
   endtask
 
+  // The last instant of a window is taken about 30 cycles after its last
+  // word and the fit starts about 600 cycles after it, so a RUN write begun
+  // this many cycles after the last word lands between the two.
+  localparam int BEFORE_FIT_CYCLES = 100;
+
+  // A datapath reset written once the report's first byte is out must land
+  // before its last byte, since the host-out transmitter keeps its frame.
+  // The reset began 10 to 11 cycles after the write's last byte in the bench
+  // runs.
+  localparam int LAND_CYCLES = 16;
+
+  task automatic reset_during_report(input int k);
+    hin_park++;
+    while (reports_seen < k || (reports_seen == k && !report_begun)) @(posedge clk);
+    hin_park--;
+    if (reports_seen > k) begin
+      fail($sformatf("report %0d ended before the datapath reset was written", k));
+      return;
+    end
+    write_reg(R_COMMAND, CMD_DP_RESET);
+    wait_report(k);
+    if (sent_cycle + LAND_CYCLES > report_end_cycle[k]) begin
+      fail($sformatf("datapath reset taken at cycle %0d, report %0d ended at %0d", sent_cycle, k, report_end_cycle[k]));
+    end else begin
+      $display("[%0t] datapath reset taken %0d cycles before the end of report %0d", $time,
+               report_end_cycle[k] - sent_cycle, k);
+    end
+  endtask
+
   // TEST: BINS
   task automatic test_bins();
     configure();
@@ -950,15 +982,23 @@ module tb_turkana_cvl;
       write_reg(R_AVG_N, written);
       clear_err();
       run_on();
-      if (s < 2) begin
+      if (s == 0) begin
+        // RUN cleared after the average is complete, before its fit starts
+        wait_window_end(exp_report_ping[s]);
+        repeat (BEFORE_FIT_CYCLES) @(posedge clk);
+        run_off($sformatf("bins AVG_N=%0d, before the fit", written));
+        expect_reg(R_STATUS, 0, ST_FIT_BUSY);
+        wait_report(s);
+      end else if (s == 1) begin
         wait_report(s);
         run_off($sformatf("bins AVG_N=%0d", written));
       end else begin
-        // RUN cleared in the fit, which still ends in a report
+        // RUN cleared in the fit, which still ends in a report, and a
+        // datapath reset while the report is sent
         wait_in_fit(exp_report_ping[s]);
         run_off($sformatf("bins AVG_N=%0d, in the fit", written));
         expect_reg(R_STATUS, ST_FIT_BUSY, ST_FIT_BUSY);
-        wait_report(s);
+        reset_during_report(s);
       end
       expect_err(0, ERR_ALL, $sformatf("bins AVG_N=%0d", written));
       check_bins(s);
@@ -1211,13 +1251,15 @@ module tb_turkana_cvl;
     write_reg(R_COMMAND, CMD_DP_RESET | CMD_FEA_RESET | CMD_FEB_RESET);
     expect_reg(R_ID, 'hc7a1);
     wait_report(4);
-    run_off("after the soft resets together");
 
-    // pad reset during a port reset
+    // pad reset during a port reset, in the fit of the next average, which
+    // is never reported
+    wait_in_fit(params[P_EXTRA + 2]);
+    expect_reg(R_STATUS, ST_FIT_BUSY, ST_FIT_BUSY);
     write_reg(R_COMMAND, CMD_FEA_RESET);
     repeat (50) @(posedge clk);
     chip_reset();
-    expect_reset_values("pad reset during a port reset");
+    expect_reset_values("pad reset in a fit, during a port reset");
 
     // host bytes on the first hin_clk edges after a pad reset
     reset_then_read(FIRST_HOST_EDGE - 1);
@@ -1248,19 +1290,42 @@ module tb_turkana_cvl;
   endtask
 
   // TEST: TRACKER
-  // Every fit that runs all its iterations takes the same number of cycles to
-  // within a few, and the earlier reports of the tracker run give it. A bin
-  // read sent this many cycles before the report is due is answered while
-  // the fit ends. The report was held for leads of 45 to 85 cycles.
-  localparam int HOLD_LEAD_CYCLES = 65;
+  // From the third instant after the window, bin reads follow one another,
+  // each sent once the response before it is out, and are answered busy
+  // while the fit runs. A report requested while a response is out is
+  // loaded in the idle byte right after it, one requested between two
+  // responses at once. The reads stop on the first answer that is not busy
+  // or once the report has begun. Each try starts the reads HOLD_STEP_CYCLES
+  // later than the one before, about a quarter of the time between two
+  // reads, so that one of four tries is held whatever the fit's length.
+  // AVG_N is changed while the report waits and restored before the next
+  // ping starts.
+  localparam int HOLD_STEP_CYCLES = 18;
+
+  task automatic hold_report(input int k, input int attempt, inout int held);
+    int state;
+    logic [31:0] i_part;
+    logic [31:0] q_part;
+    wait_in_fit(exp_report_ping[k]);
+    write_reg(R_AVG_N, params[P_EXTRA + 1]);
+    repeat (attempt * HOLD_STEP_CYCLES) @(posedge clk);
+    do begin
+      read_bin(0, 0, state, i_part, q_part);
+    end while (state == 1 && reports_seen <= k && !report_begun);
+    wait_report(k);
+    write_reg(R_AVG_N, params[P_AVG_N]);
+    if (report_held[k]) begin
+      held = k;
+      $display("[%0t] report %0d held behind a response", $time, k);
+    end else begin
+      $display("[%0t] report %0d not held, try %0d", $time, k, attempt);
+    end
+  endtask
 
   task automatic test_tracker();
     int value;
     int held;
-    int ping;
-    int state;
-    logic [31:0] i_part;
-    logic [31:0] q_part;
+    int first;
     ctrl_mode = 4;
     configure();
     clear_err();
@@ -1274,27 +1339,22 @@ module tb_turkana_cvl;
     wait_bist_done("tracker");
     expect_reg(R_BIST_RESULT, 0);
 
-    // report held behind a bin read response, AVG_N changed and restored
-    // while it waits
-    held = params[P_EXTRA];
-    ping = exp_report_ping[held];
-    wait_in_fit(ping);
-    write_reg(R_AVG_N, params[P_EXTRA + 1]);
-    hin_park++;
-    while (cycle < window_end_cycle[ping] + max_fit_cycles - HOLD_LEAD_CYCLES) @(posedge clk);
-    hin_park--;
-    read_bin(0, 0, state, i_part, q_part);
-    wait_report(held);
-    write_reg(R_AVG_N, params[P_AVG_N]);
-    if (report_held[held]) $display("[%0t] report %0d held behind a response", $time, held);
-    else fail($sformatf("report %0d not held behind a response", held));
+    // report held behind a bin read response, tried on each later report
+    // until one is held
+    first = params[P_EXTRA];
+    held = -1;
+    hold_report(first, 0, held);
 
     // shift alone, then interval alone
     wait_ping(8);
     write_reg(R_SHIFT, 3);
+    if (held < 0) hold_report(first + 1, 1, held);
     wait_ping(10);
     write_reg(R_INTERVAL, 420);
+    if (held < 0) hold_report(first + 2, 2, held);
+    if (held < 0) hold_report(first + 3, 3, held);
     wait_report(6);
+    if (held < 0) fail($sformatf("none of reports %0d to %0d held behind a response", first, first + 3));
     run_off("shift and interval changes");
     expect_err(0, ERR_ALL, "shift and interval changes");
   endtask

@@ -128,7 +128,8 @@ def workload():
 
 def bins():
     # AVG_N is five bits wide, so 32 reads back as 0 and gives one pair. 17 is
-    # taken as 16. RUN is cleared in the last fit.
+    # taken as 16. RUN is cleared before the first fit and in the last, and a
+    # datapath reset lands while the last report is sent.
     written = [32, 2, 17]
     case = start("bins", Scene(seed=21, noise_shift=0, bottom=16 + 224, move_x=0, move_y=1),
                  Registers(win_start=16, interval=300, shift=4, avg_n=1), extra=written)
@@ -137,7 +138,7 @@ def bins():
         pairs = max(1, min(16, value & 31))
         case.pings(pairs + 1)
         case.snapshot()
-        case.restart("chain_break")
+        case.restart("datapath_reset" if value == written[-1] else "chain_break")
     return case
 
 
@@ -183,23 +184,24 @@ def resets():
     case.pings(2)
     case.restart("chain_break")
 
-    # all soft resets together
+    # all soft resets together, then a pad reset in the fit of the next
+    # average
     case.ping(cut=True)
     case.restart("datapath_reset")
-    case.pings(2)
-    case.restart("chain_break")
+    case.pings(3)
+    case.extra.append(case.chip.pings[-1].number)
+    case.restart("chip_reset", in_fit=True)
 
     # pad resets across host and front-end transfers
-    case.restart("chip_reset")
     case.pings(2)
     case.restart("chain_break")
     return case
 
 
 def tracker():
-    # Report 3 is held behind a bin read response while AVG_N reads 5. The
-    # value is written back before the next ping starts, so it never takes
-    # effect.
+    # Reports from 3 on are held behind a bin read response while AVG_N reads
+    # 5. The value is written back before the next ping starts, so it never
+    # takes effect.
     case = start("tracker", Scene(seed=51, noise_shift=4, bottom=64 + 192, move_x=1, move_y=-1),
                  Registers(win_start=64, interval=300, shift=2, avg_n=1, track=1, track_min=16), extra=[3, 5])
 
