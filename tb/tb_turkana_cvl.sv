@@ -974,14 +974,16 @@ module tb_turkana_cvl;
   endtask
 
   // TEST: BINS
+  // The bins of an average are read while the fill-only ping of the next one
+  // runs, which leaves them alone.
   task automatic test_bins();
     configure();
+    write_reg(R_AVG_N, params[P_EXTRA]);
+    clear_err();
+    run_on();
     for (int s = 0; s < 3; s++) begin
       int written;
       written = params[P_EXTRA + s];
-      write_reg(R_AVG_N, written);
-      clear_err();
-      run_on();
       if (s == 0) begin
         // RUN cleared after the average is complete, before its fit starts
         wait_window_end(exp_report_ping[s]);
@@ -1001,6 +1003,11 @@ module tb_turkana_cvl;
         reset_during_report(s);
       end
       expect_err(0, ERR_ALL, $sformatf("bins AVG_N=%0d", written));
+      if (s < 2) begin
+        write_reg(R_AVG_N, params[P_EXTRA + s + 1]);
+        clear_err();
+        run_on();
+      end
       check_bins(s);
     end
   endtask
@@ -1170,6 +1177,11 @@ module tb_turkana_cvl;
     end
   endtask
 
+  // A port A reset and the read of ERR after it take three frames and about
+  // five words, so the sweep takes the word positions seven apart and waits
+  // about two words for each instead of most of a frame.
+  localparam int SWEEP_STEP = 7;
+
   task automatic test_resets();
     int at;
     int state;
@@ -1201,15 +1213,20 @@ module tb_turkana_cvl;
     wait_report(1);
     check_bins(1, 7);
 
-    // port B reset, then port A reset, each in a window
+    // port B reset, then port A reset, each in a window; RUN is cleared and
+    // set again after each, so the next ping starts at once
     wait_instant(7, at);
     write_reg(R_COMMAND, CMD_FEB_RESET);
     repeat (3 * 768) @(posedge clk);
     expect_err(ERR_CHAIN_BREAK, ERR_ALL & ~ERR_SLIP, "port B reset");
+    run_off("after the port B reset");
+    run_on();
     wait_instant(8, at);
     write_reg(R_COMMAND, CMD_FEA_RESET);
     repeat (3 * 768) @(posedge clk);
     expect_err(ERR_CHAIN_BREAK, ERR_ALL & ~ERR_SLIP, "port A reset");
+    run_off("after the port A reset");
+    run_on();
     wait_report(2);
 
     // datapath reset in the fit of the next average, which is never reported
@@ -1225,8 +1242,10 @@ module tb_turkana_cvl;
       repeat (4 * 768) @(posedge clk);
       clear_err();
       bad_words = "";
-      for (int word = 0; word < 32; word++) begin
+      for (int n = 0; n < 32; n++) begin
         int value;
+        int word;
+        word = (SWEEP_STEP * n) % 32;
         wait_word(word);
         write_reg(R_COMMAND, CMD_FEA_RESET);
         repeat (3 * 768) @(posedge clk);
@@ -1635,10 +1654,10 @@ module tb_turkana_cvl;
   function automatic int watchdog_default(input string name);
     case (name)
       "workload": return 11;
-      "bins": return 59;
+      "bins": return 57;
       "bist": return 11;
-      "resets": return 45;
-      "tracker": return 43;
+      "resets": return 44;
+      "tracker": return 39;
       "descent": return 27;
       "sync": return 19;
       "host": return 7;

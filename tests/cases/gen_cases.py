@@ -172,10 +172,12 @@ def resets():
     case.pings(2)
     case.snapshot()
 
-    # port B then port A reset in a window, then a datapath reset in the fit
-    # of the next average
+    # port B then port A reset in a window, each followed by a restart, then
+    # a datapath reset in the fit of the next average
     case.ping(cut=True)
+    case.restart("chain_break")
     case.ping(cut=True)
+    case.restart("chain_break")
     case.pings(3)
     case.extra.append(case.chip.pings[-1].number)
     case.restart("datapath_reset", in_fit=True)
@@ -202,8 +204,8 @@ def tracker():
     # Reports from 3 on are held behind a bin read response while AVG_N reads
     # 5. The value is written back before the next ping starts, so it never
     # takes effect.
-    case = start("tracker", Scene(seed=51, noise_shift=4, bottom=64 + 192, move_x=1, move_y=-1),
-                 Registers(win_start=64, interval=300, shift=2, avg_n=1, track=1, track_min=16), extra=[3, 5])
+    case = start("tracker", Scene(seed=51, noise_shift=4, bottom=32 + 192, move_x=1, move_y=-1),
+                 Registers(win_start=32, interval=300, shift=2, avg_n=1, track=1, track_min=16), extra=[3, 5])
 
     # bottom in cell 6 after power-up, then after a datapath reset with BIST
     case.pings(5)
