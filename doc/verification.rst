@@ -309,8 +309,10 @@ bench would not count in a release run, which is why the lane bench is not one.
 
 The bench that reads its pins in one process (``runs/bench_time.rst``) catches the same mutants as
 before: 26 of 30 and 18 of 20 at the chip, with the same six survivors, and 29 of 30 and 18 of 20 at
-the lane, with the same three. The survivors below change no output under the stimulus that the
-specification allows:
+the lane, with the same three. So does the bench with the pairs field in the RTL and the cases of
+Pairs in the report (commit ``981d386``, ``signoff run ... --only lock,design,bench,coverage,mutants``
+into ``build/signoff/m_chip`` and ``build/signoff/m_lane``, both passed). The survivors below change no
+output under the stimulus that the specification allows, and none of the new cases reaches them:
 
 - ``read_count[6]`` set while the fit engine is idle is cleared by ``fit_start`` before it is read.
 - ``busy_seen`` with its hold inverted moves the window close by at most one ``clk`` cycle, and no rule
@@ -339,9 +341,10 @@ queue whose pushes meet pops, the inverted multiply clock pushes every sum one c
 full-queue stream drops one, and ``|pipe_update`` stuck at 0 raises ``lane_idle`` before the last bank
 write. The collar's ``access_ok`` stuck at 1 breaks the SRAM model's ``A_BIST_EN`` rule.
 
-Coverage over all eight runs is 98.7% of lines and 96.9% of branches (2,096 of 2,124 and 963 of 994).
-It was 98.4% and 96.8% with and without the soft resets in test mode, before the bench read its pins in
-one process, and 98.1% and 95.9% before the checks above. The ``log2_count`` entries for pair
+Coverage over all eight runs is 98.5% of lines and 96.9% of branches (2,097 of 2,128 and 963 of 994)
+with the pairs field in the RTL, where it was 98.7% and 96.9% (2,096 of 2,124) before. It was 98.4% and
+96.8% with and without the soft resets in test mode, before the bench read its pins in one process,
+and 98.1% and 95.9% before the checks above. The ``log2_count`` entries for pair
 counts 11, 13, 17, 19, 22, 23, 25 to 27 and 29 to 31 are unreachable, since no lag has those pair
 counts.
 
@@ -359,15 +362,15 @@ Results
 -------
 
 All eight runs pass on the RTL as it stands, built by sign-off with Verilator 5.046 (``--binary
---timing``, one thread), and on the synthesized and the routed netlist from three random starts and
-from all ones. The runs take 172 ms of chip time together, and 96% of it is the pings that the case
-files ask for: the ``bins`` run needs 22 pings of 300 instants for its three averages, and no ping can
-be shorter than 285 instants. We have not shortened any run below what its review finding asks for.
+--timing``, one thread). The runs take 168 ms of chip time together, and nearly all of it is the pings
+that the case files ask for: the ``bins`` run needs 22 pings of 300 instants for its three averages,
+and no ping can be shorter than 285 instants. We have not shortened any run below what its review
+finding asks for. The netlist runs of sign-off were last made with the bench before the pairs field
+and have not been repeated with this one.
 
-The seconds a run takes follow the load of the machine more than anything else, so the table gives the
-simulator's instructions, counted with callgrind on the bench as sign-off builds it. A ``clk`` cycle
-costs about 16,000 of them, most of it for the design's own logic and events. ``runs/bench_time.rst`` says where the
-time goes and what the bench does to keep its share small.
+The seconds a run takes follow the load of the machine more than anything else. The run record
+"Testbench run time" says where the time goes, what the bench does to keep its share small, and gives the instructions and
+seconds measured for each version of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -375,76 +378,61 @@ time goes and what the bench does to keep its share small.
    * - Run
      - Chip time (ms)
      - Watchdog (ms)
-     - Instructions (billions)
      - ``instant_cycles``
      - ``fit_cycles``
      - ``bist_cycles``
    * - ``workload``
-     - 8
+     - 8.0
      - 11
-     - 14.7
      - 524
      - 15,446
-     - 
+     -
    * - ``bins``
-     - 47
-     - 59
-     - 85.4
-     - 
-     - 15,445
-     - 
+     - 44.7
+     - 57
+     -
+     - 15,444
+     -
    * - ``bist``
-     - 9
+     - 8.7
      - 11
-     - 16.0
-     - 
+     -
      - 15,446
      - 5,152
    * - ``resets``
-     - 34
-     - 43
-     - 61.5
-     - 
-     - 15,448
-     - 
-   * - ``tracker``
-     - 34
-     - 43
-     - 61.5
-     - 
+     - 34.8
+     - 44
+     -
      - 15,446
-     - 
+     -
+   * - ``tracker``
+     - 31.4
+     - 39
+     -
+     - 15,447
+     -
    * - ``descent``
-     - 21
+     - 21.5
      - 27
-     - 38.7
-     - 
+     -
      - 15,445
-     - 
+     -
    * - ``sync``
-     - 15
+     - 14.8
      - 19
-     - 26.9
-     - 
+     -
      - 15,445
-     - 
+     -
    * - ``host``
-     - 4
+     - 4.0
      - 7
-     - 7.4
-     - 
+     -
      - 5,164
-     - 
+     -
 
-The worst figures are 524, 15,448 and 5,152 cycles against the specification's 768, 20,000 and
-16,000. The figures are those of the bench of commit ``edc4684``, whose host stops ``hin_clk`` while
-the bench waits for pings and reports; the instructions were counted on the bench before it (commit
-``3203cc0``), with which ``instant_cycles`` read 445, one read earlier. The sign-off bench check passed all 14 of its items, with the case files listed as bench data.
-The eight runs take 312 billion instructions, 380 billion before (-18%). On the machine of that
-measurement one check with ``-j 1`` timed them at 60.5 s, against 75.1 s for the bench before in the
-check just ahead of it. Scaled to the 47 s that the bench before took on a quieter machine, the eight
-runs take about 38.5 s, just under the 40 s that sign-off aims at. On the machine of release 1.1 they
-took 37.0 s by hand, and 34.8 s once the host's clock stopped in the waits (``runs/bench_time.rst``).
+The worst figures are 524, 15,447 and 5,152 cycles against the specification's 768, 20,000 and
+16,000, from the sign-off bench check of commit ``981d386``, which passed all 14 of its items with the
+case files listed as bench data.
 
 The checks were each seen to fail on a bad input:
 
@@ -478,7 +466,7 @@ The checks were each seen to fail on a bad input:
 Pairs in the report
 ~~~~~~~~~~~~~~~~~~~
 
-Byte 15 of the report carries the pairs of the fitted average in bits 7:3 (``doc/interface_packets.rst``,
+Byte 15 of the report carries the pairs of the fitted average in bits 7:3 ("Turkana-CVL interface",
 Velocity report). The model gives them from the pairs that the sequencer held for the average, and the
 bench compares all 16 bytes of every report with it, as for every other field. The cases of the field
 are ordinary cases of the runs:

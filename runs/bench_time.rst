@@ -316,3 +316,164 @@ runs took 680 s (before the fault path change) and 553 s for the 16 items with t
 463 to 798 s, and the mutant check took 1,124 s and 1,312 s against 997 to 1,366 s. A netlist simulates
 about five times slower than the RTL, so the bench's share there is smaller. The new watchdogs shorten
 only runs that hang.
+
+After the pairs field
+---------------------
+
+With the report's pairs field in the RTL (commit ``65e8f37``), sign-off's bench check noted that the
+runs took 55 and 60 s in an outside run, and 44 to 49 s on this machine when idle. We marked the phases
+of every run again with the time of each ping start, window end and report, at that commit and after
+each change. The chip time is the cycle count that each run prints, at 8.68 ns.
+
+Nearly all of it is still the pings that the cases ask for, which take their whole interval of 300 to
+420 instants. We found four places where chip time passed without a check:
+
+- In ``resets`` the port B and port A resets land at instant 100 of their pings, and ``ERR`` is read
+  three frames later. The bench then waited out the rest of both cut pings, 1.3 ms each, for the next
+  ping to start by the interval.
+- In ``bins`` the first two readouts of all 1,264 bins ran with ``RUN`` cleared, 1.0 ms each, before the
+  next average's fill-only ping started. A fill-only ping takes no products, so the lanes stay idle
+  and every bin read is answered.
+- The sweep of port A resets waited for word 0, 1, 2 and so on in turn. Each reset and its ``ERR`` read
+  take three frames and about five words, so each position waited most of a frame (64 waits of about
+  27 words, 0.35 ms in all).
+- The ``tracker`` scene started at window 64 and moved to 128, so its pings ran at intervals of 348 and
+  412 instants. The interval follows the window start (at least WS + 284), and nothing in the run
+  needs the window that far out.
+
+No ping was idle otherwise. A fill-only ping follows every restart and every change of settings, and
+each is the case of its run or the start of an exact average. No scene was repeated without a new
+check.
+
+The bench now sets ``RUN`` again right after the check of each port reset, reads the bins of an average
+while the next average's fill-only ping runs, takes the sweep's word positions seven apart (7 and 32
+have no common factor, so each position still comes once), and starts the ``tracker`` scene at window
+32 with its bottom 32 instants nearer. The scene then still gives one window move (32 to 96) and one
+fill-only ping after power-up and after the datapath reset, with the bottom in cell 6 and then cell 4,
+and its intervals are 316, 380 and 420 instants. The three cases added to the runs at the same time
+("Verification", Pairs in the report) cost one ping in ``resets``.
+
+.. list-table:: Chip time per run, from the cycle counts of the sign-off bench checks
+   :header-rows: 1
+
+   * - Run
+     - Pings before
+     - Pings after
+     - Chip time before (ms)
+     - With the new cases (ms)
+     - After (ms)
+   * - ``workload``
+     - 5
+     - 5
+     - 8.02
+     - 8.02
+     - 8.02
+   * - ``bins``
+     - 22
+     - 22
+     - 46.77
+     - 46.77
+     - 44.74
+   * - ``bist``
+     - 4
+     - 4
+     - 8.65
+     - 8.65
+     - 8.65
+   * - ``resets``
+     - 19
+     - 20
+     - 35.84
+     - 37.72
+     - 34.76
+   * - ``tracker``
+     - 13
+     - 13
+     - 33.98
+     - 33.98
+     - 31.44
+   * - ``descent``
+     - 10
+     - 10
+     - 21.53
+     - 21.53
+     - 21.53
+   * - ``sync``
+     - 8
+     - 8
+     - 14.76
+     - 14.76
+     - 14.76
+   * - ``host``
+     - 2
+     - 2
+     - 4.05
+     - 4.05
+     - 4.05
+   * - all eight
+     - 83
+     - 84
+     - 173.6
+     - 175.5
+     - 167.9
+
+"Before" is commit ``65e8f37``, "with the new cases" commit ``1f53068`` and "after" commit ``981d386``
+(sign-off folders ``build/signoff/base1``, ``t2`` and ``t3``). The eight runs need 3.3% less chip time
+than before, and 4.3% less than with the new cases alone.
+
+The three figures that sign-off records are unchanged: ``bench_instant_cycles`` 524,
+``bench_fit_cycles`` 15,446 and ``bench_bist_cycles`` 5,152. ``bench_max_fit_cycles`` reads 15,447
+instead of 15,473. The 15,473 came from the held report of the ``tracker`` run, which waited 27 cycles
+behind a bin read response that the bench sent 65 cycles before the fit's end. The report that is held
+now follows the stream of bin reads, and the ``tracker`` run's worst figure is 15,464 cycles with the
+new cases and 15,447 after the scene change, within a few cycles of an ordinary report.
+
+Seconds before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seconds are sign-off's own sum of the eight runs' times (``rtl_simulation_s``, the figure of its
+note "the runs took N s in all"), from ``signoff run signoff/turkana_cvl.toml -j 4 --only
+lock,design,bench``. Before is commit ``65e8f37`` (checked out in a work tree in the build folder, run
+with ``--only design,bench``), after is commit ``981d386``. The six checks alternated on an idle
+machine: the load average was 0.00 before the first and rose to 2.4 with the checks themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (s)
+     - After (s)
+   * - first pair
+     - 40.4
+     - 37.5
+   * - second pair
+     - 39.0
+     - 36.6
+   * - third pair
+     - 37.5
+     - 38.5
+   * - mean
+     - 39.0
+     - 37.5
+
+The after runs take 4% less on average, close to the 3.3% less chip time, with a spread of 3 s between
+checks of the same bench. Per run, on the mean of the three after checks: ``bins`` 9.9 s, ``resets``
+7.9, ``tracker`` 7.1, ``descent`` 4.8, ``sync`` 3.4, ``bist`` 1.9, ``workload`` 1.8 and ``host`` 0.9.
+The lane bench's run, which sign-off times in the lane's own check, took 0.002 s of its 1,954 cycles
+(``build/signoff/m_lane``).
+
+On the same machine under the load of other runs the seconds were far higher: 67.9 s for the bench
+before at a load of 1 to 2 (``build/signoff/base1``, sign-off's default cores), 55.0 s with the new
+cases and 44.8 s after at loads of 10 to 15 (``t2`` and ``t3``), and 55 s for the after
+bench inside the mutant run, with coverage running beside it. The 40 s bound is met on this machine
+only when it is idle, by about 2.5 s, and not under load. The rest of the time is the pings that the
+cases ask for and the design's own cost per cycle, as before.
+
+Checks of the changed runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run passes, with the same cases and checks. The bins read during a fill-only ping equal the
+model in all three readouts of ``bins``. The port B and port A resets still land at instant 100 of a
+first-pair ping and of a fill-only ping, and the ping after each is fill-only as before. The sweep
+still resets port A once at each of the 32 word positions at skews 0 and 8. Coverage and mutants with
+the new bench are in "Verification", Mutants and coverage.
