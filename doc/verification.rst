@@ -519,11 +519,12 @@ are ordinary cases of the runs:
 
 The held report waits on the bench's own events, not on the fit's length. From the third instant after
 the window, bin reads follow one another, each sent once the response before it has been taken, until
-one is answered not busy or the report begins. A bin read response takes 48 cycles and the next read
-about 25 cycles more, so a report requested between two responses goes out at once. Each try starts
+one is answered not busy or the report begins. A bin read response takes 48 cycles, and the next one
+starts only after the host has sent the three bytes of its read, so a report requested between two
+responses goes out at once. Each try starts
 its reads 18 cycles later than the one before, about a quarter of the time between two reads, so one
 of the four tries falls on a response whatever the fit's length. In the run the reports of tries 0 and 1
-went out at once and that of try 2 (report 5) was held.
+went out at once and that of try 2 (report 5) was held, at commits ``1f53068`` and ``981d386``.
 
 On release 1.1's RTL (bits 7:3 sent as 0, scratch copies of its three changed files) every run fails,
 with one error on byte 15 in each of the 25 reports and no other, for example ``byte 15 is 0x03, model
