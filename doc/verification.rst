@@ -46,6 +46,12 @@ The files must be written again whenever the model, the fitter model or the sche
 
     python3 tests/cases/gen_cases.py
 
+The bench reads a run's file from ``tests/cases`` beside its own ``tb`` folder, which it finds from the
+path of its source as the simulator was given it, and prints the path it read. Sign-off builds the bench
+from full paths, so the built bench runs from any working folder. A bench built from relative paths
+needs ``+cases=FOLDER`` when it is started elsewhere. A file that cannot be read, or that does not end
+where its counts say, fails the run.
+
 The bench numbers pings by the rising edges of ``tx_gate``. A ping starts on the instant taken just
 before its edge, which is the last frame that both front ends have finished, so each frame that follows
 carries the ping and instant number that the model gives it. Window instants never start before instant
@@ -137,8 +143,10 @@ Runs
        three figures and gives the activity for power.
      - DR-2 (drain time)
    * - ``bins``
-     - Averages of N = 1, 2 and 16 over random samples with the echo in cell 7, each followed by a read
-       of all 1,264 bins through host bin reads. The clock gates are active throughout.
+     - Averages of N = 1, 2 and 16 over random samples with the echo in cell 7 (``AVG_N`` written as
+       32, 2 and 17), each followed by a read of all 1,264 bins through host bin reads. ``RUN`` is
+       cleared before the first fit and in the last, and a datapath reset lands while the last report
+       is sent. The clock gates are active throughout.
      - DR-1, DR-2, R2-1
    * - ``bist``
      - BIST from idle (nine passes, status pad for every ``STATUS_SEL``); a stuck bit in lane 2's bank
@@ -156,12 +164,15 @@ Runs
        soft resets together; a pad reset during a port reset; a register read whose first byte is sampled
        on the third and on the fourth ``hin_clk`` edge after ``rst_n`` rises (dropped with ``BAD_CMD``,
        then answered); pad resets in each of 8 ``clk`` cycles after a host byte and released in each of 24
-       cycles of a front-end word. Every group ends with an exact average.
+       cycles of a front-end word. A datapath reset lands in the fit of one average and the pad reset
+       during a port reset in the fit of another, and neither is reported. Every group ends with an
+       exact average.
      - DR-5
    * - ``tracker``
      - A bottom in cell 6 after power-up (random SRAM contents) and again after a datapath reset with
        BIST (zeroed SRAMs): one window move and one fill-only ping each; then a shift change alone and an
-       interval change alone, each giving one fill-only ping.
+       interval change alone, each giving one fill-only ping. A report is held behind a bin read
+       response.
      - DR-3, R2-3
    * - ``descent``
      - A bottom descending 12 instants a ping with tracking on and averages of two pairs. At every ping
@@ -298,8 +309,10 @@ bench would not count in a release run, which is why the lane bench is not one.
 
 The bench that reads its pins in one process (``runs/bench_time.rst``) catches the same mutants as
 before: 26 of 30 and 18 of 20 at the chip, with the same six survivors, and 29 of 30 and 18 of 20 at
-the lane, with the same three. The survivors below change no output under the stimulus that the
-specification allows:
+the lane, with the same three. So does the bench with the pairs field in the RTL and the cases of
+Pairs in the report (commit ``981d386``, ``signoff run ... --only lock,design,bench,coverage,mutants``
+into ``build/signoff/m_chip`` and ``build/signoff/m_lane``, both passed). The survivors below change no
+output under the stimulus that the specification allows, and none of the new cases reaches them:
 
 - ``read_count[6]`` set while the fit engine is idle is cleared by ``fit_start`` before it is read.
 - ``busy_seen`` with its hold inverted moves the window close by at most one ``clk`` cycle, and no rule
@@ -328,9 +341,10 @@ queue whose pushes meet pops, the inverted multiply clock pushes every sum one c
 full-queue stream drops one, and ``|pipe_update`` stuck at 0 raises ``lane_idle`` before the last bank
 write. The collar's ``access_ok`` stuck at 1 breaks the SRAM model's ``A_BIST_EN`` rule.
 
-Coverage over all eight runs is 98.7% of lines and 96.9% of branches (2,096 of 2,124 and 963 of 994).
-It was 98.4% and 96.8% with and without the soft resets in test mode, before the bench read its pins in
-one process, and 98.1% and 95.9% before the checks above. The ``log2_count`` entries for pair
+Coverage over all eight runs is 98.5% of lines and 96.9% of branches (2,097 of 2,128 and 963 of 994)
+with the pairs field in the RTL, where it was 98.7% and 96.9% (2,096 of 2,124) before. It was 98.4% and
+96.8% with and without the soft resets in test mode, before the bench read its pins in one process,
+and 98.1% and 95.9% before the checks above. The ``log2_count`` entries for pair
 counts 11, 13, 17, 19, 22, 23, 25 to 27 and 29 to 31 are unreachable, since no lag has those pair
 counts.
 
@@ -348,15 +362,15 @@ Results
 -------
 
 All eight runs pass on the RTL as it stands, built by sign-off with Verilator 5.046 (``--binary
---timing``, one thread), and on the synthesized and the routed netlist from three random starts and
-from all ones. The runs take 172 ms of chip time together, and 96% of it is the pings that the case
-files ask for: the ``bins`` run needs 22 pings of 300 instants for its three averages, and no ping can
-be shorter than 285 instants. We have not shortened any run below what its review finding asks for.
+--timing``, one thread). The runs take 168 ms of chip time together, and nearly all of it is the pings
+that the case files ask for: the ``bins`` run needs 22 pings of 300 instants for its three averages,
+and no ping can be shorter than 285 instants. We have not shortened any run below what its review
+finding asks for. The netlist runs of sign-off were last made with the bench before the pairs field
+and have not been repeated with this one.
 
-The seconds a run takes follow the load of the machine more than anything else, so the table gives the
-simulator's instructions, counted with callgrind on the bench as sign-off builds it. A ``clk`` cycle
-costs about 16,000 of them, most of it for the design's own logic and events. ``runs/bench_time.rst`` says where the
-time goes and what the bench does to keep its share small.
+The seconds a run takes follow the load of the machine more than anything else. The run record
+"Testbench run time" says where the time goes, what the bench does to keep its share small, and gives the instructions and
+seconds measured for each version of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -364,76 +378,61 @@ time goes and what the bench does to keep its share small.
    * - Run
      - Chip time (ms)
      - Watchdog (ms)
-     - Instructions (billions)
      - ``instant_cycles``
      - ``fit_cycles``
      - ``bist_cycles``
    * - ``workload``
-     - 8
+     - 8.0
      - 11
-     - 14.7
      - 524
      - 15,446
-     - 
+     -
    * - ``bins``
-     - 47
-     - 59
-     - 85.4
-     - 
-     - 15,445
-     - 
+     - 44.7
+     - 57
+     -
+     - 15,444
+     -
    * - ``bist``
-     - 9
+     - 8.7
      - 11
-     - 16.0
-     - 
+     -
      - 15,446
      - 5,152
    * - ``resets``
-     - 34
-     - 43
-     - 61.5
-     - 
-     - 15,448
-     - 
-   * - ``tracker``
-     - 34
-     - 43
-     - 61.5
-     - 
+     - 34.8
+     - 44
+     -
      - 15,446
-     - 
+     -
+   * - ``tracker``
+     - 31.4
+     - 39
+     -
+     - 15,447
+     -
    * - ``descent``
-     - 21
+     - 21.5
      - 27
-     - 38.7
-     - 
+     -
      - 15,445
-     - 
+     -
    * - ``sync``
-     - 15
+     - 14.8
      - 19
-     - 26.9
-     - 
+     -
      - 15,445
-     - 
+     -
    * - ``host``
-     - 4
+     - 4.0
      - 7
-     - 7.4
-     - 
+     -
      - 5,164
-     - 
+     -
 
-The worst figures are 524, 15,448 and 5,152 cycles against the specification's 768, 20,000 and
-16,000. The figures are those of the bench of commit ``edc4684``, whose host stops ``hin_clk`` while
-the bench waits for pings and reports; the instructions were counted on the bench before it (commit
-``3203cc0``), with which ``instant_cycles`` read 445, one read earlier. The sign-off bench check passed all 14 of its items, with the case files listed as bench data.
-The eight runs take 312 billion instructions, 380 billion before (-18%). On the machine of that
-measurement one check with ``-j 1`` timed them at 60.5 s, against 75.1 s for the bench before in the
-check just ahead of it. Scaled to the 47 s that the bench before took on a quieter machine, the eight
-runs take about 38.5 s, just under the 40 s that sign-off aims at. On the machine of release 1.1 they
-took 37.0 s by hand, and 34.8 s once the host's clock stopped in the waits (``runs/bench_time.rst``).
+The worst figures are 524, 15,447 and 5,152 cycles against the specification's 768, 20,000 and
+16,000, from the sign-off bench check of commit ``981d386``, which passed all 14 of its items with the
+case files listed as bench data.
 
 The checks were each seen to fail on a bad input:
 
@@ -464,18 +463,13 @@ The checks were each seen to fail on a bad input:
   from the pad put the first ``hout_clk`` rise on edge 2, and a tracker that never raises ``tx_gate``
   ended the ``workload`` run at its 11 ms watchdog.
 
-ECO 1
-~~~~~
+Pairs in the report
+~~~~~~~~~~~~~~~~~~~
 
-ECO 1 puts the pairs of the fitted average into bits 7:3 of the report's byte 15. The released bench,
-model and case generator stay as they are. ``eco/bench.patch`` changes copies of them, which
-``make eco-sources`` writes with the patched RTL into ``build/eco1/src`` and whose case files it
-generates there. The patched model gives byte 15 from the pairs that the sequencer held for the
-average, and the patched bench compares all 16 bytes of every report with it, as before. The patched
-bench reads its case files from that folder, so it never judges the patched chip against release
-1.1's reports.
-
-The cases of the change went into the existing runs:
+Byte 15 of the report carries the pairs of the fitted average in bits 7:3 ("Turkana-CVL interface",
+Velocity report). The model gives them from the pairs that the sequencer held for the average, and the
+bench compares all 16 bytes of every report with it, as for every other field. The cases of the field
+are ordinary cases of the runs:
 
 .. list-table::
    :header-rows: 1
@@ -495,37 +489,67 @@ The cases of the change went into the existing runs:
    * - ``AVG_N`` written as 32
      - ``bins``, first average
      - reads back as 0, 1 pair
+   * - ``RUN`` cleared before the fit
+     - ``bins``, first average: ``RUN`` written 100 cycles after the last word of the window
+     - ``STATUS`` shows the fitter idle after the write, and the report follows with 1 pair
+   * - ``RUN`` cleared between the fit and the report
+     - ``bins``, average of 16
+     - ``STATUS`` shows the fitter busy after ``RUN`` was cleared, and the report carries 16
+   * - datapath reset while the report is sent
+     - ``bins``, average of 16: ``DP_RESET`` written once the report's first byte is seen
+     - the report is whole and equal to the model, and every bin reads back as before; the write's last
+       byte must be taken at least 16 cycles before the report's last byte (38 in the run)
    * - datapath reset between the fit and the report
      - ``resets``: a one-pair average with the reset in its fit
      - the report is lost, ``SEQ`` does not advance, the next report carries its own pairs; ``STATUS``
        shows the fitter busy before the reset and idle after it
-   * - ``RUN`` cleared between the fit and the report
-     - ``bins``, average of 16
-     - the fit ends and its report carries 16; ``STATUS`` shows the fitter busy after ``RUN`` was cleared
+   * - chip reset between the fit and the report
+     - ``resets``: the pad reset during a port reset, placed in the fit of the average after the soft
+       resets
+     - ``STATUS`` shows the fitter busy before the reset, no report follows, the registers read their
+       reset values, and the next report has ``SEQ`` 0 and 1 pair
    * - report held behind a read response
-     - ``tracker``, report 3, with ``AVG_N`` written as 5 while it waits and then written back as 1
-     - 1 pair; the run fails unless the report starts right after the response
+     - ``tracker``, reports 3 to 6 until one is held, with ``AVG_N`` written as 5 while each waits and
+       then written back as 1
+     - 1 pair; the run fails unless one of the four reports starts in the idle byte right after a
+       response
    * - first report after a chip reset
      - ``resets``, ``AVG_N`` not written after the reset
      - ``SEQ`` 0 and 1 pair
 
-The eight runs simulate 173.6 ms instead of 171.5 ms (+1.2%), most of it in ``resets`` and
-``descent``. On the released RTL (copies without ``eco/rtl.patch``) all eight patched runs fail, with
-one error on byte 15 in each of the 25 reports and no other, for example ``byte 15 is 0x03, model
-0x1b`` in ``workload``. The results on the patched sources, the ECO's netlists and its mutants are in
-``runs/eco1.rst``.
+The held report waits on the bench's own events, not on the fit's length. From the third instant after
+the window, bin reads follow one another, each sent once the response before it has been taken, until
+one is answered not busy or the report begins. A bin read response takes 48 cycles, and the next one
+starts only after the host has sent the three bytes of its read, so a report requested between two
+responses goes out at once. Each try starts
+its reads 18 cycles later than the one before, about a quarter of the time between two reads, so one
+of the four tries falls on a response whatever the fit's length. In the run the reports of tries 0 and 1
+went out at once and that of try 2 (report 5) was held, at commits ``1f53068`` and ``981d386``.
+
+On release 1.1's RTL (bits 7:3 sent as 0, scratch copies of its three changed files) every run fails,
+with one error on byte 15 in each of the 25 reports and no other, for example ``byte 15 is 0x03, model
+0x1b`` in ``workload``. The checks of the new cases were
+each seen to fail on a bad input:
+
+- with a scratch copy of the host-out transmitter that leaves a second idle byte after a response
+  before it loads a waiting report, none of the four reports of the ``tracker`` run was held and the
+  run failed;
+- with ``RUN`` written 700 cycles after the window instead of 100, ``STATUS`` showed the fitter busy
+  and the ``bins`` run failed;
+- with the host-out transmitter reset by the datapath reset (a scratch copy of the top), the report
+  sent during the reset was cut after 9 bytes and the ``bins`` run failed;
+- with a landing bound of 60 cycles, the datapath reset during the report was judged too late;
+- with expected values that keep the report of the fit cut by the chip reset, the ``resets`` run
+  failed on the missing report.
 
 Weaknesses of these cases:
 
-- The held report depends on the fit taking 15,443 to 15,448 cycles, as in every earlier fit of the
-  run. The bin read that holds it is placed 65 cycles before the report is due, and the report was
-  held for leads of 45 to 85 cycles. A fit that moves by more than about 20 cycles fails the run.
 - The held-report check is made at the pins. It cannot tell a report that waited from one requested
   during the last byte of the response.
-- The report lost to the datapath reset comes from a one-pair average, as the one before it, so the
-  report after it cannot show that no old count leaked through.
-- A datapath reset after the report has been loaded, a chip reset between fit and report and ``RUN``
-  cleared before the fit starts are not run.
+- The reports lost to a datapath or chip reset come from one-pair averages, as do the ones after them,
+  so the report after a loss cannot show that no old count leaked through.
+- The datapath reset during the report is judged from the write's last byte, with a bound taken from
+  the bench runs, because no pin shows the reset itself.
 - Taking the pairs when the fit starts or when the report is loaded would give the same bytes as
   taking them when the average completes, because the next ping always starts after the report. No
   case tells these designs apart.
