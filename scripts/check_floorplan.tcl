@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(IN_DB)
 source $::env(FLOW_DIR)/nets.tcl
+source [file join [file dirname [info script]] spares.tcl]
 
 set block [ord::get_db_block]
 set level $::env(LEVEL)
@@ -10,6 +11,10 @@ proc fault {text} {
   global faults
   puts "FAIL: $text"
   incr faults
+}
+
+proc say {text} {
+  puts $text
 }
 
 proc figure {file key} {
@@ -224,10 +229,17 @@ proc next_flop {net} {
   return NULL
 }
 
+# Spare flops are scan flops held in reset with their scan pins tied, and
+# stay out of the chains.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[spare_island [$inst getName]] != ""} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set chained 0
@@ -237,7 +249,11 @@ foreach chain $::env(SCAN_CHAINS) {
   set length $held
   while {[set flop [next_flop $net]] != "NULL"} {
     incr length
-    incr chained
+    if {[spare_island [$flop getName]] != ""} {
+      fault "spare flop [$flop getName] is on the chain from $feed_name"
+    } else {
+      incr chained
+    }
     set net [[$flop findITerm Q] getNet]
     if {$length > 5000} {
       fault "chain from $feed_name loops"
@@ -251,6 +267,12 @@ foreach chain $::env(SCAN_CHAINS) {
 }
 if {$chained != $scan_flops} {
   fault "[expr {$scan_flops - $chained}] of $scan_flops scan flops are in no chain"
+}
+puts "scan flops: $chained of $scan_flops on chains, $spare_flops spare flops outside them"
+
+# SPARE CELLS
+if {[catch {check_spares $block $level} message]} {
+  fault "spare cells not checked: $message"
 }
 
 if {$faults > 0} {
