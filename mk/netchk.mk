@@ -8,7 +8,8 @@ NETCHK := build/netchk
 NETCHK_CHIP := $(NETCHK)/$(CHIP_RUN)
 
 netlist-checks: $(NETCHK)/lane/macro_paths.txt $(NETCHK_CHIP)/macro_paths.txt \
-  $(NETCHK)/lane/scan_chains.txt $(NETCHK_CHIP)/scan_chains.txt
+  $(NETCHK)/lane/scan_chains.txt $(NETCHK_CHIP)/scan_chains.txt \
+  $(NETCHK)/lane/spare_cells.txt $(NETCHK_CHIP)/spare_cells.txt
 
 NETCHK_LANE = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" LIBS="$(LIBS_slow)" \
   NETLIST=$(LANE)/final.v DESIGN=cvl_lane
@@ -46,3 +47,26 @@ $(NETCHK_CHIP)/scan_chains.txt: $(CHIP_LAYOUT)/final.odb $(NETCHK)/lane/scan_cha
 	BLOCK_SCAN_ENABLE=scan_en SCAN_CHAINS="$(foreach n,0 1 2 3 4 5 6 7,{u_pad_fea_data$(n)/p2c u_pad_hout_data$(n)/c2p})" \
 	BLOCK_CHAINS="cvl_lane $(NETCHK)/lane/chains.txt" CHAIN_LIMIT=1200 REFERENCE=$(CHIP_LAYOUT)/chains.txt \
 	OUT_CHAINS=$(@D)/chains.txt,scan_chains)
+
+# SPARE CELLS
+# The plan's mix, island count and spread of each level, for this check and
+# the floorplan check. The plan is kept in a file that changes only with it,
+# so that a new plan runs the check again.
+SPARE_CHECK_lane = SPARE_MIX="$(SPARE_MIX)" SPARE_ISLANDS="$(SPARE_ISLANDS_lane)" SPARE_SPREAD="$(SPARE_SPREAD_lane)"
+SPARE_CHECK_top = SPARE_MIX="$(SPARE_MIX)" SPARE_ISLANDS="$(SPARE_ISLANDS_top)" SPARE_SPREAD="$(SPARE_SPREAD_top)"
+SPARE_PLAN := $(NETCHK)/spare_plan.txt
+
+$(SPARE_PLAN): FORCE
+	@mkdir -p $(@D)
+	@echo 'lane: $(SPARE_CHECK_lane)' > $@.new
+	@echo 'top: $(SPARE_CHECK_top)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The check reads the routed database, which holds the places as well.
+$(NETCHK)/lane/spare_cells.txt: $(LANE)/final.odb $(SPARE_PLAN) scripts/spare_cells.tcl scripts/spares.tcl \
+  scripts/netlist.tcl
+	$(call netchk_run,$(NETCHK_LANE) IN_DB=$(LANE)/final.odb SPARE_CLOCK=clk $(SPARE_CHECK_lane),spare_cells)
+
+$(NETCHK_CHIP)/spare_cells.txt: $(CHIP_LAYOUT)/final.odb $(SPARE_PLAN) $(LANE)/cvl_lane.lef $(LANE)/cvl_lane_slow.lib \
+  scripts/spare_cells.tcl scripts/spares.tcl scripts/netlist.tcl
+	$(call netchk_run,$(NETCHK_TOP) IN_DB=$(CHIP_LAYOUT)/final.odb SPARE_CLOCK=u_pad_clk/p2c $(SPARE_CHECK_top),spare_cells)

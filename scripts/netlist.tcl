@@ -1,7 +1,15 @@
 # READ
+# A check that needs the cells' places reads the routed database instead of
+# its netlist.
 source $::env(FLOW_DIR)/libraries.tcl
-read_verilog $::env(NETLIST)
-link_design $::env(DESIGN)
+if {[info exists ::env(IN_DB)]} {
+  read_db $::env(IN_DB)
+  set source $::env(IN_DB)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+  set source $::env(NETLIST)
+}
 source $::env(FLOW_DIR)/nets.tcl
 
 set block [ord::get_db_block]
@@ -104,7 +112,7 @@ proc buffer_tree {root} {
 proc required_net {name} {
   set net [net_of $name]
   if {$net == "NULL"} {
-    error "net $name not found in $::env(NETLIST)"
+    error "net $name not found in $::source"
   }
   return $net
 }

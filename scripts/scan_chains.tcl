@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] netlist.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set faults 0
 set report [open $::env(OUT_REPORT) w]
@@ -139,8 +140,12 @@ proc next_steps {net end_name latches {seen {}}} {
 }
 
 # WALK
+# Spare flops are scan flops held in reset with their scan pins tied. They
+# stay out of the chains, so that a later metal change can put one into a
+# chain without passing 1,200 flops.
 set limit $::env(CHAIN_LIMIT)
 set scan_flops [dict create]
+set spare_flops [dict create]
 set flops_without_scan 0
 set latches 0
 foreach inst [$block getInsts] {
@@ -148,6 +153,10 @@ foreach inst [$block getInsts] {
     incr latches
   }
   if {[cell_class $inst] != "flop"} {
+    continue
+  }
+  if {[spare_island [$inst getName]] != ""} {
+    dict set spare_flops [$inst getName] 0
     continue
   }
   if {[$inst findITerm SCD] == "NULL"} {
@@ -204,6 +213,18 @@ foreach chain $::env(SCAN_CHAINS) {
     set inst [$pin getInst]
     if {$kind == "flop"} {
       set name [$inst getName]
+      if {[dict exists $spare_flops $name]} {
+        fault "spare flop [plain $name] is on the chain from $feed_name"
+        dict set spare_flops $name 1
+        incr here
+        set last [plain $name]
+        set net [[$inst findITerm Q] getNet]
+        if {$net == "NULL"} {
+          fault "chain from $feed_name ends open at $last"
+          break
+        }
+        continue
+      }
       if {[dict get $scan_flops $name] > 0} {
         fault "chain from $feed_name comes back to [plain $name]"
         break
@@ -246,6 +267,7 @@ close $record
 
 set total [dict size $scan_flops]
 say "scan flops: $total, on chains: $chained"
+say "spare flops: [dict size $spare_flops], outside the chains"
 if {$chained != $total} {
   set left {}
   dict for {name used} $scan_flops {
