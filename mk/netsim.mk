@@ -33,11 +33,14 @@ chain_probes = awk '$$1 ~ /^[0-9]+$$/ { n = index($$3, "/"); \
 $(NETSIM_DIR)/chain_probes.svh: $(NETSIM_DIR)/chain_order.txt
 	$(call chain_probes,$<,$@)
 
+# Spare flops are on no chain and in no chain list. The log ends with their
+# count from the chain order.
 $(NETSIM_DIR)/scan.log: $(NETSIM_INPUTS) $(NETSIM_DIR)/chain_order.txt $(NETSIM_DIR)/chain_probes.svh \
   $(call chip_src_deps,tb/netlist/tb_netlist_scan.sv)
 	mkdir -p $(@D)
 	$(call netsim,tb_netlist_scan,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(@D),+chains=$(CHIP_LAYOUT)/chains.txt \
 	  +order=$(NETSIM_DIR)/chain_order.txt $(NETSIM_CHAIN_PROBES)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
+	grep '^chain order:' $(NETSIM_DIR)/chain_order.log | tee -a $@.run
 	mv $@.run $@
 
 $(NETSIM_DIR)/bist.log: $(NETSIM_INPUTS) $(call chip_src_deps,tb/netlist/tb_netlist_bist.sv)

@@ -12,6 +12,7 @@ foreach netlist $::env(NETLISTS) {
 link_design $::env(DESIGN)
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] spares.tcl]
 
 proc plain {name} {
   return [string map {\\ ""} $name]
@@ -216,10 +217,18 @@ proc clock_source {inst functional} {
 }
 
 # WALK
+# Spare flops are held in reset with their scan pins tied, outside the
+# chains, so that a later metal change can add one to a chain without passing
+# 1,200 flops.
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[has_pin $inst SCD] && [has_pin $inst CLK]} {
-    incr flops
+    if {[spare_island [$inst getName]] != ""} {
+      incr spares
+    } else {
+      incr flops
+    }
   }
 }
 
@@ -253,6 +262,9 @@ foreach ends $::env(SCAN_CHAINS) {
     }
     set inst [$iterm getInst]
     set name [plain [$inst getName]]
+    if {[spare_island $name] != ""} {
+      error "chain $chain from $feed_name passes the spare flop $name"
+    }
     if {[dict exists $on_chain $name]} {
       error "chain $chain from $feed_name comes back to $name"
     }
@@ -284,7 +296,7 @@ foreach ends $::env(SCAN_CHAINS) {
 }
 close $order
 
-puts "chain order: $walked of $flops scan flops on $chain chains"
+puts "chain order: $walked of $flops scan flops on $chain chains, $spares spare flops outside them"
 if {$walked != $flops} {
   error "chain order: [expr {$flops - $walked}] scan flops are on no chain"
 }

@@ -23,7 +23,9 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 # FLOPS
-# A flop whose reset pin sits on a tie cell's net has no reset.
+# A flop whose reset pin sits on a tie cell's net has no reset. Spare flops
+# are held in reset by a tie cell, take no part in the design and are only
+# counted.
 proc reset_flops {path} {
   set file [open $path]
   set statements [split [read $file] ";"]
@@ -36,19 +38,22 @@ proc reset_flops {path} {
   }
   set flops {}
   set plain 0
+  set spares 0
   foreach statement $statements {
-    if {![regexp {^\s*sg13g2_sdfrbp\w*\s+\S+\s*\((.*)\)\s*$} $statement -> body]} {
+    if {![regexp {^\s*sg13g2_sdfrbp\w*\s+(\S+)\s*\((.*)\)\s*$} $statement -> name body]} {
       continue
     }
     regexp {\.RESET_B\(([^()]*)\)} $body -> reset
     regexp {\.Q\(([^()]*)\)} $body -> q
-    if {[string trim $reset] in $tied} {
+    if {[regexp {^spare_\d{3}_\d{2}$} $name]} {
+      incr spares
+    } elseif {[string trim $reset] in $tied} {
       incr plain
     } else {
       lappend flops [string trim $q]
     }
   }
-  return [list $flops $plain]
+  return [list $flops $plain $spares]
 }
 
 proc waived {net patterns} {
@@ -65,9 +70,10 @@ set lanes [regexp -all -inline {cvl_lane\s+(\w+)\s*\(} [read $file]]
 close $file
 
 set out [open $out_path w]
-set counts {control 0 data 0 plain 0}
-lassign [reset_flops $top_path] flops plain
+set counts {control 0 data 0 plain 0 spare 0}
+lassign [reset_flops $top_path] flops plain spares
 dict incr counts plain $plain
+dict incr counts spare $spares
 foreach net $flops {
   if {[waived $net [dict get $data top]]} {
     dict incr counts data
@@ -76,9 +82,10 @@ foreach net $flops {
     dict incr counts control
   }
 }
-lassign [reset_flops $lane_path] flops plain
+lassign [reset_flops $lane_path] flops plain spares
 foreach {-> lane} $lanes {
   dict incr counts plain $plain
+  dict incr counts spare $spares
   foreach net $flops {
     if {[waived $net [dict get $data lane]]} {
       dict incr counts data
@@ -92,4 +99,5 @@ dict for {kind count} $counts {
   puts $out "    // $kind $count"
 }
 close $out
-puts "reset flops: [dict get $counts control] checked, [dict get $counts data] data registers, [dict get $counts plain] without reset"
+puts "reset flops: [dict get $counts control] checked, [dict get $counts data] data registers, [dict get $counts plain] without reset,\
+  [dict get $counts spare] spare flops held in reset"
