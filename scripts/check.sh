@@ -35,6 +35,7 @@ step "sign-off lock, design and bench of ECO 1 on its patched sources" eco_sourc
 step "flow through global placement" make place
 step "equivalence of the placed netlists" make equivalence
 step "floorplan and scan check" make floorplan-check
+step "floorplan check on its bad spare inputs" make floorplan-spare-faults
 step "early sign-off" make early
 
 # BAD INPUTS OF THE PROJECT'S OWN CHECKS

@@ -64,6 +64,26 @@ proc spare_islands {block} {
   return $islands
 }
 
+# Island number to the mean of its cells' centres.
+proc spare_centres {islands} {
+  set centres [dict create]
+  dict for {island parts} $islands {
+    set cells [dict get $parts cells]
+    if {[llength $cells] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $cells {
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    dict set centres $island [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+  }
+  return $centres
+}
+
 # STANDARD-CELL AREA
 # At the top the spine lies between the east edge of the SRAM column and the
 # west edge of the lane column. In the lane it is the rows below the bank.
@@ -203,24 +223,15 @@ proc check_spares {block level} {
   set counts [dict create]
   set ties 0
   set wrong {}
-  set centres {}
+  set centres [spare_centres $islands]
   dict for {island parts} $islands {
     set held [dict create]
-    set sum_x 0
-    set sum_y 0
     foreach inst [dict get $parts cells] {
       set master [[$inst getMaster] getName]
       dict incr held $master
       dict incr counts $master
-      set box [$inst getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     incr ties [llength [dict get $parts ties]]
-    set size [llength [dict get $parts cells]]
-    if {$size > 0} {
-      dict set centres $island [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
-    }
     set differs {}
     foreach master [lsort -unique [concat [dict keys $wanted] [dict keys $held]]] {
       set have [expr {[dict exists $held $master] ? [dict get $held $master] : 0}]
