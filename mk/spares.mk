@@ -1,10 +1,12 @@
 # SPARE CELL CHECKS ON BAD INPUTS
 # Each spare check must fail on a copy of a level's database with one fault
 # among its spares: the island whose loss widens the spread most removed, an
-# input left floating, a tie net with nine loads, and a spare flop put into a
+# input left floating, a tie net with nine loads, an island one inverter
+# short, a spare flop clocked from scan enable, and a spare flop put into a
 # chain. The floorplan check takes the placed chip, the netlist checks the
 # routed lane and chip.
 .PHONY: spare-faults floorplan-spare-faults netlist-spare-faults
+LAYOUT_CHECKS += spare-faults
 SPARE_FAULTS := build/spare_faults
 
 spare-faults: floorplan-spare-faults netlist-spare-faults
@@ -53,6 +55,12 @@ netlist-spare-faults: $(LANE)/final.odb $(CHIP_LAYOUT)/final.odb $(NETCHK)/lane/
 	$(call spare_mutation,$(NETCHK_LANE),cvl_lane,tie,$(LANE)/final.odb,$(SPARE_ROUTED)/lane_tie)
 	$(call spare_refusal,IN_DB=$(SPARE_ROUTED)/lane_tie.odb $(SPARE_CELLS_LANE) $(LAYOUT) scripts/spare_cells.tcl,\
 	  $(SPARE_ROUTED)/check_lane_tie.log,more than 8)
+	$(call spare_mutation,$(NETCHK_LANE),cvl_lane,mix,$(LANE)/final.odb,$(SPARE_ROUTED)/lane_mix)
+	$(call spare_refusal,IN_DB=$(SPARE_ROUTED)/lane_mix.odb $(SPARE_CELLS_LANE) $(LAYOUT) scripts/spare_cells.tcl,\
+	  $(SPARE_ROUTED)/check_lane_mix.log,against the mix)
+	$(call spare_mutation,$(NETCHK_LANE) SCAN_ENABLE_NET=scan_en,cvl_lane,clock,$(LANE)/final.odb,$(SPARE_ROUTED)/lane_clock)
+	$(call spare_refusal,IN_DB=$(SPARE_ROUTED)/lane_clock.odb $(SPARE_CELLS_LANE) $(LAYOUT) scripts/spare_cells.tcl,\
+	  $(SPARE_ROUTED)/check_lane_clock.log,is not clocked from)
 	$(call spare_mutation,$(NETCHK_LANE),cvl_lane,chain,$(LANE)/final.odb,$(SPARE_ROUTED)/lane_chain)
 	$(call spare_refusal,IN_DB=$(SPARE_ROUTED)/lane_chain.odb $(SPARE_CELLS_LANE) $(LAYOUT) scripts/spare_cells.tcl,\
 	  $(SPARE_ROUTED)/check_lane_chain.log,drives|no tie cell)

@@ -1,6 +1,6 @@
 # Writes a copy of a level's database, and its netlist, with one fault among
 # its spare cells, so that each spare check can be seen to fail on it.
-#   FAULT=island|float|tie|chain LEVEL=... IN_DB=... OUT_DB=... [OUT_NETLIST=...]
+#   FAULT=island|float|tie|mix|clock|chain LEVEL=... IN_DB=... OUT_DB=... [OUT_NETLIST=...]
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(IN_DB)
 source [file join [file dirname [info script]] ../../scripts/spares.tcl]
@@ -74,6 +74,20 @@ switch $::env(FAULT) {
       }
     }
     puts "tie: [$fullest getName] has [expr {[llength [$fullest getITerms]] - 1}] loads"
+  }
+  mix {
+    # The first island loses one inverter.
+    set inst [lindex [spares_of sg13g2_inv_1] 0]
+    puts "mix: [$inst getName] removed"
+    odb::dbInst_destroy $inst
+  }
+  clock {
+    # The first spare flop is clocked from the scan enable net.
+    set inst [lindex [spares_of sg13g2_sdfrbpq_1] 0]
+    set net [[$block findBTerm $::env(SCAN_ENABLE_NET)] getNet]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+    puts "clock: [$inst getName]/CLK moved onto [$net getName]"
   }
   chain {
     # The first spare flop is put into a chain ahead of the first scan flop,
