@@ -7,13 +7,20 @@ workload power and IR drop is final. The project adds checks only where
 sign-off makes no judgement. Each one reads the routed databases, runs in
 ``make signoff`` beside the sign-off runs, and exits non-zero on a miss.
 
-The chip's checks judge the layout that ``CHIP_LAYOUT`` names: ECO 1's
-(``build/flow/eco1``) by default, since it is the one that ships, and
-release 1.1's with ``CHIP_LAYOUT=build/flow/top``. Each writes under a
-folder named after the layout (``eco1`` or ``top``). The netlist
-simulations of ECO 1's layout run the patched RTL and testbench from
-``build/eco1/src``, and the scan shift takes its chain lengths from that
-layout's chain list.
+The chip's checks judge the routed chip of release 2.0 in
+``build/flow/top``, which ``CHIP_LAYOUT`` names, and write under folders
+named after it (``top``).
+
+Both levels carry islands of spare cells for metal-only changes. The
+floorplan check (``make floorplan-check``) counts them on the placed
+databases and measures their spread, and the netlist checks judge them again
+on the routed layouts, with their tie cells and clocks. Spare flops are held
+in reset outside the scan chains, and every check that counts flops counts
+them apart: the chain walk, the chain order and scan shift, and the list of
+flops that the four-state reset simulation checks. The flat clock report
+counts them among the registers, since they are sinks of the tree. ``make spare-faults``
+shows each spare check failing on a bad input, and CI runs its floorplan
+part.
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +49,19 @@ layout's chain list.
        report spans both levels.
    * - ``netlist-checks``
      - no test logic between a macro's functional pins and its functional
-       registers, and the eight scan chains traced from pad to pad with their
-       lengths
-     - Sign-off traces no scan chain and does not look at the structure
-       around a macro.
+       registers, the eight scan chains traced from pad to pad with their
+       lengths, and the spare cells of both levels: count and mix of the
+       islands, their spread against the plan, inputs tied low with at most
+       eight loads per tie cell, flops clocked from the clock root and on no
+       chain
+     - Sign-off traces no scan chain, does not look at the structure around
+       a macro and knows nothing of spare cells.
+   * - ``spare-faults``
+     - each spare check of the floorplan and netlist checks failing on a
+       copy of the layout with an island removed, an input floating, a tie
+       cell with nine loads, an island off the mix, a flop clocked from scan
+       enable or a spare flop in a chain
+     - It judges the spare checks rather than the layout.
    * - ``netsim``, ``netsim-faults``
      - scan shift through every chain, memory test runs and the four-state
        reset, on the routed chip netlist with the four routed lane netlists,

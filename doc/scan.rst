@@ -7,7 +7,7 @@ switches every domain clock to ``clk`` through its ``cvl_clk_mux`` and takes eve
 straight from the ``rst_n`` pad, so a chain shifts on one clock and a shifted value never resets a
 flop. Chains 0 to 3 each pass one lane (946 flops between the lane's ``scan_in`` and ``scan_out``)
 and then flops of the top, and chains 4 to 7 hold flops of the top alone. The nine SRAMs are not
-scanned.
+scanned, and the spare flops are on no chain (see Spare flops below).
 
 Pins
 ----
@@ -181,6 +181,23 @@ ECO 1 added the flops of ``u_tracker.avg_pairs`` and ``u_tracker.fit_pairs`` to 
 no new lockup latch. The figures of this page are those of the layout of release 1.2 (make signoff of
 6b4990a).
 
+Spare flops
+-----------
+
+The spare cell islands of both levels hold spare flops (``sg13g2_sdfrbpq_1``, two in each island
+with the initial mix), so that a metal-only change can add a scan flop as easily as a gate. Each is
+held in reset with ``RESET_B`` tied low, so its ``Q`` is 0 from power-up and in four-state
+simulation, and ``D``, ``SCD`` and ``SCE`` are tied low as well. Its clock comes from ``clk``'s tree
+and is balanced with the other registers, so that a later change adds no sink to the tree.
+
+Spare flops are left out of the chains. Every chain then stays at 1,200 flops or fewer with some room
+left, and a later metal change can add a spare to a chain or leave it out. In test mode a spare
+shifts nothing and captures nothing, so a pattern tool can take it as a constant 0. The chain walk
+of the netlist checks, the floorplan check, the chain order and the scan shift count the spare
+flops apart and name their number, and each fails on a chain that passes one. On the test layout
+of run record "Spare cell checks" there were 94 spare flops (54 at the top and 10 in each lane)
+beside the 9,509 flops of the chains.
+
 Chain order
 -----------
 
@@ -196,7 +213,7 @@ Position 1 takes the scan input, and the flop at the last position drives the sc
 shifted in at clock k of a load of L clocks ends at position L - k + 1. Instances are named as in
 the routed netlists, without the Verilog escape, and a lane's flops carry the lane's instance
 name in front (``u_lane0/``). The clock is the functional domain and the edge the one on which the
-flop takes its bit in test mode. ``make build/netsim/eco1/chain_order.txt`` writes it, or by hand:
+flop takes its bit in test mode. ``make build/netsim/top/chain_order.txt`` writes it, or by hand:
 
 .. code-block:: text
 
@@ -207,8 +224,9 @@ flop takes its bit in test mode. ``make build/netsim/eco1/chain_order.txt`` writ
    OUT_FILE=chain_order.txt openroad -exit -no_init scripts/chain_order.tcl
 
 The lane's netlist is read first, so that linking flattens the lanes into the chip. The script stops
-with an error on a chain that forks, is cut, comes back to a flop or inverts its data, on a flop that
-shifts on another test clock, and on a scan flop that no chain reaches.
+with an error on a chain that forks, is cut, comes back to a flop, passes a spare flop or inverts its
+data, on a flop that shifts on another test clock, and on a scan flop that no chain reaches. Its last
+line gives the count of spare flops left out.
 
 Simulation on the routed netlist
 --------------------------------

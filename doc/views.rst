@@ -4,9 +4,8 @@ Hand-off views
 The views of the chip (``turkana_cvl``) and of the lane (``cvl_lane``) are
 taken from the routed databases of the flow, the same ones that sign-off
 judges. ``make views`` writes them into ``build/views/``, together with a
-manifest. The chip's views come from ECO 1's databases (release 1.2), and the
-manifest names the ECO. ``make views VIEWS_CHIP=release1.1`` writes release
-1.1's into ``build/views_release1.1/``. It never starts a flow stage while the routed files exist, so a
+manifest. The chip's views come from the databases of release 2.0 in
+``build/flow/top``, and the manifest names the release. It never starts a flow stage while the routed files exist, so a
 later edit of the Makefile or the constraints leaves the layout alone. Each
 session that reads a database runs on its own, so ``make -j`` runs the
 corners side by side.
@@ -65,6 +64,11 @@ corner (slow, typ, fast) and mode (func, shift, mbist).
      - ``scan/chain_order.txt``
      - Test pattern generation and tester set-up
      - no
+   * - Spare cell list
+     - ``spares/spare_cells.txt``
+     - Metal-only changes: every spare cell and its tie cells at both
+       levels, with type, place, level and island
+     - no
    * - Manifest
      - ``manifest.txt``
      - Size and SHA-256 of each view, the commit and whether the tree was
@@ -101,6 +105,23 @@ with no variables, procedures, conditionals, ``source`` or ``expr`` outside
 braced names. The library name is removed from the driving cell, so that
 the file reads at any corner. Each committed constraint file fails this
 check.
+
+The spare cell list is read from the routed database of each level in a
+session of its own. It has one line per cell of the islands, tie cells
+included:
+
+.. code-block:: text
+
+   # lane u_lane0 at 1634.400 430.920 R0
+   spare_000_00 sg13g2_sdfrbpq_1 494.880 491.400 R0 turkana_cvl 000
+
+The fields are the instance, its master (the type), the lower-left corner of
+the placed cell in um as in DEF, its orientation, the level and the island.
+A lane's cells are given in the lane's own coordinates. Each lane instance
+holds them all, and the comment lines give every lane instance's corner and
+orientation in the chip. A level without spares, or a spare that is not
+placed, fails the view. The lines above come from the test layout of run
+record "Spare cell checks", not from the release.
 
 The chip's abstract must have the die's outline, blockages, and one pin that
 covers each of the 72 bond pads. The check fails on an abstract with one pad

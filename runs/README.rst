@@ -161,6 +161,14 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      -
      -
+   * - `Spare cell checks <spare_checks.rst>`_
+     - checks on a test layout with spare islands, routed
+     -
+     -
+     -
+     -
+     -
+     -
    * - `Lane views at their corners <lane_views.rst>`_
      - lane views rebuilt, chip rebuilt and signed off, ``record`` failed on the moved wire length
      - +0.552

@@ -1,14 +1,15 @@
-Test logic and scan chains in the routed netlists
-=================================================
+Test logic, scan chains and spare cells in the routed layouts
+=============================================================
 
-Two checks read the routed netlist of each level. The first proves that no
+Three checks read the routed layout of each level. The first proves that no
 memory test, scan or test-point logic sits between a macro's functional pins
 and the functional registers that drive or capture them. The second walks the
 eight scan chains from the scan-in pads to the scan-out pads and counts their
-flops. Both run on the lane's netlist first and then on the chip's, where each
-lane is a block. ``make netlist-checks`` runs them after routing and exits
-non-zero on any fault. The reports are written to ``build/netchk/lane`` and
-``build/netchk/eco1`` (``build/netchk/top`` with ``CHIP_LAYOUT=build/flow/top``).
+flops. The third counts the spare cells, measures how far they lie from every
+row site and checks that each is tied off and unused. All three run on the
+lane first and then on the chip, where each lane is a block. ``make
+netlist-checks`` runs them after routing and exits non-zero on any fault. The
+reports are written to ``build/netchk/lane`` and ``build/netchk/top``.
 
 Macro paths
 -----------
@@ -70,9 +71,67 @@ Chains 0 to 3 each cross one lane. The check also requires the following:
 - every chain at most 1,200 flops, the specification's limit,
 - every chain as long as the placement stage recorded,
 - every scan flop of the level on a chain, and no flop without a scan input,
+- no spare flop on a chain,
 - every latch of the level on a chain,
 - every scan flop's ``SCE``, and each lane's ``scan_en``, on the scan enable
   net in true polarity.
+
+Spare flops (``spare_<island>_<index>`` with a flop master) are scan flops
+held in reset with their scan pins tied. They stay out of the chains, so that
+a later metal change can add one to a chain or leave it, and every chain
+keeps room under 1,200 flops. The walk counts them apart and names their
+number in its report. A chain that reaches one fails.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for metal-only changes. Every island
+holds the same mix of cells, named ``spare_<island>_<index>``, with the tie
+cells ``spare_<island>_tie_<k>`` that hold their inputs. The check reads the
+routed database, which holds the places as well as the connections, and
+takes its plan from the Makefile through the environment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``SPARE_MIX``
+     - pairs of master and count, the cells of one island
+   * - ``SPARE_ISLANDS``
+     - islands of the level (``SPARE_ISLANDS_top``, ``SPARE_ISLANDS_lane``)
+   * - ``SPARE_SPREAD``
+     - the largest allowed spread in um (``SPARE_SPREAD_top``, ``SPARE_SPREAD_lane``)
+   * - ``SPARE_CLOCK``
+     - the clock root of the level, ``u_pad_clk/p2c`` at the top and ``clk`` in the lane
+
+A missing or unreadable setting fails the check. The check requires the
+following:
+
+- as many islands as the plan gives, each holding exactly the mix, and no
+  spare of a type outside it,
+- for every type, a spread within the plan,
+- every spare input on a net that a ``sg13g2_tielo`` alone drives, with at
+  most eight loads on each tie cell, except a spare flop's clock,
+- every spare flop clocked from the clock root through the tree's buffers and
+  inverters only, so that the tree balances it now and a later change adds no
+  sink to it,
+- no spare output on a net, since a spare in use is no longer a spare.
+
+The spread of a type is the largest Manhattan distance from the centre of a
+row site to the centre of the nearest island holding that type. An island's
+centre is the mean of its cells' centres. At the top the sites are those of
+the spine, between the east edge of the SRAM column and the west edge of the
+lane column, both taken from the macros in the database. In the lane they are
+the sites of the rows below the bank. The distance along a row is the lower
+envelope of V shapes of slope one, so its maximum lies at a row end or where
+two neighbouring islands meet, and only those sites are evaluated. On the
+test layout of run record "Spare cell checks" this gave the same result as a
+search over every site.
+
+The floorplan check runs the same counts and spreads on the placed
+databases, before detailed placement has legalised the islands, and also
+fails on a chain that reaches a spare flop.
 
 Results on the routed chip
 --------------------------
@@ -184,6 +243,37 @@ A lane netlist with one scan input tied to its flop's output failed the
 lane's chain check, and the chip's walk then stopped at the lane. The run
 record gives the lines of each failure.
 
+The spare checks were seen to fail on copies of a test layout with one fault
+among its spares each, made by ``make spare-faults`` (run record "Spare cell
+checks"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Layout
+     - Checks that fail
+   * - the island whose loss widens the spread most removed
+     - placed chip, routed chip, routed lane
+     - floorplan check and spare cell check, on the island count and the spread
+   * - the input of one spare inverter left unconnected
+     - routed lane
+     - spare cell check, on the floating input
+   * - a tie cell given a ninth load
+     - routed lane
+     - spare cell check, on the tie cell's loads
+   * - one inverter of an island removed
+     - routed lane
+     - spare cell check, on the island's mix
+   * - a spare flop clocked from ``scan_en``
+     - routed lane
+     - spare cell check, on the flop's clock
+   * - a spare flop put into a chain ahead of a scan flop
+     - placed chip, routed lane
+     - floorplan check, chain walk (the spare and a chain one flop longer than
+       its record), spare cell check (scan input off its tie cell, output in
+       use) and the chain order of the chip with that lane
+
 Limits
 ------
 
@@ -195,3 +285,10 @@ Limits
 - ``A_CLK``, ``A_BIST_CLK`` and ``A_DLY`` are not checked.
 - The chains' data polarity and the lockup latches' clocks are not checked
   here. They are left to the scan shift simulation of the netlist.
+- Spare cells are known by their names. A spare named otherwise is not
+  counted, and a functional cell named like a spare is judged as one.
+- The spare checks have run only on a test layout whose islands were added
+  outside the flow, not yet on the flow's own islands.
+- The spread is measured to an island's centre, not to the cell of the type
+  itself, and in Manhattan distance, which ignores macros and blockages on
+  the way.

@@ -65,17 +65,19 @@ Chain order and flop positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/chain_order.tcl`` walks the eight chains through both routed
-netlists and writes ``build/netsim/eco1/chain_order.txt``, one line per flop with
+netlists and writes ``build/netsim/top/chain_order.txt``, one line per flop with
 its chain, its position from the scan input, its functional clock and the edge
-on which it shifts in test mode. The format is described in ``doc/scan.rst``.
-The script fails on a chain that forks, is cut, comes back to a flop or
-inverts its data, on a flop that shifts on another test clock and on a scan
-flop that no chain reaches.
+on which it shifts in test mode. The format is described in the scan
+procedure, section "Chain order". The script fails on a chain that forks, is
+cut, comes back to a flop, passes a spare flop or inverts its data, on a flop
+that shifts on another test clock and on a scan flop that no chain reaches.
+Spare flops are on no chain and only counted, and the scan bench's log ends
+with that count.
 
 The bench reads the order with ``+order``. Positions must follow each other
 without a gap, and each chain must list as many flops as the chain list gives
 it. The make rule turns the order into one probe per flop
-(``build/netsim/eco1/chain_probes.svh``), which the bench includes when it is built
+(``build/netsim/top/chain_probes.svh``), which the bench includes when it is built
 with ``CHAIN_PROBES``. After the pseudo-random load it reads the output of
 every listed flop by its netlist name, and each must hold the bit that its
 position predicts. In this pattern two flops of one chain hold different bits
@@ -175,7 +177,8 @@ it. At the end every flop with a reset must be known.
 
 The list of those flops is written from the two netlists before the run by
 ``tests/netlist/reset_flops.tcl``. A flop whose reset pin sits on a tie cell has
-no reset and is left out. So are the data registers named in
+no reset and is left out. Spare flops are held in reset by a tie cell and
+take no part in the design, so they are left out too and counted apart. So are the data registers named in
 ``tests/netlist/data_registers.txt``: the operand registers ``op_a`` and
 ``op_b`` with their per-lane copies ``g_lane*.op_b_*`` at the top, and
 ``in_a`` and ``in_b`` in each lane. They have a reset but load sample words,
