@@ -4,7 +4,6 @@
 .PHONY: views
 
 # CHIP
-# The chip's views are those of release 2.0. The lane is hardened once.
 VIEWS_LAYOUT := $(TOP)
 VIEWS_TITLE := turkana_cvl release 2.0
 VIEWS := build/views
