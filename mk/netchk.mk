@@ -49,11 +49,13 @@ $(NETCHK_CHIP)/scan_chains.txt: $(CHIP_LAYOUT)/final.odb $(NETCHK)/lane/scan_cha
 	OUT_CHAINS=$(@D)/chains.txt,scan_chains)
 
 # SPARE CELLS
-# The plan's mix, island count and spread of each level, for this check and
-# the floorplan check. The plan is kept in a file that changes only with it,
+# The plan's mix, island count and spread of each level, and its clock root,
+# for this check and the floorplan check. The plan is kept in a file that changes only with it,
 # so that a new plan runs the check again.
-SPARE_CHECK_lane = SPARE_MIX="$(SPARE_MIX)" SPARE_ISLANDS="$(SPARE_ISLANDS_lane)" SPARE_SPREAD="$(SPARE_SPREAD_lane)"
-SPARE_CHECK_top = SPARE_MIX="$(SPARE_MIX)" SPARE_ISLANDS="$(SPARE_ISLANDS_top)" SPARE_SPREAD="$(SPARE_SPREAD_top)"
+SPARE_CHECK_lane = SPARE_MIX="$(SPARE_MIX)" SPARE_ISLANDS="$(SPARE_ISLANDS_lane)" SPARE_SPREAD="$(SPARE_SPREAD_lane)" \
+  SPARE_CLOCK=clk
+SPARE_CHECK_top = SPARE_MIX="$(SPARE_MIX)" SPARE_ISLANDS="$(SPARE_ISLANDS_top)" SPARE_SPREAD="$(SPARE_SPREAD_top)" \
+  SPARE_CLOCK=u_pad_clk/p2c
 SPARE_PLAN := $(NETCHK)/spare_plan.txt
 
 $(SPARE_PLAN): FORCE
@@ -65,8 +67,8 @@ $(SPARE_PLAN): FORCE
 # The check reads the routed database, which holds the places as well.
 $(NETCHK)/lane/spare_cells.txt: $(LANE)/final.odb $(SPARE_PLAN) scripts/spare_cells.tcl scripts/spares.tcl \
   scripts/netlist.tcl
-	$(call netchk_run,$(NETCHK_LANE) IN_DB=$(LANE)/final.odb SPARE_CLOCK=clk $(SPARE_CHECK_lane),spare_cells)
+	$(call netchk_run,$(NETCHK_LANE) IN_DB=$(LANE)/final.odb $(SPARE_CHECK_lane),spare_cells)
 
 $(NETCHK_CHIP)/spare_cells.txt: $(CHIP_LAYOUT)/final.odb $(SPARE_PLAN) $(LANE)/cvl_lane.lef $(LANE)/cvl_lane_slow.lib \
   scripts/spare_cells.tcl scripts/spares.tcl scripts/netlist.tcl
-	$(call netchk_run,$(NETCHK_TOP) IN_DB=$(CHIP_LAYOUT)/final.odb SPARE_CLOCK=u_pad_clk/p2c $(SPARE_CHECK_top),spare_cells)
+	$(call netchk_run,$(NETCHK_TOP) IN_DB=$(CHIP_LAYOUT)/final.odb $(SPARE_CHECK_top),spare_cells)

@@ -4,7 +4,7 @@
 # input left floating, a tie net with nine loads, an island one inverter
 # short, a spare flop clocked from scan enable, and a spare flop put into a
 # chain. The floorplan check takes the placed chip, the netlist checks the
-# routed lane and chip.
+# routed lane and chip, and each takes a fault of every kind that it judges.
 .PHONY: spare-faults floorplan-spare-faults netlist-spare-faults
 LAYOUT_CHECKS += spare-faults
 SPARE_FAULTS := build/spare_faults
@@ -31,13 +31,25 @@ floorplan-spare-faults: $(LANE)/placed.odb $(TOP)/placed.odb tests/spares/mutate
 	$(call spare_mutation,$(TOP_ENV),turkana_cvl,island,$(TOP)/placed.odb,$(SPARE_FAULTS)/placed/top_island)
 	$(call spare_refusal,IN_DB=$(SPARE_FAULTS)/placed/top_island.odb $(SPARE_FLOORPLAN_TOP),\
 	  $(SPARE_FAULTS)/placed/check_top_island.log,spare islands in|plan allows)
+	$(call spare_mutation,$(TOP_ENV),turkana_cvl,float,$(TOP)/placed.odb,$(SPARE_FAULTS)/placed/top_float)
+	$(call spare_refusal,IN_DB=$(SPARE_FAULTS)/placed/top_float.odb $(SPARE_FLOORPLAN_TOP),\
+	  $(SPARE_FAULTS)/placed/check_top_float.log,is floating)
+	$(call spare_mutation,$(TOP_ENV),turkana_cvl,tie,$(TOP)/placed.odb,$(SPARE_FAULTS)/placed/top_tie)
+	$(call spare_refusal,IN_DB=$(SPARE_FAULTS)/placed/top_tie.odb $(SPARE_FLOORPLAN_TOP),\
+	  $(SPARE_FAULTS)/placed/check_top_tie.log,more than 8)
+	$(call spare_mutation,$(TOP_ENV),turkana_cvl,mix,$(TOP)/placed.odb,$(SPARE_FAULTS)/placed/top_mix)
+	$(call spare_refusal,IN_DB=$(SPARE_FAULTS)/placed/top_mix.odb $(SPARE_FLOORPLAN_TOP),\
+	  $(SPARE_FAULTS)/placed/check_top_mix.log,against the mix)
+	$(call spare_mutation,$(TOP_ENV),turkana_cvl,clock,$(TOP)/placed.odb,$(SPARE_FAULTS)/placed/top_clock)
+	$(call spare_refusal,IN_DB=$(SPARE_FAULTS)/placed/top_clock.odb $(SPARE_FLOORPLAN_TOP),\
+	  $(SPARE_FAULTS)/placed/check_top_clock.log,is not clocked from)
 	$(call spare_mutation,$(TOP_ENV),turkana_cvl,chain,$(TOP)/placed.odb,$(SPARE_FAULTS)/placed/top_chain)
 	$(call spare_refusal,IN_DB=$(SPARE_FAULTS)/placed/top_chain.odb $(SPARE_FLOORPLAN_TOP),\
 	  $(SPARE_FAULTS)/placed/check_top_chain.log,is on the chain)
 
 # NETLIST CHECKS
-SPARE_CELLS_LANE = $(NETCHK_LANE) SPARE_CLOCK=clk $(SPARE_CHECK_lane) OUT_REPORT=/dev/null
-SPARE_CELLS_TOP = $(NETCHK_TOP) SPARE_CLOCK=u_pad_clk/p2c $(SPARE_CHECK_top) OUT_REPORT=/dev/null
+SPARE_CELLS_LANE = $(NETCHK_LANE) $(SPARE_CHECK_lane) OUT_REPORT=/dev/null
+SPARE_CELLS_TOP = $(NETCHK_TOP) $(SPARE_CHECK_top) OUT_REPORT=/dev/null
 SPARE_ROUTED := $(SPARE_FAULTS)/routed
 
 netlist-spare-faults: $(LANE)/final.odb $(CHIP_LAYOUT)/final.odb $(NETCHK)/lane/scan_chains.txt \

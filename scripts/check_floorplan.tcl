@@ -271,8 +271,12 @@ if {$chained != $scan_flops} {
 puts "scan flops: $chained of $scan_flops on chains, $spare_flops spare flops outside them"
 
 # SPARE CELLS
-if {[catch {check_spares $block $level} message]} {
+set islands {}
+if {[catch {set islands [check_spares $block $level]} message]} {
   fault "spare cells not checked: $message"
+}
+if {[catch {check_spare_pins $islands} message]} {
+  fault "spare pins not checked: $message"
 }
 
 if {$faults > 0} {

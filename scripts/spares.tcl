@@ -306,3 +306,99 @@ proc check_spares {block level} {
   }
   return $islands
 }
+
+# PINS
+# Every input but a spare flop's clock sits on the net of a tie-low cell,
+# which has at most eight loads. A spare flop's clock comes from the level's
+# clock root (SPARE_CLOCK) through the tree's buffers and inverters alone.
+# Outputs have no net, so no spare is in use.
+proc spare_clock_root {net root} {
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    if {$net == $root} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc check_spare_pins {islands} {
+  if {![info exists ::env(SPARE_CLOCK)]} {
+    error "SPARE_CLOCK is not set"
+  }
+  set root [net_of $::env(SPARE_CLOCK)]
+  if {$root == "NULL"} {
+    error "no clock net at $::env(SPARE_CLOCK)"
+  }
+  set tie_limit 8
+  set inputs 0
+  set clocked 0
+  set tie_nets [dict create]
+  dict for {island parts} $islands {
+    foreach inst [dict get $parts cells] {
+      set name [$inst getName]
+      set master [$inst getMaster]
+      set flop [expr {[$master isSequential] && [$master findMTerm CLK] != "NULL"}]
+      foreach iterm [$inst getITerms] {
+        set term [$iterm getMTerm]
+        if {[$term getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin [$term getName]
+        set net [$iterm getNet]
+        if {[$term getIoType] == "OUTPUT"} {
+          if {$net != "NULL"} {
+            fault "spare $name/$pin drives [string map {\\ ""} [$net getName]]"
+          }
+          continue
+        }
+        if {$net == "NULL"} {
+          fault "spare $name/$pin is floating"
+          continue
+        }
+        if {$flop && $pin == "CLK"} {
+          if {[spare_clock_root $net $root]} {
+            incr clocked
+          } else {
+            fault "spare $name/$pin is not clocked from $::env(SPARE_CLOCK)"
+          }
+          continue
+        }
+        incr inputs
+        set net_name [string map {\\ ""} [$net getName]]
+        set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}]
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
+          fault "spare $name/$pin is on $net_name, which no tie cell alone drives"
+          continue
+        }
+        set tie [lindex $drivers 0]
+        set tie_master [[$tie getMaster] getName]
+        if {$tie_master != "sg13g2_tielo"} {
+          fault "spare $name/$pin is on $net_name, driven by [string map {\\ ""} [$tie getName]] ($tie_master),\
+            not tied low"
+          continue
+        }
+        dict set tie_nets $net $tie
+      }
+    }
+  }
+  set most 0
+  dict for {net tie} $tie_nets {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set most [expr {max($most, $loads)}]
+    if {$loads > $tie_limit} {
+      fault "tie cell [$tie getName] drives $loads loads, more than $tie_limit"
+    }
+  }
+  say "spare inputs: $inputs on [dict size $tie_nets] tie-low nets of at most $most loads (limit $tie_limit),\
+    $clocked flop clocks from $::env(SPARE_CLOCK)"
+}

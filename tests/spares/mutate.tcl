@@ -3,6 +3,7 @@
 #   FAULT=island|float|tie|mix|clock|chain LEVEL=... IN_DB=... OUT_DB=... [OUT_NETLIST=...]
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(IN_DB)
+source $::env(FLOW_DIR)/nets.tcl
 source [file join [file dirname [info script]] ../../scripts/spares.tcl]
 set block [ord::get_db_block]
 set islands [spare_islands $block]
@@ -84,7 +85,7 @@ switch $::env(FAULT) {
   clock {
     # The first spare flop is clocked from the scan enable net.
     set inst [lindex [spares_of sg13g2_sdfrbpq_1] 0]
-    set net [[$block findBTerm $::env(SCAN_ENABLE_NET)] getNet]
+    set net [net_of $::env(SCAN_ENABLE_NET)]
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $net
     puts "clock: [$inst getName]/CLK moved onto [$net getName]"
