@@ -11,6 +11,13 @@ if {[dict size $islands] == 0} {
   error "no spare cells in $::env(IN_DB)"
 }
 
+# The flow marks spares do-not-touch, which would stop every edit here.
+dict for {island parts} $islands {
+  foreach inst [concat [dict get $parts cells] [dict get $parts ties]] {
+    $inst setDoNotTouch 0
+  }
+}
+
 proc spares_of {master} {
   set found {}
   dict for {island parts} $::islands {
