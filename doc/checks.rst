@@ -13,8 +13,8 @@ named after it (``top``).
 
 Both levels carry islands of spare cells for metal-only changes. The
 floorplan check (``make floorplan-check``) counts them on the placed
-databases and measures their spread, and the netlist checks judge them again
-on the routed layouts, with their tie cells and clocks. Spare flops are held
+databases, measures their spread and checks their tie cells and clocks, and
+the netlist checks judge them again on the routed layouts. Spare flops are held
 in reset outside the scan chains, and every check that counts flops counts
 them apart: the chain walk, the chain order and scan shift, and the list of
 flops that the four-state reset simulation checks. The flat clock report

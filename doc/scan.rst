@@ -194,9 +194,9 @@ Spare flops are left out of the chains. Every chain then stays at 1,200 flops or
 left, and a later metal change can add a spare to a chain or leave it out. In test mode a spare
 shifts nothing and captures nothing, so a pattern tool can take it as a constant 0. The chain walk
 of the netlist checks, the floorplan check, the chain order and the scan shift count the spare
-flops apart and name their number, and each fails on a chain that passes one. On the test layout
-of run record "Spare cell checks" there were 94 spare flops (54 at the top and 10 in each lane)
-beside the 9,509 flops of the chains.
+flops apart and name their number, and each fails on a chain that passes one. The flow's islands of
+run record "Spare cell checks" hold 120 spare flops (72 at the top and 12 in each lane) beside the
+9,509 flops of the chains.
 
 Chain order
 -----------

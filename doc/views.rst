@@ -113,14 +113,14 @@ included:
 .. code-block:: text
 
    # lane u_lane0 at 1634.400 430.920 R0
-   spare_000_00 sg13g2_sdfrbpq_1 494.880 491.400 R0 turkana_cvl 000
+   spare_000_00 sg13g2_sdfrbpq_1 501.120 1716.120 R0 turkana_cvl 000
 
 The fields are the instance, its master (the type), the lower-left corner of
 the placed cell in um as in DEF, its orientation, the level and the island.
 A lane's cells are given in the lane's own coordinates. Each lane instance
 holds them all, and the comment lines give every lane instance's corner and
 orientation in the chip. A level without spares, or a spare that is not
-placed, fails the view. The lines above come from the test layout of run
+placed, fails the view. The lines above come from the flow's islands in run
 record "Spare cell checks", not from the release.
 
 The chip's abstract must have the die's outline, blockages, and one pin that

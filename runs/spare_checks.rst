@@ -2,7 +2,7 @@ Spare cell checks
 =================
 
 The spare checks were written before the flow placed spare cells of its own,
-so they were first run on a test layout. ``make chip THREADS=4`` at commit
+so they were first run on a test layout, and then on the flow's islands. ``make chip THREADS=4`` at commit
 65e8f37 built both levels without spares. A script outside the repository
 then added islands to both placed databases by the spare cell rules of the
 netlist checks: one island on every point of a 250 um grid at the top and a
@@ -142,12 +142,83 @@ Before a plan was given, the floorplan check failed with
 ``spare cells not checked: SPARE_MIX is not set``, as a check that cannot
 run must.
 
+The flow's islands
+------------------
+
+The flow's spare placement (merged in commit 6d044aa) gave 36 islands at the
+top, with the points at half pitch over the control logic, and six in the
+lane. ``make chip THREADS=4`` built both levels, and the spare checks of
+commit d25528c failed on both placed and both routed databases. The spare
+flops' clocks were left unconnected:
+
+.. code-block:: text
+
+   FAIL: spare spare_000_00/CLK is floating
+   ...
+   spare inputs: 1332 on 180 tie-low nets of at most 8 loads (limit 8), 0 flop clocks from u_pad_clk/p2c
+   floorplan check of turkana_cvl: 72 faults
+
+The insertion skips every pin whose type is not SIGNAL before it connects
+the clock, and the kit's LEF gives the flop's ``CLK`` the type CLOCK. The
+same check found all 12 spare flop clocks of the lane open.
+
+To go on, a scratch script joined every spare flop's clock to the clock
+root in both placed databases, as the flow means to, and ``make chip
+THREADS=4`` with those databases marked old built the trees and routing
+from them. With the checks of commit d1395a2 and the plan figures
+``SPARE_ISLANDS_top=36``, ``SPARE_ISLANDS_lane=6``, ``SPARE_SPREAD_top=335``
+and ``SPARE_SPREAD_lane=195``, again just above what was measured and not
+the plan's, every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Cells, tie cells
+     - Spread, placed
+     - Spread, routed
+     - Farthest site
+   * - ``turkana_cvl``
+     - 36
+     - 576, 180
+     - 329.0 um
+     - 328.8 um
+     - north-east corner of the spine (1,634.2, 2,133.8 um)
+   * - ``cvl_lane``
+     - 6
+     - 96, 30
+     - 188.4 um
+     - 190.8 um
+     - south-west corner of the rows (5.0, 5.7 um)
+
+.. code-block:: text
+
+   spare inputs: 1332 on 180 tie-low nets of at most 8 loads (limit 8), 72 flop clocks from u_pad_clk/p2c
+   spare inputs: 222 on 30 tie-low nets of at most 8 loads (limit 8), 12 flop clocks from clk
+   chain order: 9509 of 9509 scan flops on 8 chains, 120 spare flops outside them
+   NETLIST SCAN PASS: 8 chains, 9509 flops, longest 1189, 10944 shift clocks
+   reset flops: 6529 checked, 324 data registers, 2656 without reset, 120 spare flops held in reset
+   NETLIST RESET_X PASS: outputs known in 4000 cycles after reset, 6529 control flops known
+
+The chains held 1,186 to 1,189 flops. ``make spare-faults`` passed on these
+databases as on the test layout, with the floorplan check now also failing
+on a floating input, a tie cell with nine loads, an island off the mix and a
+spare flop clocked from the scan enable pad. The island that widens the
+spread most is 010 at the top (499.1 um placed, 499.6 um routed, at the
+spine's south-west corner) and 000 in the lane (317.3 um). ``make -j4
+views`` built every view, and the spare cell list has 756 lines of the top
+and 126 of the lane.
+
+The top's spread comes from the band above the highest row of points, which
+lies about 215 um below the core's north edge, so a plan figure under 329 um
+needs another row of islands there.
+
 Not checked
 -----------
 
-- The flow's own islands, with their extra points near the control logic,
-  have not been checked. Their spread and the plan's figures are still to be
-  compared.
+- The flow's islands were checked only with their clocks joined outside the
+  flow. Their spread against the plan's own figures is still to be judged.
 - The scan shift was not run with a spare flop in a chain. The chain order
   refuses such a chip before the bench starts.
 - A spare input tied high, a spare of a type outside the mix and a spare

@@ -129,9 +129,9 @@ two neighbouring islands meet, and only those sites are evaluated. On the
 test layout of run record "Spare cell checks" this gave the same result as a
 search over every site.
 
-The floorplan check runs the same counts and spreads on the placed
-databases, before detailed placement has legalised the islands, and also
-fails on a chain that reaches a spare flop.
+The floorplan check runs the same checks on the placed databases, before
+detailed placement has legalised the islands and before the clock tree, and
+also fails on a chain that reaches a spare flop.
 
 Results on the routed chip
 --------------------------
@@ -243,9 +243,10 @@ A lane netlist with one scan input tied to its flop's output failed the
 lane's chain check, and the chip's walk then stopped at the lane. The run
 record gives the lines of each failure.
 
-The spare checks were seen to fail on copies of a test layout with one fault
-among its spares each, made by ``make spare-faults`` (run record "Spare cell
-checks"):
+The spare checks were seen to fail on copies of a test layout and of the
+flow's islands with one fault among their spares each, made by ``make
+spare-faults`` (run record "Spare cell checks"). The floorplan check first
+found the flow's spare flops with their clocks open.
 
 .. list-table::
    :header-rows: 1
@@ -257,17 +258,17 @@ checks"):
      - placed chip, routed chip, routed lane
      - floorplan check and spare cell check, on the island count and the spread
    * - the input of one spare inverter left unconnected
-     - routed lane
-     - spare cell check, on the floating input
+     - placed chip, routed lane
+     - floorplan check and spare cell check, on the floating input
    * - a tie cell given a ninth load
-     - routed lane
-     - spare cell check, on the tie cell's loads
+     - placed chip, routed lane
+     - floorplan check and spare cell check, on the tie cell's loads
    * - one inverter of an island removed
-     - routed lane
-     - spare cell check, on the island's mix
-   * - a spare flop clocked from ``scan_en``
-     - routed lane
-     - spare cell check, on the flop's clock
+     - placed chip, routed lane
+     - floorplan check and spare cell check, on the island's mix
+   * - a spare flop clocked from the scan enable net
+     - placed chip, routed lane
+     - floorplan check and spare cell check, on the flop's clock
    * - a spare flop put into a chain ahead of a scan flop
      - placed chip, routed lane
      - floorplan check, chain walk (the spare and a chain one flop longer than
@@ -287,8 +288,8 @@ Limits
   here. They are left to the scan shift simulation of the netlist.
 - Spare cells are known by their names. A spare named otherwise is not
   counted, and a functional cell named like a spare is judged as one.
-- The spare checks have run only on a test layout whose islands were added
-  outside the flow, not yet on the flow's own islands.
+- The flow's islands have passed only with their flop clocks joined outside
+  the flow, since its insertion left them open.
 - The spread is measured to an island's centre, not to the cell of the type
   itself, and in Manhattan distance, which ignores macros and blockages on
   the way.
