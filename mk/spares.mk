@@ -1,12 +1,12 @@
 # SPARE REMAP
 # ECO 1's patch is synthesized again from spare types alone: the chip's RTL
-# (with ECO 1) and release 1.1's RTL (rtl/ with eco/rtl.patch taken back) are
-# both synthesized with every combinational cell outside the mix and the tie
-# cells in the dont-use list, and the cones of ECO 1's registers are taken
-# from the pair as the ECO stage took them.
-SPARE_MIX ?= sg13g2_sdfrbpq_1 2 sg13g2_inv_1 5 sg13g2_nand2_1 3 sg13g2_nor2_1 2 sg13g2_a22oi_1 3 \
-  sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1
+# (with ECO 1) and release 1.1's RTL (from its commit) are both synthesized
+# with every combinational cell outside the mix and the tie cells in the
+# dont-use list, and the cones of ECO 1's registers are taken from the pair as
+# the ECO stage took them. The release's RTL comes from git, so this needs the
+# project's history.
 SPARES := build/spares
+SPARE_RELEASE := a46b5dd
 SPARE_REMAP_REGISTERS := u_tracker.avg_pairs* u_tracker.fit_pairs* u_host_tx.frame[[][3-7]]*
 SPARE_BASE_RTL = $(addprefix $(SPARES)/release1.1/,$(RTL))
 
@@ -19,10 +19,9 @@ $(SPARES)/dont_use.sum: scripts/spare_remap.py $(word 1,$(LIBS_slow)) FORCE
 $(SPARES)/dont_use.txt: $(SPARES)/dont_use.sum
 	python3 scripts/spare_remap.py dont-use --liberty $(word 1,$(LIBS_slow)) --mix "$(SPARE_MIX)" > $@
 
-$(SPARES)/release1.1/applied: $(RTL) eco/rtl.patch
+$(SPARES)/release1.1/applied:
 	rm -rf $(@D) && mkdir -p $(@D)
-	cp -r rtl $(@D)/
-	patch -d $(@D) -p1 -R -s --no-backup-if-mismatch < eco/rtl.patch
+	git archive $(SPARE_RELEASE) rtl | tar -x -C $(@D)
 	touch $@
 
 # remap: the chip's RTL; base: release 1.1's
@@ -46,58 +45,63 @@ $(SPARES)/remap/counts.txt: $(SPARES)/remap/patch.tcl scripts/spare_remap.py $(S
 	python3 scripts/spare_remap.py count --patch $< --mix "$(SPARE_MIX)" --out $@
 
 # SPARE PLAN
-# Islands, spread and the fit of the remapped patch near ECO 1's cones, per
-# level, from a placed DEF: the level's own placement by default. Until the
-# first placement with spares exists, release 1.2's placed DEFs can be given.
-SPARE_PITCH_top ?= 250
-SPARE_PITCH_lane ?= 200
-SPARE_KEEPOUT_top ?= 20
-SPARE_KEEPOUT_lane ?= 6
-SPARE_ORIGIN_top ?= 1175.04,370.44
-SPARE_REGIONS_top ?= 1060,1315,1625,1805 1455,780,1625,1315
-SPARE_SKIPS_top ?= 1614.4,0,2815.2,2506.14 1160,1150,1280,2135.7
-SPARE_SPINE ?= 1175.04,370.44,1624.32,2135.7
-SPARE_NEAR ?= 200
-SPARE_CELLS_top ?= 31049
-SPARE_CELLS_lane ?= 3555
+# make spare-plan predicts each level's islands from the settings by the
+# placement's own rule, over the rows, macros and control cells of a placed
+# DEF; make spare-placed measures the islands that a placement made. Both give
+# the spread, and at the top the fit of the remapped patch into the islands
+# within SPARE_NEAR of ECO 1's cones, which fails when a type runs short.
+spare_setting = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
+SPARE_NEAR := 200
+SPARE_SPINE := 1175.04,370.44,1624.32,2135.7
+SPARE_CELLS_top := 31049
+SPARE_CELLS_lane := 3555
+SPARE_CONES := runs/spares_eco1_cones.txt
 SPARE_DEF_top ?= $(TOP)/placed.def
 SPARE_DEF_lane ?= $(LANE)/placed.def
 SPARE_LANE_LEF ?= $(LANE)/cvl_lane.lef
-SPARE_LEFS_top = $(LEF_SRAMS) $(SPARE_LANE_LEF)
+SPARE_LEFS_top = $(LEF_STDCELL) $(LEF_SRAMS) $(SPARE_LANE_LEF)
+SPARE_LEFS_lane = $(LEF_STDCELL) $(word 1,$(LEF_SRAMS))
 
-.PHONY: spare-plan spare-cones
+SPARE_RULE_top = --pitch $(SPARE_PITCH_top) --keepout $(call spare_setting,SPARE_KEEPOUT,$(TOP_SPARES)) \
+  --channel $(call spare_setting,SPARE_CHANNEL,$(TOP_SPARES)) $(foreach glob,$(SPARE_DENSE_top),--dense "$(glob)") \
+  --dense-cells $(call spare_setting,SPARE_DENSE_CELLS,$(TOP_SPARES))
+SPARE_RULE_lane = --pitch $(SPARE_PITCH_lane) --keepout $(call spare_setting,SPARE_KEEPOUT,$(LANE_SPARES)) \
+  --channel $(call spare_setting,SPARE_CHANNEL,$(LANE_SPARES))
+SPARE_LEVEL_top = --area $(SPARE_SPINE) --cones $(SPARE_CONES) --patch $(SPARES)/remap/patch.tcl --near $(SPARE_NEAR)
+SPARE_LEVEL_lane =
+
+.PHONY: spare-plan spare-placed spare-cones
 spare-plan: $(SPARES)/plan_top.txt $(SPARES)/plan_lane.txt
+spare-placed: $(SPARES)/placed_top.txt $(SPARES)/placed_lane.txt
 
-$(SPARES)/plan.sum: scripts/spare_fit.py eco/eco1_cones.txt $(SPARES)/remap/patch.tcl \
-  $(SPARE_DEF_top) $(SPARE_DEF_lane) $(SPARE_LANE_LEF) FORCE
-	$(call content,$(SPARE_MIX) $(SPARE_PITCH_top) $(SPARE_PITCH_lane) $(SPARE_KEEPOUT_top) \
-	$(SPARE_KEEPOUT_lane) $(SPARE_ORIGIN_top) $(SPARE_REGIONS_top) $(SPARE_SKIPS_top) $(SPARE_SPINE) \
-	$(SPARE_NEAR) $(SPARE_CELLS_top) $(SPARE_CELLS_lane))
+define spare_plan
+$(SPARES)/plan_$(1).sum: scripts/spare_fit.py $(SPARE_CONES) $(SPARES)/remap/patch.tcl $(SPARE_DEF_$(1)) \
+  $(SPARE_LEFS_$(1)) FORCE
+	$$(call content,$(SPARE_MIX) $(SPARE_RULE_$(1)) $(SPARE_LEVEL_$(1)) $(SPARE_CELLS_$(1)))
 
-# The top's islands must take the remapped patch near its cones.
-$(SPARES)/plan_top.txt: $(SPARES)/plan.sum
-	python3 scripts/spare_fit.py plan --level top --def $(SPARE_DEF_top) \
-	$(foreach lef,$(SPARE_LEFS_top),--lef $(lef)) --pitch $(SPARE_PITCH_top) --keepout $(SPARE_KEEPOUT_top) \
-	--origin $(SPARE_ORIGIN_top) $(foreach box,$(SPARE_REGIONS_top),--region $(box)) \
-	$(foreach box,$(SPARE_SKIPS_top),--skip $(box)) --area $(SPARE_SPINE) --mix "$(SPARE_MIX)" \
-	--cells $(SPARE_CELLS_top) --cones eco/eco1_cones.txt --patch $(SPARES)/remap/patch.tcl \
-	--near $(SPARE_NEAR) --islands-out $(SPARES)/islands_top.txt --out $@.new
-	mv $@.new $@
+$(SPARES)/plan_$(1).txt: $(SPARES)/plan_$(1).sum
+	python3 scripts/spare_fit.py plan --level $(1) --def $(SPARE_DEF_$(1)) $(foreach lef,$(SPARE_LEFS_$(1)),--lef $(lef)) \
+	$(SPARE_RULE_$(1)) $(SPARE_LEVEL_$(1)) --mix "$(SPARE_MIX)" --cells $(SPARE_CELLS_$(1)) \
+	--islands-out $(SPARES)/islands_$(1).txt --out $$@.new
+	mv $$@.new $$@
 
-$(SPARES)/plan_lane.txt: $(SPARES)/plan.sum
-	python3 scripts/spare_fit.py plan --level lane --def $(SPARE_DEF_lane) --lef $(word 1,$(LEF_SRAMS)) \
-	--pitch $(SPARE_PITCH_lane) --keepout $(SPARE_KEEPOUT_lane) --mix "$(SPARE_MIX)" \
-	--cells $(SPARE_CELLS_lane) --islands-out $(SPARES)/islands_lane.txt --out $@.new
-	mv $@.new $@
+$(SPARES)/placed_$(1).txt: $(BUILD)/$(1)/spares.txt $(BUILD)/$(1)/placed.def scripts/spare_fit.py $(SPARE_CONES) \
+  $(SPARES)/remap/patch.tcl
+	python3 scripts/spare_fit.py plan --level $(1) --def $(BUILD)/$(1)/placed.def \
+	$(foreach lef,$(SPARE_LEFS_$(1)),--lef $(lef)) --spares $(BUILD)/$(1)/spares.txt $(SPARE_LEVEL_$(1)) \
+	--mix "$(SPARE_MIX)" --cells $(SPARE_CELLS_$(1)) --out $$@.new
+	mv $$@.new $$@
+endef
+$(foreach level,top lane,$(eval $(call spare_plan,$(level))))
 
 # ECO 1's placed patch by the registers that each cell feeds, from release
-# 1.2's build (make eco at the release); the table is committed, since the
-# ECO's stage no longer builds from today's RTL.
+# 1.2's build (make eco at the release). The table is committed, since the
+# flow no longer has the ECO's stage.
 SPARE_ECO1_BUILD ?= $(BUILD)
 
 spare-cones:
 	mkdir -p $(SPARES)/eco1
-	cp $(SPARE_ECO1_BUILD)/eco1/added.txt $(SPARE_ECO1_BUILD)/eco1/patch.tcl $(SPARES)/eco1/
-	cp $(SPARE_ECO1_BUILD)/top/placed.def $(SPARES)/eco1/release_placed.def
+	cp $(SPARE_ECO1_BUILD)/eco1/added.txt $(SPARE_ECO1_BUILD)/eco1/patch.tcl $(SPARE_ECO1_BUILD)/eco1/final.def \
+	$(SPARES)/eco1/
 	python3 scripts/spare_fit.py cones --added $(SPARES)/eco1/added.txt --patch $(SPARES)/eco1/patch.tcl \
-	--release-def $(SPARES)/eco1/release_placed.def --out eco/eco1_cones.txt
+	--release-def $(SPARES)/eco1/final.def --out $(SPARE_CONES)

@@ -4,10 +4,11 @@ ECO 1's patch, remapped onto the spare types, fits into the islands near its
 cones."""
 
 import argparse
+import fnmatch
 import math
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 import numpy
 
@@ -20,12 +21,18 @@ def fail(message):
 
 
 # LAYOUT
-def read_lef_sizes(paths):
-    sizes = {}
+def read_lef_cells(paths):
+    """Size of every macro, and the signal inputs of each cell but its clock."""
+    sizes, inputs = {}, {}
     for path in paths:
-        for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.S):
-            sizes[name] = (float(width), float(height))
-    return sizes
+        for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", open(path).read(), re.S | re.M):
+            found = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if found:
+                sizes[name] = (float(found.group(1)), float(found.group(2)))
+            inputs[name] = sum(1 for pin, kind, use in re.findall(
+                r"PIN (\S+)\s+DIRECTION (\w+) ;\s+USE (\w+) ;", body)
+                if kind == "INPUT" and use == "SIGNAL" and pin != "CLK")
+    return sizes, inputs
 
 
 def read_def(path, sizes):
@@ -43,23 +50,25 @@ def read_def(path, sizes):
     if len(levels) < 2:
         fail(f"one row only in {path}")
     height = round(min(b - a for a, b in zip(levels, levels[1:])), 3)
-    # Pads and bond pads stand outside the rows and are left out.
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[1] for row in rows) + height)
-    macros = []
+
+    # Pads and bond pads stand outside the rows and are left out.
+    macros, places = [], {}
     body = text.split("\nCOMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
-    for name, master, x, y, orient in re.findall(
-            r"^\s*- (\S+) (\S+) .*?\+ FIXED \( (-?\d+) (-?\d+) \) (\w+)", body, re.M):
+    for name, master, status, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+) .*?\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", body, re.M):
         left, bottom = int(x) / unit, int(y) / unit
-        if master.startswith("sg13g2_") or (master not in sizes and not inside(core, left, bottom)):
+        places[name.replace("\\", "")] = (left, bottom)
+        if status != "FIXED" or master.startswith("sg13g2_") or (master not in sizes and not inside(core, left, bottom)):
             continue
         if master not in sizes:
             fail(f"no LEF size for macro {master} ({name})")
         width, tall = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, tall = tall, width
-        macros.append((name, left, bottom, left + width, bottom + tall))
-    return rows, height, macros
+        macros.append((master, left, bottom, left + width, bottom + tall))
+    return rows, height, core, macros, places
 
 
 def parse_box(text):
@@ -69,72 +78,101 @@ def parse_box(text):
     return values
 
 
-def parse_pair(text):
-    values = [float(value) for value in text.split(",")]
-    if len(values) != 2:
-        fail(f"a point is x,y: {text}")
-    return values
-
-
 def inside(box, x, y, margin=0.0):
     return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
 
 
-def on_row(rows, height, x, y):
-    return any(row_y <= y < row_y + height and row_x0 <= x <= row_x1 for row_x0, row_y, row_x1 in rows)
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def islands(rows, height, macros, args):
-    """Grid points at pitch P from the origin (the core's corner unless given),
-    at P/2 inside the control regions, less those off rows or within the
-    keep-out of a macro or inside a skipped box."""
-    x0 = min(row[0] for row in rows)
-    y0 = min(row[1] for row in rows)
-    x1 = max(row[2] for row in rows)
-    y1 = max(row[1] for row in rows) + height
-    pitch = args.pitch
-    regions = [parse_box(box) for box in args.region]
-    skips = [parse_box(box) for box in args.skip]
-    origin_x, origin_y = parse_pair(args.origin) if args.origin else (x0, y0)
-    first_i = math.floor((x0 - origin_x) / (pitch / 2)) - 1
-    first_j = math.floor((y0 - origin_y) / (pitch / 2)) - 1
-    points = []
-    for j in range(first_j, first_j + int((y1 - y0) / (pitch / 2)) + 3):
-        for i in range(first_i, first_i + int((x1 - x0) / (pitch / 2)) + 3):
-            x = origin_x + pitch / 2 + i * pitch / 2
-            y = origin_y + pitch / 2 + j * pitch / 2
-            if not (x0 <= x <= x1 and y0 <= y <= y1):
+def grid_islands(core, height, macros, places, mix, lef_sizes, lef_inputs, args):
+    """Islands as the flow's placement makes them: points at half pitch from the
+    core's corner, every second one in each direction regular, the others used
+    where the control logic has enough cells within half a pitch; an island of
+    two rows centred on its point, dropped where it leaves the core or meets a
+    macro's keep-out or the channel below an SRAM. Cells fill the lower row in
+    the order of the mix, tie cells last, then the upper row."""
+    site = 0.48
+    half = args.pitch / 2
+    blocked = []
+    for master, x0, y0, x1, y1 in macros:
+        bottom = y0 - args.keepout - (args.channel if master.startswith("RM_IHPSG13_") else 0)
+        blocked.append((x0 - args.keepout, bottom, x1 + args.keepout, y1 + args.keepout))
+    control = [place for name, place in places.items()
+               if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.dense)]
+    control = numpy.array(control) if control else numpy.zeros((0, 2))
+
+    loads, width = 0, 0.0
+    for master, count in mix.items():
+        if master not in lef_inputs:
+            fail(f"{master} of the mix is in no LEF given")
+        loads += lef_inputs[master] * count
+        width += lef_sizes[master][0] * count
+    ties = (loads + 7) // 8
+    width += lef_sizes["sg13g2_tielo"][0] * ties
+    width = math.ceil(round(width / 2 / site, 6)) * site
+    order = [master for master, count in mix.items() for _ in range(count)] + ["sg13g2_tielo"] * ties
+
+    islands = []
+    for i in range(int((core[2] - core[0]) / half)):
+        for j in range(int((core[3] - core[1]) / half)):
+            x = core[0] + i * half + half / 2
+            y = core[1] + j * half + half / 2
+            regular = i % 2 == 1 and j % 2 == 1
+            if not regular:
+                if not args.dense or len(control) == 0:
+                    continue
+                near = (numpy.abs(control[:, 0] - x) <= half) & (numpy.abs(control[:, 1] - y) <= half)
+                if int(near.sum()) < args.dense_cells:
+                    continue
+            x0 = core[0] + math.floor(round((x - width / 2 - core[0]) / site, 6)) * site
+            y0 = core[1] + math.floor(round((y - height - core[1]) / height, 6)) * height
+            box = (x0, y0, x0 + width, y0 + 2 * height)
+            if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
                 continue
-            regular = i % 2 == 0 and j % 2 == 0
-            if not regular and not any(inside(box, x, y) for box in regions):
+            if any(overlaps(box, other) for other in blocked):
                 continue
-            if not on_row(rows, height, x, y):
-                continue
-            if any(inside(macro[1:], x, y, args.keepout) for macro in macros):
-                continue
-            if any(inside(box, x, y) for box in skips):
-                continue
-            points.append((round(x, 2), round(y, 2), "regular" if regular else "control"))
-    return points, (x0, y0, x1, y1)
+            cells, cx, cy = [], x0, y0
+            for master in order:
+                if cy == y0 and cx + lef_sizes[master][0] > x0 + width + 1e-6:
+                    cx, cy = x0, y0 + height
+                cells.append((master, round(cx, 2), round(cy, 2)))
+                cx += lef_sizes[master][0]
+            islands.append(("regular" if regular else "control", cells))
+    return islands, ties
 
 
-def spread(rows, height, points, area):
-    """Largest Manhattan distance from a row site in the area to its nearest
-    island, sampled every 0.96 um along each row's centre line."""
-    if not points:
-        fail("no island to measure the spread against")
-    centres = numpy.array([(x, y) for x, y, _ in points])
-    worst = (0.0, None)
-    for row_x0, row_y, row_x1 in rows:
-        left, right = max(row_x0, area[0]), min(row_x1, area[2])
-        y = row_y + height / 2
-        if left > right or not area[1] <= y <= area[3]:
-            continue
-        xs = numpy.arange(left, right + 1e-6, 0.96)
-        distance = (numpy.abs(xs[:, None] - centres[None, :, 0]) + numpy.abs(y - centres[None, :, 1])).min(axis=1)
-        index = int(distance.argmax())
-        if distance[index] > worst[0]:
-            worst = (float(distance[index]), (round(float(xs[index]), 2), round(y, 2)))
+def read_spares(path):
+    islands = defaultdict(list)
+    for line in open(path):
+        words = line.split()
+        if len(words) != 5:
+            fail(f"unparsed line in {path}: {line.strip()}")
+        islands[words[4]].append((words[1], float(words[2]), float(words[3])))
+    if not islands:
+        fail(f"no spare cell in {path}")
+    return [("placed", cells) for _, cells in sorted(islands.items())]
+
+
+def spread(rows, height, islands, types, area):
+    """Largest Manhattan distance from a row site in the area to the nearest
+    spare of each type, sampled every 0.96 um along each row's centre line."""
+    worst = (0.0, None, None)
+    for master in types:
+        cells = numpy.array([(x, y) for _, members in islands for kind, x, y in members if kind == master])
+        if len(cells) == 0:
+            fail(f"no spare of type {master}")
+        for row_x0, row_y, row_x1 in rows:
+            left, right = max(row_x0, area[0]), min(row_x1, area[2])
+            y = row_y + height / 2
+            if left > right or not area[1] <= y <= area[3]:
+                continue
+            xs = numpy.arange(left, right + 1e-6, 0.96)
+            distance = (numpy.abs(xs[:, None] - cells[None, :, 0]) + numpy.abs(y - cells[None, :, 1])).min(axis=1)
+            index = int(distance.argmax())
+            if distance[index] > worst[0]:
+                worst = (float(distance[index]), (round(float(xs[index]), 2), round(y, 2)), master)
     if worst[1] is None:
         fail("no row site in the area")
     return worst
@@ -307,23 +345,40 @@ def mix_of(text):
 
 
 def plan(args):
-    sizes = read_lef_sizes(args.lef)
-    rows, height, macros = read_def(args.def_file, sizes)
-    points, core = islands(rows, height, macros, args)
-    area = parse_box(args.area) if args.area else core
-    distance, site = spread(rows, height, points, area)
+    sizes, inputs = read_lef_cells(args.lef)
+    rows, height, core, macros, places = read_def(args.def_file, sizes)
     mix = mix_of(args.mix)
-    per_island = sum(mix.values())
+    if args.spares:
+        islands = read_spares(args.spares)
+        source = f"islands as placed, from {args.spares}"
+        ties = None
+    else:
+        if args.pitch is None or args.keepout is None:
+            fail("a plan without a spare list needs --pitch and --keepout")
+        islands, ties = grid_islands(core, height, macros, places, mix, sizes, inputs, args)
+        source = (f"islands by the placement's rule: pitch {args.pitch:g} um, keep-out {args.keepout:g} um, "
+                  f"channel {args.channel:g} um")
+        if args.dense:
+            source += f", half pitch with {args.dense_cells} control cells"
+    if not islands:
+        fail("no island")
+    area = parse_box(args.area) if args.area else core
+    distance, site, worst_type = spread(rows, height, islands, list(mix), area)
+    spares = Counter(master for _, cells in islands for master, _, _ in cells)
+    counted = sum(spares[master] for master in mix)
 
-    report = [f"level {args.level}: pitch {args.pitch:g} um, keep-out {args.keepout:g} um, "
-              f"core ({core[0]:.2f}, {core[1]:.2f}) to ({core[2]:.2f}, {core[3]:.2f})",
-              f"macros {len(macros)}, rows {len(rows)}",
-              f"islands {len(points)} ({sum(p[2] == 'regular' for p in points)} regular, "
-              f"{sum(p[2] == 'control' for p in points)} at half pitch in control regions)",
-              f"spare cells {len(points) * per_island} ({per_island} an island, tie cells apart)",
-              f"spread {distance:.1f} um (Manhattan, to the island's centre), worst at {site}"]
+    report = [f"level {args.level}: {source}",
+              f"core ({core[0]:.2f}, {core[1]:.2f}) to ({core[2]:.2f}, {core[3]:.2f}), "
+              f"{len(macros)} macros, {len(rows)} rows",
+              f"islands {len(islands)} ({sum(kind == 'regular' for kind, _ in islands)} regular, "
+              f"{sum(kind == 'control' for kind, _ in islands)} at half pitch over control logic)",
+              f"spare cells {counted}, tie cells {spares['sg13g2_tielo'] + spares['sg13g2_tiehi']}"
+              + (f" ({ties} an island)" if ties is not None else ""),
+              "by type: " + ", ".join(f"{master} {spares[master]}" for master in mix),
+              f"spread {distance:.1f} um (Manhattan, row site to the nearest spare of each type, "
+              f"worst for {worst_type} at {site})"]
     if args.cells:
-        report.append(f"share of the level's {args.cells} cells: {100 * len(points) * per_island / args.cells:.2f}%")
+        report.append(f"share of the level's {args.cells} cells: {100 * counted / args.cells:.2f}%")
     status = 0
 
     if args.cones:
@@ -345,11 +400,12 @@ def plan(args):
             needed[spare].append((x, y))
         report.append("")
         report.append(f"ECO 1 remapped: {sum(len(v) for v in needed.values())} cells, "
-                      f"{len(dropped)} fanout buffers dropped; near = Manhattan {args.near:g} um from the cell's cone site")
+                      f"{len(dropped)} fanout buffers dropped; near = Manhattan {args.near:g} um "
+                      "from the cell's cone site")
         report.append(f"{'type':18s} {'needed':>6s} {'near':>6s} {'placed':>6s}")
         for master in sorted(set(needed) | set(mix), key=lambda m: (-len(needed.get(m, [])), m)):
             wanted = needed.get(master, [])
-            slots = [(x, y) for x, y, _ in points for _ in range(mix.get(master, 0))]
+            slots = [(x, y) for _, members_ in islands for kind, x, y in members_ if kind == master]
             cone_sites = set(wanted)
             near = sum(1 for x, y in slots
                        if any(abs(x - cx) + abs(y - cy) <= args.near for cx, cy in cone_sites)) if wanted else 0
@@ -361,7 +417,9 @@ def plan(args):
                                  "some cells find no spare of their type near their cone"))
     if args.islands_out:
         with open(args.islands_out, "w") as handle:
-            handle.write("\n".join(f"{x:.2f} {y:.2f} {kind}" for x, y, kind in points) + "\n")
+            for number, (kind, members_) in enumerate(islands):
+                for master, x, y in members_:
+                    handle.write(f"{number:03d} {kind} {master} {x:.2f} {y:.2f}\n")
     text = "\n".join(report) + "\n"
     if args.out:
         with open(args.out, "w") as handle:
@@ -377,19 +435,20 @@ def main():
     cones = commands.add_parser("cones", help="ECO 1's placed patch by the registers its cells feed")
     cones.add_argument("--added", required=True, help="added cells with places, from the ECO stage")
     cones.add_argument("--patch", required=True, help="ECO 1's patch data from eco_patch.py")
-    cones.add_argument("--release-def", required=True, help="routed DEF of release 1.1, for the changed registers")
+    cones.add_argument("--release-def", required=True, help="routed DEF of ECO 1, for the changed registers in their released places")
     cones.add_argument("--out", required=True)
     cones.set_defaults(run=write_cones)
 
     layout = commands.add_parser("plan", help="islands, spread and the fit of the remapped patch")
     layout.add_argument("--level", required=True)
     layout.add_argument("--def", dest="def_file", required=True, help="placed DEF of the level")
-    layout.add_argument("--lef", action="append", default=[], help="LEF with the macros' sizes")
-    layout.add_argument("--pitch", type=float, required=True)
-    layout.add_argument("--keepout", type=float, required=True)
-    layout.add_argument("--origin", help="corner x,y of the grid's first cell (default: the core's)")
-    layout.add_argument("--region", action="append", default=[], help="control region x0,y0,x1,y1")
-    layout.add_argument("--skip", action="append", default=[], help="box without islands x0,y0,x1,y1")
+    layout.add_argument("--lef", action="append", default=[], help="LEF of the cells and macros")
+    layout.add_argument("--spares", help="spare list of a placement (instance master x y island)")
+    layout.add_argument("--pitch", type=float)
+    layout.add_argument("--keepout", type=float)
+    layout.add_argument("--channel", type=float, default=0.0, help="more keep-out below each SRAM")
+    layout.add_argument("--dense", action="append", default=[], help="control logic, by instance glob")
+    layout.add_argument("--dense-cells", type=int, default=40)
     layout.add_argument("--area", help="box of the row sites whose spread counts")
     layout.add_argument("--mix", required=True)
     layout.add_argument("--cells", type=int, help="standard cells of the level")
