@@ -447,6 +447,90 @@ Test
   the testbench and 5,150 to 5,152 cycles from the start to the ``status`` pad on the routed netlist,
   over 13 start phases (make signoff of a46b5dd).
 
+Metal-only changes
+------------------
+
+From release 2.0 both levels carry spare cells ("Spare cells" in the floorplan part of the
+specification), so a later change of the logic can be made in metal alone. The cells, their places,
+the fill cells and every base layer stay as released, and so do the layers that hold no signal
+wire:
+
+.. list-table:: Layers in a metal-only change
+   :header-rows: 1
+
+   * - Layers
+     - Change
+     - Reason
+   * - base layers up to ``Cont``, and ``Metal1``
+     - frozen
+     - ``Metal1`` holds the cells' own shapes, their pins and the rails; the router reaches the pins
+       from ``Via1`` and routes signals on ``Metal2`` to ``Metal5`` only
+   * - ``Via1``, ``Metal2``, ``Via2``, ``Metal3``, ``Via3``, ``Metal4``, ``Via4``, ``Metal5``
+     - changed where nets are cut, joined and routed again, with the fill of those layers
+     - the signal layers and their vias
+   * - ``TopVia1``, ``TopMetal1``, ``TopVia2``, ``TopMetal2``
+     - frozen
+     - they carry the core ring and straps alone
+
+A change therefore costs eight masks. A change in the lane is made once in the lane's layout and
+reaches all four lanes through the chip's GDS merge, so the chip is reviewed with the new lane.
+
+The change is made on the level's routed database in a router session with the flow's settings
+(``make top-script SCRIPT=... IN_DB=build/flow/top/final.odb``, or ``lane-script``):
+
+1. Write the patch from the changed RTL as for ECO 1 (its cones from a synthesis that may use only
+   the spare types), and map each new cell onto a free spare of its type near its cone.
+2. Find the spares by query. A spare is named ``spare_<island>_<index>``, its master gives its type,
+   and it is free while its output has no net:
+
+   .. code-block:: tcl
+
+      set block [ord::get_db_block]
+      set x [ord::microns_to_dbu 1380]
+      set y [ord::microns_to_dbu 1520]
+      set free {}
+      foreach inst [$block getInsts] {
+        if {![regexp {^spare_\d+_\d+$} [$inst getName]] ||
+            [[$inst getMaster] getName] ne "sg13g2_a22oi_1" ||
+            [[$inst findITerm Y] getNet] ne "NULL"} {
+          continue
+        }
+        lassign [$inst getLocation] sx sy
+        lappend free [list [expr {abs($sx - $x) + abs($sy - $y)}] [$inst getName]]
+      }
+      puts [lrange [lsort -integer -index 0 $free] 0 9]
+
+3. Start an incremental global route (``global_route -start_incremental``).
+4. Reconnect: take each used spare input off its tie net (``disconnect_pin``) and onto its new net
+   (``connect_pin``), give the output its net, and cut and join the released nets that the change
+   touches. A spare flop keeps its clock; its RESET_B goes from the tie net to the reset net of the
+   flops beside it, and its D to the new logic. A tie cell whose net loses its last load stays.
+5. Destroy the wires of every touched net (``odb::dbWire_destroy``), end the incremental global route
+   (``global_route -end_incremental``) and route them again with ``detailed_route``, on ``Metal2`` to
+   ``Metal5`` as in the flow. No cell is placed, moved, resized or added, so neither detailed
+   placement nor repair runs, and the antenna check must pass without new diodes.
+6. Write the DEF, netlist and extraction, merge and seal the GDS as in the flow, and draw the fill of
+   ``Metal2`` to ``Metal5`` again, keeping the fill of the frozen layers as released.
+
+Sign-off judges the changed layout with the level's configuration and a ``[frozen]`` table that
+starts from the released routed DEF:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "$flow/top/final.def"
+   keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+   layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   reason = "metal-only change on spare cells: the cells, the fill cells and the base layers stay as released, and so do Metal1 and the grid's top metals"
+
+``base_layers`` holds every cell, fill cell included, in its released place, ``layers`` holds the
+wires, vias and fill of the frozen metals, and ``clock_tree`` holds, since the spare flops were
+sinks of the tree from the start. Its goals on ``cells_added``, ``cells_removed``, ``cells_resized``
+and ``cells_moved`` are 0, and ``nets_rerouted`` is bounded from the patch's estimate, as for ECO 1.
+The equivalence check compares the layout with the synthesis of the changed RTL, and the RTL check
+with the changed RTL. A used spare flop that should be scanned joins a chain by metal (floorplan
+part, "Spare cells"), and the chain list and scan procedure follow it.
+
 Known limits
 ------------
 

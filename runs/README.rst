@@ -201,6 +201,14 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      - 0
      -
+   * - `Spare cells: remap of ECO 1 and sizing <spares.rst>`_
+     - synthesis with the spare types alone; islands predicted on the first placement with spares
+     - -1.79 (ideal clocks, before repair)
+     - -108.07
+     -
+     -
+     - not routed
+     -
 
 The pictures ``cvl_lane_placed.png`` and ``turkana_cvl_placed.png`` show the
 placed lane and chip, and ``cvl_lane_routed.png`` and ``turkana_cvl_routed.png``

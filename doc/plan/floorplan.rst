@@ -193,6 +193,145 @@ the lane, where the chain enters the gated multiply and accumulate registers.
 A chain that starts at an ``fea_data`` pad passes an AND with ``test_mode``
 first, so that no pad reaches a flop outside test mode.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes after release 2.0. They
+stand in islands of one fixed mix, placed after global placement and scan
+stitching and before the clock tree, and they are counted apart from the
+function's cells in every figure: cell counts, utilization, power and the scan
+chains list the function alone, and each spare figure is given on its own.
+
+The mix is sized from ECO 1, the change that release 1.1 needed without
+spares. Its 10 flops and 67 cone cells used 14 cell types, so we synthesized
+its patch again from the spare types alone (run record "Spare cells"). The
+remapped patch is 10 flops and 87 gates, 37 of them inverters, 19 NAND2, 18
+AOI22 and 10 NOR2. Beside that, a metal fix usually inverts a signal (an
+inverter), gates one (a NAND2 or NOR2 with an inverter), selects between two
+(a MUX2, or an AOI22 with an inverter), or adds a register bit, which takes a
+flop and a hold select in front of it, since the kit has no flop with enable.
+
+.. list-table:: Island (``SPARE_MIX``)
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - register bits; ECO 1 needed one flop for every seven gates
+   * - ``sg13g2_inv_1``
+     - 5
+     - inversions, and the inputs of the other gates
+   * - ``sg13g2_nand2_1``
+     - 3
+     - gating and decodes
+   * - ``sg13g2_nor2_1``
+     - 2
+     - gating and decodes
+   * - ``sg13g2_a22oi_1``
+     - 3
+     - selects and hold loops, as in ECO 1's frame load
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - an enable or clear on a hold loop
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select in one cell
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a conditional inversion or a compare bit
+   * - ``sg13g2_buf_2``
+     - 1
+     - driving a long wire from the island to the load
+   * - ``sg13g2_tielo``
+     - 6
+     - tie-off of the 44 inputs, at most eight loads each
+
+Against the first mix of 16 cells, the island has one more inverter, NAND2 and
+AOI22, because those ran short first when ECO 1 was fitted. An island is 84 um
+of row in two rows (317.5 um2) with its tie cells.
+
+Islands are centred on a grid of the level's pitch that starts at the core's
+lower left corner. The placement takes every second point of a grid at half the
+pitch, and at the top it also takes the other points where at least 40 cells
+of ``u_tracker``, ``u_host_tx``, ``u_host_rx``, ``u_regs`` and
+``u_fitter.u_arbiter`` lie within half a pitch. An island is dropped where it
+would leave the core, come within 36 um of a macro at the top (6 um in the
+lane), or lie in the 100 um channel below an SRAM (12 um in the lane), where
+the router brings the macro's pins in. The lane gaps at the top are narrower
+than two keep-outs, so they get no island. The clock tree is built after the
+islands, so its buffers are placed around them, and between two islands of a
+row there are more than 150 um of rows free for the trunk.
+
+.. list-table:: Spare plan (make spare-plan of commit bede7bc with the settings below, run record "Spare cells")
+   :header-rows: 1
+
+   * - Figure
+     - Top
+     - Lane
+   * - pitch (``SPARE_PITCH_*``)
+     - 195 um
+     - 150 um
+   * - islands (``SPARE_ISLANDS_*``)
+     - 32, 10 of them at half pitch over the control logic
+     - 5, in one row at y = 109.6 um
+   * - spare cells, and tie cells
+     - 608 and 192
+     - 95 and 30 in each lane
+   * - spares against the level's function cells
+     - 1.96% of 31,049
+     - 2.67% of 3,555
+   * - area, and its share of the core
+     - 10,160 um2, 0.28%
+     - 1,588 um2, 0.57%
+   * - spread (``SPARE_SPREAD_*``)
+     - 292.5 um over the spine
+     - 228.8 um
+
+The count starts from the usual 2% of a level's cells. At the top, 32 islands
+give 1.96%. Of the 14 islands within 200 um of ECO 1's cones, 10 are those at
+half pitch. The lane is at about 80% of its core with the bank, and its rows are
+only 151 um high, so its grid has one row of points. Above 151 um of pitch the
+lane gets no island, and the 5 islands at 150 um are the fewest that the rule
+gives. They cost the lane 0.57% of its core.
+
+The spread is the largest Manhattan distance from a row site to the nearest
+spare of each type, measured to the cells as the placement creates them. At
+the top it is taken over the spine, the rows between the west column's macros
+and the lanes (x from 1,175.04 to 1,624.32 um). Inside the grid it is about one
+pitch. It is largest at the spine's corners, since the first row of points
+lies three quarters of a pitch from the core's edge and the spine's islands
+must stay 36 um from the ping buffers and the lanes: the worst site is the
+spine's south-east corner. In the lane the worst site is at its west end.
+
+A cell is near a spare when the spare lies within 200 um Manhattan. That much
+wire is about 35 fF, which slows the weakest spare (``sg13g2_a22oi_1``, slow
+corner) by about 0.35 ns against a short connection, so a cone of five such
+stages loses less than 2 ns. ECO 1's paths into its registers had 3.2 ns or
+more. With the mix and pitch above, every cell of the remapped ECO 1 finds a
+spare of its type near its cone.
+
+Every spare input is tied low through tie cells of at most eight loads, and
+every output is left open, so a spare draws only leakage and no net reaches
+it from the function. A spare flop has D, SCD and SCE tied low and RESET_B
+tied low, so it is held in reset and reads 0 from power-up, in four-state
+simulation too. Its clock pin is on the core clock root (the net from the
+``clk`` pad at the top, port ``clk`` in the lane), so that the tree builder
+balances it now, and a metal change adds no sink to a balanced tree. Spare
+flops stay out of the scan chains, since a spare in a chain would be tested
+for nothing now and would have to leave the chain when it is used.
+
+A metal change brings a spare flop into use by moving D off its tie net onto
+the new logic, and RESET_B onto the reset net of the flops beside it (the
+level's core reset, from the nearest flop of the same reset). The clock is
+already on the tree. The flop can join a chain by metal too: SCE goes to
+``scan_en`` and SCD to the output of the flop before it in a chain of the same
+clock branch, and the next flop's SCD takes the spare's Q. The chain then
+grows by one, which the chain table and the test program must follow. A spare
+left out of the chains is not tested by scan, so its logic has to be covered
+by the function's tests instead.
+
 Checks
 ~~~~~~
 
