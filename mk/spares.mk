@@ -85,7 +85,7 @@ $(SPARES)/plan_$(1).txt: $(SPARES)/plan_$(1).sum
 	--islands-out $(SPARES)/islands_$(1).txt --out $$@.new
 	mv $$@.new $$@
 
-$(SPARES)/placed_$(1).txt: $(BUILD)/$(1)/spares.txt $(BUILD)/$(1)/placed.def scripts/spare_fit.py $(SPARE_CONES) \
+$(SPARES)/placed_$(1).txt: $(BUILD)/$(1)/placed.odb scripts/spare_fit.py $(SPARE_CONES) \
   $(SPARES)/remap/patch.tcl
 	python3 scripts/spare_fit.py plan --level $(1) --def $(BUILD)/$(1)/placed.def \
 	$(foreach lef,$(SPARE_LEFS_$(1)),--lef $(lef)) --spares $(BUILD)/$(1)/spares.txt $(SPARE_LEVEL_$(1)) \
