@@ -94,10 +94,14 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 # Islands of one fixed mix on a regular pitch over each level's rows, at half
 # pitch where the chip's control logic sits. The plan derives the mix, the
 # pitches and the figures that the checks compare against.
-SPARE_MIX := sg13g2_sdfrbpq_1 2 sg13g2_inv_1 4 sg13g2_nand2_1 2 sg13g2_nor2_1 2 \
-  sg13g2_a22oi_1 2 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1
-SPARE_PITCH_lane := 130
-SPARE_PITCH_top := 200
+SPARE_MIX := sg13g2_sdfrbpq_1 2 sg13g2_inv_1 5 sg13g2_nand2_1 3 sg13g2_nor2_1 2 \
+  sg13g2_a22oi_1 3 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1
+SPARE_PITCH_lane := 150
+SPARE_PITCH_top := 195
+SPARE_ISLANDS_lane := 5
+SPARE_ISLANDS_top := 32
+SPARE_SPREAD_lane := 228.8
+SPARE_SPREAD_top := 292.5
 SPARE_DENSE_top := u_tracker.* u_host_tx.* u_host_rx.* u_regs.* u_fitter.u_arbiter.*
 
 LANE_SPARES = SPARE_MIX="$(SPARE_MIX)" SPARE_PITCH=$(SPARE_PITCH_lane) SPARE_DENSE= \
@@ -319,9 +323,9 @@ early: lane $(TOP)/placed.odb
 	signoff run signoff/turkana_cvl.toml --early $(TOP)/placed.def
 
 floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
-	$(LANE_ENV) LEVEL=cvl_lane IN_DB=$(LANE)/placed.odb FIGURES=$(LANE)/figures.txt \
+	$(LANE_ENV) $(SPARE_CHECK_lane) LEVEL=cvl_lane IN_DB=$(LANE)/placed.odb FIGURES=$(LANE)/figures.txt \
 	$(LAYOUT) scripts/check_floorplan.tcl
-	$(TOP_ENV) LEVEL=turkana_cvl IN_DB=$(TOP)/placed.odb FIGURES=$(TOP)/figures.txt \
+	$(TOP_ENV) $(SPARE_CHECK_top) LEVEL=turkana_cvl IN_DB=$(TOP)/placed.odb FIGURES=$(TOP)/figures.txt \
 	LANE_FIGURES=$(LANE)/figures.txt $(LAYOUT) scripts/check_floorplan.tcl
 
 # Both levels are signed off and every layout check runs alongside, three at a
