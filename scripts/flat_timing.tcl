@@ -30,10 +30,32 @@ puts "lanes: [lmap lane $lanes {get_full_name $lane}]"
 # ANNOTATION
 # A lane read to the wrong path, or an extraction of another layout, leaves
 # nets without parasitics, which time as ideal wires.
-with_output_to_variable annotation {report_parasitic_annotation}
-puts [string trim $annotation]
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+# A spare cell's output has no net, so it counts as unannotated and is passed
+# over, by name and only without a net.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+set partial 0
+set open_spares 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+  } elseif {[regexp {Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {[regexp {^\s+(\S+)\s*$} $line -> pin_name] && $section != ""} {
+    set pin [get_pins -quiet $pin_name]
+    if {$section == "unannotated" && [regexp {(^|/)spare_\d+_\d+/[^/]+$} $pin_name] &&
+        $pin != "" && [get_nets -quiet -of_objects $pin] == ""} {
+      incr open_spares
+    } else {
+      incr $section
+      if {[set $section] <= 10} {
+        puts "$section driver: $pin_name"
+      }
+    }
+  }
+}
+puts "annotation: $unannotated unannotated and $partial partially annotated drivers, $open_spares open spare outputs passed over"
 if {$unannotated > 0 || $partial > 0} {
   fault "$unannotated unannotated and $partial partially annotated drivers"
 }

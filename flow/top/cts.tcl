@@ -111,6 +111,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # REPAIR
+# The kit's 2.5 ns slew limit lets a weak gate drive a long operand wire with
+# 2 ns edges, which cost the spine's operand paths over 1 ns at sign-off. The
+# repairs hold every net to 1 ns.
+set_max_transition 1.0 [current_design]
 set_opt_config {*}$::env(REPAIR_CONFIG)
 repair_design
 repair_timing -setup -setup_margin 0.1

@@ -55,6 +55,7 @@ global_route -congestion_report_file $::env(OUT_CONGESTION)
 # A margin of 5% on slew and load keeps nets that end just inside a limit
 # from crossing it after extraction.
 estimate_parasitics -global_routing
+set_max_transition 1.0 [current_design]
 set_opt_config {*}$::env(REPAIR_CONFIG)
 repair_design -slew_margin 5 -cap_margin 5
 # The long operand wires from the spine to the lanes lost up to 0.09 ns
