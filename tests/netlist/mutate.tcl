@@ -27,7 +27,8 @@ foreach index [lsearch -all -regexp $statements {^\s*sg13g2_\w+\s}] {
   set where($name) $index
   set cell_of($name) $cell
   set pins_of($name) $pins
-  if {[string match sg13g2_sdfrbp* $cell]} {
+  # A spare flop's Q is open.
+  if {[string match sg13g2_sdfrbp* $cell] && [dict exists $pins Q]} {
     dict set flop_of_q [dict get $pins Q] $name
   }
 }
