@@ -105,3 +105,15 @@ spare-cones:
 	$(SPARES)/eco1/
 	python3 scripts/spare_fit.py cones --added $(SPARES)/eco1/added.txt --patch $(SPARES)/eco1/patch.tcl \
 	--release-def $(SPARES)/eco1/final.def --out $(SPARE_CONES)
+
+# PICTURES OF THE ISLANDS
+.PHONY: spare-pictures
+spare-pictures: runs/turkana_cvl_spares.png runs/cvl_lane_spares.png
+
+runs/turkana_cvl_spares.png: $(TOP)/final.odb scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(TOP)/final.def --lef $(LEF_STDCELL) $(LEF_SRAMS) $(LEF_PADS) \
+	$(LANE)/cvl_lane.lef --width 900 --out $@
+
+runs/cvl_lane_spares.png: $(LANE)/final.odb scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(LANE)/final.def --lef $(LEF_STDCELL) $(word 1,$(LEF_SRAMS)) \
+	--width 900 --out $@
