@@ -4,6 +4,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/rc.tcl
+
+# The SRAM inputs keep the extra hold margin of the clock tree step.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+  -filter "name == A_CLK || name == A_BIST_CLK"]
+set_clock_uncertainty -hold 0.1 $sram_clock_pins
+
 set_dont_use $::env(DONT_USE)
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 set block [ord::get_db_block]
