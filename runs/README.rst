@@ -201,6 +201,14 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      - 0
      -
+   * - `SRAM clock taps <sram_clock_tap.rst>`_, lead and hold
+     - chip rebuilt with the SRAM taps aimed at their own arrival, slack and clocks of sign-off
+     - +0.324
+     - 0.00
+     - +0.093
+     -
+     -
+     -
 
 The pictures ``cvl_lane_placed.png`` and ``turkana_cvl_placed.png`` show the
 placed lane and chip, and ``cvl_lane_routed.png`` and ``turkana_cvl_routed.png``
