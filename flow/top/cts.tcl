@@ -104,6 +104,18 @@ foreach sram $srams {
     if {$arrival > $target - 0.05 || $arrival < $target - 0.6} {
       continue
     }
+
+    # The tap is one more load on the net, which must stay within the fanout
+    # limit of 8.
+    set loads 0
+    foreach iterm [[$candidate getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8} {
+      continue
+    }
     lassign [$buffer getLocation] x y
     lappend candidates [list $candidate [expr {abs($x - $sram_x) + abs($y - $sram_y)}]]
   }
