@@ -15,17 +15,17 @@ cvl_lane,wire_length_um,222330
 turkana_cvl,bench_bist_cycles,5152
 turkana_cvl,bench_fit_cycles,15446
 turkana_cvl,bench_instant_cycles,524
-turkana_cvl,cell_area_um2,723300
+turkana_cvl,cell_area_um2,725370
 turkana_cvl,core_area_um2,3.66214e+06
 turkana_cvl,die_area_um2,7.05529e+06
 turkana_cvl,excepted_endpoints,7350
 turkana_cvl,exceptions,15
-turkana_cvl,hold_slack_ns,0.062737
+turkana_cvl,hold_slack_ns,0.075813
 turkana_cvl,max_delays_ns,8.68
 turkana_cvl,multicycles,3
 turkana_cvl,period_ns,8.68
-turkana_cvl,power_mw,41.998
-turkana_cvl,setup_slack_ns,0.59458
+turkana_cvl,power_mw,42.032
+turkana_cvl,setup_slack_ns,0.66247
 turkana_cvl,synth_cells,31042
 turkana_cvl,timed_endpoints,52895
-turkana_cvl,wire_length_um,2.9595e+06
+turkana_cvl,wire_length_um,2.9521e+06
