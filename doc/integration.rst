@@ -606,5 +606,5 @@ Runs
      - supply pins, bond wires
 
 ``make pin-timing`` runs the pin timing session once per mode and corner, after the chip's sign-off
-run, whose extraction it reads, and writes ``build/pins/eco1/MODE_CORNER.txt``. It fails when a pin of an
+run, whose extraction it reads, and writes ``build/pins/top/MODE_CORNER.txt``. It fails when a pin of an
 interface has no timed path or a negative slack, or when a net off the pad nets lacks parasitics.

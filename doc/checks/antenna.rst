@@ -39,7 +39,7 @@ times the limit passes and is listed; a gate beyond that fails, as does any
 marker of a rule that the strict reading does not change (poly and contact
 ratios, diode size and well), a deck that ends with an error, a missing
 report or a marker whose ratios cannot be read. The report is
-``build/antenna/cvl_lane/report.txt`` and ``build/antenna/eco1/report.txt`` for the chip.
+``build/antenna/cvl_lane/report.txt`` and ``build/antenna/top/report.txt`` for the chip.
 
 The allowance of 1.1 applies only to this reading, which is stricter than
 the kit's deck: that deck, unchanged, judges the same gates with every diode

@@ -74,7 +74,7 @@ therefore keeps no check of its own on the fill. The deck names only the
 windows that fail, so ``make fill-report`` measures the global density and
 the lowest and highest window of each filled layer on the deck's window grid
 (800 um windows in 400 um steps) and writes them to
-``build/fill/eco1/density.txt``. It takes about three minutes and is not part
+``build/fill/top/density.txt``. It takes about three minutes and is not part
 of ``make signoff``.
 
 Results
