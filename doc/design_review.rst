@@ -195,3 +195,44 @@ built and judged by ``make signoff`` on another machine.
        machines and say that the bound is not met on every machine. ECO 1's cases went into the
        existing runs, and its record gives the bench time before and after the patch on one machine.
      - ``runs/release_1_2.rst`` and ``runs/eco1.rst`` (bench time); open in the README.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed after its hand-off, on its run records and on a clean checkout of ``6b4990a``
+built and judged by ``make signoff`` on another machine (exit 0 in 63 min, every figure equal to the
+README's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-3
+     - The bench took 55 s and 60 s (release 1.1's and the patched bench) in that run, beyond the
+       README's range, against sign-off's 40 s.
+     - minor
+     - The simulated time that checked nothing was found and removed (waits after two cut pings, two
+       bin readouts with ``RUN`` cleared, a long port sweep, a late tracker window), 173.6 ms down to
+       167.9 ms of chip time, every case, check and measured figure kept. The bound is still missed
+       under load.
+     - ``runs/bench_time.rst``; open in the README.
+   * - RR-4
+     - The README gave ``make signoff`` as about two hours, where the clean runs took 63 and 76 min.
+     - minor
+     - The README gives the range of the clean runs.
+     - README, Using the repository; ``runs/release_2_0.rst``.
+   * - RR-5
+     - The fast-corner hold stayed thin at the scratch SRAM's data input (+0.073 ns, +0.063 ns flat),
+       and the ping buffers' clock taps ran 0.33 to 0.47 ns ahead of their registers against the
+       plan's 0.5 ns.
+     - moderate
+     - The taps were aimed from a mean taken with ``test_mode`` free, which the front-end and host-in
+       registers pulled 0.3 ns late, and their window was set at the tree buffer, not at the SRAM pin.
+       Each SRAM is now aimed 0.5 ns ahead of the functional mean by its own arrival, and repair gives
+       SRAM inputs 0.05 ns more hold margin.
+     - ``runs/sram_clock_tap.rst``; sign-off's slack check of release 2.0 (``runs/release_2_0.rst``).
