@@ -225,11 +225,28 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      -
      -
+   * - Spare islands and the slew limit (working build)
+     - first layouts with spares; sign-off's operand paths at -1.11 ns and slew over 2.5 ns until the
+       chip's repairs held every net to 1 ns
+     - +0.595 after
+     - 0.00
+     - +0.063
+     -
+     - 0
+     -
+   * - `Release 2.0 <release_2_0.rst>`_
+     - ECO 1 in the RTL, spares at both levels, SRAM taps by arrival; both levels rebuilt and signed off
+     - +0.662
+     - 0.00
+     - +0.076
+     -
+     - 0
+     - 798,080 (both levels, flat)
 
 The pictures ``cvl_lane_placed.png`` and ``turkana_cvl_placed.png`` show the
 placed lane and chip, and ``cvl_lane_routed.png`` and ``turkana_cvl_routed.png``
-the routed lane and chip, as ``make pictures`` drew them in the clean checkout
-of release 1.1 (commit a46b5dd). The lane's pictures are unchanged since commit
-11aa7d1.
+the routed lane and chip, as ``make pictures`` drew them from the layout that commit 7eb7795 (release
+2.0) builds. ``turkana_cvl_spares.png`` and ``cvl_lane_spares.png`` map the
+spare islands of those layouts (``make spare-pictures``).
 ``turkana_cvl_eco1_routed.png`` shows the routed chip of ECO 1, as ``make
 eco-pictures`` drew it from the layout that commit 6b4990a builds.
