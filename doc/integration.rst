@@ -426,10 +426,11 @@ Host software
 - The latency of a velocity report is not fixed to the cycle. Software must wait for the packet and
   not count ``hout_clk`` periods.
 - Byte 15 of a velocity report carries the ping pairs of the fitted average (1 to 16) in bits 7:3
-  and the bottom cell in bits 2:0, so software can weight each velocity by its pairs. This comes
-  with ECO 1 (release 1.2). A chip of release 1.1 sends 0 in bits 7:3, which software can take as
-  the mark of the older chip. The pairs are those that the sequencer held for the average, not the
-  ``AVG_N`` register as last written (``doc/interface_packets.rst``, Velocity report).
+  and the bottom cell in bits 2:0, so software can weight each velocity by its pairs. The field is
+  part of the design's RTL from release 2.0 on, as ECO 1 added it to release 1.2. A chip of release
+  1.1 sends 0 in bits 7:3, which software can take as the mark of the older chip. The pairs are
+  those that the sequencer held for the average, not the ``AVG_N`` register as last written
+  (interface document, "Velocity report").
 - A BIST run is accepted only between averages. Start it with ``COMMAND.BIST_START``, wait for
   ``STATUS.BIST_DONE`` and read ``BIST_RESULT``. The ``status`` pad shows the aggregate pass after a run.
 - Changing the window start, interval or shift restarts averaging: the next ping only fills the ping
