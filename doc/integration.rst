@@ -479,8 +479,10 @@ reaches all four lanes through the chip's GDS merge, so the chip is reviewed wit
 The change is made on the level's routed database in a router session with the flow's settings
 (``make top-script SCRIPT=... IN_DB=build/flow/top/final.odb``, or ``lane-script``):
 
-1. Write the patch from the changed RTL as for ECO 1 (its cones from a synthesis that may use only
-   the spare types), and map each new cell onto a free spare of its type near its cone.
+1. Write the patch from the changed RTL with ``scripts/eco_patch.py``, as ``make spare-remap`` does
+   for ECO 1: the cones of the changed registers are taken from a synthesis that may use only the
+   spare types and the tie cells, against a synthesis of the released RTL. Map each new cell onto a
+   free spare of its type near its cone.
 2. Find the spares by query. A spare is named ``spare_<island>_<index>``, its master gives its type,
    and it is free while its output has no net:
 
