@@ -1,13 +1,14 @@
 Scan
 ====
 
-Every flop of the chip and of its four lanes is a scan flop (``sg13g2_sdfrbpq``), 9,509 in all with ECO 1,
-stitched into eight chains from the front-end A data pads to the host-out data pads. Test mode
-switches every domain clock to ``clk`` through its ``cvl_clk_mux`` and takes every domain reset
-straight from the ``rst_n`` pad, so a chain shifts on one clock and a shifted value never resets a
-flop. Chains 0 to 3 each pass one lane (946 flops between the lane's ``scan_in`` and ``scan_out``)
-and then flops of the top, and chains 4 to 7 hold flops of the top alone. The nine SRAMs are not
-scanned, and the spare flops are on no chain (see Spare flops below).
+Every functional flop of the chip and of its four lanes is a scan flop (``sg13g2_sdfrbpq``), 9,509 in
+all (5,725 at the top and 946 in each lane), stitched into eight chains from the front-end A data pads
+to the host-out data pads. Test mode switches every domain clock to ``clk`` through its ``cvl_clk_mux``
+and takes every domain reset straight from the ``rst_n`` pad, so a chain shifts on one clock and a
+shifted value never resets a flop. Chains 0 to 3 each pass one lane (946 flops between the lane's
+``scan_in`` and ``scan_out``) and then flops of the top, and chains 4 to 7 hold flops of the top alone.
+The nine SRAMs are not scanned, and the 104 spare flops (64 at the top and 10 in each lane) are on no
+chain (see Spare flops below).
 
 Pins
 ----
@@ -45,9 +46,8 @@ Sequence
 #. Set ``scan_en`` to 1 and shift. Each rising edge of ``clk`` moves every chain by one flop. Drive
    the scan inputs between 2 and 10 ns after a rising edge and strobe the scan outputs from 30 ns
    after it until the next rising edge. These are the input and output delays of the shift
-   constraints. A load takes 1,198 clocks, the length of chain 6, which took ECO 1's ten new flops.
-   The other chains have 1,188 flops (chain 3 1,183), so the first ten bits of their load (fifteen
-   for chain 3) fall out of their end.
+   constraints. A load takes 1,189 clocks, the length of every chain but chain 3. Chain 3 has 1,186
+   flops, so the first three bits of its load fall out of its end.
 #. For a capture, set ``scan_en`` to 0 and the functional inputs between 2 and 10 ns after the last
    shift edge, give one rising edge of ``clk``, and set ``scan_en`` back to 1 between 2 and 10 ns after
    it. Capture runs at the shift period.
@@ -124,79 +124,81 @@ chain passes to another clock net, also between gated branches of ``clk``.
    * - 0
      - ``fea_data[0]``
      - ``hout_data[0]``
-     - 1,188 (946 in ``u_lane0``)
-     - ``clk`` 1,045, ``hin_clk`` 16, ``clk`` 89, ``fea_clk`` 24, ``feb_clk`` 14
+     - 1,189 (946 in ``u_lane0``)
+     - ``clk`` 1,052, ``hin_clk`` 19, ``clk`` 78, ``fea_clk`` 25, ``feb_clk`` 15
      - 9
    * - 1
      - ``fea_data[1]``
      - ``hout_data[1]``
-     - 1,188 (946 in ``u_lane1``)
-     - ``clk`` 1,062, ``hin_clk`` 21, ``clk`` 60, ``fea_clk`` 29, ``feb_clk`` 16
+     - 1,189 (946 in ``u_lane1``)
+     - ``clk`` 1,074, ``hin_clk`` 12, ``clk`` 56, ``fea_clk`` 35, ``feb_clk`` 12
      - 9
    * - 2
      - ``fea_data[2]``
      - ``hout_data[2]``
-     - 1,188 (946 in ``u_lane2``)
-     - ``clk`` 1,079, ``hin_clk`` 23, ``clk`` 47, ``fea_clk`` 31, ``hout_div`` 8 (falling edge)
-     - 7
+     - 1,189 (946 in ``u_lane2``)
+     - ``clk`` 1,075, ``hin_clk`` 31, ``clk`` 32, ``fea_clk`` 43, ``hout_div`` 8 (falling edge)
+     - 9
    * - 3
      - ``fea_data[3]``
      - ``hout_data[3]``
-     - 1,183 (946 in ``u_lane3``)
-     - ``clk`` 1,050, ``hin_clk`` 85, ``clk`` 18, ``fea_clk`` 30
-     - 6
+     - 1,186 (946 in ``u_lane3``)
+     - ``clk`` 1,064, ``hin_clk`` 85, ``clk`` 12, ``fea_clk`` 25
+     - 5
    * - 4
      - ``fea_data[4]``
      - ``hout_data[4]``
-     - 1,188
-     - ``clk`` 1,188
+     - 1,189
+     - ``clk`` 1,189
      - 4
    * - 5
      - ``fea_data[5]``
      - ``hout_data[5]``
-     - 1,188
-     - ``clk`` 1,188
-     - 7
+     - 1,189
+     - ``clk`` 926, ``feb_clk`` 2, ``clk`` 261
+     - 8
    * - 6
      - ``fea_data[6]``
      - ``hout_data[6]``
-     - 1,198 (1,188 in release 1.1)
-     - ``clk`` 1,090, ``fea_clk`` 6, ``feb_clk`` 102
-     - 6
+     - 1,189
+     - ``clk`` 1,083, ``feb_clk`` 106
+     - 5
    * - 7
      - ``fea_data[7]``
      - ``hout_data[7]``
-     - 1,188
-     - ``clk`` 573, ``hin_clk`` 16, ``clk`` 362, ``fea_clk`` 124, ``feb_clk`` 112, ``hout_div`` 1
+     - 1,189
+     - ``clk`` 558, ``hin_clk`` 14, ``clk`` 391, ``fea_clk`` 116, ``feb_clk`` 109, ``hout_div`` 1
        (falling edge)
      - 8
 
-The 56 lockup latches are 52 at the top and one in each lane, where the lane's chain enters its
+The 57 lockup latches are 53 at the top and one in each lane, where the lane's chain enters its
 gated multiply and accumulate registers. Every chain passes a gate with ``test_mode`` right after its
 scan input (for chains 0 to 3 ahead of the lane), so that no data pad reaches a flop outside test
 mode. No chain inverts its data.
 
-ECO 1 added the flops of ``u_tracker.avg_pairs`` and ``u_tracker.fit_pairs`` to chain 6, in front of
-``u_tracker.candidate[1]`` and behind ``u_tracker.track_ws[4]``, on the same clock, so the chain needs
-no new lockup latch. The figures of this page are those of the layout of release 1.2 (make signoff of
-6b4990a).
+The flops of ``u_tracker.avg_pairs`` and ``u_tracker.fit_pairs``, which ECO 1 added to release 1.2,
+are ordinary flops of the RTL from release 2.0 on. Scan stitching places them like any other
+register, and they now stand on chain 5 among the tracker's registers (positions 624 to 631 and 767
+to 772). The lengths, clocks and latches above are those of the layout of release 2.0, from make
+signoff of a clean checkout of 7eb7795 (the chain walk of the netlist checks and the chain order).
 
 Spare flops
 -----------
 
-The spare cell islands of both levels hold spare flops (``sg13g2_sdfrbpq_1``, two in each island
-with the initial mix), so that a metal-only change can add a scan flop as easily as a gate. Each is
-held in reset with ``RESET_B`` tied low, so its ``Q`` is 0 from power-up and in four-state
-simulation, and ``D``, ``SCD`` and ``SCE`` are tied low as well. Its clock comes from ``clk``'s tree
-and is balanced with the other registers, so that a later change adds no sink to the tree.
+The spare cell islands of both levels hold spare flops (``sg13g2_sdfrbpq_1``, two in each island), so
+that a metal-only change can add a scan flop as easily as a gate. Each is held in reset with
+``RESET_B`` tied low, so its ``Q`` is 0 from power-up and in four-state simulation, and ``D``, ``SCD``
+and ``SCE`` are tied low as well. Its clock comes from ``clk``'s tree and is balanced with the other
+registers, so that a later change adds no sink to the tree.
 
 Spare flops are left out of the chains. Every chain then stays at 1,200 flops or fewer with some room
 left, and a later metal change can add a spare to a chain or leave it out. In test mode a spare
 shifts nothing and captures nothing, so a pattern tool can take it as a constant 0. The chain walk
 of the netlist checks, the floorplan check, the chain order and the scan shift count the spare
-flops apart and name their number, and each fails on a chain that passes one. The flow's islands of
-run record "Spare cell checks" hold 120 spare flops (72 at the top and 12 in each lane) beside the
-9,509 flops of the chains.
+flops apart and name their number, and each fails on a chain that passes one. The islands of release
+2.0 hold 104 spare flops, 64 at the top (32 islands) and 10 in each lane (5 islands), beside the 9,509
+flops of the chains (make signoff of a clean checkout of 7eb7795: the netlist checks give 64 and 10,
+and the chain order 104 outside the chains).
 
 Chain order
 -----------
