@@ -8,13 +8,13 @@ with the host-out data. The pads and registers are specified in the interface do
 package pins in "Pads and bonding".
 
 Every figure below names the run that measured it, and the runs are listed at the end. The layout
-is that of release 1.2: release 1.1's routed chip with ECO 1, which adds the pairs of the average to
-the velocity report (``runs/eco1.rst``), built and signed off by make signoff in a clean checkout of
-commit 6b4990a (``runs/release_1_2.rst``). ECO 1 is an all-layer ECO, since release 1.1 has no spare
-cells: its 85 new cells stand in free sites of the base layers, and every released cell keeps its
-place. It moves no timing figure by more than 5 ps and the power by 0.07 mW, so figures that it
-leaves within that are those of release 1.1 (make signoff of a46b5dd, ``runs/release_1_1.rst``) and
-say so. A few figures come from the layout of release 1.0 and say so.
+is that of release 2.0 (commit 7eb7795), built from the RTL and judged by make signoff in a clean
+checkout of that commit. It keeps the die, package and pads of release 1.2. ECO 1, which adds the
+pairs of the average to the velocity report, is part of the RTL, where release 1.2 patched it onto
+release 1.1's routed chip. Both levels carry spare cells for later metal-only changes (Metal-only
+changes below), which stay off the scan chains. Release 2.0 is placed and routed afresh, so a figure
+that its run did not measure comes from an earlier layout and names that run: release 1.2 (make
+signoff of 6b4990a), release 1.1 (make signoff of a46b5dd) or, for a few, release 1.0.
 
 Board
 -----
@@ -442,11 +442,11 @@ Test
 - Scan: ``test_mode`` = 1 switches every domain to ``clk`` and takes every reset from the ``rst_n`` pad,
   which must be held high while shifting. Eight chains of at most 1,200 flops run from
   ``fea_data[7:0]`` to ``hout_data[7:0]``. Shift at up to 25 MHz with ``scan_en`` = 1, capture with
-  ``scan_en`` = 0. The chains hold 1,183 to 1,198 flops each (chain 6 took ECO 1's ten new flops) and
-  were shifted on the routed netlist (make signoff of 6b4990a).
+  ``scan_en`` = 0. The chains hold 1,186 to 1,189 flops each, with the spare flops left out (make
+  signoff of a clean checkout of 7eb7795, netlist checks).
 - Memory test: one March C- run tests all nine SRAMs in parallel at 115.2 MHz. It took 5,152 cycles in
   the testbench and 5,150 to 5,152 cycles from the start to the ``status`` pad on the routed netlist,
-  over 13 start phases (make signoff of a46b5dd).
+  over 13 start phases (make signoff of a clean checkout of 7eb7795, memory test simulation).
 
 Metal-only changes
 ------------------
