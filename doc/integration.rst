@@ -442,8 +442,9 @@ Test
 - Scan: ``test_mode`` = 1 switches every domain to ``clk`` and takes every reset from the ``rst_n`` pad,
   which must be held high while shifting. Eight chains of at most 1,200 flops run from
   ``fea_data[7:0]`` to ``hout_data[7:0]``. Shift at up to 25 MHz with ``scan_en`` = 1, capture with
-  ``scan_en`` = 0. The chains hold 1,186 to 1,189 flops each, with the spare flops left out (make
-  signoff of a clean checkout of 7eb7795, netlist checks).
+  ``scan_en`` = 0. The chains hold 1,186 to 1,189 flops each, with the spare flops left out, and
+  were shifted on the routed netlist (make signoff of a clean checkout of 7eb7795, netlist checks and
+  scan simulation).
 - Memory test: one March C- run tests all nine SRAMs in parallel at 115.2 MHz. It took 5,152 cycles in
   the testbench and 5,150 to 5,152 cycles from the start to the ``status`` pad on the routed netlist,
   over 13 start phases (make signoff of a clean checkout of 7eb7795, memory test simulation).

@@ -238,13 +238,15 @@ four routed lanes, with the pins as above and a shift at 25 MHz. It flushes ever
 power-up, where each chain reads X until exactly its listed length, loads zeros and captures, loads
 zeros and resets by the pad, loads ones and captures, loads a pseudo-random pattern, and flushes
 again. After the pseudo-random load it reads every flop of the chain order by its netlist name, and
-each must hold the bit that its position predicts.
+each must hold the bit that its position predicts. On the layout of release 2.0 (make signoff of a
+clean checkout of 7eb7795) it gave:
 
 .. code-block:: text
 
-   chain 0: 1188 flops   (1,188 for chains 0 to 2, 4, 5 and 7, 1,183 for chain 3, 1,198 for chain 6)
+   chain 0: 1189 flops   (1,189 for every chain but chain 3, 1,186 for chain 3)
    chain order, random load: 9509 flops read, 0 of them off their position
-   NETLIST SCAN PASS: 8 chains, 9509 flops, longest 1198, 10944 shift clocks
+   NETLIST SCAN PASS: 8 chains, 9509 flops, longest 1189, 10944 shift clocks
+   chain order: 9509 of 9509 scan flops on 8 chains, 104 spare flops outside them
 
 ``make netsim-faults`` shows each part failing on a bad input: a chain one flop short, two chain
 ends swapped (which the chain order script refuses as well), a domain reset taken from its synchronizer in test mode, a chain order without the
