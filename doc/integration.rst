@@ -85,28 +85,28 @@ these ranges at the die, since nothing was timed outside them.
 
 The core grid was checked with each supply net fed at all four of its pads. Fed at the west pads
 alone, the top's ``VDD`` drop rose to 2.25% against its 2.0% share and the west ``VSS`` pad carried
-0.93 of its rating (grid check on a routed snapshot before release 1.0, ``runs/power_grid.rst``; not
-repeated on the layout of release 1.1, whose full-load pad currents are within 0.01 mA of it). The current is not shared evenly. The west and
-east pads sit next to the ping buffers and the lanes and carry most of it:
+0.93 of its rating (grid check on a routed snapshot before release 1.0, run record "Full-load power
+grid on the routed snapshot"; not repeated on a later layout). The current is not shared evenly. The
+west and east pads sit next to the ping buffers and the lanes and carry most of it:
 
-.. list-table:: Core current per supply pad at full load, 141.81 mW (make signoff of a46b5dd)
+.. list-table:: Core current per supply pad at full load, 142.16 mW (make signoff of a clean checkout of 7eb7795, full-load grid check)
    :header-rows: 1
 
    * - Side
      - ``VDD``
      - ``VSS``
    * - west
-     - 42.96 mA
-     - 39.14 mA
+     - 43.08 mA
+     - 39.25 mA
    * - south
-     - 11.78 mA
-     - 12.02 mA
+     - 11.80 mA
+     - 12.04 mA
    * - east
-     - 42.34 mA
-     - 47.20 mA
+     - 42.44 mA
+     - 47.31 mA
    * - north
-     - 6.65 mA
-     - 5.39 mA
+     - 6.67 mA
+     - 5.40 mA
 
 The kit rates no pad cell for current. We rated the supply pads from the narrowest section of their
 own metal at 880 mA (``sg13g2_IOPadVdd``) and 110 mA (``sg13g2_IOPadVss``), so the east ``VSS`` pad is
@@ -404,15 +404,15 @@ checkout of 88dbbdf), so a host that keeps its clock running costs about 0.25 mW
      - whole sign-off of both levels, make signoff of a46b5dd
    * - power at full load: memory test at the fast corner, every SRAM charged a read and a write in
        every cycle
-     - 141.81 mW, of which 4.88 mW in the pad cells and 55.26 mW in the SRAMs
-     - make signoff of a46b5dd (full-load grid check)
+     - 142.16 mW, of which 4.88 mW in the pad cells and 55.26 mW in the SRAMs
+     - make signoff of a clean checkout of 7eb7795 (full-load grid check)
    * - IR drop at full load
-     - ``VDD`` 1.170% at the top and 1.295% with the lane's own, ``VSS`` 0.848% and 0.989%
-     - make signoff of a46b5dd (full-load grid check)
+     - ``VDD`` 1.132% at the top and 1.273% with the lane's own, ``VSS`` 0.729% and 0.891%
+     - make signoff of a clean checkout of 7eb7795 (full-load grid check)
    * - electromigration at full load
-     - worst Metal5 at 0.27 of the kit's DC limit, worst via at 0.11, worst supply pad (east ``VSS``)
-       at 0.43 of its rating
-     - make signoff of a46b5dd (full-load grid check)
+     - worst Metal5 at 0.27 of the kit's DC limit, worst via (``TopVia2``) at 0.11, worst supply pad
+       (east ``VSS``) at 0.43 of its rating
+     - make signoff of a clean checkout of 7eb7795 (full-load grid check)
 
 The full-load figure is an upper bound for the SRAMs, since no March C- cycle does a read
 and a write, and it is the load for which the grid and the supply pads were sized. Neither figure
@@ -545,8 +545,9 @@ Known limits
 - Every timing figure through an SRAM and the SRAMs' share of power rest on the kit's Liberty views of
   the two macros, at all three corners, and are estimates to that extent. This holds for the thin
   hold above and for the read path, which the kit's slow view puts at 6.4 to 6.6 ns of the 8.68 ns
-  period. On the workload the SRAMs take about 1.2 mW of the 41.45 mW, at full load 55.26 mW of the
-  141.81 mW, charged from the fast view's access energies.
+  period. On the workload the SRAMs take about 1.2 mW of the 41.45 mW (make signoff of a46b5dd), at
+  full load 55.26 mW of the 142.16 mW (make signoff of a clean checkout of 7eb7795, full-load grid
+  check), charged from the fast view's access energies.
 - Four of the chip's 30 drawn mutants and one of the lane's 30 survive the testbenches (make signoff
   of a46b5dd at both levels). Three of them touch the system: a front-end
   pointer synchronizer without reset is harmless only because ``clk`` runs through reset,
