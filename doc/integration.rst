@@ -365,7 +365,8 @@ Power
 -----
 
 Sign-off takes power at the typical corner on the activity of the testbench's workload run, and
-counts each lane with the power of the lane's own sign-off run (make signoff of a46b5dd):
+counts each lane with the power of the lane's own sign-off run. The figures of release 2.0 include
+the spare cells, whose flops are clock sinks:
 
 .. list-table:: Power on the workload, typical corner
    :header-rows: 1
@@ -373,24 +374,28 @@ counts each lane with the power of the lane's own sign-off run (make signoff of 
    * - Part
      - Power
      - Run
-   * - top logic, with 5.40 mW of clock tree and 0.015 mW in the ping buffers and scratch SRAM
-     - 16.84 mW
-     - whole sign-off of the chip, make signoff of a46b5dd
+   * - top logic with its spare cells, with 5.34 mW of clock tree and 0.015 mW in the ping buffers
+       and scratch SRAM
+     - 17.20 mW
+     - whole sign-off of the chip, make signoff of a clean checkout of 7eb7795 (power check)
    * - pad cells, without the board loads
      - 3.58 mW
-     - whole sign-off of the chip, make signoff of a46b5dd
-   * - each lane, with 0.30 mW in its bank SRAM
-     - 5.26 mW, 21.03 mW for four
-     - whole sign-off of the lane, make signoff of a46b5dd
-   * - chip
-     - 41.45 mW
-     - whole sign-off of the chip, make signoff of a46b5dd
-   * - chip with ECO 1 (release 1.2), 5.42 mW of it in the clock tree
+     - whole sign-off of the chip, make signoff of a clean checkout of 7eb7795 (power check)
+   * - each lane with its spare cells, with 0.30 mW in its bank SRAM
+     - 5.31 mW, 21.26 mW for four
+     - whole sign-off of the lane, make signoff of a clean checkout of 7eb7795 (power check)
+   * - chip, release 2.0
+     - 42.03 mW
+     - whole sign-off of the chip, make signoff of a clean checkout of 7eb7795 (power check)
+   * - chip, release 1.2 (ECO 1 on release 1.1's layout)
      - 41.52 mW
      - whole sign-off of the ECO's chip, make signoff of 6b4990a
+   * - chip, release 1.1
+     - 41.45 mW
+     - whole sign-off of the chip, make signoff of a46b5dd
 
-The workload's host clock stops while the bench waits for pings (``doc/interface_packets.rst``). On
-the same layout, the workload with ``hin_clk`` running throughout gave 41.71 mW (sign-off of the clean
+The workload's host clock stops while the bench waits for pings (interface document, "Host
+packets"). On the layout of release 1.1, the workload with ``hin_clk`` running throughout gave 41.71 mW (sign-off of the clean
 checkout of 88dbbdf), so a host that keeps its clock running costs about 0.25 mW more.
 
 .. list-table:: Static IR drop and full load
@@ -400,8 +405,8 @@ checkout of 88dbbdf), so a host that keeps its clock running costs about 0.25 mW
      - Figure
      - Run
    * - IR drop on the workload
-     - 0.396% at the top, 0.026% in a lane
-     - whole sign-off of both levels, make signoff of a46b5dd
+     - 0.356% at the top, 0.031% in a lane
+     - whole sign-off of both levels, make signoff of a clean checkout of 7eb7795 (IR check)
    * - power at full load: memory test at the fast corner, every SRAM charged a read and a write in
        every cycle
      - 142.16 mW, of which 4.88 mW in the pad cells and 55.26 mW in the SRAMs
@@ -545,8 +550,8 @@ Known limits
 - Every timing figure through an SRAM and the SRAMs' share of power rest on the kit's Liberty views of
   the two macros, at all three corners, and are estimates to that extent. This holds for the thin
   hold above and for the read path, which the kit's slow view puts at 6.4 to 6.6 ns of the 8.68 ns
-  period. On the workload the SRAMs take about 1.2 mW of the 41.45 mW (make signoff of a46b5dd), at
-  full load 55.26 mW of the 142.16 mW (make signoff of a clean checkout of 7eb7795, full-load grid
+  period. On the workload the SRAMs take about 1.2 mW of the 42.03 mW (make signoff of a clean
+  checkout of 7eb7795, power check), at full load 55.26 mW of the 142.16 mW (make signoff of a clean checkout of 7eb7795, full-load grid
   check), charged from the fast view's access energies.
 - Four of the chip's 30 drawn mutants and one of the lane's 30 survive the testbenches (make signoff
   of a46b5dd at both levels). Three of them touch the system: a front-end
