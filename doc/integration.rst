@@ -258,7 +258,7 @@ slow down more than the data pad. At the fast corner they are +1.70, +1.53 and +
 Outputs
 ~~~~~~~
 
-.. list-table:: Output pins into 10 pF, whole sign-off of the chip (make signoff of a46b5dd)
+.. list-table:: Output pins into 10 pF, whole sign-off of the chip (make signoff of a clean checkout of 7eb7795, slack check)
    :header-rows: 1
 
    * - Pins
@@ -267,29 +267,29 @@ Outputs
      - Hold margin
    * - ``tx_gate``, ``tr_switch``, ``status``
      - at most 12 ns from the rising ``clk`` edge at its pin (two-cycle path)
-     - +3.446 ns, ``status``, slow
-     - +2.547 ns, ``tr_switch``, fast
+     - +2.658 ns, ``tr_switch``, slow
+     - +2.469 ns, ``status``, fast
    * - ``hout_valid``, ``hout_data``
      - valid 15 ns before the rising edge of ``hout_clk`` at its pin, held 0 ns after it
-     - +0.665 ns, ``hout_data[3]``, slow
-     - +17.112 ns, ``hout_valid``, fast
+     - +0.662 ns, ``hout_data[3]``, slow
+     - +17.081 ns, ``hout_valid``, fast
 
-On the layout of release 1.2 the host-out setup margin is +0.670 ns (``hout_data[3]``, slow, func
-and mbist) and +1.085 ns in scan shift (``hout_data[7]``), against +0.665 and +1.088 ns above (make
-signoff of 6b4990a). ECO 1 drives no host-out pad from new logic: its logic ends at the report frame's
-bits 3 to 7, two registers ahead of the host-out launch registers, whose paths to the pads are
-unchanged. The pin timing session on that layout reads ``hout_data[3]`` settled 15.846 ns before the
-rising edge of ``hout_clk`` at the slow corner.
+The host-out setup margin is sign-off's ``output_setup`` item of the functional and memory-test modes
+at the slow corner (+1.194 ns typical, +1.472 ns fast), and the other margins are the worst pins of
+the same run's timing reports. In scan shift host-out has +1.077 ns (``hout_data[7]``, Scan shift
+below). The host-out margin is the smallest setup slack of the whole run, ahead of +0.979 ns from
+ping buffer 3's read data into its register. Release 1.2 had +0.670 ns on ``hout_data[3]`` and
++1.085 ns in scan shift (make signoff of 6b4990a).
 
-The pin timing session reports the same paths as times at the pins. On this layout it reads 9 to
-84 ps less margin than sign-off at every output, most on host-out at the slow corner (+0.587 against
-+0.665 ns on ``hout_data[3]``). Both read the same extraction and the same wire capacitance (1.46 fF on
-the launch register's output net); the difference is the load pins. The router's timer, which runs
-the session, takes the upper end of a pin's ``rise_capacitance_range`` in the Liberty (0.0121 pF for
-the ``sg13g2_inv_4`` behind the ``hout_data[3]`` register), where sign-off's timer takes its
-``rise_capacitance`` (0.0108 pF). On the layout of release 1.0 the two agreed within 9 ps; its
-host-out paths were buffered differently and were not compared pin by pin. The times below are the
-session's, the more pessimistic.
+The pin timing session reports the same paths as times at the pins. It was last run on the layout of
+release 1.1, where it read 9 to 84 ps less margin than sign-off at every output, most on host-out at
+the slow corner (+0.587 against +0.665 ns on ``hout_data[3]``, make signoff of a46b5dd). Both read the
+same extraction and the same wire capacitance (1.46 fF on the launch register's output net); the
+difference is the load pins. The router's timer, which runs the session, takes the upper end of a pin's
+``rise_capacitance_range`` in the Liberty (0.0121 pF for the ``sg13g2_inv_4`` behind the
+``hout_data[3]`` register), where sign-off's timer takes its ``rise_capacitance`` (0.0108 pF). On the
+layout of release 1.0 the two agreed within 9 ps; its host-out paths were buffered differently and were
+not compared pin by pin. The times below are the session's, the more pessimistic.
 
 .. list-table:: Output times at the pins (pin timing session on the layout of a46b5dd)
    :header-rows: 1
@@ -321,9 +321,7 @@ session's, the more pessimistic.
 
 Times are taken at the 50% points at the bond pad, with the common part of the clock paths counted
 once. Host-out data therefore change between 17.13 ns (fast) and 18.87 ns (slow) after a rising edge
-of ``hout_clk``, around the middle of its 34.72 ns period. The host-out setup margin is the smallest
-of any pin: in the whole sign-off run only a path inside the top, into the operand network of lane 1,
-has less (+0.552 ns).
+of ``hout_clk``, around the middle of its 34.72 ns period.
 
 The board load moves these figures. With 15 pF and 20 pF on every output instead of 10 pF, the
 slow-corner margins become +0.503 and +0.420 ns on host-out and +2.547 and +1.671 ns on
@@ -341,7 +339,7 @@ reaches every reset pin through the test bypass (make signoff of a46b5dd).
 Scan shift
 ~~~~~~~~~~
 
-.. list-table:: Tester pins in scan shift at 40 ns, whole sign-off of the chip (make signoff of a46b5dd)
+.. list-table:: Tester pins in scan shift at 40 ns, whole sign-off of the chip (outputs: make signoff of a clean checkout of 7eb7795, slack check; inputs: make signoff of a46b5dd)
    :header-rows: 1
 
    * - Pins
@@ -354,8 +352,8 @@ Scan shift
      - +0.59 ns, ``feb_frame``, slow
    * - every output
      - valid 10 ns before the next rising edge, held 0 ns
-     - +1.088 ns, ``hout_data[7]``, slow
-     - +2.375 ns, ``hout_clk``, fast
+     - +1.077 ns, ``hout_data[7]``, slow
+     - +2.425 ns, ``hout_clk``, fast
 
 Chains 2 and 7 end on host-out launch registers, which take the falling edge of ``clk`` in test mode.
 Their outputs (``hout_data[2]`` and ``hout_data[7]``) settle up to 28.7 ns after the rising edge at the
@@ -566,9 +564,9 @@ Known limits
   run from 3.50 mm up to 4.89 mm at the corner pins 36 (``IOVSS``) and 55 (``hout_data[7]``). The
   assembly house must confirm them. The pin timing stops at the bond pad, with the wire, the lead and
   the board lumped into the 10 pF.
-- The pin timing session reads up to 84 ps less output margin than sign-off on this layout, because
-  its timer takes the upper end of the load pins' capacitance ranges (Timing at the pins); its times
-  at the pins are the more pessimistic.
+- The pin timing session read up to 84 ps less output margin than sign-off on the layout of release
+  1.1, because its timer takes the upper end of the load pins' capacitance ranges (Timing at the
+  pins). Its times at the pins are the more pessimistic.
 - The testbench's eight runs take 37.3 to 56 s together, depending on the machine and its load, so the 40 s that
   sign-off asks for is not met on every machine. They took 37.3 s in the chip's sign-off run of
   release 1.1 and 38.1 s in its release run (make signoff of a46b5dd), on a machine that ran the layout
