@@ -541,13 +541,16 @@ part, "Spare cells"), and the chain list and scan procedure follow it.
 Known limits
 ------------
 
-- Hold is thin at the fast corner: +0.073 ns in sign-off (functional and shift modes) and +0.063 ns
-  in the flat timing across the lanes (make signoff of a46b5dd), both on the fitter's data input into
-  the scratch SRAM (``u_fitter.u_engine.sram_din[0]`` to ``A_DIN[0]``). In the memory-test mode the
-  thinnest is +0.092 ns in sign-off. Both rest on the kit's SRAM views.
+- Hold is thin at the fast corner. The worst is in scan shift, from the lockup latch in front of
+  ``u_host_tx.hout_valid`` to its scan input: +0.076 ns in sign-off and +0.057 ns in the flat timing
+  across the lanes. In the functional and memory-test modes the worst is +0.113 ns in sign-off and
+  +0.086 ns in the flat timing, between two registers of ``u_sample`` (make signoff of a clean checkout
+  of 7eb7795, slack check and flat timing). The scratch SRAM's data input, the thinnest of release 1.1
+  at +0.073 ns, has more than these since the SRAM clock taps were aimed again (run record "SRAM clock
+  taps").
 - Every timing figure through an SRAM and the SRAMs' share of power rest on the kit's Liberty views of
-  the two macros, at all three corners, and are estimates to that extent. This holds for the thin
-  hold above and for the read path, which the kit's slow view puts at 6.4 to 6.6 ns of the 8.68 ns
+  the two macros, at all three corners, and are estimates to that extent. This holds for the hold
+  margins at the SRAMs and for the read path, which the kit's slow view puts at 6.4 to 6.6 ns of the 8.68 ns
   period. On the workload the SRAMs take about 1.2 mW of the 42.03 mW (make signoff of a clean
   checkout of 7eb7795, power check), at full load 55.26 mW of the 142.16 mW (make signoff of a clean checkout of 7eb7795, full-load grid
   check), charged from the fast view's access energies.
@@ -567,14 +570,13 @@ Known limits
 - The pin timing session read up to 84 ps less output margin than sign-off on the layout of release
   1.1, because its timer takes the upper end of the load pins' capacitance ranges (Timing at the
   pins). Its times at the pins are the more pessimistic.
-- The testbench's eight runs take 37.3 to 56 s together, depending on the machine and its load, so the 40 s that
-  sign-off asks for is not met on every machine. They took 37.3 s in the chip's sign-off run of
-  release 1.1 and 38.1 s in its release run (make signoff of a46b5dd), on a machine that ran the layout
-  checks at the same time. In make signoff of a clean checkout of f56bef1 on another machine, sign-off's
-  bench check noted 42 s, over the bound, and in make signoff of 6b4990a 48 s for release 1.1's bench
-  and 56 s for the bench patched for ECO 1. On the slower machine of the runs before release 1.1, the
-  same bench needed about 2.5 times as long ("Testbench run time"). The time matters for the netlist
-  simulations and the mutants, not the chip.
+- The testbench's eight runs took 42 s together in the chip's sign-off run of release 2.0, beside the
+  layout checks (make signoff of a clean checkout of 7eb7795, bench check), so the 40 s that sign-off
+  asks for is not met there. Sign-off notes this without failing. The same bench took 37.5 s on an
+  idle machine (mean of three checks of commit 981d386) and 45 to 55 s under the load of other runs
+  (run record "Testbench run time"). In make signoff of 6b4990a, release 1.1's bench took 48 s and
+  the bench patched for ECO 1 56 s. The time matters for the netlist simulations and the mutants, not
+  the chip.
 
 Runs
 ----
