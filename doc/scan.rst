@@ -69,9 +69,9 @@ Sign-off's ``shift`` mode (``constraints/turkana_cvl_shift.sdc``) times shift an
 ``scan_en`` left free, 10 ns input and output delays at the pads (2 ns and 0 ns for hold), and
 ``rst_n`` bounded to one core period.
 
-``runs/signoff.csv`` keeps only the worst slack over the three modes (setup +0.552 ns and hold
-+0.073 ns). The shift figures come from sign-off's slack check, in the whole run of release 1.1 on the
-clean checkout of commit a46b5dd (``runs/release_1_1.rst``):
+``runs/signoff.csv`` keeps only the worst slack over the three modes (setup +0.662 ns and hold
++0.076 ns). The shift figures come from sign-off's slack check, in the whole run of release 2.0 (make
+signoff of a clean checkout of commit 7eb7795):
 
 .. list-table::
    :header-rows: 1
@@ -82,25 +82,26 @@ clean checkout of commit a46b5dd (``runs/release_1_1.rst``):
      - Worst path
    * - output setup
      - slow
-     - +1.088
+     - +1.077
      - ``u_host_tx.hout_valid`` (falling edge) to ``hout_data[7]``
    * - setup
      - slow
-     - +2.417
-     - ``rst_n`` under its 8.68 ns bound, to ``lane_antenna_434/A``
+     - +2.702
+     - ``rst_n`` under its 8.68 ns bound, to ``lane_antenna_577/A``
    * - recovery
      - slow
-     - +3.978
-     - ``rst_n`` to a tracker register (``u_tracker.first_interval[15]``)
+     - +3.552
+     - ``rst_n`` to a ping buffer collar register (``u_sample.g_buffer[0].u_collar.cmp_capture``)
    * - hold
      - fast
-     - +0.073
-     - the fitter's data input into the scratch SRAM (``A_DIN[0]``)
+     - +0.076
+     - the lockup latch ``scan_lockup_24`` to the scan input of ``u_host_tx.hout_valid``
 
 The worst setup is the half-cycle path of the falling-edge host-out registers to their pads, which
 must settle 30 ns after the rising edge. Every path between flops, in shift and in capture, has more
-setup slack than the bound on ``rst_n``, and the worst hold is a functional path into the scratch
-SRAM, not a chain.
+setup slack than the bound on ``rst_n``. The worst hold is the last step of chain 7, from the lockup
+latch in front of the falling-edge ``hout_valid`` register into its scan input, and it is the worst
+hold of the chip over the three modes.
 
 Chains
 ------
