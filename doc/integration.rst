@@ -550,19 +550,19 @@ Known limits
   taps").
 - Every timing figure through an SRAM and the SRAMs' share of power rest on the kit's Liberty views of
   the two macros, at all three corners, and are estimates to that extent. This holds for the hold
-  margins at the SRAMs and for the read path, which the kit's slow view puts at 6.4 to 6.6 ns of the 8.68 ns
-  period. On the workload the SRAMs take about 1.2 mW of the 42.03 mW (make signoff of a clean
-  checkout of 7eb7795, power check), at full load 55.26 mW of the 142.16 mW (make signoff of a clean checkout of 7eb7795, full-load grid
-  check), charged from the fast view's access energies.
-- Four of the chip's 30 drawn mutants and one of the lane's 30 survive the testbenches (make signoff
-  of a46b5dd at both levels). Three of them touch the system: a front-end
-  pointer synchronizer without reset is harmless only because ``clk`` runs through reset,
-  the window close may move by one ``clk`` cycle (so a report's latency is not exact to the cycle),
-  and a stuck-high BIST read enable in a lane turns BIST writes into write-throughs that no compared
-  read sees. The others (``read_count[6]``, the fitter's clock gate held on while idle) change no
-  output. Of the chip's control draw, 18 of 20 are caught; its two survivors, the converter's
-  ``STAGE_TOP`` match inverted for ``top`` and the end test of ``read_lag`` at the same-ping zero lag
-  held at 0, are argued in the verification plan.
+  margins at the SRAMs and for the read path, which the kit's slow view puts at 6.4 to 6.6 ns of the
+  8.68 ns period. On the workload the SRAMs take about 1.2 mW of the 42.03 mW (make signoff of a
+  clean checkout of 7eb7795, power check), at full load 55.26 mW of the 142.16 mW (make signoff of a
+  clean checkout of 7eb7795, full-load grid check), charged from the fast view's access energies.
+- Four of the chip's 30 drawn mutants and one of the lane's 30 survive the testbenches (make signoff of
+  a46b5dd at both levels). Three of them touch the system: a front-end pointer synchronizer without
+  reset is harmless only because ``clk`` runs through reset, the window close may move by one ``clk``
+  cycle (so a report's latency is not exact to the cycle), and a stuck-high BIST read enable in a
+  lane turns BIST writes into write-throughs that no compared read sees. The others
+  (``read_count[6]``, the fitter's clock gate held on while idle) change no output. Of the chip's
+  control draw, 18 of 20 are caught; its two survivors, the converter's ``STAGE_TOP`` match inverted
+  for ``top`` and the end test of ``read_lag`` at the same-ping zero lag held at 0, are argued in the
+  verification plan.
 - The package drawing is not fixed. The pad list assumes a 10 x 10 mm QFN-72 body, and its bond wires
   run from 3.50 mm up to 4.89 mm at the corner pins 36 (``IOVSS``) and 55 (``hout_data[7]``). The
   assembly house must confirm them. The pin timing stops at the bond pad, with the wire, the lead and
@@ -587,29 +587,33 @@ Runs
    * - Run
      - What it is
      - Figures taken here
+   * - make signoff of a clean checkout of 7eb7795
+     - release 2.0: both levels' whole sign-off runs (SIGNOFF PASS) and the layout checks, in a clean
+       checkout of commit 7eb7795, with the chip's timing reports by mode and corner
+     - output margins, host-out margins in scan shift, hold, chip, lane and pad power, drop,
+       full-load power, drop, pad currents and electromigration, scan chain lengths, scan and BIST on
+       the routed netlist, bench time
    * - make signoff of a46b5dd
-     - ``runs/release_1_1.rst``: both levels' whole sign-off runs (SIGNOFF PASS) and the layout checks,
-       in a clean checkout of commit a46b5dd, with the chip's timing reports by mode and corner
-     - every pin margin, hold, chip, lane and pad power, drop, full-load power, drop, pad currents and
-       electromigration, scan and BIST on the routed netlist, mutants, bench time
+     - release 1.1 (run record "Release 1.1"): both levels' whole sign-off runs (SIGNOFF PASS) and the
+       layout checks, in a clean checkout of commit a46b5dd, with the chip's timing reports by mode and
+       corner
+     - input margins, asynchronous inputs, scan-shift input margins, release 1.1's chip power and
+       host-out margin, mutants
    * - make signoff of 6b4990a
-     - ``runs/release_1_2.rst``: the lane's, release 1.1's and the ECO's whole sign-off runs (SIGNOFF
-       PASS) and the layout checks on the ECO's layout, in a clean checkout of commit 6b4990a
-     - the ECO's host-out margins, chip power and scan chain lengths
-   * - pin timing session on the layout of 6b4990a
-     - ``make pin-timing`` on the ECO's routed DEF with the extraction of its sign-off run
-     - the ECO's host-out settle time
-   * - make signoff of f56bef1 on another machine
-     - a clean checkout of commit f56bef1, built and judged by ``make signoff`` on a machine other
-       than that of the release 1.1 runs
-     - bench time (42 s)
+     - release 1.2 (run record "Release 1.2"): the lane's, release 1.1's and the ECO's whole sign-off
+       runs (SIGNOFF PASS) and the layout checks on the ECO's layout, in a clean checkout of commit
+       6b4990a
+     - release 1.2's host-out margins, chip power and bench times
+   * - sign-off of the clean checkout of 88dbbdf
+     - the chip's whole sign-off on release 1.1's layout, with ``hin_clk`` running through the workload
+     - power with the host clock running
    * - pin timing session on the layout of a46b5dd
      - ``scripts/pin_timing.tcl`` in the router (``make pin-timing``), once per mode and corner, on the
        routed DEF with the extraction of that sign-off run, and again at the slow corner with 15 pF and
        20 pF set on every output before the extraction is read
      - times at the pins, transitions, the 15 pF and 20 pF margins
    * - grid check on a routed snapshot before release 1.0
-     - ``runs/power_grid.rst``
+     - run record "Full-load power grid on the routed snapshot"
      - the west-only feed
    * - pad list
      - "Pads and bonding", written from the routed chip
