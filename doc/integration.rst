@@ -174,7 +174,8 @@ Functional and memory-test timing uses only the rising edge of ``clk``. Its fall
 the scan lockup latches (under the one-period bound on crossings) and, in scan shift, the host-out
 launch registers. The duty cycle of ``clk`` therefore enters the functional modes only through the
 cells' minimum pulse widths, which sign-off's pulse-width check meets with at least 2.75 ns to spare
-on each 4.34 ns phase (lane clock pins, slow corner). In scan shift the constraints take 20 ns phases.
+on each 4.34 ns phase (lane clock pins, slow corner, make signoff of a clean checkout of
+7eb7795). In scan shift the constraints take 20 ns phases.
 
 Resets and synchronizers
 ------------------------
@@ -332,9 +333,10 @@ Asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` and ``sync`` are bounded to one core period (8.68 ns) from the pad to their first flops,
-with hold cut. The smallest margins in sign-off are +5.003 ns on ``rst_n`` (slow) and +8.04 ns on
-``sync`` (fast) in the functional modes, and +2.417 ns on ``rst_n`` in scan shift (slow), where it
-reaches every reset pin through the test bypass (make signoff of a46b5dd).
+with hold cut. The smallest margins in sign-off are +5.215 ns on ``rst_n`` (slow) and +8.07 ns on
+``sync`` (fast) in the functional modes, and +2.702 ns on ``rst_n`` in scan shift (slow), where it
+reaches every reset pin through the test bypass (make signoff of a clean checkout of 7eb7795, timing
+reports of the slack check).
 
 Scan shift
 ~~~~~~~~~~
@@ -590,15 +592,14 @@ Runs
    * - make signoff of a clean checkout of 7eb7795
      - release 2.0: both levels' whole sign-off runs (SIGNOFF PASS) and the layout checks, in a clean
        checkout of commit 7eb7795, with the chip's timing reports by mode and corner
-     - output margins, host-out margins in scan shift, hold, chip, lane and pad power, drop,
-       full-load power, drop, pad currents and electromigration, scan chain lengths, scan and BIST on
-       the routed netlist, bench time
+     - output margins, asynchronous inputs, host-out margins in scan shift, hold, pulse width, chip,
+       lane and pad power, drop, full-load power, drop, pad currents and electromigration, scan chain
+       lengths, scan and BIST on the routed netlist, bench time
    * - make signoff of a46b5dd
      - release 1.1 (run record "Release 1.1"): both levels' whole sign-off runs (SIGNOFF PASS) and the
        layout checks, in a clean checkout of commit a46b5dd, with the chip's timing reports by mode and
        corner
-     - input margins, asynchronous inputs, scan-shift input margins, release 1.1's chip power and
-       host-out margin, mutants
+     - input margins, scan-shift input margins, release 1.1's chip power and host-out margin, mutants
    * - make signoff of 6b4990a
      - release 1.2 (run record "Release 1.2"): the lane's, release 1.1's and the ECO's whole sign-off
        runs (SIGNOFF PASS) and the layout checks on the ECO's layout, in a clean checkout of commit
