@@ -229,7 +229,7 @@ An input's setup margin is how much later than its budget the data may arrive, a
 how much earlier than 2 ns after the edge it may change. The last column gives the same as the chip's
 own setup and hold time at its pins.
 
-.. list-table:: Input pins, whole sign-off of the chip (make signoff of a46b5dd)
+.. list-table:: Input pins, whole sign-off of the chip (make signoff of a clean checkout of 7eb7795, timing reports of the slack check)
    :header-rows: 1
 
    * - Pins
@@ -239,22 +239,22 @@ own setup and hold time at its pins.
      - Setup / hold at the pins
    * - ``fea_frame``, ``fea_data`` (``fea_clk``)
      - valid from 94 ns, held to 2 ns
-     - +111.69 ns, ``fea_data[4]``, slow
-     - +1.51 ns, ``fea_data[0]``, slow
-     - 2.64 / 0.49 ns
+     - +110.83 ns, ``fea_data[10]``, slow
+     - +1.41 ns, ``fea_data[9]``, slow
+     - 3.50 / 0.59 ns
    * - ``feb_frame``, ``feb_data`` (``feb_clk``)
      - valid from 94 ns, held to 2 ns
-     - +113.16 ns, ``feb_data[10]``, slow
-     - +0.90 ns, ``feb_frame``, slow
-     - 1.17 / 1.10 ns
+     - +113.19 ns, ``feb_data[0]``, slow
+     - +0.91 ns, ``feb_frame``, slow
+     - 1.14 / 1.09 ns
    * - ``hin_valid``, ``hin_data`` (``hin_clk``)
      - valid from 20 ns, held to 2 ns
-     - +18.72 ns, ``hin_data[3]``, slow
-     - +1.09 ns, ``hin_data[1]``, slow
-     - 1.28 / 0.91 ns
+     - +18.67 ns, ``hin_data[7]``, slow
+     - +1.02 ns, ``hin_data[3]``, slow
+     - 1.33 / 0.98 ns
 
 Note that the inputs' hold margins are smallest at the slow corner, where the clock pad and tree
-slow down more than the data pad. At the fast corner they are +1.70, +1.53 and +1.60 ns.
+slow down more than the data pad. At the fast corner they are +1.69, +1.46 and +1.55 ns.
 
 Outputs
 ~~~~~~~
@@ -341,7 +341,7 @@ reports of the slack check).
 Scan shift
 ~~~~~~~~~~
 
-.. list-table:: Tester pins in scan shift at 40 ns, whole sign-off of the chip (outputs: make signoff of a clean checkout of 7eb7795, slack check; inputs: make signoff of a46b5dd)
+.. list-table:: Tester pins in scan shift at 40 ns, whole sign-off of the chip (make signoff of a clean checkout of 7eb7795, slack check and its timing reports)
    :header-rows: 1
 
    * - Pins
@@ -350,8 +350,8 @@ Scan shift
      - Hold margin
    * - ``scan_en``, ``fea_*``, ``feb_*``, ``hin_*`` inputs
      - valid from 10 ns, held to 2 ns
-     - +7.96 ns, ``scan_en``, slow
-     - +0.59 ns, ``feb_frame``, slow
+     - +8.23 ns, ``scan_en``, slow
+     - +0.42 ns, ``hin_data[3]``, slow
    * - every output
      - valid 10 ns before the next rising edge, held 0 ns
      - +1.077 ns, ``hout_data[7]``, slow
@@ -592,14 +592,14 @@ Runs
    * - make signoff of a clean checkout of 7eb7795
      - release 2.0: both levels' whole sign-off runs (SIGNOFF PASS) and the layout checks, in a clean
        checkout of commit 7eb7795, with the chip's timing reports by mode and corner
-     - output margins, asynchronous inputs, host-out margins in scan shift, hold, pulse width, chip,
-       lane and pad power, drop, full-load power, drop, pad currents and electromigration, scan chain
-       lengths, scan and BIST on the routed netlist, bench time
+     - input and output margins, asynchronous inputs, tester pin margins in scan shift, hold, pulse
+       width, chip, lane and pad power, drop, full-load power, drop, pad currents and
+       electromigration, scan chain lengths, scan and BIST on the routed netlist, bench time
    * - make signoff of a46b5dd
      - release 1.1 (run record "Release 1.1"): both levels' whole sign-off runs (SIGNOFF PASS) and the
        layout checks, in a clean checkout of commit a46b5dd, with the chip's timing reports by mode and
        corner
-     - input margins, scan-shift input margins, release 1.1's chip power and host-out margin, mutants
+     - release 1.1's chip power and host-out margin, mutants
    * - make signoff of 6b4990a
      - release 1.2 (run record "Release 1.2"): the lane's, release 1.1's and the ECO's whole sign-off
        runs (SIGNOFF PASS) and the layout checks on the ECO's layout, in a clean checkout of commit
