@@ -557,14 +557,14 @@ Known limits
   clean checkout of 7eb7795, power check), at full load 55.26 mW of the 142.16 mW (make signoff of a
   clean checkout of 7eb7795, full-load grid check), charged from the fast view's access energies.
 - Four of the chip's 30 drawn mutants and one of the lane's 30 survive the testbenches (make signoff of
-  a46b5dd at both levels). Three of them touch the system: a front-end pointer synchronizer without
-  reset is harmless only because ``clk`` runs through reset, the window close may move by one ``clk``
-  cycle (so a report's latency is not exact to the cycle), and a stuck-high BIST read enable in a
-  lane turns BIST writes into write-throughs that no compared read sees. The others
-  (``read_count[6]``, the fitter's clock gate held on while idle) change no output. Of the chip's
-  control draw, 18 of 20 are caught; its two survivors, the converter's ``STAGE_TOP`` match inverted
-  for ``top`` and the end test of ``read_lag`` at the same-ping zero lag held at 0, are argued in the
-  verification plan.
+  a clean checkout of 7eb7795 at both levels, mutants check). Three of them touch the system: a
+  front-end pointer synchronizer without reset is harmless only because ``clk`` runs through reset,
+  the window close may move by one ``clk`` cycle (so a report's latency is not exact to the cycle),
+  and a stuck-high BIST read enable in a lane turns BIST writes into write-throughs that no compared
+  read sees. The others (``read_count[6]``, the fitter's clock gate held on while idle) change no
+  output. Of the chip's control draw, 18 of 20 are caught; its two survivors, the converter's
+  ``STAGE_TOP`` match inverted for ``top`` and the end test of ``read_lag`` at the same-ping zero lag
+  held at 0, are argued in the verification plan.
 - The package drawing is not fixed. The pad list assumes a 10 x 10 mm QFN-72 body, and its bond wires
   run from 3.50 mm up to 4.89 mm at the corner pins 36 (``IOVSS``) and 55 (``hout_data[7]``). The
   assembly house must confirm them. The pin timing stops at the bond pad, with the wire, the lead and
@@ -594,12 +594,12 @@ Runs
        checkout of commit 7eb7795, with the chip's timing reports by mode and corner
      - input and output margins, asynchronous inputs, tester pin margins in scan shift, hold, pulse
        width, chip, lane and pad power, drop, full-load power, drop, pad currents and
-       electromigration, scan chain lengths, scan and BIST on the routed netlist, bench time
+       electromigration, scan chain lengths, scan and BIST on the routed netlist, mutants, bench time
    * - make signoff of a46b5dd
      - release 1.1 (run record "Release 1.1"): both levels' whole sign-off runs (SIGNOFF PASS) and the
        layout checks, in a clean checkout of commit a46b5dd, with the chip's timing reports by mode and
        corner
-     - release 1.1's chip power and host-out margin, mutants
+     - release 1.1's chip power and host-out margin
    * - make signoff of 6b4990a
      - release 1.2 (run record "Release 1.2"): the lane's, release 1.1's and the ECO's whole sign-off
        runs (SIGNOFF PASS) and the layout checks on the ECO's layout, in a clean checkout of commit
