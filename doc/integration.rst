@@ -89,7 +89,8 @@ alone, the top's ``VDD`` drop rose to 2.25% against its 2.0% share and the west 
 grid on the routed snapshot"; not repeated on a later layout). The current is not shared evenly. The
 west and east pads sit next to the ping buffers and the lanes and carry most of it:
 
-.. list-table:: Core current per supply pad at full load, 142.16 mW (make signoff of a clean checkout of 7eb7795, full-load grid check)
+.. list-table:: Core current per supply pad at full load, 142.16 mW (make signoff of a clean checkout
+   of 7eb7795, full-load grid check)
    :header-rows: 1
 
    * - Side
@@ -229,7 +230,8 @@ An input's setup margin is how much later than its budget the data may arrive, a
 how much earlier than 2 ns after the edge it may change. The last column gives the same as the chip's
 own setup and hold time at its pins.
 
-.. list-table:: Input pins, whole sign-off of the chip (make signoff of a clean checkout of 7eb7795, timing reports of the slack check)
+.. list-table:: Input pins, whole sign-off of the chip (make signoff of a clean checkout of 7eb7795,
+   timing reports of the slack check)
    :header-rows: 1
 
    * - Pins
@@ -259,7 +261,8 @@ slow down more than the data pad. At the fast corner they are +1.69, +1.46 and +
 Outputs
 ~~~~~~~
 
-.. list-table:: Output pins into 10 pF, whole sign-off of the chip (make signoff of a clean checkout of 7eb7795, slack check)
+.. list-table:: Output pins into 10 pF, whole sign-off of the chip (make signoff of a clean checkout of
+   7eb7795, slack check)
    :header-rows: 1
 
    * - Pins
@@ -341,7 +344,8 @@ reports of the slack check).
 Scan shift
 ~~~~~~~~~~
 
-.. list-table:: Tester pins in scan shift at 40 ns, whole sign-off of the chip (make signoff of a clean checkout of 7eb7795, slack check and its timing reports)
+.. list-table:: Tester pins in scan shift at 40 ns, whole sign-off of the chip (make signoff of a clean
+   checkout of 7eb7795, slack check and its timing reports)
    :header-rows: 1
 
    * - Pins
@@ -394,9 +398,9 @@ the spare cells, whose flops are clock sinks:
      - 41.45 mW
      - whole sign-off of the chip, make signoff of a46b5dd
 
-The workload's host clock stops while the bench waits for pings (interface document, "Host
-packets"). On the layout of release 1.1, the workload with ``hin_clk`` running throughout gave 41.71 mW (sign-off of the clean
-checkout of 88dbbdf), so a host that keeps its clock running costs about 0.25 mW more.
+The workload's host clock stops while the bench waits for pings (interface document, "Host packets").
+On the layout of release 1.1, the workload with ``hin_clk`` running throughout gave 41.71 mW (sign-off
+of the clean checkout of 88dbbdf), so a host that keeps its clock running costs about 0.25 mW more.
 
 .. list-table:: Static IR drop and full load
    :header-rows: 1
