@@ -281,16 +281,16 @@ Outputs
 The host-out setup margin is sign-off's ``output_setup`` item of the functional and memory-test modes
 at the slow corner (+1.194 ns typical, +1.472 ns fast), and the other margins are the worst pins of
 the same run's timing reports. In scan shift host-out has +1.077 ns (``hout_data[7]``, Scan shift
-below). The host-out margin is the smallest setup slack of the whole run, ahead of +0.979 ns from
-ping buffer 3's read data into its register. Release 1.2 had +0.670 ns on ``hout_data[3]`` and
+below). The host-out margin is the smallest setup slack of the whole run. The worst path inside the
+chip has +0.979 ns, from ping buffer 3's read data into its register. Release 1.2 had +0.670 ns on ``hout_data[3]`` and
 +1.085 ns in scan shift (make signoff of 6b4990a).
 
-The pin timing session reports the same paths as times at the pins. It was last run on the layout of
-release 1.1, where it read 9 to 84 ps less margin than sign-off at every output, most on host-out at
-the slow corner (+0.587 against +0.665 ns on ``hout_data[3]``, make signoff of a46b5dd). Both read the
-same extraction and the same wire capacitance (1.46 fF on the launch register's output net); the
-difference is the load pins. The router's timer, which runs the session, takes the upper end of a pin's
-``rise_capacitance_range`` in the Liberty (0.0121 pF for the ``sg13g2_inv_4`` behind the
+The pin timing session reports the same paths as times at the pins. Its figures here come from the
+layout of release 1.1, where it read 9 to 84 ps less margin than sign-off at every output, most on
+host-out at the slow corner (+0.587 against +0.665 ns on ``hout_data[3]``, make signoff of a46b5dd).
+Both read the same extraction and the same wire capacitance (1.46 fF on the launch register's output
+net); the difference is the load pins. The router's timer, which runs the session, takes the upper end
+of a pin's ``rise_capacitance_range`` in the Liberty (0.0121 pF for the ``sg13g2_inv_4`` behind the
 ``hout_data[3]`` register), where sign-off's timer takes its ``rise_capacitance`` (0.0108 pF). On the
 layout of release 1.0 the two agreed within 9 ps; its host-out paths were buffered differently and were
 not compared pin by pin. The times below are the session's, the more pessimistic.
