@@ -8,13 +8,13 @@ with the host-out data. The pads and registers are specified in the interface do
 package pins in "Pads and bonding".
 
 Every figure below names the run that measured it, and the runs are listed at the end. The layout
-is that of release 1.2: release 1.1's routed chip with ECO 1, which adds the pairs of the average to
-the velocity report (``runs/eco1.rst``), built and signed off by make signoff in a clean checkout of
-commit 6b4990a (``runs/release_1_2.rst``). ECO 1 is an all-layer ECO, since release 1.1 has no spare
-cells: its 85 new cells stand in free sites of the base layers, and every released cell keeps its
-place. It moves no timing figure by more than 5 ps and the power by 0.07 mW, so figures that it
-leaves within that are those of release 1.1 (make signoff of a46b5dd, ``runs/release_1_1.rst``) and
-say so. A few figures come from the layout of release 1.0 and say so.
+is that of release 2.0 (commit 7eb7795), built from the RTL and judged by make signoff in a clean
+checkout of that commit. It keeps the die, package and pads of release 1.2. ECO 1, which adds the
+pairs of the average to the velocity report, is part of the RTL, where release 1.2 patched it onto
+release 1.1's routed chip. Both levels carry spare cells for later metal-only changes (Metal-only
+changes below), which stay off the scan chains. Release 2.0 is placed and routed afresh, so a figure
+that its run did not measure comes from an earlier layout and names that run: release 1.2 (make
+signoff of 6b4990a), release 1.1 (make signoff of a46b5dd) or, for a few, release 1.0.
 
 Board
 -----
@@ -85,28 +85,29 @@ these ranges at the die, since nothing was timed outside them.
 
 The core grid was checked with each supply net fed at all four of its pads. Fed at the west pads
 alone, the top's ``VDD`` drop rose to 2.25% against its 2.0% share and the west ``VSS`` pad carried
-0.93 of its rating (grid check on a routed snapshot before release 1.0, ``runs/power_grid.rst``; not
-repeated on the layout of release 1.1, whose full-load pad currents are within 0.01 mA of it). The current is not shared evenly. The west and
-east pads sit next to the ping buffers and the lanes and carry most of it:
+0.93 of its rating (grid check on a routed snapshot before release 1.0, run record "Full-load power
+grid on the routed snapshot"; not repeated on a later layout). The current is not shared evenly. The
+west and east pads sit next to the ping buffers and the lanes and carry most of it:
 
-.. list-table:: Core current per supply pad at full load, 141.81 mW (make signoff of a46b5dd)
+.. list-table:: Core current per supply pad at full load, 142.16 mW (make signoff of a clean checkout
+   of 7eb7795, full-load grid check)
    :header-rows: 1
 
    * - Side
      - ``VDD``
      - ``VSS``
    * - west
-     - 42.96 mA
-     - 39.14 mA
+     - 43.08 mA
+     - 39.25 mA
    * - south
-     - 11.78 mA
-     - 12.02 mA
+     - 11.80 mA
+     - 12.04 mA
    * - east
-     - 42.34 mA
-     - 47.20 mA
+     - 42.44 mA
+     - 47.31 mA
    * - north
-     - 6.65 mA
-     - 5.39 mA
+     - 6.67 mA
+     - 5.40 mA
 
 The kit rates no pad cell for current. We rated the supply pads from the narrowest section of their
 own metal at 880 mA (``sg13g2_IOPadVdd``) and 110 mA (``sg13g2_IOPadVss``), so the east ``VSS`` pad is
@@ -174,7 +175,8 @@ Functional and memory-test timing uses only the rising edge of ``clk``. Its fall
 the scan lockup latches (under the one-period bound on crossings) and, in scan shift, the host-out
 launch registers. The duty cycle of ``clk`` therefore enters the functional modes only through the
 cells' minimum pulse widths, which sign-off's pulse-width check meets with at least 2.75 ns to spare
-on each 4.34 ns phase (lane clock pins, slow corner). In scan shift the constraints take 20 ns phases.
+on each 4.34 ns phase (lane clock pins, slow corner, make signoff of a clean checkout of
+7eb7795). In scan shift the constraints take 20 ns phases.
 
 Resets and synchronizers
 ------------------------
@@ -228,7 +230,8 @@ An input's setup margin is how much later than its budget the data may arrive, a
 how much earlier than 2 ns after the edge it may change. The last column gives the same as the chip's
 own setup and hold time at its pins.
 
-.. list-table:: Input pins, whole sign-off of the chip (make signoff of a46b5dd)
+.. list-table:: Input pins, whole sign-off of the chip (make signoff of a clean checkout of 7eb7795,
+   timing reports of the slack check)
    :header-rows: 1
 
    * - Pins
@@ -238,27 +241,28 @@ own setup and hold time at its pins.
      - Setup / hold at the pins
    * - ``fea_frame``, ``fea_data`` (``fea_clk``)
      - valid from 94 ns, held to 2 ns
-     - +111.69 ns, ``fea_data[4]``, slow
-     - +1.51 ns, ``fea_data[0]``, slow
-     - 2.64 / 0.49 ns
+     - +110.83 ns, ``fea_data[10]``, slow
+     - +1.41 ns, ``fea_data[9]``, slow
+     - 3.50 / 0.59 ns
    * - ``feb_frame``, ``feb_data`` (``feb_clk``)
      - valid from 94 ns, held to 2 ns
-     - +113.16 ns, ``feb_data[10]``, slow
-     - +0.90 ns, ``feb_frame``, slow
-     - 1.17 / 1.10 ns
+     - +113.19 ns, ``feb_data[0]``, slow
+     - +0.91 ns, ``feb_frame``, slow
+     - 1.14 / 1.09 ns
    * - ``hin_valid``, ``hin_data`` (``hin_clk``)
      - valid from 20 ns, held to 2 ns
-     - +18.72 ns, ``hin_data[3]``, slow
-     - +1.09 ns, ``hin_data[1]``, slow
-     - 1.28 / 0.91 ns
+     - +18.67 ns, ``hin_data[7]``, slow
+     - +1.02 ns, ``hin_data[3]``, slow
+     - 1.33 / 0.98 ns
 
 Note that the inputs' hold margins are smallest at the slow corner, where the clock pad and tree
-slow down more than the data pad. At the fast corner they are +1.70, +1.53 and +1.60 ns.
+slow down more than the data pad. At the fast corner they are +1.69, +1.46 and +1.55 ns.
 
 Outputs
 ~~~~~~~
 
-.. list-table:: Output pins into 10 pF, whole sign-off of the chip (make signoff of a46b5dd)
+.. list-table:: Output pins into 10 pF, whole sign-off of the chip (make signoff of a clean checkout of
+   7eb7795, slack check)
    :header-rows: 1
 
    * - Pins
@@ -267,29 +271,29 @@ Outputs
      - Hold margin
    * - ``tx_gate``, ``tr_switch``, ``status``
      - at most 12 ns from the rising ``clk`` edge at its pin (two-cycle path)
-     - +3.446 ns, ``status``, slow
-     - +2.547 ns, ``tr_switch``, fast
+     - +2.658 ns, ``tr_switch``, slow
+     - +2.469 ns, ``status``, fast
    * - ``hout_valid``, ``hout_data``
      - valid 15 ns before the rising edge of ``hout_clk`` at its pin, held 0 ns after it
-     - +0.665 ns, ``hout_data[3]``, slow
-     - +17.112 ns, ``hout_valid``, fast
+     - +0.662 ns, ``hout_data[3]``, slow
+     - +17.081 ns, ``hout_valid``, fast
 
-On the layout of release 1.2 the host-out setup margin is +0.670 ns (``hout_data[3]``, slow, func
-and mbist) and +1.085 ns in scan shift (``hout_data[7]``), against +0.665 and +1.088 ns above (make
-signoff of 6b4990a). ECO 1 drives no host-out pad from new logic: its logic ends at the report frame's
-bits 3 to 7, two registers ahead of the host-out launch registers, whose paths to the pads are
-unchanged. The pin timing session on that layout reads ``hout_data[3]`` settled 15.846 ns before the
-rising edge of ``hout_clk`` at the slow corner.
+The host-out setup margin is sign-off's ``output_setup`` item of the functional and memory-test modes
+at the slow corner (+1.194 ns typical, +1.472 ns fast), and the other margins are the worst pins of
+the same run's timing reports. In scan shift host-out has +1.077 ns (``hout_data[7]``, Scan shift
+below). The host-out margin is the smallest setup slack of the whole run. The worst path inside the
+chip has +0.979 ns, from ping buffer 3's read data into its register. Release 1.2 had +0.670 ns on ``hout_data[3]`` and
++1.085 ns in scan shift (make signoff of 6b4990a).
 
-The pin timing session reports the same paths as times at the pins. On this layout it reads 9 to
-84 ps less margin than sign-off at every output, most on host-out at the slow corner (+0.587 against
-+0.665 ns on ``hout_data[3]``). Both read the same extraction and the same wire capacitance (1.46 fF on
-the launch register's output net); the difference is the load pins. The router's timer, which runs
-the session, takes the upper end of a pin's ``rise_capacitance_range`` in the Liberty (0.0121 pF for
-the ``sg13g2_inv_4`` behind the ``hout_data[3]`` register), where sign-off's timer takes its
-``rise_capacitance`` (0.0108 pF). On the layout of release 1.0 the two agreed within 9 ps; its
-host-out paths were buffered differently and were not compared pin by pin. The times below are the
-session's, the more pessimistic.
+The pin timing session reports the same paths as times at the pins. Its figures here come from the
+layout of release 1.1, where it read 9 to 84 ps less margin than sign-off at every output, most on
+host-out at the slow corner (+0.587 against +0.665 ns on ``hout_data[3]``, make signoff of a46b5dd).
+Both read the same extraction and the same wire capacitance (1.46 fF on the launch register's output
+net); the difference is the load pins. The router's timer, which runs the session, takes the upper end
+of a pin's ``rise_capacitance_range`` in the Liberty (0.0121 pF for the ``sg13g2_inv_4`` behind the
+``hout_data[3]`` register), where sign-off's timer takes its ``rise_capacitance`` (0.0108 pF). On the
+layout of release 1.0 the two agreed within 9 ps; its host-out paths were buffered differently and were
+not compared pin by pin. The times below are the session's, the more pessimistic.
 
 .. list-table:: Output times at the pins (pin timing session on the layout of a46b5dd)
    :header-rows: 1
@@ -321,9 +325,7 @@ session's, the more pessimistic.
 
 Times are taken at the 50% points at the bond pad, with the common part of the clock paths counted
 once. Host-out data therefore change between 17.13 ns (fast) and 18.87 ns (slow) after a rising edge
-of ``hout_clk``, around the middle of its 34.72 ns period. The host-out setup margin is the smallest
-of any pin: in the whole sign-off run only a path inside the top, into the operand network of lane 1,
-has less (+0.552 ns).
+of ``hout_clk``, around the middle of its 34.72 ns period.
 
 The board load moves these figures. With 15 pF and 20 pF on every output instead of 10 pF, the
 slow-corner margins become +0.503 and +0.420 ns on host-out and +2.547 and +1.671 ns on
@@ -334,14 +336,16 @@ Asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` and ``sync`` are bounded to one core period (8.68 ns) from the pad to their first flops,
-with hold cut. The smallest margins in sign-off are +5.003 ns on ``rst_n`` (slow) and +8.04 ns on
-``sync`` (fast) in the functional modes, and +2.417 ns on ``rst_n`` in scan shift (slow), where it
-reaches every reset pin through the test bypass (make signoff of a46b5dd).
+with hold cut. The smallest margins in sign-off are +5.215 ns on ``rst_n`` (slow) and +8.07 ns on
+``sync`` (fast) in the functional modes, and +2.702 ns on ``rst_n`` in scan shift (slow), where it
+reaches every reset pin through the test bypass (make signoff of a clean checkout of 7eb7795, timing
+reports of the slack check).
 
 Scan shift
 ~~~~~~~~~~
 
-.. list-table:: Tester pins in scan shift at 40 ns, whole sign-off of the chip (make signoff of a46b5dd)
+.. list-table:: Tester pins in scan shift at 40 ns, whole sign-off of the chip (make signoff of a clean
+   checkout of 7eb7795, slack check and its timing reports)
    :header-rows: 1
 
    * - Pins
@@ -350,12 +354,12 @@ Scan shift
      - Hold margin
    * - ``scan_en``, ``fea_*``, ``feb_*``, ``hin_*`` inputs
      - valid from 10 ns, held to 2 ns
-     - +7.96 ns, ``scan_en``, slow
-     - +0.59 ns, ``feb_frame``, slow
+     - +8.23 ns, ``scan_en``, slow
+     - +0.42 ns, ``hin_data[3]``, slow
    * - every output
      - valid 10 ns before the next rising edge, held 0 ns
-     - +1.088 ns, ``hout_data[7]``, slow
-     - +2.375 ns, ``hout_clk``, fast
+     - +1.077 ns, ``hout_data[7]``, slow
+     - +2.425 ns, ``hout_clk``, fast
 
 Chains 2 and 7 end on host-out launch registers, which take the falling edge of ``clk`` in test mode.
 Their outputs (``hout_data[2]`` and ``hout_data[7]``) settle up to 28.7 ns after the rising edge at the
@@ -365,7 +369,8 @@ Power
 -----
 
 Sign-off takes power at the typical corner on the activity of the testbench's workload run, and
-counts each lane with the power of the lane's own sign-off run (make signoff of a46b5dd):
+counts each lane with the power of the lane's own sign-off run. The figures of release 2.0 include
+the spare cells, whose flops are clock sinks:
 
 .. list-table:: Power on the workload, typical corner
    :header-rows: 1
@@ -373,25 +378,29 @@ counts each lane with the power of the lane's own sign-off run (make signoff of 
    * - Part
      - Power
      - Run
-   * - top logic, with 5.40 mW of clock tree and 0.015 mW in the ping buffers and scratch SRAM
-     - 16.84 mW
-     - whole sign-off of the chip, make signoff of a46b5dd
+   * - top logic with its spare cells, with 5.34 mW of clock tree and 0.015 mW in the ping buffers
+       and scratch SRAM
+     - 17.20 mW
+     - whole sign-off of the chip, make signoff of a clean checkout of 7eb7795 (power check)
    * - pad cells, without the board loads
      - 3.58 mW
-     - whole sign-off of the chip, make signoff of a46b5dd
-   * - each lane, with 0.30 mW in its bank SRAM
-     - 5.26 mW, 21.03 mW for four
-     - whole sign-off of the lane, make signoff of a46b5dd
-   * - chip
-     - 41.45 mW
-     - whole sign-off of the chip, make signoff of a46b5dd
-   * - chip with ECO 1 (release 1.2), 5.42 mW of it in the clock tree
+     - whole sign-off of the chip, make signoff of a clean checkout of 7eb7795 (power check)
+   * - each lane with its spare cells, with 0.30 mW in its bank SRAM
+     - 5.31 mW, 21.26 mW for four
+     - whole sign-off of the lane, make signoff of a clean checkout of 7eb7795 (power check)
+   * - chip, release 2.0
+     - 42.03 mW
+     - whole sign-off of the chip, make signoff of a clean checkout of 7eb7795 (power check)
+   * - chip, release 1.2 (ECO 1 on release 1.1's layout)
      - 41.52 mW
      - whole sign-off of the ECO's chip, make signoff of 6b4990a
+   * - chip, release 1.1
+     - 41.45 mW
+     - whole sign-off of the chip, make signoff of a46b5dd
 
-The workload's host clock stops while the bench waits for pings (``doc/interface_packets.rst``). On
-the same layout, the workload with ``hin_clk`` running throughout gave 41.71 mW (sign-off of the clean
-checkout of 88dbbdf), so a host that keeps its clock running costs about 0.25 mW more.
+The workload's host clock stops while the bench waits for pings (interface document, "Host packets").
+On the layout of release 1.1, the workload with ``hin_clk`` running throughout gave 41.71 mW (sign-off
+of the clean checkout of 88dbbdf), so a host that keeps its clock running costs about 0.25 mW more.
 
 .. list-table:: Static IR drop and full load
    :header-rows: 1
@@ -400,19 +409,19 @@ checkout of 88dbbdf), so a host that keeps its clock running costs about 0.25 mW
      - Figure
      - Run
    * - IR drop on the workload
-     - 0.396% at the top, 0.026% in a lane
-     - whole sign-off of both levels, make signoff of a46b5dd
+     - 0.356% at the top, 0.031% in a lane
+     - whole sign-off of both levels, make signoff of a clean checkout of 7eb7795 (IR check)
    * - power at full load: memory test at the fast corner, every SRAM charged a read and a write in
        every cycle
-     - 141.81 mW, of which 4.88 mW in the pad cells and 55.26 mW in the SRAMs
-     - make signoff of a46b5dd (full-load grid check)
+     - 142.16 mW, of which 4.88 mW in the pad cells and 55.26 mW in the SRAMs
+     - make signoff of a clean checkout of 7eb7795 (full-load grid check)
    * - IR drop at full load
-     - ``VDD`` 1.170% at the top and 1.295% with the lane's own, ``VSS`` 0.848% and 0.989%
-     - make signoff of a46b5dd (full-load grid check)
+     - ``VDD`` 1.132% at the top and 1.273% with the lane's own, ``VSS`` 0.729% and 0.891%
+     - make signoff of a clean checkout of 7eb7795 (full-load grid check)
    * - electromigration at full load
-     - worst Metal5 at 0.27 of the kit's DC limit, worst via at 0.11, worst supply pad (east ``VSS``)
-       at 0.43 of its rating
-     - make signoff of a46b5dd (full-load grid check)
+     - worst Metal5 at 0.27 of the kit's DC limit, worst via (``TopVia2``) at 0.11, worst supply pad
+       (east ``VSS``) at 0.43 of its rating
+     - make signoff of a clean checkout of 7eb7795 (full-load grid check)
 
 The full-load figure is an upper bound for the SRAMs, since no March C- cycle does a read
 and a write, and it is the load for which the grid and the supply pads were sized. Neither figure
@@ -426,10 +435,11 @@ Host software
 - The latency of a velocity report is not fixed to the cycle. Software must wait for the packet and
   not count ``hout_clk`` periods.
 - Byte 15 of a velocity report carries the ping pairs of the fitted average (1 to 16) in bits 7:3
-  and the bottom cell in bits 2:0, so software can weight each velocity by its pairs. This comes
-  with ECO 1 (release 1.2). A chip of release 1.1 sends 0 in bits 7:3, which software can take as
-  the mark of the older chip. The pairs are those that the sequencer held for the average, not the
-  ``AVG_N`` register as last written (``doc/interface_packets.rst``, Velocity report).
+  and the bottom cell in bits 2:0, so software can weight each velocity by its pairs. The field is
+  part of the design's RTL from release 2.0 on, as ECO 1 added it to release 1.2. A chip of release
+  1.1 sends 0 in bits 7:3, which software can take as the mark of the older chip. The pairs are
+  those that the sequencer held for the average, not the ``AVG_N`` register as last written
+  (interface document, "Velocity report").
 - A BIST run is accepted only between averages. Start it with ``COMMAND.BIST_START``, wait for
   ``STATUS.BIST_DONE`` and read ``BIST_RESULT``. The ``status`` pad shows the aggregate pass after a run.
 - Changing the window start, interval or shift restarts averaging: the next ping only fills the ping
@@ -441,11 +451,12 @@ Test
 - Scan: ``test_mode`` = 1 switches every domain to ``clk`` and takes every reset from the ``rst_n`` pad,
   which must be held high while shifting. Eight chains of at most 1,200 flops run from
   ``fea_data[7:0]`` to ``hout_data[7:0]``. Shift at up to 25 MHz with ``scan_en`` = 1, capture with
-  ``scan_en`` = 0. The chains hold 1,183 to 1,198 flops each (chain 6 took ECO 1's ten new flops) and
-  were shifted on the routed netlist (make signoff of 6b4990a).
+  ``scan_en`` = 0. The chains hold 1,186 to 1,189 flops each, with the spare flops left out, and
+  were shifted on the routed netlist (make signoff of a clean checkout of 7eb7795, netlist checks and
+  scan simulation).
 - Memory test: one March C- run tests all nine SRAMs in parallel at 115.2 MHz. It took 5,152 cycles in
   the testbench and 5,150 to 5,152 cycles from the start to the ``status`` pad on the routed netlist,
-  over 13 start phases (make signoff of a46b5dd).
+  over 13 start phases (make signoff of a clean checkout of 7eb7795, memory test simulation).
 
 Metal-only changes
 ------------------
@@ -478,8 +489,10 @@ reaches all four lanes through the chip's GDS merge, so the chip is reviewed wit
 The change is made on the level's routed database in a router session with the flow's settings
 (``make top-script SCRIPT=... IN_DB=build/flow/top/final.odb``, or ``lane-script``):
 
-1. Write the patch from the changed RTL as for ECO 1 (its cones from a synthesis that may use only
-   the spare types), and map each new cell onto a free spare of its type near its cone.
+1. Write the patch from the changed RTL with ``scripts/eco_patch.py``, as ``make spare-remap`` does
+   for ECO 1: the cones of the changed registers are taken from a synthesis that may use only the
+   spare types and the tie cells, against a synthesis of the released RTL. Map each new cell onto a
+   free spare of its type near its cone.
 2. Find the spares by query. A spare is named ``spare_<island>_<index>``, its master gives its type,
    and it is free while its output has no net:
 
@@ -534,18 +547,22 @@ part, "Spare cells"), and the chain list and scan procedure follow it.
 Known limits
 ------------
 
-- Hold is thin at the fast corner: +0.073 ns in sign-off (functional and shift modes) and +0.063 ns
-  in the flat timing across the lanes (make signoff of a46b5dd), both on the fitter's data input into
-  the scratch SRAM (``u_fitter.u_engine.sram_din[0]`` to ``A_DIN[0]``). In the memory-test mode the
-  thinnest is +0.092 ns in sign-off. Both rest on the kit's SRAM views.
+- Hold is thin at the fast corner. The worst is in scan shift, from the lockup latch in front of
+  ``u_host_tx.hout_valid`` to its scan input: +0.076 ns in sign-off and +0.057 ns in the flat timing
+  across the lanes. In the functional and memory-test modes the worst is +0.113 ns in sign-off and
+  +0.086 ns in the flat timing, between two registers of ``u_sample`` (make signoff of a clean checkout
+  of 7eb7795, slack check and flat timing). The scratch SRAM's data input, the thinnest of release 1.1
+  at +0.073 ns, has more than these since the SRAM clock taps were aimed again (run record "SRAM clock
+  taps").
 - Every timing figure through an SRAM and the SRAMs' share of power rest on the kit's Liberty views of
-  the two macros, at all three corners, and are estimates to that extent. This holds for the thin
-  hold above and for the read path, which the kit's slow view puts at 6.4 to 6.6 ns of the 8.68 ns
-  period. On the workload the SRAMs take about 1.2 mW of the 41.45 mW, at full load 55.26 mW of the
-  141.81 mW, charged from the fast view's access energies.
-- Four of the chip's 30 drawn mutants and one of the lane's 30 survive the testbenches (make signoff
-  of a46b5dd at both levels). Three of them touch the system: a front-end
-  pointer synchronizer without reset is harmless only because ``clk`` runs through reset,
+  the two macros, at all three corners, and are estimates to that extent. This holds for the hold
+  margins at the SRAMs and for the read path, which the kit's slow view puts at 6.4 to 6.6 ns of the
+  8.68 ns period. On the workload the SRAMs take about 1.2 mW of the 42.03 mW (make signoff of a
+  clean checkout of 7eb7795, power check), at full load 55.26 mW of the 142.16 mW (make signoff of a
+  clean checkout of 7eb7795, full-load grid check), charged from the fast view's access energies.
+- Four of the chip's 30 drawn mutants and one of the lane's 30 survive the testbenches (make signoff of
+  a clean checkout of 7eb7795 at both levels, mutants check). Three of them touch the system: a
+  front-end pointer synchronizer without reset is harmless only because ``clk`` runs through reset,
   the window close may move by one ``clk`` cycle (so a report's latency is not exact to the cycle),
   and a stuck-high BIST read enable in a lane turns BIST writes into write-throughs that no compared
   read sees. The others (``read_count[6]``, the fitter's clock gate held on while idle) change no
@@ -556,17 +573,16 @@ Known limits
   run from 3.50 mm up to 4.89 mm at the corner pins 36 (``IOVSS``) and 55 (``hout_data[7]``). The
   assembly house must confirm them. The pin timing stops at the bond pad, with the wire, the lead and
   the board lumped into the 10 pF.
-- The pin timing session reads up to 84 ps less output margin than sign-off on this layout, because
-  its timer takes the upper end of the load pins' capacitance ranges (Timing at the pins); its times
-  at the pins are the more pessimistic.
-- The testbench's eight runs take 37.3 to 56 s together, depending on the machine and its load, so the 40 s that
-  sign-off asks for is not met on every machine. They took 37.3 s in the chip's sign-off run of
-  release 1.1 and 38.1 s in its release run (make signoff of a46b5dd), on a machine that ran the layout
-  checks at the same time. In make signoff of a clean checkout of f56bef1 on another machine, sign-off's
-  bench check noted 42 s, over the bound, and in make signoff of 6b4990a 48 s for release 1.1's bench
-  and 56 s for the bench patched for ECO 1. On the slower machine of the runs before release 1.1, the
-  same bench needed about 2.5 times as long ("Testbench run time"). The time matters for the netlist
-  simulations and the mutants, not the chip.
+- The pin timing session read up to 84 ps less output margin than sign-off on the layout of release
+  1.1, because its timer takes the upper end of the load pins' capacitance ranges (Timing at the
+  pins). Its times at the pins are the more pessimistic.
+- The testbench's eight runs took 42 s together in the chip's sign-off run of release 2.0, beside the
+  layout checks (make signoff of a clean checkout of 7eb7795, bench check), so the 40 s that sign-off
+  asks for is not met there. Sign-off notes this without failing. The same bench took 37.5 s on an
+  idle machine (mean of three checks of commit 981d386) and 45 to 55 s under the load of other runs
+  (run record "Testbench run time"). In make signoff of 6b4990a, release 1.1's bench took 48 s and
+  the bench patched for ECO 1 56 s. The time matters for the netlist simulations and the mutants, not
+  the chip.
 
 Runs
 ----
@@ -577,29 +593,32 @@ Runs
    * - Run
      - What it is
      - Figures taken here
+   * - make signoff of a clean checkout of 7eb7795
+     - release 2.0: both levels' whole sign-off runs (SIGNOFF PASS) and the layout checks, in a clean
+       checkout of commit 7eb7795, with the chip's timing reports by mode and corner
+     - input and output margins, asynchronous inputs, tester pin margins in scan shift, hold, pulse
+       width, chip, lane and pad power, drop, full-load power, drop, pad currents and
+       electromigration, scan chain lengths, scan and BIST on the routed netlist, mutants, bench time
    * - make signoff of a46b5dd
-     - ``runs/release_1_1.rst``: both levels' whole sign-off runs (SIGNOFF PASS) and the layout checks,
-       in a clean checkout of commit a46b5dd, with the chip's timing reports by mode and corner
-     - every pin margin, hold, chip, lane and pad power, drop, full-load power, drop, pad currents and
-       electromigration, scan and BIST on the routed netlist, mutants, bench time
+     - release 1.1 (run record "Release 1.1"): both levels' whole sign-off runs (SIGNOFF PASS) and the
+       layout checks, in a clean checkout of commit a46b5dd, with the chip's timing reports by mode and
+       corner
+     - release 1.1's chip power and host-out margin
    * - make signoff of 6b4990a
-     - ``runs/release_1_2.rst``: the lane's, release 1.1's and the ECO's whole sign-off runs (SIGNOFF
-       PASS) and the layout checks on the ECO's layout, in a clean checkout of commit 6b4990a
-     - the ECO's host-out margins, chip power and scan chain lengths
-   * - pin timing session on the layout of 6b4990a
-     - ``make pin-timing`` on the ECO's routed DEF with the extraction of its sign-off run
-     - the ECO's host-out settle time
-   * - make signoff of f56bef1 on another machine
-     - a clean checkout of commit f56bef1, built and judged by ``make signoff`` on a machine other
-       than that of the release 1.1 runs
-     - bench time (42 s)
+     - release 1.2 (run record "Release 1.2"): the lane's, release 1.1's and the ECO's whole sign-off
+       runs (SIGNOFF PASS) and the layout checks on the ECO's layout, in a clean checkout of commit
+       6b4990a
+     - release 1.2's host-out margins, chip power and bench times
+   * - sign-off of the clean checkout of 88dbbdf
+     - the chip's whole sign-off on release 1.1's layout, with ``hin_clk`` running through the workload
+     - power with the host clock running
    * - pin timing session on the layout of a46b5dd
      - ``scripts/pin_timing.tcl`` in the router (``make pin-timing``), once per mode and corner, on the
        routed DEF with the extraction of that sign-off run, and again at the slow corner with 15 pF and
        20 pF set on every output before the extraction is read
      - times at the pins, transitions, the 15 pF and 20 pF margins
    * - grid check on a routed snapshot before release 1.0
-     - ``runs/power_grid.rst``
+     - run record "Full-load power grid on the routed snapshot"
      - the west-only feed
    * - pad list
      - "Pads and bonding", written from the routed chip
