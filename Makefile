@@ -298,6 +298,35 @@ $(TOP)/final.gds: $(TOP)/merged.gds $(TOP)/sealring.gds flow/top/fill.py
 	klayout -zz -r flow/top/fill.py -rd in_gds=$(TOP)/merged.gds -rd seal_gds=$(TOP)/sealring.gds \
 	-rd top_name=turkana_cvl -rd out_gds=$@ > $(TOP)/fill.log 2>&1 || { tail -20 $(TOP)/fill.log; exit 1; }
 
+# ECO 2
+# FAIL_RUN and the bottom-lost status choice, made in metal alone on release
+# 2.0's spare cells. The change is a patch on copies of the released sources,
+# so that rtl/, tb/ and model/ still build release 2.0, and a stage on the
+# chip's routed database.
+ECO := $(BUILD)/eco2
+ECO_SRC := build/eco2/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*/*.sv model/*.py tests/cases/* \
+  tests/unit/*/*))
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+$(ECO_SRC)/sources.sum: $(ECO_COPIED) $(ECO_PATCHES) FORCE
+	$(call content,$(ECO_PATCHES))
+
+# The expected values of the bench come from the patched model.
+$(ECO_SRC)/applied: $(ECO_SRC)/sources.sum
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases tests/unit $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	if [ -n "$(filter eco/bench.patch,$(ECO_PATCHES))" ]; then \
+	  cd $(ECO_SRC) && python3 tests/cases/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }; fi
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+
 # EQUIVALENCE
 # Scan enable is held at 0 and the lane's scan output is taken off. At the top
 # test_mode is held at 0 as well, since the host-out pads carry the chain ends
