@@ -94,6 +94,7 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 # Islands of one fixed mix on a regular pitch over each level's rows, at half
 # pitch where the chip's control logic sits. The plan derives the mix, the
 # pitches and the figures that the checks compare against.
+SPARES := build/spares
 SPARE_MIX := sg13g2_sdfrbpq_1 2 sg13g2_inv_1 5 sg13g2_nand2_1 3 sg13g2_nor2_1 2 \
   sg13g2_a22oi_1 3 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1
 SPARE_PITCH_lane := 150
@@ -327,6 +328,70 @@ $(ECO_SRC)/applied: $(ECO_SRC)/sources.sum
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied
 
+# The patched RTL is synthesized as release 2.0's was. Its netlist is the
+# reference of the ECO's equivalence check.
+$(ECO)/synth.sum: $(ECO_SRC)/applied $(SDC) tools/synth.tcl $(FLOW_COMMON) FORCE
+	$(call content,$(DONT_USE))
+
+$(ECO)/synth.v: $(ECO)/synth.sum
+	SYNTH_TOP=turkana_cvl SYNTH_BLACKBOX=cvl_lane SYNTH_SOURCES="$(ECO_RTL)" \
+	SYNTH_SDC=constraints/turkana_cvl_flow.sdc SYNTH_OUT=$(@D) \
+	SYNTH_DONT_USE="$(DONT_USE)" LIB_STDCELL_SLOW=$(word 1,$(LIBS_slow)) \
+	LIB_MACROS_SLOW="$(wordlist 2,4,$(LIBS_slow))" \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# The patch: what ECO 2 adds between nets of the released chip, synthesized
+# from the spare types and the tie cells alone.
+$(ECO)/delta/synth.v: eco/eco2_delta.sv eco/eco2_delta.sdc $(SPARES)/dont_use.txt tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=eco2_delta SYNTH_BLACKBOX= SYNTH_SOURCES=eco/eco2_delta.sv \
+	SYNTH_SDC=eco/eco2_delta.sdc SYNTH_OUT=$(@D) \
+	SYNTH_DONT_USE="$(DONT_USE) $$(cat $(SPARES)/dont_use.txt)" LIB_STDCELL_SLOW=$(word 1,$(LIBS_slow)) \
+	LIB_MACROS_SLOW= $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(ECO)/patch.tcl: $(ECO)/delta/synth.v eco/eco2_cuts.txt scripts/eco_delta.py scripts/eco_patch.py
+	python3 scripts/eco_delta.py --netlist $< --cuts eco/eco2_cuts.txt --liberty $(word 1,$(LIBS_slow)) --out $@
+
+# The stage works on release 2.0's routed chip: the patch's cells become free
+# spares near their cones, and only the nets that gain or lose a pin are
+# routed again. No cell is added, moved or resized.
+ECO_ENV = $(TOP_CORNERS) CORE_CLOCK=u_pad_clk/p2c
+
+$(ECO)/eco.sum: $(TOP)/final.odb $(TOP)/chains.txt $(ECO)/patch.tcl flow/eco2.tcl flow/top/corners.tcl \
+  $(SDC) $(FLOW_COMMON) FORCE
+	$(call content,$(ECO_ENV))
+
+$(ECO)/final.odb: $(ECO)/eco.sum
+	$(ECO_ENV) IN_DB=$(TOP)/final.odb IN_CHAINS=$(TOP)/chains.txt PATCH=$(ECO)/patch.tcl \
+	OUT_DB=$@ OUT_DEF=$(ECO)/final.def OUT_NETLIST=$(ECO)/final.v OUT_SPEF=$(ECO)/final.spef \
+	OUT_DRC=$(ECO)/route_drc.rpt OUT_CHAINS=$(ECO)/chains.txt OUT_USED=$(ECO)/spares_used.txt \
+	OUT_NETS=$(ECO)/nets.txt $(LAYOUT) flow/eco2.tcl > $(ECO)/route.log 2>&1 || { tail -30 $(ECO)/route.log; exit 1; }
+	$(call no_unmatched,$(ECO)/route.log)
+
+$(ECO)/figures.txt: $(TOP)/figures.txt
+	cp $< $@
+
+# The ECO's GDS is merged, sealed and filled as the release's is. The fill
+# rule reads each layer's own shapes, so the layers that the change leaves
+# alone get the released fill again.
+$(ECO)/merged.gds: $(ECO)/final.odb $(LANE)/final.gds flow/top/gds.py
+	klayout -zz -r flow/top/gds.py -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	-rd lef_files="$(LEF_TECH) $(LEF_STDCELL) $(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
+	-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_LONG).gds \
+	$(KIT)/sg13g2_sram/gds/$(SRAM_SHORT).gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+	$(PLATFORM_DIR)/gds/bondpad_70x70.gds $(CURDIR)/$(LANE)/final.gds" \
+	-rd in_def=$(ECO)/final.def -rd top_name=turkana_cvl -rd out_gds=$@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+
+$(ECO)/sealring.gds: $(TOP)/sealring.gds
+	cp $< $@
+
+$(ECO)/final.gds: $(ECO)/merged.gds $(ECO)/sealring.gds flow/top/fill.py
+	klayout -zz -r flow/top/fill.py -rd in_gds=$(ECO)/merged.gds -rd seal_gds=$(ECO)/sealring.gds \
+	-rd top_name=turkana_cvl -rd out_gds=$@ > $(ECO)/fill.log 2>&1 || { tail -20 $(ECO)/fill.log; exit 1; }
+
+.PHONY: eco
+eco: $(ECO)/final.gds $(ECO)/figures.txt $(ECO)/synth.v $(LANE)/cvl_lane_typ.lib
+
 # EQUIVALENCE
 # Scan enable is held at 0 and the lane's scan output is taken off. At the top
 # test_mode is held at 0 as well, since the host-out pads carry the chain ends
@@ -357,15 +422,16 @@ floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
 	$(TOP_ENV) $(SPARE_CHECK_top) LEVEL=turkana_cvl IN_DB=$(TOP)/placed.odb FIGURES=$(TOP)/figures.txt \
 	LANE_FIGURES=$(LANE)/figures.txt $(LAYOUT) scripts/check_floorplan.tcl
 
-# Both levels are signed off and every layout check runs alongside, three at a
-# time. The chip's run reads the lane's results from build/signoff/cvl_lane
-# (its power and the levels check), so the lane runs first. The target fails if
-# any run or check did. Note that make -n signoff starts the sign-off runs too,
-# because the recipe calls make.
+# The lane, release 2.0's chip and ECO 2 are signed off, one after the other,
+# and the layout checks run alongside, three at a time, first on release
+# 2.0's layout and then on ECO 2's. The chip runs read the lane's results
+# from build/signoff/cvl_lane (its power and the levels check), so the lane
+# runs first. The target fails if any run or check did. Note that make -n
+# signoff starts the sign-off runs too, because the recipe calls make.
 CHECK_JOBS ?= 3
-SIGNOFF_RUNS := cvl_lane turkana_cvl
+SIGNOFF_RUNS := cvl_lane turkana_cvl turkana_cvl_eco2
 
-signoff: lane chip
+signoff: lane chip eco
 	mkdir -p build/signoff
 	status=0; \
 	{ runs=0; \
@@ -373,13 +439,14 @@ signoff: lane chip
 	    signoff run signoff/$$run.toml --out build/signoff/$$run > build/signoff/$$run.log 2>&1 || runs=1; \
 	  done; \
 	  exit $$runs; } & runs=$$!; \
-	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) || status=1; \
+	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) CHIP_LAYOUT=$(TOP) || status=1; \
+	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) CHIP_LAYOUT=$(ECO) || status=1; \
 	wait $$runs || status=1; \
 	tail -n 3 $(foreach run,$(SIGNOFF_RUNS),build/signoff/$(run).log); \
 	exit $$status
 
 # RELEASE
-release-signoff: lane chip
+release-signoff: lane chip eco
 	mkdir -p build/signoff
 	status=0; \
 	for run in $(SIGNOFF_RUNS); do \
@@ -419,14 +486,22 @@ runs/turkana_cvl_routed.png: $(TOP)/final.odb flow/top/picture_routed.tcl
 LAYOUT_CHECKS :=
 
 # CHIP LAYOUT UNDER CHECK
-# The checks judge the routed chip in CHIP_LAYOUT and write their results
-# under a folder named after it.
+# The checks judge the routed chip in CHIP_LAYOUT, release 2.0's unless it is
+# set (CHIP_LAYOUT=build/flow/eco2 for ECO 2), and write their results under
+# a folder named after it. The ECO's layout is judged with the patched RTL and
+# benches, and with the list of the spares that it used.
 CHIP_LAYOUT ?= $(TOP)
 CHIP_RUN := $(notdir $(abspath $(CHIP_LAYOUT)))
-CHIP_RTL := $(RTL)
-CHIP_SIGNOFF := build/signoff/turkana_cvl
-chip_src = $(1)
-chip_src_deps = $(1)
+CHIP_ECO := $(filter $(abspath $(ECO)),$(abspath $(CHIP_LAYOUT)))
+CHIP_RTL := $(if $(CHIP_ECO),$(ECO_RTL),$(RTL))
+CHIP_SIGNOFF := build/signoff/$(if $(CHIP_ECO),turkana_cvl_eco2,turkana_cvl)
+CHIP_SPARES_USED := $(if $(CHIP_ECO),$(ECO)/spares_used.txt)
+
+# $(call chip_src,FILES) names the sources of the layout under check, and
+# $(call chip_src_deps,FILES) what its rules depend on. The patched copies
+# are all rewritten together, so their rules wait for the patch alone.
+chip_src = $(if $(CHIP_ECO),$(addprefix $(ECO_SRC)/,$(1)),$(1))
+chip_src_deps = $(if $(CHIP_ECO),$(ECO_SRC)/applied,$(1))
 
 # Each check of the final layout keeps its rules in a make file of its own.
 # The simulator's file lists come first, since the checks' rules name them.

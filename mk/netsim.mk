@@ -14,7 +14,7 @@ netsim: $(NETSIM_DIR)/scan.log $(NETSIM_DIR)/bist.log $(NETSIM_DIR)/reset_x.log 
 # Every flop of every chain in shift order, through the lanes, from both
 # routed netlists. The scan bench holds its counts to the chain list.
 CHAIN_ORDER_ENV = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" NETLISTS="$(LANE)/final.v $(CHIP_LAYOUT)/final.v" \
-  DESIGN=turkana_cvl TEST_MODE_NET=u_pad_test_mode/p2c TEST_CLOCK=clk \
+  DESIGN=turkana_cvl TEST_MODE_NET=u_pad_test_mode/p2c TEST_CLOCK=clk SPARE_USED=$(CHIP_SPARES_USED) \
   GENERATED_CLOCKS="{u_clk_rst.hout_phase[1] hout_div}" \
   SCAN_CHAINS="$(foreach n,0 1 2 3 4 5 6 7,{u_pad_fea_data$(n)/p2c u_pad_hout_data$(n)/c2p})"
 

@@ -5,7 +5,6 @@
 # dont-use list, and the cones of ECO 1's registers are taken from the pair as
 # the ECO stage took them. The release's RTL comes from git, so this needs the
 # project's history.
-SPARES := build/spares
 SPARE_RELEASE := a46b5dd
 SPARE_REMAP_REGISTERS := u_tracker.avg_pairs* u_tracker.fit_pairs* u_host_tx.frame[[][3-7]]*
 SPARE_BASE_RTL = $(addprefix $(SPARES)/release1.1/,$(RTL))

@@ -224,7 +224,7 @@ set flops 0
 set spares 0
 foreach inst [$block getInsts] {
   if {[has_pin $inst SCD] && [has_pin $inst CLK]} {
-    if {[spare_island [$inst getName]] != ""} {
+    if {[spare_island [$inst getName]] != "" && ![spare_used [$inst getName]]} {
       incr spares
     } else {
       incr flops
@@ -262,7 +262,7 @@ foreach ends $::env(SCAN_CHAINS) {
     }
     set inst [$iterm getInst]
     set name [plain [$inst getName]]
-    if {[spare_island $name] != ""} {
+    if {[spare_island $name] != "" && ![spare_used $name]} {
       error "chain $chain from $feed_name passes the spare flop $name"
     }
     if {[dict exists $on_chain $name]} {

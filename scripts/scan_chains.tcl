@@ -155,7 +155,7 @@ foreach inst [$block getInsts] {
   if {[cell_class $inst] != "flop"} {
     continue
   }
-  if {[spare_island [$inst getName]] != ""} {
+  if {[spare_island [$inst getName]] != "" && ![spare_used [$inst getName]]} {
     dict set spare_flops [$inst getName] 0
     continue
   }

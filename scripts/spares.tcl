@@ -16,6 +16,30 @@ proc spare_tie {name} {
   return [regexp {(?:^|/)spare_\d{3}_tie_\d+$} $name]
 }
 
+# USED SPARES
+# A metal-only change lists the spares it used (SPARE_USED, one per line with
+# the instance first). They keep their place and clock and leave the checks
+# of free spares; every other spare must still be free.
+proc spare_used {name} {
+  if {![info exists ::spare_used_names]} {
+    set ::spare_used_names [dict create]
+    if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) != ""} {
+      set file [open $::env(SPARE_USED)]
+      foreach line [split [read $file] "\n"] {
+        set words [regexp -inline -all {\S+} $line]
+        if {[llength $words] > 0 && ![string match #* [lindex $words 0]]} {
+          if {[spare_island [lindex $words 0]] == ""} {
+            error "SPARE_USED names [lindex $words 0], which is not a spare"
+          }
+          dict set ::spare_used_names [lindex $words 0] 1
+        }
+      }
+      close $file
+    }
+  }
+  return [dict exists $::spare_used_names [string map {\\ ""} $name]]
+}
+
 # PLAN
 proc spare_plan {} {
   foreach name {SPARE_MIX SPARE_ISLANDS SPARE_SPREAD} {
@@ -342,12 +366,17 @@ proc check_spare_pins {islands} {
   set tie_limit 8
   set inputs 0
   set clocked 0
+  set used 0
   set tie_nets [dict create]
   dict for {island parts} $islands {
     foreach inst [dict get $parts cells] {
       set name [$inst getName]
       set master [$inst getMaster]
       set flop [expr {[$master isSequential] && [$master findMTerm CLK] != "NULL"}]
+      set in_use [spare_used $name]
+      if {$in_use} {
+        incr used
+      }
       foreach iterm [$inst getITerms] {
         set term [$iterm getMTerm]
         if {[$term getSigType] in {POWER GROUND}} {
@@ -356,8 +385,10 @@ proc check_spare_pins {islands} {
         set pin [$term getName]
         set net [$iterm getNet]
         if {[$term getIoType] == "OUTPUT"} {
-          if {$net != "NULL"} {
+          if {$net != "NULL" && !$in_use} {
             fault "spare $name/$pin drives [string map {\\ ""} [$net getName]]"
+          } elseif {$net == "NULL" && $in_use} {
+            fault "used spare $name/$pin drives nothing"
           }
           continue
         }
@@ -371,6 +402,9 @@ proc check_spare_pins {islands} {
           } else {
             fault "spare $name/$pin is not clocked from $::env(SPARE_CLOCK)"
           }
+          continue
+        }
+        if {$in_use} {
           continue
         }
         incr inputs
@@ -400,5 +434,5 @@ proc check_spare_pins {islands} {
     }
   }
   say "spare inputs: $inputs on [dict size $tie_nets] tie-low nets of at most $most loads (limit $tie_limit),\
-    $clocked flop clocks from $::env(SPARE_CLOCK)"
+    $clocked flop clocks from $::env(SPARE_CLOCK), $used spares in use"
 }

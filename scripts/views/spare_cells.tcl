@@ -28,8 +28,15 @@ dict for {island parts} [lsort -stride 2 -index 0 [spare_islands $block]] {
     if {![$inst isPlaced]} {
       error "spare [$inst getName] is not placed"
     }
-    puts $out [format "%s %s %s %s %s %s %s" [$inst getName] [[$inst getMaster] getName] \
-      [um [$box xMin]] [um [$box yMin]] [$inst getOrient] $level $island]
+    if {[spare_tie [$inst getName]]} {
+      set state tie
+    } elseif {[spare_used [$inst getName]]} {
+      set state $::env(SPARE_CHANGE)
+    } else {
+      set state free
+    }
+    puts $out [format "%s %s %s %s %s %s %s %s" [$inst getName] [[$inst getMaster] getName] \
+      [um [$box xMin]] [um [$box yMin]] [$inst getOrient] $level $island $state]
     incr count
   }
 }

@@ -45,7 +45,7 @@ proc reset_flops {path} {
     }
     regexp {\.RESET_B\(([^()]*)\)} $body -> reset
     regexp {\.Q\(([^()]*)\)} $body -> q
-    if {[regexp {^spare_\d{3}_\d{2}$} $name]} {
+    if {[regexp {^spare_\d{3}_\d{2}$} $name] && [string trim $reset] in $tied} {
       incr spares
     } elseif {[string trim $reset] in $tied} {
       incr plain

@@ -1,0 +1,40 @@
+# MASK COMPARISON
+# A metal-only change must leave every layer but the signal metals from
+# Metal2 to Metal5 and their vias exactly as released: the GDS of ECO 2 is
+# compared with release 2.0's, layer by layer over the merged shapes, fill
+# included. The lane's GDS with one box added serves as the bad inputs: one
+# on Metal1 must fail and one on Metal3 must pass as a changed mask.
+.PHONY: masks-check mask-cases
+LAYOUT_CHECKS += masks-check
+MASKS := build/masks
+MASKS_ALLOWED := 19 10 29 30 49 50 66 67
+
+masks-check: mask-cases $(if $(CHIP_ECO),$(MASKS)/eco2.txt)
+
+$(MASKS)/eco2.txt: $(TOP)/final.gds $(ECO)/final.gds scripts/mask_diff.py
+	mkdir -p $(@D)
+	python3 scripts/mask_diff.py --before $(TOP)/final.gds --after $(ECO)/final.gds --top turkana_cvl \
+	--allowed "$(MASKS_ALLOWED)" --threads $(THREADS) --out $@.new > $(@D)/eco2.log 2>&1 \
+	|| { grep -E 'FAIL|mask diff|rror' $(@D)/eco2.log || tail -20 $(@D)/eco2.log; exit 1; }
+	mv $@.new $@
+
+mask-cases: $(MASKS)/cases/metal3.txt $(MASKS)/cases/metal1.txt
+
+$(MASKS)/cases/%.gds: $(LANE)/final.gds tests/masks/add_shape.py
+	mkdir -p $(@D)
+	python3 tests/masks/add_shape.py --in $< --out $@ --top cvl_lane \
+	--layer $(if $(filter metal1,$*),8/0,30/0) --box 20,20,21,21
+
+$(MASKS)/cases/metal3.txt: $(MASKS)/cases/metal3.gds scripts/mask_diff.py
+	python3 scripts/mask_diff.py --before $(LANE)/final.gds --after $< --top cvl_lane \
+	--allowed "$(MASKS_ALLOWED)" --threads 2 --out $@.new > $(@D)/metal3.log 2>&1 \
+	|| { echo "the mask comparison failed on a Metal3 change"; tail -5 $(@D)/metal3.log; exit 1; }
+	grep -q 'Metal3 30/0 .* changed' $@.new || { echo "the Metal3 change was not seen"; exit 1; }
+	mv $@.new $@
+
+$(MASKS)/cases/metal1.txt: $(MASKS)/cases/metal1.gds scripts/mask_diff.py
+	if python3 scripts/mask_diff.py --before $(LANE)/final.gds --after $< --top cvl_lane \
+	  --allowed "$(MASKS_ALLOWED)" --threads 2 --out $@.new > $(@D)/metal1.log 2>&1; then \
+	  echo "the mask comparison passed a Metal1 change"; exit 1; fi
+	grep 'FAIL: changed, but frozen' $@.new | grep -q 'Metal1 8/0' || { echo "the Metal1 change was not named"; exit 1; }
+	mv $@.new $@
