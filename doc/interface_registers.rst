@@ -129,6 +129,12 @@ start and interval in use) return to 0 with the datapath.
      - RO
      - 0
      - ping interval in use
+   * - 0x18
+     - ``FAIL_RUN``
+     - RO
+     - 0
+     - [7:0] fits in a row without a valid result, held at 255. Changed by ECO 2 (release 2.1), read 0
+       before
 
 The formats of ``VX``, ``VY``, ``PITCH``, ``ROLL`` and the fit status bits are given with the fitter in
 the specification. Register reads return the values of the cycle in which the read command is decoded.
@@ -246,6 +252,22 @@ the same cycle as a write clears it, the bit stays set.
      - ``FIT_FAIL``
      - a fit ended with fit status bit 0 (result valid) clear
 
+Failed fit run
+^^^^^^^^^^^^^^
+
+``FAIL_RUN`` was added by ECO 2 (release 2.1). It counts the fits in a row that ended without a valid
+result, so that the host and the ``status`` pad can tell a lost bottom from a single bad ping.
+
+- It counts up by one on the event that sets ``ERR.FIT_FAIL``, the end of a fit with fit status bit 0
+  clear, and holds at 255.
+- The end of a fit with bit 0 set returns it to 0, whatever the other status bits.
+- A chip reset clears it. A datapath reset, a port reset, a BIST run and clearing ``RUN`` leave it as it
+  is, and writes to it are ignored.
+- A fit that a datapath or chip reset cuts off never ends, so it is not counted.
+
+Clearing ``ERR.FIT_FAIL`` does not touch the count. With ``STATUS_SEL`` = 10 the ``status`` pad shows
+the bottom-lost level, ``FAIL_RUN`` of 4 or more.
+
 Memory test results and the status pad
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -264,7 +286,9 @@ The ``status`` pad is registered and changes at most every other ``clk`` cycle.
      - ``BIST_DONE`` and every macro passed
    * - 1 to 9
      - ``BIST_DONE`` and macro ``STATUS_SEL`` - 1 passed (ping buffer 0 is 1, scratch is 9)
-   * - 10 to 15
+   * - 10
+     - ``FAIL_RUN`` of 4 or more (bottom lost). Changed by ECO 2 (release 2.1), 0 before
+   * - 11 to 15
      - 0
 
 Ping sequencing

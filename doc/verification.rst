@@ -554,6 +554,132 @@ Weaknesses of these cases:
   taking them when the average completes, because the next ping always starts after the report. No
   case tells these designs apart.
 
+Failed fit run (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 (release 2.1) adds ``FAIL_RUN`` at 0x18 and the bottom-lost choice ``STATUS_SEL`` = 10 of the
+``status`` pad ("Turkana-CVL interface", Registers). The bench, model and case generator on main stay
+release 2.0's. Their changes for the ECO are a patch, ``eco/bench.patch``, which ``make eco-sources``
+applies with the RTL patch to copies of the sources before it writes the case files again from the
+patched model. The model counts ``FAIL_RUN`` at the end of every fit, holds it at 255, clears it on a
+valid fit and on a chip reset, and restores it when a reset cuts off a fit. Each report in a case file
+carries the count after it and the bottom-lost level, and the bench compares register reads and the
+pad with them.
+
+The cases are ordinary cases of the ``host``, ``bins`` and ``bist`` runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Outcome checked
+   * - read after each fit
+     - ``host``, all eight reports; ``bins``, its three reports with ``RUN`` cleared between them
+     - ``FAIL_RUN`` equal to the model after every report (1, 2, 3, 1, 2, 3, 4, 0 and 1, 2, 0)
+   * - chip reset between the third and fourth failed fit
+     - ``host``: three failed fits, then the pad resets of the test-mode steps
+     - ``FAIL_RUN`` reads 0 after the resets and 1 after the next failed fit, with the pad low
+   * - four failed fits raise the pad
+     - ``host``: ``STATUS_SEL`` = 10 from the fill-only ping after the resets on
+     - pad low after the first three fits and high after the fourth
+   * - ``STATUS_SEL`` changed at the threshold
+     - ``host``: 11 to 15, 9, 0 and 10 written in turn at ``FAIL_RUN`` = 4
+     - pad high for 10 alone (no BIST has run since the reset, so 0 to 9 give 0)
+   * - a write, a stop and a datapath reset
+     - ``host``: 0xFFFF written to 0x18, ``RUN`` cleared, ``DP_RESET`` written
+     - ``FAIL_RUN`` stays 4 and the pad stays high
+   * - a valid fit drops the pad
+     - ``host``: ``WIN_START`` moved to 64, over the echo, then one fill-only ping and one first pair
+     - report status 0xC1, ``FAIL_RUN`` 0, pad low
+   * - ``STATUS_SEL`` 11 to 15
+     - ``bist``, after a passing run, where 0 to 9 give 1
+     - pad low
+   * - reset value and writes
+     - ``host`` and ``resets``: 0x18 among the reset values, and 0x1234 written to it at count 0
+     - reads 0
+   * - saturation
+     - unit testbench ``tests/unit/control/tb_fail_run.sv`` (below)
+     - 255 held
+
+The ``host`` scene keeps silent water in the window at 16, so report 0 is unchanged (status 0x0C). Its
+bottom echo now has full level and lies at instants 280 to 311, just past that window and inside the
+one at 64. The generator stops if the counts after the ``host`` reports are not 1, 2, 3, 1, 2, 3, 4 and
+0, so a change of scene cannot quietly drop a case.
+
+Saturation needs 255 failed fits, about 0.5 s of chip time at the shortest interval, so it is shown on
+the register file alone. ``tests/unit/control/tb_fail_run.sv`` drives ``cvl_regs`` at its command and
+fit pins: 300 failed fits with every failing status code in turn, a read and the pad after each, a write
+and the valid bit without a fit end at 255, every ``STATUS_SEL`` at 255, a valid fit with every flag
+set, two fit ends in consecutive cycles, and a chip reset at 255. It takes 30 us of chip time and runs
+in the copies with ``sh tests/unit/control/run_fail_run.sh``. Neither make nor CI runs it.
+
+Time and results
+^^^^^^^^^^^^^^^^
+
+The ``host`` run grows from 4.0 ms to 22.5 ms of chip time (2,591,202 cycles) with nine more pings, and
+its watchdog from 7 to 28 ms. The eight runs then take 186.5 ms instead of 168 ms. We measured both
+benches one after the other, twice, with ``signoff run ... -j 4 --only bench`` at commit ``0baecd3``,
+while other runs kept the load average at 7.6 to 10.9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Bench check (s)
+     - Runs added up (s)
+     - ``host`` run (s)
+   * - release 2.0 (``signoff/turkana_cvl.toml``)
+     - 44, 42
+     - 51.4, 59.1
+     - 1.0, 1.0
+   * - patched for ECO 2, on the ECO's RTL
+     - 45, 44
+     - 65.6, 61.0
+     - 6.0, 6.4
+
+With four cores the check waits on the ``bins`` run (15 s), so the longer ``host`` run hides behind
+it. Where runs go one at a time, as in the netlist simulations and the mutants, each pass costs about
+5 s more.
+
+The function group on the ECO's design (a copy of the chip's sign-off configuration that names
+``designs/turkana_cvl_eco2.json``, ``signoff run ... -j 4 --only bench,coverage,mutants`` at commit
+``0baecd3``) passed:
+
+- bench, 14 of 14 items,
+- coverage, 98.55% of lines (2,106 of 2,137) and 96.80% of branches (969 of 1,001); the one new point
+  not reached is the hold at 255, which the unit testbench covers,
+- mutants, 26 of 30 and 18 of 20 in control logic, with the same six survivors as release 2.0. None of
+  the mutants drawn fell in the new logic.
+
+The release's own bench still passes unchanged, 14 of 14 items at commits ``35804e7`` and
+``0baecd3`` (``signoff run signoff/turkana_cvl.toml -j 4 --only bench``).
+
+The new checks were each seen to fail on a bad input:
+
+- on release 2.0's RTL the patched ``host`` run failed with 12 errors (``FAIL_RUN reads 0x0000 after
+  report 0, model 1`` first) and ``bins`` with 2, while ``bist`` and ``resets`` passed,
+- with the threshold at 5 (a scratch copy of the register file) the pad stayed low after the fourth
+  failed fit and at ``STATUS_SEL`` = 10, 3 errors,
+- with the bottom-lost level at choice 11 instead of 10, the pad was wrong for 10 and 11, 4 errors,
+- with a count that the chip reset does not clear, 0x18 read 3 after the test-mode resets and the
+  count ran on to 4 and more, 10 errors,
+- the unit testbench failed on release 2.0's RTL at the first failed fit, and on a copy without the
+  hold at 255 at fit 256 (``FAIL_RUN reads 0x0, expected 255``).
+
+Weaknesses of these cases:
+
+- Saturation is shown only by the unit testbench, which sign-off does not count and CI does not run.
+- Every failed fit at the chip carries status 0x0C (``host``) or 0x02 and 0x52 (``bins``). The other
+  failing codes are driven only in the unit testbench.
+- No failed fit in the runs is cut off by a reset, so the model's rule that such a fit is not counted
+  is not checked against the RTL. Port resets and BIST runs during a failed-fit run are not tried.
+- The pad is judged 40 cycles after each event, not to the cycle. The rule that it changes at most
+  every other cycle is checked in every cycle, as for every run.
+- ``make eco-sources`` runs the case generator in the copies, and the model there imports the schedule
+  generator from ``scripts/``, which the copies do not hold. Our runs used a copy of the Makefile that
+  copies ``scripts/`` as well.
+
 Not covered
 ~~~~~~~~~~~
 
