@@ -308,7 +308,7 @@ ECO := $(BUILD)/eco2
 ECO_SRC := build/eco2/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*/*.sv model/*.py tests/cases/* \
-  tests/unit/*/*))
+  tests/unit/*/* scripts/gen_schedule.py))
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 
 $(ECO_SRC)/sources.sum: $(ECO_COPIED) $(ECO_PATCHES) FORCE
@@ -316,9 +316,10 @@ $(ECO_SRC)/sources.sum: $(ECO_COPIED) $(ECO_PATCHES) FORCE
 
 # The expected values of the bench come from the patched model.
 $(ECO_SRC)/applied: $(ECO_SRC)/sources.sum
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
-	mkdir -p $(ECO_SRC)/tests
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/scripts
+	mkdir -p $(ECO_SRC)/tests $(ECO_SRC)/scripts
 	cp -r rtl tb model $(ECO_SRC)/
+	cp scripts/gen_schedule.py $(ECO_SRC)/scripts/
 	cp -r tests/cases tests/unit $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
 	if [ -n "$(filter eco/bench.patch,$(ECO_PATCHES))" ]; then \

@@ -24,6 +24,13 @@ step "sign-off lock, design, bench, coverage and mutants of the lane" \
 step "sign-off lock, design, bench, coverage and mutants of the chip" \
   signoff run signoff/turkana_cvl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_turkana_cvl
 
+# SIGN-OFF OF ECO 2'S SOURCES
+eco_sources() {
+  make eco-sources &&
+    signoff run signoff/turkana_cvl_eco2.toml --only lock,design,bench --out build/signoff/ci_turkana_cvl_eco2
+}
+step "sign-off lock, design and bench of ECO 2 on its patched sources" eco_sources
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step "flow through global placement" make place
 step "equivalence of the placed netlists" make equivalence
@@ -31,8 +38,14 @@ step "floorplan and scan check" make floorplan-check
 step "floorplan check on its bad spare inputs" make floorplan-spare-faults
 step "early sign-off" make early
 
+# ECO 2 ON THE ROUTED CHIP
+step "ECO 2 on release 2.0's routed chip" make eco
+step "early sign-off of ECO 2" \
+  signoff run signoff/turkana_cvl_eco2.toml --early build/flow/eco2/final.def --out build/signoff/ci_eco2_early
+
 # BAD INPUTS OF THE PROJECT'S OWN CHECKS
 step "antenna check on its drawn cases" make antenna-cases
+step "mask comparison on its bad inputs" make mask-cases
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
