@@ -423,22 +423,25 @@ floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
 	$(TOP_ENV) $(SPARE_CHECK_top) LEVEL=turkana_cvl IN_DB=$(TOP)/placed.odb FIGURES=$(TOP)/figures.txt \
 	LANE_FIGURES=$(LANE)/figures.txt $(LAYOUT) scripts/check_floorplan.tcl
 
-# The lane, release 2.0's chip and ECO 2 are signed off, one after the other,
-# and the layout checks run alongside, three at a time, first on release
-# 2.0's layout and then on ECO 2's. The chip runs read the lane's results
-# from build/signoff/cvl_lane (its power and the levels check), so the lane
-# runs first. The target fails if any run or check did. Note that make -n
-# signoff starts the sign-off runs too, because the recipe calls make.
+# The lane is signed off first, then release 2.0's chip and ECO 2 side by
+# side, and the layout checks run alongside, three at a time, first on
+# release 2.0's layout and then on ECO 2's. The chip runs read the lane's
+# results from build/signoff/cvl_lane (its power and the levels check). The
+# target fails if any run or check did. Note that make -n signoff starts the
+# sign-off runs too, because the recipe calls make.
 CHECK_JOBS ?= 3
 SIGNOFF_RUNS := cvl_lane turkana_cvl turkana_cvl_eco2
+SIGNOFF_CHIPS := turkana_cvl turkana_cvl_eco2
 
 signoff: lane chip eco
 	mkdir -p build/signoff
 	status=0; \
 	{ runs=0; \
-	  for run in $(SIGNOFF_RUNS); do \
-	    signoff run signoff/$$run.toml --out build/signoff/$$run > build/signoff/$$run.log 2>&1 || runs=1; \
+	  signoff run signoff/cvl_lane.toml --out build/signoff/cvl_lane > build/signoff/cvl_lane.log 2>&1 || runs=1; \
+	  for run in $(SIGNOFF_CHIPS); do \
+	    signoff run signoff/$$run.toml --out build/signoff/$$run > build/signoff/$$run.log 2>&1 & \
 	  done; \
+	  for job in $$(jobs -p); do wait $$job || runs=1; done; \
 	  exit $$runs; } & runs=$$!; \
 	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) CHIP_LAYOUT=$(TOP) || status=1; \
 	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) CHIP_LAYOUT=$(ECO) || status=1; \
