@@ -143,47 +143,91 @@ proc known_places {cell_name pins} {
   return $places
 }
 
-set chosen [dict create]
-set left $patch_cells
-while {[llength $left] > 0} {
-  set best_index -1
-  set best_count -1
-  set index 0
-  foreach cell $left {
-    set count [llength [known_places [lindex $cell 0] [lindex $cell 3]]]
-    if {$count > $best_count} {
-      set best_count $count
-      set best_index $index
-    }
-    incr index
-  }
-  set cell [lindex $left $best_index]
-  set left [lreplace $left $best_index $best_index]
+# The flops and their fan-in cones choose first, since their paths from
+# register to register are the longest of the patch; the read and status
+# terms, which start at released registers, take what is left.
+set drivers [dict create]
+foreach cell $patch_cells {
   lassign $cell name master kind pins
-  set places [known_places $name $pins]
-  if {[llength $places] == 0} {
-    error "eco: $name has no placed neighbour"
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach place $places {
-    incr sum_x [lindex $place 0]
-    incr sum_y [lindex $place 1]
-  }
-  set aim [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
-  set type [expr {[dict exists $plain_of_spare $master] ? [dict get $plain_of_spare $master] : $master}]
-  if {![dict exists $free $type] || [llength [dict get $free $type]] == 0} {
-    error "eco: no free spare of type $type for $name"
-  }
-  set spare ""
-  foreach candidate [dict get $free $type] {
-    if {$spare == "" || [distance [place_of $candidate] $aim] < [distance [place_of $spare] $aim]} {
-      set spare $candidate
+  foreach pin $pins {
+    if {[lindex $pin 0] in {Y X Q} && [lindex $pin 1] == "new"} {
+      dict set drivers [lindex $pin 2] $name
     }
   }
-  dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $spare]
-  dict set chosen $name $spare
-  dict set aims $name $aim
+}
+set register_cone [dict create]
+set work {}
+foreach cell $patch_cells {
+  if {[lindex $cell 2] == "flop"} {
+    lappend work [lindex $cell 0]
+  }
+}
+while {[llength $work] > 0} {
+  set work [lassign $work name]
+  if {[dict exists $register_cone $name]} {
+    continue
+  }
+  dict set register_cone $name 1
+  foreach cell $patch_cells {
+    if {[lindex $cell 0] != $name} {
+      continue
+    }
+    foreach pin [lindex $cell 3] {
+      if {[lindex $pin 0] ni {Y X Q} && [lindex $pin 1] == "new" && [dict exists $drivers [lindex $pin 2]]} {
+        set driver [dict get $drivers [lindex $pin 2]]
+        if {[lindex [lsearch -inline -index 0 $patch_cells $driver] 2] != "flop"} {
+          lappend work $driver
+        }
+      }
+    }
+  }
+}
+puts "eco: [dict size $register_cone] cells in the flops' cones choose first"
+
+set chosen [dict create]
+set groups [list [lmap cell $patch_cells {expr {[dict exists $register_cone [lindex $cell 0]] ? $cell : [continue]}}] \
+  [lmap cell $patch_cells {expr {[dict exists $register_cone [lindex $cell 0]] ? [continue] : $cell}}]]
+foreach left $groups {
+  while {[llength $left] > 0} {
+    set best_index -1
+    set best_count -1
+    set index 0
+    foreach cell $left {
+      set count [llength [known_places [lindex $cell 0] [lindex $cell 3]]]
+      if {$count > $best_count} {
+        set best_count $count
+        set best_index $index
+      }
+      incr index
+    }
+    set cell [lindex $left $best_index]
+    set left [lreplace $left $best_index $best_index]
+    lassign $cell name master kind pins
+    set places [known_places $name $pins]
+    if {[llength $places] == 0} {
+      error "eco: $name has no placed neighbour"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+      incr sum_x [lindex $place 0]
+      incr sum_y [lindex $place 1]
+    }
+    set aim [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+    set type [expr {[dict exists $plain_of_spare $master] ? [dict get $plain_of_spare $master] : $master}]
+    if {![dict exists $free $type] || [llength [dict get $free $type]] == 0} {
+      error "eco: no free spare of type $type for $name"
+    }
+    set spare ""
+    foreach candidate [dict get $free $type] {
+      if {$spare == "" || [distance [place_of $candidate] $aim] < [distance [place_of $spare] $aim]} {
+        set spare $candidate
+      }
+    }
+    dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $spare]
+    dict set chosen $name $spare
+    dict set aims $name $aim
+  }
 }
 
 # RECONNECTION
@@ -308,6 +352,60 @@ dict for {port iterm} $load_pin {
   $iterm connect $net
 }
 puts "eco: [dict size $chosen] spares used, [dict size $new_nets] new nets"
+
+# REPAIR
+# A new net with six loads or more gets a free spare buffer at the centre of
+# its loads: an x1 spare gate would drive it over the islands' pitch, which
+# cost the count's path 1 ns in the first layout.
+set record [open $::env(OUT_USED) a]
+set buffers 0
+dict for {reference net} $new_nets {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] < 6} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [place_of [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set aim [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  set buffer ""
+  foreach candidate [dict get $free sg13g2_buf_2] {
+    if {$buffer == "" || [distance [place_of $candidate] $aim] < [distance [place_of $buffer] $aim]} {
+      set buffer $candidate
+    }
+  }
+  if {$buffer == ""} {
+    error "eco: no free spare buffer for [$net getName]"
+  }
+  dict set free sg13g2_buf_2 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_2] $buffer]
+  $buffer setDoNotTouch 0
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set feed [odb::dbNet_create $block "[$net getName]_feed"]
+  set driver_inst [$driver getInst]
+  set kept [$driver_inst isDoNotTouch]
+  $driver_inst setDoNotTouch 0
+  $driver disconnect
+  $driver connect $feed
+  $driver_inst setDoNotTouch $kept
+  set tie [[$buffer findITerm A] getNet]
+  touch $tie
+  $tie setDoNotTouch 0
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch 1
+  touch $feed
+  lassign [place_of $buffer] x y
+  puts $record [format "%s %s %s %.2f %.2f %.1f" [$buffer getName] sg13g2_buf_2 "buffer:[$net getName]" \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [distance [place_of $buffer] $aim]]]
+  incr buffers
+}
+close $record
+puts "eco: $buffers spare buffers drive nets of six loads or more"
 
 # SCAN ENABLE
 # The new flops take the scan enable of the nearest released flop whose net
@@ -497,9 +595,24 @@ foreach chain $chains {
 }
 close $record
 
+# EMPTY TIE NETS
+# A tie net that lost its last load goes, and its tie cell stays with an open
+# output, as a free spare's output is.
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net == "NULL" || ![regexp {^spare_\d+_lo_\d+$} $net_name] || [inputs_on $net] > 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    [$iterm getInst] setDoNotTouch 1
+  }
+  odb::dbNet_destroy $net
+}
+
 # ROUTE
-# Nets that gained or lost pins lose their wires and are routed again. Tie
-# nets that lose their last load keep their tie cell and lose their wires.
+# Nets that gained or lost pins lose their wires and are routed again.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
@@ -507,6 +620,11 @@ set rerouted 0
 set record [open $::env(OUT_NETS) w]
 foreach net_name [lsort [dict keys $touched]] {
   set net [$block findNet $net_name]
+  if {$net == "NULL"} {
+    puts $record "$net_name removed 0"
+    incr rerouted
+    continue
+  }
   set wire [$net getWire]
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire

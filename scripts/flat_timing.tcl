@@ -31,7 +31,8 @@ puts "lanes: [lmap lane $lanes {get_full_name $lane}]"
 # A lane read to the wrong path, or an extraction of another layout, leaves
 # nets without parasitics, which time as ideal wires.
 # A spare cell's output has no net, so it counts as unannotated and is passed
-# over, by name and only without a net.
+# over, by name and only without a net. So is a spare tie cell whose loads a
+# metal-only change took.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 set partial 0
@@ -44,7 +45,7 @@ foreach line [split $annotation "\n"] {
     set section partial
   } elseif {[regexp {^\s+(\S+)\s*$} $line -> pin_name] && $section != ""} {
     set pin [get_pins -quiet $pin_name]
-    if {$section == "unannotated" && [regexp {(^|/)spare_\d+_\d+/[^/]+$} $pin_name] &&
+    if {$section == "unannotated" && [regexp {(^|/)spare_\d+_(\d+|tie_\d+)/[^/]+$} $pin_name] &&
         $pin != "" && [get_nets -quiet -of_objects $pin] == ""} {
       incr open_spares
     } else {
