@@ -2,7 +2,9 @@
 # The kit's antenna deck, read strictly (a diode protects a gate only from
 # the layer where it joins the net), on the lane's GDS and on the filled chip
 # GDS. The cases under tests/antenna are its bad inputs. The lane's report
-# serves every chip layout.
+# serves every chip layout. THREADS layers are evaluated at once, each in a
+# process of its own, and the markers do not depend on that count. The log
+# beside each report gives the time of every layer and of the join.
 .PHONY: antenna-check antenna-cases
 LAYOUT_CHECKS += antenna-check
 
@@ -31,11 +33,11 @@ antenna-cases: tests/antenna/make_cases.py scripts/check_antenna.py
 	klayout -b -r tests/antenna/make_cases.py -rd out_dir=$(ANTENNA)/cases
 	status=0; \
 	for case in $(ANTENNA_PASS); do \
-	  THREADS=2 python3 scripts/check_antenna.py $(ANTENNA)/cases/$$case.gds TOP $(ANTENNA)/cases/$$case > /dev/null \
+	  THREADS=$(THREADS) python3 scripts/check_antenna.py $(ANTENNA)/cases/$$case.gds TOP $(ANTENNA)/cases/$$case > /dev/null \
 	  && echo "$$case: passed, as it should" || { echo "$$case: failed, but should pass"; status=1; }; \
 	done; \
 	for case in $(ANTENNA_FAIL); do \
-	  THREADS=2 python3 scripts/check_antenna.py $(ANTENNA)/cases/$$case.gds TOP $(ANTENNA)/cases/$$case > /dev/null \
+	  THREADS=$(THREADS) python3 scripts/check_antenna.py $(ANTENNA)/cases/$$case.gds TOP $(ANTENNA)/cases/$$case > /dev/null \
 	  && { echo "$$case: passed, but should fail"; status=1; } || echo "$$case: failed, as it should"; \
 	done; \
 	exit $$status
