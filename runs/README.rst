@@ -242,6 +242,14 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      - 0
      - 798,080 (both levels, flat)
+   * - `Strict antenna check on several cores <antenna_threads.rst>`_
+     - check of both GDS, one process per layer: the chip's check in 17 min instead of 62
+     -
+     -
+     -
+     -
+     - 0 antenna markers
+     -
 
 The pictures ``cvl_lane_placed.png`` and ``turkana_cvl_placed.png`` show the
 placed lane and chip, and ``cvl_lane_routed.png`` and ``turkana_cvl_routed.png``
