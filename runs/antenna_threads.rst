@@ -38,7 +38,7 @@ Both GDS are release 2.0's (``build/flow/lane/final.gds``, top cell ``cvl_lane``
 ``build/flow/top/final.gds``, top cell ``turkana_cvl``). Their sha256 sums (``8cac8adb...`` and
 ``77ef987e...``) are those of the GDS that release 2.0's ``make signoff`` checked, so its reports are
 the "before". Times are wall
-times on the 15-core machine, which other jobs shared during every run. During the chip's run at 8
+times on the 15-core machine, on which other jobs ran during every run. During the chip's run at 8
 threads the load average stood near 20, so that run is slower than its thread count suggests.
 
 .. list-table::
