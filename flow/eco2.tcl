@@ -595,24 +595,9 @@ foreach chain $chains {
 }
 close $record
 
-# EMPTY TIE NETS
-# A tie net that lost its last load goes, and its tie cell stays with an open
-# output, as a free spare's output is.
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net == "NULL" || ![regexp {^spare_\d+_lo_\d+$} $net_name] || [inputs_on $net] > 0} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch 0
-    $iterm disconnect
-    [$iterm getInst] setDoNotTouch 1
-  }
-  odb::dbNet_destroy $net
-}
-
 # ROUTE
-# Nets that gained or lost pins lose their wires and are routed again.
+# Nets that gained or lost pins lose their wires and are routed again. A tie
+# net that lost its last load keeps its tie cell and has no wire left.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15

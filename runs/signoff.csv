@@ -29,3 +29,20 @@ turkana_cvl,setup_slack_ns,0.66247
 turkana_cvl,synth_cells,31042
 turkana_cvl,timed_endpoints,52895
 turkana_cvl,wire_length_um,2.9521e+06
+turkana_cvl_eco2,bench_bist_cycles,5152
+turkana_cvl_eco2,bench_fit_cycles,15446
+turkana_cvl_eco2,bench_instant_cycles,524
+turkana_cvl_eco2,cell_area_um2,725368
+turkana_cvl_eco2,core_area_um2,3.66214e+06
+turkana_cvl_eco2,die_area_um2,7.05529e+06
+turkana_cvl_eco2,excepted_endpoints,7366
+turkana_cvl_eco2,exceptions,15
+turkana_cvl_eco2,hold_slack_ns,0.074554
+turkana_cvl_eco2,max_delays_ns,8.68
+turkana_cvl_eco2,multicycles,3
+turkana_cvl_eco2,period_ns,8.68
+turkana_cvl_eco2,power_mw,42.0397
+turkana_cvl_eco2,setup_slack_ns,0.662304
+turkana_cvl_eco2,synth_cells,31105
+turkana_cvl_eco2,timed_endpoints,52975
+turkana_cvl_eco2,wire_length_um,2.96883e+06

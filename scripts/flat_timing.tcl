@@ -31,8 +31,8 @@ puts "lanes: [lmap lane $lanes {get_full_name $lane}]"
 # A lane read to the wrong path, or an extraction of another layout, leaves
 # nets without parasitics, which time as ideal wires.
 # A spare cell's output has no net, so it counts as unannotated and is passed
-# over, by name and only without a net. So is a spare tie cell whose loads a
-# metal-only change took.
+# over, by name and only without a net. So is a spare tie cell whose net lost
+# every load to a metal-only change, and with it its wire.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 set partial 0
@@ -45,8 +45,10 @@ foreach line [split $annotation "\n"] {
     set section partial
   } elseif {[regexp {^\s+(\S+)\s*$} $line -> pin_name] && $section != ""} {
     set pin [get_pins -quiet $pin_name]
-    if {$section == "unannotated" && [regexp {(^|/)spare_\d+_(\d+|tie_\d+)/[^/]+$} $pin_name] &&
-        $pin != "" && [get_nets -quiet -of_objects $pin] == ""} {
+    if {$section == "unannotated" && $pin != "" && (
+        ([regexp {(^|/)spare_\d+_\d+/[^/]+$} $pin_name] && [get_nets -quiet -of_objects $pin] == "") ||
+        ([regexp {(^|/)spare_\d+_tie_\d+/[^/]+$} $pin_name] &&
+         [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]] == 0))} {
       incr open_spares
     } else {
       incr $section
