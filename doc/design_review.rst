@@ -236,3 +236,49 @@ README's).
        Each SRAM is now aimed 0.5 ns ahead of the functional mean by its own arrival, and repair gives
        SRAM inputs 0.05 ns more hold margin.
      - ``runs/sram_clock_tap.rst``; sign-off's slack check of release 2.0 (``runs/release_2_0.rst``).
+
+Review of release 2.0
+---------------------
+
+Release 2.0 was reviewed on a clean checkout of ``0dcfccc`` (its design, ``7eb7795``, with later
+records), built and judged by ``make signoff`` on another machine (exit 0 in 88 min, SIGNOFF PASS at
+both levels, every figure equal to the README's), followed by ``make views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-6
+     - The README called releases 1.1 and 1.2 by the tags ``v1.1`` and ``v1.2``, which a clone of the
+       repository does not hold.
+     - minor
+     - Each release is named by its commit, with the command that makes a local tag where one is
+       wanted.
+     - README, Releases.
+   * - RR-7
+     - ECO 2's cases add to a bench that already stands over sign-off's 40 s note under load.
+     - minor
+     - The cases were added to the host and bins runs, and the saturation at 255 was left to a bench
+       of the register block alone. The chip bench gains 18.5 ms of chip time (168 to 186.5 ms), and
+       its wall time in the sign-off check moved by 1 to 2 s (44 to 45 s under load).
+     - Verification plan, ECO 2 cases; run record "Release 2.1", bench.
+   * - RR-8
+     - ``make signoff`` took 88 min, 83 of them in the strict antenna check of the chip, which ran in
+       one thread of the layout viewer, alone for its last half hour.
+     - moderate
+     - The check evaluates each layer's ratio in a process of its own, ``THREADS`` at a time, and
+       joins them for the deck's sums and limits: 17 min instead of 62 min on the chip at 6 threads,
+       with the same markers on both GDS and the drawn cases ending as before. ``make signoff`` also
+       runs the two chip sign-off runs side by side after the lane's.
+     - Run record "Strict antenna check on several cores"; run record "Release 2.1", run times.
+   * - RR-9
+     - The bench took 64 s in that run's chip sign-off, inside the README's range for a loaded
+       machine.
+     - note
+     - None beyond RR-7.
+     - Run record "Release 2.1", bench.

@@ -462,9 +462,10 @@ Metal-only changes
 ------------------
 
 From release 2.0 both levels carry spare cells ("Spare cells" in the floorplan part of the
-specification), so a later change of the logic can be made in metal alone. The cells, their places,
-the fill cells and every base layer stay as released, and so do the layers that hold no signal
-wire:
+specification), so a later change of the logic can be made in metal alone. Release 2.1 is the first
+such change: ECO 2 (``FAIL_RUN`` and the bottom-lost status choice) on release 2.0's die, made on its
+spares, with the lane unchanged (run record "ECO 2"). The cells, their places, the fill cells and
+every base layer stay as released, and so do the layers that hold no signal wire:
 
 .. list-table:: Layers in a metal-only change
    :header-rows: 1
@@ -475,7 +476,8 @@ wire:
    * - base layers up to ``Cont``, and ``Metal1``
      - frozen
      - ``Metal1`` holds the cells' own shapes, their pins and the rails; the router reaches the pins
-       from ``Via1`` and routes signals on ``Metal2`` to ``Metal5`` only
+       from ``Via1``, whose ``Metal1`` enclosure lies inside the pin, and routes signals on ``Metal2``
+       to ``Metal5`` only
    * - ``Via1``, ``Metal2``, ``Via2``, ``Metal3``, ``Via3``, ``Metal4``, ``Via4``, ``Metal5``
      - changed where nets are cut, joined and routed again, with the fill of those layers
      - the signal layers and their vias
@@ -483,66 +485,57 @@ wire:
      - frozen
      - they carry the core ring and straps alone
 
-A change therefore costs eight masks. A change in the lane is made once in the lane's layout and
-reaches all four lanes through the chip's GDS merge, so the chip is reviewed with the new lane.
+A change therefore costs eight masks. ECO 2 changed exactly those eight: the comparison of its GDS
+with release 2.0's, layer by layer and fill included, finds every other layer equal
+(``make masks-check CHIP_LAYOUT=build/flow/eco2``). A change in the lane is made once in the lane's
+layout and reaches all four lanes through the chip's GDS merge.
 
-The change is made on the level's routed database in a router session with the flow's settings
-(``make top-script SCRIPT=... IN_DB=build/flow/top/final.odb``, or ``lane-script``):
+ECO 2 is the scripted stage ``flow/eco2.tcl`` (``make eco``) on release 2.0's routed database. Its
+steps, as corrected by what its runs showed:
 
-1. Write the patch from the changed RTL with ``scripts/eco_patch.py``, as ``make spare-remap`` does
-   for ECO 1: the cones of the changed registers are taken from a synthesis that may use only the
-   spare types and the tie cells, against a synthesis of the released RTL. Map each new cell onto a
-   free spare of its type near its cone.
-2. Find the spares by query. A spare is named ``spare_<island>_<index>``, its master gives its type,
-   and it is free while its output has no net:
-
-   .. code-block:: tcl
-
-      set block [ord::get_db_block]
-      set x [ord::microns_to_dbu 1380]
-      set y [ord::microns_to_dbu 1520]
-      set free {}
-      foreach inst [$block getInsts] {
-        if {![regexp {^spare_\d+_\d+$} [$inst getName]] ||
-            [[$inst getMaster] getName] ne "sg13g2_a22oi_1" ||
-            [[$inst findITerm Y] getNet] ne "NULL"} {
-          continue
-        }
-        lassign [$inst getLocation] sx sy
-        lappend free [list [expr {abs($sx - $x) + abs($sy - $y)}] [$inst getName]]
-      }
-      puts [lrange [lsort -integer -index 0 $free] 0 9]
-
-3. Start an incremental global route (``global_route -start_incremental``).
-4. Reconnect: take each used spare input off its tie net (``disconnect_pin``) and onto its new net
-   (``connect_pin``), give the output its net, and cut and join the released nets that the change
-   touches. A spare flop keeps its clock; its RESET_B goes from the tie net to the reset net of the
-   flops beside it, and its D to the new logic. A tie cell whose net loses its last load stays.
-5. Destroy the wires of every touched net (``odb::dbWire_destroy``), end the incremental global route
-   (``global_route -end_incremental``) and route them again with ``detailed_route``, on ``Metal2`` to
-   ``Metal5`` as in the flow. No cell is placed, moved, resized or added, so neither detailed
-   placement nor repair runs, and the antenna check must pass without new diodes.
-6. Write the DEF, netlist and extraction, merge and seal the GDS as in the flow, and draw the fill of
-   ``Metal2`` to ``Metal5`` again, keeping the fill of the frozen layers as released.
+1. Write the change as a delta between nets that the released chip already has (``eco/``): the new
+   registers and their logic, and each changed output ORed into the released term that it extends.
+   The cut points are named by instance and pin (``eco/eco2_cuts.txt``). The delta is synthesized from
+   the spare types and the tie cells alone. Taking the whole cones of the changed registers from a
+   synthesis of the changed RTL, as ECO 1 did, would have copied the register file's read mux, some
+   hundreds of cells, for eight read bits. The equivalence check of the changed layout against the
+   synthesis of the changed RTL proves the cut points.
+2. Move each load that the patch takes over off its released net first. A source found later may
+   otherwise be tapped on a buffered copy behind that load, which closes a loop.
+3. Map each cell onto the nearest free spare of its type, by query (a spare is named
+   ``spare_<island>_<index>``, its master gives its type, and it is free while its output has no
+   net). Cells whose neighbours are known choose first, and the cones of the new flops before the
+   rest, since their paths run from register to register. Lift each spare's ``dont_touch`` while its
+   pins are reconnected and set it again.
+4. Tap each source on the copy of its buffer tree that still has room under the fanout limit of 8.
+   A new flop takes the reset of the registers beside it, keeps its clock, and joins the chain whose
+   core-clock flop lies nearest, in front of that flop, so that no lockup latch is needed.
+5. Drive every new net of six loads or more from a free spare buffer at the centre of its loads. In
+   the first layout an x1 spare drove the count's enable across the islands, and the count's path
+   missed by 0.054 ns in the flat timing across the lanes.
+6. A tie net that has lost its last load goes, and its tie cell keeps an open output like a free
+   spare.
+7. Start an incremental global route, destroy the wires of every touched net, end it, and route with
+   ``detailed_route`` on ``Metal2`` to ``Metal5``. No cell is placed, moved, resized or added, so
+   neither detailed placement nor repair runs, and the antenna check must pass without new diodes.
+8. Write the DEF, netlist and extraction, and merge, seal and fill the GDS as in the flow. The fill
+   rule reads each layer's own shapes, so the frozen layers get their released fill again.
 
 Sign-off judges the changed layout with the level's configuration and a ``[frozen]`` table that
-starts from the released routed DEF:
+starts from the released routed DEF (``signoff/turkana_cvl_eco2.toml``):
 
 .. code-block:: toml
 
    [frozen]
    start = "$flow/top/final.def"
-   keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+   keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
    layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-   reason = "metal-only change on spare cells: the cells, the fill cells and the base layers stay as released, and so do Metal1 and the grid's top metals"
 
-``base_layers`` holds every cell, fill cell included, in its released place, ``layers`` holds the
-wires, vias and fill of the frozen metals, and ``clock_tree`` holds, since the spare flops were
-sinks of the tree from the start. Its goals on ``cells_added``, ``cells_removed``, ``cells_resized``
-and ``cells_moved`` are 0, and ``nets_rerouted`` is bounded from the patch's estimate, as for ECO 1.
-The equivalence check compares the layout with the synthesis of the changed RTL, and the RTL check
-with the changed RTL. A used spare flop that should be scanned joins a chain by metal (floorplan
-part, "Spare cells"), and the chain list and scan procedure follow it.
+Its goals on ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` are 0, and
+``nets_rerouted`` is bounded from the patch's estimate. The frozen check counts every new ``Via1`` as
+a change of ``Metal1``, because the via carries a ``Metal1`` enclosure. Every used spare's output
+needs one, so no change on spare cells passes that item, whatever the mask. It stays open as a tool
+row in ``signoff/pending``, and the mask comparison above stands in for it.
 
 Known limits
 ------------

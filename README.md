@@ -63,7 +63,7 @@ host software, with the procedure for a metal-only change, in `doc/integration.r
 
 ## Release 1.2
 
-Release 1.2 is commit `6b4990a`, tagged `v1.2`: release 1.1 with ECO 1 as an all-layer ECO on release
+Release 1.2 is commit `6b4990a`: release 1.1 with ECO 1 as an all-layer ECO on release
 1.1's routed chip (`runs/eco1.rst`, `runs/release_1_2.rst`). It stays buildable from its commit, which
 holds the ECO stage: check it out into a fresh clone and run `make chip lane eco`, then `make signoff`,
 `make release-signoff` and `make views`, as `runs/release_1_2.rst` gives them. The main branch no
@@ -71,7 +71,7 @@ longer builds it, since `rtl/` now holds ECO 1.
 
 ## Release 1.1
 
-Release 1.1 is commit `a46b5dd`, tagged `v1.1`. From a fresh clone of it, `make signoff` gave SIGNOFF
+Release 1.1 is commit `a46b5dd`. From a fresh clone of it, `make signoff` gave SIGNOFF
 PASS at both levels with every layout check passed, `make release-signoff` passed the release bars at both
 levels, and `make views` built every view (`runs/release_1_1.rst`). Against release 1.0 (commit `e402107`,
 `runs/release_1_0.rst`) it writes the lane's slow and fast views from its extraction scaled to their
