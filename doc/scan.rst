@@ -1,14 +1,14 @@
 Scan
 ====
 
-Every functional flop of the chip and of its four lanes is a scan flop (``sg13g2_sdfrbpq``), 9,509 in
-all (5,725 at the top and 946 in each lane), stitched into eight chains from the front-end A data pads
+Every functional flop of the chip and of its four lanes is a scan flop (``sg13g2_sdfrbpq``), 9,517 in
+release 2.1 (5,733 at the top, eight of them ECO 2's, and 946 in each lane), stitched into eight chains from the front-end A data pads
 to the host-out data pads. Test mode switches every domain clock to ``clk`` through its ``cvl_clk_mux``
 and takes every domain reset straight from the ``rst_n`` pad, so a chain shifts on one clock and a
 shifted value never resets a flop. Chains 0 to 3 each pass one lane (946 flops between the lane's
 ``scan_in`` and ``scan_out``) and then flops of the top, and chains 4 to 7 hold flops of the top alone.
-The nine SRAMs are not scanned, and the 104 spare flops (64 at the top and 10 in each lane) are on no
-chain (see Spare flops below).
+The nine SRAMs are not scanned, and the 96 free spare flops (56 at the top and 10 in each lane) are on
+no chain (see Spare flops below).
 
 Pins
 ----
@@ -46,8 +46,8 @@ Sequence
 #. Set ``scan_en`` to 1 and shift. Each rising edge of ``clk`` moves every chain by one flop. Drive
    the scan inputs between 2 and 10 ns after a rising edge and strobe the scan outputs from 30 ns
    after it until the next rising edge. These are the input and output delays of the shift
-   constraints. A load takes 1,189 clocks, the length of every chain but chain 3. Chain 3 has 1,186
-   flops, so the first three bits of its load fall out of its end.
+   constraints. A load takes 1,197 clocks, the length of chain 6. The other chains have 1,189 flops
+   and chain 3 has 1,186, so the first 8 and 11 bits of their loads fall out of their ends.
 #. For a capture, set ``scan_en`` to 0 and the functional inputs between 2 and 10 ns after the last
    shift edge, give one rising edge of ``clk``, and set ``scan_en`` back to 1 between 2 and 10 ns after
    it. Capture runs at the shift period.
@@ -161,8 +161,8 @@ chain passes to another clock net, also between gated branches of ``clk``.
    * - 6
      - ``fea_data[6]``
      - ``hout_data[6]``
-     - 1,189
-     - ``clk`` 1,083, ``feb_clk`` 106
+     - 1,197
+     - ``clk`` 1,091, ``feb_clk`` 106
      - 5
    * - 7
      - ``fea_data[7]``
@@ -180,8 +180,11 @@ mode. No chain inverts its data.
 The flops of ``u_tracker.avg_pairs`` and ``u_tracker.fit_pairs``, which ECO 1 added to release 1.2,
 are ordinary flops of the RTL from release 2.0 on. Scan stitching places them like any other
 register, and they now stand on chain 5 among the tracker's registers (positions 624 to 631 and 767
-to 772). The lengths, clocks and latches above are those of the layout of release 2.0, from make
-signoff of a clean checkout of 7eb7795 (the chain walk of the netlist checks and the chain order).
+to 772). ECO 2's eight count flops are spares that joined chain 6 by metal, at positions 653 to 660 in
+front of ``u_host_tx.frame[40]``, a flop of the same clock, so no lockup latch was added. The
+lengths, clocks and latches above are those of release 2.1, ECO 2's layout (the chain walk of the
+netlist checks and the chain order of make signoff of a clean checkout of dfc55f1). In release 2.0
+chain 6 had 1,189 flops, ``clk`` 1,083.
 
 Spare flops
 -----------
@@ -196,10 +199,12 @@ Spare flops are left out of the chains. Every chain then stays at 1,200 flops or
 left, and a later metal change can add a spare to a chain or leave it out. In test mode a spare
 shifts nothing and captures nothing, so a pattern tool can take it as a constant 0. The chain walk
 of the netlist checks, the floorplan check, the chain order and the scan shift count the spare
-flops apart and name their number, and each fails on a chain that passes one. The islands of release
-2.0 hold 104 spare flops, 64 at the top (32 islands) and 10 in each lane (5 islands), beside the 9,509
-flops of the chains (make signoff of a clean checkout of 7eb7795: the netlist checks give 64 and 10,
-and the chain order 104 outside the chains).
+flops apart and name their number, and each fails on a chain that passes one. A spare that a
+metal-only change used is listed in that change's record of used spares, and the checks then take it
+as an ordinary flop. The islands hold 104 spare flops, 64 at the top (32 islands) and 10 in each lane
+(5 islands). ECO 2 used eight of the top's, so release 2.1 has 96 free spare flops beside the 9,517
+flops of the chains (make signoff of a clean checkout of dfc55f1: the chain order gives 96 outside
+the chains).
 
 Chain order
 -----------
@@ -239,15 +244,15 @@ four routed lanes, with the pins as above and a shift at 25 MHz. It flushes ever
 power-up, where each chain reads X until exactly its listed length, loads zeros and captures, loads
 zeros and resets by the pad, loads ones and captures, loads a pseudo-random pattern, and flushes
 again. After the pseudo-random load it reads every flop of the chain order by its netlist name, and
-each must hold the bit that its position predicts. On the layout of release 2.0 (make signoff of a
-clean checkout of 7eb7795) it gave:
+each must hold the bit that its position predicts. On the layout of release 2.1 (make signoff of a
+clean checkout of dfc55f1) it gave:
 
 .. code-block:: text
 
-   chain 0: 1189 flops   (1,189 for every chain but chain 3, 1,186 for chain 3)
-   chain order, random load: 9509 flops read, 0 of them off their position
-   NETLIST SCAN PASS: 8 chains, 9509 flops, longest 1189, 10944 shift clocks
-   chain order: 9509 of 9509 scan flops on 8 chains, 104 spare flops outside them
+   chain 6: 1197 flops   (1,189 for chains 0, 1, 2, 4, 5 and 7, 1,186 for chain 3)
+   chain order, random load: 9517 flops read, 0 of them off their position
+   NETLIST SCAN PASS: 8 chains, 9517 flops, longest 1197, 10944 shift clocks
+   chain order: 9517 of 9517 scan flops on 8 chains, 96 spare flops outside them
 
 ``make netsim-faults`` shows each part failing on a bad input: a chain one flop short, two chain
 ends swapped (which the chain order script refuses as well), a domain reset taken from its synchronizer in test mode, a chain order without the

@@ -250,11 +250,28 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      - 0 antenna markers
      -
+   * - `ECO 2: bottom-lost alarm in metal alone <eco2.rst>`_
+     - metal-only change on release 2.0's spares: 92 spares, 173 nets routed again, 8 masks
+     - +0.662
+     - 0.00
+     - +0.075
+     -
+     - 0
+     - 0 added (spares)
+   * - `Release 2.1 <release_2_1.rst>`_
+     - release 2.0 and ECO 2 signed off side by side; ECO 2 SIGNOFF OPEN on the frozen check's Metal1 item
+     - +0.662
+     - 0.00
+     - +0.075
+     -
+     - 0
+     - 798,080 (both levels, flat, as 2.0)
 
 The pictures ``cvl_lane_placed.png`` and ``turkana_cvl_placed.png`` show the
 placed lane and chip, and ``cvl_lane_routed.png`` and ``turkana_cvl_routed.png``
 the routed lane and chip, as ``make pictures`` drew them from the layout that commit 7eb7795 (release
 2.0) builds. ``turkana_cvl_spares.png`` and ``cvl_lane_spares.png`` map the
-spare islands of those layouts (``make spare-pictures``).
+spare islands of those layouts (``make spare-pictures``), and ``turkana_cvl_eco2_spares.png`` the
+spares that ECO 2 used, in red, from the layout that commit dfc55f1 builds.
 ``turkana_cvl_eco1_routed.png`` shows the routed chip of ECO 1, as ``make
 eco-pictures`` drew it from the layout that commit 6b4990a builds.

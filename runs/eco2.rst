@@ -118,6 +118,51 @@ those enclosures lies inside a pin and the mask is unchanged. Every used spare's
 via, so no change on these spares can pass that item. It stays in ``signoff/pending`` as a tool row,
 with the mask comparison standing in.
 
+Timing
+------
+
+Sign-off's worst slack by mode and corner, release 2.0 (``turkana_cvl``) beside release 2.1
+(``turkana_cvl_eco2``), both from make signoff of a clean checkout of dfc55f1. Only the slow
+corner's register-to-register setup moved to a new path, ECO 2's count; every other figure is on the
+same path as in release 2.0 and within 0.02 ns of it. Memory-test mode gives the functional figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, reg to reg (ns)
+     - Setup to pads (ns)
+     - Hold (ns)
+   * - func, slow
+     - +0.979 / +0.791 (``spare_011_01`` to ``spare_018_00``)
+     - +0.662 / +0.662
+     - +0.344 / +0.344
+   * - func, typical
+     - +3.041 / +3.040
+     - +1.194 / +1.193
+     - +0.199 / +0.199
+   * - func, fast
+     - +3.724 / +3.724
+     - +1.472 / +1.471
+     - +0.113 / +0.113
+   * - shift, slow
+     - +2.702 / +2.684
+     - +1.077 / +1.073
+     - +0.225 / +0.222
+   * - shift, typical
+     - +4.704 / +4.695
+     - +4.062 / +4.060
+     - +0.137 / +0.135
+   * - shift, fast
+     - +5.849 / +5.844
+     - +5.601 / +5.599
+     - +0.076 / +0.075
+
+The flat timing across the lanes gives ECO 2 a worst setup of +0.597 ns (host-out, as in release 2.0)
+and a worst hold of +0.056 ns in shift (the lockup latch in front of ``hout_valid``, +0.057 ns in
+release 2.0) and +0.086 ns in the other modes. Power on the workload is 42.04 mW against 42.03 mW,
+and the full-load drop stays at 1.13% and 1.27% with the lane on 142.17 mW.
+
 Along the way
 -------------
 

@@ -16,7 +16,46 @@ macros, March C- memory BIST, full scan in eight chains and a 72-pad QFN ring. T
 
 The picture shows the routed chip of release 2.0: ping buffers in the west column, the fitter's scratch
 SRAM at the north-west, the four lanes in the east column and the logic in the spine between them. Its
-spare islands are mapped in `runs/turkana_cvl_spares.png`.
+spare islands are mapped in `runs/turkana_cvl_spares.png`, and the 92 spares that ECO 2 used in
+`runs/turkana_cvl_eco2_spares.png`.
+
+## Release 2.1
+
+Release 2.1 is commit `dfc55f1`: release 2.0's die with ECO 2 made in metal alone on its spare cells.
+ECO 2 adds the read-only register `FAIL_RUN` (0x18), the count of fits in a row without a valid result,
+and makes `STATUS_SEL` = 10 drive the `status` pad while the count is 4 or more, so that the
+navigation computer sees a lost bottom without polling the host link (`doc/interface_registers.rst`).
+Against release 2.0 it changes:
+
+- Eight masks: `Via1`, `Metal2`, `Via2`, `Metal3`, `Via3`, `Metal4`, `Via4` and `Metal5`. Every cell,
+  fill cell and base layer, `Metal1` and the grid's top layers are release 2.0's, and the lane goes
+  into the chip as released. The comparison of the two GDS layer by layer is a layout check
+  (`make masks-check`).
+- 92 of the chip's 608 spares are used, in 15 islands over the registers block: the delta's 80 gates
+  and 8 flops, synthesized from the spare types alone, and 4 spare buffers (`runs/eco2.rst`). No cell
+  is added, removed, resized or moved, and 173 nets are routed again.
+- The eight count flops take the registers' reset and join the chain to `hout_data[6]`, which grows
+  to 1,197 flops, with no new lockup latch (`doc/scan.rst`).
+- `rtl/`, `tb/`, `model/` and the case generator stay release 2.0's. The change is `eco/` (RTL patch,
+  bench patch with the model and cases, the delta and its cut points), applied to copies by
+  `make eco-sources` and built by `make eco`.
+
+From a fresh clone of `dfc55f1` (`runs/release_2_1.rst`), `make signoff` exited 0 in 68 min: SIGNOFF
+PASS for `cvl_lane` (29 checks) and for release 2.0's `turkana_cvl` (31), and SIGNOFF OPEN for
+`turkana_cvl_eco2` (31 checks passed, `frozen` open). Every layout check passed on both chip layouts.
+ECO 2 adds, removes, resizes and moves no cell, reroutes 193 nets, passes equivalence against the
+synthesis of the patched RTL, and leaves timing within 0.02 ns of release 2.0 except its own count's
+path (+0.791 ns). `make views` built release 2.1's views with the used spares marked, and CI passed
+12 of 12 on that commit.
+
+**Release 2.1 is not signed off.** Sign-off's frozen check counts each of the 129 new `Via1` as a change
+of `Metal1`, because a `Via1` carries a `Metal1` enclosure, and every used spare's output needs one. The
+mask comparison finds `Metal1`, its pins and its fill equal to release 2.0's, and stands in for that
+item, which `signoff/pending` holds as a tool row. The release bars of `turkana_cvl_eco2` cannot pass
+while it is open.
+
+The spare plan's verdict after this second change is in `runs/spares.rst`: the pitch held, and the
+mix ran short of OAI21 and NOR2 cells near the change.
 
 ## Release 2.0
 
@@ -78,11 +117,26 @@ levels, and `make views` built every view (`runs/release_1_1.rst`). Against rele
 corner, takes every SRAM clock tap from its own clock's tree, and lets the testbench's host stop its
 clock while the bench waits.
 
+## Releases
+
+Each release is named by its commit. A clone holds no tags; where one is wanted, make it locally, for
+example `git tag v2.1 dfc55f1`.
+
+| Release | Commit | What it is |
+|---|---|---|
+| 2.1 | `dfc55f1` | release 2.0's die with ECO 2 in metal alone |
+| 2.0 | `7eb7795` | ECO 1 in the RTL, spare cells, new layout of the same die |
+| 1.2 | `6b4990a` | release 1.1 with ECO 1 as an all-layer ECO |
+| 1.1 | `a46b5dd` | second tape-out candidate |
+| 1.0 | `e402107` | first tape-out candidate |
+
 ## Targets
 
-Both levels are signed off (SIGNOFF PASS), with the outline fixed at RTL freeze as a locked goal. The
-figures are those of release 2.0, from `make signoff` of a clean checkout of commit `7eb7795`
-(`runs/release_2_0.rst`): the chip and lane figures from the whole sign-off runs of `turkana_cvl` and
+Both levels of release 2.0 are signed off (SIGNOFF PASS), with the outline fixed at RTL freeze as a
+locked goal; release 2.1 is SIGNOFF OPEN on one tool row (above). The figures are those of release
+2.0, from `make signoff` of a clean checkout of commit `7eb7795` (`runs/release_2_0.rst`); release
+2.1's stand beside them in `runs/release_2_1.rst` and `runs/eco2.rst`, and the same run of `dfc55f1`
+gave release 2.0's again to the last digit. In the table, release 2.0's figures come first: the chip and lane figures from the whole sign-off runs of `turkana_cvl` and
 `cvl_lane`, the flat, grid, netlist, spare, antenna and pad figures from the layout checks. Release
 1.2's figures stand beside them in `runs/release_2_0.rst`. The first runs and bad inputs of each layout
 check are recorded in `runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsim.rst`,
@@ -90,9 +144,9 @@ check are recorded in `runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsi
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func and mbist | met at slow, 1.08 V, 125 C, 5% OCV | chip +0.662 ns (host-out data; +0.979 ns between registers), lane +1.064 ns; flat +0.597 ns | whole sign-off; flat timing |
+| Setup, func and mbist | met at slow, 1.08 V, 125 C, 5% OCV | chip +0.662 ns (host-out data; +0.979 ns between registers), lane +1.064 ns; flat +0.597 ns. Release 2.1: +0.662 ns (+0.791 ns between registers, ECO 2's count), flat +0.597 ns | whole sign-off; flat timing |
 | Setup, shift (40 ns) | met | chip +1.077 ns, lane +13.59 ns | whole sign-off |
-| Hold, every mode | met at slow and fast | chip +0.076 ns (shift, fast; +0.113 ns in func and mbist), lane +0.114 ns (fast); flat +0.057 ns (shift) | whole sign-off; flat timing |
+| Hold, every mode | met at slow and fast | chip +0.076 ns (shift, fast; +0.113 ns in func and mbist), lane +0.114 ns (fast); flat +0.057 ns (shift). Release 2.1: +0.075 ns, flat +0.056 ns | whole sign-off; flat timing |
 | Clock insertion, clk, slow | balanced across both levels | 1.787 to 2.076 ns over 9,001 registers of the chip and its lanes (spread 0.289 ns); SRAM taps 0.49 to 0.61 ns ahead (ping buffers), 0.755 ns (scratch), 0.576 ns (lane banks) | flat clock report |
 | Outline | die area at most 7,056,000 um2 (locked goal) | die 2,815.2 x 2,506.1 um = 7,055,285 um2, core 2,074.6 x 1,765.3 um | whole sign-off, goals |
 | Utilization | 56% flat | 55.9% as synthesized (spares apart), 64.4% as built (spares 0.45 points of it) | flat utilization |
@@ -101,10 +155,10 @@ check are recorded in `runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsi
 | Static IR drop, workload | 3% per rail, 2.0% top and 1.0% lane | chip 0.36%, lane 0.031%, on 42.0 mW | whole sign-off |
 | Static IR drop, full load | the same, memory test at the fast corner | 1.13% top, 1.27% with the lane (VDD), on 142.2 mW | grid check |
 | BIST run | 16,000 cycles | 5,152 cycles (bench), 5,150 to 5,152 at the `status` pad on the routed netlist | bench run `bist`; netlist simulation |
-| Scan chains | at most 1,200 flops | 8 chains of 1,186 to 1,189 flops, 9,509 flops each checked at its chain position on the routed netlist; 104 spare flops outside the chains | netlist checks; netlist simulation |
+| Scan chains | at most 1,200 flops | 8 chains of 1,186 to 1,189 flops, 9,509 flops each checked at its chain position on the routed netlist; 104 spare flops outside the chains. Release 2.1: chain 6 of 1,197 flops, 9,517 in all, 96 spare flops outside | netlist checks; netlist simulation |
 | Fit latency | 20,000 cycles | 15,446 cycles in `workload`, at most 15,447 over the eight runs | bench |
 | Products of an instant | 768 cycles | 524 cycles (resolution one read, about 80 cycles) | bench run `workload` |
-| Testbench run time | all runs under 40 s (sign-off's bench check) | 42 s in `make signoff` of the release, beside the layout checks; 37.5 s alone on the idle machine, 45 to 68 s under other load. The bound is not met on every machine. | bench check |
+| Testbench run time | all runs under 40 s (sign-off's bench check) | 42 s in `make signoff` of the release, beside the layout checks; 37.5 s alone on the idle machine, 45 to 68 s under other load. In `make signoff` of `dfc55f1`, with the two chip runs side by side: 53 s (release 2.0's bench) and 55 s (ECO 2's). The bound is not met on every machine. | bench check |
 | Metal density | the kit's bars, every layer | sign-off density deck passes | whole sign-off |
 | Antennas | checked by sign-off | sign-off's antenna check passes at both levels; 0 markers with diodes counted only from the layer where they join | whole sign-off; strict antenna check |
 | Bond wires | QFN-72 | 3.50 to 4.89 mm in an assumed 10 x 10 mm body (pad list unchanged) | pad list |
@@ -152,15 +206,25 @@ Closed:
   `make signoff` (under Using the repository), with rows in `doc/design_review.rst`.
 - Hand-off: views, spare-cell list, pad list and bonding diagram, memory test and scan procedures,
   integration notes with the metal-only procedure.
+- ECO 2 in metal alone on release 2.0's spares (`runs/eco2.rst`): patch, stage, eight masks changed and
+  the rest equal (mask comparison, seen to fail on a bad input), no cell added, removed, resized or
+  moved, equivalence, every layout check on its layout, scan join and views. The metal-only procedure
+  of `doc/integration.rst` is corrected from its runs.
+- The review of release 2.0: releases named by commit (Releases), the strict antenna check on several
+  cores (17 min instead of 62 on the chip, `runs/antenna_threads.rst`), ECO 2's cases kept short, with
+  rows in `doc/design_review.rst`.
 
 Open:
 
 - Sign-off's 40 s bound on the bench's eight runs is met only on an idle machine: 37.5 s (mean of
   three) alone, 45 to 68 s under other load, 42 s in `make signoff` of the release
   (`runs/bench_time.rst`). Sign-off notes it without failing.
-- The metal-only procedure has not been tried on a layout. The spare plan is sized on one past change
-  (ECO 1), and its spread is measured to island centres at the top's spine and in the lane only; the
-  west column's channels below the ping buffers and the capture logic in the south-west get no island.
+- Release 2.1 is not signed off: `turkana_cvl_eco2` is SIGNOFF OPEN on the frozen check's `Metal1` item,
+  a tool row (above), and its release bars cannot pass while it stands.
+- The spare plan held its pitch for ECO 2 but not its mix: OAI21 and NOR2 ran short near the change,
+  and seven OAI21s came from 200 to 320 um away (`runs/spares.rst`). Its spread is measured to island
+  centres at the top's spine and in the lane only; the west column's channels below the ping buffers
+  and the capture logic in the south-west get no island. The spares carry no `Via1` on their pins.
 - The chip's worst hold is now in shift mode, from a lockup latch to `u_host_tx.hout_valid` (+0.076 ns
   at the fast corner). The SRAM taps lead by 0.05 to 0.10 ns more than aimed after routing, and the
   SRAMs' BIST inputs, clocked by an ordinary tree sink, keep a thinner hold than their data inputs.
@@ -180,14 +244,18 @@ open tools of the machine, and the synthesis, place-and-route, simulation and eq
 in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
 - Test command (what CI runs): `scripts/check.sh`
-- Flow through global placement: `make place`; both levels to GDS: `make chip`
-- Whole sign-off of both levels and every layout check: `make signoff`. Clean runs took 63 and 76 min
-  at release 1.2 (three sign-off runs) and 66 min at release 2.0 (two runs); the chip's strict
-  antenna check is the longest part.
-- Release bars of both levels, after `make signoff`: `make release-signoff`
-- Hand-off views into `build/views/`: `make views`
+- Flow through global placement: `make place`; both levels to GDS: `make chip`; ECO 2 on release 2.0's
+  routed chip: `make eco` (patched sources alone: `make eco-sources`)
+- Whole sign-off of the lane, release 2.0 and ECO 2, with every layout check on both chip layouts:
+  `make signoff`. Clean runs took 63 and 76 min at release 1.2 (three sign-off runs), 66 and 88 min at
+  release 2.0 (two runs, the strict antenna check in one thread) and 68 min at release 2.1 (three runs,
+  the two chip runs side by side, the antenna check on several cores).
+- Release bars of the lane, release 2.0 and ECO 2, after `make signoff`: `make release-signoff`
+- Hand-off views of release 2.1 (ECO 2's chip and release 2.0's lane) into `build/views/`: `make views`
 - Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid antenna-check
-  pad-list pad-list-fault spare-faults`; the antenna check's drawn bad inputs: `make antenna-cases`
+  pad-list pad-list-fault spare-faults masks-check eco-unit`, on release 2.0's chip or, with
+  `CHIP_LAYOUT=build/flow/eco2`, on ECO 2's; the antenna check's drawn bad inputs: `make antenna-cases`,
+  the mask comparison's: `make mask-cases`
 - Spare plan: `make spare-remap` (ECO 1's patch on the spare types; needs the project's history),
   `make spare-plan` (islands predicted from the settings), `make spare-placed` (islands of the
   placement), `make spare-pictures`
