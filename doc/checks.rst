@@ -9,7 +9,10 @@ sign-off makes no judgement. Each one reads the routed databases, runs in
 
 The chip's checks judge the routed chip of release 2.0 in
 ``build/flow/top``, which ``CHIP_LAYOUT`` names, and write under folders
-named after it (``top``).
+named after it (``top``). ``make signoff`` runs them again with
+``CHIP_LAYOUT=build/flow/eco2`` on ECO 2's layout, which adds the mask
+comparison against release 2.0's GDS and reads the list of the spares that
+ECO 2 used.
 
 Both levels carry islands of spare cells for metal-only changes. The
 floorplan check (``make floorplan-check``) counts them on the placed
