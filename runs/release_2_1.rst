@@ -61,10 +61,11 @@ Results
        ``ECO2``), manifest ``chip turkana_cvl ECO 2 (release 2.1)``, ``tree clean``, exit 0
      - under 1 min
    * - ``make release-signoff``
-     - SIGNOFF PASS ``cvl_lane``, 29 checks, with nothing pending; the release runs of ``turkana_cvl``
-       and ``turkana_cvl_eco2`` go one after the other and had not ended when this record was written.
-       ``turkana_cvl_eco2`` cannot pass its release bars while the frozen check's tool row is open
-     - started after both chip runs, 22 min after make signoff ended
+     - SIGNOFF PASS ``cvl_lane``, 29 checks, and SIGNOFF PASS ``turkana_cvl`` (release 2.0), 31 checks,
+       with nothing pending. The release run of ``turkana_cvl_eco2`` follows them and had not ended
+       when this record was written; it cannot pass its release bars while the frozen check's tool row
+       is open
+     - the first two in 38 min, started once both chip runs had ended
    * - CI (``.ci/run``)
      - 12 of 12 steps passed, the new ones being the bench of ECO 2's patched sources, ``make eco``, the
        early sign-off of ECO 2 and the mask comparison's bad inputs
