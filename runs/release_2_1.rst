@@ -62,10 +62,9 @@ Results
      - under 1 min
    * - ``make release-signoff``
      - SIGNOFF PASS ``cvl_lane``, 29 checks, and SIGNOFF PASS ``turkana_cvl`` (release 2.0), 31 checks,
-       with nothing pending. The release run of ``turkana_cvl_eco2`` follows them and had not ended
-       when this record was written; it cannot pass its release bars while the frozen check's tool row
-       is open
-     - the first two in 38 min, started once both chip runs had ended
+       with nothing pending. SIGNOFF FAIL ``turkana_cvl_eco2``: 31 checks passed and ``frozen`` failed
+       on its ``Metal1`` item alone, since the release bars admit no open row; exit 2
+     - 62 min for the three, started once both chip runs had ended
    * - CI (``.ci/run``)
      - 12 of 12 steps passed, the new ones being the bench of ECO 2's patched sources, ``make eco``, the
        early sign-off of ECO 2 and the mask comparison's bad inputs
@@ -81,6 +80,8 @@ Results
    frozen (turkana_cvl_eco2): cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
      nets_rerouted 193 (at most 400)
    PASS  bench   (turkana_cvl: the runs took 53 s in all; turkana_cvl_eco2: 55 s)
+   release bars: SIGNOFF PASS cvl_lane: 29 passed; SIGNOFF PASS turkana_cvl: 31 passed
+   SIGNOFF FAIL turkana_cvl_eco2 (not signed off): 31 passed; failed: frozen
 
 .. code-block:: text
 
@@ -148,7 +149,7 @@ Open
   each new ``Via1`` as a change of ``Metal1``, since the via carries a ``Metal1`` enclosure, and every
   used spare's output needs one; 129 such vias stand in ECO 2. The comparison of the two GDS finds
   ``Metal1``, its pins and its fill unchanged, and stands in for that item (``signoff/pending``).
-- ``make release-signoff`` cannot pass ``turkana_cvl_eco2`` while that row is open.
+- ``make release-signoff`` fails on ``turkana_cvl_eco2`` (its ``frozen`` item) while that row is open.
 - The bench took 53 and 55 s in the two chip runs, side by side and beside the layout checks, over
   sign-off's 40 s note.
 - ``make signoff`` now signs off three runs and judges two chip layouts in 68 min, against 66 to 88 min

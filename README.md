@@ -46,7 +46,8 @@ PASS for `cvl_lane` (29 checks) and for release 2.0's `turkana_cvl` (31), and SI
 ECO 2 adds, removes, resizes and moves no cell, reroutes 193 nets, passes equivalence against the
 synthesis of the patched RTL, and leaves timing within 0.02 ns of release 2.0 except its own count's
 path (+0.791 ns). `make views` built release 2.1's views with the used spares marked, `make release-signoff` passed
-the release bars of `cvl_lane` and release 2.0's `turkana_cvl`, and CI passed 12 of 12 on that commit.
+the release bars of `cvl_lane` and release 2.0's `turkana_cvl` and failed those of `turkana_cvl_eco2`
+on the frozen item below (31 checks passed), and CI passed 12 of 12 on that commit.
 
 **Release 2.1 is not signed off.** Sign-off's frozen check counts each of the 129 new `Via1` as a change
 of `Metal1`, because a `Via1` carries a `Metal1` enclosure, and every used spare's output needs one. The
