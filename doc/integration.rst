@@ -532,13 +532,19 @@ starts from the released routed DEF (``signoff/turkana_cvl_eco2.toml``):
    [frozen]
    start = "$flow/top/final.def"
    keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-   layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 Its goals on ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` are 0, and
-``nets_rerouted`` is bounded from the patch's estimate. The frozen check counts every new ``Via1`` as
-a change of ``Metal1``, because the via carries a ``Metal1`` enclosure. Every used spare's output
-needs one, so no change on spare cells passes that item, whatever the mask. It stays open as a tool
-row in ``signoff/pending``, and the mask comparison above stands in for it.
+``nets_rerouted`` is bounded from the patch's estimate. Sign-off's frozen check thus holds the cells
+and their places, the base layers, the clock tree, the pins and the grid's top layers. It reads a
+layer in ``layers`` as its wires, vias and fill, so a ``Via1``, whose ``Metal1`` enclosure lies inside
+the pin it lands on, is a change on ``Metal1``. The spares carry no ``Via1`` on their pins, and every
+used spare needs at least one on its output, so a change on these spares must leave ``Metal1`` out
+of ``layers``, and with it every signal layer from ``Metal1`` to ``Metal5``. The ``Metal1`` mask is
+held by the project's mask comparison instead (``make masks-check``, seen to fail on a box added on
+``Metal1``), which found eight masks changed in ECO 2 and ``Metal1``, its pins and its fill equal.
+Spares with a ``Via1`` already on each pin, which the spare plan leaves open (run record "Spare cells: remap of ECO 1 and
+sizing", "Verdict after ECO 2"), would let a later die hold ``Metal1`` in the table too.
 
 Known limits
 ------------

@@ -13,14 +13,20 @@ gds = "$flow/eco2/final.gds"
 # ECO 2
 # FAIL_RUN and the bottom-lost status choice are made in metal alone on
 # release 2.0's routed chip. Every cell, fill cell included, keeps its master
-# and place, and the base layers, Metal1 and the grid's top layers stay as
-# released. The patch's eight flops were sinks of the clock tree from the
-# start.
+# and place, the base layers and the pins stay as released, and so does the
+# clock tree: the patch's eight flops were sinks of it from the start.
+# The table holds the layers that the change leaves untouched in its routing,
+# the grid's top layers. Metal1 is not held: each used spare's pins are
+# reached by a new Via1, whose Metal1 enclosure lies inside the pin, and the
+# frozen check counts wires, vias and fill on a layer as that layer's. The
+# Metal1 mask, its pins and its fill are unchanged by the project's mask
+# comparison of the two GDS (make masks-check on ECO 2's layout), which finds
+# Via1, Metal2 to Metal5 and Via2 to Via4 changed and every other layer equal.
 [frozen]
 start = "$flow/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only change on spare cells: the cells, the fill cells and the base layers stay as released, and so do Metal1 and the grid's top layers"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only change on spare cells: the cells, the fill cells, the base layers, the pins and the clock tree stay as released, and so do the grid's top layers; the Metal1 mask is held by the mask comparison, since each new Via1 has its Metal1 enclosure inside a spare's pin"
 
 # Estimate of the nets routed again, from the patch before its first sign-off
 # run: 88 new nets (one for each output of the 80 gates and 8 flops), 9
