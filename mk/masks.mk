@@ -38,3 +38,21 @@ $(MASKS)/cases/metal1.txt: $(MASKS)/cases/metal1.gds scripts/mask_diff.py
 	  echo "the mask comparison passed a Metal1 change"; exit 1; fi
 	grep 'FAIL: changed, but frozen' $@.new | grep -q 'Metal1 8/0' || { echo "the Metal1 change was not named"; exit 1; }
 	mv $@.new $@
+
+# THE RELEASED LAYOUT
+# make release-compare RELEASED=DIR, with DIR the build folder of the commit
+# that was released, shows that this checkout builds the same chip: the
+# lane's, release 2.0's and ECO 2's routed DEF must equal the released ones
+# byte for byte, and ECO 2's GDS, the lanes merged in, must equal the
+# released one on every layer.
+.PHONY: release-compare
+release-compare: $(LANE)/final.odb $(TOP)/final.odb $(ECO)/final.odb $(ECO)/final.gds scripts/mask_diff.py
+	test -n "$(RELEASED)" || { echo "set RELEASED to the build folder of the released commit"; exit 1; }
+	cmp $(RELEASED)/flow/lane/final.def $(LANE)/final.def
+	cmp $(RELEASED)/flow/top/final.def $(TOP)/final.def
+	cmp $(RELEASED)/flow/eco2/final.def $(ECO)/final.def
+	mkdir -p $(MASKS)
+	python3 scripts/mask_diff.py --before $(RELEASED)/flow/eco2/final.gds --after $(ECO)/final.gds --top turkana_cvl \
+	--allowed "" --threads $(THREADS) --out $(MASKS)/released.txt > $(MASKS)/released.log 2>&1 \
+	|| { grep -E 'FAIL|mask diff|rror' $(MASKS)/released.log || tail -20 $(MASKS)/released.log; exit 1; }
+	tail -n 2 $(MASKS)/released.txt

@@ -37,7 +37,12 @@ def compare(job):
         difference = regions[0] ^ regions[1]
         boxes = [str(polygon.bbox().to_dtype(layouts[0].dbu)) for polygon in list(difference.each())[:3]]
         area = difference.area() * layouts[0].dbu ** 2
-        results.append((layer, datatype, regions[0].count(), regions[1].count(), difference.count(), area, boxes))
+        # Shapes that only the new layout has, and those that it lost, as
+        # merged polygons (on a cut layer, one for each cut that stands alone).
+        added = (regions[1] - regions[0]).count() if not difference.is_empty() else 0
+        removed = (regions[0] - regions[1]).count() if not difference.is_empty() else 0
+        results.append((layer, datatype, regions[0].count(), regions[1].count(), difference.count(),
+                        added, removed, area, boxes))
     return results
 
 
@@ -69,9 +74,9 @@ def main():
         sys.exit(f"mask diff: {len(results)} of {len(specs)} layers compared")
 
     lines = [f"# mask comparison of {args.after} against {args.before}, by scripts/mask_diff.py",
-             f"# {'layer':24} {'before':>9} {'after':>9} {'differ':>7} {'area um2':>10}  verdict"]
+             f"# {'layer':24} {'before':>9} {'after':>9} {'differ':>7} {'added':>6} {'removed':>7} {'area um2':>10}  verdict"]
     faults = 0
-    for layer, datatype, before, after, differ, area, boxes in results:
+    for layer, datatype, before, after, differ, added, removed, area, boxes in results:
         if differ == 0:
             verdict = "same"
         elif layer in allowed:
@@ -79,9 +84,10 @@ def main():
         else:
             verdict = "FAIL: changed, but frozen"
             faults += 1
-        lines.append(f"  {layer_name(layer, datatype):24} {before:9d} {after:9d} {differ:7d} {area:10.3f}  {verdict}"
+        lines.append(f"  {layer_name(layer, datatype):24} {before:9d} {after:9d} {differ:7d} {added:6d} {removed:7d}"
+                     f" {area:10.3f}  {verdict}"
                      + (f"  first at {' '.join(boxes)}" if verdict.startswith("FAIL") else ""))
-    changed = sorted({layer_name(layer, 0).split()[0] for layer, _, _, _, differ, _, _ in results if differ})
+    changed = sorted({layer_name(layer, 0).split()[0] for layer, _, _, _, differ, *_ in results if differ})
     lines.append(f"masks changed: {', '.join(changed) if changed else 'none'}")
     lines.append(f"{len(results)} layers compared in {time.time() - started:.0f} s, {faults} frozen layers changed")
     with open(args.out, "w") as handle:
