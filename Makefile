@@ -414,8 +414,8 @@ $(BUILD)/eq/top/report.json: $(TOP)/placed.odb $(RTL) tools/equivalence.sh
 
 # SIGN-OFF
 early: lane $(TOP)/placed.odb
-	signoff run signoff/cvl_lane.toml --early $(LANE)/placed.def
-	signoff run signoff/turkana_cvl.toml --early $(TOP)/placed.def
+	$(call mem_gate,$(MEM_early_cvl_lane),early/cvl_lane) signoff run signoff/cvl_lane.toml --early $(LANE)/placed.def
+	$(call mem_gate,$(MEM_early_turkana_cvl),early/turkana_cvl) signoff run signoff/turkana_cvl.toml --early $(TOP)/placed.def
 
 floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
 	$(LANE_ENV) $(SPARE_CHECK_lane) LEVEL=cvl_lane IN_DB=$(LANE)/placed.odb FIGURES=$(LANE)/figures.txt \
@@ -423,22 +423,62 @@ floorplan-check: $(LANE)/placed.odb $(TOP)/placed.odb
 	$(TOP_ENV) $(SPARE_CHECK_top) LEVEL=turkana_cvl IN_DB=$(TOP)/placed.odb FIGURES=$(TOP)/figures.txt \
 	LANE_FIGURES=$(LANE)/figures.txt $(LAYOUT) scripts/check_floorplan.tcl
 
+# MEMORY
+# make signoff runs jobs side by side, and on a machine of this project's
+# kind (15 cores, 47 GiB) their peaks of resident memory can together pass
+# what it has. Each job that can take more than a GiB states its peak, and
+# scripts/memgate.py holds it until that peak fits in MEM_BUDGET beside the
+# peaks of the gated jobs already running, first come first served. The
+# ledger is one for the machine, so that sign-off runs, checks and CI in
+# other checkouts share the budget. Each gated job's measured peak is added
+# to build/memory/peaks.txt, marked OVER if it passed the stated one.
+# The peaks below are those of each job's whole process tree in make signoff
+# of a clean checkout (run record "make signoff", memory), with about 10% on
+# top. Jobs left ungated took under 1.3 GiB each; at most CHECK_JOBS of them
+# run at once, inside the 7 GiB that the budget leaves to them and the system.
+MEM_BUDGET ?= 40
+MEM_LEDGER ?= /tmp/turkana_cvl_memory
+MEM_signoff_cvl_lane := 6
+MEM_signoff_turkana_cvl := 20
+MEM_signoff_turkana_cvl_eco2 := 20
+MEM_antenna_cvl_lane := 3
+MEM_antenna_chip := 8
+MEM_masks_chip := 14
+# Early sign-off runs, which CI makes one at a time.
+MEM_early_cvl_lane := 3
+MEM_early_turkana_cvl := 6
+# $(call mem_gate,GIB,NAME) goes before a command, after its variables.
+mem_gate = python3 scripts/memgate.py --budget $(MEM_BUDGET) --ledger $(MEM_LEDGER) \
+  --record build/memory/peaks.txt --name $(2) --peak $(1) --
+
+.PHONY: mem-settings
+mem-settings:
+	@echo "budget $(MEM_BUDGET)"
+	@echo "ledger $(MEM_LEDGER)"
+
 # The lane is signed off first, then release 2.0's chip and ECO 2 side by
-# side, and the layout checks run alongside, three at a time, first on
-# release 2.0's layout and then on ECO 2's. The chip runs read the lane's
-# results from build/signoff/cvl_lane (its power and the levels check). The
-# target fails if any run or check did. Note that make -n signoff starts the
-# sign-off runs too, because the recipe calls make.
+# side, as memory allows, and the layout checks run alongside, three at a
+# time, first on release 2.0's layout and then on ECO 2's. The chip runs read
+# the lane's results from build/signoff/cvl_lane (its power and the levels
+# check). The target fails if any run or check did. Note that make -n signoff
+# starts the sign-off runs too, because the recipe calls make.
 CHECK_JOBS ?= 3
 SIGNOFF_RUNS := cvl_lane turkana_cvl turkana_cvl_eco2
 SIGNOFF_CHIPS := turkana_cvl turkana_cvl_eco2
+# Sets the shell's peak to the stated peak of the sign-off run named in run.
+run_peak = case $$run in $(foreach run,$(SIGNOFF_RUNS),$(run)$(rparen) peak=$(MEM_signoff_$(run));;) esac
+rparen := )
 
 signoff: lane chip eco
-	mkdir -p build/signoff
+	mkdir -p build/signoff build/memory
+	rm -f build/memory/peaks.txt
 	status=0; \
 	{ runs=0; \
+	  $(call mem_gate,$(MEM_signoff_cvl_lane),signoff/cvl_lane) \
 	  signoff run signoff/cvl_lane.toml --out build/signoff/cvl_lane > build/signoff/cvl_lane.log 2>&1 || runs=1; \
 	  for run in $(SIGNOFF_CHIPS); do \
+	    $(run_peak); \
+	    $(call mem_gate,$$peak,signoff/$$run) \
 	    signoff run signoff/$$run.toml --out build/signoff/$$run > build/signoff/$$run.log 2>&1 & \
 	  done; \
 	  for job in $$(jobs -p); do wait $$job || runs=1; done; \
@@ -447,6 +487,7 @@ signoff: lane chip eco
 	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) CHIP_LAYOUT=$(ECO) || status=1; \
 	wait $$runs || status=1; \
 	tail -n 3 $(foreach run,$(SIGNOFF_RUNS),build/signoff/$(run).log); \
+	cat build/memory/peaks.txt; \
 	exit $$status
 
 # RELEASE
@@ -454,6 +495,8 @@ release-signoff: lane chip eco
 	mkdir -p build/signoff
 	status=0; \
 	for run in $(SIGNOFF_RUNS); do \
+	  $(run_peak); \
+	  $(call mem_gate,$$peak,release/$$run) \
 	  signoff run signoff/$$run.toml --release --out build/signoff/release_$$run \
 	    > build/signoff/release_$$run.log 2>&1 || status=1; \
 	done; \

@@ -3,7 +3,8 @@
 # the layer where it joins the net), on the lane's GDS and on the filled chip
 # GDS. The cases under tests/antenna are its bad inputs. The lane's report
 # serves every chip layout. THREADS layers are evaluated at once, each in a
-# process of its own, and the markers do not depend on that count. The log
+# process of its own, and the markers do not depend on that count. Its peak
+# of memory follows that count (MEM_antenna_chip, at THREADS = 6). The log
 # beside each report gives the time of every layer and of the join.
 .PHONY: antenna-check antenna-cases
 LAYOUT_CHECKS += antenna-check
@@ -14,12 +15,12 @@ antenna-check: $(ANTENNA)/cvl_lane/report.txt $(ANTENNA)/$(CHIP_RUN)/report.txt
 
 $(ANTENNA)/cvl_lane/report.txt: $(LANE)/final.gds scripts/check_antenna.py
 	mkdir -p $(@D)
-	THREADS=$(THREADS) python3 scripts/check_antenna.py $< cvl_lane $(@D) > $(@D).log 2>&1 \
+	THREADS=$(THREADS) $(call mem_gate,$(MEM_antenna_cvl_lane),$@) python3 scripts/check_antenna.py $< cvl_lane $(@D) > $(@D).log 2>&1 \
 	|| { tail -30 $(@D).log; exit 1; }
 
 $(ANTENNA)/$(CHIP_RUN)/report.txt: $(CHIP_LAYOUT)/final.gds scripts/check_antenna.py
 	mkdir -p $(@D)
-	THREADS=$(THREADS) python3 scripts/check_antenna.py $< turkana_cvl $(@D) > $(@D).log 2>&1 \
+	THREADS=$(THREADS) $(call mem_gate,$(MEM_antenna_chip),$@) python3 scripts/check_antenna.py $< turkana_cvl $(@D) > $(@D).log 2>&1 \
 	|| { tail -30 $(@D).log; exit 1; }
 
 # Each case must end as its name says: under the limit or protected on

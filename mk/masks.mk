@@ -13,6 +13,7 @@ masks-check: mask-cases $(if $(CHIP_ECO),$(MASKS)/eco2.txt)
 
 $(MASKS)/eco2.txt: $(TOP)/final.gds $(ECO)/final.gds scripts/mask_diff.py
 	mkdir -p $(@D)
+	$(call mem_gate,$(MEM_masks_chip),$@) \
 	python3 scripts/mask_diff.py --before $(TOP)/final.gds --after $(ECO)/final.gds --top turkana_cvl \
 	--allowed "$(MASKS_ALLOWED)" --threads $(THREADS) --out $@.new > $(@D)/eco2.log 2>&1 \
 	|| { grep -E 'FAIL|mask diff|rror' $(@D)/eco2.log || tail -20 $(@D)/eco2.log; exit 1; }
@@ -52,6 +53,7 @@ release-compare: $(LANE)/final.odb $(TOP)/final.odb $(ECO)/final.odb $(ECO)/fina
 	cmp $(RELEASED)/flow/top/final.def $(TOP)/final.def
 	cmp $(RELEASED)/flow/eco2/final.def $(ECO)/final.def
 	mkdir -p $(MASKS)
+	$(call mem_gate,$(MEM_masks_chip),$@) \
 	python3 scripts/mask_diff.py --before $(RELEASED)/flow/eco2/final.gds --after $(ECO)/final.gds --top turkana_cvl \
 	--allowed "" --threads $(THREADS) --out $(MASKS)/released.txt > $(MASKS)/released.log 2>&1 \
 	|| { grep -E 'FAIL|mask diff|rror' $(MASKS)/released.log || tail -20 $(MASKS)/released.log; exit 1; }

@@ -18,16 +18,32 @@ step() {
   fi
 }
 
+# MEMORY
+# CI's steps run one at a time. Its sign-off runs are held, as make
+# signoff's jobs are, until their measured peak (GiB, with about 10% on top)
+# fits in the machine's memory budget beside the gated jobs of any other
+# checkout; the budget and the ledger are the Makefile's (MEMORY).
+budget=$(make -s --no-print-directory mem-settings | awk '$1 == "budget" {print $2}')
+ledger=$(make -s --no-print-directory mem-settings | awk '$1 == "ledger" {print $2}')
+gated() {
+  local name=$1 peak=$2
+  shift 2
+  python3 scripts/memgate.py --budget "$budget" --ledger "$ledger" --record build/memory/ci_peaks.txt \
+    --name "$name" --peak "$peak" -- "$@"
+}
+mkdir -p build/memory
+rm -f build/memory/ci_peaks.txt
+
 # SIGN-OFF OF THE SOURCES
 step "sign-off lock, design, bench, coverage and mutants of the lane" \
-  signoff run signoff/cvl_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_cvl_lane
+  gated ci/cvl_lane 4 signoff run signoff/cvl_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_cvl_lane
 step "sign-off lock, design, bench, coverage and mutants of the chip" \
-  signoff run signoff/turkana_cvl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_turkana_cvl
+  gated ci/turkana_cvl 5 signoff run signoff/turkana_cvl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_turkana_cvl
 
 # SIGN-OFF OF ECO 2'S SOURCES
 eco_sources() {
   make eco-sources &&
-    signoff run signoff/turkana_cvl_eco2.toml --only lock,design,bench --out build/signoff/ci_turkana_cvl_eco2
+    gated ci/turkana_cvl_eco2 5 signoff run signoff/turkana_cvl_eco2.toml --only lock,design,bench --out build/signoff/ci_turkana_cvl_eco2
 }
 step "sign-off lock, design and bench of ECO 2 on its patched sources" eco_sources
 
@@ -41,11 +57,13 @@ step "early sign-off" make early
 # ECO 2 ON THE ROUTED CHIP
 step "ECO 2 on release 2.0's routed chip" make eco
 step "early sign-off of ECO 2" \
-  signoff run signoff/turkana_cvl_eco2.toml --early build/flow/eco2/final.def --out build/signoff/ci_eco2_early
+  gated ci/eco2_early 8 signoff run signoff/turkana_cvl_eco2.toml --early build/flow/eco2/final.def --out build/signoff/ci_eco2_early
 
 # BAD INPUTS OF THE PROJECT'S OWN CHECKS
 step "antenna check on its drawn cases" make antenna-cases
 step "mask comparison on its bad inputs" make mask-cases
 
+echo "memory of the gated steps (GiB):"
+cat build/memory/ci_peaks.txt
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
