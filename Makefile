@@ -444,9 +444,10 @@ MEM_signoff_turkana_cvl_eco2 := 20
 MEM_antenna_cvl_lane := 3
 MEM_antenna_chip := 8
 MEM_masks_chip := 14
-# Early sign-off runs, which CI makes one at a time.
-MEM_early_cvl_lane := 3
-MEM_early_turkana_cvl := 6
+# Early sign-off runs, which CI makes one at a time (peaks from CI of a clean
+# checkout on an idle machine).
+MEM_early_cvl_lane := 1.5
+MEM_early_turkana_cvl := 3
 # $(call mem_gate,GIB,NAME) goes before a command, after its variables.
 mem_gate = python3 scripts/memgate.py --budget $(MEM_BUDGET) --ledger $(MEM_LEDGER) \
   --record build/memory/peaks.txt --name $(2) --peak $(1) --

@@ -36,14 +36,14 @@ rm -f build/memory/ci_peaks.txt
 
 # SIGN-OFF OF THE SOURCES
 step "sign-off lock, design, bench, coverage and mutants of the lane" \
-  gated ci/cvl_lane 4 signoff run signoff/cvl_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_cvl_lane
+  gated ci/cvl_lane 2.5 signoff run signoff/cvl_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_cvl_lane
 step "sign-off lock, design, bench, coverage and mutants of the chip" \
-  gated ci/turkana_cvl 5 signoff run signoff/turkana_cvl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_turkana_cvl
+  gated ci/turkana_cvl 3 signoff run signoff/turkana_cvl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_turkana_cvl
 
 # SIGN-OFF OF ECO 2'S SOURCES
 eco_sources() {
   make eco-sources &&
-    gated ci/turkana_cvl_eco2 5 signoff run signoff/turkana_cvl_eco2.toml --only lock,design,bench --out build/signoff/ci_turkana_cvl_eco2
+    gated ci/turkana_cvl_eco2 1.5 signoff run signoff/turkana_cvl_eco2.toml --only lock,design,bench --out build/signoff/ci_turkana_cvl_eco2
 }
 step "sign-off lock, design and bench of ECO 2 on its patched sources" eco_sources
 
@@ -57,7 +57,7 @@ step "early sign-off" make early
 # ECO 2 ON THE ROUTED CHIP
 step "ECO 2 on release 2.0's routed chip" make eco
 step "early sign-off of ECO 2" \
-  gated ci/eco2_early 8 signoff run signoff/turkana_cvl_eco2.toml --early build/flow/eco2/final.def --out build/signoff/ci_eco2_early
+  gated ci/eco2_early 4 signoff run signoff/turkana_cvl_eco2.toml --early build/flow/eco2/final.def --out build/signoff/ci_eco2_early
 
 # BAD INPUTS OF THE PROJECT'S OWN CHECKS
 step "antenna check on its drawn cases" make antenna-cases
