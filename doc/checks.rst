@@ -76,6 +76,20 @@ part.
      - the pad table of the package pins, written again from the routed
        database and compared with the committed one
      - Sign-off does not know the package or its pin numbers.
+   * - ``masks-check``, ``mask-cases``
+     - ECO 2's GDS against release 2.0's, layer by layer over the merged shapes of the whole tree,
+       fill included: only ``Via1`` to ``Metal5`` may differ, and each layer's shapes gained and lost
+       are counted; the lane's GDS with a box added on ``Metal1`` must fail and on ``Metal3`` pass
+     - Sign-off's frozen check compares the routed DEF, and reads a layer as its wires, vias and
+       fill, so a ``Via1`` on a spare's pin counts on ``Metal1``; it does not compare masks.
+   * - ``release-compare`` (not in ``make signoff``)
+     - a checkout's routed DEF of the lane, release 2.0 and ECO 2 against a released build's, byte
+       for byte, and ECO 2's GDS against the released one on every layer
+     - Sign-off judges a layout, not whether it is the one released.
+
+``make signoff`` holds the checks and the sign-off runs within a memory budget (Makefile, MEMORY;
+run record "make signoff from a clean checkout", memory). The antenna check and the mask comparison
+state their peaks, which follow ``THREADS``.
 
 The fill is not checked by the project. Sign-off's drc runs the kit's density
 deck, filler tables and extra rules on the filled GDS and holds it to the

@@ -282,3 +282,55 @@ both levels, every figure equal to the README's), followed by ``make views``.
      - note
      - None beyond RR-7.
      - Run record "Release 2.1", bench.
+
+Review of release 2.1
+---------------------
+
+Release 2.1 was reviewed on a clean checkout of ``c075480`` (its design, ``dfc55f1``, with later
+records), built and judged by ``make signoff`` on another machine of the project's kind (15 cores,
+48 GiB), with an empty build folder and home.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-10
+     - The kernel's out-of-memory killer ended ECO 2's sign-off run 60 min into ``make signoff``,
+       with 49 GB resident: two chip sign-off runs with their layout-viewer and Magic children, the
+       strict antenna check's per-layer processes and the layout checks three at a time. Whether
+       ``make signoff`` passed depended on the order in which its jobs met.
+     - major
+     - Each job that can take more than a GiB states its measured peak, and a gate holds it until
+       that peak fits in a budget of 40 GiB beside the gated jobs already running, first come first
+       served, on a ledger that every checkout on the machine shares. CI's and the early sign-off
+       runs are gated too. Every gated job records its measured peak beside the stated one.
+     - Run record "make signoff from a clean checkout", memory (the failure seen on this machine too,
+       the peaks, and the gated run's whole-run peak); Makefile, MEMORY.
+   * - RR-11
+     - The pending row on ECO 2's frozen ``Metal1`` item blamed sign-off, which reports what its
+       table asks: a ``Via1`` has its ``Metal1`` enclosure, so new vias on spare pins are changes on
+       ``Metal1``. The requirement that the table hold ``Metal1`` was what was wrong.
+     - major
+     - The table holds the grid's top layers alone, with cells, places, base layers, pins and clock
+       tree as before; the row is gone; the mask comparison remains the record that the ``Metal1``
+       mask is unchanged. The integration notes say which layers a change on these spares must leave
+       out of the table.
+     - Whole sign-off of ``turkana_cvl_eco2`` and its release bars; run record "Release 2.1";
+       integration notes, "Metal-only changes".
+   * - RR-12
+     - The records gave 125 and 129 new ``Via1``.
+     - minor
+     - The mask comparison counts the shapes each layer gained and lost; ECO 2 adds 128 ``Via1``
+       cuts and removes 46, the one figure in every record.
+     - Run record "ECO 2", masks.
+   * - RR-13
+     - CI took 27.7 min beside two sign-off runs, against an aim of about 20 min.
+     - minor
+     - Its time on an idle machine was measured: 14.4 min (12 of 12 steps) at ``cbb4ed3``, with a
+       peak of 3.3 GiB.
+     - Run record "make signoff from a clean checkout", memory; README, Using the repository.

@@ -8,7 +8,7 @@ with the host-out data. The pads and registers are specified in the interface do
 package pins in "Pads and bonding".
 
 Every figure below names the run that measured it, and the runs are listed at the end. Release 2.1
-(commit dfc55f1) is release 2.0's die with ECO 2 in metal alone (Metal-only changes below); it adds
+(commit 6c79869, layout first built from dfc55f1) is release 2.0's die with ECO 2 in metal alone (Metal-only changes below); it adds
 ``FAIL_RUN`` and the bottom-lost choice of the ``status`` pad and leaves every pad, pin and timing
 figure below within 0.02 ns of release 2.0's, so the figures are release 2.0's. The layout
 is that of release 2.0 (commit 7eb7795), built from the RTL and judged by make signoff in a clean

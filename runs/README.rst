@@ -122,7 +122,8 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      - 0 density markers
      -
    * - `make signoff from a clean checkout <make_signoff.rst>`_
-     - both levels rebuilt and signed off
+     - both levels rebuilt and signed off; at release 2.1, memory of every job and a budget of 40 GiB
+       (peak 29.0 GiB, 67.5 min), and CI on the idle machine (14.4 min, 3.3 GiB)
      -
      -
      -
@@ -259,7 +260,7 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      - 0
      - 0 added (spares)
    * - `Release 2.1 <release_2_1.rst>`_
-     - release 2.0 and ECO 2 signed off side by side; ECO 2 SIGNOFF OPEN on the frozen check's Metal1 item
+     - release 2.0 and ECO 2 signed off (6c79869), the same layout as the first build of dfc55f1, which was SIGNOFF OPEN on the frozen check's Metal1 item
      - +0.662
      - 0.00
      - +0.075
@@ -272,6 +273,7 @@ placed lane and chip, and ``cvl_lane_routed.png`` and ``turkana_cvl_routed.png``
 the routed lane and chip, as ``make pictures`` drew them from the layout that commit 7eb7795 (release
 2.0) builds. ``turkana_cvl_spares.png`` and ``cvl_lane_spares.png`` map the
 spare islands of those layouts (``make spare-pictures``), and ``turkana_cvl_eco2_spares.png`` the
-spares that ECO 2 used, in red, from the layout that commit dfc55f1 builds.
+spares that ECO 2 used, in red, from the layout that commit dfc55f1 builds (and 6c79869, byte for
+byte).
 ``turkana_cvl_eco1_routed.png`` shows the routed chip of ECO 1, as ``make
 eco-pictures`` drew it from the layout that commit 6b4990a builds.

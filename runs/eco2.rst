@@ -111,12 +111,22 @@ threads). Eight masks changed: ``Via1``, ``Metal2``, ``Via2``, ``Metal3``, ``Via
 with one box added on ``Metal1`` and passes it, as changed, with the box on ``Metal3``
 (``make mask-cases``).
 
+ECO 2 adds 128 ``Via1`` cuts and removes 46, counted once from the layout: the ``Via1`` shapes of
+ECO 2's GDS that release 2.0's lacks, and the reverse (mask comparison, its ``added`` and
+``removed`` columns, in make signoff of a clean checkout of 6c79869). Earlier records gave 125 (this
+record) and 129 (the README and the release record); neither was counted from the layout: 129 is the
+number of ``Metal1`` changes that sign-off's frozen check listed, net by net, in its run of dfc55f1,
+and the source of 125 is not recorded.
+
 Sign-off's ``[frozen]`` check holds ports, pins, pin order, outline, placement, base layers and the
-clock tree, with no cell added, removed, resized or moved. Its ``Metal1`` item fails: it counts 125
-new ``Via1`` as changes of ``Metal1``, since a ``Via1`` carries a ``Metal1`` enclosure, while each of
-those enclosures lies inside a pin and the mask is unchanged. Every used spare's output needs such a
-via, so no change on these spares can pass that item. It stays in ``signoff/pending`` as a tool row,
-with the mask comparison standing in.
+clock tree, with no cell added, removed, resized or moved, and of the layers the grid's top ones,
+``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2``. The check reads a layer as its wires, vias
+and fill, so each new ``Via1``, whose ``Metal1`` enclosure lies inside a spare's pin, is a change on
+``Metal1``; every used spare needs one, so a change on these spares must leave ``Metal1`` out of the
+table. In the first release run, of dfc55f1, the table still held ``Metal1``, its item failed on the
+new vias, and a pending row called that a fault of sign-off. It was not: the check reports what it
+says it checks. The table now holds the top layers alone, the row is gone, and the mask comparison
+above is the record that the ``Metal1`` mask, its pins and its fill are unchanged.
 
 Timing
 ------

@@ -176,3 +176,145 @@ What was not run
   this machine the files were compared, and are equal.
 - The lock check reads N/A outside the project folder, in this run and in CI; it was run in place
   with ``--only lock``.
+
+Memory, release 2.1
+-------------------
+
+A clean ``make signoff`` of ``c075480`` (release 2.1's design with its records) was ended on another
+machine of the project's kind by the kernel's out-of-memory killer, with 49 GB resident. The jobs
+that run side by side were therefore measured on this machine (15 cores, 47 GiB, no swap), and
+``make signoff`` now holds each large job until its peak fits in a budget.
+
+How it was measured
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/mem_profile.py record`` runs a command and samples, every 2 s from ``/proc``, the resident
+set of every process below it; ``report`` gives the peak of the whole tree (the sum over its
+processes at one sample) and the peak of each job, a job being a sign-off run or else a recipe that
+make started, with all that it started in turn. Resident sets are summed process by process, so
+pages that processes share count once for each of them and the figures lie above what the kernel
+had in use. With ``--budget`` the report fails when the tree's peak was above it; on the first run
+below it failed, as it should (``FAIL: tree peak 49.0 GiB above the budget of 40.0 GiB``).
+
+Each run was made from a fresh clone with an empty build folder and home and only the kit and tool
+paths in the environment, as in the runs above, under the recorder:
+
+.. code-block:: text
+
+   python3 scripts/mem_profile.py record --out mem.txt -- env -i PATH="$PATH" ... make signoff
+   python3 scripts/mem_profile.py report mem.txt --budget 40
+
+First run, before the budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff CHECK_JOBS=2`` of ``c075480``, on the idle machine, 02:17 to 03:20 UTC on 2026-12-25,
+exit 2 after 63 min. The kernel killed ECO 2's sign-off run 49.6 min in, when the mask comparison
+(six processes, 12.5 GiB) started beside the two chip sign-off runs (17.3 and 18.4 GiB with their
+layout-viewer and Magic children) and the strict antenna check of ECO 2's layout (6.9 GiB): the tree
+stood at 49.0 GiB. Three of the killed run's layout-viewer children ran on without it until they
+were ended by their process ids. The lane and release 2.0's chip signed off (SIGNOFF PASS, 29 and
+31); every layout check that ran passed. So the review's failure is this machine's too, at two checks at a time instead of
+three.
+
+.. code-block:: text
+
+   samples 1866 over 63.1 min
+   tree peak 49.0 GiB at 49.6 min
+   peak GiB  start    end  job
+      18.35    9.2   49.8  signoff run signoff/turkana_cvl_eco2.toml        (killed)
+      17.32    9.2   62.1  signoff run signoff/turkana_cvl.toml
+      12.47   44.0   52.7  mask_diff.py, release 2.0 against ECO 2, 6 processes
+       7.20    8.8   41.8  check_antenna.py, release 2.0's chip GDS, 6 processes
+       6.92   42.1   63.1  check_antenna.py, ECO 2's chip GDS, 6 processes
+       5.05    6.5    9.2  signoff run signoff/cvl_lane.toml
+       2.66    6.8    7.8  check_antenna.py, the lane's GDS, 6 processes
+       1.26    4.2    6.2  fill of ECO 2's GDS (in the flow, before the runs)
+       0.98    9.3   10.1  netlist simulation of the scan shift (4 threads)
+   FAIL: tree peak 49.0 GiB above the budget of 40.0 GiB
+
+Every other job stayed under 1 GiB. A chip sign-off run peaks in its layout checks, where its main
+process (7 to 8 GiB) has the design rule decks beside it (0.8 to 3.0 GiB each) and Magic (0.7 GiB).
+
+The budget
+~~~~~~~~~~
+
+The Makefile (MEMORY) gives each job that passed a GiB its peak with about 10% on top, and
+``scripts/memgate.py`` holds the job until that peak fits in ``MEM_BUDGET`` = 40 GiB beside the
+stated peaks of the gated jobs already running, or until none runs; jobs start in the order in which
+they asked. The ledger is one file for the machine (``/tmp/turkana_cvl_memory``), so runs in other
+checkouts and CI share the budget. The 7 GiB that the budget leaves serve the ungated jobs, at most
+three at a time of under 1.3 GiB each, and the system. Each gated job adds its measured peak to
+``build/memory/peaks.txt``, marked ``OVER`` if it passed the stated one.
+
+.. list-table:: Stated peaks (GiB)
+   :header-rows: 1
+
+   * - Job
+     - Measured
+     - Stated
+   * - sign-off run of ``cvl_lane``
+     - 5.05
+     - 6
+   * - sign-off run of a chip (``turkana_cvl``, ``turkana_cvl_eco2``)
+     - 17.32, 18.35 (killed before its end); in the second run below 17.37, 18.46
+     - 20 each
+   * - strict antenna check, lane / chip (6 processes)
+     - 2.66 / 7.20
+     - 3 / 8
+   * - mask comparison of the two chip GDS (6 processes), also ``make release-compare``
+     - 12.47
+     - 14
+   * - CI's sign-off runs: lane, chip, ECO 2's sources, ECO 2 early (the higher of the recorder's
+       and the gate's sample)
+     - 1.94, 2.27, 0.95, 3.29
+     - 2.5, 3, 1.5, 4
+   * - early sign-off runs (``make early``): lane, chip
+     - 1.07, 2.53
+     - 1.5, 3
+
+The two chip runs together take the whole budget, so the gate runs them side by side only when no
+other gated job runs, and holds the large checks until one of them has ended.
+
+Second run, with the budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` of ``6c79869`` (release 2.1 as signed off: the budget in place, every peak
+stated), on the idle machine with the default three checks at a time, 03:43 to 04:51 UTC on
+2026-12-25: exit 0 after 67.5 min, SIGNOFF PASS for ``cvl_lane`` (29), ``turkana_cvl`` (31) and
+``turkana_cvl_eco2`` (32), every layout check passed. The whole tree peaked at 29.0 GiB, within
+the budget; no gated job passed its stated peak.
+
+.. code-block:: text
+
+   samples 2008 over 67.5 min
+   tree peak 29.0 GiB at 42.9 min
+   tree peak within the budget of 40.0 GiB
+
+   build/memory/peaks.txt (measured and stated peak, time held by the gate, time run):
+   build/antenna/cvl_lane/report.txt measured 2.61 GiB stated 3 GiB held 0 s ran 70 s status 0
+   signoff/cvl_lane measured 5.03 GiB stated 6 GiB held 0 s ran 150 s status 0
+   build/antenna/top/report.txt measured 7.15 GiB stated 8 GiB held 0 s ran 1175 s status 0
+   signoff/turkana_cvl measured 17.37 GiB stated 20 GiB held 0 s ran 2402 s status 0
+   signoff/turkana_cvl_eco2 measured 18.46 GiB stated 20 GiB held 1107 s ran 2084 s status 0
+   build/antenna/eco2/report.txt measured 7.02 GiB stated 8 GiB held 1287 s ran 882 s status 0
+   build/masks/eco2.txt measured 12.64 GiB stated 14 GiB held 2056 s ran 282 s status 0
+
+ECO 2's sign-off run waited 18 min for the antenna check of release 2.0's layout, and the checks of
+ECO 2's layout waited for the chip runs; the run still took no longer than the unbudgeted 68 min of
+dfc55f1 (run record "Release 2.1"): the two chip runs took 40 and 35 min and overlapped for 22 min,
+where in the first run above, side by side from the start, release 2.0's took 53 min. Every figure of the three sign-off runs equals that record's. The bench of ECO 2's
+chip took 67 s beside release 2.0's run and the checks (a note of sign-off, not a failure); release
+2.0's bench stayed under 40 s.
+
+``make release-signoff`` followed in the same clone: exit 0 after 58.3 min, SIGNOFF PASS at the release
+bars for all three, one run at a time, with a tree peak of 14.1 GiB (release 2.0's chip 13.2 GiB,
+ECO 2's 14.1 GiB, below their peaks in ``make signoff``; the cause was not looked into).
+
+CI
+~~
+
+``.ci/run`` of ``cbb4ed3`` (the budget in place, with first guesses for CI's own peaks) on the idle
+machine, 03:28 to 03:42 UTC on 2026-12-25, empty home: 12 of 12 steps passed in 861 s (14.4 min),
+with a tree peak of 3.3 GiB, in ECO 2's early sign-off run. CI runs its steps one at a time, so its
+peak is its largest step's. The next commit gave CI's gated steps the peaks measured here; on the
+idle machine no step was held.

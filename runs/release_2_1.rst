@@ -1,15 +1,88 @@
 Release 2.1
 ===========
 
-Release 2.1 is commit dfc55f1: release 2.0's die with ECO 2, the bottom-lost alarm, made in metal
-alone on its spare cells (run record "ECO 2"). The base layers, ``Metal1``, the grid's top layers, every
-cell and fill cell and the lane are release 2.0's; ``Via1`` to ``Metal5`` change. ``make signoff``
-rebuilds release 2.0 at both levels, applies ECO 2 and signs off ``cvl_lane``, ``turkana_cvl``
-(release 2.0) and ``turkana_cvl_eco2`` (release 2.1), with every layout check on both chip layouts.
+Release 2.1 is commit 6c79869: release 2.0's die with ECO 2, the bottom-lost alarm, made in metal
+alone on its spare cells (run record "ECO 2"). The base layers, ``Metal1``, the grid's top layers,
+every cell and fill cell and the lane are release 2.0's; ``Via1`` to ``Metal5`` change. ``make
+signoff`` rebuilds release 2.0 at both levels, applies ECO 2 and signs off ``cvl_lane``,
+``turkana_cvl`` (release 2.0) and ``turkana_cvl_eco2`` (release 2.1), with every layout check on
+both chip layouts.
 
-It was built and judged once from a fresh clone of that commit in a folder beside the project, with an
-empty build folder, an empty home folder and only the kit and tool paths in the environment, as for
-release 2.0:
+The layout was first built from dfc55f1, whose ``[frozen]`` table for ECO 2 still held ``Metal1``;
+that run was SIGNOFF OPEN on that item and is recorded below ("First build"). Commit 6c79869 changes
+no stage of the flow: the table holds the grid's top layers alone (run record "ECO 2", masks), and
+``make signoff`` holds its jobs within a memory budget (run record "make signoff from a clean
+checkout", memory).
+
+Signed-off run
+--------------
+
+Release 2.1 was built and judged from a fresh clone of 6c79869 beside the project, with an empty
+build folder, an empty home folder and only the kit and tool paths in the environment, on the idle
+machine, starting at 03:43 UTC on 2026-12-25:
+
+.. code-block:: text
+
+   git clone turkana-cvl turkana-cvl-2.1 && cd turkana-cvl-2.1 && git checkout 6c79869
+   env -i PATH="$PATH" PDK_ROOT="$PDK_ROOT" PDK="$PDK" FLOW_HOME="$FLOW_HOME" \
+     PYTHON_EXE="$PYTHON_EXE" HOME="$(mktemp -d)" make signoff
+   then, in the same environment, one after the other: make release-signoff, and
+   make release-compare RELEASED=<the build folder of the clean run of dfc55f1>
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff`` (both levels to GDS, ECO 2, three sign-off runs, every layout check on both
+       chip layouts)
+     - exit 0; SIGNOFF PASS ``cvl_lane`` (29 checks), ``turkana_cvl`` (31) and ``turkana_cvl_eco2``
+       (32, ``frozen`` 11 of 11); every layout check passed and every bad input failed; peak memory
+       29.0 GiB, within the budget of 40
+     - 67.5 min
+   * - ``make release-signoff``
+     - exit 0: SIGNOFF PASS at the release bars for ``cvl_lane`` (29), ``turkana_cvl`` (31) and
+       ``turkana_cvl_eco2`` (32), with nothing pending; peak memory 14.1 GiB, one run at a time
+     - 58.3 min
+   * - ``make release-compare``
+     - exit 0: the routed DEF of the lane, release 2.0 and ECO 2 byte for byte those of the clean run
+       of dfc55f1, and ECO 2's GDS equal to that run's on all 57 layers (``masks changed: none``)
+     - 5 min
+
+.. code-block:: text
+
+   SIGNOFF PASS cvl_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS turkana_cvl: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS turkana_cvl_eco2: 32 passed; not applicable: rebuilt, faults
+   PASS  frozen       11 of 11 items passed (turkana_cvl_eco2)
+   frozen (turkana_cvl_eco2): cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
+     nets_rerouted 193 (at most 400)
+   figures (turkana_cvl_eco2): synth_cells=31105 cell_area_um2=7.2537e+05 wire_length_um=2.9689e+06
+     power_mw=42.04 setup_slack_ns=0.66227 hold_slack_ns=0.074555 timed_endpoints=52975
+   bench: turkana_cvl under 40 s (no note); turkana_cvl_eco2 "the runs took 67 s in all"
+   Via1 19/0   1919009   1919091   171   128   46   5.638  changed   (mask comparison: before,
+                                         after, differ, added, removed, area um2)
+   masks changed: Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+   57 layers compared in 282 s, 0 frozen layers changed
+   release bars: SIGNOFF PASS cvl_lane: 29 passed; SIGNOFF PASS turkana_cvl: 31 passed;
+     SIGNOFF PASS turkana_cvl_eco2: 32 passed; not applicable: rebuilt, faults
+   release-compare: cmp of lane, top and eco2 final.def: equal; masks changed: none,
+     57 layers compared in 307 s, 0 frozen layers changed
+
+The figures line of each of the three sign-off runs equals the first build's below to the last
+digit, and so do the layout checks' verdicts. Of the other figures in ``report.json``, the bench's
+wall time differs, and the chip's share of control mutants caught (``turkana_cvl``, 90% here, 85% in
+the first build): mutant 100 (``fetch_count[5]`` inverted in ``FIT_DECIDE`` of the fit engine) was
+proved equivalent here in 13.5 s, while in the first build, under heavier load, its proof stopped
+after 12.3 s and it stood as a survivor. The outcome of that proof thus depends on the machine's load.
+
+First build, of dfc55f1
+-----------------------
+
+The same layout was first built and judged from a fresh clone of dfc55f1, in the same way, with
+``make chip`` and ``make lane`` first, and with ``make release-signoff`` started once both chip runs
+had ended, beside the layout checks:
 
 .. code-block:: text
 
@@ -22,8 +95,8 @@ release 2.0:
 
 CI ran on the same commit beside it.
 
-Results
--------
+Results of the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -142,15 +215,22 @@ Release 2.0 beside release 2.1
 
 The timing of both releases by mode and corner is in run record "ECO 2".
 
+Not run
+-------
+
+- ``make views`` was not run on 6c79869. The views of release 2.1 are those that the first build
+  made (below); ``make release-compare`` shows that 6c79869 builds the same routed DEF and GDS that
+  they were written from.
+- CI was not run on 6c79869 here; it ran on cbb4ed3, which differs from 6c79869 only in the peaks
+  that CI's and the early sign-off runs state (run record "make signoff from a clean checkout",
+  memory).
+
 Open
 ----
 
-- ``turkana_cvl_eco2`` is SIGNOFF OPEN, so release 2.1 is not signed off. The ``frozen`` check counts
-  each new ``Via1`` as a change of ``Metal1``, since the via carries a ``Metal1`` enclosure, and every
-  used spare's output needs one; 129 such vias stand in ECO 2. The comparison of the two GDS finds
-  ``Metal1``, its pins and its fill unchanged, and stands in for that item (``signoff/pending``).
-- ``make release-signoff`` fails on ``turkana_cvl_eco2`` (its ``frozen`` item) while that row is open.
-- The bench took 53 and 55 s in the two chip runs, side by side and beside the layout checks, over
-  sign-off's 40 s note.
-- ``make signoff`` now signs off three runs and judges two chip layouts in 68 min, against 66 to 88 min
-  for two runs before the strict antenna check ran on several cores.
+- The bench of ECO 2's chip took 67 s in the signed-off run, beside release 2.0's run and the layout
+  checks, over sign-off's 40 s note (a note, not a failure); release 2.0's bench stayed under it.
+- The first build's records: its ``frozen`` item on ``Metal1`` was held as a tool row in
+  ``signoff/pending``, which named as a fault of sign-off what was a fault of the table; its
+  ``make release-signoff`` failed on that item, and its bench took 53 and 55 s. Those rows and figures
+  are history; the table, the pending list and this record now say it as it is.

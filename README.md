@@ -21,7 +21,9 @@ spare islands are mapped in `runs/turkana_cvl_spares.png`, and the 92 spares tha
 
 ## Release 2.1
 
-Release 2.1 is commit `dfc55f1`: release 2.0's die with ECO 2 made in metal alone on its spare cells.
+Release 2.1 is commit `6c79869`: release 2.0's die with ECO 2 made in metal alone on its spare cells.
+Its layout is the one first built from `dfc55f1`: the routed DEF of both levels and of ECO 2 are
+byte for byte the same, and the two chip GDS are equal on every layer (`make release-compare`).
 ECO 2 adds the read-only register `FAIL_RUN` (0x18), the count of fits in a row without a valid result,
 and makes `STATUS_SEL` = 10 drive the `status` pad while the count is 4 or more, so that the
 navigation computer sees a lost bottom without polling the host link (`doc/interface_registers.rst`).
@@ -30,7 +32,7 @@ Against release 2.0 it changes:
 - Eight masks: `Via1`, `Metal2`, `Via2`, `Metal3`, `Via3`, `Metal4`, `Via4` and `Metal5`. Every cell,
   fill cell and base layer, `Metal1` and the grid's top layers are release 2.0's, and the lane goes
   into the chip as released. The comparison of the two GDS layer by layer is a layout check
-  (`make masks-check`).
+  (`make masks-check`); it counts 128 new `Via1` cuts and 46 removed.
 - 92 of the chip's 608 spares are used, in 15 islands over the registers block: the delta's 80 gates
   and 8 flops, synthesized from the spare types alone, and 4 spare buffers (`runs/eco2.rst`). No cell
   is added, removed, resized or moved, and 173 nets are routed again.
@@ -40,20 +42,22 @@ Against release 2.0 it changes:
   bench patch with the model and cases, the delta and its cut points), applied to copies by
   `make eco-sources` and built by `make eco`.
 
-From a fresh clone of `dfc55f1` (`runs/release_2_1.rst`), `make signoff` exited 0 in 68 min: SIGNOFF
-PASS for `cvl_lane` (29 checks) and for release 2.0's `turkana_cvl` (31), and SIGNOFF OPEN for
-`turkana_cvl_eco2` (31 checks passed, `frozen` open). Every layout check passed on both chip layouts.
-ECO 2 adds, removes, resizes and moves no cell, reroutes 193 nets, passes equivalence against the
-synthesis of the patched RTL, and leaves timing within 0.02 ns of release 2.0 except its own count's
-path (+0.791 ns). `make views` built release 2.1's views with the used spares marked, `make release-signoff` passed
-the release bars of `cvl_lane` and release 2.0's `turkana_cvl` and failed those of `turkana_cvl_eco2`
-on the frozen item below (31 checks passed), and CI passed 12 of 12 on that commit.
+**Release 2.1 is signed off.** From a fresh clone of `6c79869` (`runs/release_2_1.rst`),
+`make signoff` exited 0 in 67.5 min with SIGNOFF PASS for `cvl_lane` (29 checks), release 2.0's
+`turkana_cvl` (31) and `turkana_cvl_eco2` (32), every layout check passed on both chip layouts,
+and its memory peaked at 29 GiB; `make release-signoff` then passed the release bars of all three
+with nothing pending (58 min), and `make release-compare` found the routed DEF of every level byte
+for byte, and the chip GDS layer for layer, equal to the first build's. `make views` was not run
+again: the views of the first build stand (`runs/release_2_1.rst`). ECO 2 adds, removes, resizes
+and moves no cell, reroutes 193 nets, passes equivalence against the synthesis of the patched RTL, and leaves timing
+within 0.02 ns of release 2.0 except its own count's path (+0.791 ns).
 
-**Release 2.1 is not signed off.** Sign-off's frozen check counts each of the 129 new `Via1` as a change
-of `Metal1`, because a `Via1` carries a `Metal1` enclosure, and every used spare's output needs one. The
-mask comparison finds `Metal1`, its pins and its fill equal to release 2.0's, and stands in for that
-item, which `signoff/pending` holds as a tool row. The release bars of `turkana_cvl_eco2` cannot pass
-while it is open.
+Sign-off's frozen check holds ECO 2's cells and places, base layers, pins, clock tree and the grid's
+top layers. It reads a layer as its wires, vias and fill, and each used spare's pin is reached by a
+new `Via1` whose `Metal1` enclosure lies inside the pin, so the table leaves `Metal1` out; the mask
+comparison, seen to fail on a box added on `Metal1`, shows the `Metal1` mask, its pins and its fill
+unchanged. The first build of this layout, from `dfc55f1`, held `Metal1` in that table and was SIGNOFF
+OPEN on it; its records stay in `runs/release_2_1.rst`.
 
 The spare plan's verdict after this second change is in `runs/spares.rst`: the pitch held, and the
 mix ran short of OAI21 and NOR2 cells near the change.
@@ -121,11 +125,11 @@ clock while the bench waits.
 ## Releases
 
 Each release is named by its commit. A clone holds no tags; where one is wanted, make it locally, for
-example `git tag v2.1 dfc55f1`.
+example `git tag v2.1 6c79869`.
 
 | Release | Commit | What it is |
 |---|---|---|
-| 2.1 | `dfc55f1` | release 2.0's die with ECO 2 in metal alone |
+| 2.1 | `6c79869` | release 2.0's die with ECO 2 in metal alone (layout first built from `dfc55f1`) |
 | 2.0 | `7eb7795` | ECO 1 in the RTL, spare cells, new layout of the same die |
 | 1.2 | `6b4990a` | release 1.1 with ECO 1 as an all-layer ECO |
 | 1.1 | `a46b5dd` | second tape-out candidate |
@@ -133,11 +137,11 @@ example `git tag v2.1 dfc55f1`.
 
 ## Targets
 
-Both levels of release 2.0 are signed off (SIGNOFF PASS), with the outline fixed at RTL freeze as a
-locked goal; release 2.1 is SIGNOFF OPEN on one tool row (above). The figures are those of release
-2.0, from `make signoff` of a clean checkout of commit `7eb7795` (`runs/release_2_0.rst`); release
-2.1's stand beside them in `runs/release_2_1.rst` and `runs/eco2.rst`, and the same run of `dfc55f1`
-gave release 2.0's again to the last digit. In the table, release 2.0's figures come first: the chip and lane figures from the whole sign-off runs of `turkana_cvl` and
+Both levels of release 2.0 and ECO 2's chip of release 2.1 are signed off (SIGNOFF PASS), with the
+outline fixed at RTL freeze as a locked goal. The figures are those of release 2.0, from `make
+signoff` of a clean checkout of commit `7eb7795` (`runs/release_2_0.rst`); release 2.1's stand beside
+them in `runs/release_2_1.rst` and `runs/eco2.rst`, and the runs of `dfc55f1` and `6c79869` gave
+release 2.0's again to the last digit. In the table, release 2.0's figures come first: the chip and lane figures from the whole sign-off runs of `turkana_cvl` and
 `cvl_lane`, the flat, grid, netlist, spare, antenna and pad figures from the layout checks. Release
 1.2's figures stand beside them in `runs/release_2_0.rst`. The first runs and bad inputs of each layout
 check are recorded in `runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsim.rst`,
@@ -159,7 +163,7 @@ check are recorded in `runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsi
 | Scan chains | at most 1,200 flops | 8 chains of 1,186 to 1,189 flops, 9,509 flops each checked at its chain position on the routed netlist; 104 spare flops outside the chains. Release 2.1: chain 6 of 1,197 flops, 9,517 in all, 96 spare flops outside | netlist checks; netlist simulation |
 | Fit latency | 20,000 cycles | 15,446 cycles in `workload`, at most 15,447 over the eight runs | bench |
 | Products of an instant | 768 cycles | 524 cycles (resolution one read, about 80 cycles) | bench run `workload` |
-| Testbench run time | all runs under 40 s (sign-off's bench check) | 42 s in `make signoff` of the release, beside the layout checks; 37.5 s alone on the idle machine, 45 to 68 s under other load. In `make signoff` of `dfc55f1`, with the two chip runs side by side: 53 s (release 2.0's bench) and 55 s (ECO 2's). The bound is not met on every machine. | bench check |
+| Testbench run time | all runs under 40 s (sign-off's bench check) | 42 s in `make signoff` of the release, beside the layout checks; 37.5 s alone on the idle machine, 45 to 68 s under other load. In `make signoff` of `dfc55f1`, with the two chip runs side by side: 53 s (release 2.0's bench) and 55 s (ECO 2's). In `make signoff` of `6c79869`: under 40 s (release 2.0's, no note) and 67 s (ECO 2's, beside release 2.0's run and the checks). The bound is not met on every machine. | bench check |
 | Metal density | the kit's bars, every layer | sign-off density deck passes | whole sign-off |
 | Antennas | checked by sign-off | sign-off's antenna check passes at both levels; 0 markers with diodes counted only from the layer where they join | whole sign-off; strict antenna check |
 | Bond wires | QFN-72 | 3.50 to 4.89 mm in an assumed 10 x 10 mm body (pad list unchanged) | pad list |
@@ -214,22 +218,29 @@ Closed:
 - The review of release 2.0: releases named by commit (Releases), the strict antenna check on several
   cores (17 min instead of 62 on the chip, `runs/antenna_threads.rst`), ECO 2's cases kept short, with
   rows in `doc/design_review.rst`.
+- Release 2.1 signed off: ECO 2's frozen table holds what a change on these spares leaves untouched,
+  and the mask comparison holds `Metal1`; the layout equals the first build's of `dfc55f1`.
+- The review of release 2.1: `make signoff` held within a memory budget of 40 GiB (the out-of-memory
+  failure seen on this machine too, and gone), the one count of new `Via1`, and CI's time on an idle
+  machine, with rows in `doc/design_review.rst`.
 
 Open:
 
 - Sign-off's 40 s bound on the bench's eight runs is met only on an idle machine: 37.5 s (mean of
   three) alone, 45 to 68 s under other load, 42 s in `make signoff` of the release
-  (`runs/bench_time.rst`). Sign-off notes it without failing.
-- Release 2.1 is not signed off: `turkana_cvl_eco2` is SIGNOFF OPEN on the frozen check's `Metal1` item,
-  a tool row (above), and its release bars cannot pass while it stands.
+  (`runs/bench_time.rst`), 67 s for ECO 2's chip in `make signoff` of `6c79869`. Sign-off notes it
+  without failing.
 - The spare plan held its pitch for ECO 2 but not its mix: OAI21 and NOR2 ran short near the change,
   and seven OAI21s came from 200 to 320 um away (`runs/spares.rst`). Its spread is measured to island
   centres at the top's spine and in the lane only; the west column's channels below the ping buffers
-  and the capture logic in the south-west get no island. The spares carry no `Via1` on their pins.
+  and the capture logic in the south-west get no island. The spares carry no `Via1` on their pins, so
+  sign-off's frozen check of a change on them cannot hold `Metal1`; the mask comparison holds it.
 - The chip's worst hold is now in shift mode, from a lockup latch to `u_host_tx.hout_valid` (+0.076 ns
   at the fast corner). The SRAM taps lead by 0.05 to 0.10 ns more than aimed after routing, and the
   SRAMs' BIST inputs, clocked by an ordinary tree sink, keep a thinner hold than their data inputs.
-- Mutant survivors, argued in `doc/verification.rst`.
+- Mutant survivors, argued in `doc/verification.rst`. The chip's control mutant 100 was proved
+  equivalent in the run of `6c79869` and stood as a survivor in that of `dfc55f1`, where its proof
+  stopped under heavier load (`runs/release_2_1.rst`).
 - Bond wires of up to 4.89 mm in the assumed 10 x 10 mm package body, which the assembly house has to
   accept (`doc/pads.rst`).
 - The chip's pin timing model leaves out the two-cycle exceptions of `tx_gate`, `tr_switch` and
@@ -248,15 +259,23 @@ in [tools/README.rst](tools/README.rst), which also says which tool runs each st
 - Flow through global placement: `make place`; both levels to GDS: `make chip`; ECO 2 on release 2.0's
   routed chip: `make eco` (patched sources alone: `make eco-sources`)
 - Whole sign-off of the lane, release 2.0 and ECO 2, with every layout check on both chip layouts:
-  `make signoff`. Clean runs took 63 and 76 min at release 1.2 (three sign-off runs), 66 and 88 min at
-  release 2.0 (two runs, the strict antenna check in one thread) and 68 min at release 2.1 (three runs,
-  the two chip runs side by side, the antenna check on several cores).
+  `make signoff`. It needs about 30 GiB of memory and 68 min on 15 cores: a clean run of release
+  2.1 (`6c79869`) took 67.5 min with a peak of 29.0 GiB. Its jobs side by side are held by memory as
+  well as by cores, within a budget of 40 GiB that every checkout on the machine shares
+  (`MEM_BUDGET`, `MEM_LEDGER`; Makefile, MEMORY); a machine with less sets a smaller `MEM_BUDGET`,
+  which holds more jobs back. Each large job's measured peak is in `build/memory/peaks.txt`
+  (`runs/make_signoff.rst`). Earlier clean runs took 63 and 76 min at release 1.2, 66 and 88 min at
+  release 2.0 and 68 min at the first build of release 2.1, without the budget.
+- CI (`.ci/run`, which calls the test command) took 14.4 min on the idle machine with a peak of
+  3.3 GiB (`cbb4ed3`), and 27.7 min beside two sign-off runs (`dfc55f1`).
 - Release bars of the lane, release 2.0 and ECO 2, after `make signoff`: `make release-signoff`
 - Hand-off views of release 2.1 (ECO 2's chip and release 2.0's lane) into `build/views/`: `make views`
 - Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid antenna-check
   pad-list pad-list-fault spare-faults masks-check eco-unit`, on release 2.0's chip or, with
   `CHIP_LAYOUT=build/flow/eco2`, on ECO 2's; the antenna check's drawn bad inputs: `make antenna-cases`,
   the mask comparison's: `make mask-cases`
+- The layout that a checkout builds against a released one: `make release-compare RELEASED=DIR`, with
+  `DIR` the build folder of the released commit
 - Spare plan: `make spare-remap` (ECO 1's patch on the spare types; needs the project's history),
   `make spare-plan` (islands predicted from the settings), `make spare-placed` (islands of the
   placement), `make spare-pictures`
