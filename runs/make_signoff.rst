@@ -317,4 +317,6 @@ CI
 machine, 03:28 to 03:42 UTC on 2026-12-25, empty home: 12 of 12 steps passed in 861 s (14.4 min),
 with a tree peak of 3.3 GiB, in ECO 2's early sign-off run. CI runs its steps one at a time, so its
 peak is its largest step's. The next commit gave CI's gated steps the peaks measured here; on the
-idle machine no step was held.
+idle machine no step was held. CI of ``9950154`` (release 2.1's records), on the idle machine
+at 05:55 UTC: 12 of 12 in 825 s (13.8 min), each gated step under its stated peak (at most
+3.06 GiB, ECO 2's early sign-off run).

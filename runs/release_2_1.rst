@@ -221,9 +221,10 @@ Not run
 - ``make views`` was not run on 6c79869. The views of release 2.1 are those that the first build
   made (below); ``make release-compare`` shows that 6c79869 builds the same routed DEF and GDS that
   they were written from.
-- CI was not run on 6c79869 here; it ran on cbb4ed3, which differs from 6c79869 only in the peaks
-  that CI's and the early sign-off runs state (run record "make signoff from a clean checkout",
-  memory).
+- CI was not run on 6c79869 itself. It ran on cbb4ed3, which differs from 6c79869 only in the peaks
+  that CI's and the early sign-off runs state, and on 9950154, which adds this record and ignores
+  the bytecode cache: 12 of 12 steps on the idle machine in 13.8 min, no gated step over its stated
+  peak (run record "make signoff from a clean checkout", memory).
 
 Open
 ----

@@ -267,7 +267,8 @@ in [tools/README.rst](tools/README.rst), which also says which tool runs each st
   (`runs/make_signoff.rst`). Earlier clean runs took 63 and 76 min at release 1.2, 66 and 88 min at
   release 2.0 and 68 min at the first build of release 2.1, without the budget.
 - CI (`.ci/run`, which calls the test command) took 14.4 min on the idle machine with a peak of
-  3.3 GiB (`cbb4ed3`), and 27.7 min beside two sign-off runs (`dfc55f1`).
+  3.3 GiB (`cbb4ed3`), 13.8 min on the idle machine with 12 of 12 steps passed (`9950154`, the
+  records of release 2.1), and 27.7 min beside two sign-off runs (`dfc55f1`).
 - Release bars of the lane, release 2.0 and ECO 2, after `make signoff`: `make release-signoff`
 - Hand-off views of release 2.1 (ECO 2's chip and release 2.0's lane) into `build/views/`: `make views`
 - Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid antenna-check
