@@ -299,100 +299,6 @@ $(TOP)/final.gds: $(TOP)/merged.gds $(TOP)/sealring.gds flow/top/fill.py
 	klayout -zz -r flow/top/fill.py -rd in_gds=$(TOP)/merged.gds -rd seal_gds=$(TOP)/sealring.gds \
 	-rd top_name=turkana_cvl -rd out_gds=$@ > $(TOP)/fill.log 2>&1 || { tail -20 $(TOP)/fill.log; exit 1; }
 
-# ECO 2
-# FAIL_RUN and the bottom-lost status choice, made in metal alone on release
-# 2.0's spare cells. The change is a patch on copies of the released sources,
-# so that rtl/, tb/ and model/ still build release 2.0, and a stage on the
-# chip's routed database.
-ECO := $(BUILD)/eco2
-ECO_SRC := build/eco2/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
-ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*/*.sv model/*.py tests/cases/* \
-  tests/unit/*/* scripts/gen_schedule.py))
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-
-$(ECO_SRC)/sources.sum: $(ECO_COPIED) $(ECO_PATCHES) FORCE
-	$(call content,$(ECO_PATCHES))
-
-# The expected values of the bench come from the patched model.
-$(ECO_SRC)/applied: $(ECO_SRC)/sources.sum
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/scripts
-	mkdir -p $(ECO_SRC)/tests $(ECO_SRC)/scripts
-	cp -r rtl tb model $(ECO_SRC)/
-	cp scripts/gen_schedule.py $(ECO_SRC)/scripts/
-	cp -r tests/cases tests/unit $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
-	if [ -n "$(filter eco/bench.patch,$(ECO_PATCHES))" ]; then \
-	  cd $(ECO_SRC) && python3 tests/cases/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }; fi
-	touch $@
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/applied
-
-# The patched RTL is synthesized as release 2.0's was. Its netlist is the
-# reference of the ECO's equivalence check.
-$(ECO)/synth.sum: $(ECO_SRC)/applied $(SDC) tools/synth.tcl $(FLOW_COMMON) FORCE
-	$(call content,$(DONT_USE))
-
-$(ECO)/synth.v: $(ECO)/synth.sum
-	SYNTH_TOP=turkana_cvl SYNTH_BLACKBOX=cvl_lane SYNTH_SOURCES="$(ECO_RTL)" \
-	SYNTH_SDC=constraints/turkana_cvl_flow.sdc SYNTH_OUT=$(@D) \
-	SYNTH_DONT_USE="$(DONT_USE)" LIB_STDCELL_SLOW=$(word 1,$(LIBS_slow)) \
-	LIB_MACROS_SLOW="$(wordlist 2,4,$(LIBS_slow))" \
-	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-
-# The patch: what ECO 2 adds between nets of the released chip, synthesized
-# from the spare types and the tie cells alone.
-$(ECO)/delta/synth.v: eco/eco2_delta.sv eco/eco2_delta.sdc $(SPARES)/dont_use.txt tools/synth.tcl
-	mkdir -p $(@D)
-	SYNTH_TOP=eco2_delta SYNTH_BLACKBOX= SYNTH_SOURCES=eco/eco2_delta.sv \
-	SYNTH_SDC=eco/eco2_delta.sdc SYNTH_OUT=$(@D) \
-	SYNTH_DONT_USE="$(DONT_USE) $$(cat $(SPARES)/dont_use.txt)" LIB_STDCELL_SLOW=$(word 1,$(LIBS_slow)) \
-	LIB_MACROS_SLOW= $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-
-$(ECO)/patch.tcl: $(ECO)/delta/synth.v eco/eco2_cuts.txt scripts/eco_delta.py scripts/eco_patch.py
-	python3 scripts/eco_delta.py --netlist $< --cuts eco/eco2_cuts.txt --liberty $(word 1,$(LIBS_slow)) --out $@
-
-# The stage works on release 2.0's routed chip: the patch's cells become free
-# spares near their cones, and only the nets that gain or lose a pin are
-# routed again. No cell is added, moved or resized.
-ECO_ENV = $(TOP_CORNERS) CORE_CLOCK=u_pad_clk/p2c
-
-$(ECO)/eco.sum: $(TOP)/final.odb $(TOP)/chains.txt $(ECO)/patch.tcl flow/eco2.tcl flow/top/corners.tcl \
-  $(SDC) $(FLOW_COMMON) FORCE
-	$(call content,$(ECO_ENV))
-
-$(ECO)/final.odb: $(ECO)/eco.sum
-	$(ECO_ENV) IN_DB=$(TOP)/final.odb IN_CHAINS=$(TOP)/chains.txt PATCH=$(ECO)/patch.tcl \
-	OUT_DB=$@ OUT_DEF=$(ECO)/final.def OUT_NETLIST=$(ECO)/final.v OUT_SPEF=$(ECO)/final.spef \
-	OUT_DRC=$(ECO)/route_drc.rpt OUT_CHAINS=$(ECO)/chains.txt OUT_USED=$(ECO)/spares_used.txt \
-	OUT_NETS=$(ECO)/nets.txt $(LAYOUT) flow/eco2.tcl > $(ECO)/route.log 2>&1 || { tail -30 $(ECO)/route.log; exit 1; }
-	$(call no_unmatched,$(ECO)/route.log)
-
-$(ECO)/figures.txt: $(TOP)/figures.txt
-	cp $< $@
-
-# The ECO's GDS is merged, sealed and filled as the release's is. The fill
-# rule reads each layer's own shapes, so the layers that the change leaves
-# alone get the released fill again.
-$(ECO)/merged.gds: $(ECO)/final.odb $(LANE)/final.gds flow/top/gds.py
-	klayout -zz -r flow/top/gds.py -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
-	-rd lef_files="$(LEF_TECH) $(LEF_STDCELL) $(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
-	-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_LONG).gds \
-	$(KIT)/sg13g2_sram/gds/$(SRAM_SHORT).gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
-	$(PLATFORM_DIR)/gds/bondpad_70x70.gds $(CURDIR)/$(LANE)/final.gds" \
-	-rd in_def=$(ECO)/final.def -rd top_name=turkana_cvl -rd out_gds=$@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
-
-$(ECO)/sealring.gds: $(TOP)/sealring.gds
-	cp $< $@
-
-$(ECO)/final.gds: $(ECO)/merged.gds $(ECO)/sealring.gds flow/top/fill.py
-	klayout -zz -r flow/top/fill.py -rd in_gds=$(ECO)/merged.gds -rd seal_gds=$(ECO)/sealring.gds \
-	-rd top_name=turkana_cvl -rd out_gds=$@ > $(ECO)/fill.log 2>&1 || { tail -20 $(ECO)/fill.log; exit 1; }
-
-.PHONY: eco
-eco: $(ECO)/final.gds $(ECO)/figures.txt $(ECO)/synth.v $(LANE)/cvl_lane_typ.lib
-
 # EQUIVALENCE
 # Scan enable is held at 0 and the lane's scan output is taken off. At the top
 # test_mode is held at 0 as well, since the host-out pads carry the chain ends
@@ -440,7 +346,6 @@ MEM_BUDGET ?= 40
 MEM_LEDGER ?= /tmp/turkana_cvl_memory
 MEM_signoff_cvl_lane := 6
 MEM_signoff_turkana_cvl := 20
-MEM_signoff_turkana_cvl_eco2 := 20
 MEM_antenna_cvl_lane := 3
 MEM_antenna_chip := 8
 MEM_masks_chip := 14
@@ -457,42 +362,36 @@ mem-settings:
 	@echo "budget $(MEM_BUDGET)"
 	@echo "ledger $(MEM_LEDGER)"
 
-# The lane is signed off first, then release 2.0's chip and ECO 2 side by
-# side, as memory allows, and the layout checks run alongside, three at a
-# time, first on release 2.0's layout and then on ECO 2's. The chip runs read
-# the lane's results from build/signoff/cvl_lane (its power and the levels
-# check). The target fails if any run or check did. Note that make -n signoff
-# starts the sign-off runs too, because the recipe calls make.
+# The lane is signed off first and the chip after it, and the layout checks
+# run alongside, three at a time. The chip run reads the lane's results from
+# build/signoff/cvl_lane (its power and the levels check). The target fails
+# if any run or check did. Note that make -n signoff starts the sign-off runs
+# too, because the recipe calls make.
 CHECK_JOBS ?= 3
-SIGNOFF_RUNS := cvl_lane turkana_cvl turkana_cvl_eco2
-SIGNOFF_CHIPS := turkana_cvl turkana_cvl_eco2
+SIGNOFF_RUNS := cvl_lane turkana_cvl
 # Sets the shell's peak to the stated peak of the sign-off run named in run.
 run_peak = case $$run in $(foreach run,$(SIGNOFF_RUNS),$(run)$(rparen) peak=$(MEM_signoff_$(run));;) esac
 rparen := )
 
-signoff: lane chip eco
+signoff: lane chip
 	mkdir -p build/signoff build/memory
 	rm -f build/memory/peaks.txt
 	status=0; \
 	{ runs=0; \
-	  $(call mem_gate,$(MEM_signoff_cvl_lane),signoff/cvl_lane) \
-	  signoff run signoff/cvl_lane.toml --out build/signoff/cvl_lane > build/signoff/cvl_lane.log 2>&1 || runs=1; \
-	  for run in $(SIGNOFF_CHIPS); do \
+	  for run in $(SIGNOFF_RUNS); do \
 	    $(run_peak); \
 	    $(call mem_gate,$$peak,signoff/$$run) \
-	    signoff run signoff/$$run.toml --out build/signoff/$$run > build/signoff/$$run.log 2>&1 & \
+	    signoff run signoff/$$run.toml --out build/signoff/$$run > build/signoff/$$run.log 2>&1 || runs=1; \
 	  done; \
-	  for job in $$(jobs -p); do wait $$job || runs=1; done; \
 	  exit $$runs; } & runs=$$!; \
-	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) CHIP_LAYOUT=$(TOP) || status=1; \
-	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) CHIP_LAYOUT=$(ECO) || status=1; \
+	$(MAKE) -k -j$(CHECK_JOBS) $(LAYOUT_CHECKS) || status=1; \
 	wait $$runs || status=1; \
 	tail -n 3 $(foreach run,$(SIGNOFF_RUNS),build/signoff/$(run).log); \
 	cat build/memory/peaks.txt; \
 	exit $$status
 
 # RELEASE
-release-signoff: lane chip eco
+release-signoff: lane chip
 	mkdir -p build/signoff
 	status=0; \
 	for run in $(SIGNOFF_RUNS); do \
@@ -534,22 +433,10 @@ runs/turkana_cvl_routed.png: $(TOP)/final.odb flow/top/picture_routed.tcl
 LAYOUT_CHECKS :=
 
 # CHIP LAYOUT UNDER CHECK
-# The checks judge the routed chip in CHIP_LAYOUT, release 2.0's unless it is
-# set (CHIP_LAYOUT=build/flow/eco2 for ECO 2), and write their results under
-# a folder named after it. The ECO's layout is judged with the patched RTL and
-# benches, and with the list of the spares that it used.
+# The checks judge the routed chip in CHIP_LAYOUT, the flow's unless it is
+# set, and write their results under a folder named after it.
 CHIP_LAYOUT ?= $(TOP)
 CHIP_RUN := $(notdir $(abspath $(CHIP_LAYOUT)))
-CHIP_ECO := $(filter $(abspath $(ECO)),$(abspath $(CHIP_LAYOUT)))
-CHIP_RTL := $(if $(CHIP_ECO),$(ECO_RTL),$(RTL))
-CHIP_SIGNOFF := build/signoff/$(if $(CHIP_ECO),turkana_cvl_eco2,turkana_cvl)
-CHIP_SPARES_USED := $(if $(CHIP_ECO),$(ECO)/spares_used.txt)
-
-# $(call chip_src,FILES) names the sources of the layout under check, and
-# $(call chip_src_deps,FILES) what its rules depend on. The patched copies
-# are all rewritten together, so their rules wait for the patch alone.
-chip_src = $(if $(CHIP_ECO),$(addprefix $(ECO_SRC)/,$(1)),$(1))
-chip_src_deps = $(if $(CHIP_ECO),$(ECO_SRC)/applied,$(1))
 
 # Each check of the final layout keeps its rules in a make file of its own.
 # The simulator's file lists come first, since the checks' rules name them.

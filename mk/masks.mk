@@ -1,23 +1,10 @@
 # MASK COMPARISON
-# A metal-only change must leave every layer but the signal metals from
-# Metal2 to Metal5 and their vias exactly as released: the GDS of ECO 2 is
-# compared with release 2.0's, layer by layer over the merged shapes, fill
-# included. The lane's GDS with one box added serves as the bad inputs: one
-# on Metal1 must fail and one on Metal3 must pass as a changed mask.
-.PHONY: masks-check mask-cases
-LAYOUT_CHECKS += masks-check
+# Two GDS are compared layer by layer over the merged shapes, fill included.
+# The lane's GDS with one box added serves as the bad inputs: one on Metal1
+# must fail and one on Metal3 must pass as a changed mask.
+.PHONY: mask-cases
 MASKS := build/masks
 MASKS_ALLOWED := 19 10 29 30 49 50 66 67
-
-masks-check: mask-cases $(if $(CHIP_ECO),$(MASKS)/eco2.txt)
-
-$(MASKS)/eco2.txt: $(TOP)/final.gds $(ECO)/final.gds scripts/mask_diff.py
-	mkdir -p $(@D)
-	$(call mem_gate,$(MEM_masks_chip),$@) \
-	python3 scripts/mask_diff.py --before $(TOP)/final.gds --after $(ECO)/final.gds --top turkana_cvl \
-	--allowed "$(MASKS_ALLOWED)" --threads $(THREADS) --out $@.new > $(@D)/eco2.log 2>&1 \
-	|| { grep -E 'FAIL|mask diff|rror' $(@D)/eco2.log || tail -20 $(@D)/eco2.log; exit 1; }
-	mv $@.new $@
 
 mask-cases: $(MASKS)/cases/metal3.txt $(MASKS)/cases/metal1.txt
 
@@ -43,18 +30,17 @@ $(MASKS)/cases/metal1.txt: $(MASKS)/cases/metal1.gds scripts/mask_diff.py
 # THE RELEASED LAYOUT
 # make release-compare RELEASED=DIR, with DIR the build folder of the commit
 # that was released, shows that this checkout builds the same chip: the
-# lane's, release 2.0's and ECO 2's routed DEF must equal the released ones
-# byte for byte, and ECO 2's GDS, the lanes merged in, must equal the
-# released one on every layer.
+# lane's and the chip's routed DEF must equal the released ones byte for
+# byte, and the chip's GDS, the lanes merged in, must equal the released one
+# on every layer.
 .PHONY: release-compare
-release-compare: $(LANE)/final.odb $(TOP)/final.odb $(ECO)/final.odb $(ECO)/final.gds scripts/mask_diff.py
+release-compare: $(LANE)/final.odb $(TOP)/final.odb $(TOP)/final.gds scripts/mask_diff.py
 	test -n "$(RELEASED)" || { echo "set RELEASED to the build folder of the released commit"; exit 1; }
 	cmp $(RELEASED)/flow/lane/final.def $(LANE)/final.def
 	cmp $(RELEASED)/flow/top/final.def $(TOP)/final.def
-	cmp $(RELEASED)/flow/eco2/final.def $(ECO)/final.def
 	mkdir -p $(MASKS)
 	$(call mem_gate,$(MEM_masks_chip),$@) \
-	python3 scripts/mask_diff.py --before $(RELEASED)/flow/eco2/final.gds --after $(ECO)/final.gds --top turkana_cvl \
+	python3 scripts/mask_diff.py --before $(RELEASED)/flow/top/final.gds --after $(TOP)/final.gds --top turkana_cvl \
 	--allowed "" --threads $(THREADS) --out $(MASKS)/released.txt > $(MASKS)/released.log 2>&1 \
 	|| { grep -E 'FAIL|mask diff|rror' $(MASKS)/released.log || tail -20 $(MASKS)/released.log; exit 1; }
 	tail -n 2 $(MASKS)/released.txt

@@ -14,8 +14,7 @@ netlist-checks: $(NETCHK)/lane/macro_paths.txt $(NETCHK_CHIP)/macro_paths.txt \
 NETCHK_LANE = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" LIBS="$(LIBS_slow)" \
   NETLIST=$(LANE)/final.v DESIGN=cvl_lane
 NETCHK_TOP = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS) $(CURDIR)/$(LANE)/cvl_lane.lef" \
-  LIBS="$(LIBS_slow) $(CURDIR)/$(LANE)/cvl_lane_slow.lib" NETLIST=$(CHIP_LAYOUT)/final.v DESIGN=turkana_cvl \
-  SPARE_USED=$(CHIP_SPARES_USED)
+  LIBS="$(LIBS_slow) $(CURDIR)/$(LANE)/cvl_lane_slow.lib" NETLIST=$(CHIP_LAYOUT)/final.v DESIGN=turkana_cvl
 
 # A failed check leaves its lines in the log, since its report is removed.
 define netchk_run

@@ -5,7 +5,7 @@
 LAYOUT_CHECKS += netsim netsim-faults
 
 NETSIM_DIR := build/netsim/$(CHIP_RUN)
-NETSIM_INPUTS = $(CHIP_LAYOUT)/final.odb $(LANE)/final.odb $(call chip_src_deps,$(NETSIM_SOURCES))
+NETSIM_INPUTS = $(CHIP_LAYOUT)/final.odb $(LANE)/final.odb $(NETSIM_SOURCES)
 
 netsim: $(NETSIM_DIR)/scan.log $(NETSIM_DIR)/bist.log $(NETSIM_DIR)/reset_x.log \
   $(NETSIM_DIR)/bist_forced_lane1.log $(NETSIM_DIR)/bist_forced_buffer0.log
@@ -14,7 +14,7 @@ netsim: $(NETSIM_DIR)/scan.log $(NETSIM_DIR)/bist.log $(NETSIM_DIR)/reset_x.log 
 # Every flop of every chain in shift order, through the lanes, from both
 # routed netlists. The scan bench holds its counts to the chain list.
 CHAIN_ORDER_ENV = LEF_MACROS="$(LEF_SRAMS) $(LEF_PADS)" NETLISTS="$(LANE)/final.v $(CHIP_LAYOUT)/final.v" \
-  DESIGN=turkana_cvl TEST_MODE_NET=u_pad_test_mode/p2c TEST_CLOCK=clk SPARE_USED=$(CHIP_SPARES_USED) \
+  DESIGN=turkana_cvl TEST_MODE_NET=u_pad_test_mode/p2c TEST_CLOCK=clk \
   GENERATED_CLOCKS="{u_clk_rst.hout_phase[1] hout_div}" \
   SCAN_CHAINS="$(foreach n,0 1 2 3 4 5 6 7,{u_pad_fea_data$(n)/p2c u_pad_hout_data$(n)/c2p})"
 
@@ -36,14 +36,14 @@ $(NETSIM_DIR)/chain_probes.svh: $(NETSIM_DIR)/chain_order.txt
 # Spare flops are on no chain and in no chain list. The log ends with their
 # count from the chain order.
 $(NETSIM_DIR)/scan.log: $(NETSIM_INPUTS) $(NETSIM_DIR)/chain_order.txt $(NETSIM_DIR)/chain_probes.svh \
-  $(call chip_src_deps,tb/netlist/tb_netlist_scan.sv)
+  tb/netlist/tb_netlist_scan.sv
 	mkdir -p $(@D)
 	$(call netsim,tb_netlist_scan,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(@D),+chains=$(CHIP_LAYOUT)/chains.txt \
 	  +order=$(NETSIM_DIR)/chain_order.txt $(NETSIM_CHAIN_PROBES)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	grep '^chain order:' $(NETSIM_DIR)/chain_order.log | tee -a $@.run
 	mv $@.run $@
 
-$(NETSIM_DIR)/bist.log: $(NETSIM_INPUTS) $(call chip_src_deps,tb/netlist/tb_netlist_bist.sv)
+$(NETSIM_DIR)/bist.log: $(NETSIM_INPUTS) tb/netlist/tb_netlist_bist.sv
 	mkdir -p $(@D)
 	$(call netsim,tb_netlist_bist,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(@D)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
@@ -53,13 +53,13 @@ $(NETSIM_DIR)/bist.log: $(NETSIM_INPUTS) $(call chip_src_deps,tb/netlist/tb_netl
 # that only their own result bit and STATUS_SEL show it. They run after the
 # first build of the bench, so that parallel jobs never write one entry of the
 # simulator's cache together.
-$(NETSIM_DIR)/bist_forced_lane1.log: $(NETSIM_INPUTS) $(call chip_src_deps,tb/netlist/tb_netlist_bist.sv) | $(NETSIM_DIR)/bist.log
+$(NETSIM_DIR)/bist_forced_lane1.log: $(NETSIM_INPUTS) tb/netlist/tb_netlist_bist.sv | $(NETSIM_DIR)/bist.log
 	mkdir -p $(@D)
 	$(call netsim,tb_netlist_bist,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(@D),+fault_macro=u_lane1 +timed_starts=0) \
 	  > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
 
-$(NETSIM_DIR)/bist_forced_buffer0.log: $(NETSIM_INPUTS) $(call chip_src_deps,tb/netlist/tb_netlist_bist.sv) | $(NETSIM_DIR)/bist.log
+$(NETSIM_DIR)/bist_forced_buffer0.log: $(NETSIM_INPUTS) tb/netlist/tb_netlist_bist.sv | $(NETSIM_DIR)/bist.log
 	mkdir -p $(@D)
 	$(call netsim,tb_netlist_bist,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(@D),'+fault_macro=g_buffer[0]' +timed_starts=0) \
 	  > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
@@ -71,7 +71,7 @@ $(NETSIM_DIR)/reset_flops.svh: $(CHIP_LAYOUT)/final.odb $(LANE)/final.odb tests/
 	mkdir -p $(@D)
 	tclsh tests/netlist/reset_flops.tcl $(CHIP_LAYOUT)/final.v $(LANE)/final.v tests/netlist/data_registers.txt $@
 
-$(NETSIM_DIR)/reset_x.log: $(NETSIM_INPUTS) $(NETSIM_DIR)/reset_flops.svh $(call chip_src_deps,tb/netlist/tb_netlist_reset_x.sv)
+$(NETSIM_DIR)/reset_x.log: $(NETSIM_INPUTS) $(NETSIM_DIR)/reset_flops.svh tb/netlist/tb_netlist_reset_x.sv
 	$(call netsim,tb_netlist_reset_x,$(CHIP_LAYOUT)/final.v,$(LANE)/final.v,$(@D)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
 
@@ -83,9 +83,9 @@ netsim-rtl: $(NETSIM_DIR)/bist.log $(NETSIM_DIR)/rtl/bist.log
 	  <(grep 'done at the pad' $(NETSIM_DIR)/bist.log | cut -d' ' -f2-)
 	grep 'NETLIST BIST PASS' $(NETSIM_DIR)/rtl/bist.log
 
-$(NETSIM_DIR)/rtl/bist.log: $(call chip_src_deps,$(RTL) $(NETSIM_SOURCES) tb/netlist/tb_netlist_bist.sv)
+$(NETSIM_DIR)/rtl/bist.log: $(RTL) $(NETSIM_SOURCES) tb/netlist/tb_netlist_bist.sv
 	mkdir -p $(@D)
-	$(call netsim,tb_netlist_bist,$(CHIP_RTL),,$(@D)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
+	$(call netsim,tb_netlist_bist,$(RTL),,$(@D)) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
 
 # BAD INPUTS

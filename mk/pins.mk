@@ -11,7 +11,7 @@ PIN_MODES := func shift mbist
 PIN_SPEF_slow := slow_1p08V_125C
 PIN_SPEF_typ := typ_1p20V_25C
 PIN_SPEF_fast := fast_1p32V_m40C
-PIN_SIGNOFF ?= $(CHIP_SIGNOFF)
+PIN_SIGNOFF ?= build/signoff/turkana_cvl
 
 pin-timing: $(foreach mode,$(PIN_MODES),$(foreach corner,$(PIN_CORNERS),$(PINS)/$(mode)_$(corner).txt))
 

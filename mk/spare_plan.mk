@@ -107,7 +107,7 @@ spare-cones:
 
 # PICTURES OF THE ISLANDS
 .PHONY: spare-pictures
-spare-pictures: runs/turkana_cvl_spares.png runs/cvl_lane_spares.png runs/turkana_cvl_eco2_spares.png
+spare-pictures: runs/turkana_cvl_spares.png runs/cvl_lane_spares.png
 
 runs/turkana_cvl_spares.png: $(TOP)/final.odb scripts/spare_map.py
 	python3 scripts/spare_map.py --def $(TOP)/final.def --lef $(LEF_STDCELL) $(LEF_SRAMS) $(LEF_PADS) \
@@ -116,8 +116,3 @@ runs/turkana_cvl_spares.png: $(TOP)/final.odb scripts/spare_map.py
 runs/cvl_lane_spares.png: $(LANE)/final.odb scripts/spare_map.py
 	python3 scripts/spare_map.py --def $(LANE)/final.def --lef $(LEF_STDCELL) $(word 1,$(LEF_SRAMS)) \
 	--width 900 --out $@
-
-# ECO 2's spares in red on release 2.0's islands.
-runs/turkana_cvl_eco2_spares.png: $(ECO)/final.odb scripts/spare_map.py
-	python3 scripts/spare_map.py --def $(ECO)/final.def --lef $(LEF_STDCELL) $(LEF_SRAMS) $(LEF_PADS) \
-	$(LANE)/cvl_lane.lef --used $(ECO)/spares_used.txt --width 900 --out $@

@@ -24,6 +24,8 @@ WS_MIN = 1
 WS_MAX = 65251
 PI_MARGIN = 284
 MASK32 = (1 << 32) - 1
+FAIL_RUN_MAX = 255
+BOTTOM_LOST_RUN = 4
 
 
 def to_signed(value, bits):
@@ -252,6 +254,7 @@ class Chip:
         self.first_interval = None
         self.buffer = None
         self.report_count = 0
+        self.fail_run = 0
         self.pings = []
         self.reports = []
 
@@ -267,8 +270,9 @@ class Chip:
     def datapath_reset(self, in_fit=False):
         """With in_fit the reset lands while the last complete average is fitted, which loses its report."""
         if in_fit:
-            self.reports.pop()
+            lost = self.reports.pop()
             self.report_count -= 1
+            self.fail_run = lost["fail_run_before"]
         self.altitude = Altitude()
         self.tracker_ws = None
         self.chain_break()
@@ -279,6 +283,10 @@ class Chip:
     def chip_reset(self, in_fit=False):
         self.datapath_reset(in_fit)
         self.report_count = 0
+        self.fail_run = 0
+
+    def bottom_lost(self):
+        return self.fail_run >= BOTTOM_LOST_RUN
 
     def ping(self, registers, interval=None, cut=False):
         """One ping: choose its kind, take its window and finish an average if it completes one.
@@ -344,5 +352,11 @@ class Chip:
             report += [(value >> 8) & 0xFF, value & 0xFF]
         report += [result["status"] & 0xFF, ping.avg_n << 3 | cell]
         self.report_count += 1
+        before = self.fail_run
+        if result["status"] & cvl_fit.STATUS_VALID:
+            self.fail_run = 0
+        else:
+            self.fail_run = min(FAIL_RUN_MAX, self.fail_run + 1)
         self.reports.append({"ping": ping.number, "bytes": report, "cell": cell, "pairs": ping.avg_n,
-                             "fit": result, "altitude": altitude})
+                             "fit": result, "altitude": altitude, "fail_run": self.fail_run,
+                             "fail_run_before": before, "bottom_lost": self.bottom_lost()})

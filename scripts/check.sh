@@ -40,12 +40,10 @@ step "sign-off lock, design, bench, coverage and mutants of the lane" \
 step "sign-off lock, design, bench, coverage and mutants of the chip" \
   gated ci/turkana_cvl 3 signoff run signoff/turkana_cvl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_turkana_cvl
 
-# SIGN-OFF OF ECO 2'S SOURCES
-eco_sources() {
-  make eco-sources &&
-    gated ci/turkana_cvl_eco2 1.5 signoff run signoff/turkana_cvl_eco2.toml --only lock,design,bench --out build/signoff/ci_turkana_cvl_eco2
-}
-step "sign-off lock, design and bench of ECO 2 on its patched sources" eco_sources
+# UNIT BENCHES
+# FAIL_RUN's hold at 255 needs hundreds of fits, so the register block is
+# shown alone.
+step "unit bench of the failed-fit count" sh tests/unit/control/run_fail_run.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step "flow through global placement" make place
@@ -53,11 +51,6 @@ step "equivalence of the placed netlists" make equivalence
 step "floorplan and scan check" make floorplan-check
 step "floorplan check on its bad spare inputs" make floorplan-spare-faults
 step "early sign-off" make early
-
-# ECO 2 ON THE ROUTED CHIP
-step "ECO 2 on release 2.0's routed chip" make eco
-step "early sign-off of ECO 2" \
-  gated ci/eco2_early 4 signoff run signoff/turkana_cvl_eco2.toml --early build/flow/eco2/final.def --out build/signoff/ci_eco2_early
 
 # BAD INPUTS OF THE PROJECT'S OWN CHECKS
 step "antenna check on its drawn cases" make antenna-cases

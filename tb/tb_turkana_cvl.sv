@@ -115,6 +115,7 @@ module tb_turkana_cvl;
   int report_total;
   int exp_report_ping [$];
   byte unsigned exp_report [$][16];
+  int exp_fail_run [$];    // FAIL_RUN after the report, bit 8 bottom lost
   int snapshot_total;
   int snapshot_base [$];
   int probe_total;
@@ -170,6 +171,7 @@ module tb_turkana_cvl;
       exp_report_ping.push_back(int'(case_words[index++]));
       for (int n = 0; n < 16; n++) bytes[n] = case_words[index++][7:0];
       exp_report.push_back(bytes);
+      exp_fail_run.push_back(int'(case_words[index++]));
     end
 
     snapshot_total = int'(case_words[index++]);
@@ -714,6 +716,7 @@ module tb_turkana_cvl;
   localparam byte unsigned R_VX = 8'h10;
   localparam byte unsigned R_CUR_WIN_START = 8'h16;
   localparam byte unsigned R_CUR_INTERVAL = 8'h17;
+  localparam byte unsigned R_FAIL_RUN = 8'h18;
 
   localparam int CMD_DP_RESET = 1;
   localparam int CMD_FEA_RESET = 2;
@@ -736,6 +739,8 @@ module tb_turkana_cvl;
   localparam int ST_BIST_PASS = 1 << 2;
   localparam int ST_FIT_BUSY = 1 << 3;
   localparam int ST_PORTS_OPEN = 3 << 5;
+
+  localparam int SEL_BOTTOM_LOST = 10;
 
   // COMMON STEPS
   int ctrl_mode = 0;    // SYNC_MODE and TRACK bits of the running test
@@ -850,6 +855,18 @@ module tb_turkana_cvl;
     repeat (40) @(posedge clk);
     if (status !== value) fail($sformatf("%s: status pad is %b, expected %b", where, status, value));
   endtask
+
+  task automatic expect_fail_run(input int k, input string where);
+    int got;
+    read_reg(R_FAIL_RUN, got);
+    if (got != (exp_fail_run[k] & 'hff)) begin
+      fail($sformatf("%s: FAIL_RUN reads 0x%04x after report %0d, model %0d", where, got, k, exp_fail_run[k] & 'hff));
+    end
+  endtask
+
+  function automatic bit bottom_lost(input int k);
+    return exp_fail_run[k][8];
+  endfunction
 
   // Reads of the cell-7 zero-lag bin from the window's last sample on, until it holds
   // the pair's sum. Reads between instants may be answered with an older sum.
@@ -1003,6 +1020,7 @@ module tb_turkana_cvl;
         reset_during_report(s);
       end
       expect_err(0, ERR_ALL, $sformatf("bins AVG_N=%0d", written));
+      expect_fail_run(s, $sformatf("bins AVG_N=%0d", written));
       if (s < 2) begin
         write_reg(R_AVG_N, params[P_EXTRA + s + 1]);
         clear_err();
@@ -1045,7 +1063,7 @@ module tb_turkana_cvl;
     else max_bist_cycles = cycle - start;
     expect_reg(R_STATUS, ST_BIST_DONE | ST_BIST_PASS, ST_BIST_BUSY | ST_BIST_DONE | ST_BIST_PASS);
     expect_reg(R_BIST_RESULT, 0);
-    for (int select = 1; select <= 10; select++) begin
+    for (int select = 1; select <= 15; select++) begin
       write_reg(R_STATUS_SEL, select);
       expect_status_pad(select <= 9, $sformatf("STATUS_SEL %0d after a passing run", select));
     end
@@ -1137,7 +1155,7 @@ module tb_turkana_cvl;
     expect_reg(R_TRACK_MIN, 16);
     expect_reg(R_STATUS_SEL, 0);
     expect_reg(R_BIST_RESULT, 0);
-    for (int address = 'h10; address <= 'h17; address++) expect_reg(8'(address), 0);
+    for (int address = 'h10; address <= 'h18; address++) expect_reg(8'(address), 0);
     expect_err(0, ERR_ALL & ~ERR_SLIP, where);
   endtask
 
@@ -1573,7 +1591,7 @@ module tb_turkana_cvl;
     byte unsigned rw_address [9] = '{R_CTRL, R_AVG_N, R_WIN_START, R_INTERVAL, R_SHIFT, R_TX_LEN, R_TR_GUARD,
                                      R_TRACK_MIN, R_STATUS_SEL};
     int rw_mask [9] = '{'h0006, 'h001f, 'hffff, 'hffff, 'h0007, 'h00ff, 'h00ff, 'hffff, 'h000f};
-    byte unsigned unlisted [5] = '{8'h0e, 8'h0f, 8'h18, 8'h80, 8'hff};
+    byte unsigned unlisted [5] = '{8'h0e, 8'h0f, 8'h19, 8'h80, 8'hff};
     byte unsigned test_bytes [$] = '{8'h57, R_COMMAND, 8'h00, 8'(CMD_BIST_START)};
 
     // every register
@@ -1586,7 +1604,7 @@ module tb_turkana_cvl;
       write_reg(rw_address[n], 'h5a3c);
       expect_reg(rw_address[n], 'h5a3c & rw_mask[n]);
     end
-    for (int address = 'h10; address <= 'h17; address++) begin
+    for (int address = 'h10; address <= 'h18; address++) begin
       write_reg(8'(address), 'h1234);
       expect_reg(8'(address), 0);
     end
@@ -1634,6 +1652,11 @@ module tb_turkana_cvl;
     repeat (2000) @(posedge clk);
     if (responses.size() != 0) fail($sformatf("%0d responses to reads that should be dropped", responses.size()));
     expect_err(ERR_RD_OVERRUN, ERR_ALL, "reads during a report");
+    expect_fail_run(0, "first failed fit");
+    for (int k = 1; k < 3; k++) begin
+      wait_report(k);
+      expect_fail_run(k, $sformatf("failed fit %0d", k + 1));
+    end
     run_off("host");
 
     // In test mode the host-in port runs on clk. A BIST start written there
@@ -1646,6 +1669,52 @@ module tb_turkana_cvl;
     test_mode = 1'b0;
 
     test_mode_resets();
+    test_fail_run();
+  endtask
+
+  // The pad resets of the test mode steps fall between the third and fourth
+  // failed fits in a row, so the count starts again from the fourth.
+  task automatic test_fail_run();
+    int first;
+    int last;
+    int selects [8] = '{11, 12, 13, 14, 15, 9, 0, SEL_BOTTOM_LOST};
+    first = params[P_EXTRA];
+    last = first + 3;
+    expect_reg(R_FAIL_RUN, 0);
+    configure();
+    write_reg(R_STATUS_SEL, SEL_BOTTOM_LOST);
+    clear_err();
+    run_on();
+    for (int k = first; k <= last; k++) begin
+      wait_report(k);
+      expect_fail_run(k, $sformatf("failed fit %0d after the pad reset", k - first + 1));
+      expect_status_pad(bottom_lost(k), $sformatf("STATUS_SEL 10 after report %0d", k));
+      expect_err(0, ERR_ALL, $sformatf("report %0d", k));
+    end
+
+    // STATUS_SEL changed while the count is at the threshold
+    foreach (selects[n]) begin
+      write_reg(R_STATUS_SEL, selects[n]);
+      expect_status_pad(selects[n] == SEL_BOTTOM_LOST && bottom_lost(last),
+                        $sformatf("STATUS_SEL %0d at FAIL_RUN %0d", selects[n], exp_fail_run[last] & 'hff));
+    end
+
+    // A write, a stop and a datapath reset keep the count.
+    write_reg(R_FAIL_RUN, 'hffff);
+    expect_fail_run(last, "written");
+    run_off("at the threshold");
+    write_reg(R_COMMAND, CMD_DP_RESET);
+    write_reg(R_WIN_START, params[P_EXTRA + 1]);
+    expect_fail_run(last, "after a datapath reset");
+    expect_status_pad(bottom_lost(last), "after a datapath reset");
+
+    // one valid fit in the window of the echo
+    run_on();
+    wait_report(last + 1);
+    expect_fail_run(last + 1, "valid fit");
+    expect_status_pad(bottom_lost(last + 1), "STATUS_SEL 10 after a valid fit");
+    run_off("after the valid fit");
+    expect_err(0, ERR_ALL, "failed fit run");
   endtask
 
   // START
@@ -1660,7 +1729,7 @@ module tb_turkana_cvl;
       "tracker": return 39;
       "descent": return 27;
       "sync": return 19;
-      "host": return 7;
+      "host": return 28;
       default: return 1;
     endcase
   endfunction

@@ -85,7 +85,7 @@ class Case:
             words += [KIND_CODE[ping.kind], ping.ws, ping.pi, ping.shift | (ping.number in self.restarts) << 8]
         words.append(len(self.chip.reports))
         for report in self.chip.reports:
-            words += [report["ping"]] + report["bytes"]
+            words += [report["ping"]] + report["bytes"] + [report["fail_run"] | report["bottom_lost"] << 8]
         words.append(len(self.snapshots))
         for report_index, bins in self.snapshots:
             words.append(report_index)
@@ -102,7 +102,8 @@ class Case:
         for report in self.chip.reports:
             fit = report["fit"]
             lines.append(f"// report at ping {report['ping']}: cell {report['cell']} pairs {report['pairs']} altitude "
-                         f"{report['altitude']} vx {fit['vx']} vy {fit['vy']} status 0x{fit['status']:02x}")
+                         f"{report['altitude']} vx {fit['vx']} vy {fit['vy']} status 0x{fit['status']:02x} "
+                         f"fail run {report['fail_run']}")
         lines += [f"{word & 0xFFFFFFFF:08x}" for word in self.image()]
         path = folder / f"{self.name}.hex"
         path.write_text("\n".join(lines) + "\n")
@@ -250,12 +251,31 @@ def sync():
 
 
 def host():
-    # Silent water: every word is 0, -1 or -2, which shift 2 rounds to 0, so every bin is
-    # empty and both the phase and the magnitude fit are singular.
-    case = start("host", Scene(seed=81, noise_shift=12, echo_shift=12, bottom=16 + 32, move_x=1),
+    # Silent water in the window at 16: every word is 0, -1 or -2, which shift 2 rounds to 0,
+    # so every bin is empty and both the phase and the magnitude fit are singular. The bottom
+    # echo lies just past that window and inside the one at echo_start.
+    echo_start = 64
+    case = start("host", Scene(seed=81, noise_shift=12, bottom=16 + 264, move_x=1),
                  Registers(win_start=16, interval=300, shift=2, avg_n=0))
+
+    # three failed fits, RUN cleared, then the pad resets of the test mode steps
+    case.pings(4)
+    case.restart("chain_break")
+    case.restart("chip_reset")
+
+    # four failed fits from the reset on; RUN cleared, a datapath reset and a
+    # new window for one valid fit
+    case.extra = [len(case.chip.reports), echo_start]
+    case.pings(5)
+    case.restart("chain_break")
+    case.restart("datapath_reset")
+    case.write(win_start=echo_start)
     case.pings(2)
     case.restart("chain_break")
+
+    runs = [report["fail_run"] for report in case.chip.reports]
+    if runs != [1, 2, 3, 1, 2, 3, 4, 0]:
+        raise ValueError(f"host: FAIL_RUN after each fit is {runs}, the run needs 1, 2, 3, 1, 2, 3, 4, 0")
     return case
 
 
