@@ -42,7 +42,10 @@ module cvl_bist_collar #(
   // A_BIST_EN may only change with both memory enables low in the cycle
   // before and after. The macro enable is therefore held low unless the bus
   // enable was already high in the previous cycle, and A_BIST_EN stays high
-  // for one cycle after the bus enable falls.
+  // for one cycle after the bus enable falls. A_BIST_EN has no reset of its
+  // own: a chip reset clears the memory enables and the bus enable at once,
+  // and A_BIST_EN follows at the next clock edge, so a reset in a run keeps
+  // the rule too.
   logic en_prev;
   logic access_ok;
 
@@ -59,10 +62,13 @@ module cvl_bist_collar #(
   logic            clear_q;
   logic [ADDR_WIDTH-1:0] addr_q;
 
+  always_ff @(posedge clk) begin
+    en_q <= bist_en | en_prev;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       en_prev <= 1'b0;
-      en_q    <= 1'b0;
       men_q   <= 1'b0;
       wen_q   <= 1'b0;
       ren_q   <= 1'b0;
@@ -73,7 +79,6 @@ module cvl_bist_collar #(
       addr_q  <= '0;
     end else begin
       en_prev <= bist_en;
-      en_q    <= bist_en | en_prev;
       men_q   <= bist_men & access_ok;
       wen_q   <= bist_wen & access_ok;
       ren_q   <= bist_ren & access_ok;

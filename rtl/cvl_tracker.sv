@@ -4,6 +4,7 @@ module cvl_tracker
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             chip_rst_n,      // pin registers only
 
   // CONFIGURATION
   input  logic             run_en,
@@ -310,14 +311,16 @@ module cvl_tracker
 
   // TRANSMIT GATE AND T/R SWITCH
   // Both pads change only on alternate cycles, which their two-cycle output
-  // constraint relies on.
+  // constraint relies on. A datapath reset can come at either phase of the
+  // toggle, so these registers take only the chip reset: the datapath reset
+  // clears the ping, and both pads fall at the next toggle slot.
   logic       pin_toggle;
   logic [8:0] tr_length;
 
   assign tr_length = {1'b0, tx_len_held} + {1'b0, tr_guard_held};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       pin_toggle <= 1'b0;
       tx_gate <= 1'b0;
       tr_switch <= 1'b0;
@@ -552,8 +555,8 @@ module cvl_tracker
 
   // MEMORY TEST PERMISSION
   // Combinational so that a start and a ping start can never fall in the
-  // same cycle: the start is refused in any cycle that takes an instant.
+  // same cycle: the start is refused in a cycle that starts a ping.
   assign bist_allow = !avg_active && !win_open && !next_win_valid && !pick_pending && (stage == STAGE_IDLE) &&
-                      all_idle && !network_busy && !inst_stb && !bist_busy;
+                      all_idle && !network_busy && !start_ping && !bist_busy;
 
 endmodule

@@ -500,6 +500,7 @@ module turkana_cvl
   cvl_tracker u_tracker (
     .clk             (clk_in),
     .rst_n           (dp_rst_n),
+    .chip_rst_n      (core_rst_n),
     .run_en          (run_en),
     .sync_mode       (sync_mode),
     .track_en        (track_en),

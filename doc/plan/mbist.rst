@@ -35,7 +35,9 @@ addresses 0 to 511. A two-operation element reads and then writes each address i
 The 256-word collar skips the upper half by itself.
 
 The enable-only cycles give each collar the cycle with both memory enables low that the macro requires
-around every ``A_BIST_EN`` edge. The collars guard this on their own side as well.
+around every ``A_BIST_EN`` edge. The collars guard this on their own side as well, through a chip reset
+too: the register behind ``A_BIST_EN`` has no reset and falls at the first clock edge after the reset
+has cleared both memory enables and the bus enable.
 
 Collar latency
 ~~~~~~~~~~~~~~

@@ -20,7 +20,9 @@ Structure
   registers and are ready three cycles after the strobe. Because the window start is at least 1, the
   instant that starts a ping is never a window instant, so a late sync edge never changes a description
   that ``cvl_sample`` may already use.
-- Pins. ``tx_gate`` and ``tr_switch`` load only when a free-running toggle bit is 1.
+- Pins. ``tx_gate`` and ``tr_switch`` load only when a free-running toggle bit is 1. The toggle and both
+  pin registers take the chip reset alone, so a datapath reset, which can come at either phase of the
+  toggle, clears the ping and the pins fall at the next toggle slot.
 - Pick, filter, track. A small state machine reads the eight zero-lag bins one at a time through
   ``trk_rd_*`` and then spends one cycle each on the measurement, the filter and the candidate window.
 - ``bist_allow`` is combinational from state registers (see below).
@@ -80,9 +82,9 @@ Memory test permission
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``bist_allow`` feeds ``cvl_regs`` and ``cvl_mbist`` without a register, and ``cvl_regs`` passes the
-start to the controller in the same cycle. The permission is 0 in any cycle with ``inst_stb``. A start
-and a ping start can therefore never fall in one cycle, and in the cycle after a start the tracker
-already sees ``bist_busy`` and starts no ping. The permission is also 0 while ``next_win_valid`` is 1, so
+start to the controller in the same cycle. The permission is 0 in any cycle in which ``start_ping`` is 1.
+A start and a ping start can therefore never fall in one cycle, and in the cycle after a start the tracker
+already sees ``bist_busy`` and starts no ping. A strobe that starts no ping does not close it. The permission is also 0 while ``next_win_valid`` is 1, so
 a run never begins between the description of a window instant and its ping-buffer access.
 
 Corner cases
