@@ -7,12 +7,8 @@ workload power and IR drop is final. The project adds checks only where
 sign-off makes no judgement. Each one reads the routed databases, runs in
 ``make signoff`` beside the sign-off runs, and exits non-zero on a miss.
 
-The chip's checks judge the routed chip of release 2.0 in
-``build/flow/top``, which ``CHIP_LAYOUT`` names, and write under folders
-named after it (``top``). ``make signoff`` runs them again with
-``CHIP_LAYOUT=build/flow/eco2`` on ECO 2's layout, which adds the mask
-comparison against release 2.0's GDS and reads the list of the spares that
-ECO 2 used.
+The chip's checks judge the routed chip in ``build/flow/top``, which
+``CHIP_LAYOUT`` names, and write under folders named after it (``top``).
 
 Both levels carry islands of spare cells for metal-only changes. The
 floorplan check (``make floorplan-check``) counts them on the placed
@@ -76,19 +72,19 @@ part.
      - the pad table of the package pins, written again from the routed
        database and compared with the committed one
      - Sign-off does not know the package or its pin numbers.
-   * - ``masks-check``, ``mask-cases``
-     - ECO 2's GDS against release 2.0's, layer by layer over the merged shapes of the whole tree,
-       fill included: only ``Via1`` to ``Metal5`` may differ, and each layer's shapes gained and lost
-       are counted; the lane's GDS with a box added on ``Metal1`` must fail and on ``Metal3`` pass
-     - Sign-off's frozen check compares the routed DEF, and reads a layer as its wires, vias and
-       fill, so a ``Via1`` on a spare's pin counts on ``Metal1``; it does not compare masks.
+   * - ``mask-cases`` (in CI, not in ``make signoff``)
+     - the mask comparison on its bad inputs: the lane's GDS with a box added on ``Metal1`` must fail
+       with only ``Via1`` to ``Metal5`` allowed to differ, and with a box on ``Metal3`` pass and name
+       the changed layer
+     - The comparison serves ``release-compare`` and a metal-only change (integration notes,
+       "Metal-only changes"), which sign-off's frozen check reads by DEF layer, not by mask.
    * - ``release-compare`` (not in ``make signoff``)
-     - a checkout's routed DEF of the lane, release 2.0 and ECO 2 against a released build's, byte
-       for byte, and ECO 2's GDS against the released one on every layer
+     - a checkout's routed DEF of the lane and the chip against a released build's, byte for byte,
+       and the chip's GDS against the released one on every layer
      - Sign-off judges a layout, not whether it is the one released.
 
 ``make signoff`` holds the checks and the sign-off runs within a memory budget (Makefile, MEMORY;
-run record "make signoff from a clean checkout", memory). The antenna check and the mask comparison
+run record "make signoff from a clean checkout", memory). The antenna check and the release comparison
 state their peaks, which follow ``THREADS``.
 
 The fill is not checked by the project. Sign-off's drc runs the kit's density

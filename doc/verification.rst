@@ -554,14 +554,11 @@ Weaknesses of these cases:
   taking them when the average completes, because the next ping always starts after the report. No
   case tells these designs apart.
 
-Failed fit run (ECO 2)
-~~~~~~~~~~~~~~~~~~~~~~
+Failed fit run
+~~~~~~~~~~~~~~
 
-ECO 2 (release 2.1) adds ``FAIL_RUN`` at 0x18 and the bottom-lost choice ``STATUS_SEL`` = 10 of the
-``status`` pad ("Turkana-CVL interface", Registers). The bench, model and case generator on main stay
-release 2.0's. Their changes for the ECO are a patch, ``eco/bench.patch``, which ``make eco-sources``
-applies with the RTL patch to copies of the sources before it writes the case files again from the
-patched model. The model counts ``FAIL_RUN`` at the end of every fit, holds it at 255, clears it on a
+``FAIL_RUN`` at 0x18 counts fits in a row without a valid result, and ``STATUS_SEL`` = 10 puts the
+bottom-lost level on the ``status`` pad ("Turkana-CVL interface", Registers). The model counts ``FAIL_RUN`` at the end of every fit, holds it at 255, clears it on a
 valid fit and on a chip reset, and restores it when a reset cuts off a fit. Each report in a case file
 carries the count after it and the bottom-lost level, and the bench compares register reads and the
 pad with them.
@@ -611,53 +608,15 @@ Saturation needs 255 failed fits, about 0.5 s of chip time at the shortest inter
 the register file alone. ``tests/unit/control/tb_fail_run.sv`` drives ``cvl_regs`` at its command and
 fit pins: 300 failed fits with every failing status code in turn, a read and the pad after each, a write
 and the valid bit without a fit end at 255, every ``STATUS_SEL`` at 255, a valid fit with every flag
-set, two fit ends in consecutive cycles, and a chip reset at 255. It takes 30 us of chip time and runs
-in the copies with ``sh tests/unit/control/run_fail_run.sh``. Neither make nor CI runs it.
+set, two fit ends in consecutive cycles, and a chip reset at 255. It takes 30 us of chip time, and CI
+runs it (``sh tests/unit/control/run_fail_run.sh``).
 
-Time and results
-^^^^^^^^^^^^^^^^
-
-The ``host`` run grows from 4.0 ms to 22.5 ms of chip time (2,591,202 cycles) with nine more pings, and
-its watchdog from 7 to 28 ms. The eight runs then take 186.5 ms instead of 168 ms. We measured both
-benches one after the other, twice, with ``signoff run ... -j 4 --only bench`` at commit ``0baecd3``,
-while other runs kept the load average at 7.6 to 10.9:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bench
-     - Bench check (s)
-     - Runs added up (s)
-     - ``host`` run (s)
-   * - release 2.0 (``signoff/turkana_cvl.toml``)
-     - 44, 42
-     - 51.4, 59.1
-     - 1.0, 1.0
-   * - patched for ECO 2, on the ECO's RTL
-     - 45, 44
-     - 65.6, 61.0
-     - 6.0, 6.4
-
-With four cores the check waits on the ``bins`` run (15 s), so the longer ``host`` run hides behind
-it. Where runs go one at a time, as in the netlist simulations and the mutants, each pass costs about
-5 s more.
-
-The function group on the ECO's design (a copy of the chip's sign-off configuration that names
-``designs/turkana_cvl_eco2.json``, ``signoff run ... -j 4 --only bench,coverage,mutants`` at commit
-``0baecd3``) passed:
-
-- bench, 14 of 14 items,
-- coverage, 98.55% of lines (2,106 of 2,137) and 96.80% of branches (969 of 1,001); the one new point
-  not reached is the hold at 255, which the unit testbench covers,
-- mutants, 26 of 30 and 18 of 20 in control logic, with the same six survivors as release 2.0. None of
-  the mutants drawn fell in the new logic.
-
-The release's own bench still passes unchanged, 14 of 14 items at commits ``35804e7`` and
-``0baecd3`` (``signoff run signoff/turkana_cvl.toml -j 4 --only bench``).
+The ``host`` run carries nine pings for these cases and takes 22.5 ms of chip time (2,591,202 cycles),
+with a watchdog of 28 ms.
 
 The new checks were each seen to fail on a bad input:
 
-- on release 2.0's RTL the patched ``host`` run failed with 12 errors (``FAIL_RUN reads 0x0000 after
+- on release 2.0's RTL the ``host`` run failed with 12 errors (``FAIL_RUN reads 0x0000 after
   report 0, model 1`` first) and ``bins`` with 2, while ``bist`` and ``resets`` passed,
 - with the threshold at 5 (a scratch copy of the register file) the pad stayed low after the fourth
   failed fit and at ``STATUS_SEL`` = 10, 3 errors,
@@ -669,16 +628,13 @@ The new checks were each seen to fail on a bad input:
 
 Weaknesses of these cases:
 
-- Saturation is shown only by the unit testbench, which sign-off does not count and CI does not run.
+- Saturation is shown only by the unit testbench, which sign-off does not count.
 - Every failed fit at the chip carries status 0x0C (``host``) or 0x02 and 0x52 (``bins``). The other
   failing codes are driven only in the unit testbench.
 - No failed fit in the runs is cut off by a reset, so the model's rule that such a fit is not counted
   is not checked against the RTL. Port resets and BIST runs during a failed-fit run are not tried.
 - The pad is judged 40 cycles after each event, not to the cycle. The rule that it changes at most
   every other cycle is checked in every cycle, as for every run.
-- ``make eco-sources`` runs the case generator in the copies, and the model there imports the schedule
-  generator from ``scripts/``, which the copies do not hold. Our runs used a copy of the Makefile that
-  copies ``scripts/`` as well.
 
 Not covered
 ~~~~~~~~~~~

@@ -4,12 +4,8 @@
 .PHONY: views
 
 # CHIP
-# The views hand over ECO 2, release 2.0's die with new metal masks. The lane
-# is release 2.0's. The spare list marks the spares that ECO 2 used.
-VIEWS_LAYOUT := $(ECO)
-VIEWS_TITLE := turkana_cvl ECO 2 (release 2.1)
-VIEWS_SPARES_USED := $(ECO)/spares_used.txt
-VIEWS_CHANGE := ECO2
+VIEWS_LAYOUT := $(TOP)
+VIEWS_TITLE := turkana_cvl release 3.0
 VIEWS := build/views
 VIEWS_LEVELS := turkana_cvl cvl_lane
 VIEWS_CORNERS := slow typ fast
@@ -167,7 +163,7 @@ $(VIEWS)/lib/turkana_cvl_%.lib: $(VIEWS_TOP_DB) $(VIEWS)/spef/turkana_cvl_%.spef
 # views fail while the script is missing.
 $(VIEWS_CHAIN_ORDER): $(VIEWS)/verilog/turkana_cvl.v $(VIEWS)/verilog/cvl_lane.v $(VIEWS_CHAIN_SCRIPT)
 	$(call views_run,$(CHAIN_ORDER_ENV) NETLISTS="$(VIEWS)/verilog/cvl_lane.v $(VIEWS)/verilog/turkana_cvl.v" \
-	SPARE_USED=$(VIEWS_SPARES_USED) OUT_FILE=$@,$(VIEWS_CHAIN_SCRIPT),chain_order)
+	OUT_FILE=$@,$(VIEWS_CHAIN_SCRIPT),chain_order)
 
 # SPARE CELLS
 # Every spare cell and tie cell of the spares at both levels, with its type,
@@ -175,7 +171,6 @@ $(VIEWS_CHAIN_ORDER): $(VIEWS)/verilog/turkana_cvl.v $(VIEWS)/verilog/cvl_lane.v
 # session of its own, and the two parts are joined.
 $(VIEWS)/log/spare_cells_turkana_cvl.txt: $(VIEWS_TOP_DB) scripts/views/spare_cells.tcl scripts/spares.tcl
 	$(call views_run,LEF_MACROS="$(VIEWS_TOP_MACROS)" LIBS="$(call views_top_libs,slow)" IN_DB=$(VIEWS_TOP_DB) \
-	SPARE_USED=$(VIEWS_SPARES_USED) SPARE_CHANGE=$(VIEWS_CHANGE) \
 	LEVEL=turkana_cvl OUT_FILE=$@,scripts/views/spare_cells.tcl,spares_turkana_cvl)
 
 $(VIEWS)/log/spare_cells_cvl_lane.txt: $(VIEWS_LANE_DB) scripts/views/spare_cells.tcl scripts/spares.tcl
