@@ -24,8 +24,8 @@ Board
 
 - Both front ends must sample on one frequency reference shared with each other. Their phase may be
   any, but fixed: the chip pairs the two ports' frames of one instant by the arrival time of their frame
-  strobes and accepts a skew of up to 8 words. Free-running front ends 50 ppm apart drift past 8 words
-  in about 17 ms and the chip then reports slips.
+  strobes and accepts a skew of up to 192 ``clk`` cycles (8 words at the rated clocks). Free-running
+  front ends 50 ppm apart drift past 8 words in about 17 ms and the chip then reports slips.
 - The core clock ``clk`` is 115.2 MHz, 768 times the 150 kHz sample rate. It need not be locked to the
   front ends, because all sequencing is counted in received instants.
 - Every output pad is a 16 mA cell, timed into a 10 pF board load at the pin.

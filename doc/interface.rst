@@ -71,7 +71,7 @@ list ("Pads and bonding"), which is written from the routed chip.
      - ``status``
      - out
      - ``clk``
-     - BIST pass flag, selected by ``STATUS_SEL``
+     - BIST pass flag or bottom-lost level, selected by ``STATUS_SEL``
    * - north
      - ``hout_clk``
      - out
@@ -124,7 +124,8 @@ Timing at the pads
      - asynchronous; ``sync`` must stay high or low for at least two ``clk`` cycles
 
 The two front ends must sample on one common frequency reference. Their frames of one instant must start
-within 8 words of each other. A larger skew is a slip (see the error register).
+within 192 ``clk`` cycles of each other, which is 8 words at 768 ``clk`` cycles an instant. A skew of 9
+words or more is a slip (see the error register).
 
 Clocks and timing of the chip
 -----------------------------

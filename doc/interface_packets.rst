@@ -88,8 +88,10 @@ and eight zero data bytes instead when the bin cannot be read safely:
 - a BIST run is in progress,
 - no data came back within 1,024 ``clk`` cycles, which happens only when a datapath reset cut the read.
 
-A bin read during an open window is answered busy, because the lanes are not idle. Between windows the bins
-hold the sums of the average in progress.
+In an accumulating window a read is answered busy while the lanes work on an instant, for up to 524
+``clk`` cycles after its strobe, and between instants it returns the sums of the window instants already
+taken. A fill-only ping does not start the lanes, so reads in its window return the bins. Between windows
+the bins hold the sums of the average in progress.
 
 Velocity report
 ^^^^^^^^^^^^^^^

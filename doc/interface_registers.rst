@@ -167,8 +167,8 @@ may be set in one write, and each then acts as if it were written alone.
   Otherwise nothing starts and ``ERR.BIST_REFUSED`` is set. ``BIST_ALLOW`` is 0 during a run, so a start
   written during a run is refused.
 
-When ``DP_RESET`` and ``BIST_START`` are written together the run starts and the datapath reset is
-applied at once, because the run has not yet started in the cycle of the request.
+When ``DP_RESET`` and ``BIST_START`` are written together and the run starts, the datapath reset waits
+for the end of the run, as any request made during a run.
 
 Status
 ^^^^^^
@@ -227,8 +227,8 @@ the same cycle as a write clears it, the bit stays set.
      - Set when
    * - 0
      - ``SLIP``
-     - frame pairing failed (frames of one instant more than 8 words apart, a wrong frame length, or a
-       FIFO near full) and a partial instant was dropped
+     - a partial instant was dropped because frames of one instant were too far apart (Timing at the
+       pads), a frame had a wrong length or a FIFO was near full
    * - 1, 2
      - ``FIFO_A``, ``FIFO_B``
      - that port's FIFO holds 12 or more words

@@ -63,8 +63,8 @@ What the chip does during a run
   bytes.
 - ``STATUS.BIST_BUSY`` is 1 and ``BIST_ALLOW`` is 0, so a second ``BIST_START`` is refused.
 - A ``COMMAND.DP_RESET`` is held back and applied in the first cycle after the run, so the collars
-  keep their flags. ``DP_RESET`` written together with ``BIST_START`` starts the run and resets the
-  datapath at once.
+  keep their flags. ``DP_RESET`` written together with ``BIST_START`` starts the run, and the reset
+  follows at its end.
 - A chip reset ends the run. ``BIST_DONE`` and ``BIST_RESULT`` then return to 0.
 
 Run time
@@ -179,7 +179,9 @@ The pad is a register on ``clk`` that changes at most every other cycle. ``STATU
      - 1 when the last run is done and every macro passed
    * - 1 to 9
      - 1 when the last run is done and macro ``STATUS_SEL`` - 1 passed (see the table above)
-   * - 10 to 15
+   * - 10
+     - ``FAIL_RUN`` of 4 or more (release 2.1 and later; 0 in release 2.0)
+   * - 11 to 15
      - 0
 
 The pad is 0 from the chip reset until the first run ends, and it falls within three cycles of
@@ -187,7 +189,8 @@ the decode of every start. It rises at the end of a run only if the selected mac
 ``STATUS_SEL`` at 0 a tester sees a pass as a rise about 5,150 cycles after the start and a fail as
 no rise. A failing macro is then found by stepping ``STATUS_SEL`` through 1 to 9 or by reading
 ``BIST_RESULT``. The pad holds its value until the next start, a chip reset or a write of
-``STATUS_SEL``.
+``STATUS_SEL``. The level after reset, the fall at a start and this hold apply to ``STATUS_SEL``
+0 to 9.
 
 Repeating a run
 ---------------
