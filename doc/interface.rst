@@ -167,8 +167,8 @@ Rules that hold for every reset:
 
 - No port accepts a transfer while the logic behind it is in reset. Host-in bytes are dropped during
   chip reset. Front-end words are dropped while their port is closed.
-- A datapath reset breaks the ping chain and drops an average in progress without a result. A request
-  made during a BIST run waits until the run ends.
+- A datapath reset breaks the ping chain and drops an average in progress without a result. It does not
+  set ``ERR.CHAIN_BREAK``. A request made during a BIST run waits until the run ends.
 - A port reset breaks the ping chain. While one port is closed, the other port's frames are received and
   dropped.
 - In test mode every reset follows the ``rst_n`` pad and the soft resets have no effect.

@@ -54,8 +54,9 @@ Packets are decoded one byte at a time from the first byte after reset. Error ca
   ``rst_n`` rises before its first byte, because the FIFO accepts bytes only once the core side has left
   reset.
 
-A write takes effect a few ``clk`` cycles after its last byte. Commands act in the order their last bytes
-arrive, so a read that follows a write to the same register returns the written value.
+A command is decoded one ``hin_clk`` period and 3 to 5 ``clk`` cycles after the ``hin_clk`` edge that
+takes its last byte. Commands act in the order their last bytes arrive, so a read that follows a write
+to the same register returns the written value.
 
 One outstanding read
 ^^^^^^^^^^^^^^^^^^^^
@@ -181,3 +182,4 @@ packets, and ``hout_data`` is 0 whenever ``hout_valid`` is 0.
 - A packet, once started, is never interrupted.
 - When a response and a report are both waiting at the end of a packet, the response goes first.
 - A response therefore waits at most for one report, 17 ``hout_clk`` periods.
+- A report waits behind every response that is ready when a packet ends.

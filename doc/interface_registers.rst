@@ -319,11 +319,13 @@ ping starts.
 
 - Interval mode (``SYNC_MODE`` = 0). The first instant taken after ``RUN`` is set, or after a reset ends
   with ``RUN`` set, starts the first ping. Then instant PI of each ping starts the next ping. A ping that
-  falls due during a BIST run starts at the first instant taken after the run.
+  falls due during a BIST run starts at the first instant taken after the run. If ``SYNC_MODE`` is
+  cleared while the running ping is past instant PI, the next instant taken starts a ping.
 - Sync mode (``SYNC_MODE`` = 1). A rising edge of ``sync`` is accepted when ``RUN`` = 1, no BIST run is
   in progress, and either no ping has started since ``RUN`` was set or the running ping has taken
   instant WS + 283. The first instant taken after an accepted edge starts a ping. An edge that is not
-  accepted is forgotten. The shortest sync interval is therefore WS + 284 instants.
+  accepted is forgotten. An accepted edge whose ping has not started when a BIST run starts is
+  forgotten. The shortest sync interval is therefore WS + 284 instants.
 
 ``sync`` passes a two-flop synchronizer, so an edge that arrives within four ``clk`` cycles of the
 internal strobe of an instant can be counted on either side of that instant.
@@ -402,7 +404,8 @@ the largest, the lowest cell on a tie. It then does the following in order.
    ``ALTITUDE`` shows A >>> 4.
 #. With ``TRACK`` = 1, the candidate is WS' = max(``TRACK_MIN``, 32 x floor((``ALTITUDE`` - 128) / 32)),
    where a negative ``ALTITUDE`` - 128 counts as 0, limited as every window start. The tracker's window
-   start changes to WS' only if it differs from the present one by 32 or more. The next ping's requested
+   start changes to WS' only if it differs from the present one by 32 or more (before its first choice,
+   ``WIN_START`` as limited to 1 to 65,251). The next ping's requested
    PI follows from it.
 #. The fitter is started on the bottom cell. ``FIT_STATUS[10:8]`` shows the bottom cell from here on.
 #. When the fit ends, a velocity report is sent.

@@ -53,7 +53,8 @@ What the chip does during a run
 -------------------------------
 
 - No ping starts. In interval mode a ping that falls due during the run starts at the first instant
-  after it, and in sync mode a rising edge of ``sync`` during the run is not accepted.
+  after it, and in sync mode a rising edge of ``sync`` during the run is not accepted. An accepted edge
+  whose ping has not started when a BIST run starts is forgotten.
 - The run breaks the ping chain, so the first ping after it is fill-only. ``ERR.CHAIN_BREAK`` is not
   set, because no average was in progress when the run started. Every tested word holds 0 after the
   run, so the bins of the last average are gone.

@@ -88,7 +88,7 @@ Ports and results
      - a peak offset was limited to +-2047 in some iteration
    * - 5
      - CONVERGED
-     - the fit stopped early because the offset settled
+     - the offset settled, in iteration 2, 3 or 4
    * - 7:6
      - ITER
      - iterations used minus one
