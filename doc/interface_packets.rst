@@ -42,7 +42,11 @@ last byte and hangs.
      -
 
 The bin address is slot x 8 + cell within the lane's bank. In a bin read, bits 7:3 of byte 1 are
-ignored.
+ignored. The table below gives the lag held in each slot of each lane. A lag (dx, dy) of kind inter sums
+the inter-ping products and one of kind same the same-ping products, as the specification defines them
+(Lag schedule).
+
+.. include:: interface_lags.rst
 
 Packets are decoded one byte at a time from the first byte after reset. Error cases:
 
