@@ -169,6 +169,8 @@ Rules that hold for every reset:
   chip reset. Front-end words are dropped while their port is closed.
 - A datapath reset breaks the ping chain and drops an average in progress without a result. It does not
   set ``ERR.CHAIN_BREAK``. A request made during a BIST run waits until the run ends.
+- A datapath reset ends the running ping. ``tx_gate`` and ``tr_switch`` fall at their next change, one
+  or two ``clk`` cycles after the reset, so they still change at most every other cycle.
 - A port reset breaks the ping chain. While one port is closed, the other port's frames are received and
   dropped.
 - In test mode every reset follows the ``rst_n`` pad and the soft resets have no effect.

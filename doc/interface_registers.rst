@@ -207,6 +207,7 @@ Status
 - no window is open and the next instant is not a window instant,
 - no bottom pick, fit or report request of a complete average is pending,
 - every lane is idle and the operand network is not busy,
+- no ping starts in this cycle,
 - no run is in progress.
 
 With ``RUN`` = 1 a run is therefore accepted only in the gap between the fit of a complete average and

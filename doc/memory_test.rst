@@ -17,8 +17,8 @@ Starting a run
 --------------
 
 A run is accepted only while ``STATUS.BIST_ALLOW`` is 1, that is between averages: no average or
-fill-only ping in progress, no window open, no fit or report pending, every lane idle and no run in
-progress. After a chip reset with ``CTRL.RUN`` at 0 this is always the case. The host sends these
+fill-only ping in progress, no window open, no fit or report pending, every lane idle, no ping
+starting in that cycle and no run in progress. After a chip reset with ``CTRL.RUN`` at 0 this is always the case. The host sends these
 packets on host-in, each byte taken at a rising edge of ``hin_clk`` with ``hin_valid`` high, at
 least 16 ``hin_clk`` periods after ``rst_n`` has risen.
 
@@ -66,7 +66,8 @@ What the chip does during a run
 - A ``COMMAND.DP_RESET`` is held back and applied in the first cycle after the run, so the collars
   keep their flags. ``DP_RESET`` written together with ``BIST_START`` starts the run, and the reset
   follows at its end.
-- A chip reset ends the run. ``BIST_DONE`` and ``BIST_RESULT`` then return to 0.
+- A chip reset ends the run at any point of it. ``BIST_DONE`` and ``BIST_RESULT`` then return to 0,
+  and the memories hold what the run had written up to the reset.
 
 Run time
 --------
