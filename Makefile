@@ -100,7 +100,10 @@ SPARE_MIX := sg13g2_sdfrbpq_1 2 sg13g2_inv_1 5 sg13g2_nand2_1 3 sg13g2_nor2_1 2 
 SPARE_PITCH_lane := 150
 SPARE_PITCH_top := 195
 SPARE_ISLANDS_lane := 5
-SPARE_ISLANDS_top := 32
+# The half-pitch points follow the placed control logic: release 3.0's
+# placement gives one island fewer than the plan's 32 of release 2.0, and
+# ECO 1's remapped patch still fits within 200 um (make spare-placed).
+SPARE_ISLANDS_top := 31
 SPARE_SPREAD_lane := 228.8
 SPARE_SPREAD_top := 292.5
 SPARE_DENSE_top := u_tracker.* u_host_tx.* u_host_rx.* u_regs.* u_fitter.u_arbiter.*

@@ -7,17 +7,16 @@ forwarded clocks with the data of both front ends and of the host, and forwards 
 with the host-out data. The pads and registers are specified in the interface document, and the
 package pins in "Pads and bonding".
 
-Every figure below names the run that measured it, and the runs are listed at the end. Release 2.1
-(commit 6c79869, layout first built from dfc55f1) is release 2.0's die with ECO 2 in metal alone (Metal-only changes below); it adds
-``FAIL_RUN`` and the bottom-lost choice of the ``status`` pad and leaves every pad, pin and timing
-figure below within 0.02 ns of release 2.0's, so the figures are release 2.0's. The layout
-is that of release 2.0 (commit 7eb7795), built from the RTL and judged by make signoff in a clean
-checkout of that commit. It keeps the die, package and pads of release 1.2. ECO 1, which adds the
-pairs of the average to the velocity report, is part of the RTL, where release 1.2 patched it onto
-release 1.1's routed chip. Both levels carry spare cells for later metal-only changes (Metal-only
-changes below), which stay off the scan chains. Release 2.0 is placed and routed afresh, so a figure
-that its run did not measure comes from an earlier layout and names that run: release 1.2 (make
-signoff of 6b4990a), release 1.1 (make signoff of a46b5dd) or, for a few, release 1.0.
+Every figure below names the run that measured it, and the runs are listed at the end. Release 3.0
+is placed and routed afresh on the die, package, pads, floorplan, constraints and flow of release 2.0,
+from RTL that holds ``FAIL_RUN`` and the bottom-lost choice of the ``status`` pad (which release 2.1
+made in metal alone on release 2.0's die) and three mends of the tracker and the memory test collars.
+Its own sign-off figures are in the README's Targets and in the run record "Release 3.0". The figures
+below were measured on earlier layouts of the same floorplan and name their runs: release 2.0 (make
+signoff of a clean checkout of 7eb7795), release 1.2 (make signoff of 6b4990a), release 1.1 (make
+signoff of a46b5dd) or, for a few, release 1.0. ECO 1, which adds the pairs of the average to the
+velocity report, is part of the RTL from release 2.0 on. Both levels carry spare cells for later
+metal-only changes (Metal-only changes below), which stay off the scan chains.
 
 Board
 -----
@@ -465,7 +464,7 @@ Metal-only changes
 ------------------
 
 From release 2.0 both levels carry spare cells ("Spare cells" in the floorplan part of the
-specification), so a later change of the logic can be made in metal alone. Release 2.1 is the first
+specification), so a later change of the logic can be made in metal alone. Release 2.1 was the first
 such change: ECO 2 (``FAIL_RUN`` and the bottom-lost status choice) on release 2.0's die, made on its
 spares, with the lane unchanged (run record "ECO 2"). The cells, their places, the fill cells and
 every base layer stay as released, and so do the layers that hold no signal wire:
@@ -490,11 +489,13 @@ every base layer stay as released, and so do the layers that hold no signal wire
 
 A change therefore costs eight masks. ECO 2 changed exactly those eight: the comparison of its GDS
 with release 2.0's, layer by layer and fill included, finds every other layer equal
-(``make masks-check CHIP_LAYOUT=build/flow/eco2``). A change in the lane is made once in the lane's
+(``make masks-check CHIP_LAYOUT=build/flow/eco2`` at commit 6c79869). A change in the lane is made once in the lane's
 layout and reaches all four lanes through the chip's GDS merge.
 
-ECO 2 is the scripted stage ``flow/eco2.tcl`` (``make eco``) on release 2.0's routed database. Its
-steps, as corrected by what its runs showed:
+ECO 2 is the scripted stage ``flow/eco2.tcl`` on release 2.0's routed database, run by ``make eco``
+at commit 6c79869. Release 3.0 holds its change in the RTL, so its stage, patches and sign-off
+configuration stay in the tree outside the build, as the model for the next change. Its steps, as
+corrected by what its runs showed:
 
 1. Write the change as a delta between nets that the released chip already has (``eco/``): the new
    registers and their logic, and each changed output ORed into the released term that it extends.
@@ -541,7 +542,7 @@ layer in ``layers`` as its wires, vias and fill, so a ``Via1``, whose ``Metal1``
 the pin it lands on, is a change on ``Metal1``. The spares carry no ``Via1`` on their pins, and every
 used spare needs at least one on its output, so a change on these spares must leave ``Metal1`` out
 of ``layers``, and with it every signal layer from ``Metal1`` to ``Metal5``. The ``Metal1`` mask is
-held by the project's mask comparison instead (``make masks-check``, seen to fail on a box added on
+held by the project's mask comparison instead (``scripts/mask_diff.py``, seen to fail on a box added on
 ``Metal1``), which found eight masks changed in ECO 2 and ``Metal1``, its pins and its fill equal.
 Spares with a ``Via1`` already on each pin, which the spare plan leaves open (run record "Spare cells: remap of ECO 1 and
 sizing", "Verdict after ECO 2"), would let a later die hold ``Metal1`` in the table too.

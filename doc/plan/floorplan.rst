@@ -289,6 +289,11 @@ row there are more than 150 um of rows free for the trunk.
      - 292.5 um over the spine
      - 228.8 um
 
+Release 3.0's placement has 31 islands at the top (589 spares, 186 tie cells, 1.90% of the cells):
+the half-pitch points follow the placed control logic, and one fewer of them has 40 control cells
+within reach. ECO 1's remapped patch still finds a spare of every type within 200 um of its cones, and
+the spread stays within 292.5 um (make spare-placed and the netlist checks of release 3.0).
+
 The count starts from the usual 2% of a level's cells. At the top, 32 islands
 give 1.96%. Of the 14 islands within 200 um of ECO 1's cones, 10 are those at
 half pitch. The lane is at about 80% of its core with the bank, and its rows are
