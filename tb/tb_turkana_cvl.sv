@@ -403,16 +403,38 @@ module tb_turkana_cvl;
     end
   endfunction
 
+  // Pings that the case does not list, after the last one it does, are only
+  // timed at their edges.
+  bit      free_pings = 1'b0;
+  int      gate_rises = 0;
+  realtime gate_rise_time = 0;
+  realtime gate_fall_time = 0;
+  realtime switch_rise_time = 0;
+  realtime switch_fall_time = 0;
+
   // One process follows both pins. The simulator evaluates every event that
   // a process waits on in each of its passes, so the bench keeps few.
   logic tx_gate_last = 1'b0;
   logic tr_switch_last = 1'b0;
 
   always @({tx_gate, tr_switch}) begin
-    if (tx_gate === 1'b1 && tx_gate_last !== 1'b1) tx_gate_rose();
-    if (tx_gate !== 1'b1 && tx_gate_last === 1'b1) tx_gate_fell();
-    if (tr_switch === 1'b1 && tr_switch_last !== 1'b1) tr_frames = 0;
-    if (tr_switch !== 1'b1 && tr_switch_last === 1'b1) tr_switch_fell();
+    if (tx_gate === 1'b1 && tx_gate_last !== 1'b1) begin
+      gate_rises++;
+      gate_rise_time = $realtime;
+      if (!free_pings) tx_gate_rose();
+    end
+    if (tx_gate !== 1'b1 && tx_gate_last === 1'b1) begin
+      gate_fall_time = $realtime;
+      if (!free_pings) tx_gate_fell();
+    end
+    if (tr_switch === 1'b1 && tr_switch_last !== 1'b1) begin
+      switch_rise_time = $realtime;
+      tr_frames = 0;
+    end
+    if (tr_switch !== 1'b1 && tr_switch_last === 1'b1) begin
+      switch_fall_time = $realtime;
+      if (!free_pings) tr_switch_fell();
+    end
     tx_gate_last = tx_gate;
     tr_switch_last = tr_switch;
   end
@@ -611,12 +633,17 @@ module tb_turkana_cvl;
   localparam int HIN_IDLE_EDGES = 16;
   int hin_park = 0;
   int hin_idle_edges = 0;
+  bit hin_parked = 1'b0;
   always begin
     #(HIN_HALF_NS) hin_clk = 1'b1;
     if (host_busy || !rst_n || test_mode) hin_idle_edges = 0;
     else if (hin_idle_edges < HIN_IDLE_EDGES) hin_idle_edges++;
     #(HIN_HALF_NS) hin_clk = 1'b0;
-    if (hin_park > 0 && hin_idle_edges >= HIN_IDLE_EDGES) wait (hin_park == 0);
+    if (hin_park > 0 && hin_idle_edges >= HIN_IDLE_EDGES) begin
+      hin_parked = 1'b1;
+      wait (hin_park == 0);
+      hin_parked = 1'b0;
+    end
   end
 
   task automatic host_send(input byte unsigned bytes [$]);
@@ -850,6 +877,74 @@ module tb_turkana_cvl;
     end while ((value & ST_BIST_DONE) == 0 && polls < 100);
     if ((value & ST_BIST_DONE) == 0) fail($sformatf("%s: BIST never done", where));
   endtask
+
+  // AIMED WRITES
+  // A parked hin_clk starts again 20 ns after the clk edge that releases it,
+  // so a packet sent from there is decoded a fixed count of clk edges after
+  // the release. Port B's words are sampled 24.001 clk periods apart, so the
+  // instant strobe comes a fixed count of clk edges after the first clk edge
+  // that follows the sampling of a given word of the frame. A write is aimed
+  // at the strobe by counting clk edges from that edge, and the count is
+  // found at the pins with RUN writes, since the bench sees no strobe.
+  localparam int AIM_WORD = 20;
+  localparam int AIM_GUESS = 263;
+  localparam int AIM_SPAN = 4;         // edges tried each way from the guess
+  localparam int GAUGE_CYCLES = 120;   // from the last byte to past the gate edge
+
+  task automatic wait_word_taken(input int word);
+    while (b_word == word + 1) @(posedge clk);
+    while (b_word != word + 1) @(posedge clk);
+    @(posedge feb_clk);
+    @(posedge clk);
+  endtask
+
+  task automatic aimed_send(input byte unsigned bytes [$], input int word, input int edges);
+    hin_park++;
+    forever begin
+      wait_word_taken(word);
+      repeat (edges) @(posedge clk);
+      if (hin_parked) break;
+    end
+    hin_park--;
+    host_send(bytes);
+  endtask
+
+  // RUN is written at an aim and cleared again. The ping starts at the strobe
+  // only if the write was decoded in an earlier cycle.
+  task automatic run_gauge(input int edges, output bit on_time);
+    int rises;
+    rises = gate_rises;
+    aimed_send('{8'h57, R_CTRL, 8'h00, 8'(ctrl_mode | 1)}, AIM_WORD, edges);
+    repeat (GAUGE_CYCLES) @(posedge clk);
+    on_time = gate_rises != rises;
+    write_reg(R_CTRL, ctrl_mode);
+  endtask
+
+  // Gives the aim at which a write is decoded in the strobe cycle: RUN written
+  // one edge earlier starts a ping at that strobe, RUN written at the aim
+  // starts none. Gives -1 if no aim near the guess does.
+  task automatic find_strobe_aim(output int aim);
+    bit first;
+    bit on_time;
+    aim = -1;
+    run_gauge(AIM_GUESS, first);
+    for (int step = 1; step <= AIM_SPAN && aim < 0; step++) begin
+      int edges;
+      edges = first ? AIM_GUESS + step : AIM_GUESS - step;
+      run_gauge(edges, on_time);
+      if (on_time != first) aim = first ? edges : edges + 1;
+    end
+    if (aim < 0) begin
+      fail($sformatf("no write aimed %0d to %0d edges after word %0d lands in the strobe cycle",
+                     AIM_GUESS - AIM_SPAN, AIM_GUESS + AIM_SPAN, AIM_WORD));
+    end else begin
+      $display("[%0t] writes aimed %0d edges after word %0d are decoded in the strobe cycle", $time, aim, AIM_WORD);
+    end
+  endtask
+
+  function automatic int edge_cycles(input realtime from, input realtime to);
+    return int'((to - from) / CLK_PERIOD_NS);
+  endfunction
 
   task automatic expect_status_pad(input bit value, input string where);
     repeat (40) @(posedge clk);
@@ -1140,6 +1235,59 @@ module tb_turkana_cvl;
     expect_status_pad(1'b1, "BIST between pings");
     run_off("after BIST between pings");
     expect_err(0, ERR_ALL, "BIST between pings");
+
+    bist_in_strobe();
+    reset_in_bist();
+  endtask
+
+  // BIST start decoded in the cycle of an instant strobe, with RUN at 0, so
+  // that the strobe starts no ping
+  localparam int STROBE_BIST_MIN = 5150;    // pins, last byte to status rise
+  localparam int STROBE_BIST_MAX = 5152;
+
+  task automatic bist_in_strobe();
+    int aim;
+    int value;
+    longint start;
+    free_pings = 1'b1;
+    find_strobe_aim(aim);
+    if (aim < 0) return;
+    clear_err();
+    aimed_send('{8'h57, R_COMMAND, 8'h00, 8'(CMD_BIST_START)}, AIM_WORD, aim);
+    start = sent_cycle;
+    read_reg(R_STATUS, value);
+    if ((value & ST_BIST_BUSY) == 0) begin
+      fail($sformatf("BIST start decoded in an instant strobe not taken, STATUS 0x%02x", value));
+    end
+    while (status !== 1'b1 && cycle - start < 20000) @(posedge clk);
+    if (status !== 1'b1 || cycle - start < STROBE_BIST_MIN || cycle - start > STROBE_BIST_MAX) begin
+      fail($sformatf("BIST start in an instant strobe: status pad %b after %0d cycles", status, cycle - start));
+    end else begin
+      $display("[%0t] BIST start in an instant strobe: status pad rose after %0d cycles", $time, cycle - start);
+    end
+    expect_reg(R_STATUS, ST_BIST_DONE | ST_BIST_PASS, ST_BIST_BUSY | ST_BIST_DONE | ST_BIST_PASS);
+    expect_reg(R_BIST_RESULT, 0);
+    expect_err(0, ERR_ALL, "BIST start in an instant strobe");
+  endtask
+
+  // Pad reset 2,500 cycles into a run, among the memory accesses
+  localparam int RUN_RESET_CYCLES = 2500;
+
+  task automatic reset_in_bist();
+    longint start;
+    write_reg(R_COMMAND, CMD_BIST_START);
+    start = sent_cycle;
+    expect_reg(R_STATUS, ST_BIST_BUSY, ST_BIST_BUSY);
+    while (cycle < start + RUN_RESET_CYCLES) @(posedge clk);
+    chip_reset();
+    expect_reg(R_STATUS, 0, ST_BIST_BUSY | ST_BIST_DONE | ST_BIST_PASS);
+    expect_reg(R_BIST_RESULT, 0);
+    expect_status_pad(1'b0, "after a pad reset in a BIST run");
+    expect_err(0, ERR_ALL & ~ERR_SLIP, "pad reset in a BIST run");
+    write_reg(R_COMMAND, CMD_BIST_START);
+    wait_bist_done("BIST after a pad reset in a run");
+    expect_reg(R_STATUS, ST_BIST_DONE | ST_BIST_PASS, ST_BIST_BUSY | ST_BIST_DONE | ST_BIST_PASS);
+    expect_reg(R_BIST_RESULT, 0);
   endtask
 
   // TEST: RESETS
@@ -1394,6 +1542,51 @@ module tb_turkana_cvl;
     if (held < 0) fail($sformatf("none of reports %0d to %0d held behind a response", first, first + 3));
     run_off("shift and interval changes");
     expect_err(0, ERR_ALL, "shift and interval changes");
+
+    reset_at_gate_edge();
+  endtask
+
+  // A datapath reset decoded one cycle before the gate edge of a ping, which
+  // comes 2 or 3 cycles after its strobe. Each try starts the ping with a
+  // datapath reset near the end of the frame before, so that the pins toggle
+  // in the same phase in both tries, and aims the second reset 1 and then 2
+  // cycles after the strobe. One of the two lands a cycle before the gate
+  // edge. Both pins must then fall at the next toggle slot, and the check
+  // under OUTPUT PIN RULES must see no change in two consecutive cycles. The
+  // frame cut by the first reset is dropped and sets SLIP.
+  localparam int FIRST_RESET_WORD = 28;
+
+  task automatic reset_at_gate_edge();
+    int aim;
+    byte unsigned reset_bytes [$] = '{8'h57, R_COMMAND, 8'h00, 8'(CMD_DP_RESET)};
+    free_pings = 1'b1;
+    find_strobe_aim(aim);
+    if (aim < 0) return;
+    write_reg(R_CTRL, ctrl_mode | 1);
+    for (int delta = 1; delta <= 2; delta++) begin
+      int rises;
+      int gate_cycles;
+      aimed_send(reset_bytes, FIRST_RESET_WORD, 0);
+      rises = gate_rises;
+      aimed_send(reset_bytes, AIM_WORD, aim + delta);
+      repeat (GAUGE_CYCLES) @(posedge clk);
+      gate_cycles = edge_cycles(gate_rise_time, gate_fall_time);
+      if (gate_rises != rises + 1 || gate_fall_time < gate_rise_time) begin
+        fail($sformatf("datapath reset %0d cycles after the strobe: %0d tx_gate pulses", delta, gate_rises - rises));
+      end else if (gate_cycles != 2 && !(delta == 2 && gate_cycles == 4)) begin
+        fail($sformatf("datapath reset %0d cycles after the strobe: tx_gate high for %0d cycles", delta,
+                       gate_cycles));
+      end else begin
+        $display("[%0t] datapath reset %0d cycles after the strobe: tx_gate high for %0d cycles", $time, delta,
+                 gate_cycles);
+      end
+      if (switch_rise_time != gate_rise_time || switch_fall_time != gate_fall_time) begin
+        fail($sformatf("datapath reset %0d cycles after the strobe: tr_switch high from %0t to %0t, tx_gate from %0t to %0t",
+                       delta, switch_rise_time, switch_fall_time, gate_rise_time, gate_fall_time));
+      end
+    end
+    write_reg(R_CTRL, ctrl_mode);
+    expect_err(0, ERR_ALL & ~(ERR_SLIP | ERR_CHAIN_BREAK), "datapath resets at a gate edge");
   endtask
 
   // TEST: DESCENT
