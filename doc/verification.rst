@@ -153,7 +153,11 @@ Runs
        with a datapath reset written with the start, and again 2,000 cycles into the run, with bin reads
        across the end of the run; starts at +0, +300, +1,000 and +11,000 cycles after the window's last
        sample, refused while the bottom pick, fit or report are pending and accepted after; a run between
-       the report and the next ping with both ports streaming, then an exact average.
+       the report and the next ping with both ports streaming, then an exact average. Then, with
+       ``RUN`` at 0, a start decoded in the cycle of an instant strobe must be taken (``BIST_BUSY``
+       at once, the pad 5,150 to 5,152 cycles after the last byte, ``ERR`` 0), and a pad reset 2,500
+       cycles into a run must end it with no access next to an ``A_BIST_EN`` change, ``BIST_DONE``,
+       ``BIST_PASS`` and ``BIST_RESULT`` at 0 and the next run passing.
      - DR-5, DR-6, DR-8, DR-15
    * - ``resets``
      - Pad reset, datapath reset, port B reset and port A reset, each alone in a window, each followed
@@ -172,7 +176,9 @@ Runs
      - A bottom in cell 6 after power-up (random SRAM contents) and again after a datapath reset with
        BIST (zeroed SRAMs): one window move and one fill-only ping each; then a shift change alone and an
        interval change alone, each giving one fill-only ping. A report is held behind a bin read
-       response.
+       response. Last, a datapath reset decoded one and then two cycles after the strobe that starts a
+       ping, so that one of them lands a cycle before the ``tx_gate`` edge: both pins must rise and
+       fall together and stay high for 2 cycles, or 2 or 4.
      - DR-3, R2-3
    * - ``descent``
      - A bottom descending 12 instants a ping with tracking on and averages of two pairs. At every ping
@@ -193,6 +199,17 @@ Runs
        the report carries ``PHASE_BAD`` and ``SINGULAR`` without ``VALID``. Then a BIST start and soft
        resets in test mode (see Test mode).
      - R2-5, DR-7
+
+The bench sees no strobe, so the writes of the last ``bist`` and ``tracker`` cases are aimed from
+the pins. ``hin_clk`` is parked and released at a ``clk`` edge counted from the sampling of word 20 of
+port B, which fixes the decode cycle against the strobe. ``RUN`` writes then find the count whose
+decode falls in the strobe cycle: one edge earlier the ping starts at that strobe, at the count it does
+not. A case fails if no count within 4 edges of the expected 263 does this. On the RTL before the
+tracker's permission and pin reset and the collar's ``A_BIST_EN`` register were corrected, the start was
+refused (``STATUS`` 0xE6, ``ERR`` 0x020), the SRAM models stopped the ``bist`` run at the pad reset
+("A_BIST_EN changed from 1 with A_MEN 0/0 and A_BIST_MEN 1/0"), and ``tx_gate`` was high for 0 and
+1 cycles with a change in two consecutive cycles. The ``bist`` run grew by 16,238 cycles and the
+``tracker`` run by 4,427 with these cases.
 
 The shift in the scan chains (DR-7) and the floorplan findings are covered outside this bench. The
 rule behind DR-7, that no soft reset acts in test mode, is checked at the pins in the ``host`` run.
