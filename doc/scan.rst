@@ -2,12 +2,12 @@ Scan
 ====
 
 Every functional flop of the chip and of its four lanes is a scan flop (``sg13g2_sdfrbpq``), 9,517 in
-release 2.1 (5,733 at the top, eight of them ECO 2's, and 946 in each lane), stitched into eight chains from the front-end A data pads
+release 3.0 (5,733 at the top and 946 in each lane), stitched into eight chains from the front-end A data pads
 to the host-out data pads. Test mode switches every domain clock to ``clk`` through its ``cvl_clk_mux``
 and takes every domain reset straight from the ``rst_n`` pad, so a chain shifts on one clock and a
 shifted value never resets a flop. Chains 0 to 3 each pass one lane (946 flops between the lane's
 ``scan_in`` and ``scan_out``) and then flops of the top, and chains 4 to 7 hold flops of the top alone.
-The nine SRAMs are not scanned, and the 96 free spare flops (56 at the top and 10 in each lane) are on
+The nine SRAMs are not scanned, and the 102 spare flops (62 at the top and 10 in each lane) are on
 no chain (see Spare flops below).
 
 Pins
@@ -46,8 +46,8 @@ Sequence
 #. Set ``scan_en`` to 1 and shift. Each rising edge of ``clk`` moves every chain by one flop. Drive
    the scan inputs between 2 and 10 ns after a rising edge and strobe the scan outputs from 30 ns
    after it until the next rising edge. These are the input and output delays of the shift
-   constraints. A load takes 1,197 clocks, the length of chain 6. The other chains have 1,189 flops
-   and chain 3 has 1,186, so the first 8 and 11 bits of their loads fall out of their ends.
+   constraints. A load takes 1,190 clocks, the length of the longest chains. Chain 3 has 1,187
+   flops, so the first 3 bits of its load fall out of its end.
 #. For a capture, set ``scan_en`` to 0 and the functional inputs between 2 and 10 ns after the last
    shift edge, give one rising edge of ``clk``, and set ``scan_en`` back to 1 between 2 and 10 ns after
    it. Capture runs at the shift period.
@@ -69,9 +69,9 @@ Sign-off's ``shift`` mode (``constraints/turkana_cvl_shift.sdc``) times shift an
 ``scan_en`` left free, 10 ns input and output delays at the pads (2 ns and 0 ns for hold), and
 ``rst_n`` bounded to one core period.
 
-``runs/signoff.csv`` keeps only the worst slack over the three modes (setup +0.662 ns and hold
-+0.076 ns). The shift figures come from sign-off's slack check, in the whole run of release 2.0 (make
-signoff of a clean checkout of commit 7eb7795):
+``runs/signoff.csv`` keeps only the worst slack over the three modes (setup +0.665 ns and hold
++0.059 ns). The shift figures come from sign-off's slack check, in the whole run of release 3.0 (make
+signoff of a clean checkout of commit 8bc37d5):
 
 .. list-table::
    :header-rows: 1
@@ -82,26 +82,26 @@ signoff of a clean checkout of commit 7eb7795):
      - Worst path
    * - output setup
      - slow
-     - +1.077
-     - ``u_host_tx.hout_valid`` (falling edge) to ``hout_data[7]``
+     - +0.706
+     - ``u_host_tx.hout_data[1]`` (falling edge) to ``hout_data[6]``
    * - setup
      - slow
-     - +2.702
-     - ``rst_n`` under its 8.68 ns bound, to ``lane_antenna_577/A``
+     - +1.840
+     - ``rst_n`` under its 8.68 ns bound, to ``lane_antenna_163/A``
    * - recovery
      - slow
-     - +3.552
-     - ``rst_n`` to a ping buffer collar register (``u_sample.g_buffer[0].u_collar.cmp_capture``)
+     - +2.261
+     - ``rst_n`` to an operand network register (``u_operand.g_lane[1].a_index[1]``)
    * - hold
      - fast
-     - +0.076
-     - the lockup latch ``scan_lockup_24`` to the scan input of ``u_host_tx.hout_valid``
+     - +0.059
+     - the lockup latch ``scan_lockup_25`` to the scan input of ``u_host_tx.hout_data[7]``
 
 The worst setup is the half-cycle path of the falling-edge host-out registers to their pads, which
 must settle 30 ns after the rising edge. Every path between flops, in shift and in capture, has more
-setup slack than the bound on ``rst_n``. The worst hold is the last step of chain 7, from the lockup
-latch in front of the falling-edge ``hout_valid`` register into its scan input, and it is the worst
-hold of the chip over the three modes.
+setup slack than the bound on ``rst_n``. The worst hold is a step of chain 7, from the lockup latch
+in front of the falling-edge ``hout_data[7]`` register into its scan input, and it is the worst hold
+of the chip over the three modes.
 
 Chains
 ------
@@ -125,66 +125,62 @@ chain passes to another clock net, also between gated branches of ``clk``.
    * - 0
      - ``fea_data[0]``
      - ``hout_data[0]``
-     - 1,189 (946 in ``u_lane0``)
-     - ``clk`` 1,052, ``hin_clk`` 19, ``clk`` 78, ``fea_clk`` 25, ``feb_clk`` 15
-     - 9
+     - 1,190 (946 in ``u_lane0``)
+     - ``clk`` 1,151, ``fea_clk`` 27, ``feb_clk`` 12
+     - 8
    * - 1
      - ``fea_data[1]``
      - ``hout_data[1]``
-     - 1,189 (946 in ``u_lane1``)
-     - ``clk`` 1,074, ``hin_clk`` 12, ``clk`` 56, ``fea_clk`` 35, ``feb_clk`` 12
-     - 9
+     - 1,190 (946 in ``u_lane1``)
+     - ``clk`` 1,159, ``fea_clk`` 31
+     - 7
    * - 2
      - ``fea_data[2]``
      - ``hout_data[2]``
-     - 1,189 (946 in ``u_lane2``)
-     - ``clk`` 1,075, ``hin_clk`` 31, ``clk`` 32, ``fea_clk`` 43, ``hout_div`` 8 (falling edge)
-     - 9
+     - 1,190 (946 in ``u_lane2``)
+     - ``clk`` 1,141, ``hin_clk`` 5, ``clk`` 12, ``fea_clk`` 32
+     - 8
    * - 3
      - ``fea_data[3]``
      - ``hout_data[3]``
-     - 1,186 (946 in ``u_lane3``)
-     - ``clk`` 1,064, ``hin_clk`` 85, ``clk`` 12, ``fea_clk`` 25
-     - 5
+     - 1,187 (946 in ``u_lane3``)
+     - ``clk`` 1,031, ``hin_clk`` 156
+     - 2
    * - 4
      - ``fea_data[4]``
      - ``hout_data[4]``
-     - 1,189
-     - ``clk`` 1,189
+     - 1,190
+     - ``clk`` 1,190
      - 4
    * - 5
      - ``fea_data[5]``
      - ``hout_data[5]``
-     - 1,189
-     - ``clk`` 926, ``feb_clk`` 2, ``clk`` 261
+     - 1,190
+     - ``clk`` 928, ``feb_clk`` 12, ``clk`` 250
      - 8
    * - 6
      - ``fea_data[6]``
      - ``hout_data[6]``
-     - 1,197
-     - ``clk`` 1,091, ``feb_clk`` 106
-     - 5
+     - 1,190
+     - ``clk`` 1,052, ``fea_clk`` 30, ``feb_clk`` 107, ``hout_div`` 1 (falling edge)
+     - 7
    * - 7
      - ``fea_data[7]``
      - ``hout_data[7]``
-     - 1,189
-     - ``clk`` 558, ``hin_clk`` 14, ``clk`` 391, ``fea_clk`` 116, ``feb_clk`` 109, ``hout_div`` 1
-       (falling edge)
-     - 8
+     - 1,190
+     - ``clk`` 945, ``fea_clk`` 124, ``feb_clk`` 113, ``hout_div`` 8 (falling edge)
+     - 7
 
-The 57 lockup latches are 53 at the top and one in each lane, where the lane's chain enters its
+The 51 lockup latches are 47 at the top and one in each lane, where the lane's chain enters its
 gated multiply and accumulate registers. Every chain passes a gate with ``test_mode`` right after its
 scan input (for chains 0 to 3 ahead of the lane), so that no data pad reaches a flop outside test
 mode. No chain inverts its data.
 
-The flops of ``u_tracker.avg_pairs`` and ``u_tracker.fit_pairs``, which ECO 1 added to release 1.2,
-are ordinary flops of the RTL from release 2.0 on. Scan stitching places them like any other
-register, and they now stand on chain 5 among the tracker's registers (positions 624 to 631 and 767
-to 772). ECO 2's eight count flops are spares that joined chain 6 by metal, at positions 653 to 660 in
-front of ``u_host_tx.frame[40]``, a flop of the same clock, so no lockup latch was added. The
-lengths, clocks and latches above are those of release 2.1, ECO 2's layout (the chain walk of the
-netlist checks and the chain order of make signoff of a clean checkout of dfc55f1). In release 2.0
-chain 6 had 1,189 flops, ``clk`` 1,083.
+The flops of ``u_tracker.avg_pairs`` and ``u_tracker.fit_pairs`` (ECO 1) and of ``u_regs.fail_run``
+(ECO 2) are ordinary flops of the RTL and are stitched like any other register: the first stand on
+chain 5 among the tracker's registers, and the count on chains 6 and 7. The lengths, clocks and latches
+above are those of release 3.0 (the chain walk of the netlist checks and the chain order of make
+signoff of a clean checkout of 8bc37d5).
 
 Spare flops
 -----------
@@ -201,10 +197,9 @@ shifts nothing and captures nothing, so a pattern tool can take it as a constant
 of the netlist checks, the floorplan check, the chain order and the scan shift count the spare
 flops apart and name their number, and each fails on a chain that passes one. A spare that a
 metal-only change used is listed in that change's record of used spares, and the checks then take it
-as an ordinary flop. The islands hold 104 spare flops, 64 at the top (32 islands) and 10 in each lane
-(5 islands). ECO 2 used eight of the top's, so release 2.1 has 96 free spare flops beside the 9,517
-flops of the chains (make signoff of a clean checkout of dfc55f1: the chain order gives 96 outside
-the chains).
+as an ordinary flop. The islands of release 3.0 hold 102 spare flops, 62 at the top (31 islands) and
+10 in each lane (5 islands), all free, beside the 9,517 flops of the chains (make signoff of a clean
+checkout of 8bc37d5: the chain order gives 102 outside the chains).
 
 Chain order
 -----------
@@ -244,15 +239,15 @@ four routed lanes, with the pins as above and a shift at 25 MHz. It flushes ever
 power-up, where each chain reads X until exactly its listed length, loads zeros and captures, loads
 zeros and resets by the pad, loads ones and captures, loads a pseudo-random pattern, and flushes
 again. After the pseudo-random load it reads every flop of the chain order by its netlist name, and
-each must hold the bit that its position predicts. On the layout of release 2.1 (make signoff of a
-clean checkout of dfc55f1) it gave:
+each must hold the bit that its position predicts. On the layout of release 3.0 (make signoff of a
+clean checkout of 8bc37d5) it gave:
 
 .. code-block:: text
 
-   chain 6: 1197 flops   (1,189 for chains 0, 1, 2, 4, 5 and 7, 1,186 for chain 3)
+   chain 0: 1190 flops   (1,190 for chains 1, 2 and 4 to 7, 1,187 for chain 3)
    chain order, random load: 9517 flops read, 0 of them off their position
-   NETLIST SCAN PASS: 8 chains, 9517 flops, longest 1197, 10944 shift clocks
-   chain order: 9517 of 9517 scan flops on 8 chains, 96 spare flops outside them
+   NETLIST SCAN PASS: 8 chains, 9517 flops, longest 1190, 10944 shift clocks
+   chain order: 9517 of 9517 scan flops on 8 chains, 102 spare flops outside them
 
 ``make netsim-faults`` shows each part failing on a bad input: a chain one flop short, two chain
 ends swapped (which the chain order script refuses as well), a domain reset taken from its synchronizer in test mode, a chain order without the

@@ -4,9 +4,7 @@ Hand-off views
 The views of the chip (``turkana_cvl``) and of the lane (``cvl_lane``) are
 taken from the routed databases of the flow, the same ones that sign-off
 judges. ``make views`` writes them into ``build/views/``, together with a
-manifest. The chip's views come from the databases of release 2.1, ECO 2's
-layout in ``build/flow/eco2``, the lane's from release 2.0's, and the
-manifest names the release. It never starts a flow stage while the routed files exist, so a
+manifest that names the release. It never starts a flow stage while the routed files exist, so a
 later edit of the Makefile or the constraints leaves the layout alone. Each
 session that reads a database runs on its own, so ``make -j`` runs the
 corners side by side.
@@ -118,9 +116,9 @@ included:
 
 The fields are the instance, its master (the type), the lower-left corner of
 the placed cell in um as in DEF, its orientation, the level, the island and
-its state: ``free``, ``tie`` for a tie cell, or the change that used it
-(``ECO2`` for the 92 spares of ECO 2), so that the next change starts from
-the free ones.
+its state: ``free``, ``tie`` for a tie cell, or the change that used it, so
+that the next change starts from the free ones. Every spare of release 3.0 is
+free.
 A lane's cells are given in the lane's own coordinates. Each lane instance
 holds them all, and the comment lines give every lane instance's corner and
 orientation in the chip. A level without spares, or a spare that is not

@@ -267,13 +267,20 @@ the clock tree is shown but not judged. Area is the synthesized cell area.
      -
      - 0
      - 798,080 (both levels, flat, as 2.0)
+   * - `Release 3.0 <release_3_0.rst>`_
+     - new layout of release 2.0's die with ECO 2 and three mends in the RTL, both levels signed off (8bc37d5)
+     - +0.665
+     - 0.00
+     - +0.059
+     -
+     - 0
+     - 799,708 (both levels, flat)
 
 The pictures ``cvl_lane_placed.png`` and ``turkana_cvl_placed.png`` show the
 placed lane and chip, and ``cvl_lane_routed.png`` and ``turkana_cvl_routed.png``
-the routed lane and chip, as ``make pictures`` drew them from the layout that commit 7eb7795 (release
-2.0) builds. ``turkana_cvl_spares.png`` and ``cvl_lane_spares.png`` map the
-spare islands of those layouts (``make spare-pictures``), and ``turkana_cvl_eco2_spares.png`` the
-spares that ECO 2 used, in red, from the layout that commit dfc55f1 builds (and 6c79869, byte for
-byte).
+the routed lane and chip, as ``make pictures`` drew them from the layout that commit 8bc37d5 (release
+3.0) builds. ``turkana_cvl_spares.png`` and ``cvl_lane_spares.png`` map the
+spare islands of those layouts (``make spare-pictures``). ``turkana_cvl_eco2_spares.png`` shows the
+spares that ECO 2 used, in red, on release 2.0's islands, from the layout that commit 6c79869 builds.
 ``turkana_cvl_eco1_routed.png`` shows the routed chip of ECO 1, as ``make
 eco-pictures`` drew it from the layout that commit 6b4990a builds.
