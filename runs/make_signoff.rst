@@ -320,3 +320,25 @@ peak is its largest step's. The next commit gave CI's gated steps the peaks meas
 idle machine no step was held. CI of ``9950154`` (release 2.1's records), on the idle machine
 at 05:55 UTC: 12 of 12 in 825 s (13.8 min), each gated step under its stated peak (at most
 3.06 GiB, ECO 2's early sign-off run).
+
+Release 3.0
+~~~~~~~~~~~
+
+``make signoff`` of ``8bc37d5`` judges one chip layout beside the lane, so the second chip run, its
+layout checks and the mask comparison are gone. From a fresh clone beside the project, on the idle
+machine, 18:49 to 19:32 UTC on 2026-12-25: exit 0 after 43.3 min, SIGNOFF PASS for ``cvl_lane`` (29)
+and ``turkana_cvl`` (31), every layout check passed, and no gated job was held.
+
+.. code-block:: text
+
+   samples 1289 over 43.3 min
+   tree peak 18.5 GiB at 22.6 min
+   tree peak within the budget of 40.0 GiB
+
+   build/antenna/cvl_lane/report.txt measured 2.65 GiB stated 3 GiB held 0 s ran 66 s status 0
+   signoff/cvl_lane measured 5.00 GiB stated 6 GiB held 0 s ran 143 s status 0
+   build/antenna/top/report.txt measured 6.94 GiB stated 8 GiB held 0 s ran 1093 s status 0
+   signoff/turkana_cvl measured 17.13 GiB stated 20 GiB held 0 s ran 2201 s status 0
+
+``make release-signoff`` followed in the same clone: exit 0 after 29.8 min, with a tree peak of
+13.3 GiB.

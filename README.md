@@ -8,59 +8,56 @@ of an average it picks the bottom, moves the range window, fits a Gaussian spati
 for both horizontal velocity components and the pitch and roll bias, and reports them on an 8-bit host
 link. It also drives the transmit gate and the T/R switch.
 
-The chip is built in IHP SG13G2 at 115.2 MHz (8.680 ns) with about 45,000 standard cells (31,042 at the top and 3,555 in each lane, as synthesized, spares apart), nine SRAM
+The chip is built in IHP SG13G2 at 115.2 MHz (8.680 ns) with about 45,000 standard cells (31,068 at the top and 3,560 in each lane, as synthesized, spares apart), nine SRAM
 macros, March C- memory BIST, full scan in eight chains and a 72-pad QFN ring. The covariance lane
 `cvl_lane` is hardened once and placed four times.
 
-<img src="runs/turkana_cvl_routed.png" alt="Routed chip of release 2.0" width="480">
+<img src="runs/turkana_cvl_routed.png" alt="Routed chip of release 3.0" width="480">
 
-The picture shows the routed chip of release 2.0: ping buffers in the west column, the fitter's scratch
+The picture shows the routed chip of release 3.0: ping buffers in the west column, the fitter's scratch
 SRAM at the north-west, the four lanes in the east column and the logic in the spine between them. Its
-spare islands are mapped in `runs/turkana_cvl_spares.png`, and the 92 spares that ECO 2 used in
-`runs/turkana_cvl_eco2_spares.png`.
+spare islands are mapped in `runs/turkana_cvl_spares.png`.
+
+## Release 3.0
+
+Release 3.0 is commit `8bc37d5`, a new layout of release 2.0's die: same outline, package, pad list,
+pad order and pin sides, macro and lane positions, modes, clocks, constraints and flow. Against release
+2.1 it changes:
+
+- `FAIL_RUN` (0x18) and the bottom-lost choice `STATUS_SEL` = 10, which release 2.1 made in metal
+  alone (ECO 2), are part of the RTL, the bench, the model and its cases, and the register block's
+  bench of `FAIL_RUN` runs in CI.
+- Three faults seen at the pins, which releases 2.0 and 2.1 share, are mended at their cause, each with
+  a case of the chip bench that failed before the mend (`runs/release_3_0.rst`):
+  - `BIST_START` is taken in the cycle of an instant strobe that starts no ping; before, every strobe
+    refused it, about one start in 768 sent at random.
+  - A datapath reset no longer gives `tx_gate` and `tr_switch` a pulse of one `clk` cycle: the pin
+    registers take the chip reset alone, and both pins fall at their next change.
+  - A chip reset during a BIST run keeps the SRAMs' rule on `A_BIST_EN`: the collar's enable register
+    has no reset and falls at the clock edge after the memory enables.
+- Both levels are placed and routed afresh. The top has 31 spare islands (589 spares), since the
+  plan's half-pitch points follow the placed control logic and one fewer of them holds 40 control
+  cells; every spare is free. The lanes keep 5 islands each.
+- ECO 2's patches, delta, stage script (`flow/eco2.tcl`), sign-off configuration
+  (`signoff/turkana_cvl_eco2.toml`, `designs/turkana_cvl_eco2.json`) and the mask comparison stay in
+  the tree outside the build and CI. They build and judge release 2.1 at commit `6c79869`.
+
+**Release 3.0 is signed off.** From a fresh clone of `8bc37d5` (`runs/release_3_0.rst`), `make
+signoff` exited 0 in 43.3 min with SIGNOFF PASS for `cvl_lane` (29 checks) and `turkana_cvl` (31),
+every layout check passed, and its memory peaked at 18.5 GiB; `make release-signoff` then passed the
+release bars of both with nothing pending (29.8 min), and `make views` built every view with the
+manifest `chip turkana_cvl release 3.0`. The chip's worst setup is +0.665 ns (host-out data) and its
+worst hold +0.059 ns (scan shift, fast corner); both are in the Targets below.
 
 ## Release 2.1
 
-Release 2.1 is commit `6c79869`: release 2.0's die with ECO 2 made in metal alone on its spare cells.
-Its layout is the one first built from `dfc55f1`: the routed DEF of both levels and of ECO 2 are
-byte for byte the same, and the two chip GDS are equal on every layer (`make release-compare`).
-ECO 2 adds the read-only register `FAIL_RUN` (0x18), the count of fits in a row without a valid result,
-and makes `STATUS_SEL` = 10 drive the `status` pad while the count is 4 or more, so that the
-navigation computer sees a lost bottom without polling the host link (`doc/interface_registers.rst`).
-Against release 2.0 it changes:
-
-- Eight masks: `Via1`, `Metal2`, `Via2`, `Metal3`, `Via3`, `Metal4`, `Via4` and `Metal5`. Every cell,
-  fill cell and base layer, `Metal1` and the grid's top layers are release 2.0's, and the lane goes
-  into the chip as released. The comparison of the two GDS layer by layer is a layout check
-  (`make masks-check`); it counts 128 new `Via1` cuts and 46 removed.
-- 92 of the chip's 608 spares are used, in 15 islands over the registers block: the delta's 80 gates
-  and 8 flops, synthesized from the spare types alone, and 4 spare buffers (`runs/eco2.rst`). No cell
-  is added, removed, resized or moved, and 173 nets are routed again.
-- The eight count flops take the registers' reset and join the chain to `hout_data[6]`, which grows
-  to 1,197 flops, with no new lockup latch (`doc/scan.rst`).
-- `rtl/`, `tb/`, `model/` and the case generator stay release 2.0's. The change is `eco/` (RTL patch,
-  bench patch with the model and cases, the delta and its cut points), applied to copies by
-  `make eco-sources` and built by `make eco`.
-
-**Release 2.1 is signed off.** From a fresh clone of `6c79869` (`runs/release_2_1.rst`),
-`make signoff` exited 0 in 67.5 min with SIGNOFF PASS for `cvl_lane` (29 checks), release 2.0's
-`turkana_cvl` (31) and `turkana_cvl_eco2` (32), every layout check passed on both chip layouts,
-and its memory peaked at 29 GiB; `make release-signoff` then passed the release bars of all three
-with nothing pending (58 min), and `make release-compare` found the routed DEF of every level byte
-for byte, and the chip GDS layer for layer, equal to the first build's. `make views` was not run
-again: the views of the first build stand (`runs/release_2_1.rst`). ECO 2 adds, removes, resizes
-and moves no cell, reroutes 193 nets, passes equivalence against the synthesis of the patched RTL, and leaves timing
-within 0.02 ns of release 2.0 except its own count's path (+0.791 ns).
-
-Sign-off's frozen check holds ECO 2's cells and places, base layers, pins, clock tree and the grid's
-top layers. It reads a layer as its wires, vias and fill, and each used spare's pin is reached by a
-new `Via1` whose `Metal1` enclosure lies inside the pin, so the table leaves `Metal1` out; the mask
-comparison, seen to fail on a box added on `Metal1`, shows the `Metal1` mask, its pins and its fill
-unchanged. The first build of this layout, from `dfc55f1`, held `Metal1` in that table and was SIGNOFF
-OPEN on it; its records stay in `runs/release_2_1.rst`.
-
-The spare plan's verdict after this second change is in `runs/spares.rst`: the pitch held, and the
-mix ran short of OAI21 and NOR2 cells near the change.
+Release 2.1 is commit `6c79869`: release 2.0's die with ECO 2, `FAIL_RUN` and the bottom-lost status
+choice, made in metal alone on its spare cells, with eight masks changed (`Via1` to `Metal5`) and the
+lane as released. From a fresh clone of that commit `make signoff` gave SIGNOFF PASS for the lane,
+release 2.0's chip and ECO 2's, and `make release-signoff` passed the release bars of all three
+(`runs/release_2_1.rst`, `runs/eco2.rst`). It shares the three faults that release 3.0 mends. The
+spare plan's verdict after this change is in `runs/spares.rst`: the pitch held, and the mix ran short
+of OAI21 and NOR2 cells near the change.
 
 ## Release 2.0
 
@@ -125,10 +122,11 @@ clock while the bench waits.
 ## Releases
 
 Each release is named by its commit. A clone holds no tags; where one is wanted, make it locally, for
-example `git tag v2.1 6c79869`.
+example `git tag v3.0 8bc37d5`.
 
 | Release | Commit | What it is |
 |---|---|---|
+| 3.0 | `8bc37d5` | new layout of release 2.0's die with ECO 2 and three mends in the RTL |
 | 2.1 | `6c79869` | release 2.0's die with ECO 2 in metal alone (layout first built from `dfc55f1`) |
 | 2.0 | `7eb7795` | ECO 1 in the RTL, spare cells, new layout of the same die |
 | 1.2 | `6b4990a` | release 1.1 with ECO 1 as an all-layer ECO |
@@ -137,33 +135,31 @@ example `git tag v2.1 6c79869`.
 
 ## Targets
 
-Both levels of release 2.0 and ECO 2's chip of release 2.1 are signed off (SIGNOFF PASS), with the
-outline fixed at RTL freeze as a locked goal. The figures are those of release 2.0, from `make
-signoff` of a clean checkout of commit `7eb7795` (`runs/release_2_0.rst`); release 2.1's stand beside
-them in `runs/release_2_1.rst` and `runs/eco2.rst`, and the runs of `dfc55f1` and `6c79869` gave
-release 2.0's again to the last digit. In the table, release 2.0's figures come first: the chip and lane figures from the whole sign-off runs of `turkana_cvl` and
+Both levels of release 3.0 are signed off (SIGNOFF PASS), with the outline fixed at RTL freeze as a
+locked goal. The figures are those of `make signoff` of a clean checkout of commit `8bc37d5`
+(`runs/release_3_0.rst`): the chip and lane figures from the whole sign-off runs of `turkana_cvl` and
 `cvl_lane`, the flat, grid, netlist, spare, antenna and pad figures from the layout checks. Release
-1.2's figures stand beside them in `runs/release_2_0.rst`. The first runs and bad inputs of each layout
-check are recorded in `runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsim.rst`,
+2.0's and 2.1's figures stand beside them in `runs/release_3_0.rst`. The first runs and bad inputs of
+each layout check are recorded in `runs/flat_timing.rst`, `runs/power_grid.rst`, `runs/netsim.rst`,
 `runs/netlist_checks.rst`, `runs/spare_checks.rst` and `runs/antenna.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func and mbist | met at slow, 1.08 V, 125 C, 5% OCV | chip +0.662 ns (host-out data; +0.979 ns between registers), lane +1.064 ns; flat +0.597 ns. Release 2.1: +0.662 ns (+0.791 ns between registers, ECO 2's count), flat +0.597 ns | whole sign-off; flat timing |
-| Setup, shift (40 ns) | met | chip +1.077 ns, lane +13.59 ns | whole sign-off |
-| Hold, every mode | met at slow and fast | chip +0.076 ns (shift, fast; +0.113 ns in func and mbist), lane +0.114 ns (fast); flat +0.057 ns (shift). Release 2.1: +0.075 ns, flat +0.056 ns | whole sign-off; flat timing |
-| Clock insertion, clk, slow | balanced across both levels | 1.787 to 2.076 ns over 9,001 registers of the chip and its lanes (spread 0.289 ns); SRAM taps 0.49 to 0.61 ns ahead (ping buffers), 0.755 ns (scratch), 0.576 ns (lane banks) | flat clock report |
+| Setup, func and mbist | met at slow, 1.08 V, 125 C, 5% OCV | chip +0.665 ns (host-out data; +1.147 ns between registers), lane +1.423 ns; flat +0.600 ns | whole sign-off; flat timing |
+| Setup, shift (40 ns) | met | chip +0.706 ns (host-out data), lane +13.76 ns | whole sign-off |
+| Hold, every mode | met at slow and fast | chip +0.059 ns (shift, fast, a lockup latch into `u_host_tx.hout_data[7]`; +0.111 ns in func and mbist), lane +0.107 ns (fast); flat +0.034 ns (the same latch) | whole sign-off; flat timing |
+| Clock insertion, clk, slow | balanced across both levels | 2.157 to 2.515 ns over 9,005 registers of the chip and its lanes (spread 0.358 ns); SRAM taps 0.40 to 0.64 ns ahead (ping buffers), 0.578 ns (scratch), 0.596 ns (lane banks) | flat clock report |
 | Outline | die area at most 7,056,000 um2 (locked goal) | die 2,815.2 x 2,506.1 um = 7,055,285 um2, core 2,074.6 x 1,765.3 um | whole sign-off, goals |
-| Utilization | 56% flat | 55.9% as synthesized (spares apart), 64.4% as built (spares 0.45 points of it) | flat utilization |
-| Standard cells | about 31,000 (the specification's estimate); at most 42,000 at the top | top 31,042, each lane 3,555, as synthesized; the fitter (12,359 against 5,000) and the operand network (6,699 against 5,000) carry the excess | synthesis |
-| Spare cells | the plan's counts, mix and spread (specification, "Spare cells") | top 608 spares and 192 tie cells in 32 islands, spread 289.0 um against 292.5 um; each lane 95 and 30 in 5 islands, 220.5 um against 228.8 um | netlist checks, spare cells |
-| Static IR drop, workload | 3% per rail, 2.0% top and 1.0% lane | chip 0.36%, lane 0.031%, on 42.0 mW | whole sign-off |
-| Static IR drop, full load | the same, memory test at the fast corner | 1.13% top, 1.27% with the lane (VDD), on 142.2 mW | grid check |
+| Utilization | 56% flat | 56.0% as synthesized (spares apart), 64.6% as built | flat utilization |
+| Standard cells | about 31,000 (the specification's estimate); at most 42,000 at the top | top 31,068, each lane 3,560, as synthesized (sign-off's own synthesis: 31,043 and 3,560); the fitter and the operand network carry the excess over the estimate | synthesis |
+| Spare cells | the plan's counts, mix and spread (specification, "Spare cells") | top 589 spares and 186 tie cells in 31 islands, spread 287.4 um against 292.5 um; each lane 95 and 30 in 5 islands, 219.2 um against 228.8 um | netlist checks, spare cells |
+| Static IR drop, workload | 3% per rail, 2.0% top and 1.0% lane | chip 0.38%, lane 0.030%, on 43.0 mW | whole sign-off |
+| Static IR drop, full load | the same, memory test at the fast corner | 1.27% top (VSS), 1.48% with the lane, on 143.2 mW | grid check |
 | BIST run | 16,000 cycles | 5,152 cycles (bench), 5,150 to 5,152 at the `status` pad on the routed netlist | bench run `bist`; netlist simulation |
-| Scan chains | at most 1,200 flops | 8 chains of 1,186 to 1,189 flops, 9,509 flops each checked at its chain position on the routed netlist; 104 spare flops outside the chains. Release 2.1: chain 6 of 1,197 flops, 9,517 in all, 96 spare flops outside | netlist checks; netlist simulation |
+| Scan chains | at most 1,200 flops | 8 chains of 1,187 to 1,190 flops, 9,517 flops each checked at its chain position on the routed netlist; 102 spare flops outside the chains | netlist checks; netlist simulation |
 | Fit latency | 20,000 cycles | 15,446 cycles in `workload`, at most 15,447 over the eight runs | bench |
 | Products of an instant | 768 cycles | 524 cycles (resolution one read, about 80 cycles) | bench run `workload` |
-| Testbench run time | all runs under 40 s (sign-off's bench check) | 42 s in `make signoff` of the release, beside the layout checks; 37.5 s alone on the idle machine, 45 to 68 s under other load. In `make signoff` of `dfc55f1`, with the two chip runs side by side: 53 s (release 2.0's bench) and 55 s (ECO 2's). In `make signoff` of `6c79869`: under 40 s (release 2.0's, no note) and 67 s (ECO 2's, beside release 2.0's run and the checks). The bound is not met on every machine. | bench check |
+| Testbench run time | all runs under 40 s (sign-off's bench check) | 49 s in `make signoff` of `8bc37d5`, beside the layout checks, with the three cases of the mends (0.1% more chip cycles); 37.5 s alone on the idle machine at release 2.0, 45 to 68 s under other load. The bound is not met on every machine. | bench check |
 | Metal density | the kit's bars, every layer | sign-off density deck passes | whole sign-off |
 | Antennas | checked by sign-off | sign-off's antenna check passes at both levels; 0 markers with diodes counted only from the layer where they join | whole sign-off; strict antenna check |
 | Bond wires | QFN-72 | 3.50 to 4.89 mm in an assumed 10 x 10 mm body (pad list unchanged) | pad list |
@@ -177,11 +173,15 @@ lanes as 0 mW.
 RTL freeze: the RTL is frozen at commit `8fbf1cd`. The die measured there is 2,815.2 x 2,506.1 um
 (7,055,285 um2), with a core of 2,074.6 x 1,765.3 um (3,662,138 um2), from the flat 56% utilization. The
 die area is a locked goal of sign-off, and the layout script now fixes the outline at those sites and
-rows. The RTL changed after freeze only for ECO 1 (commit `65e8f37`, reason `runs/eco1.rst`).
+rows. The RTL changed after freeze for ECO 1 (commit `65e8f37`, reason `runs/eco1.rst`), for ECO 2
+(commit `f2ac3fc`, from release 2.1's patch, `runs/eco2.rst`) and for three faults seen at the pins
+(commit `ede173a`, `runs/release_3_0.rst`).
 
 Closed:
 
-- RTL of every unit at full size with four lanes, lint clean, with ECO 1's byte 15.
+- RTL of every unit at full size with four lanes, lint clean, with ECO 1's byte 15, ECO 2's
+  `FAIL_RUN` and bottom-lost status choice, and the mends of a BIST start at a strobe, the transmit
+  pins on a datapath reset and `A_BIST_EN` on a chip reset in a run.
 - Size decided: `LANES` is 4. The specification fixes nine SRAMs, one 512x64 bin bank in each lane,
   and the 388-cycle schedule of four lanes, so three lanes would drop a required macro. The 31,000 cells
   are the specification's estimate, and the planned size is corrected to about 45,000 (top about 31,000,
@@ -190,7 +190,8 @@ Closed:
 - Reference model and self-checking chip testbench (eight runs), and the lane's own bench, passing on
   the RTL and on the netlists of both levels. ECO 1's cases, the three it left out (a datapath reset
   while the report is sent, a chip reset in a fit, `RUN` cleared before the fit) and a held report
-  that waits on bench events are ordinary cases of the runs. Coverage and mutants are checked in CI
+  that waits on bench events are ordinary cases of the runs, and so are ECO 2's cases and those of the
+  three mends, which failed on the RTL before them. Coverage and mutants are checked in CI
   (`doc/verification.rst`).
 - Constraints for func, shift and mbist at both levels.
 - Both levels from RTL to GDS by `make signoff`: floorplan, pad ring, power grid, scan with lockup
@@ -211,15 +212,14 @@ Closed:
   `make signoff` (under Using the repository), with rows in `doc/design_review.rst`.
 - Hand-off: views, spare-cell list, pad list and bonding diagram, memory test and scan procedures,
   integration notes with the metal-only procedure.
-- ECO 2 in metal alone on release 2.0's spares (`runs/eco2.rst`): patch, stage, eight masks changed and
-  the rest equal (mask comparison, seen to fail on a bad input), no cell added, removed, resized or
-  moved, equivalence, every layout check on its layout, scan join and views. The metal-only procedure
-  of `doc/integration.rst` is corrected from its runs.
+- ECO 2 in metal alone on release 2.0's spares, release 2.1 (`runs/eco2.rst`): patch, stage, eight
+  masks changed and the rest equal, no cell added, removed, resized or moved, equivalence, every layout
+  check on its layout, scan join and views. The metal-only procedure of `doc/integration.rst` is
+  corrected from its runs, and ECO 2's files stay in the tree as its model.
 - The review of release 2.0: releases named by commit (Releases), the strict antenna check on several
   cores (17 min instead of 62 on the chip, `runs/antenna_threads.rst`), ECO 2's cases kept short, with
   rows in `doc/design_review.rst`.
-- Release 2.1 signed off: ECO 2's frozen table holds what a change on these spares leaves untouched,
-  and the mask comparison holds `Metal1`; the layout equals the first build's of `dfc55f1`.
+- Release 2.1 signed off at `6c79869` (`runs/release_2_1.rst`).
 - The review of release 2.1: `make signoff` held within a memory budget of 40 GiB (the out-of-memory
   failure seen on this machine too, and gone), the one count of new `Via1`, and CI's time on an idle
   machine, with rows in `doc/design_review.rst`.
@@ -227,27 +227,29 @@ Closed:
 Open:
 
 - Sign-off's 40 s bound on the bench's eight runs is met only on an idle machine: 37.5 s (mean of
-  three) alone, 45 to 68 s under other load, 42 s in `make signoff` of the release
-  (`runs/bench_time.rst`), 67 s for ECO 2's chip in `make signoff` of `6c79869`. Sign-off notes it
-  without failing.
-- The spare plan held its pitch for ECO 2 but not its mix: OAI21 and NOR2 ran short near the change,
-  and seven OAI21s came from 200 to 320 um away (`runs/spares.rst`). Its spread is measured to island
-  centres at the top's spine and in the lane only; the west column's channels below the ping buffers
-  and the capture logic in the south-west get no island. The spares carry no `Via1` on their pins, so
+  three) alone at release 2.0, 45 to 68 s under other load (`runs/bench_time.rst`). In `make signoff` of `8bc37d5` the runs took 49 s.
+  Sign-off notes it without failing.
+- The chip's worst hold is in shift mode, from the lockup latch in front of `u_host_tx.hout_data[7]`:
+  +0.059 ns at the fast corner in sign-off and +0.034 ns in the flat timing across the lanes, thinner
+  than release 2.0's +0.076 and +0.057 ns. The SRAM taps lead by up to 0.10 ns more than aimed after
+  routing, and the SRAMs' BIST inputs, clocked by an ordinary tree sink, keep a thinner hold than their
+  data inputs.
+- The spare plan: the top has 31 islands on release 3.0's placement where the plan gave 32, one fewer
+  over the control logic; ECO 2 on release 2.0 ran short of OAI21 and NOR2 near the change, and seven
+  OAI21s came from 200 to 320 um away (`runs/spares.rst`). The spread is measured to island centres at
+  the top's spine and in the lane only; the west column's channels below the ping buffers and the
+  capture logic in the south-west get no island. The spares carry no `Via1` on their pins, so
   sign-off's frozen check of a change on them cannot hold `Metal1`; the mask comparison holds it.
-- The chip's worst hold is now in shift mode, from a lockup latch to `u_host_tx.hout_valid` (+0.076 ns
-  at the fast corner). The SRAM taps lead by 0.05 to 0.10 ns more than aimed after routing, and the
-  SRAMs' BIST inputs, clocked by an ordinary tree sink, keep a thinner hold than their data inputs.
-- Mutant survivors, argued in `doc/verification.rst`. The chip's control mutant 100 was proved
-  equivalent in the run of `6c79869` and stood as a survivor in that of `dfc55f1`, where its proof
-  stopped under heavier load (`runs/release_2_1.rst`).
+- Mutant survivors, argued in `doc/verification.rst`. Whether a mutant's proof ends before its time
+  limit depends on the machine's load, so the survivors can differ between runs (`runs/release_2_1.rst`).
 - Bond wires of up to 4.89 mm in the assumed 10 x 10 mm package body, which the assembly house has to
   accept (`doc/pads.rst`).
 - The chip's pin timing model leaves out the two-cycle exceptions of `tx_gate`, `tr_switch` and
   `status`, so it is pessimistic there (`doc/views.rst`).
 - The pin timing session figures of the integration notes (`doc/integration.rst`) and its west-only
   feed figures come from earlier layouts (release 1.1 and before) and name their runs; `make signoff`
-  does not produce them.
+  does not produce them. The integration notes' other figures come from release 2.0's layout of the
+  same floorplan and name that run.
 
 ## Using the repository
 
@@ -256,25 +258,27 @@ open tools of the machine, and the synthesis, place-and-route, simulation and eq
 in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
 - Test command (what CI runs): `scripts/check.sh`
-- Flow through global placement: `make place`; both levels to GDS: `make chip`; ECO 2 on release 2.0's
-  routed chip: `make eco` (patched sources alone: `make eco-sources`)
-- Whole sign-off of the lane, release 2.0 and ECO 2, with every layout check on both chip layouts:
-  `make signoff`. It needs about 30 GiB of memory and 68 min on 15 cores: a clean run of release
-  2.1 (`6c79869`) took 67.5 min with a peak of 29.0 GiB. Its jobs side by side are held by memory as
-  well as by cores, within a budget of 40 GiB that every checkout on the machine shares
-  (`MEM_BUDGET`, `MEM_LEDGER`; Makefile, MEMORY); a machine with less sets a smaller `MEM_BUDGET`,
-  which holds more jobs back. Each large job's measured peak is in `build/memory/peaks.txt`
-  (`runs/make_signoff.rst`). Earlier clean runs took 63 and 76 min at release 1.2, 66 and 88 min at
-  release 2.0 and 68 min at the first build of release 2.1, without the budget.
-- CI (`.ci/run`, which calls the test command) took 14.4 min on the idle machine with a peak of
-  3.3 GiB (`cbb4ed3`), 13.8 min on the idle machine with 12 of 12 steps passed (`9950154`, the
-  records of release 2.1), and 27.7 min beside two sign-off runs (`dfc55f1`).
-- Release bars of the lane, release 2.0 and ECO 2, after `make signoff`: `make release-signoff`
-- Hand-off views of release 2.1 (ECO 2's chip and release 2.0's lane) into `build/views/`: `make views`
+- Flow through global placement: `make place`; both levels to GDS: `make chip`
+- Whole sign-off of the lane and the chip, with every layout check: `make signoff`. It needs about
+  19 GiB of memory and 45 min on 15 cores: a clean run of release 3.0 (`8bc37d5`) took 43.3 min with
+  a peak of 18.5 GiB.
+  Its jobs side by side are held by memory as well as by cores, within a budget of 40 GiB that every
+  checkout on the machine shares (`MEM_BUDGET`, `MEM_LEDGER`; Makefile, MEMORY); a machine with less
+  sets a smaller `MEM_BUDGET`, which holds more jobs back. Each large job's measured peak is in
+  `build/memory/peaks.txt` (`runs/make_signoff.rst`). Earlier clean runs took 63 and 76 min at release
+  1.2, 66 and 88 min at release 2.0 and 68 min at release 2.1, with a second chip layout (ECO 2's)
+  judged beside the first.
+- CI (`.ci/run`, which calls the test command): @@CI_USE@@
+- Release bars of the lane and the chip, after `make signoff`: `make release-signoff`
+- Hand-off views into `build/views/`: `make views`
 - Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid antenna-check
-  pad-list pad-list-fault spare-faults masks-check eco-unit`, on release 2.0's chip or, with
-  `CHIP_LAYOUT=build/flow/eco2`, on ECO 2's; the antenna check's drawn bad inputs: `make antenna-cases`,
-  the mask comparison's: `make mask-cases`
+  pad-list pad-list-fault spare-faults`; the antenna check's drawn bad inputs: `make antenna-cases`,
+  the mask comparison's: `make mask-cases`; the register block's bench of `FAIL_RUN`:
+  `sh tests/unit/control/run_fail_run.sh`
+- Release 2.1's metal-only change (ECO 2) and its mask comparison: `make eco`, `make masks-check
+  CHIP_LAYOUT=build/flow/eco2` and the sign-off of `signoff/turkana_cvl_eco2.toml`, in a checkout of
+  `6c79869`; its files stay in `eco/`, `flow/eco2.tcl`, `signoff/` and `designs/` as the model for a
+  later change
 - The layout that a checkout builds against a released one: `make release-compare RELEASED=DIR`, with
   `DIR` the build folder of the released commit
 - Spare plan: `make spare-remap` (ECO 1's patch on the spare types; needs the project's history),
