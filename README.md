@@ -39,15 +39,17 @@ pad order and pin sides, macro and lane positions, modes, clocks, constraints an
   plan's half-pitch points follow the placed control logic and one fewer of them holds 40 control
   cells; every spare is free. The lanes keep 5 islands each.
 - ECO 2's patches, delta, stage script (`flow/eco2.tcl`), sign-off configuration
-  (`signoff/turkana_cvl_eco2.toml`, `designs/turkana_cvl_eco2.json`) and the mask comparison stay in
-  the tree outside the build and CI. They build and judge release 2.1 at commit `6c79869`.
+  (`signoff/turkana_cvl_eco2.toml`, `designs/turkana_cvl_eco2.json`) stay in the tree outside the
+  build and CI. They build and judge release 2.1 at commit `6c79869`. The mask comparison stays in the
+  build for `make release-compare`.
 
 **Release 3.0 is signed off.** From a fresh clone of `8bc37d5` (`runs/release_3_0.rst`), `make
 signoff` exited 0 in 43.3 min with SIGNOFF PASS for `cvl_lane` (29 checks) and `turkana_cvl` (31),
 every layout check passed, and its memory peaked at 18.5 GiB; `make release-signoff` then passed the
 release bars of both with nothing pending (29.8 min), and `make views` built every view with the
 manifest `chip turkana_cvl release 3.0`. The chip's worst setup is +0.665 ns (host-out data) and its
-worst hold +0.059 ns (scan shift, fast corner); both are in the Targets below.
+worst hold +0.059 ns (scan shift, fast corner); both are in the Targets below. Later commits add run
+records and documents only.
 
 ## Release 2.1
 
