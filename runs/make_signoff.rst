@@ -342,3 +342,8 @@ and ``turkana_cvl`` (31), every layout check passed, and no gated job was held.
 
 ``make release-signoff`` followed in the same clone: exit 0 after 29.8 min, with a tree peak of
 13.3 GiB.
+
+CI of ``33e944f`` (release 3.0's records; one chip layout, no ECO steps), in a fresh clone on the idle
+machine, 20:09 to 20:17 UTC on 2026-12-25, empty home: 10 of 10 steps passed in 506 s (8.4 min). The
+gated steps measured 1.71 GiB (the lane's sign-off of its sources) and 2.87 GiB (the chip's), against
+2.5 and 3 stated, and neither was held.

@@ -270,8 +270,8 @@ in [tools/README.rst](tools/README.rst), which also says which tool runs each st
   `build/memory/peaks.txt` (`runs/make_signoff.rst`). Earlier clean runs took 63 and 76 min at release
   1.2, 66 and 88 min at release 2.0 and 68 min at release 2.1, with a second chip layout (ECO 2's)
   judged beside the first.
-- CI (`.ci/run`, which calls the test command): 13.8 to 14.4 min on the idle machine at release 2.1
-  (`runs/make_signoff.rst`, CI), with a peak of 3.3 GiB
+- CI (`.ci/run`, which calls the test command): 8.4 min on the idle machine with 10 of 10 steps
+  passed (`33e944f`, release 3.0's records), its largest step at 2.9 GiB (`runs/make_signoff.rst`, CI)
 - Release bars of the lane and the chip, after `make signoff`: `make release-signoff`
 - Hand-off views into `build/views/`: `make views`
 - Layout checks alone: `make flat-checks netlist-checks netsim netsim-faults power-grid antenna-check
