@@ -164,8 +164,11 @@ Runs
        by an access (a register read 16 ``hin_clk`` periods after ``rst_n``, a bin read right behind the
        datapath reset, front-end words in every cycle). The pad and datapath resets land 200 cycles after
        an instant of a first pair, while the lanes work on it, and the 158 cell-7 bins are read back after
-       the next average. Then port A reset at each of the 32 word positions at skews 0 and 8 words; all
-       soft resets together; a pad reset during a port reset; a register read whose first byte is sampled
+       the next average. Then port A reset at each of the 32 word positions at skews 0 and 8 words; the
+       length of each port reset, with ``RUN`` at 0 and both ports streaming: a ``STATUS`` read sent 192
+       cycles after the write's last byte (and decoded inside the 256 cycles) must show that port closed
+       and the other open, and one sent 544 cycles after it both open; all soft resets together; a pad
+       reset during a port reset; a register read whose first byte is sampled
        on the third and on the fourth ``hin_clk`` edge after ``rst_n`` rises (dropped with ``BAD_CMD``,
        then answered); pad resets in each of 8 ``clk`` cycles after a host byte and released in each of 24
        cycles of a front-end word. A datapath reset lands in the fit of one average and the pad reset
@@ -463,6 +466,10 @@ The checks were each seen to fail on a bad input:
   ping in four frames after the port resets, as did the same fault on port A and sign-off's mutant of
   port B's bypass select, and a copy whose datapath bypass ignored ``test_mode`` started the ping with
   the second frame after the BIST run, 40 cycles after the first,
+- a scratch copy of the clock and reset unit whose port A reset counter held at its load value (the
+  count-down condition inverted) ended the port reset after one cycle, and the ``resets`` run read
+  ``STATUS`` 0xe0 (port A open) with the read's last byte 203 cycles after the ``FEA_RESET`` write's;
+  the same fault on port B's counter failed the same way,
 
 - a stuck bit in one word of lane 1's bank model made the ``bins`` run report that bin against the
   model,

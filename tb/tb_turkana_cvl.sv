@@ -765,7 +765,9 @@ module tb_turkana_cvl;
   localparam int ST_BIST_DONE = 1 << 1;
   localparam int ST_BIST_PASS = 1 << 2;
   localparam int ST_FIT_BUSY = 1 << 3;
-  localparam int ST_PORTS_OPEN = 3 << 5;
+  localparam int ST_PORT_A_OPEN = 1 << 5;
+  localparam int ST_PORT_B_OPEN = 1 << 6;
+  localparam int ST_PORTS_OPEN = ST_PORT_A_OPEN | ST_PORT_B_OPEN;
 
   localparam int SEL_BOTTOM_LOST = 10;
 
@@ -1343,6 +1345,38 @@ module tb_turkana_cvl;
     end
   endtask
 
+  // LENGTH OF A PORT RESET
+  // A port reset lasts 256 clk cycles from the decode of the write, which
+  // comes within one hin_clk period and 5 clk cycles of the write's last
+  // byte. A STATUS read sent 192 cycles after that byte is decoded within
+  // about 20 cycles, so inside the reset: the port must read closed and the
+  // other port open. The front-end side leaves reset through its
+  // synchronizer and the port opens a few fea_clk periods after the 256
+  // cycles; a read sent 256 cycles plus 12 fea_clk periods (288 clk cycles)
+  // after the byte must find both ports open.
+  localparam int PORT_RESET_CYCLES = 256;
+  localparam int PORT_CLOSED_SEND = 192;
+  localparam int PORT_OPEN_SEND = PORT_RESET_CYCLES + 288;
+
+  task automatic port_reset_length(input int command, input int closed_bit, input string port);
+    longint start;
+    int value;
+    write_reg(R_COMMAND, command);
+    start = sent_cycle;
+    while (cycle < start + PORT_CLOSED_SEND) @(posedge clk);
+    read_reg(R_STATUS, value);
+    if ((value & ST_PORTS_OPEN) != (ST_PORTS_OPEN & ~closed_bit)) begin
+      fail($sformatf("STATUS 0x%02x read %0d cycles after a port %s reset: port %s not closed for the reset",
+                     value, sent_cycle - start, port, port));
+    end
+    while (cycle < start + PORT_OPEN_SEND) @(posedge clk);
+    read_reg(R_STATUS, value);
+    if ((value & ST_PORTS_OPEN) != ST_PORTS_OPEN) begin
+      fail($sformatf("STATUS 0x%02x read %0d cycles after a port %s reset: a port is still closed",
+                     value, sent_cycle - start, port));
+    end
+  endtask
+
   // A port A reset and the read of ERR after it take three frames and about
   // five words, so the sweep takes the word positions seven apart and waits
   // about two words for each instead of most of a frame.
@@ -1423,6 +1457,11 @@ module tb_turkana_cvl;
       end
       if (bad_words != "") fail($sformatf("port A reset at skew %0d sets errors at words%s", 8 * s, bad_words));
     end
+
+    // length of each port reset, read at STATUS
+    port_reset_length(CMD_FEA_RESET, ST_PORT_A_OPEN, "A");
+    port_reset_length(CMD_FEB_RESET, ST_PORT_B_OPEN, "B");
+    clear_err();
     run_on();
     wait_report(3);
     run_off("after the port A sweeps");

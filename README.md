@@ -49,7 +49,9 @@ every layout check passed, and its memory peaked at 18.5 GiB; `make release-sign
 release bars of both with nothing pending (29.8 min), and `make views` built every view with the
 manifest `chip turkana_cvl release 3.0`. The chip's worst setup is +0.665 ns (host-out data) and its
 worst hold +0.059 ns (scan shift, fast corner); both are in the Targets below. Later commits add run
-records and documents only.
+records, documents and bench cases only: the RTL, constraints, flow and layout are release 3.0's. The
+chip bench's `resets` run now also times each front-end port reset at `STATUS` (the port reads closed
+inside its 256 `clk` cycles and open after them), which a port reset cut to one cycle failed.
 
 ## Release 2.1
 
